@@ -1,0 +1,568 @@
+Readout Board Image Specification
+=================================
+
+The image runs on an LFE5U-85F, speed grade 7, in the 554-ball package (83,640 LUT4, 208 EBR, 259 user I/O). It takes fragments from two front-end cables of four lanes each, stores them per connection in two external 512Kx36 SRAMs and sends them to surface hosts as TCP byte streams over four RGMII gigabit ports. Every byte stays in its connection's 128 KiB retransmission ring until the host acknowledges it, so a lost frame or a dark link costs time but never data.
+
+The pins, registers and conflict outcomes that you see from outside the device are in :doc:`interface`. The internal unit ports are in :doc:`units`. The pin and bank plan is in :doc:`pinout`.
+
+Data path
+---------
+
+Each lane is captured by an IDDRX2F cell, aligned on commas, decoded and checked. A fragment whose CRC is good is committed to its lane FIFO. The router reads committed fragments, looks the stream up in the stream table and writes the fragment whole, as a record, at the tail of its connection's ring. A sender engine per port decides what each connection sends. A stager per port fetches the payload from SRAM, sums it, builds the headers with the finished checksums and hands the frame to its MAC. Acknowledgments come back through the MAC and the receive parser to the engine, which frees the acknowledged bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Clock
+     - Module
+   * - Link receiver
+     - 8
+     - dclk_l, dclk_r
+     - ``lane_rx``, ``lane_fifo``
+   * - Cable monitor
+     - 2
+     - clk125
+     - ``cable_monitor``
+   * - Fragment router and buffer writer
+     - 1
+     - clk125
+     - ``frag_router``
+   * - SRAM controller with parity
+     - 1 (two PHYs)
+     - clk125
+     - ``sram_ctrl``
+   * - TCP sender engine
+     - 4
+     - clk62
+     - ``tcp_engine``
+   * - Segment stager
+     - 4
+     - clk125
+     - ``seg_stager``
+   * - Receive parser
+     - 4
+     - clk125
+     - ``rx_parser``
+   * - RGMII MAC
+     - 4
+     - rx_clk[n], clk125
+     - ``rgmii_mac``
+   * - Register gateway, statistics, outage supervisor
+     - 1
+     - clk125
+     - ``reg_gateway``, ``outage_supervisor``
+
+Lane format
+-----------
+
+Each lane is a 400 Mb/s 8b/10b stream. A 10-bit character is sent with bit ``a`` first (the LSB of the 10-bit code as written ``jhgfiedcba``), with running disparity as in IEEE 802.3 clause 36. The forwarded clock runs at 200 MHz and both of its edges carry data. The first bit after any rising edge of the forwarded clock has no fixed relation to character boundaries, so alignment uses commas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Character
+     - Use
+   * - K28.5
+     - idle, sent between fragments, at least two after every fragment
+   * - K27.7
+     - start of fragment
+   * - K29.7
+     - end of fragment
+   * - D.x.y
+     - header, payload and CRC bytes
+
+A fragment is K27.7, a 4-byte header, the payload, a 4-byte CRC and K29.7. Multi-byte fields are big-endian except the CRC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Field
+   * - 0
+     - stream number (0 to 255)
+   * - 1
+     - per-stream sequence number, incremented by one per fragment of that stream, modulo 256
+   * - 2, 3
+     - payload length in bytes, 56 to 1,024
+   * - 4 to 3+L
+     - payload
+   * - 4+L to 7+L
+     - CRC-32 over bytes 0 to 3+L
+
+The CRC is the IEEE 802.3 CRC-32 (polynomial 0x04C11DB7, reflected input and output, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF). Its least significant byte is sent first, as in the Ethernet FCS, so the residue over the bytes 0 to 7+L is the constant 0xDEBB20E3 (before the final XOR) when the fragment is intact.
+
+The link receiver drops a fragment whole and counts it when any of these holds:
+
+* the CRC does not match;
+* the length is below 56 or above 1,024, or K29.7 does not follow exactly 8+L data bytes after K27.7;
+* a code violation or disparity error occurs between K27.7 and K29.7;
+* K27.7 arrives inside a fragment (the first fragment is dropped, the new one is taken).
+
+The router then drops and counts a fragment whose stream is not enabled in the stream table. Sequence numbers are checked per stream. A fragment whose sequence number is not the previous one plus one is still stored, and the gap is counted in ``seq_gaps``. The first fragment of a stream after a clk125 reset sets the expected number.
+
+Records and the TCP byte stream
+-------------------------------
+
+The router stores each fragment as one record. A record is the fragment's header, payload and CRC, bytes 0 to 7+L, so a record is 64 to 1,032 bytes long. The delimiters are not stored.
+
+Every connection carries a byte stream of records. Each connection counts its stream offset in bytes from zero at the release of the clk125 reset. Records of one stream keep their order in the connection. Records of different streams that share one connection interleave in router service order, which is left free. With the default stream table every connection is fed by one lane, so each connection's byte stream is fully determined by the lane input.
+
+Each time a TCP connection opens, the first 16 bytes that it carries are the resume header, and the stream follows it from the resume point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 7
+     - resume offset R, the stream offset of the byte that follows the header (big-endian)
+   * - 8 to 15
+     - first record offset F, the stream offset of the first record that starts at or after R (big-endian)
+
+The resume point R is the connection's last acknowledged stream offset (zero at the first open). The host discards the F minus R bytes that follow the header and then parses records. F equals R when R is at a record boundary.
+
+Stream table and connections
+----------------------------
+
+The stream table has 256 entries, one per stream number, each with an enable bit and a 5-bit connection number. Connection c belongs to port c/8. The reset default enables streams 0 to 31 and maps stream s to connection s, so lane n, which carries streams 4n to 4n+3, feeds four connections of port n/2.
+
+A write to the table takes effect between two fragments. A fragment that the router has started to write is finished under the old entry.
+
+Connection c of port p has these reset defaults. The registers that change them are in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Default
+   * - board MAC address of port p
+     - 02:00:00:00:00:0p
+   * - board IP address of port p
+     - 10.1.p.2
+   * - host IP address of port p
+     - 10.1.p.1
+   * - host MAC address of port p
+     - 02:00:00:00:01:0p, replaced by the address that ARP resolves
+   * - local TCP port of connection c
+     - 49152 + c
+   * - host TCP port of connection c
+     - 5001 + (c mod 8)
+   * - register gateway UDP port
+     - 7000 on every port
+
+Retransmission rings and SRAM
+-----------------------------
+
+The two SRAMs run in lockstep as one memory of 512K words of 64 data bits and 8 parity bits. Connection c owns word addresses c x 16,384 to c x 16,384 + 16,383, a 128 KiB ring. The byte at stream offset o of connection c is in word c x 16,384 + (o mod 131,072)/8, byte lane o mod 8. Byte lane k is bits 8k+7 to 8k of the 64-bit word. Lanes 0 to 3 are in SRAM A and lanes 4 to 7 in SRAM B. Each byte has its own parity bit, even parity over the nine bits, so the parity bit is the XOR of the byte.
+
+Bytes are written with byte enables, so a record that starts inside a word is written without a read-modify-write. After the clk125 reset the controller writes every word with zeros and good parity (524,288 cycles, 4.2 ms) and only then reports ``init_done``. No connection opens before ``init_done``.
+
+One scheduler serves router writes and stager reads. It keeps a direction for at least eight words while the other direction has work, and inserts one idle cycle at every change of direction. The router reports a new tail for a record only after the controller reports the record's last word written, so a segment never covers a byte that is not yet in SRAM.
+
+Parity is checked only on the byte lanes that belong to the segment being fetched. A parity error makes the stager fetch the same burst again once. If the error repeats, the data is sent as read, with checksums computed over what was read, and the event is counted in ``parity_errors`` with its connection and sequence number stored in ``parity_last``. A stored error therefore never stalls a connection, and the host finds the damaged record by its CRC.
+
+Free space, anchors and the throttle
+------------------------------------
+
+The router keeps for every connection its 64-bit ``tail`` (stream offset after the last record written and reported) and its ``una`` (the last acknowledged stream offset that the engine reported). It also keeps an anchor table of 128 entries per connection. Anchor b holds the ring offset of the record that contains ring offset 1,024 x b, or that starts exactly there. A record of up to 1,032 bytes crosses at most two such boundaries, so it writes at most two anchors.
+
+A resume walk starts at the anchor of the 1 KiB block that contains R, which is at most 1,023 + 1,031 = 2,054 bytes below R. The bytes from there to R must survive until the connection reopens, so the router counts them as occupied.
+
+::
+
+   free = 131,072 - 2,054 - (tail - una)
+
+A record is written only when its length fits in ``free``. Otherwise its lane waits, which fills the lane FIFO. A cable's throttle is asserted while any connection that the cable fed within the last 1 ms has ``free`` below the headroom of 6,144 bytes, or while any of its four lane FIFOs holds more than 2,048 bytes. The throttle is released when neither holds.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Use
+   * - clk25
+     - oscillator on pin W2 (LLC_GPLL0T_IN)
+     - 25 MHz
+     - PLL reference, power-on reset counter
+   * - clk125
+     - EHXPLLL CLKOP, VCO 625 MHz
+     - 125 MHz
+     - SRAM, router, stagers, parsers, MAC transmit, gateway
+   * - clk62
+     - EHXPLLL CLKOS
+     - 62.5 MHz
+     - sender engines
+   * - rx_clk[0..3]
+     - PHY RXC pins
+     - 125 MHz +/- 100 ppm
+     - MAC receive
+   * - eclk_l, eclk_r
+     - forwarded clock through ECLKSYNCB
+     - 200 MHz
+     - IDDRX2F cells only
+   * - dclk_l, dclk_r
+     - CLKDIVF (divide by 2) of the edge clock
+     - 100 MHz
+     - link receivers, write side of the lane FIFOs
+
+Every crossing is built as an asynchronous crossing, including clk125 to clk62, because nextpnr times paths only within a clock and between related clocks of equal frequency, and its false-path command has no effect. The crossings are listed under `Clock crossings`_.
+
+Link receiver
+-------------
+
+The IDDRX2F cell gives four bits per dclk cycle, oldest bit first in ``Q0``. The receiver shifts them into a 14-bit window and searches it for the comma pattern (0011111 or 1100000 in bits ``abcdeif``). Once a comma is found at one bit offset on three characters in a row, the offset is locked, and a 10-bit character is taken from the stream every 2.5 dclk cycles on average. Lock is lost after 16 code violations within 256 characters, and the search starts again. The decoder checks codes and running disparity, and the framer assembles bytes into 64-bit words, byte k of the record in bits 8(k mod 8)+7 to 8(k mod 8). The CRC runs over the bytes as they arrive.
+
+Lane FIFO
+---------
+
+Each lane FIFO holds 512 words of 64 bits (4 KiB) in one EBR pair. A record starts at a word boundary, and its last word is padded with zeros. The write side advances its write pointer per word. At K29.7 with a good fragment it commits, which adds one to the commit count. A dropped fragment rewinds the write pointer to the word after the last committed fragment. The fragment is dropped, not stalled, when the FIFO has no room for it, and ``lane_overflows`` counts it.
+
+Only the committed fragment count crosses to clk125, Gray-coded, so that it steps by one per fragment and a sample taken during its change is either the old or the new count. The reader takes each record's length from its header word. The read pointer crosses back to dclk, Gray-coded, for the free-space check, and it also steps by one per word.
+
+Fragment router
+---------------
+
+The router serves the eight lane FIFOs round robin, one whole record at a time. It reads the record's first word, looks the stream up, and then writes the record's words to SRAM shifted to the byte lane of the connection's tail, with byte enables on the first and last word. A record that crosses the end of its ring wraps to the ring's first word. The router writes an anchor for every 1 KiB boundary the record covers, and posts the record's new tail to a small in-order queue. When the controller reports the record's last word written, the router pops the queue, updates ``tail`` and sends a tail update with the absolute tail to the connection's engine.
+
+Una updates from the engines carry the low 32 bits of the stream offset. The router extends them to 64 bits from its tail, because una never lags tail by 2^17 or more.
+
+SRAM controller
+---------------
+
+The SRAMs are pipelined no-bus-latency parts (ZBT class, 3.3 V, figures assumed). An address and command at rising edge k is followed by write data at edge k+2, or by read data driven after edge k+2 that the controller captures in its input registers at edge k+3. Every SRAM pin has its I/O register in the PIO. The controller clock is forwarded to both SRAMs by an ODDRX1F cell. ``OE_N`` is tied low on the board, and the controller alone decides when the data bus is driven, with one idle cycle at each change of direction.
+
+Requests are queued per direction. A write request is one word with its byte enables and a ``last`` flag, and the controller reports each ``last`` word in order once it has been driven with its data. A read request is a start word address within a ring and a word count of 1 to 256, and the words come back in order with the requesting port's number and a per-byte parity error flag. Reads of the four stagers are served round robin, one request at a time. A read that runs past the end of a ring wraps to the ring's first word.
+
+TCP sender
+----------
+
+Each engine serves the eight connections of its port. The state of one connection is one row of about 320 bits in block RAM.
+
+Connection states
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - CLOSED
+     - not open, waiting for ``init_done``, the port's enable and the end of any hold-off
+   * - SYN_SENT
+     - SYN sent, waiting for SYN-ACK
+   * - ESTABLISHED
+     - sending the resume header and the stream
+   * - HOLDOFF
+     - reset received, waiting ``holdoff_us`` before reopening
+
+The board opens every connection itself. The SYN carries an MSS option of 1,460 and a window-scale option of 0, and a window of zero. The initial sequence number is the engine's free-running 32-bit counter of clk62 cycles at the moment the SYN is built. A SYN-ACK whose acknowledgment is ISS+1 moves the connection to ESTABLISHED and is answered with an ACK. The effective MSS is the smaller of 1,460 and the host's MSS option (536 without one). The host's window is scaled by its window-scale option if the SYN-ACK carried one, and is limited to 131,071 bytes. The SYN is resent with the RTO rules below.
+
+In SYN_SENT, a segment with ACK set whose acknowledgment is not ISS+1 is answered with a RST whose sequence number is that acknowledgment, and the SYN is then sent again after ``rto_min``. This is how a host that still holds an old connection after a board or engine reset is made to drop it.
+
+A RST whose sequence number is inside the expected range moves the connection to HOLDOFF, from which it reopens after ``holdoff_us`` with a new ISS and resumes from its last acknowledged byte. The board never accepts data. It advertises a window of zero in every segment and ignores any payload that arrives, and it answers a FIN with a RST and a reopen.
+
+Sequence space
+~~~~~~~~~~~~~~
+
+After the SYN, sequence number ISS+1 carries byte 0 of the resume header and ISS+17 carries stream offset R. Sequence numbers are compared by signed 32-bit difference, which is safe because no window exceeds 2^17 bytes. The header is always sent as a segment of its own, so every data segment lies inside one ring.
+
+Sending
+~~~~~~~
+
+The usable window is the smaller of ``cwnd`` and the host's window, less the bytes in flight (``snd_nxt`` - ``snd_una``). A data segment takes the smaller of the MSS, the usable window and the bytes between ``snd_nxt`` and the tail. It is sent when it is a full MSS, when it resends bytes below ``snd_max``, or when the oldest byte after ``snd_nxt`` has waited ``coalesce_us`` (at most 100 µs). A segment never carries bytes at or beyond the tail.
+
+When the host's window is zero and bytes wait, the persist timer sends a one-byte probe at ``snd_nxt`` each RTO, with backoff.
+
+Acknowledgments
+~~~~~~~~~~~~~~~
+
+An acknowledgment above ``snd_una`` and at or below ``snd_max`` frees the bytes below it. The engine sends the new una to the router, clears the duplicate count and the backoff, restarts the retransmit timer if bytes remain in flight, and takes an RTT sample if the timed segment is covered and was not retransmitted. An acknowledgment equal to ``snd_una``, with data in flight and the window unchanged, is a duplicate. Any other acknowledgment is ignored except for its window.
+
+Round-trip time
+~~~~~~~~~~~~~~~
+
+Times are counted in ticks of 64 clk62 cycles (1.024 µs). The first sample sets SRTT to the sample and RTTVAR to half of it. Later samples use shifts only:
+
+::
+
+   RTTVAR = RTTVAR + (|SRTT - sample| - RTTVAR) / 4
+   SRTT   = SRTT + (sample - SRTT) / 8
+   RTO    = SRTT + 4 x RTTVAR, limited to rto_min .. rto_max
+
+A timeout doubles the RTO up to ``rto_max``. The defaults are ``rto_min`` 200 µs, ``rto_max`` 1 ms and an initial RTO of 1 ms.
+
+Congestion control
+~~~~~~~~~~~~~~~~~~
+
+``cwnd`` starts at ten MSS and ``ssthresh`` at 131,072. In slow start (``cwnd`` below ``ssthresh``) each new acknowledgment adds the smaller of the acknowledged bytes and one MSS. In congestion avoidance the acknowledged bytes are added to ``bytes_acked``, and when that reaches ``cwnd`` it is reduced by ``cwnd`` and ``cwnd`` grows by one MSS. ``cwnd`` never exceeds 131,072.
+
+On a timeout, ``ssthresh`` becomes half the bytes in flight (at least two MSS), ``cwnd`` becomes two MSS and ``snd_nxt`` goes back to ``snd_una`` (go-back-N). The loss window is two MSS rather than one because a host that receives a single segment may hold its acknowledgment for its delayed-ACK time.
+
+On the third duplicate acknowledgment, ``ssthresh`` becomes half the bytes in flight (at least two MSS), ``cwnd`` becomes ``ssthresh`` and the segment at ``snd_una`` is sent again once. Further duplicates change nothing.
+
+Silence and outages
+~~~~~~~~~~~~~~~~~~~
+
+The outage supervisor watches every port. A port is silent when data is outstanding on any of its connections and no frame has arrived for ``silence_us`` (200 µs). While silent, the supervisor sends an ARP request for the host's address every ``probe_us`` (100 µs), because a host answers ARP at once, whereas it rate-limits its answers to out-of-window TCP segments. A frame that arrives ends the silence.
+
+Silence alone is not an outage, because 200 µs is less than a round trip under load. An outage is declared when the probes have stayed unanswered for ``outage_us`` (1 ms). The engine saves ``cwnd`` and ``ssthresh`` of a connection at every acknowledgment it accepts. A timeout during an outage retransmits without changing ``cwnd`` or ``ssthresh``. A timeout during silence before the outage is declared is handled as congestion. When an outage is declared, every connection of the port takes back its saved ``cwnd`` and ``ssthresh``. The first frame after an outage restarts the retransmission of every connection of the port from ``snd_una`` at once, with that window.
+
+Engine pipeline
+~~~~~~~~~~~~~~~
+
+Events enter a four-stage pipeline, at most one per clk62 cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0 select and read
+     - pick one event, present its connection to the state RAM read port
+   * - S1 register with forwarding
+     - take the row from the RAM or from a forward, register it
+   * - S2 compute
+     - compute the new row and the outputs
+   * - S3 write back and emit
+     - write the row, emit segment descriptors and una updates
+
+The RAM has a synchronous read with one cycle of latency, and a read on the edge that writes the same row returns the old row. The row for an event in S1 is therefore taken, in this order of priority, from the compute result of S2, from the row held in S3, from the row written on the previous edge, and only then from the RAM, each matched on connection number. An event of the same connection can thus follow one, two or three cycles behind and still see every earlier update. No other stall or bypass exists. Event kinds are: received segment, tail update, command, supervisor event and service (timer check and segment pick). Received segments have priority, then tail updates, then commands and supervisor events, then service events, which visit the eight connections in turn. A service event is not issued while the descriptor FIFO has fewer than two free entries.
+
+Segment staging
+---------------
+
+The stager takes one descriptor at a time. For a data segment it requests the payload words from SRAM, shifts them to byte order, checks parity on the segment's byte lanes and writes the bytes into a free staging slot while it sums them. It then builds the Ethernet, IPv4 and TCP headers with the finished checksums in front of the payload and hands the frame to the MAC. Two slots of 2 KiB each let the next fetch overlap the frame on the wire. A 1,460-byte fetch takes about 190 clk125 cycles and the frame about 1,540.
+
+The IPv4 header has version 4, header length 5, no DSCP, identification 0, the DF flag set, TTL 64 and protocol 6. The TCP header is 20 bytes, or 28 in a SYN with the options MSS (kind 2), NOP and window scale (kind 3). The window field is zero.
+
+The resume header is built by the stager from the router's 64-bit una and a walk of record headers in SRAM. The walk starts at the anchor of R's block and adds 8 plus each record's length until it reaches an offset at or above R, which is F. When R equals the tail, F is R.
+
+MAC and receive parser
+----------------------
+
+The MAC sends preamble, start delimiter, the frame padded to 60 bytes and the FCS, then at least 12 idle bytes. It receives on RXC with IDDRX1F cells into a store-and-forward FIFO that commits a frame only when its FCS is good and its length is 64 to 1,518 bytes. Any other frame is dropped whole and counted, as are frames that find the FIFO full. Only the committed frame count crosses to clk125, Gray-coded. The read side gives whole frames, one byte per cycle.
+
+The parser checks the destination MAC (the port's address or broadcast), the IPv4 header checksum and the destination IP. It hands TCP segments that match a connection (host IP, host port, local port) to the engine with their flags, sequence number, acknowledgment, window and options. It answers ARP requests for the port's IP, learns the host's MAC from ARP replies and requests, and answers ICMP echo requests. UDP datagrams to the gateway port go to the register gateway.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released synchronously. No port accepts a transfer while the logic behind it is in reset, and a writer whose reader is in reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Source
+     - What a reset of this domain alone does
+   * - clk25
+     - power-on counter
+     - holds the PLL in reset, and so every other domain
+   * - clk125
+     - PLL lock lost, or clk25 reset
+     - restarts the board: stream offsets return to zero, the SRAM is cleared again and every connection reopens
+   * - clk62
+     - PLL lock lost, or the engine reset bit of the control register
+     - loses the engines' state. After release every engine rewrites its eight rows as CLOSED, the router then sends absolute una and tail for every connection, and only then do connections reopen. Each resumes from its last acknowledged byte.
+   * - rx_clk[n]
+     - clk125 reset, or the port's receive reset bit
+     - drops the frame being received. The reset is asserted and released synchronously to rx_clk, so a commit is never cut in half
+   * - dclk_l, dclk_r
+     - cable monitor
+     - clears the write side of the cable's four lane FIFOs, rewinds each write pointer to its committed fragments and restarts alignment. The committed count and the read side are kept, so the router drains whole records and the other cable and every connection carry on
+
+A cable monitor resets its cable when the forwarded clock stops for 1 µs or when a lane loses lock. It first stops the edge clock through ECLKSYNCB, then asserts the reset while no dclk edge can arrive, and keeps it asserted until the clock has run again for 10 µs. The commit count and write pointer therefore never take an asynchronous reset during a dclk edge.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Synchronizer
+     - Routed-delay bound
+   * - dclk_l/r
+     - clk125
+     - lane FIFO committed count (10 bits)
+     - Gray code, two flops
+     - skew between bits below 8 ns
+   * - clk125
+     - dclk_l/r
+     - lane FIFO read pointer (10 bits)
+     - Gray code, two flops
+     - skew below 10 ns
+   * - rx_clk[n]
+     - clk125
+     - MAC receive committed frame count
+     - Gray code, two flops
+     - skew below 8 ns
+   * - clk125
+     - rx_clk[n]
+     - MAC receive read pointer
+     - Gray code, two flops
+     - skew below 8 ns
+   * - clk125
+     - clk62
+     - received segments, tail updates, commands, supervisor events
+     - event FIFO, Gray pointers
+     - skew below 8 ns
+   * - clk62
+     - clk125
+     - segment descriptors, una updates
+     - event FIFO, Gray pointers
+     - skew below 8 ns
+   * - clk125
+     - dclk_l/r, rx_clk[n], clk62
+     - domain resets
+     - asynchronous assert, two-flop release
+     - none
+   * - any
+     - clk125
+     - status bits (lock, alignment, link)
+     - two flops
+     - none
+
+Budgets
+-------
+
+Rates
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Figure
+   * - lane payload
+     - 400 Mb/s x 8/10
+     - 40 MB/s, eight lanes 320 MB/s (2.56 Gb/s)
+   * - port goodput at MSS 1,460
+     - 125 MB/s x 1,460/1,538
+     - 118.7 MB/s, of which two lanes need 80 MB/s (67%)
+   * - SRAM data bandwidth
+     - 8 bytes x 125 MHz
+     - 1,000 MB/s, 700 MB/s at 70% efficiency
+   * - SRAM writes
+     - 320 MB/s x 9/8 for 64-byte records
+     - at most 360 MB/s
+   * - SRAM reads, steady
+     - payload, one partial word per segment, retransmissions
+     - about 330 MB/s
+   * - engine events
+     - 62.5 M per second per engine
+     - one ACK per two segments is about 5,000 per ms per port
+
+The steady total of about 690 MB/s needs a scheduler efficiency of at least 69% of the raw 1,000 MB/s. Bursts of eight words with one turnaround cycle give 8/9 = 89%.
+
+Ring occupancy through a 10 ms outage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The balanced rate of one connection is 10 MB/s (80 Mb/s). The host round trip is at most 0.5 ms (assumed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring occupancy at its peak
+     - Bytes
+   * - 10 ms outage
+     - 100,000
+   * - in flight at outage start (one round trip)
+     - 5,000
+   * - segment held by the host's delayed acknowledgment
+     - 1,460
+   * - bytes waiting for coalescing (100 µs)
+     - 1,000
+   * - waiting behind the port's other seven connections (7 frames)
+     - 860
+   * - return detection (probe period 100 µs plus one round trip)
+     - 6,000
+   * - retransmission behind the port's other connections (40 KB at 118.7 MB/s)
+     - 3,370
+   * - peak occupancy
+     - 117,690
+   * - throttle point (131,072 less 2,054 anchor reserve less 6,144 headroom)
+     - 122,874
+   * - spare
+     - 5,184
+
+The headroom covers one full lane FIFO (4,096), 20 µs for the front end to stop after the throttle (800, assumed) and one record (1,032). The 10 ms guarantee holds for connections at or below 80 Mb/s, which the default table gives. A connection fed faster reaches its throttle sooner. Recovery after a 10 ms outage on every port drains about 3.4 MB with the read bandwidth left over from writes, so it takes a few tens of milliseconds, and a second outage in that time can reach the throttle.
+
+Depths
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Depth
+     - Reason
+   * - lane FIFO
+     - 4 KiB
+     - one largest record (1,032) plus 2 KiB high mark plus 20 µs of front-end stop (800)
+   * - MAC receive FIFO
+     - 4 KiB
+     - two largest frames while the parser is busy
+   * - staging slots
+     - two of 2 KiB per port
+     - one frame on the wire while the next is fetched
+   * - event FIFOs
+     - 16 entries
+     - at one event per cycle the engine drains faster than any source fills
+   * - descriptor FIFO
+     - 16 entries
+     - 16 segments queued ahead of the stager
+
+Resources
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - LUT estimate
+     - EBR estimate
+   * - Link receiver, 8b/10b, fragment CRC
+     - 8
+     - 7,200
+     - 16
+   * - Fragment router and buffer writer
+     - 1
+     - 1,500
+     - 6
+   * - SRAM controller with parity
+     - 2
+     - 3,000
+     - 8
+   * - TCP sender engine with stager, 8 connections
+     - 4
+     - 20,000
+     - 48
+   * - Receive parser
+     - 4
+     - 8,000
+     - 16
+   * - RGMII MAC with FIFOs and counters
+     - 4
+     - 8,000
+     - 32
+   * - Register gateway, statistics, outage supervisor
+     - 1
+     - 3,000
+     - 6
+   * - Total
+     -
+     - 50,700
+     - 132
+
+The measured use of each unit is recorded under ``runs/``.

@@ -1,0 +1,82 @@
+// Event FIFO across clocks
+
+module async_fifo #(
+  parameter int WIDTH = 32,
+  parameter int ADDR_BITS = 4
+) (
+  // either domain's reset, asserted asynchronously
+  input  logic               rst_any,
+
+  input  logic               wr_clk,
+  input  logic               wr_valid,
+  output logic               wr_ready,
+  input  logic [WIDTH-1:0]   wr_data,
+  output logic [ADDR_BITS:0] wr_free,
+
+  input  logic               rd_clk,
+  output logic               rd_valid,
+  input  logic               rd_ready,
+  output logic [WIDTH-1:0]   rd_data
+);
+
+  localparam int DEPTH = 1 << ADDR_BITS;
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  logic               wr_rst, rd_rst;
+  logic [ADDR_BITS:0] wr_bin, wr_gray, rd_bin, rd_gray;
+  logic [ADDR_BITS:0] rd_gray_at_wr, wr_gray_at_rd, rd_bin_at_wr;
+
+  function automatic logic [ADDR_BITS:0] to_gray(input logic [ADDR_BITS:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] value);
+    logic [ADDR_BITS:0] result;
+    result[ADDR_BITS] = value[ADDR_BITS];
+    for (int i = ADDR_BITS - 1; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  // Both sides enter reset together on either domain's reset, so neither
+  // side ever compares its pointer with a stale one from the other.
+  reset_sync u_wr_rst (.clk(wr_clk), .rst_in(rst_any), .rst_out(wr_rst));
+  reset_sync u_rd_rst (.clk(rd_clk), .rst_in(rst_any), .rst_out(rd_rst));
+
+  // pointer crossings
+  sync_bit #(.WIDTH(ADDR_BITS + 1)) u_rd_gray_at_wr (
+    .clk(wr_clk), .rst(wr_rst), .d(rd_gray), .q(rd_gray_at_wr));
+  sync_bit #(.WIDTH(ADDR_BITS + 1)) u_wr_gray_at_rd (
+    .clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_at_rd));
+
+  // write side
+  assign rd_bin_at_wr = from_gray(rd_gray_at_wr);
+  assign wr_free  = (ADDR_BITS + 1)'(DEPTH) - (wr_bin - rd_bin_at_wr);
+  assign wr_ready = !wr_rst && (wr_free != 0);
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (wr_valid && wr_ready) begin
+      wr_bin  <= wr_bin + 1'b1;
+      wr_gray <= to_gray(wr_bin + 1'b1);
+    end
+
+  always_ff @(posedge wr_clk)
+    if (wr_valid && wr_ready) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+
+  // read side
+  assign rd_valid = !rd_rst && (wr_gray_at_rd != rd_gray);
+  assign rd_data  = mem[rd_bin[ADDR_BITS-1:0]];
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (rd_valid && rd_ready) begin
+      rd_bin  <= rd_bin + 1'b1;
+      rd_gray <= to_gray(rd_bin + 1'b1);
+    end
+
+endmodule
