@@ -235,7 +235,33 @@ Una updates from the engines carry the low 32 bits of the stream offset. The rou
 SRAM controller
 ---------------
 
-The SRAMs are pipelined no-bus-latency parts (ZBT class, 3.3 V, figures assumed). An address and command at rising edge k is followed by write data at edge k+2, or by read data driven after edge k+2 that the controller captures in its input registers at edge k+3. Every SRAM pin has its I/O register in the PIO. The controller clock is forwarded to both SRAMs by an ODDRX1F cell. ``OE_N`` is tied low on the board, and the controller alone decides when the data bus is driven, with one idle cycle at each change of direction.
+The SRAMs are pipelined no-bus-latency parts (ZBT class, 3.3 V). The SRAM samples address and command at its clock edge n, samples write data at its edge n+2, and drives read data from tCO after its edge n+2 until tDOH after its edge n+3. Every SRAM pin has its I/O register in the PIO: ODDRX1F with both data inputs equal for outputs, IDDRX1F (rising sample ``Q0``) for the data inputs. ``OE_N`` is tied low on the board, and the controller alone decides when the data bus is driven, with one idle cycle at each change of direction.
+
+The SRAM clock is clk125 inverted, forwarded by an ODDRX1F cell (``D0`` = 0, ``D1`` = 1), so the SRAM samples its inputs in the middle of the 8 ns window in which the FPGA holds them. Its edge n therefore comes 4 ns after the FPGA edge that launched the command, plus the clock-to-pad delay that clock and data share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Status
+   * - FPGA clock-to-pad, every SRAM output
+     - 4.0 ns
+     - assumed
+   * - board flight, each way
+     - 0.5 ns
+     - assumed
+   * - SRAM tCO
+     - 3.2 ns
+     - assumed
+   * - SRAM tDOH
+     - 1.5 ns
+     - assumed
+   * - SRAM setup and hold
+     - 1.5 ns and 0.5 ns
+     - assumed
+
+A read launched at FPGA edge k is sampled by the SRAM at 8k + 4 + 4.0 + 0.5 = 8k + 8.5 ns. Its data is valid at the FPGA pins from 8k + 8.5 + 16 + 3.2 + 0.5 = 8k + 28.2 ns until 8k + 8.5 + 24 + 1.5 + 0.5 = 8k + 34.5 ns. The controller captures it at FPGA edge k+4 (8k + 32 ns), which leaves 3.8 ns of setup and 2.5 ns of hold less the input delay of the pad, and the word is seen in the fabric after edge k+5. Write data for a write launched at edge k is launched at edge k+2. The testbench's SRAM model applies these delays (clock input 4.5 ns after the FPGA clock pin, data 0.5 ns each way, tCO and tDOH as above).
 
 Requests are queued per direction. A write request is one word with its byte enables and a ``last`` flag, and the controller reports each ``last`` word in order once it has been driven with its data. A read request is a start word address within a ring and a word count of 1 to 256, and the words come back in order with the requesting port's number and a per-byte parity error flag. Reads of the four stagers are served round robin, one request at a time. A read that runs past the end of a ring wraps to the ring's first word.
 
