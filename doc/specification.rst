@@ -261,7 +261,7 @@ The SRAM clock is clk125 inverted, forwarded by an ODDRX1F cell (``D0`` = 0, ``D
      - 1.5 ns and 0.5 ns
      - assumed
 
-A read launched at FPGA edge k is sampled by the SRAM at 8k + 4 + 4.0 + 0.5 = 8k + 8.5 ns. Its data is valid at the FPGA pins from 8k + 8.5 + 16 + 3.2 + 0.5 = 8k + 28.2 ns until 8k + 8.5 + 24 + 1.5 + 0.5 = 8k + 34.5 ns. The controller captures it at FPGA edge k+4 (8k + 32 ns), which leaves 3.8 ns of setup and 2.5 ns of hold less the input delay of the pad, and the word is seen in the fabric after edge k+5. Write data for a write launched at edge k is launched at edge k+2. The testbench's SRAM model applies these delays (clock input 4.5 ns after the FPGA clock pin, data 0.5 ns each way, tCO and tDOH as above).
+A read launched at FPGA edge k is sampled by the SRAM at 8k + 4 + 4.0 + 0.5 = 8k + 8.5 ns. Its data is valid at the FPGA pins from 8k + 8.5 + 16 + 3.2 + 0.5 = 8k + 28.2 ns until 8k + 8.5 + 24 + 1.5 + 0.5 = 8k + 34.5 ns. The controller captures it at FPGA edge k+4 (8k + 32 ns), which leaves 3.8 ns of setup and 2.5 ns of hold less the input delay of the pad, and the word is seen in the fabric after edge k+5. Write data for a write launched at edge k is launched at edge k+2. The testbench's SRAM model applies these delays. It sees every FPGA output, clock included, 4.5 ns after the FPGA pin changes in simulation, and its read data reaches the FPGA pins 0.5 ns after it drives them, with tCO and tDOH as above.
 
 Requests are queued per direction. A write request is one word with its byte enables and a ``last`` flag, and the controller reports each ``last`` word in order once it has been driven with its data. A read request is a start word address within a ring and a word count of 1 to 256, and the words come back in order with the requesting port's number and a per-byte parity error flag. Reads of the four stagers are served round robin, one request at a time. A read that runs past the end of a ring wraps to the ring's first word.
 
