@@ -1,0 +1,79 @@
+# Readout image build and test
+
+BUILD    ?= build
+SEED     ?= 1
+CASE     ?= tests/cases/smoke.json
+ECP5_BB  := /usr/local/share/yosys/ecp5/cells_bb.v
+RTL      := $(shell cat rtl/files.f)
+DEVICE   := --85k --package CABGA554 --speed 7
+LPF      := constraints/pins.lpf constraints/timing.lpf
+export TMPDIR := /tmp
+
+.PHONY: ci lint model-test unit-test tb synth pnr pack pinout-check model release ooc seeds clean
+
+# CI: everything short
+ci: pinout-check lint model-test unit-test tb synth pack
+
+pinout-check:
+	python3 scripts/pinout.py --check
+
+lint:
+	verilator --lint-only -Wall --timing rtl/lint.vlt $(RTL) --top-module readout_top
+
+model-test:
+	python3 -m pytest -q tests/model
+
+unit-test:
+	bash tb/lane/run.sh
+	bash tb/buffer/run.sh
+	bash tb/net/run.sh
+	bash tb/engine/run.sh
+
+tb:
+	bash tb/top/run.sh $(CASE)
+
+# Stages rerun when the content of their inputs changes, not their dates,
+# because a new checkout gives every file a new date.
+$(BUILD)/synth/inputs.sha: FORCE
+	mkdir -p $(BUILD)/synth
+	cat rtl/files.f $(RTL) | sha256sum > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD)/pnr-$(SEED)/inputs.sha: $(BUILD)/synth/readout.json FORCE
+	mkdir -p $(BUILD)/pnr-$(SEED)
+	cat $(BUILD)/synth/readout.json $(LPF) | sha256sum > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+FORCE:
+
+# whole-design synthesis
+$(BUILD)/synth/readout.json: $(BUILD)/synth/inputs.sha
+	yosys -l $(BUILD)/synth/yosys.log -p "read_slang $(ECP5_BB) $(RTL) --top readout_top; \
+	  synth_ecp5 -top readout_top -json $@; stat -width" > /dev/null
+	python3 scripts/check_synth.py $(BUILD)/synth/yosys.log
+
+synth: $(BUILD)/synth/readout.json
+
+# place and route on one seed
+$(BUILD)/pnr-$(SEED)/readout.config: $(BUILD)/pnr-$(SEED)/inputs.sha | $(BUILD)/synth/readout.json
+	/usr/bin/time -v -o $(BUILD)/pnr-$(SEED)/time.txt \
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) --placer static --seed $(SEED) \
+	  --textcfg $@ --report $(BUILD)/pnr-$(SEED)/report.json --log $(BUILD)/pnr-$(SEED)/nextpnr.log \
+	  --placed-svg $(BUILD)/pnr-$(SEED)/placed.svg > /dev/null 2>&1 || \
+	  { tail -20 $(BUILD)/pnr-$(SEED)/nextpnr.log; exit 1; }
+	python3 scripts/check_timing.py $(BUILD)/pnr-$(SEED)/nextpnr.log $(BUILD)/pnr-$(SEED)/report.json
+
+pnr: $(BUILD)/pnr-$(SEED)/readout.config
+
+# bitstream, never committed
+$(BUILD)/pnr-$(SEED)/readout.bit: $(BUILD)/pnr-$(SEED)/readout.config
+	ecppack --compress $< $@
+
+pack: $(BUILD)/pnr-$(SEED)/readout.bit
+
+# Murphi models, outside CI
+model:
+	$(MAKE) -C formal
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr-*

@@ -1,0 +1,336 @@
+// Register gateway and statistics
+
+module reg_gateway
+  import readout_pkg::*;
+#(
+  parameter int COUNTERS = 65,
+  parameter logic [31:0] VERSION = 32'h0001_0000
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  // commands from the parsers
+  input  logic [PORTS-1:0]   gw_req_valid,
+  output logic [PORTS-1:0]   gw_req_ready,
+  input  logic [63:0]        gw_req [PORTS],
+  output logic [PORTS-1:0]   gw_rsp_valid,
+  output logic [63:0]        gw_rsp [PORTS],
+
+  // addresses and ports
+  output port_cfg_t          port_cfg [PORTS],
+  input  logic [47:0]        host_mac [PORTS],
+  output logic [15:0]        local_port [CONNS],
+  output logic [15:0]        host_port [CONNS],
+  output logic [15:0]        silence_us,
+  output logic [15:0]        probe_us,
+  output logic [15:0]        outage_us,
+
+  // engine commands, supervisor events first
+  input  logic [PORTS-1:0]   sup_valid,
+  output logic [PORTS-1:0]   sup_ready,
+  input  engine_cmd_t        sup_cmd [PORTS],
+  output logic [PORTS-1:0]   cmd_valid,
+  input  logic [PORTS-1:0]   cmd_ready,
+  output engine_cmd_t        cmd [PORTS],
+  input  logic [PORTS-1:0]   engine_ready,
+
+  // stream table
+  output logic               st_we,
+  output logic [7:0]         st_addr,
+  output logic [8:0]         st_wdata,
+  input  logic [8:0]         st_rdata,
+
+  // status and control
+  input  logic [31:0]        status,
+  output logic               engine_rst_req,
+  output logic [PORTS-1:0]   rx_rst_req,
+  output logic               phy_rst,
+  output logic               mdc,
+  output logic               mdio_out,
+  output logic               mdio_oe,
+  input  logic               mdio_in,
+
+  // statistics
+  input  logic [COUNTERS-1:0] cnt_pulse,
+  input  logic [4:0]         parity_conn,
+  input  logic [31:0]        parity_seq
+);
+
+  localparam logic [31:0] BOARD_ID = 32'h5244_5031;
+
+  typedef enum logic [2:0] {
+    ITEM_ENABLE   = 3'd0,
+    ITEM_COALESCE = 3'd1,
+    ITEM_RTO_MIN  = 3'd2,
+    ITEM_RTO_MAX  = 3'd3,
+    ITEM_HOLDOFF  = 3'd4
+  } item_t;
+
+  localparam int ITEMS = 5;
+
+  // configuration registers
+  logic [31:0] control;
+  logic [2:0]  mdio_reg;
+  logic [15:0] coalesce_us, rto_min_us, rto_max_us, holdoff_us;
+  logic [7:0]  enable_mask [PORTS];
+  logic [47:0] board_mac [PORTS];
+  logic [31:0] board_ip [PORTS];
+  logic [31:0] host_ip [PORTS];
+  logic [31:0] counter [COUNTERS];
+
+  assign engine_rst_req = control[0];
+  assign rx_rst_req     = control[7:4];
+  assign phy_rst        = control[8];
+  assign mdc            = mdio_reg[0];
+  assign mdio_out       = mdio_reg[1];
+  assign mdio_oe        = mdio_reg[2];
+
+  always_comb
+    for (int p = 0; p < PORTS; p++) begin
+      port_cfg[p].board_mac = board_mac[p];
+      port_cfg[p].host_mac  = host_mac[p];
+      port_cfg[p].board_ip  = board_ip[p];
+      port_cfg[p].host_ip   = host_ip[p];
+    end
+
+  // command decode
+  typedef enum logic [1:0] {IDLE, TABLE_WAIT1, TABLE_WAIT2, ANSWER} gw_state_t;
+
+  gw_state_t   state;
+  logic [1:0]  channel, next_channel;
+  logic        found;
+  logic [63:0] request;
+  logic [7:0]  req_ctl;
+  logic [23:0] req_addr;
+  logic [31:0] req_data;
+  logic        req_read;
+  logic [31:0] read_data;
+  logic        addr_ok, addr_writable;
+
+  assign req_ctl  = request[63:56];
+  assign req_addr = request[55:32];
+  assign req_data = request[31:0];
+  assign req_read = req_ctl[0];
+
+  // pick the next channel after the last one served
+  always_comb begin
+    found = 1'b0;
+    next_channel = channel;
+    for (int step = 1; step <= PORTS; step++) begin
+      logic [1:0] candidate;
+      candidate = channel + 2'(step);
+      if (!found && gw_req_valid[candidate]) begin
+        found = 1'b1;
+        next_channel = candidate;
+      end
+    end
+  end
+
+  // register read mux
+  always_comb begin
+    read_data     = 32'h0;
+    addr_ok       = 1'b1;
+    addr_writable = 1'b0;
+    casez (req_addr)
+      24'h000000: read_data = BOARD_ID;
+      24'h000001: read_data = VERSION;
+      24'h000002: read_data = status;
+      24'h000003: begin read_data = control; addr_writable = 1'b1; end
+      24'h000004: begin read_data = {23'h0, mdio_in, 5'h0, mdio_reg}; addr_writable = 1'b1; end
+      24'h000010: begin read_data = {16'h0, coalesce_us}; addr_writable = 1'b1; end
+      24'h000011: begin read_data = {16'h0, rto_min_us}; addr_writable = 1'b1; end
+      24'h000012: begin read_data = {16'h0, rto_max_us}; addr_writable = 1'b1; end
+      24'h000013: begin read_data = {16'h0, holdoff_us}; addr_writable = 1'b1; end
+      24'h000014: begin read_data = {16'h0, silence_us}; addr_writable = 1'b1; end
+      24'h000015: begin read_data = {16'h0, probe_us}; addr_writable = 1'b1; end
+      24'h000016: begin read_data = {16'h0, outage_us}; addr_writable = 1'b1; end
+      24'h00002?: begin
+        addr_ok = (32'(req_addr[3:0]) < PORTS);
+        addr_writable = addr_ok;
+        read_data = {24'h0, enable_mask[req_addr[1:0]]};
+      end
+      24'h0001??: begin
+        addr_ok = (req_addr[7:6] == 2'b00) && (req_addr[3:0] < 6);
+        addr_writable = addr_ok && (req_addr[3:0] < 4);
+        case (req_addr[3:0])
+          4'h0: read_data = {16'h0, board_mac[req_addr[5:4]][47:32]};
+          4'h1: read_data = board_mac[req_addr[5:4]][31:0];
+          4'h2: read_data = board_ip[req_addr[5:4]];
+          4'h3: read_data = host_ip[req_addr[5:4]];
+          4'h4: read_data = {16'h0, host_mac[req_addr[5:4]][47:32]};
+          4'h5: read_data = host_mac[req_addr[5:4]][31:0];
+          default: read_data = 32'h0;
+        endcase
+      end
+      24'h0002??: begin
+        addr_ok = (req_addr[7:6] == 2'b00);
+        addr_writable = addr_ok;
+        read_data = req_addr[5] ? {16'h0, host_port[req_addr[4:0]]} : {16'h0, local_port[req_addr[4:0]]};
+      end
+      24'h0010??: begin
+        read_data = {23'h0, st_rdata};
+        addr_writable = 1'b1;
+      end
+      24'h0020??: begin
+        addr_ok = (32'(req_addr[7:0]) < COUNTERS + 2);
+        if (32'(req_addr[7:0]) < COUNTERS) read_data = counter[req_addr[6:0]];
+        else if (32'(req_addr[7:0]) == COUNTERS) read_data = {27'h0, parity_conn};
+        else read_data = parity_seq;
+      end
+      default: addr_ok = 1'b0;
+    endcase
+  end
+
+  // one command at a time
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state        <= IDLE;
+      channel      <= '0;
+      request      <= '0;
+      gw_req_ready <= '0;
+      gw_rsp_valid <= '0;
+      st_we        <= 1'b0;
+      st_addr      <= '0;
+      st_wdata     <= '0;
+      for (int p = 0; p < PORTS; p++) gw_rsp[p] <= '0;
+    end else begin
+      gw_req_ready <= '0;
+      gw_rsp_valid <= '0;
+      st_we        <= 1'b0;
+      case (state)
+        IDLE:
+          if (found && !gw_req_ready[next_channel]) begin
+            channel <= next_channel;
+            request <= gw_req[next_channel];
+            gw_req_ready[next_channel] <= 1'b1;
+            st_addr <= gw_req[next_channel][39:32];
+            state   <= (gw_req[next_channel][55:40] == 16'h0010) ? TABLE_WAIT1 : ANSWER;
+          end
+        TABLE_WAIT1: state <= TABLE_WAIT2;
+        TABLE_WAIT2: state <= ANSWER;
+        ANSWER: begin
+          gw_rsp_valid[channel] <= 1'b1;
+          gw_rsp[channel] <= {req_ctl[7:1] | {!addr_ok || (!req_read && !addr_writable), 6'h0},
+                              req_ctl[0], req_addr, req_read ? read_data : req_data};
+          if (!req_read && addr_writable && req_addr[23:8] == 16'h0010) begin
+            st_we    <= 1'b1;
+            st_wdata <= req_data[8:0];
+          end
+          state <= IDLE;
+        end
+        default: state <= IDLE;
+      endcase
+    end
+
+  // register writes
+  logic write_now;
+  assign write_now = (state == ANSWER) && !req_read && addr_writable;
+
+  logic [ITEMS-1:0] dirty [PORTS];
+  logic [PORTS-1:0] engine_ready_last;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      control     <= 32'h0;
+      mdio_reg    <= 3'b000;
+      coalesce_us <= 16'd100;
+      rto_min_us  <= 16'd200;
+      rto_max_us  <= 16'd1000;
+      holdoff_us  <= 16'd1000;
+      silence_us  <= 16'd200;
+      probe_us    <= 16'd100;
+      outage_us   <= 16'd1000;
+      for (int p = 0; p < PORTS; p++) begin
+        enable_mask[p] <= 8'hFF;
+        board_mac[p]   <= {40'h02_00_00_00_00, 8'(p)};
+        board_ip[p]    <= {8'd10, 8'd1, 8'(p), 8'd2};
+        host_ip[p]     <= {8'd10, 8'd1, 8'(p), 8'd1};
+      end
+      for (int c = 0; c < CONNS; c++) begin
+        local_port[c] <= 16'(49152 + c);
+        host_port[c]  <= 16'(5001 + (c % CONNS_PER_PORT));
+      end
+    end else if (write_now) begin
+      casez (req_addr)
+        24'h000003: control <= req_data;
+        24'h000004: mdio_reg <= req_data[2:0];
+        24'h000010: coalesce_us <= req_data[15:0];
+        24'h000011: rto_min_us <= req_data[15:0];
+        24'h000012: rto_max_us <= req_data[15:0];
+        24'h000013: holdoff_us <= req_data[15:0];
+        24'h000014: silence_us <= req_data[15:0];
+        24'h000015: probe_us <= req_data[15:0];
+        24'h000016: outage_us <= req_data[15:0];
+        24'h00002?: enable_mask[req_addr[1:0]] <= req_data[7:0];
+        24'h0001??:
+          case (req_addr[3:0])
+            4'h0: board_mac[req_addr[5:4]][47:32] <= req_data[15:0];
+            4'h1: board_mac[req_addr[5:4]][31:0] <= req_data;
+            4'h2: board_ip[req_addr[5:4]] <= req_data;
+            4'h3: host_ip[req_addr[5:4]] <= req_data;
+            default: ;
+          endcase
+        24'h0002??:
+          if (req_addr[5]) host_port[req_addr[4:0]] <= req_data[15:0];
+          else local_port[req_addr[4:0]] <= req_data[15:0];
+        default: ;
+      endcase
+    end
+
+  // resend every setting after an engine reset
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      engine_ready_last <= '0;
+      for (int p = 0; p < PORTS; p++) dirty[p] <= '0;
+    end else begin
+      engine_ready_last <= engine_ready;
+      for (int p = 0; p < PORTS; p++) begin
+        if (engine_ready[p] && !engine_ready_last[p]) dirty[p] <= '1;
+        else if (cmd_valid[p] && cmd_ready[p] && !sup_valid[p]) dirty[p][cmd[p].code[2:0]] <= 1'b0;
+        if (write_now) begin
+          if (req_addr == 24'h000010) dirty[p][ITEM_COALESCE] <= 1'b1;
+          if (req_addr == 24'h000011) dirty[p][ITEM_RTO_MIN] <= 1'b1;
+          if (req_addr == 24'h000012) dirty[p][ITEM_RTO_MAX] <= 1'b1;
+          if (req_addr == 24'h000013) dirty[p][ITEM_HOLDOFF] <= 1'b1;
+          if (req_addr == 24'(32'h20 + p)) dirty[p][ITEM_ENABLE] <= 1'b1;
+        end
+      end
+    end
+
+  // engine command channels
+  always_comb
+    for (int p = 0; p < PORTS; p++) begin
+      sup_ready[p] = cmd_ready[p];
+      cmd_valid[p] = sup_valid[p] || (dirty[p] != '0);
+      cmd[p]       = sup_cmd[p];
+      if (!sup_valid[p]) begin
+        cmd[p].conn = 3'd0;
+        if (dirty[p][ITEM_ENABLE]) begin
+          cmd[p].code = CMD_ENABLE;
+          cmd[p].value = {24'h0, enable_mask[p]};
+        end else if (dirty[p][ITEM_COALESCE]) begin
+          cmd[p].code = CMD_COALESCE;
+          cmd[p].value = {16'h0, coalesce_us};
+        end else if (dirty[p][ITEM_RTO_MIN]) begin
+          cmd[p].code = CMD_RTO_MIN;
+          cmd[p].value = {16'h0, rto_min_us};
+        end else if (dirty[p][ITEM_RTO_MAX]) begin
+          cmd[p].code = CMD_RTO_MAX;
+          cmd[p].value = {16'h0, rto_max_us};
+        end else begin
+          cmd[p].code = CMD_HOLDOFF;
+          cmd[p].value = {16'h0, holdoff_us};
+        end
+      end
+    end
+
+  // statistics counters
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int i = 0; i < COUNTERS; i++) counter[i] <= '0;
+    end else begin
+      for (int i = 0; i < COUNTERS; i++)
+        if (cnt_pulse[i]) counter[i] <= counter[i] + 1'b1;
+    end
+
+endmodule

@@ -1,0 +1,3 @@
+`verilator_config
+// package constants that not every unit uses
+lint_off -rule UNUSEDPARAM -file "*/readout_pkg.sv"

@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+# Routed timing summary
+
+import argparse
+import json
+import re
+import sys
+
+
+def parse_log(path):
+    text = open(path).read()
+    if "Info: Program finished normally." not in text and "Program finished normally" not in text:
+        raise SystemExit(f"check_timing: {path} does not end normally")
+    # the last block of Fmax lines is the routed one
+    fmax = {}
+    for match in re.finditer(r"Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", text):
+        fmax[match.group(1)] = (float(match.group(2)), float(match.group(4)), match.group(3))
+    holds = re.findall(r"(\d+) Hold/min time violations", text)
+    hold_count = int(holds[-1]) if holds else 0
+    return fmax, hold_count
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("log")
+    parser.add_argument("report")
+    parser.add_argument("--require-pass", action="store_true")
+    args = parser.parse_args()
+
+    fmax, hold_count = parse_log(args.log)
+    with open(args.report) as handle:
+        report = json.load(handle)
+    if "fmax" not in report or "utilization" not in report:
+        raise SystemExit("check_timing: report lacks fmax or utilization")
+    if not fmax:
+        raise SystemExit("check_timing: no clock found in the log")
+
+    print(f"{'clock':48s} {'Fmax MHz':>9s} {'target':>7s}  result")
+    failed = 0
+    for clock, (achieved, target, result) in sorted(fmax.items()):
+        print(f"{clock:48s} {achieved:9.2f} {target:7.2f}  {result}")
+        failed += result != "PASS"
+    print(f"hold violations: {hold_count}")
+    usage = report["utilization"]
+    for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "EHXPLLL", "MULT18X18D", "TRELLIS_IO"):
+        if cell in usage:
+            print(f"{cell:16s} {usage[cell]['used']:7d} of {usage[cell]['available']:7d}")
+    if args.require_pass and (failed or hold_count):
+        raise SystemExit(f"check_timing: {failed} clocks fail, {hold_count} hold violations")
+
+
+if __name__ == "__main__":
+    main()
