@@ -337,7 +337,7 @@ Silence and outages
 
 The outage supervisor watches every port. A port is silent when data is outstanding on any of its connections and no frame has arrived for ``silence_us`` (200 µs). While silent, the supervisor sends an ARP request for the host's address every ``probe_us`` (100 µs), because a host answers ARP at once, whereas it rate-limits its answers to out-of-window TCP segments. A frame that arrives ends the silence.
 
-Silence alone is not an outage, because 200 µs is less than a round trip under load. An outage is declared when the probes have stayed unanswered for ``outage_us`` (1 ms). The engine saves ``cwnd`` and ``ssthresh`` of a connection at every acknowledgment it accepts. A timeout during an outage retransmits without changing ``cwnd`` or ``ssthresh``. A timeout during silence before the outage is declared is handled as congestion. When an outage is declared, every connection of the port takes back its saved ``cwnd`` and ``ssthresh``. The first frame after an outage restarts the retransmission of every connection of the port from ``snd_una`` at once, with that window.
+Silence alone is not an outage, because 200 µs is less than a round trip under load. An outage is declared when the probes have stayed unanswered for ``outage_us`` (1 ms). The engine saves ``cwnd`` and ``ssthresh`` of a connection at every acknowledgment it accepts. A timeout during an outage restarts its timer and sends nothing, without changing ``cwnd`` or ``ssthresh``, because the probes alone find the return. Retransmitting into the dark link instead left a burst in flight at the return, whose duplicates set off fast retransmits that cut every window of the port, and the rings then overran the throttle point (``runs/model``). A timeout during silence before the outage is declared is handled as congestion. When an outage is declared, every connection of the port takes back its saved ``cwnd`` and ``ssthresh``. The first frame after an outage restarts the retransmission of every connection of the port from ``snd_una`` at once, with that window.
 
 Engine pipeline
 ~~~~~~~~~~~~~~~

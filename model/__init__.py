@@ -1,0 +1,1 @@
+# Readout board reference model

@@ -1,0 +1,111 @@
+# Top-level test cases
+
+import json
+import os
+import sys
+
+from .frontend import BAD_KINDS, LaneSource
+from .router import CONNS, DEFAULT_TABLE, route
+
+LANES = 8
+PORTS = 4
+PPM_CLOCKS = ["rx_clk%d" % p for p in range(PORTS)] + ["dclk_l", "dclk_r", "clk25"]
+CASE_KEYS = {"seed", "lanes", "bad_fragments", "disabled_streams", "testbench", "description"}
+TESTBENCH_KEYS = {"drop_segments", "bad_fcs", "ppm", "ack_delay_us", "run_us"}
+
+
+def load_case(path):
+    with open(path) as handle:
+        case = json.load(handle)
+    unknown = set(case) - CASE_KEYS
+    if unknown:
+        raise ValueError("unknown case keys: %s" % ", ".join(sorted(unknown)))
+    testbench = case.get("testbench", {})
+    unknown = set(testbench) - TESTBENCH_KEYS
+    if unknown:
+        raise ValueError("unknown testbench keys: %s" % ", ".join(sorted(unknown)))
+    for entry in case.get("bad_fragments", []):
+        if entry["kind"] not in BAD_KINDS:
+            raise ValueError("bad fragment kind must be one of %s" % ", ".join(BAD_KINDS))
+    for name in testbench.get("ppm", {}):
+        if name not in PPM_CLOCKS:
+            raise ValueError("unknown clock %r in ppm" % name)
+    return case
+
+
+def lane_specs(case):
+    lanes = case.get("lanes", {})
+    specs = lanes if isinstance(lanes, list) else [lanes] * LANES
+    if len(specs) != LANES:
+        raise ValueError("lanes must give one entry per lane or one for all")
+    result = []
+    for n, spec in enumerate(specs):
+        bad = [b for b in case.get("bad_fragments", []) if b["lane"] == n]
+        result.append(dict(count=spec.get("fragments", 1), length=tuple(spec.get("length", (56, 1024))),
+                           idles=tuple(spec.get("idles", (2, 2))), bad=bad))
+    return result
+
+
+def lane_sources(case):
+    return [LaneSource(n, case.get("seed", 1), **spec) for n, spec in enumerate(lane_specs(case))]
+
+
+def stream_table(case):
+    table = list(DEFAULT_TABLE)
+    for stream in case.get("disabled_streams", []):
+        table[stream] = (False, table[stream][1])
+    return table
+
+
+def expected_streams(case):
+    return route(lane_sources(case), stream_table(case))
+
+
+def tb_args(case):
+    testbench = case.get("testbench", {})
+    lines = ["+seed=%d" % case.get("seed", 1)]
+    lines.append("+run_us=%d" % testbench.get("run_us", 2000))
+    lines.append("+ack_delay_us=%d" % testbench.get("ack_delay_us", 40000))
+    for drop in testbench.get("drop_segments", []):
+        lines.append("+drop_seg=%d:%d" % (drop["conn"], drop["k"]))
+    for bad in testbench.get("bad_fcs", []):
+        lines.append("+bad_fcs=%d:%d" % (bad["port"], bad["k"]))
+    for name, ppm in sorted(testbench.get("ppm", {}).items()):
+        lines.append("+ppm_%s=%d" % (name, ppm))
+    return lines
+
+
+def write_case(case, outdir):
+    os.makedirs(outdir, exist_ok=True)
+
+    # write lane stimulus
+    for n, source in enumerate(lane_sources(case)):
+        with open(os.path.join(outdir, "lane%d.txt" % n), "w") as handle:
+            for line in source.lines():
+                handle.write(line + "\n")
+        print("lane %d: %d fragments" % (n, source.count), flush=True)
+
+    # write expected streams
+    streams = expected_streams(case)
+    for c in range(CONNS):
+        with open(os.path.join(outdir, "expect%d.bin" % c), "wb") as handle:
+            handle.write(streams[c])
+    fed = sum(1 for c in range(CONNS) if streams[c])
+    print("expected streams: %d connections fed, %d bytes" % (fed, sum(map(len, streams.values()))))
+
+    with open(os.path.join(outdir, "tb_args.txt"), "w") as handle:
+        handle.write("\n".join(tb_args(case)) + "\n")
+    print("plusargs written")
+
+
+def main(argv=None):
+    argv = sys.argv[1:] if argv is None else argv
+    if len(argv) != 2:
+        print("usage: python3 -m model.case CASE OUTDIR", file=sys.stderr)
+        return 2
+    write_case(load_case(argv[0]), argv[1])
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
