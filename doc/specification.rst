@@ -339,6 +339,39 @@ The outage supervisor watches every port. A port is silent when data is outstand
 
 Silence alone is not an outage, because 200 µs is less than a round trip under load. An outage is declared when the probes have stayed unanswered for ``outage_us`` (1 ms). The engine saves ``cwnd`` and ``ssthresh`` of a connection at every acknowledgment it accepts. A timeout during an outage restarts its timer and sends nothing, without changing ``cwnd`` or ``ssthresh``, because the probes alone find the return. Retransmitting into the dark link instead left a burst in flight at the return, whose duplicates set off fast retransmits that cut every window of the port, and the rings then overran the throttle point (``runs/model``). A timeout during silence before the outage is declared is handled as congestion. When an outage is declared, every connection of the port takes back its saved ``cwnd`` and ``ssthresh``. The first frame after an outage restarts the retransmission of every connection of the port from ``snd_una`` at once, with that window.
 
+Settled details
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Rule
+   * - RST acceptance
+     - in ESTABLISHED a RST is accepted only when its sequence number equals IRS+1, because the board's window is zero. In SYN_SENT a RST that acknowledges ISS+1 is accepted
+   * - segments for a CLOSED or HOLDOFF connection
+     - ignored
+   * - resume header
+     - sent as soon as the connection is ESTABLISHED, without coalescing
+   * - bytes in flight
+     - ``snd_nxt`` - ``snd_una`` for the usable window, the duplicate test and the halving, ``snd_max`` - ``snd_una`` for keeping the retransmit timer running
+   * - host window
+     - the SYN-ACK window is taken unscaled, later windows are scaled
+   * - persist probe
+     - a timeout with a zero host window sets ``snd_nxt`` back to ``snd_una`` and sends one byte there, which counts in ``snd_max``, and ``cwnd`` is kept
+   * - RTT samples
+     - taken from data segments only. Each opening starts again with the initial RTO, ``cwnd`` of ten MSS and ``ssthresh`` of 131,072
+   * - ``bytes_acked``
+     - cleared by a timeout and by a fast retransmit, kept by an outage restore
+   * - CMD_RETURN
+     - clears the duplicate count as it restarts from ``snd_una``
+   * - sync update
+     - acts only on a CLOSED connection waiting for it. For any other connection it is taken as a tail update
+   * - CMD_ENABLE
+     - ``value[7:0]`` is the mask of the port's connections. A connection whose bit is cleared is closed with a RST (sequence number ``snd_nxt``) and stays CLOSED until its bit is set again
+   * - microsecond settings
+     - converted to ticks of 1.024 µs, rounded up (200 µs is 196 ticks)
+
 Engine pipeline
 ~~~~~~~~~~~~~~~
 
