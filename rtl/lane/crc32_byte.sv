@@ -1,0 +1,16 @@
+// CRC-32 byte step
+
+module crc32_byte (
+  input  logic [31:0] crc_in,
+  input  logic [7:0]  data,
+  output logic [31:0] crc_out
+);
+
+  // shift eight bits, reflected polynomial 0xEDB88320
+  always_comb begin
+    crc_out = crc_in ^ {24'd0, data};
+    for (int i = 0; i < 8; i++)
+      crc_out = (crc_out >> 1) ^ (crc_out[0] ? 32'hEDB88320 : 32'h0);
+  end
+
+endmodule

@@ -1,0 +1,2 @@
+ctx.addClock("dclk", 133)
+ctx.addClock("clk125", 167)

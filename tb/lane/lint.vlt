@@ -1,0 +1,3 @@
+`verilator_config
+// cell models used only in simulation
+lint_off -file "*sim_lib/*"

@@ -1,0 +1,73 @@
+# Link receiver out-of-context runs
+
+The run places and routes `cable_core`, which holds one cable's four `lane_rx`, four `lane_fifo`, the `cable_monitor` and the clock-crossing cells. The ECLKSYNCB, CLKDIVF and IDDRX2F cells of `cable_rx` are left out, because nextpnr accepts an IDDRX2F only when its `D` input comes straight from a top-level pin, which an out-of-context run does not have. The dclk domain (link receivers and lane FIFO write sides) is constrained at 133 MHz and the clk125 domain (lane FIFO read sides and the monitor) at 167 MHz, both set in `clocks.py`.
+
+You run it from the repository root:
+
+```
+runs/ooc_lane/run.sh
+```
+
+The script runs yosys (`read_slang`, `synth_ecp5`) and then `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --pre-pack runs/ooc_lane/clocks.py`. Its outputs go to `build/lane/ooc/`. It exits non-zero unless both clocks are reported as passing.
+
+## Results
+
+| Figure | One cable (`cable_core`) | Eight lanes (two cables) | Estimate for eight lanes |
+|---|---|---|---|
+| LUT4, logic | 2,213 | 4,426 | |
+| LUT4, carry (301 CCU2C) | 602 | 1,204 | |
+| LUT4, total | 2,815 | 5,630 | 7,200 |
+| Flip-flops | 2,231 | 4,462 | |
+| EBR (DP16KD) | 8 | 16 | 16 |
+| Multipliers | 0 | 0 | 0 |
+
+| Clock | Target | Fmax | Result |
+|---|---|---|---|
+| dclk | 133 MHz | 148.72 MHz | pass |
+| clk125 | 167 MHz | 154.32 MHz | fail |
+
+The run takes 72 s on one core. Lines from `build/lane/ooc/pnr.log`:
+
+```
+Info:     Total LUT4s:      2815/83640     3%
+Info:      Total DFFs:      2231/83640     2%
+Info: 	              DP16KD:       8/    208     3%
+Info: Max frequency for clock   'dclk': 148.72 MHz (PASS at 133.01 MHz)
+ERROR: Max frequency for clock 'clk125': 154.32 MHz (FAIL at 167.00 MHz)
+```
+
+The units alone, as yosys maps them (LUT4 counts exclude carry cells):
+
+| Unit | LUT4 | CCU2C | Flip-flops | EBR |
+|---|---|---|---|---|
+| `lane_rx` | 447 | 24 | 259 | 0 |
+| `lane_fifo` | 117 | 45 | 269 | 2 |
+| `cable_monitor` | 82 | 13 | 36 | 0 |
+
+## clk125 misses its target
+
+The failing path runs from the lane FIFO's block RAM to the fabric register that holds `rd_data`:
+
+```
+Info:   clk-to-q  5.05  5.05 Source g_lane[3].u_fifo.mem.0.1.DOB2
+Info:    routing  1.43  6.48 Net g_lane[3].u_fifo.ram_q[56] (71,46) -> (71,52)
+Info:      setup  0.00  6.48 Source g_lane[3].u_fifo.rd_data_TRELLIS_FF_Q_56.M
+```
+
+The RAM is written behaviourally with two read registers, but yosys 0.69 maps it to DP16KD with `REGMODE_B = "NOREG"` and leaves the second register in the fabric. Its ECP5 block-RAM library (`lattice/brams_16kd.txt`) has no option for the output register, so no behavioural description reaches it. The unregistered EBR read alone takes 5.05 ns of the 5.99 ns period.
+
+To show what the output register would give, the netlist of the final run was edited with `setparam -set REGMODE_A "OUTREG" -set REGMODE_B "OUTREG" t:DP16KD` and routed again (in `build/lane/exp/`). That netlist has three cycles of read latency, so it is not a working design and only measures the fabric paths. The edge between `frag_ready` and the EBR clock enable then limited clk125 to 157 MHz, so `frag_ready` is now a register.
+
+| Run | dclk | clk125 | Limiting clk125 path |
+|---|---|---|---|
+| first run | 145.92 MHz | 156.18 MHz | EBR read to `rd_data` |
+| level difference registered | 144.59 MHz | 160.15 MHz | EBR read to `rd_data` |
+| EBR output register forced on (experiment) | 148.06 MHz | 157.11 MHz | `frag_ready` to EBR clock enable |
+| `frag_ready` registered (final) | 148.72 MHz | 154.32 MHz | EBR read to `rd_data` |
+| final, EBR output register forced on (experiment) | 148.06 MHz | 193.24 MHz | `frag_ready` update from `rd_frag_end` |
+
+The clk125 target can only be met with the EBR output register switched on. That needs either a structural PDPW16KD with `REGMODE_B = "OUTREG"` inside `lane_fifo`, or an output-register option in the yosys memory library. At the working frequency of 125 MHz the present path has 1.5 ns of slack.
+
+## Not covered
+
+The edge-clock path from the forwarded-clock pin through ECLKSYNCB and CLKDIVF to the IDDRX2F cells is not placed here. It needs the pinned top level. nextpnr reports the routed delays of the crossings between dclk and clk125 (1.3 to 1.5 ns here) but does not check them against a bound, and the Gray-code skew bounds of the specification are not checked by this run.
