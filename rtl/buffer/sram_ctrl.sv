@@ -1,0 +1,303 @@
+// SRAM controller
+
+module sram_ctrl
+  import readout_pkg::*;
+#(
+  parameter int CLEAR_WORDS = 524288,
+  parameter int MIN_BURST   = 8
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  sram_wr_t         wr,
+  output logic             wr_done,
+
+  input  logic [3:0]       rd_valid,
+  output logic [3:0]       rd_ready,
+  input  sram_rd_t [3:0]   rd,
+
+  output logic             ret_valid,
+  output logic [1:0]       ret_port,
+  output logic [63:0]      ret_data,
+  output logic [7:0]       ret_perr,
+
+  output logic             init_done,
+
+  output logic             sram_a_clk,
+  output logic [18:0]      sram_a_addr,
+  inout  wire  [35:0]      sram_a_dq,
+  output logic             sram_a_ce_n,
+  output logic             sram_a_we_n,
+  output logic [3:0]       sram_a_bw_n,
+
+  output logic             sram_b_clk,
+  output logic [18:0]      sram_b_addr,
+  inout  wire  [35:0]      sram_b_dq,
+  output logic             sram_b_ce_n,
+  output logic             sram_b_we_n,
+  output logic [3:0]       sram_b_bw_n
+);
+
+  localparam int FIFO_BITS  = 4;
+  localparam int FIFO_DEPTH = 1 << FIFO_BITS;
+  localparam int BURST_BITS = $clog2(MIN_BURST + 1);
+
+  // Read data is visible after the sixth edge behind the command register,
+  // and write data leaves on the second.
+  localparam int READ_DELAY = 6;
+  localparam int DONE_DELAY = 2;
+
+  // Report init_done only after the SRAM has taken the last clear word,
+  // which it samples a little more than one cycle after the launch.
+  localparam int CLEAR_DELAY = DONE_DELAY + 2;
+
+  // write queue
+  sram_wr_t             fifo_mem [FIFO_DEPTH];
+  logic [FIFO_BITS-1:0] fifo_wr_ptr, fifo_rd_ptr;
+  logic [FIFO_BITS:0]   fifo_count;
+  sram_wr_t             fifo_head;
+  logic                 fifo_push, fifo_pop;
+
+  assign wr_ready  = init_done && (fifo_count != (FIFO_BITS + 1)'(FIFO_DEPTH));
+  assign fifo_push = wr_valid && wr_ready;
+  assign fifo_head = fifo_mem[fifo_rd_ptr];
+
+  always_ff @(posedge clk)
+    if (fifo_push) fifo_mem[fifo_wr_ptr] <= wr;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fifo_wr_ptr <= '0;
+      fifo_rd_ptr <= '0;
+      fifo_count  <= '0;
+    end else begin
+      if (fifo_push) fifo_wr_ptr <= fifo_wr_ptr + 1'b1;
+      if (fifo_pop)  fifo_rd_ptr <= fifo_rd_ptr + 1'b1;
+      fifo_count <= fifo_count + {{FIFO_BITS{1'b0}}, fifo_push} - {{FIFO_BITS{1'b0}}, fifo_pop};
+    end
+
+  // read requests, one held and one waiting
+  logic        next_valid, cur_valid;
+  logic [1:0]  next_port, cur_port;
+  sram_rd_t    next_req;
+  logic [18:0] cur_addr;
+  logic [8:0]  cur_left;
+  logic [1:0]  rr_last;
+  logic [1:0]  grant;
+  logic        grant_any;
+  logic        issue_read, cur_finish;
+
+  // pick the next stager after the last one served
+  always_comb begin
+    grant     = '0;
+    grant_any = 1'b0;
+    for (int i = 4; i >= 1; i--) begin
+      if (rd_valid[2'(rr_last + 2'(i))]) begin
+        grant     = 2'(rr_last + 2'(i));
+        grant_any = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    rd_ready = '0;
+    if (init_done && !next_valid && grant_any) rd_ready[grant] = 1'b1;
+  end
+
+  assign cur_finish = issue_read && (cur_left == 9'd1);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      next_valid <= 1'b0;
+      next_port  <= '0;
+      next_req   <= '0;
+      rr_last    <= 2'd3;
+      cur_valid  <= 1'b0;
+      cur_port   <= '0;
+      cur_addr   <= '0;
+      cur_left   <= '0;
+    end else begin
+      // take a request into the waiting slot
+      if (|rd_ready) begin
+        next_valid <= 1'b1;
+        next_port  <= grant;
+        next_req   <= rd[grant];
+        rr_last    <= grant;
+      end
+
+      // step the held request, wrapping inside the ring
+      if (issue_read) begin
+        cur_addr[13:0] <= cur_addr[13:0] + 14'd1;
+        cur_left       <= cur_left - 9'd1;
+      end
+
+      // move the waiting request up
+      if (next_valid && (!cur_valid || cur_finish)) begin
+        cur_valid  <= 1'b1;
+        cur_port   <= next_port;
+        cur_addr   <= next_req.addr;
+        cur_left   <= (next_req.words == 9'd0) ? 9'd1 : next_req.words;
+        next_valid <= 1'b0;
+      end else if (cur_finish) begin
+        cur_valid <= 1'b0;
+      end
+    end
+
+  // power-up clear
+  logic        clearing;
+  logic [19:0] clear_count;
+
+  // direction scheduler
+  logic                  dir_read;
+  logic [BURST_BITS-1:0] burst;
+  logic                  wr_have, rd_have, issue_write, turn;
+
+  assign wr_have = clearing || (fifo_count != '0);
+  assign rd_have = cur_valid;
+
+  always_comb begin
+    issue_write = 1'b0;
+    issue_read  = 1'b0;
+    turn        = 1'b0;
+    if (!dir_read) begin
+      if (wr_have && !(rd_have && burst >= BURST_BITS'(MIN_BURST))) issue_write = 1'b1;
+      else if (rd_have)                                               turn = 1'b1;
+    end else begin
+      if (rd_have && !(wr_have && burst >= BURST_BITS'(MIN_BURST))) issue_read = 1'b1;
+      else if (wr_have)                                               turn = 1'b1;
+    end
+  end
+
+  assign fifo_pop = issue_write && !clearing;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      dir_read <= 1'b0;
+      burst    <= '0;
+    end else if (turn) begin
+      dir_read <= !dir_read;
+      burst    <= '0;
+    end else if ((issue_write || issue_read) && burst != BURST_BITS'(MIN_BURST)) begin
+      burst <= burst + 1'b1;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      clearing    <= 1'b1;
+      clear_count <= '0;
+    end else if (clearing) begin
+      clear_count <= clear_count + 1'b1;
+      if (clear_count == 20'(CLEAR_WORDS - 1)) clearing <= 1'b0;
+    end
+
+  // command register with parity per byte
+  logic        cmd_valid, cmd_write;
+  logic [18:0] cmd_addr;
+  logic [7:0]  cmd_be;
+  logic [71:0] cmd_wdata;
+  logic        cmd_last, cmd_clear_end;
+  logic [1:0]  cmd_port;
+  logic [63:0] write_data;
+
+  assign write_data = clearing ? 64'd0 : fifo_head.data;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cmd_valid     <= 1'b0;
+      cmd_write     <= 1'b0;
+      cmd_last      <= 1'b0;
+      cmd_clear_end <= 1'b0;
+      cmd_port      <= '0;
+    end else begin
+      cmd_valid     <= issue_write || issue_read;
+      cmd_write     <= issue_write;
+      cmd_last      <= fifo_pop && fifo_head.last;
+      cmd_clear_end <= clearing && clear_count == 20'(CLEAR_WORDS - 1);
+      cmd_port      <= cur_port;
+    end
+
+  always_ff @(posedge clk) begin
+    cmd_addr <= issue_read ? cur_addr : (clearing ? clear_count[18:0] : fifo_head.addr);
+    cmd_be   <= clearing ? 8'hff : fifo_head.be;
+    for (int k = 0; k < 8; k++) begin
+      cmd_wdata[9*k +: 8] <= write_data[8*k +: 8];
+      cmd_wdata[9*k + 8]  <= byte_parity(write_data[8*k +: 8]);
+    end
+  end
+
+  // pins
+  logic [71:0] pin_rdata;
+
+  sram_io u_io (
+    .clk        (clk),
+    .rst        (rst),
+    .cmd_valid  (cmd_valid),
+    .cmd_write  (cmd_write),
+    .cmd_addr   (cmd_addr),
+    .cmd_be     (cmd_be),
+    .cmd_wdata  (cmd_wdata),
+    .pin_rdata  (pin_rdata),
+    .sram_a_clk (sram_a_clk),
+    .sram_a_addr(sram_a_addr),
+    .sram_a_dq  (sram_a_dq),
+    .sram_a_ce_n(sram_a_ce_n),
+    .sram_a_we_n(sram_a_we_n),
+    .sram_a_bw_n(sram_a_bw_n),
+    .sram_b_clk (sram_b_clk),
+    .sram_b_addr(sram_b_addr),
+    .sram_b_dq  (sram_b_dq),
+    .sram_b_ce_n(sram_b_ce_n),
+    .sram_b_we_n(sram_b_we_n),
+    .sram_b_bw_n(sram_b_bw_n)
+  );
+
+  // align write completions with the data launch
+  logic [DONE_DELAY-1:0]  last_pipe;
+  logic [CLEAR_DELAY-1:0] clear_pipe;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      last_pipe  <= '0;
+      clear_pipe <= '0;
+      wr_done    <= 1'b0;
+      init_done  <= 1'b0;
+    end else begin
+      last_pipe  <= {last_pipe[DONE_DELAY-2:0], cmd_last};
+      clear_pipe <= {clear_pipe[CLEAR_DELAY-2:0], cmd_clear_end};
+      wr_done    <= last_pipe[DONE_DELAY-1];
+      if (clear_pipe[CLEAR_DELAY-1]) init_done <= 1'b1;
+    end
+
+  // align read tags with the captured data
+  logic [READ_DELAY-1:0] read_pipe;
+  logic [1:0]            port_pipe [READ_DELAY];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      read_pipe <= '0;
+      for (int i = 0; i < READ_DELAY; i++) port_pipe[i] <= '0;
+    end else begin
+      read_pipe    <= {read_pipe[READ_DELAY-2:0], cmd_valid && !cmd_write};
+      port_pipe[0] <= cmd_port;
+      for (int i = 1; i < READ_DELAY; i++) port_pipe[i] <= port_pipe[i-1];
+    end
+
+  // return words with parity checked per byte
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ret_valid <= 1'b0;
+      ret_port  <= '0;
+    end else begin
+      ret_valid <= read_pipe[READ_DELAY-1];
+      ret_port  <= port_pipe[READ_DELAY-1];
+    end
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 8; k++) begin
+      ret_data[8*k +: 8] <= pin_rdata[9*k +: 8];
+      ret_perr[k]        <= ^pin_rdata[9*k +: 9];
+    end
+
+endmodule
