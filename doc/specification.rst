@@ -230,6 +230,8 @@ Fragment router
 
 The router serves the eight lane FIFOs round robin, one whole record at a time. It reads the record's first word, looks the stream up, and then writes the record's words to SRAM shifted to the byte lane of the connection's tail, with byte enables on the first and last word. A record that crosses the end of its ring wraps to the ring's first word. The router writes an anchor for every 1 KiB boundary the record covers, and posts the record's new tail to a small in-order queue. When the controller reports the record's last word written, the router pops the queue, updates ``tail`` and sends a tail update with the absolute tail to the connection's engine.
 
+The free-space check uses the router's write tail, which already counts records written but not yet reported, so it is stricter than the published tail. A cable has fed a connection recently when it wrote a record to it within the last 1.0 to 1.25 ms (the fed window is kept in ticks of 0.25 ms). While a port's engine is not ready, its update channel is withdrawn and a pending update is dropped, because the sync that follows the engine's return carries the absolute tail.
+
 Una updates from the engines carry the low 32 bits of the stream offset. The router extends them to 64 bits from its tail, because una never lags tail by 2^17 or more.
 
 SRAM controller
@@ -434,9 +436,9 @@ Each clock domain has its own reset, asserted asynchronously and released synchr
      - drops the frame being received. The reset is asserted and released synchronously to rx_clk, so a commit is never cut in half
    * - dclk_l, dclk_r
      - cable monitor
-     - clears the write side of the cable's four lane FIFOs, rewinds each write pointer to its committed fragments and restarts alignment. The committed count and the read side are kept, so the router drains whole records and the other cable and every connection carry on
+     - clears the write side of the cable's four lane FIFOs, rewinds each write pointer to its committed fragments and restarts alignment. The committed count and the read side are kept, so the router drains whole records and the other cable and every connection carry on. The commit state of a lane FIFO is cleared only by the clk125 reset
 
-A cable monitor resets its cable when the forwarded clock stops for 1 µs or when a lane loses lock. It first stops the edge clock through ECLKSYNCB, then asserts the reset while no dclk edge can arrive, and keeps it asserted until the clock has run again for 10 µs. The commit count and write pointer therefore never take an asynchronous reset during a dclk edge.
+A cable monitor resets its cable when the forwarded clock stops for 1 µs. A lane that loses lock searches for commas again on its own, without a reset. It first stops the edge clock through ECLKSYNCB, then asserts the reset while no dclk edge can arrive, and keeps it asserted until the clock has run again for 10 µs. The commit count and write pointer therefore never take an asynchronous reset during a dclk edge.
 
 Clock crossings
 ---------------
@@ -454,6 +456,16 @@ Clock crossings
      - lane FIFO committed count (10 bits)
      - Gray code, two flops
      - skew between bits below 8 ns
+   * - dclk_l/r
+     - clk125
+     - lane FIFO filled-word pointer (10 bits), which steps by one word towards the commit point, for the fill level
+     - Gray code, two flops
+     - skew between bits below 8 ns
+   * - dclk_l/r
+     - clk125
+     - lane error events for the counters
+     - toggle, two flops
+     - none
    * - clk125
      - dclk_l/r
      - lane FIFO read pointer (10 bits)

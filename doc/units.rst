@@ -97,9 +97,9 @@ Fragment router (``frag_router``, clk125)
    * - Port
      - Dir
      - Meaning
-   * - lane FIFO read ports x8
+   * - ``lane_frag_ready[8]``, ``lane_rd_req[8]``, ``lane_rd_valid[8]``, ``lane_rd_data[8][63:0]``, ``lane_rd_frag_end[8]``
      - both
-     - as above
+     - lane FIFO read ports, as above
    * - ``lane_level[8][9:0]``
      - in
      - FIFO levels for the throttle
@@ -129,7 +129,7 @@ Fragment router (``frag_router``, clk125)
      - anchor lookup from the stagers
    * - ``anc_valid[4]``, ``anc_offset[16:0]``, ``anc_tail[63:0]``, ``anc_una[63:0]``
      - out
-     - lookup answer, anchor and the 64-bit tail and una of the connection
+     - lookup answer, a one-cycle pulse on the asking port's ``anc_valid`` with the shared anchor and the 64-bit tail and una of the connection. ``anc_conn`` is the absolute connection number, and ``anc_gnt`` takes the request like a ready
    * - ``throttle[2]``
      - out
      - throttle of the left and right cable
