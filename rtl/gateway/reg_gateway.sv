@@ -210,8 +210,8 @@ module reg_gateway
         TABLE_WAIT2: state <= ANSWER;
         ANSWER: begin
           gw_rsp_valid[channel] <= 1'b1;
-          gw_rsp[channel] <= {req_ctl[7:1] | {!addr_ok || (!req_read && !addr_writable), 6'h0},
-                              req_ctl[0], req_addr, req_read ? read_data : req_data};
+          gw_rsp[channel] <= {!addr_ok || (!req_read && !addr_writable), req_ctl[6:0],
+                              req_addr, req_read ? read_data : req_data};
           if (!req_read && addr_writable && req_addr[23:8] == 16'h0010) begin
             st_we    <= 1'b1;
             st_wdata <= req_data[8:0];
