@@ -12,7 +12,8 @@ export TMPDIR := /tmp
 .PHONY: ci lint model-test unit-test tb synth pnr pack pinout-check model release ooc seeds clean
 
 # CI: everything short
-ci: pinout-check lint model-test unit-test tb synth pack
+ci:
+	python3 scripts/run_checks.py --ci
 
 pinout-check:
 	python3 scripts/pinout.py --check
@@ -28,6 +29,7 @@ unit-test:
 	bash tb/buffer/run.sh
 	bash tb/net/run.sh
 	bash tb/engine/run.sh
+	bash tb/gateway/run.sh
 
 tb:
 	bash tb/top/run.sh $(CASE)

@@ -119,10 +119,11 @@ def main():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--top", default="rtl/top/readout_top.sv")
     parser.add_argument("--makefile", default="Makefile")
+    parser.add_argument("--clocking", default="rtl/top/clock_reset.sv")
     parser.add_argument("--lpf", nargs="*", default=sorted(glob.glob("constraints/*.lpf")))
     args = parser.parse_args()
 
-    for path in [args.spec, args.interface, args.top, args.makefile] + args.lpf:
+    for path in [args.spec, args.interface, args.top, args.makefile, args.clocking] + args.lpf:
         if not os.path.exists(path):
             sys.exit(f"check_constraints: {path} not found")
     if not args.lpf:
@@ -182,6 +183,43 @@ def main():
         errors.append(f"{port}: constrained but not a port of the top level")
     print(f"  {len(ports)} ports, {len(set(locate) & set(ports))} placed")
     groups.append(("ports", len(errors)))
+
+    # PLL settings against the clock table, outputs in phase with the input
+    print("pll")
+    pll_text = open(args.clocking).read()
+    pll_match = re.search(r"EHXPLLL\s*#\((.*?)\)\s*\w+\s*\(", pll_text, re.S)
+    if not pll_match:
+        errors.append(f"{args.clocking}: no EHXPLLL instance")
+    else:
+        settings = dict(re.findall(r"\.(\w+)\(\s*\"?([\w.]+)\"?\s*\)", pll_match.group(1)))
+        try:
+            divide = {name: int(settings[name]) for name in
+                      ("CLKI_DIV", "CLKFB_DIV", "CLKOP_DIV", "CLKOS_DIV", "CLKOP_CPHASE", "CLKOS_CPHASE")}
+        except (KeyError, ValueError) as problem:
+            errors.append(f"{args.clocking}: PLL setting missing or not a number: {problem}")
+            divide = None
+        if divide:
+            rates = {row[0]: row[2] for row in clocks}
+            reference = float(re.match(r"([\d.]+)", rates.get("clk25", "0")).group(1))
+            clkop = reference * divide["CLKFB_DIV"] / divide["CLKI_DIV"]
+            vco = clkop * divide["CLKOP_DIV"]
+            clkos = vco / divide["CLKOS_DIV"]
+            for name, value in (("clk125", clkop), ("clk62", clkos)):
+                wanted = re.match(r"([\d.]+) MHz", rates.get(name, ""))
+                if not wanted or abs(float(wanted.group(1)) - value) > 1e-6:
+                    errors.append(f"PLL gives {name} at {value:g} MHz, specified {rates.get(name)}")
+                else:
+                    print(f"  {name:16s} {value:g} MHz")
+            if not 400 <= vco <= 800:
+                errors.append(f"PLL VCO at {vco:g} MHz is outside 400 to 800 MHz")
+            for output in ("CLKOP", "CLKOS"):
+                if divide[f"{output}_CPHASE"] != divide[f"{output}_DIV"] - 1:
+                    errors.append(f"PLL {output} coarse phase {divide[output + '_CPHASE']} is not zero phase")
+                if settings.get(f"{output}_FPHASE", "0") != "0":
+                    errors.append(f"PLL {output} fine phase is not zero")
+            if settings.get("FEEDBK_PATH") != "CLKOP":
+                errors.append("PLL feedback is not taken from CLKOP")
+    groups.append(("pll", len(errors)))
 
     # device, constraint files and options of every place-and-route command
     print("flow")

@@ -8,15 +8,18 @@ import time
 
 CI_CHECKS = [
     ("pinout", "make pinout-check"),
+    ("constraints", "python3 scripts/check_constraints.py"),
     ("lint", "make lint"),
     ("model tests", "make model-test"),
     ("lane unit tests", "bash tb/lane/run.sh"),
     ("buffer unit tests", "bash tb/buffer/run.sh"),
     ("network unit tests", "bash tb/net/run.sh"),
     ("engine unit tests", "bash tb/engine/run.sh"),
+    ("gateway unit tests", "bash tb/gateway/run.sh"),
     ("top-level smoke test", "make tb CASE=tests/cases/smoke.json"),
     ("synthesis", "make synth"),
     ("place, route and pack", "make pack"),
+    ("planted faults", "python3 scripts/faults.py run"),
 ]
 
 
