@@ -25,7 +25,7 @@ sim_flags="--binary --timing -fno-life -Wno-fatal -Wno-lint -Wno-style --timesca
 # lint the RTL
 echo "lint"
 if verilator --lint-only -Wall --timing --timescale 1ns/1ps tb/lane/lint.vlt $rtl \
-     tb/sim_lib/ecp5_prims.sv tb/sim_lib/dp16kd.sv --top-module cable_rx > "$build/lint.log" 2>&1; then
+     tb/sim_lib/ecp5_prims.sv tb/sim_lib/dp16kd.sv tb/sim_lib/pdpw16kd.sv --top-module cable_rx > "$build/lint.log" 2>&1; then
   pass "verilator -Wall lint of cable_rx"
 else
   cat "$build/lint.log"
@@ -41,7 +41,7 @@ verilator $sim_flags --Mdir "$build/decoder" -o tb_decoder tb/lane/tb_lane_pkg.s
 
 echo "build cable testbench"
 verilator $sim_flags --Mdir "$build/cable" -o tb_cable tb/lane/tb_lane_pkg.sv $rtl \
-  tb/sim_lib/ecp5_prims.sv tb/sim_lib/dp16kd.sv tb/lane/tb_cable.sv \
+  tb/sim_lib/ecp5_prims.sv tb/sim_lib/dp16kd.sv tb/sim_lib/pdpw16kd.sv tb/lane/tb_cable.sv \
   --top-module tb_cable > "$build/cable_build.log" 2>&1 \
   || { cat "$build/cable_build.log"; fail "cable testbench build"; }
 
