@@ -1,0 +1,64 @@
+// Sender engine types
+
+package engine_pkg;
+
+  typedef enum logic [1:0] {
+    CLOSED      = 2'd0,
+    SYN_SENT    = 2'd1,
+    ESTABLISHED = 2'd2,
+    HOLDOFF     = 2'd3
+  } conn_state_t;
+
+  typedef enum logic [1:0] {
+    EV_RX      = 2'd0,
+    EV_UPD     = 2'd1,
+    EV_CMD     = 2'd2,
+    EV_SERVICE = 2'd3
+  } event_kind_t;
+
+  localparam logic [16:0] WINDOW_LIMIT = 17'h1FFFF;
+  localparam logic [10:0] MSS_LOCAL    = 11'd1460;
+  localparam logic [10:0] MSS_DEFAULT  = 11'd536;
+  localparam logic [10:0] MSS_FLOOR    = 11'd16;
+  localparam logic [16:0] HEADER_BYTES = 17'd16;
+
+  // ceil(1000 us / 1.024 us)
+  localparam logic [11:0] RTO_INITIAL  = 12'd977;
+
+  // Offsets are stream offsets, and the four 17-bit positions count bytes
+  // above una_off, so that every comparison among them is unsigned.
+  typedef struct packed {
+    conn_state_t state;
+    logic        synced;
+    logic        hdr_acked;
+    logic        timer_on;
+    logic        syn_retry;
+    logic        rtt_on;
+    logic [1:0]  rtt_phase;
+    logic [1:0]  dup_acks;
+    logic [31:0] una_off;
+    logic [31:0] una_seq;
+    logic [31:0] rcv_nxt;
+    logic [16:0] flight;
+    logic [16:0] sent;
+    logic [16:0] backlog;
+    logic [16:0] timed;
+    logic [16:0] cwnd;
+    logic [16:0] ssthresh;
+    logic [16:0] bytes_acked;
+    logic [16:0] saved_cwnd;
+    logic [16:0] saved_ssthresh;
+    logic [16:0] wnd;
+    logic [3:0]  wscale;
+    logic [10:0] mss;
+    logic [12:0] timer_start;
+    logic [11:0] rto;
+    logic [11:0] srtt;
+    logic [11:0] rttvar;
+    logic [11:0] rtt_time;
+    logic [6:0]  coal_start;
+  } row_t;
+
+  localparam int ROW_BITS = $bits(row_t);
+
+endpackage
