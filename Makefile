@@ -4,6 +4,7 @@ BUILD    ?= build
 SEED     ?= 1
 CASE     ?= tests/cases/smoke.json
 ECP5_BB  := /usr/local/share/yosys/ecp5/cells_bb.v
+SIM_LIB  := tb/sim_lib/ecp5_prims.sv tb/sim_lib/dp16kd.sv tb/sim_lib/pdpw16kd.sv
 RTL      := $(shell cat rtl/files.f)
 DEVICE   := --85k --package CABGA554 --speed 7
 LPF      := constraints/pins.lpf constraints/timing.lpf
@@ -19,7 +20,7 @@ pinout-check:
 	python3 scripts/pinout.py --check
 
 lint:
-	verilator --lint-only -Wall --timing rtl/lint.vlt $(RTL) --top-module readout_top
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps rtl/lint.vlt $(RTL) $(SIM_LIB) --top-module readout_top
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -38,7 +39,7 @@ tb:
 # because a new checkout gives every file a new date.
 $(BUILD)/synth/inputs.sha: FORCE
 	mkdir -p $(BUILD)/synth
-	cat rtl/files.f $(RTL) | sha256sum > $@.new
+	cat rtl/files.f $(RTL) tb/sim_lib/dp16kd.sv | sha256sum > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(BUILD)/pnr-$(SEED)/inputs.sha: $(BUILD)/synth/readout.json FORCE
@@ -50,7 +51,8 @@ FORCE:
 
 # whole-design synthesis
 $(BUILD)/synth/readout.json: $(BUILD)/synth/inputs.sha
-	yosys -l $(BUILD)/synth/yosys.log -p "read_slang $(ECP5_BB) $(RTL) --top readout_top; \
+	yosys -l $(BUILD)/synth/yosys.log -p "read_slang $(ECP5_BB) tb/sim_lib/dp16kd.sv $(RTL) \
+	  --top readout_top --blackboxed-module DP16KD; \
 	  synth_ecp5 -top readout_top -json $@; stat -width" > /dev/null
 	python3 scripts/check_synth.py $(BUILD)/synth/yosys.log
 

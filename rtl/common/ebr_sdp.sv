@@ -98,7 +98,11 @@ module ebr_sdp #(
     assign rd_data = rd_wide[WIDTH-1:0];
 
     for (genvar index = 0; index < CELLS; index++) begin : g_cell
-      logic [17:0] data_in, data_out;
+      logic [17:0] data_in;
+      // narrow cells use the low bits only
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [17:0] data_out;
+      /* verilator lint_on UNUSEDSIGNAL */
       // port A only writes
       /* verilator lint_off UNUSEDSIGNAL */
       logic [17:0] port_a_out;

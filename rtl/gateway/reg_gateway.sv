@@ -100,7 +100,10 @@ module reg_gateway
   logic [1:0]  channel, next_channel;
   logic        found;
   logic [63:0] request;
+  // bit 7 of a request is replaced by the error flag
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]  req_ctl;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [23:0] req_addr;
   logic [31:0] req_data;
   logic        req_read;

@@ -63,39 +63,60 @@ module readout_top
   );
 
   // cables
-  logic        frag_ready [LANES];
-  logic        lane_rd_req [LANES];
-  logic        lane_rd_valid [LANES];
-  logic [63:0] lane_rd_data [LANES];
-  logic        lane_rd_frag_end [LANES];
-  logic [9:0]  lane_level [LANES];
-  logic [1:0]  cable_up;
-  logic [LANES-1:0] lane_locked;
-  logic [LANES-1:0] cnt_crc, cnt_len, cnt_code, cnt_overflow;
-  logic [1:0]  cnt_realign;
-  logic [1:0]  throttle;
+  logic [LANES-1:0]       frag_ready, lane_rd_req, lane_rd_valid, lane_rd_frag_end;
+  logic [LANES-1:0][63:0] lane_rd_data;
+  logic [LANES-1:0][9:0]  lane_level;
+  logic [1:0]             cable_up;
+  logic [LANES-1:0]       lane_locked;
+  logic [LANES-1:0]       cnt_crc, cnt_len, cnt_code, cnt_overflow;
+  logic [1:0]             cnt_realign;
+  logic [1:0]             throttle;
 
   for (genvar side = 0; side < 2; side++) begin : g_cable
+    logic        cable_frag_ready [4];
+    logic        cable_rd_req [4];
+    logic        cable_rd_valid [4];
+    logic [63:0] cable_rd_data [4];
+    logic        cable_rd_frag_end [4];
+    logic [9:0]  cable_level [4];
+    logic        cable_locked [4];
+    logic        cable_crc [4], cable_len [4], cable_code [4], cable_overflow [4];
+
     cable_rx u_cable (
       .fclk(side == 0 ? fclk_l : fclk_r),
       .lane_pins(side == 0 ? lane_l : lane_r),
       .clk125(clk125),
       .rst125(rst125),
-      .frag_ready(frag_ready[4*side +: 4]),
-      .rd_req(lane_rd_req[4*side +: 4]),
-      .rd_valid(lane_rd_valid[4*side +: 4]),
-      .rd_data(lane_rd_data[4*side +: 4]),
-      .rd_frag_end(lane_rd_frag_end[4*side +: 4]),
-      .level(lane_level[4*side +: 4]),
+      .frag_ready(cable_frag_ready),
+      .rd_req(cable_rd_req),
+      .rd_valid(cable_rd_valid),
+      .rd_data(cable_rd_data),
+      .rd_frag_end(cable_rd_frag_end),
+      .level(cable_level),
       .cable_up(cable_up[side]),
-      .locked(lane_locked[4*side +: 4]),
-      .cnt_crc(cnt_crc[4*side +: 4]),
-      .cnt_len(cnt_len[4*side +: 4]),
-      .cnt_code(cnt_code[4*side +: 4]),
-      .cnt_overflow(cnt_overflow[4*side +: 4]),
+      .locked(cable_locked),
+      .cnt_crc(cable_crc),
+      .cnt_len(cable_len),
+      .cnt_code(cable_code),
+      .cnt_overflow(cable_overflow),
       .cnt_realign(cnt_realign[side]),
       .dclk()
     );
+
+    // lane k of this cable is lane 4 x side + k
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign frag_ready[4*side+lane]       = cable_frag_ready[lane];
+      assign cable_rd_req[lane]            = lane_rd_req[4*side+lane];
+      assign lane_rd_valid[4*side+lane]    = cable_rd_valid[lane];
+      assign lane_rd_data[4*side+lane]     = cable_rd_data[lane];
+      assign cable_rd_frag_end[lane]       = lane_rd_frag_end[4*side+lane];
+      assign lane_level[4*side+lane]       = cable_level[lane];
+      assign lane_locked[4*side+lane]      = cable_locked[lane];
+      assign cnt_crc[4*side+lane]          = cable_crc[lane];
+      assign cnt_len[4*side+lane]          = cable_len[lane];
+      assign cnt_code[4*side+lane]         = cable_code[lane];
+      assign cnt_overflow[4*side+lane]     = cable_overflow[lane];
+    end
   end
 
   assign throttle_l = throttle[0];
@@ -105,7 +126,7 @@ module readout_top
   logic        wr_valid, wr_ready, wr_done, init_done;
   sram_wr_t    wr_word;
   logic [PORTS-1:0] rd_valid, rd_ready;
-  sram_rd_t    rd_request [PORTS];
+  sram_rd_t [PORTS-1:0] rd_request;
   logic        ret_valid;
   logic [1:0]  ret_port;
   logic [63:0] ret_data;
@@ -146,11 +167,11 @@ module readout_top
   logic [8:0]        st_wdata, st_rdata;
   logic [PORTS-1:0]  engine_ready_125, outstanding_125;
   logic [PORTS-1:0]  upd_valid, upd_ready, una_valid, una_ready;
-  ring_upd_t         upd [PORTS];
-  una_upd_t          una [PORTS];
+  ring_upd_t [PORTS-1:0]  upd;
+  una_upd_t [PORTS-1:0]   una;
   logic [PORTS-1:0]  anc_req, anc_gnt, anc_valid;
-  logic [4:0]        anc_conn [PORTS];
-  logic [6:0]        anc_block [PORTS];
+  logic [PORTS-1:0][4:0] anc_conn;
+  logic [PORTS-1:0][6:0] anc_block;
   logic [16:0]       anc_offset;
   logic [63:0]       anc_tail, anc_una;
   logic              cnt_disabled, cnt_seq_gap;
@@ -158,11 +179,11 @@ module readout_top
   frag_router u_router (
     .clk(clk125),
     .rst(rst125),
-    .frag_ready(frag_ready),
-    .rd_req(lane_rd_req),
-    .rd_valid(lane_rd_valid),
-    .rd_data(lane_rd_data),
-    .rd_frag_end(lane_rd_frag_end),
+    .lane_frag_ready(frag_ready),
+    .lane_rd_req(lane_rd_req),
+    .lane_rd_valid(lane_rd_valid),
+    .lane_rd_data(lane_rd_data),
+    .lane_rd_frag_end(lane_rd_frag_end),
     .lane_level(lane_level),
     .st_we(st_we),
     .st_addr(st_addr),
@@ -282,19 +303,32 @@ module readout_top
   assign phy_reset_n = !(rst125 || phy_rst);
 
   // outage supervisor
+  logic frame_seen_list [PORTS], outstanding_list [PORTS], probe_list [PORTS];
+  logic sup_valid_list [PORTS], sup_ready_list [PORTS];
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_sup
+    assign frame_seen_list[port]  = frame_seen[port];
+    assign outstanding_list[port] = outstanding_125[port];
+    assign probe_req[port]        = probe_list[port];
+    assign sup_valid[port]        = sup_valid_list[port];
+    assign sup_ready_list[port]   = sup_ready[port];
+
+    // count declared outages
+    assign cnt_outage[port] = sup_valid[port] && sup_ready[port] && sup_cmd[port].code == CMD_OUTAGE;
+  end
+
   outage_supervisor u_supervisor (
-    .clk(clk125),
+    .clk125(clk125),
     .rst(rst125),
-    .frame_seen(frame_seen),
-    .outstanding(outstanding_125),
+    .frame_seen(frame_seen_list),
+    .outstanding(outstanding_list),
     .silence_us(silence_us),
     .probe_us(probe_us),
     .outage_us(outage_us),
-    .probe_req(probe_req),
-    .cmd_valid(sup_valid),
-    .cmd_ready(sup_ready),
-    .cmd(sup_cmd),
-    .cnt_outage(cnt_outage)
+    .probe_req(probe_list),
+    .cmd_valid(sup_valid_list),
+    .cmd_ready(sup_ready_list),
+    .cmd(sup_cmd)
   );
 
   // one engine, stager, MAC and parser per port
@@ -310,7 +344,10 @@ module readout_top
     logic              una_valid_62, una_ready_62;
     una_upd_t          una_62;
     logic              outstanding_62;
+    // connections open, kept for debug visibility only
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [3:0]        open_count;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic              stage_valid, stage_ready, stage_last;
     logic [7:0]        stage_data;
     logic              reply_valid, reply_ready, reply_last;
@@ -385,7 +422,7 @@ module readout_top
     );
 
     seg_stager #(.PORT(port)) u_stager (
-      .clk(clk125),
+      .clk125(clk125),
       .rst(rst125),
       .desc_valid(desc_valid_125),
       .desc_ready(desc_ready_125),
@@ -418,7 +455,7 @@ module readout_top
     );
 
     rgmii_mac u_mac (
-      .clk(clk125),
+      .clk125(clk125),
       .rst(rst125),
       .txc(rgmii_txc[port]),
       .tx_ctl(rgmii_tx_ctl[port]),
@@ -442,12 +479,12 @@ module readout_top
       .cnt_tx_frames(cnt_tx_frames[port]),
       .cnt_rx_frames(cnt_rx_frames[port]),
       .cnt_fcs_errors(cnt_fcs[port]),
-      .cnt_length_errors(cnt_length[port]),
+      .cnt_len_errors(cnt_length[port]),
       .cnt_overflows(cnt_rx_overflow[port])
     );
 
-    rx_parser #(.PORT(port)) u_parser (
-      .clk(clk125),
+    rx_parser u_parser (
+      .clk125(clk125),
       .rst(rst125),
       .rx_valid(frame_valid),
       .rx_ready(frame_ready),
