@@ -1,0 +1,36 @@
+// Network helpers
+
+package net_pkg;
+
+  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
+
+  // Reflected CRC-32, one byte, LSB first
+  function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] value;
+    value = crc;
+    for (int i = 0; i < 8; i++)
+      value = (value[0] ^ data[i]) ? (value >> 1) ^ 32'hEDB88320 : value >> 1;
+    return value;
+  endfunction
+
+  // Fold a wide ones-complement sum to 16 bits
+  function automatic logic [15:0] csum_fold(input logic [25:0] sum);
+    logic [16:0] partial;
+    partial = {1'b0, sum[15:0]} + {7'd0, sum[25:16]};
+    partial = {1'b0, partial[15:0]} + {16'd0, partial[16]};
+    return partial[15:0];
+  endfunction
+
+  // Gray code up to 16 bits
+  function automatic logic [15:0] to_gray(input logic [15:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [15:0] from_gray(input logic [15:0] value);
+    logic [15:0] result;
+    result[15] = value[15];
+    for (int i = 14; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+endpackage

@@ -1,0 +1,600 @@
+// Receive parser
+
+module rx_parser
+  import readout_pkg::*;
+  import net_pkg::*;
+#(
+  parameter logic [15:0] GATEWAY_PORT = 16'd7000
+) (
+  input  logic        clk125,
+  input  logic        rst,
+
+  input  logic        rx_valid,
+  output logic        rx_ready,
+  input  logic [7:0]  rx_data,
+  input  logic        rx_last,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  port_cfg_t   cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0] local_port [CONNS_PER_PORT],
+  input  logic [15:0] host_port [CONNS_PER_PORT],
+
+  output logic        seg_valid,
+  input  logic        seg_ready,
+  output rx_seg_t     seg,
+
+  output logic        reply_valid,
+  input  logic        reply_ready,
+  output logic [7:0]  reply_data,
+  output logic        reply_last,
+
+  input  logic        probe_req,
+
+  output logic [47:0] host_mac,
+  output logic        host_mac_valid,
+
+  output logic        gw_req_valid,
+  input  logic        gw_req_ready,
+  output logic [63:0] gw_req,
+  input  logic        gw_rsp_valid,
+  input  logic [63:0] gw_rsp,
+
+  output logic        frame_seen
+);
+
+  localparam int HEADER_BYTES = 54;
+  localparam int ARP_BYTES    = 42;
+
+  typedef enum logic [3:0] {
+    P_RECV, P_PROBE, P_SUM, P_CHECK, P_FOLD, P_JUDGE, P_DECIDE, P_SEG, P_ARP, P_STREAM,
+    P_GW_READ, P_GW_REQ, P_GW_RSP, P_GW_WRITE
+  } state_t;
+
+  state_t state;
+
+  // ---------------------------------------------------------------
+  // Frame buffer, kept for echo and gateway replies
+  // ---------------------------------------------------------------
+
+  // Receive writes and reply reads never overlap, so yosys is told to leave
+  // out its read-during-write bypass, which would sit after the EBR.
+  (* no_rw_check *) logic [7:0] buffer [2048];
+  logic        buf_we;
+  logic [10:0] buf_waddr, buf_raddr;
+  logic [7:0]  buf_wdata, buf_q0, buf_q1;
+
+  always_ff @(posedge clk125) begin
+    if (buf_we) buffer[buf_waddr] <= buf_wdata;
+    buf_q0 <= buffer[buf_raddr];
+    buf_q1 <= buf_q0;
+  end
+
+  // ---------------------------------------------------------------
+  // Receive and capture
+  // ---------------------------------------------------------------
+
+  logic [7:0]  header [HEADER_BYTES];
+  logic        probe_pending;
+  logic [10:0] index;
+  logic        in_ip_header, in_l4, in_icmp, in_options;
+  logic        between_frames;
+  logic [23:0] ip_sum, l4_sum, icmp_sum;
+  logic [15:0] ip_end, ip_last;
+  logic        take;
+
+  logic accepting;
+  assign rx_ready = accepting;
+  assign take     = rx_valid && rx_ready;
+
+  // header fields
+  logic [47:0] eth_dst, eth_src;
+  logic [15:0] ether_type;
+  logic [7:0]  ip_version_ihl, ip_protocol;
+  logic [15:0] ip_length;
+  logic [13:0] ip_fragment;
+  logic [31:0] ip_src, ip_dst;
+  logic [15:0] src_port, dst_port, udp_checksum;
+  logic [31:0] tcp_seq, tcp_ack;
+  logic [3:0]  tcp_offset;
+  logic [3:0]  tcp_flags;
+  logic [7:0]  icmp_type, icmp_code;
+  logic [15:0] tcp_window, icmp_checksum;
+  logic [15:0] arp_htype, arp_ptype, arp_oper;
+  logic [7:0]  arp_hlen, arp_plen;
+  logic [47:0] arp_sha;
+  logic [31:0] arp_spa, arp_tpa;
+
+  assign eth_dst        = {header[0], header[1], header[2], header[3], header[4], header[5]};
+  assign eth_src        = {header[6], header[7], header[8], header[9], header[10], header[11]};
+  assign ether_type     = {header[12], header[13]};
+  assign ip_version_ihl = header[14];
+  assign ip_length      = {header[16], header[17]};
+  assign ip_fragment    = {header[20][5:0], header[21]};
+  assign ip_protocol    = header[23];
+  assign ip_src         = {header[26], header[27], header[28], header[29]};
+  assign ip_dst         = {header[30], header[31], header[32], header[33]};
+  assign src_port       = {header[34], header[35]};
+  assign dst_port       = {header[36], header[37]};
+  assign udp_checksum   = {header[40], header[41]};
+  assign tcp_seq        = {header[38], header[39], header[40], header[41]};
+  assign tcp_ack        = {header[42], header[43], header[44], header[45]};
+  assign tcp_offset     = header[46][7:4];
+  assign tcp_flags      = {header[47][4], header[47][2:0]};
+  assign tcp_window     = {header[48], header[49]};
+  assign icmp_type      = header[34];
+  assign icmp_code      = header[35];
+  assign icmp_checksum  = {header[36], header[37]};
+  assign arp_htype      = {header[14], header[15]};
+  assign arp_ptype      = {header[16], header[17]};
+  assign arp_hlen       = header[18];
+  assign arp_plen       = header[19];
+  assign arp_oper       = {header[20], header[21]};
+  assign arp_sha        = {header[22], header[23], header[24], header[25], header[26], header[27]};
+  assign arp_spa        = {header[28], header[29], header[30], header[31]};
+  assign arp_tpa        = {header[38], header[39], header[40], header[41]};
+
+  // TCP options
+  typedef enum logic [1:0] {OPT_KIND, OPT_LENGTH, OPT_DATA, OPT_END} option_state_t;
+
+  option_state_t option_state;
+  logic [7:0]    option_kind, option_left, option_first;
+  logic [15:0]   option_last;
+  logic          mss_valid, ws_valid;
+  logic [15:0]   mss;
+  logic [3:0]    ws;
+
+  logic [15:0] word_byte;
+  assign word_byte = index[0] ? {8'h00, rx_data} : {rx_data, 8'h00};
+
+  // Shift the header in rather than decode the index for every byte. The MAC
+  // passes no frame shorter than 60 bytes, so all 54 are always present.
+  logic [8*HEADER_BYTES-1:0] header_shift;
+
+  always_ff @(posedge clk125)
+    if (take && index < 11'(HEADER_BYTES)) header_shift <= {header_shift[8*HEADER_BYTES-9:0], rx_data};
+
+  for (genvar k = 0; k < HEADER_BYTES; k++) begin : g_header
+    assign header[k] = header_shift[8*(HEADER_BYTES-1-k) +: 8];
+  end
+
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) begin
+      index          <= '0;
+      in_ip_header   <= 1'b0;
+      in_l4          <= 1'b0;
+      in_icmp        <= 1'b0;
+      in_options     <= 1'b0;
+      between_frames <= 1'b1;
+      ip_sum       <= '0;
+      l4_sum       <= '0;
+      icmp_sum     <= '0;
+      ip_end       <= '0;
+      ip_last      <= '0;
+      option_state <= OPT_KIND;
+      option_kind  <= '0;
+      option_left  <= '0;
+      option_first <= '0;
+      option_last  <= '0;
+      mss_valid    <= 1'b0;
+      ws_valid     <= 1'b0;
+      mss          <= '0;
+      ws           <= '0;
+    end else if (take) begin
+      index          <= rx_last ? 11'd0 : index + 1'b1;
+      between_frames <= rx_last;
+
+      // start a new frame
+      if (index == 11'd0) begin
+        ip_sum       <= '0;
+        l4_sum       <= '0;
+        icmp_sum     <= '0;
+        option_state <= OPT_KIND;
+        mss_valid    <= 1'b0;
+        ws_valid     <= 1'b0;
+      end
+
+      // sum IP header, pseudo-header with payload, and ICMP message
+      if (in_ip_header) ip_sum <= ip_sum + 24'(word_byte);
+      if (in_l4)        l4_sum <= l4_sum + 24'(word_byte);
+      if (in_icmp)      icmp_sum <= icmp_sum + 24'(word_byte);
+
+      // judge the next byte's place ahead of it
+      in_ip_header <= !rx_last && index >= 11'd13 && index < 11'd33;
+      in_l4        <= !rx_last && index >= 11'd25 && 16'(index) < ip_last;
+      in_icmp      <= !rx_last && index >= 11'd33 && 16'(index) < ip_last;
+      in_options   <= !rx_last && index >= 11'd53 && 16'(index) < option_last;
+      if (index == 11'd17) begin
+        ip_end  <= {header_shift[7:0], rx_data} + 16'd14;
+        ip_last <= {header_shift[7:0], rx_data} + 16'd13;
+      end
+      if (index == 11'd46) option_last <= 16'd33 + {10'd0, rx_data[7:4], 2'b00};
+
+      // walk the TCP options
+      if (in_options)
+        case (option_state)
+          OPT_KIND:
+            if (rx_data == 8'd0) option_state <= OPT_END;
+            else if (rx_data != 8'd1) begin
+              option_kind  <= rx_data;
+              option_state <= OPT_LENGTH;
+            end
+          OPT_LENGTH: begin
+            option_left  <= rx_data - 8'd2;
+            option_first <= '0;
+            option_state <= (rx_data <= 8'd2) ? OPT_KIND : OPT_DATA;
+          end
+          OPT_DATA: begin
+            option_left  <= option_left - 1'b1;
+            option_first <= option_first + 1'b1;
+            if (option_kind == 8'd2 && option_first == 8'd0) mss[15:8] <= rx_data;
+            if (option_kind == 8'd2 && option_first == 8'd1) begin
+              mss[7:0]  <= rx_data;
+              mss_valid <= 1'b1;
+            end
+            if (option_kind == 8'd3 && option_first == 8'd0) begin
+              ws       <= (rx_data > 8'd14) ? 4'd14 : rx_data[3:0];
+              ws_valid <= 1'b1;
+            end
+            if (option_left == 8'd1) option_state <= OPT_KIND;
+          end
+          default: ;
+        endcase
+    end
+
+  // ---------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------
+
+  logic [10:0] frame_bytes;
+  logic [15:0] ip_fold, l4_fold, icmp_fold;
+  logic        dst_ok, is_arp, is_ipv4, ip_ok;
+  logic        arp_request_for_us, arp_from_host;
+  logic [2:0]  conn_match;
+  logic [CONNS_PER_PORT-1:0] port_hits;
+  logic        conn_found;
+  logic [10:0] tcp_payload;
+  logic [15:0] l4_length;
+  logic [25:0] l4_base, l4_total;
+  logic [16:0] echo_partial;
+  logic [15:0] echo_checksum;
+
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) begin
+      frame_bytes        <= '0;
+      ip_fold            <= '0;
+      l4_fold            <= '0;
+      icmp_fold          <= '0;
+      dst_ok             <= 1'b0;
+      is_arp             <= 1'b0;
+      is_ipv4            <= 1'b0;
+      ip_ok              <= 1'b0;
+      arp_request_for_us <= 1'b0;
+      arp_from_host      <= 1'b0;
+      conn_match         <= '0;
+      port_hits          <= '0;
+      conn_found         <= 1'b0;
+      tcp_payload        <= '0;
+      l4_length          <= '0;
+      l4_base            <= '0;
+      l4_total           <= '0;
+      echo_partial       <= '0;
+      echo_checksum      <= '0;
+    end else begin
+      if (take && rx_last) frame_bytes <= index + 1'b1;
+      if (state == P_FOLD) l4_fold <= csum_fold(l4_total);
+
+      // fold sums and compare addresses
+      if (state == P_SUM) begin
+        l4_length    <= ip_length - 16'd20;
+        l4_base      <= {2'b00, l4_sum} + 26'(ip_protocol);
+        echo_partial <= {1'b0, ~icmp_checksum} + 17'h0F7FF;
+        ip_fold   <= csum_fold({2'b00, ip_sum});
+        icmp_fold <= csum_fold({2'b00, icmp_sum});
+        dst_ok    <= eth_dst == cfg.board_mac || eth_dst == 48'hFFFF_FFFF_FFFF;
+        is_arp    <= ether_type == 16'h0806 && frame_bytes >= 11'(ARP_BYTES) &&
+                     arp_htype == 16'd1 && arp_ptype == 16'h0800 &&
+                     arp_hlen == 8'd6 && arp_plen == 8'd4;
+        is_ipv4   <= ether_type == 16'h0800 && ip_version_ihl == 8'h45 &&
+                     ip_dst == cfg.board_ip && ip_fragment == 14'd0 &&
+                     ip_length >= 16'd20 && 16'(frame_bytes) >= ip_end;
+        for (int c = 0; c < CONNS_PER_PORT; c++)
+          port_hits[c] <= local_port[c] == dst_port && host_port[c] == src_port;
+      end
+
+      // judge each protocol
+      if (state == P_CHECK) begin
+        l4_total      <= l4_base + 26'(l4_length);
+        conn_found    <= port_hits != '0;
+        for (int c = CONNS_PER_PORT - 1; c >= 0; c--)
+          if (port_hits[c]) conn_match <= 3'(c);
+        echo_checksum <= ~(echo_partial[15:0] + 16'(echo_partial[16]));
+        ip_ok   <= is_ipv4 && ip_fold == 16'hFFFF;
+        arp_request_for_us <= is_arp && arp_oper == 16'd1 && arp_tpa == cfg.board_ip;
+        arp_from_host      <= is_arp && (arp_oper == 16'd1 || arp_oper == 16'd2) &&
+                              arp_spa == cfg.host_ip;
+        tcp_payload <= 11'(l4_length) - {5'd0, tcp_offset, 2'b00};
+      end
+    end
+
+  logic tcp_accept, udp_accept, icmp_accept;
+  logic tcp_match, udp_match, icmp_match;
+  assign tcp_match   = dst_ok && ip_ok && ip_protocol == 8'd6 && ip_src == cfg.host_ip &&
+                       conn_found && l4_fold == 16'hFFFF && tcp_offset >= 4'd5 &&
+                       l4_length >= 16'({tcp_offset, 2'b00});
+  assign udp_match   = dst_ok && ip_ok && ip_protocol == 8'd17 && dst_port == GATEWAY_PORT &&
+                       (udp_checksum == 16'd0 || l4_fold == 16'hFFFF) && l4_length >= 16'd8;
+  assign icmp_match  = dst_ok && ip_ok && ip_protocol == 8'd1 && icmp_type == 8'd8 &&
+                       icmp_code == 8'd0 && icmp_fold == 16'hFFFF;
+
+  // ---------------------------------------------------------------
+  // Control
+  // ---------------------------------------------------------------
+
+  logic [335:0] arp_shift;
+  logic [5:0]   arp_left;
+  logic [10:0]  stream_index, stream_end;
+  logic         stream_issue, stream_udp;
+  logic [7:0]   command_count, command_index;
+  logic [3:0]   gw_step;
+  logic [63:0]  gw_word;
+
+  localparam int OUT_BITS = 3;
+  logic [OUT_BITS:0] out_count;
+  logic [1:0]        in_flight;
+  logic              valid_q0, valid_q1, last_q0, last_q1, override_q1;
+  logic [7:0]        override_byte_q1;
+  logic [63:0]       override_word_q0;
+  logic [7:0]        override_lanes_q0;
+  logic [2:0]        override_lane_q0;
+  logic              out_valid, out_last;
+  logic [7:0]        out_data;
+
+  assign in_flight    = 2'(valid_q0) + 2'(valid_q1);
+  assign stream_issue = state == P_STREAM && stream_index != stream_end &&
+                        (4'(out_count) + 4'(in_flight) < 4'((1 << OUT_BITS) - 1));
+
+  // Reply byte overrides are arranged in eight-byte words, so the select is
+  // split over the two stages of the buffer read.
+  logic [7:0]  override_bytes [64];
+  logic [63:0] override_mask;
+  logic [63:0] override_words [8];
+
+  always_comb begin
+    for (int k = 0; k < 64; k++) override_bytes[k] = 8'h00;
+    override_mask = '0;
+    for (int k = 0; k < 6; k++) begin
+      override_bytes[k]     = eth_src[8*(5-k) +: 8];
+      override_bytes[6 + k] = cfg.board_mac[8*(5-k) +: 8];
+    end
+    for (int k = 0; k < 4; k++) begin
+      override_bytes[26 + k] = ip_dst[8*(3-k) +: 8];
+      override_bytes[30 + k] = ip_src[8*(3-k) +: 8];
+    end
+    override_mask[33:0] = 34'h3_FC00_0FFF;
+    if (stream_udp) begin
+      override_bytes[34] = dst_port[15:8];
+      override_bytes[35] = dst_port[7:0];
+      override_bytes[36] = src_port[15:8];
+      override_bytes[37] = src_port[7:0];
+      override_mask[41:34] = 8'hCF;
+    end else begin
+      override_bytes[36] = echo_checksum[15:8];
+      override_bytes[37] = echo_checksum[7:0];
+      override_mask[37:34] = 4'b1101;
+    end
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_override_word
+    for (genvar j = 0; j < 8; j++) begin : g_byte
+      assign override_words[g][8*j +: 8] = override_bytes[8*g + j];
+    end
+  end
+
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) begin
+      state            <= P_RECV;
+      accepting        <= 1'b0;
+      tcp_accept       <= 1'b0;
+      udp_accept       <= 1'b0;
+      icmp_accept      <= 1'b0;
+      seg_valid        <= 1'b0;
+      seg              <= '0;
+      frame_seen       <= 1'b0;
+      host_mac         <= '0;
+      host_mac_valid   <= 1'b0;
+      probe_pending    <= 1'b0;
+      arp_shift        <= '0;
+      arp_left         <= '0;
+      stream_index     <= '0;
+      stream_end       <= '0;
+      stream_udp       <= 1'b0;
+      command_count    <= '0;
+      command_index    <= '0;
+      gw_step          <= '0;
+      gw_word          <= '0;
+      gw_req_valid     <= 1'b0;
+      valid_q0         <= 1'b0;
+      valid_q1         <= 1'b0;
+      last_q0          <= 1'b0;
+      last_q1          <= 1'b0;
+      override_q1      <= 1'b0;
+      override_word_q0 <= '0;
+      override_lanes_q0 <= '0;
+      override_lane_q0 <= '0;
+      override_byte_q1 <= '0;
+    end else begin
+      frame_seen <= 1'b0;
+      if (probe_req) probe_pending <= 1'b1;
+
+      // pipeline of buffer reads for the reply stream
+      valid_q0         <= stream_issue;
+      last_q0          <= stream_issue && stream_index + 1'b1 == stream_end;
+      override_word_q0  <= override_words[stream_index[5:3]];
+      override_lanes_q0 <= (stream_index < 11'd64) ? override_mask[8*stream_index[5:3] +: 8] : 8'h00;
+      override_lane_q0  <= stream_index[2:0];
+      valid_q1         <= valid_q0;
+      last_q1          <= last_q0;
+      override_q1      <= override_lanes_q0[override_lane_q0];
+      override_byte_q1 <= override_word_q0[8*override_lane_q0 +: 8];
+      if (stream_issue) stream_index <= stream_index + 1'b1;
+
+      case (state)
+        P_RECV:
+          if (probe_pending && between_frames && !take) begin
+            accepting     <= 1'b0;
+            probe_pending <= 1'b0;
+            state         <= P_PROBE;
+          end else if (take && rx_last) begin
+            accepting <= 1'b0;
+            state     <= P_SUM;
+          end else begin
+            accepting <= 1'b1;
+          end
+
+        // ARP request for the host
+        P_PROBE: begin
+          arp_shift <= {48'hFFFF_FFFF_FFFF, cfg.board_mac, 16'h0806, 16'h0001, 16'h0800,
+                        8'd6, 8'd4, 16'd1, cfg.board_mac, cfg.board_ip, 48'd0, cfg.host_ip};
+          arp_left  <= 6'(ARP_BYTES);
+          state     <= P_ARP;
+        end
+
+        P_SUM:   state <= P_CHECK;
+        P_CHECK: state <= P_FOLD;
+        P_FOLD:  state <= P_JUDGE;
+        P_JUDGE: begin
+          tcp_accept  <= tcp_match;
+          udp_accept  <= udp_match;
+          icmp_accept <= icmp_match;
+          state       <= P_DECIDE;
+        end
+
+        // act on the frame
+        P_DECIDE: begin
+          frame_seen <= dst_ok;
+          if (dst_ok && arp_from_host) begin
+            host_mac       <= arp_sha;
+            host_mac_valid <= 1'b1;
+          end
+          stream_index  <= '0;
+          stream_end    <= 11'(ip_end);
+          command_count <= 8'((l4_length - 16'd8) >> 3);
+          command_index <= '0;
+          gw_step       <= '0;
+          state         <= P_RECV;
+          if (tcp_accept) begin
+            seg.conn        <= conn_match;
+            seg.fin         <= tcp_flags[0];
+            seg.syn         <= tcp_flags[1];
+            seg.rst         <= tcp_flags[2];
+            seg.ack_flag    <= tcp_flags[3];
+            seg.seq         <= tcp_seq;
+            seg.ack         <= tcp_ack;
+            seg.window      <= tcp_window;
+            seg.mss_valid   <= mss_valid;
+            seg.mss         <= mss;
+            seg.ws_valid    <= ws_valid;
+            seg.ws          <= ws;
+            seg.payload_len <= tcp_payload;
+            seg_valid       <= 1'b1;
+            state           <= P_SEG;
+          end else if (dst_ok && arp_request_for_us) begin
+            arp_shift <= {arp_sha, cfg.board_mac, 16'h0806, 16'h0001, 16'h0800, 8'd6, 8'd4,
+                          16'd2, cfg.board_mac, cfg.board_ip, arp_sha, arp_spa};
+            arp_left  <= 6'(ARP_BYTES);
+            state     <= P_ARP;
+          end else if (icmp_accept) begin
+            stream_udp <= 1'b0;
+            state      <= P_STREAM;
+          end else if (udp_accept) begin
+            stream_udp <= 1'b1;
+            state      <= (l4_length >= 16'd16) ? P_GW_READ : P_STREAM;
+          end
+        end
+
+        P_SEG:
+          if (seg_ready) begin
+            seg_valid <= 1'b0;
+            state     <= P_RECV;
+          end
+
+        P_ARP:
+          if (reply_ready) begin
+            arp_shift <= {arp_shift[327:0], 8'h00};
+            arp_left  <= arp_left - 1'b1;
+            if (arp_left == 6'd1) state <= P_RECV;
+          end
+
+        P_STREAM:
+          if (reply_valid && reply_ready && reply_last) state <= P_RECV;
+
+        // read one command, eight bytes from the buffer
+        P_GW_READ: begin
+          gw_step <= gw_step + 1'b1;
+          if (gw_step >= 4'd2) gw_word <= {gw_word[55:0], buf_q1};
+          if (gw_step == 4'd9) begin
+            gw_req_valid <= 1'b1;
+            state        <= P_GW_REQ;
+          end
+        end
+
+        P_GW_REQ:
+          if (gw_req_ready) begin
+            gw_req_valid <= 1'b0;
+            state        <= P_GW_RSP;
+          end
+
+        P_GW_RSP:
+          if (gw_rsp_valid) begin
+            gw_word <= gw_rsp;
+            gw_step <= '0;
+            state   <= P_GW_WRITE;
+          end
+
+        // write the answer over the command
+        P_GW_WRITE: begin
+          gw_word <= {gw_word[55:0], 8'h00};
+          gw_step <= gw_step + 1'b1;
+          if (gw_step == 4'd7) begin
+            gw_step       <= '0;
+            command_index <= command_index + 1'b1;
+            state         <= (command_index + 1'b1 == command_count) ? P_STREAM : P_GW_READ;
+          end
+        end
+
+        default: state <= P_RECV;
+      endcase
+    end
+
+  assign gw_req = gw_word;
+
+  // buffer ports
+  logic [10:0] command_base;
+  assign command_base = 11'd42 + {command_index, 3'b000};
+
+  always_comb begin
+    buf_we    = take;
+    buf_waddr = index;
+    buf_wdata = rx_data;
+    if (state == P_GW_WRITE) begin
+      buf_we    = 1'b1;
+      buf_waddr = command_base + 11'(gw_step[2:0]);
+      buf_wdata = gw_word[63:56];
+    end
+    buf_raddr = stream_index;
+    if (state == P_GW_READ) buf_raddr = command_base + 11'(gw_step[2:0]);
+  end
+
+  // reply output
+  net_fifo #(.WIDTH(9), .ADDR_BITS(OUT_BITS)) u_out (
+    .clk(clk125), .rst(rst),
+    .wr_valid(valid_q1), .wr_data({last_q1, override_q1 ? override_byte_q1 : buf_q1}),
+    .rd_valid(out_valid), .rd_ready(reply_ready && state == P_STREAM), .rd_data({out_last, out_data}),
+    .count(out_count));
+
+  assign reply_valid = (state == P_ARP) || (state == P_STREAM && out_valid);
+  assign reply_data  = (state == P_ARP) ? arp_shift[335:328] : out_data;
+  assign reply_last  = (state == P_ARP) ? arp_left == 6'd1 : out_last;
+
+endmodule

@@ -1,0 +1,741 @@
+// Segment stager
+
+module seg_stager
+  import readout_pkg::*;
+  import net_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic        clk125,
+  input  logic        rst,
+
+  input  logic        desc_valid,
+  output logic        desc_ready,
+  input  seg_desc_t   desc,
+
+  output logic        rd_valid,
+  input  logic        rd_ready,
+  output sram_rd_t    rd,
+
+  input  logic        ret_valid,
+  input  logic [1:0]  ret_port,
+  input  logic [63:0] ret_data,
+  input  logic [7:0]  ret_perr,
+
+  output logic        anc_req,
+  input  logic        anc_gnt,
+  output logic [4:0]  anc_conn,
+  output logic [6:0]  anc_block,
+  input  logic        anc_valid,
+  input  logic [16:0] anc_offset,
+  input  logic [63:0] anc_tail,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0] anc_una,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  port_cfg_t   cfg,
+  input  logic [15:0] local_port [CONNS_PER_PORT],
+  input  logic [15:0] host_port [CONNS_PER_PORT],
+
+  output logic        tx_valid,
+  input  logic        tx_ready,
+  output logic [7:0]  tx_data,
+  output logic        tx_last,
+
+  output logic        cnt_parity,
+  output logic [4:0]  parity_conn,
+  output logic [31:0] parity_seq
+);
+
+  localparam logic [1:0] PORT_ID = 2'(PORT);
+
+  typedef enum logic [4:0] {
+    F_IDLE, F_REQ, F_DATA, F_ANC_REQ, F_ANC_WAIT, F_RESUME, F_ANCHOR, F_BACK, F_WALK_STEP,
+    F_WALK_REQ, F_WALK_DATA, F_WALK_LEN, F_WALK_SUM, F_WALK_ADD, F_FINAL, F_HDR_R, F_HDR_F, F_DRAIN, F_PREP,
+    F_FOLD, F_DONE
+  } fetch_state_t;
+
+  fetch_state_t fetch_state;
+  logic         running;
+  seg_desc_t    d;
+  logic         fill_slot, send_slot;
+  logic [1:0]   slot_full;
+  logic         slot_set, slot_clear;
+  logic         retry, parity_seen;
+  logic [8:0]   words, last_word, word_count, words_left;
+  logic [7:0]   first_mask, last_mask;
+  logic         is_first, is_last;
+  logic         first_odd;
+  logic [2:0]   drain_count;
+
+  logic         ret_here;
+  assign ret_here = ret_valid && ret_port == PORT_ID;
+
+  // ---------------------------------------------------------------
+  // Staging slots
+  // ---------------------------------------------------------------
+
+  // The slot being filled is never the one being read, so yosys is told to
+  // leave out its read-during-write bypass, which would sit after the EBR.
+  (* no_rw_check *) logic [63:0] slot_mem [512];
+  logic        sink_valid;
+  logic [7:0]  sink_index;
+  logic [63:0] sink_data;
+  logic [7:0]  sink_mask;
+  logic [8:0]  read_addr;
+  logic [63:0] ram_q0, ram_q1;
+
+  // register the sink before the slot write and the sum
+  logic        sink_valid_q;
+  logic [7:0]  sink_index_q;
+  logic [63:0] sink_data_q;
+  logic [7:0]  sink_mask_q;
+
+  always_ff @(posedge clk125) begin
+    sink_index_q <= sink_index;
+    sink_data_q  <= sink_data;
+    sink_mask_q  <= sink_mask;
+  end
+
+  always_ff @(posedge clk125) begin
+    if (sink_valid_q) slot_mem[{fill_slot, sink_index_q}] <= sink_data_q;
+    ram_q0 <= slot_mem[read_addr];
+    ram_q1 <= ram_q0;
+  end
+
+  // ---------------------------------------------------------------
+  // Payload sum
+  // ---------------------------------------------------------------
+
+  logic [63:0] masked;
+  logic [16:0] pair_low, pair_high;
+  logic [17:0] word_sum;
+  logic        pair_valid, word_valid, sum_clear;
+  logic [25:0] payload_acc;
+
+  // Lane 2m is the high byte of each pair. A segment that starts on an odd
+  // lane is byte-swapped after the fold instead.
+  always_comb
+    for (int k = 0; k < 8; k++) masked[8*k +: 8] = sink_mask_q[k] ? sink_data_q[8*k +: 8] : 8'h00;
+
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) begin
+      pair_low    <= '0;
+      pair_high   <= '0;
+      word_sum    <= '0;
+      pair_valid  <= 1'b0;
+      word_valid  <= 1'b0;
+      payload_acc <= '0;
+      sink_valid_q <= 1'b0;
+    end else begin
+      sink_valid_q <= sink_valid;
+      pair_valid <= sink_valid_q;
+      pair_low   <= {1'b0, masked[7:0], masked[15:8]} + {1'b0, masked[23:16], masked[31:24]};
+      pair_high  <= {1'b0, masked[39:32], masked[47:40]} + {1'b0, masked[55:48], masked[63:56]};
+      word_valid <= pair_valid;
+      word_sum   <= {1'b0, pair_low} + {1'b0, pair_high};
+      if (sum_clear)       payload_acc <= '0;
+      else if (word_valid) payload_acc <= payload_acc + 26'(word_sum);
+    end
+
+  // ---------------------------------------------------------------
+  // Fetch
+  // ---------------------------------------------------------------
+
+  logic [63:0] tail, resume, first_record;
+  logic [31:0] tail_gap;
+  logic [16:0] anchor, walk_pos;
+  logic [23:0] delta;
+  logic [16:0] anchor_back, anchor_back_q;
+  logic        at_tail;
+  logic [63:0] walk_low, walk_high;
+  logic [15:0] walk_perr;
+  logic        walk_error;
+  logic [16:0] walk_step;
+  logic [23:0] delta_stepped;
+
+  always_ff @(posedge clk125) delta_stepped <= delta + 24'(walk_step);
+  logic [15:0] payload_sum;
+  logic [10:0] payload_len;
+  logic [31:0] cur_board_ip, cur_host_ip;
+  logic [15:0] cur_src_port, cur_dst_port;
+  logic [4:0]  settle_count;
+  logic [21:0] tcp_acc, ip_acc;
+  logic [15:0] tcp_csum, ip_csum;
+  logic        is_syn;
+  logic [7:0]  flags;
+  logic [15:0] tcp_len, total_len;
+
+  // slot descriptors
+  logic [31:0] slot_seq [2], slot_ack [2], slot_board_ip [2], slot_host_ip [2];
+  logic [15:0] slot_src_port [2], slot_dst_port [2], slot_ip_csum [2], slot_tcp_csum [2];
+  logic [15:0] slot_total [2];
+  logic [10:0] slot_len [2];
+  logic [7:0]  slot_flags [2];
+  logic [2:0]  slot_shift [2];
+  logic        slot_syn [2];
+
+  assign desc_ready = running && fetch_state == F_IDLE && !slot_full[fill_slot];
+
+  // derive segment sizes and flags from the held descriptor
+  logic [10:0] length_of_kind;
+  assign length_of_kind = (d.kind == SEG_DATA) ? d.len : (d.kind == SEG_HDR) ? 11'd16 : 11'd0;
+
+  always_ff @(posedge clk125) begin
+    payload_len <= length_of_kind;
+    is_syn      <= d.kind == SEG_SYN;
+    tcp_len     <= ((d.kind == SEG_SYN) ? 16'd28 : 16'd20) + 16'(length_of_kind);
+    total_len   <= ((d.kind == SEG_SYN) ? 16'd48 : 16'd40) + 16'(length_of_kind);
+    case (d.kind)
+      SEG_SYN: flags <= 8'h02;
+      SEG_ACK: flags <= 8'h10;
+      SEG_RST: flags <= d.ack_flag ? 8'h14 : 8'h04;
+      default: flags <= 8'h18;
+    endcase
+  end
+
+  // SRAM request and anchor lookup
+  assign rd_valid      = fetch_state == F_REQ || fetch_state == F_WALK_REQ;
+  assign rd.addr       = {PORT_ID, d.conn, (fetch_state == F_WALK_REQ) ? walk_pos[16:3] : d.offset[16:3]};
+  assign rd.words      = (fetch_state == F_WALK_REQ) ? 9'd2 : words;
+  assign anc_req       = fetch_state == F_ANC_REQ;
+  assign anc_conn      = {PORT_ID, d.conn};
+  assign anc_block     = d.offset[16:10];
+
+  // word sink into the fill slot
+  logic [7:0] lane_mask;
+  always_comb begin
+    lane_mask = 8'hFF;
+    if (is_first) lane_mask = lane_mask & first_mask;
+    if (is_last)  lane_mask = lane_mask & last_mask;
+  end
+
+  always_comb begin
+    sink_valid = 1'b0;
+    sink_index = word_count[7:0];
+    sink_data  = ret_data;
+    sink_mask  = lane_mask;
+    case (fetch_state)
+      F_DATA: sink_valid = ret_here;
+      F_HDR_R: begin
+        sink_valid = 1'b1;
+        sink_index = 8'd0;
+        sink_mask  = 8'hFF;
+        for (int k = 0; k < 8; k++) sink_data[8*k +: 8] = resume[8*(7-k) +: 8];
+      end
+      F_HDR_F: begin
+        sink_valid = 1'b1;
+        sink_index = 8'd1;
+        sink_mask  = 8'hFF;
+        for (int k = 0; k < 8; k++) sink_data[8*k +: 8] = first_record[8*(7-k) +: 8];
+      end
+      default: ;
+    endcase
+  end
+
+  assign anchor_back = resume[16:0] - anchor;
+
+  // record length at the walk position
+  logic [127:0] walk_pair;
+  logic [15:0]  record_len;
+  logic [3:0]   length_lane;
+  assign walk_pair   = {walk_high, walk_low};
+  assign length_lane = {1'b0, walk_pos[2:0]} + 4'd2;
+  assign record_len  = {walk_pair[8*length_lane +: 8], walk_pair[8*(length_lane + 4'd1) +: 8]};
+
+  // header sums as a pipelined adder tree, settled seven cycles after its inputs
+  logic [16:0] tcp_pair [9];
+  logic [17:0] tcp_quad [5];
+  logic [18:0] tcp_oct [3];
+  logic [19:0] tcp_half [2];
+  logic [16:0] ip_pair [4];
+  logic [17:0] ip_quad [2];
+
+  always_ff @(posedge clk125) begin
+    tcp_pair[0] <= 17'(cur_board_ip[31:16]) + 17'(cur_board_ip[15:0]);
+    tcp_pair[1] <= 17'(cur_host_ip[31:16]) + 17'(cur_host_ip[15:0]);
+    tcp_pair[2] <= 17'(tcp_len) + 17'd6;
+    tcp_pair[3] <= 17'(cur_src_port) + 17'(cur_dst_port);
+    tcp_pair[4] <= 17'(d.seq[31:16]) + 17'(d.seq[15:0]);
+    tcp_pair[5] <= 17'(d.ack[31:16]) + 17'(d.ack[15:0]);
+    tcp_pair[6] <= 17'({is_syn ? 4'd7 : 4'd5, 4'd0, flags}) + (is_syn ? 17'h0204 : 17'h0000);
+    tcp_pair[7] <= is_syn ? 17'(16'h05B4) + 17'(16'h0103) : 17'h0000;
+    tcp_pair[8] <= 17'(payload_sum) + (is_syn ? 17'h0300 : 17'h0000);
+    for (int g = 0; g < 4; g++) tcp_quad[g] <= 18'(tcp_pair[2*g]) + 18'(tcp_pair[2*g+1]);
+    tcp_quad[4] <= 18'(tcp_pair[8]);
+    tcp_oct[0]  <= 19'(tcp_quad[0]) + 19'(tcp_quad[1]);
+    tcp_oct[1]  <= 19'(tcp_quad[2]) + 19'(tcp_quad[3]);
+    tcp_oct[2]  <= 19'(tcp_quad[4]);
+    tcp_half[0] <= 20'(tcp_oct[0]) + 20'(tcp_oct[1]);
+    tcp_half[1] <= 20'(tcp_oct[2]);
+    tcp_acc     <= 22'(tcp_half[0]) + 22'(tcp_half[1]);
+
+    ip_pair[0] <= 17'(total_len) + 17'h04500;
+    ip_pair[1] <= 17'h04000 + 17'h04006;
+    ip_pair[2] <= 17'(cur_board_ip[31:16]) + 17'(cur_board_ip[15:0]);
+    ip_pair[3] <= 17'(cur_host_ip[31:16]) + 17'(cur_host_ip[15:0]);
+    ip_quad[0] <= 18'(ip_pair[0]) + 18'(ip_pair[1]);
+    ip_quad[1] <= 18'(ip_pair[2]) + 18'(ip_pair[3]);
+    ip_acc     <= 22'(ip_quad[0]) + 22'(ip_quad[1]);
+  end
+
+  // fold the sums in registered steps
+  logic [16:0] payload_half, tcp_half_fold, ip_half_fold;
+  logic [15:0] folded_payload, tcp_folded, ip_folded;
+
+  always_ff @(posedge clk125) begin
+    payload_half   <= 17'(payload_acc[15:0]) + 17'(payload_acc[25:16]);
+    folded_payload <= payload_half[15:0] + 16'(payload_half[16]);
+    tcp_half_fold  <= 17'(tcp_acc[15:0]) + 17'(tcp_acc[21:16]);
+    tcp_folded     <= tcp_half_fold[15:0] + 16'(tcp_half_fold[16]);
+    ip_half_fold   <= 17'(ip_acc[15:0]) + 17'(ip_acc[21:16]);
+    ip_folded      <= ip_half_fold[15:0] + 16'(ip_half_fold[16]);
+  end
+
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) begin
+      running      <= 1'b0;
+      fetch_state  <= F_IDLE;
+      d            <= '0;
+      fill_slot    <= 1'b0;
+      retry        <= 1'b0;
+      parity_seen  <= 1'b0;
+      words        <= '0;
+      word_count   <= '0;
+      words_left   <= '0;
+      last_word    <= '0;
+      first_mask   <= '0;
+      last_mask    <= '0;
+      is_first     <= 1'b0;
+      is_last      <= 1'b0;
+      first_odd    <= 1'b0;
+      drain_count  <= '0;
+      tail         <= '0;
+      tail_gap     <= '0;
+      resume       <= '0;
+      first_record <= '0;
+      anchor       <= '0;
+      walk_pos     <= '0;
+      delta        <= '0;
+      anchor_back_q <= '0;
+      at_tail      <= 1'b0;
+      walk_low     <= '0;
+      walk_high    <= '0;
+      walk_perr    <= '0;
+      walk_error   <= 1'b0;
+      walk_step    <= '0;
+      payload_sum  <= '0;
+      cur_board_ip <= '0;
+      cur_host_ip  <= '0;
+      cur_src_port <= '0;
+      cur_dst_port <= '0;
+      settle_count         <= '0;
+      tcp_csum     <= '0;
+      ip_csum      <= '0;
+      sum_clear    <= 1'b0;
+      slot_set     <= 1'b0;
+      cnt_parity   <= 1'b0;
+      parity_conn  <= '0;
+      parity_seq   <= '0;
+    end else begin
+      running    <= 1'b1;
+      sum_clear  <= 1'b0;
+      slot_set   <= 1'b0;
+      cnt_parity <= 1'b0;
+
+      case (fetch_state)
+        // take a descriptor and the addresses it will use
+        F_IDLE:
+          if (desc_valid && desc_ready) begin
+            d            <= desc;
+            retry        <= 1'b0;
+            parity_seen  <= 1'b0;
+            sum_clear    <= 1'b1;
+            first_odd    <= desc.offset[0];
+            first_mask   <= 8'hFF << desc.offset[2:0];
+            last_mask    <= 8'hFF >> (3'd7 - (desc.offset[2:0] + desc.len[2:0] - 3'd1));
+            last_word    <= 9'((12'(desc.offset[2:0]) + 12'(desc.len) - 12'd1) >> 3);
+            words        <= 9'((12'(desc.offset[2:0]) + 12'(desc.len) - 12'd1) >> 3) + 9'd1;
+            cur_board_ip <= cfg.board_ip;
+            cur_host_ip  <= cfg.host_ip;
+            cur_src_port <= local_port[desc.conn];
+            cur_dst_port <= host_port[desc.conn];
+            if (desc.kind == SEG_DATA && desc.len != 11'd0) begin
+              fetch_state <= F_REQ;
+            end else if (desc.kind == SEG_HDR) begin
+              fetch_state <= F_ANC_REQ;
+            end else begin
+              fetch_state <= F_DRAIN;
+            end
+          end
+
+        // fetch the payload words
+        F_REQ:
+          if (rd_ready) begin
+            word_count  <= '0;
+            words_left  <= last_word;
+            is_first    <= 1'b1;
+            is_last     <= last_word == 9'd0;
+            parity_seen <= 1'b0;
+            sum_clear   <= 1'b1;
+            fetch_state <= F_DATA;
+          end
+
+        F_DATA:
+          if (ret_here) begin
+            word_count <= word_count + 1'b1;
+            words_left <= words_left - 1'b1;
+            is_first   <= 1'b0;
+            is_last    <= words_left == 9'd1;
+            if ((ret_perr & lane_mask) != 8'h00) parity_seen <= 1'b1;
+            if (is_last) fetch_state <= F_DRAIN;
+          end
+
+        // resume header: find R from the tail, then walk records from the anchor
+        F_ANC_REQ:
+          if (anc_gnt) fetch_state <= F_ANC_WAIT;
+
+        F_ANC_WAIT:
+          if (anc_valid) begin
+            tail        <= anc_tail;
+            anchor      <= anc_offset;
+            tail_gap    <= anc_tail[31:0] - d.offset;
+            fetch_state <= F_RESUME;
+          end
+
+        F_RESUME: begin
+          resume      <= tail - {32'd0, tail_gap};
+          fetch_state <= F_ANCHOR;
+        end
+
+        F_ANCHOR: begin
+          anchor_back_q <= anchor_back;
+          at_tail       <= tail_gap == 32'd0;
+          fetch_state   <= F_BACK;
+        end
+
+        F_BACK: begin
+          delta       <= at_tail ? 24'd0 : 24'd0 - {7'd0, anchor_back_q};
+          fetch_state <= F_WALK_STEP;
+        end
+
+        F_WALK_STEP:
+          if (delta[23]) begin
+            walk_pos    <= resume[16:0] + delta[16:0];
+            retry       <= 1'b0;
+            fetch_state <= F_WALK_REQ;
+          end else begin
+            fetch_state <= F_FINAL;
+          end
+
+        F_WALK_REQ:
+          if (rd_ready) begin
+            word_count  <= '0;
+            fetch_state <= F_WALK_DATA;
+          end
+
+        F_WALK_DATA:
+          if (ret_here) begin
+            word_count <= word_count + 1'b1;
+            if (word_count == 9'd0) begin
+              walk_low       <= ret_data;
+              walk_perr[7:0] <= ret_perr;
+            end else begin
+              walk_high       <= ret_data;
+              walk_perr[15:8] <= ret_perr;
+              fetch_state     <= F_WALK_LEN;
+            end
+          end
+
+        F_WALK_LEN: begin
+          walk_error  <= (walk_perr & (16'h000F << walk_pos[2:0])) != 16'h0000;
+          walk_step   <= 17'(record_len) + 17'd8;
+          fetch_state <= F_WALK_SUM;
+        end
+
+        F_WALK_SUM: fetch_state <= F_WALK_ADD;
+
+        F_WALK_ADD:
+          if (walk_error && !retry) begin
+            retry       <= 1'b1;
+            fetch_state <= F_WALK_REQ;
+          end else begin
+            if (walk_error) begin
+              cnt_parity  <= 1'b1;
+              parity_conn <= {PORT_ID, d.conn};
+              parity_seq  <= d.seq;
+            end
+            delta       <= delta_stepped;
+            fetch_state <= F_WALK_STEP;
+          end
+
+        F_FINAL: begin
+          first_record <= resume + 64'(delta);
+          fetch_state  <= F_HDR_R;
+        end
+
+        F_HDR_R: fetch_state <= F_HDR_F;
+
+        F_HDR_F: begin
+          parity_seen <= 1'b0;
+          fetch_state <= F_DRAIN;
+        end
+
+        // let the sum settle, then reread once on a parity error
+        F_DRAIN: begin
+          drain_count <= drain_count + 1'b1;
+          if (drain_count == 3'd7) begin
+            drain_count <= '0;
+            settle_count        <= '0;
+            if (parity_seen && !retry) begin
+              retry       <= 1'b1;
+              fetch_state <= F_REQ;
+            end else begin
+              if (parity_seen) begin
+                cnt_parity  <= 1'b1;
+                parity_conn <= {PORT_ID, d.conn};
+                parity_seq  <= d.seq;
+              end
+              payload_sum <= first_odd ? {folded_payload[7:0], folded_payload[15:8]}
+                                           : folded_payload;
+              if (d.kind != SEG_DATA) payload_sum <= (d.kind == SEG_HDR) ? folded_payload : 16'd0;
+              fetch_state <= F_PREP;
+            end
+          end
+        end
+
+        // wait for the header sums
+        F_PREP: begin
+          settle_count <= settle_count + 1'b1;
+          if (settle_count == 5'd8) fetch_state <= F_FOLD;
+        end
+
+        F_FOLD: begin
+          tcp_csum    <= ~tcp_folded;
+          ip_csum     <= ~ip_folded;
+          fetch_state <= F_DONE;
+        end
+
+        F_DONE: begin
+          slot_set    <= 1'b1;
+          fill_slot   <= ~fill_slot;
+          fetch_state <= F_IDLE;
+        end
+
+        default: fetch_state <= F_IDLE;
+      endcase
+    end
+
+  // store the slot descriptor
+  always_ff @(posedge clk125)
+    if (fetch_state == F_DONE) begin
+      slot_seq[fill_slot]      <= d.seq;
+      slot_ack[fill_slot]      <= d.ack;
+      slot_board_ip[fill_slot] <= cur_board_ip;
+      slot_host_ip[fill_slot]  <= cur_host_ip;
+      slot_src_port[fill_slot] <= cur_src_port;
+      slot_dst_port[fill_slot] <= cur_dst_port;
+      slot_ip_csum[fill_slot]  <= ip_csum;
+      slot_tcp_csum[fill_slot] <= tcp_csum;
+      slot_total[fill_slot]    <= total_len;
+      slot_len[fill_slot]      <= payload_len;
+      slot_flags[fill_slot]    <= flags;
+      slot_shift[fill_slot]    <= (d.kind == SEG_DATA) ? d.offset[2:0] : 3'd0;
+      slot_syn[fill_slot]      <= is_syn;
+    end
+
+  // ---------------------------------------------------------------
+  // Transmit
+  // ---------------------------------------------------------------
+
+  localparam int OUT_BITS = 3;
+
+  logic [10:0] gen_index, gen_end, payload_ptr;
+  logic [5:0]  header_end;
+  logic        sending, in_header, draining;
+  logic        issue, issue_last;
+  logic [OUT_BITS:0] out_count;
+  logic [1:0]  in_flight;
+  logic        valid_q0, valid_q1, last_q0, last_q1, header_q0, header_q1;
+  logic [7:0]  header_q1_byte;
+  logic [2:0]  lane_q0, lane_q1;
+  logic [63:0] header_word_q0;
+  logic [2:0]  header_lane_q0;
+
+  assign in_flight  = 2'(valid_q0) + 2'(valid_q1);
+  assign issue      = sending && (4'(out_count) + 4'(in_flight) < 4'((1 << OUT_BITS) - 1));
+  assign issue_last = gen_index == gen_end;
+  assign read_addr  = {send_slot, payload_ptr[10:3]};
+
+  // frame header bytes
+  logic [31:0] tx_seq, tx_ack, tx_board_ip, tx_host_ip;
+  logic [15:0] tx_src_port, tx_dst_port, tx_ip_csum, tx_tcp_csum, tx_total;
+  logic [7:0]  tx_flags;
+  logic        tx_syn;
+
+  // copy the slot descriptor when its frame starts
+  always_ff @(posedge clk125)
+    if (!sending && !draining && !slot_clear && slot_full[send_slot]) begin
+      tx_seq      <= slot_seq[send_slot];
+      tx_ack      <= slot_ack[send_slot];
+      tx_board_ip <= slot_board_ip[send_slot];
+      tx_host_ip  <= slot_host_ip[send_slot];
+      tx_src_port <= slot_src_port[send_slot];
+      tx_dst_port <= slot_dst_port[send_slot];
+      tx_ip_csum  <= slot_ip_csum[send_slot];
+      tx_tcp_csum <= slot_tcp_csum[send_slot];
+      tx_total    <= slot_total[send_slot];
+      tx_flags    <= slot_flags[send_slot];
+      tx_syn      <= slot_syn[send_slot];
+    end
+
+  // header bytes in groups of eight, selected over two pipeline stages
+  logic [7:0]  header_bytes [64];
+  logic [63:0] header_words [8];
+
+  always_comb begin
+    for (int k = 0; k < 64; k++) header_bytes[k] = 8'h00;
+    header_bytes[0] = cfg.host_mac[47:40];
+    header_bytes[1] = cfg.host_mac[39:32];
+    header_bytes[2] = cfg.host_mac[31:24];
+    header_bytes[3] = cfg.host_mac[23:16];
+    header_bytes[4] = cfg.host_mac[15:8];
+    header_bytes[5] = cfg.host_mac[7:0];
+    header_bytes[6] = cfg.board_mac[47:40];
+    header_bytes[7] = cfg.board_mac[39:32];
+    header_bytes[8] = cfg.board_mac[31:24];
+    header_bytes[9] = cfg.board_mac[23:16];
+    header_bytes[10] = cfg.board_mac[15:8];
+    header_bytes[11] = cfg.board_mac[7:0];
+    header_bytes[12] = 8'h08;
+    header_bytes[14] = 8'h45;
+    header_bytes[16] = tx_total[15:8];
+    header_bytes[17] = tx_total[7:0];
+    header_bytes[20] = 8'h40;
+    header_bytes[22] = 8'h40;
+    header_bytes[23] = 8'h06;
+    header_bytes[24] = tx_ip_csum[15:8];
+    header_bytes[25] = tx_ip_csum[7:0];
+    header_bytes[26] = tx_board_ip[31:24];
+    header_bytes[27] = tx_board_ip[23:16];
+    header_bytes[28] = tx_board_ip[15:8];
+    header_bytes[29] = tx_board_ip[7:0];
+    header_bytes[30] = tx_host_ip[31:24];
+    header_bytes[31] = tx_host_ip[23:16];
+    header_bytes[32] = tx_host_ip[15:8];
+    header_bytes[33] = tx_host_ip[7:0];
+    header_bytes[34] = tx_src_port[15:8];
+    header_bytes[35] = tx_src_port[7:0];
+    header_bytes[36] = tx_dst_port[15:8];
+    header_bytes[37] = tx_dst_port[7:0];
+    header_bytes[38] = tx_seq[31:24];
+    header_bytes[39] = tx_seq[23:16];
+    header_bytes[40] = tx_seq[15:8];
+    header_bytes[41] = tx_seq[7:0];
+    header_bytes[42] = tx_ack[31:24];
+    header_bytes[43] = tx_ack[23:16];
+    header_bytes[44] = tx_ack[15:8];
+    header_bytes[45] = tx_ack[7:0];
+    header_bytes[46] = tx_syn ? 8'h70 : 8'h50;
+    header_bytes[47] = tx_flags;
+    header_bytes[50] = tx_tcp_csum[15:8];
+    header_bytes[51] = tx_tcp_csum[7:0];
+    header_bytes[54] = 8'h02;
+    header_bytes[55] = 8'h04;
+    header_bytes[56] = 8'h05;
+    header_bytes[57] = 8'hB4;
+    header_bytes[58] = 8'h01;
+    header_bytes[59] = 8'h03;
+    header_bytes[60] = 8'h03;
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_header_word
+    for (genvar j = 0; j < 8; j++) begin : g_byte
+      assign header_words[g][8*j +: 8] = header_bytes[8*g + j];
+    end
+  end
+
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) begin
+      send_slot      <= 1'b0;
+      sending        <= 1'b0;
+      draining       <= 1'b0;
+      in_header      <= 1'b0;
+      gen_index      <= '0;
+      gen_end        <= '0;
+      header_end     <= '0;
+      payload_ptr    <= '0;
+      slot_clear     <= 1'b0;
+      valid_q0       <= 1'b0;
+      valid_q1       <= 1'b0;
+      last_q0        <= 1'b0;
+      last_q1        <= 1'b0;
+      header_q0      <= 1'b0;
+      header_q1      <= 1'b0;
+      header_word_q0 <= '0;
+      header_lane_q0 <= '0;
+      header_q1_byte <= '0;
+      lane_q0        <= '0;
+      lane_q1        <= '0;
+    end else begin
+      slot_clear <= 1'b0;
+
+      // start the next full slot
+      if (!sending && !draining && !slot_clear && slot_full[send_slot]) begin
+        sending     <= 1'b1;
+        in_header   <= 1'b1;
+        gen_index   <= '0;
+        header_end  <= slot_syn[send_slot] ? 6'd61 : 6'd53;
+        gen_end     <= (slot_syn[send_slot] ? 11'd61 : 11'd53) + slot_len[send_slot];
+        payload_ptr <= {8'd0, slot_shift[send_slot]};
+      end
+
+      // issue header bytes, then slot bytes
+      if (issue) begin
+        gen_index <= gen_index + 1'b1;
+        if (!in_header) payload_ptr <= payload_ptr + 1'b1;
+        if (in_header && gen_index[5:0] == header_end) in_header <= 1'b0;
+        if (issue_last) begin
+          sending  <= 1'b0;
+          draining <= 1'b1;
+        end
+      end
+      valid_q0       <= issue;
+      last_q0        <= issue && issue_last;
+      header_q0      <= in_header;
+      header_word_q0 <= header_words[gen_index[5:3]];
+      header_lane_q0 <= gen_index[2:0];
+      lane_q0        <= payload_ptr[2:0];
+      valid_q1       <= valid_q0;
+      last_q1        <= last_q0;
+      header_q1      <= header_q0;
+      header_q1_byte <= header_word_q0[8*header_lane_q0 +: 8];
+      lane_q1        <= lane_q0;
+
+      // free the slot once its last byte is taken
+      if (tx_valid && tx_ready && tx_last) begin
+        draining   <= 1'b0;
+        slot_clear <= 1'b1;
+        send_slot  <= ~send_slot;
+      end
+    end
+
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) slot_full <= '0;
+    else begin
+      if (slot_set)   slot_full[fill_slot ^ 1'b1] <= 1'b1;
+      if (slot_clear) slot_full[send_slot ^ 1'b1] <= 1'b0;
+    end
+
+  logic [8:0] out_word;
+  net_fifo #(.WIDTH(9), .ADDR_BITS(OUT_BITS)) u_out (
+    .clk(clk125), .rst(rst),
+    .wr_valid(valid_q1),
+    .wr_data({last_q1, header_q1 ? header_q1_byte : ram_q1[8*lane_q1 +: 8]}),
+    .rd_valid(tx_valid), .rd_ready(tx_ready), .rd_data(out_word),
+    .count(out_count));
+
+  assign tx_data = out_word[7:0];
+  assign tx_last = out_word[8];
+
+endmodule

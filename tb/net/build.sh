@@ -1,0 +1,9 @@
+#!/bin/sh
+# Build one unit testbench: build.sh NAME TOP FILES...
+set -e
+name=$1
+top=$2
+shift 2
+cd "$(dirname "$0")/../.."
+verilator --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --top-module "$top" -Mdir "build/net/sim/$name" "$@" > "build/net/sim/$name.build.log" 2>&1

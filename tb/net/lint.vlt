@@ -1,0 +1,4 @@
+`verilator_config
+lint_off -rule UNUSEDPARAM -file "*readout_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*net_pkg.sv"
+lint_off -file "*ecp5_prims.sv"
