@@ -433,7 +433,7 @@ Each clock domain has its own reset, asserted asynchronously and released synchr
      - loses the engines' state. After release every engine rewrites its eight rows as CLOSED, the router then sends absolute una and tail for every connection, and only then do connections reopen. Each resumes from its last acknowledged byte.
    * - rx_clk[n]
      - clk125 reset, or the port's receive reset bit
-     - drops the frame being received. The reset is asserted and released synchronously to rx_clk, so a commit is never cut in half
+     - drops the frame being received. A receive reset request is asserted and released synchronously to rx_clk, so a commit is never cut in half. The clk125 reset restarts the board and reaches the receive side asynchronously, together with the FIFO's read side
    * - dclk_l, dclk_r
      - cable monitor
      - clears the write side of the cable's four lane FIFOs, rewinds each write pointer to its committed fragments and restarts alignment. The committed count and the read side are kept, so the router drains whole records and the other cable and every connection carry on. The commit state of a lane FIFO is cleared only by the clk125 reset

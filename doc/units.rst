@@ -237,6 +237,8 @@ The frame bytes of one frame come on consecutive cycles while ``tx_ready`` is hi
 RGMII MAC (``rgmii_mac``, rx_clk and clk125)
 --------------------------------------------
 
+The MAC has the clock ports ``clk125`` and ``rxc`` and one reset ``rst`` (clk125), from which it builds its receive-side reset.
+
 .. list-table::
    :header-rows: 1
 
@@ -261,9 +263,9 @@ RGMII MAC (``rgmii_mac``, rx_clk and clk125)
    * - ``rx_rst_req``
      - in
      - receive reset request (clk125 level)
-   * - ``cnt_*``
+   * - ``cnt_tx_frames``, ``cnt_rx_frames``, ``cnt_fcs_errors``, ``cnt_len_errors``, ``cnt_overflows``
      - out
-     - pulses: frames sent, frames received, FCS errors, length errors, FIFO overflows
+     - counter pulses in clk125
 
 Receive parser (``rx_parser``, clk125)
 --------------------------------------
@@ -305,4 +307,4 @@ Receive parser (``rx_parser``, clk125)
 Register gateway (``reg_gateway``) and outage supervisor (``outage_supervisor``), clk125
 ---------------------------------------------------------------------------------------
 
-The gateway serves the four parsers' command channels round robin, one command at a time, and answers each on the channel that sent it. The supervisor takes ``frame_seen[4]`` and the synchronized ``outstanding[4]``, drives ``probe_req[4]`` and sends CMD_OUTAGE and CMD_RETURN into the engines' command FIFOs. The register map is in :doc:`interface`.
+The gateway serves the four parsers' command channels round robin, one command at a time, and answers each on the channel that sent it. The supervisor takes ``frame_seen[4]``, the synchronized ``outstanding[4]`` and the settings ``silence_us``, ``probe_us`` and ``outage_us`` (16 bits each), drives ``probe_req[4]`` and sends CMD_OUTAGE and CMD_RETURN into the engines' command FIFOs. The register map is in :doc:`interface`.
