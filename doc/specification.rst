@@ -356,7 +356,15 @@ Settled details
    * - resume header
      - sent as soon as the connection is ESTABLISHED, without coalescing
    * - bytes in flight
-     - ``snd_nxt`` - ``snd_una`` for the usable window, the duplicate test and the halving, ``snd_max`` - ``snd_una`` for keeping the retransmit timer running
+     - ``snd_nxt`` - ``snd_una`` for the usable window and the halving, ``snd_max`` - ``snd_una`` for keeping the retransmit timer running
+   * - duplicate acknowledgment
+     - an acknowledgment equal to ``snd_una`` without SYN or FIN, with the window unchanged, while ``snd_max`` is above ``snd_una``. The test uses ``snd_max`` because go-back-N sets ``snd_nxt`` back to ``snd_una``. The count stops at 3, and a timeout or a new acknowledgment clears it
+   * - acknowledgment above ``snd_nxt``
+     - after go-back-N an accepted acknowledgment can cover bytes above ``snd_nxt``, which then moves up to it
+   * - segments in ESTABLISHED
+     - an acknowledgment or RST is taken only when its sequence number equals ``rcv_nxt`` (IRS+1)
+   * - segments in SYN_SENT
+     - an ACK of ISS+1 without SYN is ignored. Any other ACK is answered with a RST, and the SYN is then sent again by the retransmit timer
    * - host window
      - the SYN-ACK window is taken unscaled, later windows are scaled
    * - persist probe
@@ -369,6 +377,12 @@ Settled details
      - clears the duplicate count as it restarts from ``snd_una``
    * - sync update
      - acts only on a CLOSED connection waiting for it. For any other connection it is taken as a tail update
+   * - resume point
+     - R is the engine's ``snd_una`` at the opening, carried in the header descriptor's ``offset``, because the router's una can lag the engine's
+   * - stale resume header
+     - a header descriptor whose R is below the router's una has been acknowledged already, so the stager sends F = R without a walk. A walk stops after 33 records, which covers the 2,054-byte reserve at 64 bytes per record
+   * - descriptors at a reset
+     - either reset empties the event FIFOs, so descriptors queued before a clk62 reset are dropped and later retransmitted
    * - CMD_ENABLE
      - ``value[7:0]`` is the mask of the port's connections. A connection whose bit is cleared is closed with a RST (sequence number ``snd_nxt``) and stays CLOSED until its bit is set again
    * - microsecond settings

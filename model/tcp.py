@@ -323,7 +323,7 @@ class Sender:
 
             self.snd_wnd = window
             self.rexmt_at = now + self._rto_ns() if self.max_rel > self.una_rel else None
-        elif (ack_rel == self.una_rel and flight > 0 and window == self.snd_wnd
+        elif (ack_rel == self.una_rel and self.max_rel > self.una_rel and window == self.snd_wnd
               and not segment.payload and not segment.flags & (SYN | FIN)):
             self.dup_acks += 1
             if self.dup_acks == 3:
