@@ -61,7 +61,7 @@ synth: $(BUILD)/synth/readout.json
 # place and route on one seed
 $(BUILD)/pnr-$(SEED)/readout.config: $(BUILD)/pnr-$(SEED)/inputs.sha | $(BUILD)/synth/readout.json
 	/usr/bin/time -v -o $(BUILD)/pnr-$(SEED)/time.txt \
-	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) --placer static --seed $(SEED) \
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) --placer static --router router2 --seed $(SEED) \
 	  --textcfg $@ --report $(BUILD)/pnr-$(SEED)/report.json --log $(BUILD)/pnr-$(SEED)/nextpnr.log \
 	  --placed-svg $(BUILD)/pnr-$(SEED)/placed.svg > /dev/null 2>&1 || \
 	  { tail -20 $(BUILD)/pnr-$(SEED)/nextpnr.log; exit 1; }

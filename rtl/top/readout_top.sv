@@ -355,8 +355,13 @@ module readout_top
     logic              frame_valid, frame_ready, frame_last;
     logic [7:0]        frame_data;
     logic              rst_any;
+    logic [47:0]       learned_mac;
+    logic              learned_mac_valid;
 
     assign rst_any = rst125 || rst62;
+
+    // host MAC from ARP, or the reset default until ARP has answered
+    assign host_mac[port] = learned_mac_valid ? learned_mac : {40'h02_00_00_00_01, 8'(port)};
 
     // events into the engine
     async_fifo #(.WIDTH($bits(rx_seg_t)), .ADDR_BITS(4)) u_rx_fifo (
@@ -501,8 +506,8 @@ module readout_top
       .reply_data(reply_data),
       .reply_last(reply_last),
       .probe_req(probe_req[port]),
-      .host_mac(host_mac[port]),
-      .host_mac_valid(),
+      .host_mac(learned_mac),
+      .host_mac_valid(learned_mac_valid),
       .gw_req_valid(gw_req_valid[port]),
       .gw_req_ready(gw_req_ready[port]),
       .gw_req(gw_req[port]),
