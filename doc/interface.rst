@@ -86,7 +86,7 @@ Each port answers UDP datagrams sent to its IP address on port 7000. The payload
    * - 7
      - set in the answer when the address is not mapped, or a write hits a read-only register
 
-A datagram whose UDP payload is not a multiple of 8 bytes is answered for its whole commands only. A payload of more than 1,472 bytes is dropped.
+A datagram whose UDP payload is not a multiple of 8 bytes is answered for its whole commands only, so a payload of fewer than 8 bytes is answered with an empty datagram. A payload of more than 1,472 bytes is dropped.
 
 Registers
 ~~~~~~~~~

@@ -160,6 +160,9 @@ Unknown keys are an error.
    * - ``testbench.run_us``
      - length of the testbench run
      - 2,000
+   * - ``testbench.lead_in_us``
+     - idle time added before the first fragment of every lane, at 40 characters per µs, so that the board has locked its PLL and aligned its cables first
+     - 80
    * - ``description``
      - free text
      -

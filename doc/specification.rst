@@ -421,7 +421,7 @@ The resume header is built by the stager from the router's 64-bit una and a walk
 MAC and receive parser
 ----------------------
 
-The MAC sends preamble, start delimiter, the frame padded to 60 bytes and the FCS, then at least 12 idle bytes. It receives on RXC with IDDRX1F cells into a store-and-forward FIFO that commits a frame only when its FCS is good and its length is 64 to 1,518 bytes. Any other frame is dropped whole and counted, as are frames that find the FIFO full. Only the committed frame count crosses to clk125, Gray-coded. The read side gives whole frames, one byte per cycle.
+The MAC sends preamble, start delimiter, the frame padded to 60 bytes and the FCS, then at least 12 idle bytes. After a reset it sends the inter-frame gap before its first frame. It receives on RXC with IDDRX1F cells into a store-and-forward FIFO that commits a frame only when its FCS is good and its length is 64 to 1,518 bytes. Any other frame is dropped whole and counted, as are frames that find the FIFO full. Only the committed frame count crosses to clk125, Gray-coded. The read side gives whole frames, one byte per cycle.
 
 The parser checks the destination MAC (the port's address or broadcast), the IPv4 header checksum and the destination IP. It hands TCP segments that match a connection (host IP, host port, local port) to the engine with their flags, sequence number, acknowledgment, window and options. It answers ARP requests for the port's IP, learns the host's MAC from ARP replies and requests, and answers ICMP echo requests. UDP datagrams to the gateway port go to the register gateway.
 

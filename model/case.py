@@ -78,10 +78,18 @@ def tb_args(case):
 def write_case(case, outdir):
     os.makedirs(outdir, exist_ok=True)
 
+    # The board takes about 30 us after power-up to lock its PLL and
+    # release and align the cables, and a fragment sent before then is
+    # lost on a real board too, so the first fragment waits for the lead-in.
+    lead_in = int(case.get("testbench", {}).get("lead_in_us", 80) * 40)
+
     # write lane stimulus
     for n, source in enumerate(lane_sources(case)):
         with open(os.path.join(outdir, "lane%d.txt" % n), "w") as handle:
-            for line in source.lines():
+            for index, line in enumerate(source.lines()):
+                if index == 0:
+                    idles, _, rest = line.partition(" ")
+                    line = "%d %s" % (int(idles) + lead_in, rest)
                 handle.write(line + "\n")
         print("lane %d: %d fragments" % (n, source.count), flush=True)
 

@@ -13,14 +13,6 @@ package net_pkg;
     return value;
   endfunction
 
-  // Fold a wide ones-complement sum to 16 bits
-  function automatic logic [15:0] csum_fold(input logic [25:0] sum);
-    logic [16:0] partial;
-    partial = {1'b0, sum[15:0]} + {7'd0, sum[25:16]};
-    partial = {1'b0, partial[15:0]} + {16'd0, partial[16]};
-    return partial[15:0];
-  endfunction
-
   // Gray code up to 16 bits
   function automatic logic [15:0] to_gray(input logic [15:0] value);
     return value ^ (value >> 1);

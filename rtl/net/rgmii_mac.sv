@@ -66,9 +66,11 @@ module rgmii_mac
   assign a_ready = tx_state == TX_DATA && !use_b;
   assign b_ready = tx_state == TX_DATA &&  use_b;
 
+  // A reset can cut a frame on the wire, so the first state after it is
+  // the inter-frame gap.
   always_ff @(posedge clk125 or posedge rst)
     if (rst) begin
-      tx_state      <= TX_IDLE;
+      tx_state      <= TX_GAP;
       use_b         <= 1'b0;
       tx_count      <= '0;
       tx_length     <= '0;
@@ -194,7 +196,6 @@ module rgmii_mac
   // Receive FIFO, write side (rxc)
   // ---------------------------------------------------------------
 
-  logic [7:0]             data_mem [1 << FIFO_BITS];
   logic [10:0]            length_mem [1 << LENGTH_BITS];
 
   typedef enum logic [2:0] {RX_IDLE, RX_PREAMBLE, RX_FRAME, RX_END, RX_SKIP} rx_state_t;
@@ -324,9 +325,9 @@ module rgmii_mac
       endcase
     end
 
-  always_ff @(posedge rxc)
-    if (rx_state == RX_FRAME && !rx_drop && in_valid && below_max && byte_room)
-      data_mem[wr_ptr[FIFO_BITS-1:0]] <= in_byte;
+  // store bytes up to the largest frame while there is room
+  logic data_we;
+  assign data_we = rx_state == RX_FRAME && !rx_drop && in_valid && below_max && byte_room;
 
   always_ff @(posedge rxc)
     if (rx_state == RX_END && length_ok && fcs_ok && !rx_overflow && length_room)
@@ -354,7 +355,7 @@ module rgmii_mac
   logic [10:0]       next_length;
   logic              issue, issue_last;
   logic [OUT_BITS:0] credits;
-  logic [7:0]        ram_q0, ram_q1;
+  logic [7:0]        ram_data;
   logic              last_q0, last_q1, valid_q0, valid_q1;
 
   assign issue      = reading && credits != '0;
@@ -408,16 +409,16 @@ module rgmii_mac
       last_q1  <= last_q0;
     end
 
-  always_ff @(posedge clk125) begin
-    ram_q0 <= data_mem[read_ptr[FIFO_BITS-1:0]];
-    ram_q1 <= ram_q0;
-  end
+  // store bytes on rxc, read them two clk125 edges after the address
+  ebr_sdp #(.WIDTH(8), .ADDR_BITS(FIFO_BITS)) u_data (
+    .wr_clk(rxc), .wr_en(data_we), .wr_addr(wr_ptr[FIFO_BITS-1:0]), .wr_data(in_byte),
+    .rd_clk(clk125), .rd_en(1'b1), .rd_addr(read_ptr[FIFO_BITS-1:0]), .rd_data(ram_data));
 
   logic [8:0] out_word;
   /* verilator lint_off PINCONNECTEMPTY */
   net_fifo #(.WIDTH(9), .ADDR_BITS(OUT_BITS)) u_out (
     .clk(clk125), .rst(rst),
-    .wr_valid(valid_q1), .wr_data({last_q1, ram_q1}),
+    .wr_valid(valid_q1), .wr_data({last_q1, ram_data}),
     .rd_valid(rx_valid), .rd_ready(rx_ready), .rd_data(out_word),
     .count());
   /* verilator lint_on PINCONNECTEMPTY */

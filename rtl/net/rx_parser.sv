@@ -45,9 +45,10 @@ module rx_parser
 
   localparam int HEADER_BYTES = 54;
   localparam int ARP_BYTES    = 42;
+  localparam int GATEWAY_MAX  = 1472;
 
   typedef enum logic [3:0] {
-    P_RECV, P_PROBE, P_SUM, P_CHECK, P_FOLD, P_JUDGE, P_DECIDE, P_SEG, P_ARP, P_STREAM,
+    P_RECV, P_PROBE, P_SUM, P_CHECK, P_FOLD, P_MATCH, P_JUDGE, P_DECIDE, P_SEG, P_ARP, P_STREAM,
     P_GW_READ, P_GW_REQ, P_GW_RSP, P_GW_WRITE
   } state_t;
 
@@ -57,18 +58,14 @@ module rx_parser
   // Frame buffer, kept for echo and gateway replies
   // ---------------------------------------------------------------
 
-  // Receive writes and reply reads never overlap, so yosys is told to leave
-  // out its read-during-write bypass, which would sit after the EBR.
-  (* no_rw_check *) logic [7:0] buffer [2048];
+  // receive writes and reply reads never meet
   logic        buf_we;
   logic [10:0] buf_waddr, buf_raddr;
-  logic [7:0]  buf_wdata, buf_q0, buf_q1;
+  logic [7:0]  buf_wdata, buf_rdata;
 
-  always_ff @(posedge clk125) begin
-    if (buf_we) buffer[buf_waddr] <= buf_wdata;
-    buf_q0 <= buffer[buf_raddr];
-    buf_q1 <= buf_q0;
-  end
+  ebr_sdp #(.WIDTH(8), .ADDR_BITS(11)) u_buffer (
+    .wr_clk(clk125), .wr_en(buf_we), .wr_addr(buf_waddr), .wr_data(buf_wdata),
+    .rd_clk(clk125), .rd_en(1'b1), .rd_addr(buf_raddr), .rd_data(buf_rdata));
 
   // ---------------------------------------------------------------
   // Receive and capture
@@ -79,8 +76,10 @@ module rx_parser
   logic [10:0] index;
   logic        in_ip_header, in_l4, in_icmp, in_options;
   logic        between_frames;
-  logic [23:0] ip_sum, l4_sum, icmp_sum;
+  logic [23:0] ip_sum;
+  logic [25:0] l4_sum, icmp_sum;
   logic [15:0] ip_end, ip_last;
+  logic        header_open;
   logic        take;
 
   logic accepting;
@@ -91,7 +90,7 @@ module rx_parser
   logic [47:0] eth_dst, eth_src;
   logic [15:0] ether_type;
   logic [7:0]  ip_version_ihl, ip_protocol;
-  logic [15:0] ip_length;
+  logic [15:0] ip_length, ip_checksum;
   logic [13:0] ip_fragment;
   logic [31:0] ip_src, ip_dst;
   logic [15:0] src_port, dst_port, udp_checksum;
@@ -110,6 +109,7 @@ module rx_parser
   assign ether_type     = {header[12], header[13]};
   assign ip_version_ihl = header[14];
   assign ip_length      = {header[16], header[17]};
+  assign ip_checksum    = {header[24], header[25]};
   assign ip_fragment    = {header[20][5:0], header[21]};
   assign ip_protocol    = header[23];
   assign ip_src         = {header[26], header[27], header[28], header[29]};
@@ -152,7 +152,7 @@ module rx_parser
   logic [8*HEADER_BYTES-1:0] header_shift;
 
   always_ff @(posedge clk125)
-    if (take && index < 11'(HEADER_BYTES)) header_shift <= {header_shift[8*HEADER_BYTES-9:0], rx_data};
+    if (take && header_open) header_shift <= {header_shift[8*HEADER_BYTES-9:0], rx_data};
 
   for (genvar k = 0; k < HEADER_BYTES; k++) begin : g_header
     assign header[k] = header_shift[8*(HEADER_BYTES-1-k) +: 8];
@@ -161,6 +161,7 @@ module rx_parser
   always_ff @(posedge clk125 or posedge rst)
     if (rst) begin
       index          <= '0;
+      header_open    <= 1'b1;
       in_ip_header   <= 1'b0;
       in_l4          <= 1'b0;
       in_icmp        <= 1'b0;
@@ -182,6 +183,7 @@ module rx_parser
       ws           <= '0;
     end else if (take) begin
       index          <= rx_last ? 11'd0 : index + 1'b1;
+      header_open    <= rx_last || index < 11'(HEADER_BYTES - 1);
       between_frames <= rx_last;
 
       // start a new frame
@@ -196,8 +198,8 @@ module rx_parser
 
       // sum IP header, pseudo-header with payload, and ICMP message
       if (in_ip_header) ip_sum <= ip_sum + 24'(word_byte);
-      if (in_l4)        l4_sum <= l4_sum + 24'(word_byte);
-      if (in_icmp)      icmp_sum <= icmp_sum + 24'(word_byte);
+      if (in_l4)        l4_sum <= l4_sum + 26'(word_byte);
+      if (in_icmp)      icmp_sum <= icmp_sum + 26'(word_byte);
 
       // judge the next byte's place ahead of it
       in_ip_header <= !rx_last && index >= 11'd13 && index < 11'd33;
@@ -248,16 +250,24 @@ module rx_parser
 
   logic [10:0] frame_bytes;
   logic [15:0] ip_fold, l4_fold, icmp_fold;
-  logic        dst_ok, is_arp, is_ipv4, ip_ok;
+  logic        to_board_mac, to_broadcast, dst_ok;
+  logic        ipv4_type, to_board_ip, ip_length_ok, ip_fits, ip_ok;
+  logic        arp_type, arp_format, arp_request, arp_reply, arp_for_board, arp_from_host_ip;
   logic        arp_request_for_us, arp_from_host;
   logic [2:0]  conn_match;
   logic [CONNS_PER_PORT-1:0] port_hits;
   logic        conn_found;
   logic [10:0] tcp_payload;
+  logic        is_tcp, is_gateway, is_echo, from_host;
+  logic        tcp_length_ok, udp_length_ok, has_command;
+  logic [7:0]  command_total;
+  logic        tcp_candidate, udp_candidate, udp_unsummed, icmp_candidate;
   logic [15:0] l4_length;
   logic [25:0] l4_base, l4_total;
   logic [16:0] echo_partial;
   logic [15:0] echo_checksum;
+  logic [16:0] ip_half, icmp_half, l4_half;
+  logic [15:0] reply_ip_length, reply_udp_length;
 
   always_ff @(posedge clk125 or posedge rst)
     if (rst) begin
@@ -265,67 +275,135 @@ module rx_parser
       ip_fold            <= '0;
       l4_fold            <= '0;
       icmp_fold          <= '0;
+      to_board_mac       <= 1'b0;
+      to_broadcast       <= 1'b0;
       dst_ok             <= 1'b0;
-      is_arp             <= 1'b0;
-      is_ipv4            <= 1'b0;
+      ipv4_type          <= 1'b0;
+      to_board_ip        <= 1'b0;
+      ip_length_ok       <= 1'b0;
+      ip_fits            <= 1'b0;
       ip_ok              <= 1'b0;
+      arp_type           <= 1'b0;
+      arp_format         <= 1'b0;
+      arp_request        <= 1'b0;
+      arp_reply          <= 1'b0;
+      arp_for_board      <= 1'b0;
+      arp_from_host_ip   <= 1'b0;
       arp_request_for_us <= 1'b0;
       arp_from_host      <= 1'b0;
       conn_match         <= '0;
       port_hits          <= '0;
       conn_found         <= 1'b0;
       tcp_payload        <= '0;
+      is_tcp             <= 1'b0;
+      is_gateway         <= 1'b0;
+      is_echo            <= 1'b0;
+      from_host          <= 1'b0;
+      tcp_length_ok      <= 1'b0;
+      udp_length_ok      <= 1'b0;
+      has_command        <= 1'b0;
+      command_total      <= '0;
+      tcp_candidate      <= 1'b0;
+      udp_candidate      <= 1'b0;
+      udp_unsummed       <= 1'b0;
+      icmp_candidate     <= 1'b0;
       l4_length          <= '0;
       l4_base            <= '0;
       l4_total           <= '0;
       echo_partial       <= '0;
       echo_checksum      <= '0;
+      ip_half            <= '0;
+      icmp_half          <= '0;
+      l4_half            <= '0;
+      reply_ip_length    <= '0;
+      reply_udp_length   <= '0;
     end else begin
       if (take && rx_last) frame_bytes <= index + 1'b1;
-      if (state == P_FOLD) l4_fold <= csum_fold(l4_total);
 
-      // fold sums and compare addresses
+      // fold sums and compare each field alone
       if (state == P_SUM) begin
-        l4_length    <= ip_length - 16'd20;
-        l4_base      <= {2'b00, l4_sum} + 26'(ip_protocol);
-        echo_partial <= {1'b0, ~icmp_checksum} + 17'h0F7FF;
-        ip_fold   <= csum_fold({2'b00, ip_sum});
-        icmp_fold <= csum_fold({2'b00, icmp_sum});
-        dst_ok    <= eth_dst == cfg.board_mac || eth_dst == 48'hFFFF_FFFF_FFFF;
-        is_arp    <= ether_type == 16'h0806 && frame_bytes >= 11'(ARP_BYTES) &&
-                     arp_htype == 16'd1 && arp_ptype == 16'h0800 &&
-                     arp_hlen == 8'd6 && arp_plen == 8'd4;
-        is_ipv4   <= ether_type == 16'h0800 && ip_version_ihl == 8'h45 &&
-                     ip_dst == cfg.board_ip && ip_fragment == 14'd0 &&
-                     ip_length >= 16'd20 && 16'(frame_bytes) >= ip_end;
+        l4_length        <= ip_length - 16'd20;
+        l4_base          <= l4_sum + 26'(ip_protocol);
+        echo_partial     <= {1'b0, ~icmp_checksum} + 17'h0F7FF;
+        ip_half          <= 17'(ip_sum[15:0]) + 17'(ip_sum[23:16]);
+        icmp_half        <= 17'(icmp_sum[15:0]) + 17'(icmp_sum[25:16]);
+        to_board_mac     <= eth_dst == cfg.board_mac;
+        to_broadcast     <= eth_dst == 48'hFFFF_FFFF_FFFF;
+        ipv4_type        <= ether_type == 16'h0800 && ip_version_ihl == 8'h45 && ip_fragment == 14'd0;
+        to_board_ip      <= ip_dst == cfg.board_ip;
+        ip_length_ok     <= ip_length >= 16'd20;
+        ip_fits          <= 16'(frame_bytes) >= ip_end;
+        arp_type         <= ether_type == 16'h0806 && frame_bytes >= 11'(ARP_BYTES);
+        arp_format       <= arp_htype == 16'd1 && arp_ptype == 16'h0800 && arp_hlen == 8'd6 && arp_plen == 8'd4;
+        arp_request      <= arp_oper == 16'd1;
+        arp_reply        <= arp_oper == 16'd2;
+        arp_for_board    <= arp_tpa == cfg.board_ip;
+        arp_from_host_ip <= arp_spa == cfg.host_ip;
+        is_tcp           <= ip_protocol == 8'd6;
+        is_gateway       <= ip_protocol == 8'd17 && dst_port == GATEWAY_PORT;
+        is_echo          <= ip_protocol == 8'd1 && icmp_type == 8'd8 && icmp_code == 8'd0;
+        from_host        <= ip_src == cfg.host_ip;
+        udp_unsummed     <= udp_checksum == 16'd0;
         for (int c = 0; c < CONNS_PER_PORT; c++)
           port_hits[c] <= local_port[c] == dst_port && host_port[c] == src_port;
       end
 
-      // judge each protocol
+      // combine the field checks
       if (state == P_CHECK) begin
-        l4_total      <= l4_base + 26'(l4_length);
-        conn_found    <= port_hits != '0;
+        l4_total           <= l4_base + 26'(l4_length);
+        ip_fold            <= ip_half[15:0] + 16'(ip_half[16]);
+        icmp_fold          <= icmp_half[15:0] + 16'(icmp_half[16]);
+        conn_found         <= port_hits != '0;
         for (int c = CONNS_PER_PORT - 1; c >= 0; c--)
           if (port_hits[c]) conn_match <= 3'(c);
-        echo_checksum <= ~(echo_partial[15:0] + 16'(echo_partial[16]));
-        ip_ok   <= is_ipv4 && ip_fold == 16'hFFFF;
-        arp_request_for_us <= is_arp && arp_oper == 16'd1 && arp_tpa == cfg.board_ip;
-        arp_from_host      <= is_arp && (arp_oper == 16'd1 || arp_oper == 16'd2) &&
-                              arp_spa == cfg.host_ip;
-        tcp_payload <= 11'(l4_length) - {5'd0, tcp_offset, 2'b00};
+        echo_checksum      <= ~(echo_partial[15:0] + 16'(echo_partial[16]));
+        dst_ok             <= to_board_mac || to_broadcast;
+        arp_request_for_us <= arp_type && arp_format && arp_request && arp_for_board;
+        arp_from_host      <= arp_type && arp_format && (arp_request || arp_reply) && arp_from_host_ip;
+        tcp_payload        <= 11'(l4_length) - {5'd0, tcp_offset, 2'b00};
+        tcp_length_ok      <= tcp_offset >= 4'd5 && l4_length >= 16'({tcp_offset, 2'b00});
+        udp_length_ok      <= l4_length >= 16'd8 && l4_length <= 16'(8 + GATEWAY_MAX);
+        has_command        <= l4_length >= 16'd16;
+        command_total      <= 8'((l4_length - 16'd8) >> 3);
+        reply_udp_length   <= {l4_length[15:3], 3'b000};
+        reply_ip_length    <= {l4_length[15:3], 3'b000} + 16'd20;
+      end
+
+      // check the IP header, start the layer 4 fold
+      if (state == P_FOLD) begin
+        l4_half <= 17'(l4_total[15:0]) + 17'(l4_total[25:16]);
+        ip_ok   <= ipv4_type && to_board_ip && ip_length_ok && ip_fits && ip_fold == 16'hFFFF;
+      end
+
+      // judge every protocol but its layer 4 sum
+      if (state == P_MATCH) begin
+        l4_fold        <= l4_half[15:0] + 16'(l4_half[16]);
+        tcp_candidate  <= dst_ok && ip_ok && is_tcp && from_host && conn_found && tcp_length_ok;
+        udp_candidate  <= dst_ok && ip_ok && is_gateway && udp_length_ok;
+        icmp_candidate <= dst_ok && ip_ok && is_echo && icmp_fold == 16'hFFFF;
       end
     end
 
+  // A gateway reply carries whole commands only, so its lengths are cut to a
+  // multiple of 8 and its IP checksum is updated for the new length. The
+  // header and lengths hold from P_CHECK to the end of the reply, and the
+  // checksum is needed from its 24th byte on.
+  logic [16:0] reply_sum_a, reply_half;
+  logic [17:0] reply_sum_b;
+  logic [15:0] reply_ip_csum;
+
+  always_ff @(posedge clk125) begin
+    reply_sum_a   <= {1'b0, ~ip_checksum} + {1'b0, ~ip_length};
+    reply_sum_b   <= 18'(reply_sum_a) + 18'(reply_ip_length);
+    reply_half    <= 17'(reply_sum_b[15:0]) + 17'(reply_sum_b[17:16]);
+    reply_ip_csum <= ~(reply_half[15:0] + 16'(reply_half[16]));
+  end
+
   logic tcp_accept, udp_accept, icmp_accept;
   logic tcp_match, udp_match, icmp_match;
-  assign tcp_match   = dst_ok && ip_ok && ip_protocol == 8'd6 && ip_src == cfg.host_ip &&
-                       conn_found && l4_fold == 16'hFFFF && tcp_offset >= 4'd5 &&
-                       l4_length >= 16'({tcp_offset, 2'b00});
-  assign udp_match   = dst_ok && ip_ok && ip_protocol == 8'd17 && dst_port == GATEWAY_PORT &&
-                       (udp_checksum == 16'd0 || l4_fold == 16'hFFFF) && l4_length >= 16'd8;
-  assign icmp_match  = dst_ok && ip_ok && ip_protocol == 8'd1 && icmp_type == 8'd8 &&
-                       icmp_code == 8'd0 && icmp_fold == 16'hFFFF;
+  assign tcp_match  = tcp_candidate && l4_fold == 16'hFFFF;
+  assign udp_match  = udp_candidate && (udp_unsummed || l4_fold == 16'hFFFF);
+  assign icmp_match = icmp_candidate;
 
   // ---------------------------------------------------------------
   // Control
@@ -335,7 +413,8 @@ module rx_parser
   logic [5:0]   arp_left;
   logic [10:0]  stream_index, stream_end;
   logic         stream_issue, stream_udp;
-  logic [7:0]   command_count, command_index;
+  logic [7:0]   commands_left;
+  logic [10:0]  command_base;
   logic [3:0]   gw_step;
   logic [63:0]  gw_word;
 
@@ -373,11 +452,19 @@ module rx_parser
     end
     override_mask[33:0] = 34'h3_FC00_0FFF;
     if (stream_udp) begin
+      override_bytes[16] = reply_ip_length[15:8];
+      override_bytes[17] = reply_ip_length[7:0];
+      override_bytes[24] = reply_ip_csum[15:8];
+      override_bytes[25] = reply_ip_csum[7:0];
       override_bytes[34] = dst_port[15:8];
       override_bytes[35] = dst_port[7:0];
       override_bytes[36] = src_port[15:8];
       override_bytes[37] = src_port[7:0];
-      override_mask[41:34] = 8'hCF;
+      override_bytes[38] = reply_udp_length[15:8];
+      override_bytes[39] = reply_udp_length[7:0];
+      override_mask[17:16] = 2'b11;
+      override_mask[25:24] = 2'b11;
+      override_mask[41:34] = 8'hFF;
     end else begin
       override_bytes[36] = echo_checksum[15:8];
       override_bytes[37] = echo_checksum[7:0];
@@ -409,8 +496,8 @@ module rx_parser
       stream_index     <= '0;
       stream_end       <= '0;
       stream_udp       <= 1'b0;
-      command_count    <= '0;
-      command_index    <= '0;
+      commands_left    <= '0;
+      command_base     <= '0;
       gw_step          <= '0;
       gw_word          <= '0;
       gw_req_valid     <= 1'b0;
@@ -462,7 +549,8 @@ module rx_parser
 
         P_SUM:   state <= P_CHECK;
         P_CHECK: state <= P_FOLD;
-        P_FOLD:  state <= P_JUDGE;
+        P_FOLD:  state <= P_MATCH;
+        P_MATCH: state <= P_JUDGE;
         P_JUDGE: begin
           tcp_accept  <= tcp_match;
           udp_accept  <= udp_match;
@@ -479,8 +567,8 @@ module rx_parser
           end
           stream_index  <= '0;
           stream_end    <= 11'(ip_end);
-          command_count <= 8'((l4_length - 16'd8) >> 3);
-          command_index <= '0;
+          commands_left <= command_total;
+          command_base  <= 11'd42;
           gw_step       <= '0;
           state         <= P_RECV;
           if (tcp_accept) begin
@@ -509,7 +597,8 @@ module rx_parser
             state      <= P_STREAM;
           end else if (udp_accept) begin
             stream_udp <= 1'b1;
-            state      <= (l4_length >= 16'd16) ? P_GW_READ : P_STREAM;
+            stream_end <= 11'(reply_ip_length + 16'd14);
+            state      <= has_command ? P_GW_READ : P_STREAM;
           end
         end
 
@@ -532,7 +621,7 @@ module rx_parser
         // read one command, eight bytes from the buffer
         P_GW_READ: begin
           gw_step <= gw_step + 1'b1;
-          if (gw_step >= 4'd2) gw_word <= {gw_word[55:0], buf_q1};
+          if (gw_step >= 4'd2) gw_word <= {gw_word[55:0], buf_rdata};
           if (gw_step == 4'd9) begin
             gw_req_valid <= 1'b1;
             state        <= P_GW_REQ;
@@ -558,8 +647,9 @@ module rx_parser
           gw_step <= gw_step + 1'b1;
           if (gw_step == 4'd7) begin
             gw_step       <= '0;
-            command_index <= command_index + 1'b1;
-            state         <= (command_index + 1'b1 == command_count) ? P_STREAM : P_GW_READ;
+            commands_left <= commands_left - 1'b1;
+            command_base  <= command_base + 11'd8;
+            state         <= (commands_left == 8'd1) ? P_STREAM : P_GW_READ;
           end
         end
 
@@ -570,9 +660,6 @@ module rx_parser
   assign gw_req = gw_word;
 
   // buffer ports
-  logic [10:0] command_base;
-  assign command_base = 11'd42 + {command_index, 3'b000};
-
   always_comb begin
     buf_we    = take;
     buf_waddr = index;
@@ -589,7 +676,7 @@ module rx_parser
   // reply output
   net_fifo #(.WIDTH(9), .ADDR_BITS(OUT_BITS)) u_out (
     .clk(clk125), .rst(rst),
-    .wr_valid(valid_q1), .wr_data({last_q1, override_q1 ? override_byte_q1 : buf_q1}),
+    .wr_valid(valid_q1), .wr_data({last_q1, override_q1 ? override_byte_q1 : buf_rdata}),
     .rd_valid(out_valid), .rd_ready(reply_ready && state == P_STREAM), .rd_data({out_last, out_data}),
     .count(out_count));
 

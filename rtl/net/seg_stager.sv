@@ -51,8 +51,8 @@ module seg_stager
 
   typedef enum logic [4:0] {
     F_IDLE, F_REQ, F_DATA, F_ANC_REQ, F_ANC_WAIT, F_RESUME, F_ANCHOR, F_BACK, F_WALK_STEP,
-    F_WALK_REQ, F_WALK_DATA, F_WALK_LEN, F_WALK_SUM, F_WALK_ADD, F_FINAL, F_HDR_R, F_HDR_F, F_DRAIN, F_PREP,
-    F_FOLD, F_DONE
+    F_WALK_REQ, F_WALK_DATA, F_WALK_LEN, F_WALK_SIZE, F_WALK_SUM, F_WALK_ADD, F_FINAL, F_HDR_R,
+    F_HDR_F, F_DRAIN, F_PREP, F_FOLD, F_DONE
   } fetch_state_t;
 
   fetch_state_t fetch_state;
@@ -75,15 +75,12 @@ module seg_stager
   // Staging slots
   // ---------------------------------------------------------------
 
-  // The slot being filled is never the one being read, so yosys is told to
-  // leave out its read-during-write bypass, which would sit after the EBR.
-  (* no_rw_check *) logic [63:0] slot_mem [512];
   logic        sink_valid;
   logic [7:0]  sink_index;
   logic [63:0] sink_data;
   logic [7:0]  sink_mask;
   logic [8:0]  read_addr;
-  logic [63:0] ram_q0, ram_q1;
+  logic [63:0] ram_data;
 
   // register the sink before the slot write and the sum
   logic        sink_valid_q;
@@ -97,11 +94,10 @@ module seg_stager
     sink_mask_q  <= sink_mask;
   end
 
-  always_ff @(posedge clk125) begin
-    if (sink_valid_q) slot_mem[{fill_slot, sink_index_q}] <= sink_data_q;
-    ram_q0 <= slot_mem[read_addr];
-    ram_q1 <= ram_q0;
-  end
+  // fill one slot while the other is read
+  ebr_sdp #(.WIDTH(64), .ADDR_BITS(9)) u_slots (
+    .wr_clk(clk125), .wr_en(sink_valid_q), .wr_addr({fill_slot, sink_index_q}), .wr_data(sink_data_q),
+    .rd_clk(clk125), .rd_en(1'b1), .rd_addr(read_addr), .rd_data(ram_data));
 
   // ---------------------------------------------------------------
   // Payload sum
@@ -242,6 +238,10 @@ module seg_stager
   assign walk_pair   = {walk_high, walk_low};
   assign length_lane = {1'b0, walk_pos[2:0]} + 4'd2;
   assign record_len  = {walk_pair[8*length_lane +: 8], walk_pair[8*(length_lane + 4'd1) +: 8]};
+
+  // register the selected length before its sum
+  logic [15:0] record_len_q;
+  always_ff @(posedge clk125) record_len_q <= record_len;
 
   // header sums as a pipelined adder tree, settled seven cycles after its inputs
   logic [16:0] tcp_pair [9];
@@ -449,7 +449,11 @@ module seg_stager
 
         F_WALK_LEN: begin
           walk_error  <= (walk_perr & (16'h000F << walk_pos[2:0])) != 16'h0000;
-          walk_step   <= 17'(record_len) + 17'd8;
+          fetch_state <= F_WALK_SIZE;
+        end
+
+        F_WALK_SIZE: begin
+          walk_step   <= 17'(record_len_q) + 17'd8;
           fetch_state <= F_WALK_SUM;
         end
 
@@ -731,7 +735,7 @@ module seg_stager
   net_fifo #(.WIDTH(9), .ADDR_BITS(OUT_BITS)) u_out (
     .clk(clk125), .rst(rst),
     .wr_valid(valid_q1),
-    .wr_data({last_q1, header_q1 ? header_q1_byte : ram_q1[8*lane_q1 +: 8]}),
+    .wr_data({last_q1, header_q1 ? header_q1_byte : ram_data[8*lane_q1 +: 8]}),
     .rd_valid(tx_valid), .rd_ready(tx_ready), .rd_data(out_word),
     .count(out_count));
 

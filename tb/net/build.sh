@@ -6,4 +6,5 @@ top=$2
 shift 2
 cd "$(dirname "$0")/../.."
 verilator --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  --top-module "$top" -Mdir "build/net/sim/$name" "$@" > "build/net/sim/$name.build.log" 2>&1
+  --top-module "$top" -Mdir "build/net/sim/$name" \
+  rtl/common/ebr_sdp.sv tb/sim_lib/dp16kd.sv tb/sim_lib/pdpw16kd.sv "$@" > "build/net/sim/$name.build.log" 2>&1

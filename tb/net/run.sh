@@ -7,11 +7,12 @@ passed=0
 failed=0
 
 common="rtl/common/readout_pkg.sv rtl/net/net_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/net/net_fifo.sv rtl/net/event_sync.sv"
+ram="rtl/common/ebr_sdp.sv tb/sim_lib/dp16kd.sv tb/sim_lib/pdpw16kd.sv"
 
 # Lint every unit
 for unit in seg_stager rgmii_mac rx_parser outage_supervisor; do
   echo "lint $unit"
-  if verilator --lint-only -Wall -Wno-TIMESCALEMOD tb/net/lint.vlt $common tb/sim_lib/ecp5_prims.sv \
+  if verilator --lint-only -Wall -Wno-TIMESCALEMOD tb/net/lint.vlt $common $ram tb/sim_lib/ecp5_prims.sv \
        rtl/net/$unit.sv --top-module $unit > build/net/sim/lint_$unit.log 2>&1; then
     passed=$((passed + 1))
   else

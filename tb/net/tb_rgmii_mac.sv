@@ -208,6 +208,20 @@ module tb_rgmii_mac;
     b_last  <= 1'b0;
   endtask
 
+  // stop feeding when a reset cuts the frame
+  task automatic send_a_until_reset(input bytes_t frame);
+    a_valid <= 1'b1;
+    foreach (frame[i]) begin
+      a_data <= frame[i];
+      a_last <= i == frame.size() - 1;
+      while (!a_ready && !rst) @(negedge clk);
+      if (rst) break;
+      @(negedge clk);
+    end
+    if (!rst) a_valid <= 1'b0;
+    a_last <= 1'b0;
+  endtask
+
   function automatic bytes_t padded(input bytes_t frame);
     while (frame.size() < 60) frame.push_back(8'h00);
     return frame;
@@ -229,7 +243,7 @@ module tb_rgmii_mac;
     bytes_t sent [$];
     bytes_t frame, expected_line;
     int lengths [$];
-    int frames_before;
+    int frames_before, gaps_before;
 
     if ($test$plusargs("fault")) fault_mode = 1'b1;
 
@@ -340,6 +354,47 @@ module tb_rgmii_mac;
     repeat (500) @(negedge clk);
     check(received.size() == 1 && received[0] == sent[0], "frame cut by the reset dropped, next one intact");
     check(fcs_errors == 2 && len_errors == 2, "dropped frame not counted as an error");
+    received = {};
+    sent = {};
+
+    $display("mac: clk125 reset in mid-traffic, then a frame from the first cycle after it");
+    ready_percent = 5;
+    frame = with_fcs(random_frame(300));
+    line_send(frame, -1);
+    line_send(with_fcs(random_frame(1400)), -1);
+    fork
+      send_a_until_reset(random_frame(1000));
+    join_none
+    repeat (700) @(negedge clk);
+    check(partial.size() != 0 && received.size() == 0, "a received frame is partly read");
+    frames_before = tx_frames;
+    gaps_before = short_gaps;
+    rst <= 1'b1;
+    @(negedge clk);
+    frame = random_frame(200);
+    a_valid <= 1'b1;
+    a_data  <= frame[0];
+    a_last  <= 1'b0;
+    repeat (3) begin
+      @(negedge clk);
+      check(!a_ready && !b_ready && !rx_valid, "no transfer in reset");
+    end
+    ready_percent = 100;
+    partial = {};
+    received = {};
+    wire_frames = {};
+    rst <= 1'b0;
+    send_a(frame);
+    expected_line = with_preamble(with_fcs(frame));
+    frame = with_fcs(random_frame(250));
+    line_send(frame, -1);
+    sent.push_back(frame[0:249]);
+    wait_received(1, 100);
+    repeat (500) @(negedge clk);
+    check(wire_frames.size() == 1 && wire_frames[0] == expected_line, "frame offered in the first cycle sent intact");
+    check(short_gaps == gaps_before, "inter-frame gap kept after the cut frame");
+    check(tx_frames == frames_before + 1, $sformatf("one frame counted after the reset (%0d)", tx_frames - frames_before));
+    check(received.size() == 1 && received[0] == sent[0], "cut frames dropped, next received frame intact");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

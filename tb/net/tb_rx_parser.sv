@@ -120,9 +120,9 @@ module tb_rx_parser;
   end
 
   // MAC receive side, with gaps
-  task automatic send_frame(input bytes_t frame);
+  task automatic send_frame(input bytes_t frame, input bit first_at_once = 1'b0);
     foreach (frame[i]) begin
-      while ($urandom_range(0, 5) == 0) begin
+      while (!(first_at_once && i == 0) && $urandom_range(0, 5) == 0) begin
         rx_valid <= 1'b0;
         @(negedge clk);
       end
@@ -139,6 +139,38 @@ module tb_rx_parser;
   task automatic settle();
     repeat (400) @(negedge clk);
   endtask
+
+  // send the first bytes of a frame without gaps
+  task automatic send_head(input bytes_t frame, input int count);
+    for (int i = 0; i < count; i++) begin
+      rx_valid <= 1'b1;
+      rx_data  <= frame[i];
+      rx_last  <= 1'b0;
+      while (!rx_ready) @(negedge clk);
+      @(negedge clk);
+    end
+  endtask
+
+  // gateway answers of a payload's whole commands, as a reply datagram
+  function automatic bytes_t gateway_reply(input bytes_t payload);
+    bytes_t answers;
+    for (int k = 0; k < payload.size() / 8; k++) begin
+      logic [63:0] value;
+      value = answer({payload[8*k], payload[8*k+1], payload[8*k+2], payload[8*k+3],
+                      payload[8*k+4], payload[8*k+5], payload[8*k+6], payload[8*k+7]});
+      for (int b = 7; b >= 0; b--) answers.push_back(value[8*b +: 8]);
+    end
+    return ethernet(HOST_MAC, BOARD_MAC, 16'h0800, udp(BOARD_IP, HOST_IP, 16'd7000, 16'd40000, answers, 1'b0));
+  endfunction
+
+  // compare the only reply with a frame, IP identification and checksum apart
+  function automatic bit one_reply_matches(input bytes_t want);
+    bytes_t got;
+    if (replies.size() != 1) return 1'b0;
+    got = replies[0];
+    if (got.size() != want.size()) return 1'b0;
+    return got[0:17] == want[0:17] && got[26:$] == want[26:$] && ones_sum(got[14:33], 16'h0) == 16'hFFFF;
+  endfunction
 
   function automatic bytes_t padded(input bytes_t frame);
     while (frame.size() < 60) frame.push_back(8'h00);
@@ -301,6 +333,77 @@ module tb_rx_parser;
       check(got.conn == 3'(k % 8) && got.ack == 32'(1000 * k), $sformatf("acknowledgment %0d in order", k));
     end
     check(reply_gaps == 0, "replies leave without gaps");
+
+    $display("parser: register datagrams of 27 and 5 bytes answered for their whole commands");
+    replies = {};
+    commands = {};
+    payload = random_bytes(27);
+    send_frame(ethernet(BOARD_MAC, HOST_MAC, 16'h0800, udp(HOST_IP, BOARD_IP, 16'd40000, 16'd7000, payload, 1'b1)));
+    repeat (2000) @(negedge clk);
+    check(commands.size() == 3, $sformatf("three commands of 27 bytes issued (%0d)", commands.size()));
+    check(one_reply_matches(gateway_reply(payload)),
+          "reply carries three answers and no trailing bytes");
+    replies = {};
+    commands = {};
+    payload = random_bytes(5);
+    send_frame(padded(ethernet(BOARD_MAC, HOST_MAC, 16'h0800, udp(HOST_IP, BOARD_IP, 16'd40000, 16'd7000, payload, 1'b1))));
+    settle();
+    check(commands.size() == 0, "no command issued for 5 bytes");
+    check(one_reply_matches(gateway_reply(payload)), "empty reply datagram for 5 bytes");
+
+    $display("parser: register datagrams of 1,472 and 1,473 bytes");
+    replies = {};
+    commands = {};
+    payload = random_bytes(1472);
+    send_frame(ethernet(BOARD_MAC, HOST_MAC, 16'h0800, udp(HOST_IP, BOARD_IP, 16'd40000, 16'd7000, payload, 1'b1)));
+    for (int t = 0; t < 40000 && replies.size() == 0; t++) @(negedge clk);
+    check(commands.size() == 184, $sformatf("184 commands issued (%0d)", commands.size()));
+    check(one_reply_matches(gateway_reply(payload)), "reply with 184 answers");
+    replies = {};
+    commands = {};
+    payload = random_bytes(1473);
+    send_frame(ethernet(BOARD_MAC, HOST_MAC, 16'h0800, udp(HOST_IP, BOARD_IP, 16'd40000, 16'd7000, payload, 1'b1)));
+    repeat (2000) @(negedge clk);
+    check(commands.size() == 0 && replies.size() == 0, "datagram of 1,473 bytes dropped");
+
+    $display("parser: echo request and TCP segment of full length");
+    replies = {};
+    segments = {};
+    payload = random_bytes(1472);
+    send_frame(ethernet(BOARD_MAC, PEER_MAC, 16'h0800, icmp(OTHER_IP, BOARD_IP, 8'd8, 16'h0102, 16'd4, payload)));
+    send_frame(ethernet(BOARD_MAC, HOST_MAC, 16'h0800,
+               tcp(HOST_IP, BOARD_IP, 16'd5002, 16'd49161, 32'd61, 32'd62, 8'h10, 16'd29, none, random_bytes(1460))));
+    for (int t = 0; t < 10000 && replies.size() == 0; t++) @(negedge clk);
+    settle();
+    want = ethernet(PEER_MAC, BOARD_MAC, 16'h0800, icmp(BOARD_IP, OTHER_IP, 8'd0, 16'h0102, 16'd4, payload));
+    check(one_reply_matches(want), "echo request of 1,472 bytes answered");
+    check(segments.size() == 1, $sformatf("segment with 1,460 bytes passed (%0d)", segments.size()));
+    if (segments.size() != 0) check(segments[0].payload_len == 11'd1460, "payload length of 1,460");
+
+    $display("parser: reset in mid-frame, then a frame from the first cycle after it");
+    frame = ethernet(BOARD_MAC, HOST_MAC, 16'h0800,
+                     tcp(HOST_IP, BOARD_IP, 16'd5003, 16'd49162, 32'd41, 32'd42, 8'h10, 16'd9, none, random_bytes(100)));
+    send_head(frame, 40);
+    rst <= 1'b1;
+    frame = padded(ethernet(BOARD_MAC, HOST_MAC, 16'h0800,
+                   tcp(HOST_IP, BOARD_IP, 16'd5006, 16'd49165, 32'd51, 32'd52, 8'h10, 16'd19, none, none)));
+    rx_valid <= 1'b1;
+    rx_data  <= frame[0];
+    rx_last  <= 1'b0;
+    repeat (3) begin
+      @(negedge clk);
+      check(!rx_ready && !seg_valid && !reply_valid && !gw_req_valid, "nothing taken or offered in reset");
+    end
+    segments = {};
+    rst <= 1'b0;
+    send_frame(frame, 1'b1);
+    settle();
+    check(segments.size() == 1, $sformatf("one segment after the reset (%0d)", segments.size()));
+    if (segments.size() != 0) begin
+      got = segments.pop_front();
+      check(got.conn == 3'd5 && got.seq == 32'd51 && got.ack == 32'd52 && got.window == 16'd19,
+            "segment offered in the first cycle after the reset intact");
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

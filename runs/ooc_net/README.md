@@ -11,50 +11,62 @@ runs/ooc_net/run.sh
 which, for each unit, runs
 
 ```
-yosys -p "read_verilog -lib /usr/local/share/yosys/ecp5/cells_bb.v; read_slang <package, crossing cells, unit> --top <unit>; synth_ecp5 -noiopad -top <unit> -json <unit>.json"
+yosys -p "read_slang /usr/local/share/yosys/ecp5/cells_bb.v tb/sim_lib/dp16kd.sv <package, crossing cells, ebr_sdp, unit> --top <unit> --blackboxed-module DP16KD; synth_ecp5 -noiopad -top <unit> -json <unit>.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 167 --json <unit>.json --report <unit>.report.json
 ```
 
-The MAC drops `-noiopad` and `--out-of-context` and adds `--lpf runs/ooc_net/rgmii_mac.lpf`. Logs, netlists and reports are written to `build/net/ooc/`, and `UNITS="rx_parser"` limits the run to the units named.
+The MAC drops `-noiopad` and `--out-of-context` and adds `--lpf runs/ooc_net/rgmii_mac.lpf`. Logs, netlists and reports are written to `build/net/ooc/`, and `UNITS="rx_parser"` limits the run to the units named. The script prints the routed figures of each unit and exits with an error when any unit misses 167 MHz or fails to route.
 
 ## Results
 
-| Unit | LUT4 | FF | EBR | LUT RAM slices | Fmax (MHz) | Run time |
-|---|---|---|---|---|---|---|
-| seg_stager | 2,401 | 1,905 | 2 | 57 | 162.4 | 30 s |
-| rgmii_mac, clk125 | 784 | 411 | 2 | 9 | 165.4 | 19 s |
-| rgmii_mac, rxc | | | | | 198.9 | |
-| rx_parser | 2,074 | 1,539 | 1 | 3 | 165.7 | 32 s |
+Every block RAM of the three units is an `ebr_sdp` instance with the EBR output register on, so read data follows the address by two edges. Every unit meets 167 MHz on the default seed. Seeds 2 and 3 were placed and routed by hand from the same netlists (`--seed 2`, `--seed 3`) and meet it too.
 
-No unit meets 167 MHz. The estimates per port are 2,000 LUTs and 8 EBR for the MAC and 2,000 LUTs and 4 EBR for the parser. The MAC is well inside both. The parser is 74 LUTs over its estimate and well inside its EBR. The stager uses 2,401 LUTs and 2 EBR, which fits the engine budget of 5,000 LUTs and 12 EBR per port if the engine itself stays below 2,600 LUTs.
+| Unit | LUT4 | FF | EBR | LUT RAM slices | Fmax, seed 1 (MHz) | Seeds 2 and 3 (MHz) | Run time |
+|---|---|---|---|---|---|---|---|
+| seg_stager | 2,375 | 1,858 | 2 | 57 | 190.5 | 175.9, 177.9 | 34 s |
+| rgmii_mac, clk125 | 774 | 403 | 2 | 9 | 219.0 | 235.6, 227.0 | 17 s |
+| rgmii_mac, rxc | | | | | 187.8 | 187.3, 188.3 | |
+| rx_parser | 2,288 | 1,714 | 1 | 3 | 183.6 | 191.1, 184.7 | 30 s |
 
-## Limiting path
+The per-port estimates are 2,000 LUTs and 8 EBR for the MAC and 2,000 LUTs and 4 EBR for the parser. The MAC is well inside both. The parser is 288 LUTs over its LUT estimate, mostly for the widened payload sums and the shortened gateway reply described below, and well inside its EBR. The stager fits the engine budget of 5,000 LUTs and 12 EBR per port if the engine itself stays below 2,625 LUTs.
 
-Yosys maps every inferred block RAM with `REGMODE = "NOREG"` and never uses the EBR output register. The EBR clock-to-output is then 5.05 ns, and with the shortest route into the next flop the path is 6.04 to 6.16 ns, against a period of 5.99 ns. This path limits all three units (the MAC on its clk125 side):
+The worst paths on seed 1 are now plain logic between flops, or the registered EBR output into a LUT RAM write:
 
 ```
 Info: Critical path report for clock 'clk125' (posedge -> posedge):
-Info:   clk-to-q  5.05  5.05 Source buffer.0.0.DOB4
-Info:      setup  0.00  6.04 Source buf_q1_TRELLIS_FF_Q_4.M
-ERROR: Max frequency for clock 'clk125': 165.67 MHz (FAIL at 167.00 MHz)
+Info:   clk-to-q  0.84  0.84 Source u_slots.g_wide.g_cell[1].u_ram.DOB16
+Info:      setup  0.00  5.25 Source u_out.mem.0.1$DPRAM_COMB0.WD
+Info: Max frequency for clock 'clk125': 190.48 MHz (PASS at 167.00 MHz)
 ```
 
-A separate synthesis of one DP16KD instance with `REGMODE_B = "OUTREG"` (not kept in the repository) reports a clock-to-output of 0.84 ns and 447 MHz for the same structure, so the two-cycle read that the units already use would close with margin once the output register is used. Note that this needs either a shared RAM wrapper that instantiates DP16KD or PDPW16KD with the output register, or a flow step that sets the mode and absorbs the flop behind the EBR. The units are written for either, because every EBR read is already followed by exactly one flop.
+In the parser it is a header field compare (5.45 ns), on the MAC receive side the FCS check (5.33 ns) and on the MAC clk125 side the transmit state machine (4.57 ns).
 
-Placement alone moves the result by a few percent. The stager ranged from 159.6 to 166.4 MHz over its last six runs with small logic changes, and before its last change its worst path (6.27 ns) ran from the fetch state into the payload sum. That sum now starts from a registered copy of the word, and the EBR path (6.16 ns) is again the worst.
+## Causes and fixes
 
-## Fixes and their effect
+The earlier runs were limited by block RAM reads that yosys mapped with `REGMODE = "NOREG"`, which gave a clock-to-output of 5.05 ns and a path of 6.04 to 6.16 ns against the period of 5.99 ns. The staging slots (512 x 64), the parser frame buffer (2,048 x 8) and the MAC receive FIFO (4,096 x 8, written on rxc) are now `ebr_sdp` instances. Each read was already followed by exactly one flop, which the output register replaces, so no pipeline changed. The EBR clock-to-output is now 0.84 ns.
 
-The first runs had several long paths, which were fixed one at a time with the unit testbenches rerun after each change. The middle row follows these changes: segment sizes, flags and protocol decisions registered, the slot descriptor copied at frame start, the parser header shifted in instead of decoded by index, header and reply bytes selected as eight-byte words over two stages, the checksum sums built as an adder tree, and `no_rw_check` on the EBRs. The final row adds read credits in the MAC, registered FIFO room and frame checks, byte-position flags set one byte ahead in the parser, a split resume-walk step and a registered sum input in the stager.
+With the RAMs fixed, the stager was limited by the record length of the resume walk, a byte select from two SRAM words feeding the 17-bit length adder in one cycle (5.90 ns). The selected length is now registered, and the walk takes one more cycle per record (state `F_WALK_SIZE`). The parser was limited by `index < 54`, a carry chain that drove the clock enable of all 432 header flops (5.93 ns). The compare is now made one byte ahead into `header_open`.
 
-| Run | seg_stager (MHz) | rx_parser (MHz) | rgmii_mac clk125 / rxc (MHz) |
-|---|---|---|---|
-| first | 108.9 | 112.7 | did not pack out of context |
-| middle | 156.5 | 162.5 | 164.5 / 162.0 |
-| final | 162.4 | 165.7 | 165.4 / 198.9 |
+The parser changes for the gateway (below) then brought it back under target several times, each time on a long compare or a two-adder fold feeding a decision. The frame checks now run over six states instead of five. Each header field is compared alone in `P_SUM`, the results are combined in `P_CHECK`, the ones-complement sums are folded over two cycles, and the protocol decision is split into a candidate (`P_MATCH`) and the layer 4 sum check (`P_JUDGE`). The gateway command loop counts down (`commands_left`) and keeps its buffer address in a register. The extra state costs one cycle per received frame.
 
-The `no_rw_check` attribute was needed because yosys otherwise adds a read-during-write bypass (an address compare and a 64-bit mux) between the EBR and the first flop. Every slot and buffer read in these units is known never to meet a write to the same word.
+| Run | seg_stager (MHz) | rx_parser (MHz) | rgmii_mac clk125 / rxc (MHz) | Limiting path |
+|---|---|---|---|---|
+| before, inferred RAM | 162.4 | 165.7 | 165.4 / 198.9 | unregistered EBR read in every unit |
+| `ebr_sdp` in all three | 169.4 | 168.6 | 226.5 / 185.0 | stager record length, parser header enable |
+| record length registered, `header_open`, gateway checks added | 190.5 | 162.0 | | parser length compare into the protocol decision |
+| field compares, folds and decisions split over more states (five runs) | | 147.5 to 168.0 | | parser compares and folds, one after another |
+| gateway command test registered (`has_command`) | | 189.1 | | parser protocol candidate |
+| payload sums widened to 26 bits | | 175.4 | | parser command count compare into the next state |
+| command loop counts down | 190.5 | 183.6 | 219.0 / 187.8 | header field compare |
+
+## Fixes found by the new tests
+
+A TCP segment, UDP datagram or echo request of more than 512 bytes could be dropped, because the parser's layer 4 and ICMP sums were 24 bits wide and lost their carries. Both sums are now 26 bits, which holds 1,024 words of 0xFFFF.
+
+A gateway datagram is dropped when its payload is more than 1,472 bytes. A payload that is not a multiple of 8 bytes is answered for its whole commands only, so the reply carries one answer per whole command and nothing else. The reply's IP and UDP lengths are cut to match, and its IP checksum is updated for the new length. A payload of fewer than 8 bytes gets an empty reply datagram.
+
+The MAC now starts from the inter-frame gap after a reset, because a clk125 reset can cut a frame on the wire and the next frame would otherwise follow it after less than 12 idle bytes.
 
 ## Not checked
 
-Hold time was not reported or checked in these runs. Paths between the MAC fabric ports and its pins are not timed, because nextpnr has no input or output delays for them. The clock crossings of the MAC (Gray counts, event counters, the receive reset) are not timed by nextpnr at all, and their routed skew bounds were not measured.
+Hold time was not reported or checked. Paths between the MAC fabric ports and its pins are not timed, because nextpnr has no input or output delays for them. The clock crossings of the MAC (Gray counts, event counters, the receive reset and now the EBR write on rxc against its read on clk125) are not timed by nextpnr at all, and their routed skew bounds were not measured.
