@@ -1,0 +1,56 @@
+# Top-level testbench
+
+The testbench `tb_top` drives `readout_top` through pin-level models of everything on the board: two front-end cables, four RGMII PHYs with a surface host behind each, and the two SRAMs. It is written from the specification, and every byte stream that the hosts receive is compared with the reference model.
+
+You run one case with
+
+    tb/top/run.sh smoke          # or a path to a case file
+
+The script runs `python3 -m model.case`, builds the simulator with Verilator (cached under `build/tb/obj-<hash>`, keyed on the content of every source, the flags and the Verilator version), runs it with the plusargs from `tb_args.txt`, and then runs `python3 -m model.check`. The outputs are in `build/tb/run/<case>/`. It ends with `N passed, N failed` and exits non-zero on any failure. The environment variable `CLEAR_WORDS` sets the SRAM clear length of the build (default 4096, which keeps short runs short), and `TB_TIMEOUT` limits the simulation in seconds (default 3600).
+
+## Models
+
+| Model | File | Behaviour |
+|---|---|---|
+| Front end | `frontend_model.sv` | Sends `lane<n>.txt` with its own 8b/10b encoder, bit `a` first at 400 Mb/s. The 200 MHz forwarded clock is shifted by a quarter period, so each edge is in the middle of a bit. K28.5 between fragments. Holds a fragment start while the throttle, seen 20 µs late, is high. |
+| PHY and host | `rgmii_host.sv` | Samples TXD and TX_CTL 2 ns after each TXC edge and checks preamble, gap, length and FCS. Drives RXD and RX_CTL from its own 125 MHz clock, with RXC 2 ns late. The host answers ARP and echo, and runs a TCP receiver per connection: SYN-ACK with MSS 1460, window scale 7 and window 65535, a 64 KiB scaled window, delayed ACK on every second full segment or after the delay, immediate ACK on a gap or a duplicate, and an out-of-order buffer. A SYN for an established connection gets the old connection's ACK, and a RST with seq equal to rcv_nxt closes it. |
+| SRAM | `sram_model.sv` | 512K x 36, address and command at edge n, write data at edge n+2 with byte writes, read data from 3.2 ns after edge n+2 to 1.5 ns after edge n+3. It sees every FPGA pin 4.5 ns late and its data reaches the FPGA 0.5 ns after it drives. Contents are random at power-up. |
+| Delay | `delay_line.sv` | Transport delay used for board traces and the throttle. |
+
+Byte lane k of an SRAM is `dq[8k+7:8k]` with its parity bit on `dq[32+k]`, written under `bw_n[k]`.
+
+The host checks the IP header checksum, the TCP checksum, the ICMP checksum, the addresses and ports, the IP identification, DF flag and TTL of every TCP frame, a zero window in every segment, the SYN options, and that a resent byte equals the byte first received. Any such error, and any FCS, preamble or gap error on a frame from the board, fails the test. On an opening's close and at the end of the run the host writes the bytes it delivered in order to `recv<c>_<k>.bin`, k counting from 0.
+
+The SRAM model flags contention when, taking the 4 ns FPGA clock-to-pad delay into account, the FPGA drives the bus at the FPGA pad or at the SRAM pins while the SRAM drives it. The bus is pulled up, so the FPGA is seen driving whenever the bus is not all ones at 3.3 ns after its clock edge (a word with good byte parity is never all ones). A write whose data the FPGA does not drive is also an error.
+
+## Plusargs
+
+Times are in microseconds. Counts and opening numbers start at 1 for segments and frames and at 0 for openings. List arguments take several entries separated by commas.
+
+| Plusarg | Default | Meaning |
+|---|---|---|
+| `+outdir=DIR` | `.` | folder of the lane files and the received streams |
+| `+run_us=T` | 2000 | simulated time before the end-of-test summary |
+| `+seed=N` | 1 | seed of the SRAM power-up contents (`+sram_seed=N` overrides it) |
+| `+clk25_ppm=X` | 30 | frequency offset of the 25 MHz oscillator |
+| `+ppm_dclk_l=X`, `+ppm_dclk_r=X` | 100, -100 | frequency offset of each cable's forwarded clock |
+| `+ppm_rx_clk<p>=X` | 100, -100, 50, -50 | frequency offset of the clock of PHY p |
+| `+ack_delay_us=T` | 40 | delayed-ACK time of the hosts (a common host uses 40 ms, the default is shortened for short runs) |
+| `+drop_seg=c:k,...` | none | the host drops the k-th data segment of connection c |
+| `+bad_fcs=p:k,...` | none | the k-th frame that PHY p sends to the board has a bad FCS |
+| `+host_reset=c:t,...` | none | the host resets connection c at time t |
+| `+link_dark=p:t1:t2,...` | none | port p loses every frame in both directions from t1 to t2 |
+| `+ping=p:t,...` | none | host p sends an ARP request and an echo request to the board at t, and fails unless both are answered |
+| `+cable_pull=s:t:d[:1],...` | none | cable s (`l` or `r`) stops its forwarded clock at t for d |
+| `+fe_settle_us=T` | 20 | idles after a restarted clock before fragments resume |
+| `+sram_flip=s:w:b[:n],...` | none | SRAM s (`a` or `b`) flips bit b of word w after the n-th write to it (default 2, the first write after the clear) |
+| `+lb_throttle=t1:t2` | none | loopback only: asserts the left throttle from t1 to t2 |
+| `+lb_inject=NAME` | none | loopback only: plants one fault (`tcp_sum`, `ip_sum`, `fcs`, `window`, `turnaround`, `undriven`, `lane_bit`) |
+
+A cable pull waits until every lane of the cable has ended its fragment and sent two idles, then stops the clock low at a character boundary. With the fourth field set to 1 the clock stops at the next character boundary inside a fragment, and each cut fragment is sent again whole after the restart. Note that a fragment whose end character went out less than two idles before the cut is also sent again, and if the receiver had already committed it, the stream holds it twice.
+
+The front end reacts to the throttle 20 µs after each change (the parameter `THROTTLE_DELAY_NS`). During a pull and for `fe_settle_us` after it, no fragment starts, so a pull loses no data.
+
+## Loopback test
+
+`tb/top/loopback.sh` checks the models against each other before the RTL exists. The front ends feed the ECP5 cell models (ECLKSYNCB, CLKDIVF, IDDRX2F) and a comma-aligning 8b/10b decoder that compares every good fragment with the lane file. Host 0 talks to a scripted board that opens four connections and exercises drops, a dark period, a host reset, a half-open connection after a board restart, delayed and immediate ACKs, ARP and echo both ways and a bad FCS. The SRAM model is driven by a scripted controller through ODDRX1F and IDDRX1F cells with the timing of the specification, and a flipped bit must appear exactly once. The script then plants one fault per run (bad TCP checksum, bad IP checksum, bad FCS, a segment beyond the window, a missing turnaround cycle, undriven write data and a wrong bit on a lane) and requires that the matching check fails.
