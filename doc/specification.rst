@@ -372,7 +372,13 @@ Settled details
    * - RTT samples
      - taken from data segments only. Each opening starts again with the initial RTO, ``cwnd`` of ten MSS and ``ssthresh`` of 131,072
    * - ``bytes_acked``
-     - cleared by a timeout and by a fast retransmit, kept by an outage restore
+     - cleared by a congestion timeout and by a fast retransmit, kept by an outage restore and by a timeout during an outage
+   * - timeouts that are not congestion
+     - a timeout during an outage and a persist-probe timeout change neither ``ssthresh`` nor ``bytes_acked``. No persist probe is sent during an outage
+   * - enable bit cleared before ESTABLISHED
+     - a connection in SYN_SENT or HOLDOFF goes to CLOSED without a RST. A disabled connection keeps a sync that arrives and opens when its bit is set
+   * - RST in SYN_SENT with a wrong acknowledgment
+     - ignored, without an answer
    * - CMD_RETURN
      - clears the duplicate count as it restarts from ``snd_una``
    * - sync update

@@ -194,7 +194,6 @@ class Sender:
         self.outage = True
         self.cwnd = self.saved_cwnd
         self.ssthresh = self.saved_ssthresh
-        self.bytes_acked = 0
         return []
 
     def on_return(self, now):
