@@ -270,7 +270,7 @@ Requests are queued per direction. A write request is one word with its byte ena
 TCP sender
 ----------
 
-Each engine serves the eight connections of its port. The state of one connection is one row of about 320 bits in block RAM.
+Each engine serves the eight connections of its port. The state of one connection is one row of 360 bits. The 244 bits that only S2 uses are in block RAM, and the 116 bits that S1 checks are in distributed RAM, both read with one cycle of latency.
 
 Connection states
 ~~~~~~~~~~~~~~~~~
@@ -374,7 +374,7 @@ Settled details
    * - ``bytes_acked``
      - cleared by a congestion timeout and by a fast retransmit, kept by an outage restore and by a timeout during an outage
    * - timeouts that are not congestion
-     - a timeout during an outage and a persist-probe timeout change neither ``ssthresh`` nor ``bytes_acked``. No persist probe is sent during an outage
+     - a timeout during an outage and a persist-probe timeout change neither ``ssthresh`` nor ``bytes_acked``. The persist probe is sent during an outage too, because it is one byte
    * - enable bit cleared before ESTABLISHED
      - a connection in SYN_SENT or HOLDOFF goes to CLOSED without a RST. A disabled connection keeps a sync that arrives and opens when its bit is set
    * - RST in SYN_SENT with a wrong acknowledgment
@@ -413,7 +413,7 @@ Events enter a four-stage pipeline, at most one per clk62 cycle.
    * - S3 write back and emit
      - write the row, emit segment descriptors and una updates
 
-The RAM has a synchronous read with one cycle of latency, and a read on the edge that writes the same row returns the old row. The row for an event in S1 is therefore taken, in this order of priority, from the compute result of S2, from the row held in S3, from the row written on the previous edge, and only then from the RAM, each matched on connection number. An event of the same connection can thus follow one, two or three cycles behind and still see every earlier update. No other stall or bypass exists. Event kinds are: received segment, tail update, command, supervisor event and service (timer check and segment pick). Received segments have priority, then tail updates, then commands and supervisor events, then service events, which visit the eight connections in turn. A service event is not issued while the descriptor FIFO has fewer than two free entries.
+The RAM has a synchronous read with one cycle of latency, and a read on the edge that writes the same row returns an undefined row. The row for an event in S1 is therefore taken, in this order of priority, from the compute result of S2, from the row held in S3, from the row written on the previous edge, and only then from the RAM, each matched on connection number. An event of the same connection can thus follow one, two or three cycles behind and still see every earlier update. No other stall or bypass exists. Event kinds are: received segment, tail update, command, supervisor event and service (timer check and segment pick). Received segments have priority, then tail updates, then commands and supervisor events, then service events, which visit the eight connections in turn. A service event is not issued while the descriptor FIFO has fewer than two free entries.
 
 Segment staging
 ---------------

@@ -26,7 +26,10 @@ package engine_pkg;
   localparam logic [11:0] RTO_INITIAL  = 12'd977;
 
   // Offsets are stream offsets, and the four 17-bit positions count bytes
-  // above una_off, so that every comparison among them is unsigned.
+  // above una_off, so that every comparison among them is unsigned. The
+  // last FAST_BITS of the row are kept in distributed RAM, because the
+  // timer, coalescing, window, acknowledgment, sequence and segment checks
+  // use them in S1.
   typedef struct packed {
     conn_state_t state;
     logic        synced;
@@ -37,9 +40,6 @@ package engine_pkg;
     logic [1:0]  rtt_phase;
     logic [1:0]  dup_acks;
     logic [31:0] una_off;
-    logic [31:0] una_seq;
-    logic [31:0] rcv_nxt;
-    logic [16:0] flight;
     logic [16:0] sent;
     logic [16:0] backlog;
     logic [16:0] timed;
@@ -49,16 +49,20 @@ package engine_pkg;
     logic [16:0] saved_cwnd;
     logic [16:0] saved_ssthresh;
     logic [16:0] wnd;
-    logic [3:0]  wscale;
-    logic [10:0] mss;
-    logic [12:0] timer_start;
     logic [11:0] rto;
     logic [11:0] srtt;
     logic [11:0] rttvar;
     logic [11:0] rtt_time;
+    logic [16:0] flight;
+    logic [10:0] mss;
+    logic [31:0] una_seq;
+    logic [31:0] rcv_nxt;
+    logic [12:0] timer_start;
     logic [6:0]  coal_start;
+    logic [3:0]  wscale;
   } row_t;
 
-  localparam int ROW_BITS = $bits(row_t);
+  localparam int ROW_BITS  = $bits(row_t);
+  localparam int FAST_BITS = 17 + 11 + 32 + 32 + 13 + 7 + 4;
 
 endpackage

@@ -1,7 +1,8 @@
 // Connection row memory
 
 module engine_row_ram #(
-  parameter int WIDTH = 360
+  parameter int WIDTH = 360,
+  parameter bit BLOCK = 1'b1
 ) (
   input  logic             clk,
   input  logic [2:0]       rd_addr,
@@ -11,12 +12,25 @@ module engine_row_ram #(
   input  logic [WIDTH-1:0] wr_data
 );
 
-  (* ram_style = "block" *) logic [WIDTH-1:0] mem [8];
+  // A read that meets a write of the same row returns an undefined row in
+  // block RAM, and the old row in simulation. The engine never uses that
+  // row, because it forwards the row written on the same edge instead, so
+  // the read-first emulation that yosys would add is switched off.
+  if (BLOCK) begin : g_block
+    (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] mem [8];
 
-  // read the old row when the same row is written
-  always_ff @(posedge clk) begin
-    if (wr_en) mem[wr_addr] <= wr_data;
-    rd_data <= mem[rd_addr];
+    always_ff @(posedge clk) begin
+      if (wr_en) mem[wr_addr] <= wr_data;
+      rd_data <= mem[rd_addr];
+    end
+  end else begin : g_distributed
+    // read the old row when the same row is written
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [8];
+
+    always_ff @(posedge clk) begin
+      if (wr_en) mem[wr_addr] <= wr_data;
+      rd_data <= mem[rd_addr];
+    end
   end
 
 endmodule

@@ -52,18 +52,24 @@ module tcp_engine
 
   logic [31:0] cycles;
   logic [5:0]  prescale;
-  logic [12:0] now;
+  logic [12:0] now, now_next;
+  logic        tick;
 
+  // Keep the tick count of the next cycle too, which S1 checks against
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       cycles   <= '0;
       prescale <= '0;
       now      <= '0;
+      now_next <= '0;
     end else begin
       cycles   <= cycles + 1'b1;
       prescale <= prescale + 1'b1;
       if (prescale == 6'd63) now <= now + 1'b1;
+      if (prescale == 6'd62) now_next <= now_next + 1'b1;
     end
+
+  assign tick = (prescale == 6'd63);
 
   // -------------------------------------------------------------------
   // Configuration
@@ -105,7 +111,7 @@ module tcp_engine
   cmd_code_t   walk_code;
 
   logic        s1_valid, s2_valid, s3_valid;
-  logic        s1_emit, s2_emit, s3_emit;
+  logic        s1_emit, s2_emit;
   event_t      s1_event, s2_event;
   logic [2:0]  s3_conn;
 
@@ -114,10 +120,13 @@ module tcp_engine
   logic        cmd_config, cmd_walk, cmd_abort;
   logic        take_walk, take_rx, take_upd, take_cmd, take_service;
   logic        s0_valid, s0_emit;
+  logic [2:0]  read_conn;
   event_t      s0_event;
 
-  // Count descriptors that events already in S1 to S3 may still emit
-  assign pending_desc = 3'(s1_valid && s1_emit) + 3'(s2_valid && s2_emit) + 3'(s3_valid && s3_emit);
+  // Count descriptors that events in S1 to S3 may still emit
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pending_desc <= '0;
+    else     pending_desc <= 3'(s0_emit) + 3'(s1_valid && s1_emit) + 3'(s2_valid && s2_emit);
 
   // An event that can emit a descriptor enters only when the descriptor
   // FIFO keeps a free entry for it after every event ahead of it. A
@@ -148,27 +157,34 @@ module tcp_engine
   assign s0_valid = take_walk || take_rx || take_upd || (take_cmd && !cmd_config) || take_service;
   assign s0_emit  = take_rx || take_service || (take_cmd && cmd_abort);
 
+  // Select the connection from the valid inputs alone. It differs from
+  // the taken event's only when no event enters, so the row read and
+  // the forward compares need not wait for the take decision.
+  always_comb begin
+    if (walk_busy)                  read_conn = walk_conn;
+    else if (rx_valid && room_one)  read_conn = rx.conn;
+    else if (upd_valid)             read_conn = upd.conn;
+    else if (cmd_valid)             read_conn = cmd_walk ? 3'd0 : cmd.conn;
+    else                            read_conn = service_conn;
+  end
+
   always_comb begin
     s0_event      = '0;
+    s0_event.conn = read_conn;
     s0_event.rx   = rx;
     s0_event.upd  = upd;
     s0_event.code = cmd.code;
     if (take_walk) begin
       s0_event.kind = EV_CMD;
-      s0_event.conn = walk_conn;
       s0_event.code = walk_code;
     end else if (take_rx) begin
       s0_event.kind = EV_RX;
-      s0_event.conn = rx.conn;
     end else if (take_upd) begin
       s0_event.kind = EV_UPD;
-      s0_event.conn = upd.conn;
     end else if (take_cmd) begin
       s0_event.kind = EV_CMD;
-      s0_event.conn = cmd_walk ? 3'd0 : cmd.conn;
     end else begin
       s0_event.kind = EV_SERVICE;
-      s0_event.conn = service_conn;
     end
   end
 
@@ -228,13 +244,24 @@ module tcp_engine
   assign ram_waddr = init_busy ? init_index : s3_conn;
   assign ram_wdata = init_busy ? row_t'('0) : s3_row;
 
-  engine_row_ram #(.WIDTH(ROW_BITS)) u_rows (
+  // Split the row: block RAM for the wide part, distributed RAM for the
+  // fields that S1 checks, both read with one cycle of latency
+  engine_row_ram #(.WIDTH(ROW_BITS - FAST_BITS), .BLOCK(1'b1)) u_rows (
     .clk     (clk),
     .rd_addr (s0_event.conn),
-    .rd_data (ram_q),
+    .rd_data (ram_q[ROW_BITS-1:FAST_BITS]),
     .wr_en   (ram_we),
     .wr_addr (ram_waddr),
-    .wr_data (ram_wdata)
+    .wr_data (ram_wdata[ROW_BITS-1:FAST_BITS])
+  );
+
+  engine_row_ram #(.WIDTH(FAST_BITS), .BLOCK(1'b0)) u_fast_rows (
+    .clk     (clk),
+    .rd_addr (s0_event.conn),
+    .rd_data (ram_q[FAST_BITS-1:0]),
+    .wr_en   (ram_we),
+    .wr_addr (ram_waddr),
+    .wr_data (ram_wdata[FAST_BITS-1:0])
   );
 
   // Rewrite every row as CLOSED before any event is taken
@@ -256,60 +283,120 @@ module tcp_engine
   // -------------------------------------------------------------------
 
   row_t        s2_next;
-  logic        prev_valid;
-  logic [2:0]  prev_conn;
   row_t        prev_row;
+  row_t        held_row;
   row_t        s1_row;
   row_t        s2_row;
-  logic [16:0] s2_window;
-  logic [31:0] s1_ack_diff;
-  logic [31:0] s2_ack_diff;
+  logic        fwd_s2, fwd_s3, fwd_prev;
+  logic [16:0] s1_acked, s2_acked;
+  logic        s1_ack_same, s2_ack_same;
+  logic        s1_ack_ahead, s2_ack_ahead;
+  logic        s1_ack_header, s2_ack_header;
+  logic        s1_seq_ok, s2_seq_ok;
+  logic [12:0] s1_elapsed, s2_elapsed;
+  logic [6:0]  s1_coal_elapsed, s2_coal_elapsed;
+  logic [16:0] s1_window, s2_window;
+  logic [17:0] s1_mss_end, s2_mss_end;
+  logic [17:0] fwd_mss_end;
+  logic        s2_enabled;
+  logic [17:0] held_mss_end;
   logic        s2_una_from_ack, s2_una_from_open;
+  logic        s2_timer_restart, s2_coal_restart, s2_establish;
+  logic [3:0]  host_wscale;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       s1_valid <= 1'b0;
       s1_emit  <= 1'b0;
+      fwd_s2   <= 1'b0;
+      fwd_s3   <= 1'b0;
+      fwd_prev <= 1'b0;
     end else begin
       s1_valid <= s0_valid;
       s1_emit  <= s0_emit;
+      fwd_s2   <= s1_valid && (s1_event.conn == s0_event.conn);
+      fwd_s3   <= s2_valid && (s2_event.conn == s0_event.conn);
+      fwd_prev <= s3_valid && (s3_conn == s0_event.conn);
     end
 
   always_ff @(posedge clk)
     if (s0_valid) s1_event <= s0_event;
 
-  // Take the newest copy of the row, matched on connection
-  always_comb begin
-    if (s2_valid && s2_event.conn == s1_event.conn)
-      s1_row = s2_next;
-    else if (s3_valid && s3_conn == s1_event.conn)
-      s1_row = s3_row;
-    else if (prev_valid && prev_conn == s1_event.conn)
-      s1_row = prev_row;
-    else
-      s1_row = ram_q;
-  end
+  // Take the newest copy of the row, matched on connection in S0
+  assign held_row = fwd_s3 ? s3_row : (fwd_prev ? prev_row : ram_q);
+  assign s1_row   = fwd_s2 ? s2_next : held_row;
 
-  // Subtract una from the acknowledgment here. When the row comes from
-  // S2, una is one of three values known at the start of the cycle, so
-  // all three differences are formed and the S2 result only selects one.
-  always_comb begin
-    logic [31:0] una_held;
-    if (s3_valid && s3_conn == s1_event.conn)
-      una_held = s3_row.una_seq;
-    else if (prev_valid && prev_conn == s1_event.conn)
-      una_held = prev_row.una_seq;
-    else
-      una_held = ram_q.una_seq;
+  // Test an acknowledgment difference: above una by less than 2^17, and
+  // covering the resume header
+  function automatic logic ack_ahead(input logic [31:0] diff);
+    return (diff[31:17] == '0) && (diff[16:0] != '0);
+  endfunction
 
-    if (!(s2_valid && s2_event.conn == s1_event.conn))
-      s1_ack_diff = s1_event.rx.ack - una_held;
-    else if (s2_una_from_ack)
-      s1_ack_diff = s1_event.rx.ack - s2_event.rx.ack;
-    else if (s2_una_from_open)
-      s1_ack_diff = s1_event.rx.ack - (cycles + 1'b1);
-    else
-      s1_ack_diff = s1_event.rx.ack - s2_row.una_seq;
+  function automatic logic ack_header(input logic [16:0] acked);
+    return acked >= HEADER_BYTES;
+  endfunction
+
+  // Scale a host window, limited to 17 bits
+  function automatic logic [16:0] scale_window(input logic [15:0] window, input logic [3:0] scale);
+    logic [31:0] shifted;
+    shifted = {16'b0, window} << scale;
+    return (shifted[31:17] != '0) ? WINDOW_LIMIT : shifted[16:0];
+  endfunction
+
+  assign held_mss_end = {1'b0, held_row.flight} + {7'b0, held_row.mss};
+
+  // Check the row in S1. A row from S2 is not known until late, but each
+  // field checked here takes one of a few values known early, so every
+  // candidate is formed and the S2 result only selects one.
+  always_comb begin
+    logic [31:0] ack_fwd_diff, ack_kept_diff, ack_held_diff;
+    logic [16:0] window_est, window_kept, window_held;
+
+    ack_fwd_diff  = s1_event.rx.ack - s2_event.rx.ack;
+    ack_kept_diff = s1_event.rx.ack - s2_row.una_seq;
+    ack_held_diff = s1_event.rx.ack - held_row.una_seq;
+    window_est    = scale_window(s1_event.rx.window, host_wscale);
+    window_kept   = scale_window(s1_event.rx.window, s2_row.wscale);
+    window_held   = scale_window(s1_event.rx.window, held_row.wscale);
+
+    if (fwd_s2) begin
+      if (s2_una_from_ack) begin
+        s1_acked      = ack_fwd_diff[16:0];
+        s1_ack_same   = (s1_event.rx.ack == s2_event.rx.ack);
+        s1_ack_ahead  = ack_ahead(ack_fwd_diff);
+        s1_ack_header = ack_header(ack_fwd_diff[16:0]);
+      end else if (s2_una_from_open) begin
+        // a connection in SYN_SENT only tests for equality
+        s1_acked      = ack_kept_diff[16:0];
+        s1_ack_same   = (s1_event.rx.ack == cycles + 1'b1);
+        s1_ack_ahead  = ack_ahead(ack_kept_diff);
+        s1_ack_header = ack_header(ack_kept_diff[16:0]);
+      end else begin
+        s1_acked      = ack_kept_diff[16:0];
+        s1_ack_same   = (s1_event.rx.ack == s2_row.una_seq);
+        s1_ack_ahead  = ack_ahead(ack_kept_diff);
+        s1_ack_header = ack_header(ack_kept_diff[16:0]);
+      end
+      s1_seq_ok       = s2_establish ? (s1_event.rx.seq == s2_event.rx.seq + 1'b1) :
+                                       (s1_event.rx.seq == s2_row.rcv_nxt);
+      s1_elapsed      = s2_timer_restart ? {12'b0, tick} : now_next - s2_row.timer_start;
+      s1_coal_elapsed = s2_coal_restart ? {6'b0, tick} : now_next[6:0] - s2_row.coal_start;
+      s1_window       = s2_establish ? window_est : window_kept;
+      s1_mss_end      = fwd_mss_end;
+    end else begin
+      s1_acked        = ack_held_diff[16:0];
+      s1_ack_same     = (s1_event.rx.ack == held_row.una_seq);
+      s1_ack_ahead    = ack_ahead(ack_held_diff);
+      s1_ack_header   = ack_header(ack_held_diff[16:0]);
+      s1_seq_ok       = (s1_event.rx.seq == held_row.rcv_nxt);
+      s1_elapsed      = now_next - held_row.timer_start;
+      s1_coal_elapsed = now_next[6:0] - held_row.coal_start;
+      s1_window       = window_held;
+      s1_mss_end      = held_mss_end;
+    end
+
+    // a SYN-ACK carries its window unscaled
+    if (s1_event.rx.syn) s1_window = {1'b0, s1_event.rx.window};
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -323,9 +410,18 @@ module tcp_engine
 
   always_ff @(posedge clk)
     if (s1_valid) begin
-      s2_event  <= s1_event;
-      s2_row      <= s1_row;
-      s2_ack_diff <= s1_ack_diff;
+      s2_event        <= s1_event;
+      s2_row          <= s1_row;
+      s2_acked        <= s1_acked;
+      s2_ack_same     <= s1_ack_same;
+      s2_ack_ahead    <= s1_ack_ahead;
+      s2_ack_header   <= s1_ack_header;
+      s2_seq_ok       <= s1_seq_ok;
+      s2_elapsed      <= s1_elapsed;
+      s2_coal_elapsed <= s1_coal_elapsed;
+      s2_window       <= s1_window;
+      s2_mss_end      <= s1_mss_end;
+      s2_enabled      <= enable_mask[s1_event.conn];
     end
 
   // -------------------------------------------------------------------
@@ -346,10 +442,9 @@ module tcp_engine
   assign seg = s2_event.rx;
 
   // Acknowledgment arithmetic
-  logic [31:0] ack_diff;
   logic [16:0] acked;
   logic        ack_same, ack_new, ack_covers_header;
-  logic        rst_in_window;
+  logic        seq_ok;
   logic [16:0] acked_or_mss;
   logic [17:0] cwnd_slow, cwnd_step;
   logic [17:0] acked_sum;
@@ -358,20 +453,12 @@ module tcp_engine
   logic [16:0] loss_thresh;
   logic [16:0] two_mss;
 
-  // Scale the advertised window, which a SYN-ACK carries unscaled. This
-  // stays in S2 because the row from the RAM arrives late in S1.
-  logic [31:0] window_shifted;
-
-  assign window_shifted    = {16'b0, seg.window} << (seg.syn ? 4'd0 : r.wscale);
-  assign s2_window         = (window_shifted[31:17] != '0) ? WINDOW_LIMIT : window_shifted[16:0];
-
-  assign ack_diff          = s2_ack_diff;
   assign s2_una            = r.una_off + {15'b0, acked};
-  assign acked             = ack_diff[16:0];
-  assign ack_same          = (ack_diff == '0);
-  assign ack_new           = (ack_diff[31:17] == '0) && (acked != '0) && (acked <= r.sent);
-  assign ack_covers_header = r.hdr_acked || (acked >= HEADER_BYTES);
-  assign rst_in_window     = (seg.seq == r.rcv_nxt);
+  assign acked             = s2_acked;
+  assign ack_same          = s2_ack_same;
+  assign ack_new           = s2_ack_ahead && (acked <= r.sent);
+  assign ack_covers_header = r.hdr_acked || s2_ack_header;
+  assign seq_ok            = s2_seq_ok;
 
   // Grow the window by slow start or by byte counting
   assign acked_or_mss = (acked < {6'b0, r.mss}) ? acked : {6'b0, r.mss};
@@ -416,18 +503,14 @@ module tcp_engine
   assign rto_backoff = (rto_twice > {1'b0, rto_max}) ? rto_max : rto_twice[11:0];
 
   // Timer check
-  logic [12:0] timer_elapsed;
-  logic [11:0] timer_length;
   logic        expired;
-  logic [6:0]  coal_elapsed;
   logic        coal_expired;
   logic [11:0] rtt_sample;
 
-  assign timer_elapsed = now - r.timer_start;
-  assign timer_length  = r.syn_retry ? rto_min : r.rto;
-  assign expired       = r.timer_on && (timer_elapsed >= {1'b0, timer_length});
-  assign coal_elapsed  = now[6:0] - r.coal_start;
-  assign coal_expired  = (coal_elapsed >= coal_ticks);
+  // Compare with both lengths, then choose
+  assign expired       = r.timer_on && (r.syn_retry ? (s2_elapsed >= {1'b0, rto_min}) :
+                                                      (s2_elapsed >= {1'b0, r.rto}));
+  assign coal_expired  = (s2_coal_elapsed >= coal_ticks);
   assign rtt_sample    = now[11:0] - r.rtt_time;
 
   // Round-trip estimate steps: srtt and the deviation first, then rttvar
@@ -449,10 +532,13 @@ module tcp_engine
   logic        pick_room, pick_full, pick_resend, pick_send;
   logic        header_room;
 
-  assign mss_end         = {1'b0, r.flight} + {7'b0, r.mss};
-  assign mss_le_cwnd     = mss_end <= {1'b0, r.cwnd};
-  assign mss_le_wnd      = mss_end <= {1'b0, r.wnd};
-  assign mss_le_backlog  = mss_end <= {1'b0, r.backlog};
+  // Form flight plus MSS here for other events, which need it only for
+  // the row that S1 forwards. The pick serves service events alone.
+  assign mss_end         = (s2_event.kind == EV_SERVICE) ? s2_mss_end :
+                           {1'b0, r.flight} + {7'b0, r.mss};
+  assign mss_le_cwnd     = s2_mss_end <= {1'b0, r.cwnd};
+  assign mss_le_wnd      = s2_mss_end <= {1'b0, r.wnd};
+  assign mss_le_backlog  = s2_mss_end <= {1'b0, r.backlog};
   assign cwnd_le_wnd     = r.cwnd <= r.wnd;
   assign cwnd_le_backlog = r.cwnd <= r.backlog;
   assign wnd_le_backlog  = r.wnd <= r.backlog;
@@ -463,9 +549,9 @@ module tcp_engine
 
   always_comb begin
     if (mss_le_cwnd && mss_le_wnd && mss_le_backlog) begin
-      pick_end    = mss_end[16:0];
+      pick_end    = s2_mss_end[16:0];
       pick_len    = r.mss;
-      pick_beyond = mss_end > {1'b0, r.sent};
+      pick_beyond = s2_mss_end > {1'b0, r.sent};
     end else if (cwnd_le_wnd && cwnd_le_backlog) begin
       pick_end    = r.cwnd;
       pick_len    = 11'(r.cwnd - r.flight);
@@ -481,15 +567,15 @@ module tcp_engine
     end
   end
 
+  // A full segment always has room, because the MSS is never zero
   assign pick_room   = (r.cwnd > r.flight) && (r.wnd > r.flight) && (r.backlog > r.flight);
   assign pick_full   = mss_le_cwnd && mss_le_wnd && mss_le_backlog;
   assign pick_resend = r.flight < r.sent;
-  assign pick_send   = pick_room && (pick_full || pick_resend || coal_expired);
+  assign pick_send   = pick_full || (pick_room && (pick_resend || coal_expired));
   assign header_room = (r.cwnd >= HEADER_BYTES) && (r.wnd >= HEADER_BYTES);
 
   // Host options of a SYN-ACK
   logic [10:0] host_mss;
-  logic [3:0]  host_wscale;
 
   always_comb begin
     if (!seg.mss_valid)                    host_mss = MSS_DEFAULT;
@@ -500,6 +586,13 @@ module tcp_engine
     else if (seg.ws > 4'd14)               host_wscale = 4'd14;
     else                                   host_wscale = seg.ws;
   end
+
+  // Form the sequence numbers and offsets that descriptors share
+  logic [31:0] snd_nxt, snd_max, header_offset;
+
+  assign snd_nxt       = r.una_seq + {15'b0, r.flight};
+  assign snd_max       = r.una_seq + {15'b0, r.sent};
+  assign header_offset = r.una_off + 32'd16;
 
   // Start a segment descriptor
   function automatic seg_desc_t make_desc(input logic [2:0] conn, input seg_kind_t kind,
@@ -517,21 +610,21 @@ module tcp_engine
     return d;
   endfunction
 
-
   // Data segment pick. Like an accepted acknowledgment, its row and
-  // descriptor are formed apart and chosen last.
+  // descriptor are formed apart and chosen last. It starts from the
+  // service result, which then only advances the round-trip estimate.
+  row_t      n;
   row_t      picked;
   seg_desc_t picked_desc;
   logic      pick;
 
   assign pick = s2_valid && s2_event.kind == EV_SERVICE && r.state == ESTABLISHED &&
-                enable_mask[s2_event.conn] && !expired && (r.hdr_acked || r.flight != '0) &&
-                pick_send;
+                s2_enabled && !expired && (r.hdr_acked || r.flight != '0) && pick_send;
 
   always_comb begin
-    picked        = r;
-    picked_desc   = make_desc(s2_event.conn, SEG_DATA, r.una_seq + {15'b0, r.flight},
-                              r.rcv_nxt, 1'b1, pick_len, r.una_off + {15'b0, r.flight});
+    picked        = n;
+    picked_desc   = make_desc(s2_event.conn, SEG_DATA, snd_nxt, r.rcv_nxt, 1'b1, pick_len,
+                              r.una_off + {15'b0, r.flight});
     picked.flight = pick_end;
     if (pick_beyond) picked.sent = pick_end;
     if (!r.timer_on) begin
@@ -551,7 +644,11 @@ module tcp_engine
   logic accept;
 
   assign accept = s2_valid && s2_event.kind == EV_RX && r.state == ESTABLISHED && !seg.rst &&
-                  !seg.syn && !seg.fin && seg.ack_flag && ack_new && ack_covers_header;
+                  !seg.syn && !seg.fin && seg.ack_flag && seq_ok && ack_new && ack_covers_header;
+
+  logic [17:0] accepted_mss_end;
+
+  assign accepted_mss_end = (acked >= r.flight) ? {7'b0, r.mss} : mss_end - {1'b0, acked};
 
   always_comb begin
     accepted     = r;
@@ -584,11 +681,21 @@ module tcp_engine
     end
   end
 
+  // Restart flags go with every write of timer_start and coal_start,
+  // because S1 forms the elapsed times from them
+  logic        restart, coal_restart;
+  logic        n_desc_valid;
+  seg_desc_t   n_desc;
+  logic [17:0] n_mss_end;
+
   always_comb begin
-    row_t n;
-    n             = r;
-    s2_desc_valid = 1'b0;
-    s2_desc       = '0;
+    n            = r;
+    n_mss_end    = mss_end;
+    restart      = 1'b0;
+    coal_restart = 1'b0;
+    s2_establish = 1'b0;
+    n_desc_valid = 1'b0;
+    n_desc       = '0;
 
     unique case (s2_event.kind)
 
@@ -602,20 +709,23 @@ module tcp_engine
                 n.state       = HOLDOFF;
                 n.timer_on    = 1'b1;
                 n.timer_start = now;
+                restart       = 1'b1;
                 n.rto         = holdoff;
                 n.syn_retry   = 1'b0;
               end
             end else if (seg.ack_flag && !ack_same) begin
               // clear an old connection at the host, then send the SYN again
-              s2_desc_valid = 1'b1;
-              s2_desc       = make_desc(s2_event.conn, SEG_RST, seg.ack, '0, 1'b0, '0, '0);
+              n_desc_valid  = 1'b1;
+              n_desc        = make_desc(s2_event.conn, SEG_RST, seg.ack, '0, 1'b0, '0, '0);
               n.syn_retry   = 1'b1;
               n.timer_on    = 1'b1;
               n.timer_start = now;
+              restart       = 1'b1;
             end else if (seg.ack_flag && seg.syn) begin
               // establish and acknowledge the SYN-ACK
-              s2_desc_valid    = 1'b1;
-              s2_desc          = make_desc(s2_event.conn, SEG_ACK, seg.ack, seg.seq + 1'b1, 1'b1, '0, '0);
+              s2_establish     = 1'b1;
+              n_desc_valid     = 1'b1;
+              n_desc           = make_desc(s2_event.conn, SEG_ACK, seg.ack, seg.seq + 1'b1, 1'b1, '0, '0);
               n.state          = ESTABLISHED;
               n.rcv_nxt        = seg.seq + 1'b1;
               n.mss            = host_mss;
@@ -627,6 +737,7 @@ module tcp_engine
               n.saved_cwnd     = {3'b0, host_mss, 3'b0} + {5'b0, host_mss, 1'b0};
               n.saved_ssthresh = WINDOW_LIMIT;
               n.flight         = '0;
+              n_mss_end        = {7'b0, host_mss};
               n.sent           = '0;
               n.dup_acks       = '0;
               n.timer_on       = 1'b0;
@@ -637,35 +748,37 @@ module tcp_engine
               n.rttvar         = '0;
               n.rto            = rto_init;
               n.coal_start     = now[6:0];
+              coal_restart     = 1'b1;
             end
           end
 
           ESTABLISHED: begin
+            // take a RST or an acknowledgment only at rcv_nxt
             if (seg.rst) begin
-              if (rst_in_window) begin
+              if (seq_ok) begin
                 n.state       = HOLDOFF;
                 n.timer_on    = 1'b1;
                 n.timer_start = now;
+                restart       = 1'b1;
                 n.rto         = holdoff;
               end
             end else if (seg.syn) begin
               // answer a repeated SYN-ACK
-              s2_desc_valid = 1'b1;
-              s2_desc       = make_desc(s2_event.conn, SEG_ACK, r.una_seq + {15'b0, r.sent},
-                                        r.rcv_nxt, 1'b1, '0, '0);
+              n_desc_valid  = 1'b1;
+              n_desc        = make_desc(s2_event.conn, SEG_ACK, snd_max, r.rcv_nxt, 1'b1, '0, '0);
             end else if (seg.fin) begin
               // refuse a close with a RST, then reopen
-              s2_desc_valid = 1'b1;
-              s2_desc       = make_desc(s2_event.conn, SEG_RST,
-                                        seg.ack_flag ? seg.ack : r.una_seq + {15'b0, r.sent},
-                                        '0, 1'b0, '0, '0);
+              n_desc_valid  = 1'b1;
+              n_desc        = make_desc(s2_event.conn, SEG_RST, seg.ack_flag ? seg.ack : snd_max,
+                                         '0, 1'b0, '0, '0);
               n.state       = HOLDOFF;
               n.timer_on    = 1'b1;
               n.timer_start = now;
+              restart       = 1'b1;
               n.rto         = holdoff;
-            end else if (seg.ack_flag) begin
+            end else if (seg.ack_flag && seq_ok) begin
               n.wnd = s2_window;
-              if (ack_same && seg.payload_len == '0 && r.flight != '0 &&
+              if (ack_same && seg.payload_len == '0 && r.sent != '0 &&
                   s2_window == r.wnd) begin
                 // count duplicates, and resend at una on the third
                 if (r.dup_acks != 2'd3) n.dup_acks = r.dup_acks + 1'b1;
@@ -674,14 +787,14 @@ module tcp_engine
                   n.cwnd        = loss_thresh;
                   n.bytes_acked = '0;
                   n.rtt_on      = 1'b0;
-                  s2_desc_valid = 1'b1;
+                  n_desc_valid  = 1'b1;
                   if (!r.hdr_acked)
-                    s2_desc = make_desc(s2_event.conn, SEG_HDR, r.una_seq, r.rcv_nxt, 1'b1,
-                                        11'd16, r.una_off + 32'd16);
+                    n_desc = make_desc(s2_event.conn, SEG_HDR, r.una_seq, r.rcv_nxt, 1'b1,
+                                       11'd16, header_offset);
                   else
-                    s2_desc = make_desc(s2_event.conn, SEG_DATA, r.una_seq, r.rcv_nxt, 1'b1,
-                                        (r.sent < {6'b0, r.mss}) ? r.sent[10:0] : r.mss,
-                                        r.una_off);
+                    n_desc = make_desc(s2_event.conn, SEG_DATA, r.una_seq, r.rcv_nxt, 1'b1,
+                                       (r.sent < {6'b0, r.mss}) ? r.sent[10:0] : r.mss,
+                                       r.una_off);
                 end
               end
             end
@@ -693,9 +806,8 @@ module tcp_engine
 
       // ---------------------------------------------------------------
       EV_UPD: begin
-        if (s2_event.upd.sync) begin
+        if (s2_event.upd.sync && r.state == CLOSED && !r.synced) begin
           // restart from the router's una and tail
-          n.state       = CLOSED;
           n.synced      = 1'b1;
           n.hdr_acked   = 1'b1;
           n.timer_on    = 1'b0;
@@ -703,8 +815,12 @@ module tcp_engine
           n.una_off     = s2_event.upd.una;
           n.backlog     = 17'(s2_event.upd.tail - s2_event.upd.una);
         end else begin
+          // take a late sync as a tail update
           n.backlog = 17'(s2_event.upd.tail - r.una_off);
-          if (r.backlog == r.sent) n.coal_start = now[6:0];
+          if (r.backlog == r.sent) begin
+            n.coal_start = now[6:0];
+            coal_restart = 1'b1;
+          end
         end
       end
 
@@ -719,22 +835,25 @@ module tcp_engine
             // resend from una at once with the restored window
             if (r.state == ESTABLISHED && r.sent != '0) begin
               n.flight      = '0;
+              n_mss_end     = {7'b0, r.mss};
+              n.dup_acks    = '0;
               n.rtt_on      = 1'b0;
               n.timer_on    = 1'b1;
               n.timer_start = now;
+              restart       = 1'b1;
             end
           end
           CMD_ABORT: begin
             if (r.state == SYN_SENT || r.state == ESTABLISHED) begin
-              s2_desc_valid = 1'b1;
+              n_desc_valid  = 1'b1;
               if (r.state == SYN_SENT)
-                s2_desc = make_desc(s2_event.conn, SEG_RST, r.una_seq, '0, 1'b0, '0, '0);
+                n_desc = make_desc(s2_event.conn, SEG_RST, r.una_seq, '0, 1'b0, '0, '0);
               else
-                s2_desc = make_desc(s2_event.conn, SEG_RST, r.una_seq + {15'b0, r.sent},
-                                    r.rcv_nxt, 1'b1, '0, '0);
+                n_desc = make_desc(s2_event.conn, SEG_RST, snd_max, r.rcv_nxt, 1'b1, '0, '0);
               n.state       = HOLDOFF;
               n.timer_on    = 1'b1;
               n.timer_start = now;
+              restart       = 1'b1;
               n.rto         = holdoff;
               n.syn_retry   = 1'b0;
             end
@@ -747,43 +866,46 @@ module tcp_engine
       EV_SERVICE: begin
         unique case (r.state)
           CLOSED: begin
-            if (r.synced && enable_mask[s2_event.conn]) begin
+            if (r.synced && s2_enabled) begin
               // open with the cycle count as ISS, the header at ISS+1
-              s2_desc_valid = 1'b1;
-              s2_desc       = make_desc(s2_event.conn, SEG_SYN, cycles, '0, 1'b0, '0, '0);
+              n_desc_valid  = 1'b1;
+              n_desc        = make_desc(s2_event.conn, SEG_SYN, cycles, '0, 1'b0, '0, '0);
               n.state       = SYN_SENT;
               n.una_seq     = cycles + 1'b1;
               n.una_off     = r.hdr_acked ? r.una_off - 32'd16 : r.una_off;
               n.backlog     = r.hdr_acked ? r.backlog + HEADER_BYTES : r.backlog;
               n.hdr_acked   = 1'b0;
               n.flight      = '0;
+              n_mss_end     = {7'b0, r.mss};
               n.sent        = '0;
               n.timer_on    = 1'b1;
               n.timer_start = now;
+              restart       = 1'b1;
               n.syn_retry   = 1'b0;
               n.rto         = rto_init;
             end
           end
 
           SYN_SENT: begin
-            if (!enable_mask[s2_event.conn]) begin
+            if (!s2_enabled) begin
               // a cleared enable bit aborts the opening
-              s2_desc_valid = 1'b1;
-              s2_desc       = make_desc(s2_event.conn, SEG_RST, r.una_seq, '0, 1'b0, '0, '0);
+              n_desc_valid  = 1'b1;
+              n_desc        = make_desc(s2_event.conn, SEG_RST, r.una_seq, '0, 1'b0, '0, '0);
               n.state       = CLOSED;
               n.timer_on    = 1'b0;
               n.syn_retry   = 1'b0;
             end else if (expired) begin
-              s2_desc_valid = 1'b1;
-              s2_desc       = make_desc(s2_event.conn, SEG_SYN, r.una_seq - 1'b1, '0, 1'b0, '0, '0);
+              n_desc_valid  = 1'b1;
+              n_desc        = make_desc(s2_event.conn, SEG_SYN, r.una_seq - 1'b1, '0, 1'b0, '0, '0);
               n.timer_start = now;
+              restart       = 1'b1;
               n.syn_retry   = 1'b0;
               if (!r.syn_retry) n.rto = rto_backoff;
             end
           end
 
           HOLDOFF: begin
-            if (expired) begin
+            if (expired || !s2_enabled) begin
               n.state    = CLOSED;
               n.timer_on = 1'b0;
             end
@@ -814,41 +936,47 @@ module tcp_engine
               default: ;
             endcase
 
-            if (!enable_mask[s2_event.conn]) begin
-              // a cleared enable bit aborts the connection
-              s2_desc_valid = 1'b1;
-              s2_desc       = make_desc(s2_event.conn, SEG_RST, r.una_seq + {15'b0, r.sent},
-                                        r.rcv_nxt, 1'b1, '0, '0);
+            if (!s2_enabled) begin
+              // a cleared enable bit closes the connection at snd_nxt
+              n_desc_valid  = 1'b1;
+              n_desc        = make_desc(s2_event.conn, SEG_RST, snd_nxt, r.rcv_nxt, 1'b1, '0, '0);
               n.state       = CLOSED;
               n.timer_on    = 1'b0;
             end else if (expired) begin
               n.timer_start = now;
+              restart       = 1'b1;
               n.rto         = rto_backoff;
               n.dup_acks    = '0;
               n.rtt_on      = 1'b0;
-              n.flight      = '0;
               if (r.wnd == '0) begin
                 // probe a zero window with one byte at una
+                n.flight  = '0;
+                n_mss_end = {7'b0, r.mss};
                 if (r.backlog != '0) begin
-                  s2_desc_valid = 1'b1;
+                  n_desc_valid  = 1'b1;
                   if (!r.hdr_acked) begin
-                    s2_desc  = make_desc(s2_event.conn, SEG_HDR, r.una_seq, r.rcv_nxt, 1'b1,
-                                         11'd16, r.una_off + 32'd16);
-                    n.flight = HEADER_BYTES;
+                    n_desc    = make_desc(s2_event.conn, SEG_HDR, r.una_seq, r.rcv_nxt, 1'b1,
+                                          11'd16, header_offset);
+                    n.flight  = HEADER_BYTES;
+                    n_mss_end = {7'b0, r.mss} + 18'd16;
                     if (r.sent < HEADER_BYTES) n.sent = HEADER_BYTES;
                   end else begin
-                    s2_desc  = make_desc(s2_event.conn, SEG_DATA, r.una_seq, r.rcv_nxt, 1'b1,
-                                         11'd1, r.una_off);
-                    n.flight = 17'd1;
+                    n_desc    = make_desc(s2_event.conn, SEG_DATA, r.una_seq, r.rcv_nxt, 1'b1,
+                                          11'd1, r.una_off);
+                    n.flight  = 17'd1;
+                    n_mss_end = {7'b0, r.mss} + 18'd1;
                     if (r.sent == '0) n.sent = 17'd1;
                   end
                 end else begin
                   n.timer_on = 1'b0;
                 end
               end else begin
-                // go back to una, cutting the window unless the port is dark
+                // Go back to una and cut the window, but only restart the
+                // timer during an outage, because the probes find the return.
                 n.timer_on = (r.sent != '0);
                 if (!outage) begin
+                  n.flight      = '0;
+                  n_mss_end     = {7'b0, r.mss};
                   n.ssthresh    = loss_thresh;
                   n.cwnd        = two_mss;
                   n.bytes_acked = '0;
@@ -857,14 +985,16 @@ module tcp_engine
             end else if (!r.hdr_acked && r.flight == '0) begin
               // send the resume header as a segment of its own
               if (header_room) begin
-                s2_desc_valid = 1'b1;
-                s2_desc       = make_desc(s2_event.conn, SEG_HDR, r.una_seq, r.rcv_nxt, 1'b1,
-                                          11'd16, r.una_off + 32'd16);
+                n_desc_valid  = 1'b1;
+                n_desc        = make_desc(s2_event.conn, SEG_HDR, r.una_seq, r.rcv_nxt, 1'b1,
+                                           11'd16, header_offset);
                 n.flight      = HEADER_BYTES;
+                n_mss_end     = {7'b0, r.mss} + 18'd16;
                 if (r.sent < HEADER_BYTES) n.sent = HEADER_BYTES;
                 if (!r.timer_on) begin
                   n.timer_on    = 1'b1;
                   n.timer_start = now;
+                  restart       = 1'b1;
                 end
               end
             end else if (pick_send) begin
@@ -873,6 +1003,7 @@ module tcp_engine
               // arm the persist timer
               n.timer_on    = 1'b1;
               n.timer_start = now;
+              restart       = 1'b1;
             end
           end
 
@@ -883,11 +1014,20 @@ module tcp_engine
       default: ;
     endcase
 
+  end
+
+  // Choose the result. The checks that S1 forms from it serve only a
+  // service event, which never follows another service event of its
+  // connection, so they leave out the segment pick.
+  always_comb begin
     s2_una_from_open = s2_event.kind == EV_SERVICE && r.state == CLOSED && n.state == SYN_SENT;
     s2_una_valid     = accept;
     s2_next          = accept ? accepted : (pick ? picked : n);
-    if (pick) s2_desc = picked_desc;
-    s2_desc_valid    = s2_desc_valid || pick;
+    s2_timer_restart = accept || restart;
+    s2_coal_restart  = !accept && coal_restart;
+    fwd_mss_end      = accept ? accepted_mss_end : n_mss_end;
+    s2_desc          = pick ? picked_desc : n_desc;
+    s2_desc_valid    = pick || n_desc_valid;
   end
 
   assign s2_una_from_ack = accept;
@@ -904,16 +1044,12 @@ module tcp_engine
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       s3_valid      <= 1'b0;
-      s3_emit       <= 1'b0;
       s3_desc_valid <= 1'b0;
       s3_una_valid  <= 1'b0;
-      prev_valid    <= 1'b0;
     end else begin
       s3_valid      <= s2_valid;
-      s3_emit       <= s2_emit;
       s3_desc_valid <= s2_valid && s2_desc_valid;
       s3_una_valid  <= s2_valid && s2_una_valid;
-      prev_valid    <= s3_valid;
     end
 
   always_ff @(posedge clk) begin
@@ -923,10 +1059,7 @@ module tcp_engine
       s3_desc <= s2_desc;
       s3_una  <= s2_una;
     end
-    if (s3_valid) begin
-      prev_conn <= s3_conn;
-      prev_row  <= s3_row;
-    end
+    if (s3_valid) prev_row <= s3_row;
   end
 
   assign desc_valid = s3_desc_valid;
