@@ -70,65 +70,85 @@ module frag_router
   logic running;
   assign running = init_done && !sweep;
 
-  // stream table, gateway port and lookup port
-  logic [8:0] stream_mem [256];
-  logic [7:0] table_addr;
-  logic       table_we;
-  logic [8:0] table_wdata;
-  logic [8:0] st_rdata_q;
+  // stream table, written by the gateway or the sweep
+  logic [7:0] table_waddr, table_raddr, st_addr_q;
+  logic       table_we, st_we_q;
+  logic [8:0] table_wdata, table_q, gw_hold;
   logic [7:0] look_addr;
+  logic       look_pending, look_take;
+  logic [1:0] look_tag;
   // bits 7:5 of an entry are kept for the gateway only
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [8:0] look_q, look_data;
+  logic [8:0] look_entry;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Gateway writes during the 256-cycle sweep after reset are lost,
-  // because the sweep uses the gateway port to load the defaults.
+  // because the sweep uses the write port to load the defaults.
   always_comb begin
-    table_addr  = sweep ? sweep_count[7:0] : st_addr;
+    table_waddr = sweep ? sweep_count[7:0] : st_addr;
     table_we    = sweep || st_we;
     table_wdata = sweep ? {sweep_count[7:5] == 3'd0, 3'd0, sweep_count[4:0]} : st_wdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (table_we) stream_mem[table_addr] <= table_wdata;
-    st_rdata_q <= stream_mem[table_addr];
-    st_rdata   <= st_rdata_q;
-  end
+  // The router borrows the read port for one cycle only while the gateway
+  // address and the table hold still. The gateway is then given its
+  // previous word again, which is the word it asked for.
+  assign look_take   = look_pending && st_addr == st_addr_q && !st_we_q && !sweep;
+  assign table_raddr = look_take ? look_addr : st_addr;
+
+  ebr_sdp #(.WIDTH(9), .ADDR_BITS(8)) u_table (
+    .wr_clk(clk), .wr_en(table_we), .wr_addr(table_waddr), .wr_data(table_wdata),
+    .rd_clk(clk), .rd_en(1'b1), .rd_addr(table_raddr), .rd_data(table_q)
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      st_addr_q <= '0;
+      st_we_q   <= 1'b0;
+      look_tag  <= '0;
+    end else begin
+      st_addr_q <= st_addr;
+      st_we_q   <= st_we;
+      look_tag  <= {look_tag[0], look_take};
+    end
+
+  assign st_rdata = look_tag[1] ? gw_hold : table_q;
 
   always_ff @(posedge clk) begin
-    look_q    <= stream_mem[look_addr];
-    look_data <= look_q;
+    gw_hold <= st_rdata;
+    if (look_tag[1]) look_entry <= table_q;
   end
 
   // per-stream sequence numbers
-  logic [8:0] seq_mem [256];
   logic       seq_we;
   logic [7:0] seq_waddr;
-  logic [8:0] seq_wdata;
-  logic [8:0] seq_q, seq_data;
+  logic [8:0] seq_wdata, seq_q, seq_entry;
 
-  always_ff @(posedge clk) begin
-    if (seq_we) seq_mem[seq_waddr] <= seq_wdata;
-    seq_q    <= seq_mem[look_addr];
-    seq_data <= seq_q;
-  end
+  ebr_sdp #(.WIDTH(9), .ADDR_BITS(8)) u_seq (
+    .wr_clk(clk), .wr_en(seq_we), .wr_addr(seq_waddr), .wr_data(seq_wdata),
+    .rd_clk(clk), .rd_en(1'b1), .rd_addr(look_addr), .rd_data(seq_q)
+  );
+
+  always_ff @(posedge clk)
+    if (look_tag[1]) seq_entry <= seq_q;
 
   // lane read arbiter, the front end first
-  logic       front_rd, back_rd, back_rd_go, back_last;
+  logic       front_slot, front_rd, back_rd, back_rd_go, back_last;
   logic [2:0] front_lane, back_lane, pick, pick_q;
   logic [1:0] tag_valid, tag_front;
   logic [2:0] tag_lane [2];
   logic       word_valid, word_front;
   logic [63:0] word;
 
-  assign back_rd_go = back_rd && !front_rd;
+  // The back end yields every cycle in which the front end may read,
+  // parked or not, so that its read does not wait for the park lookup.
+  assign back_rd_go = back_rd && !front_slot;
 
   always_comb begin
     lane_rd_req      = '0;
     lane_rd_frag_end = '0;
-    if (front_rd)        lane_rd_req[pick_q] = 1'b1;
-    else if (back_rd) begin
+    if (front_rd) lane_rd_req[pick_q] = 1'b1;
+    if (back_rd_go) begin
       lane_rd_req[back_lane]      = 1'b1;
       lane_rd_frag_end[back_lane] = back_last;
     end
@@ -143,7 +163,7 @@ module frag_router
       word_valid  <= 1'b0;
       word_front  <= 1'b0;
     end else begin
-      tag_valid   <= {tag_valid[0], front_rd || back_rd};
+      tag_valid   <= {tag_valid[0], front_rd || back_rd_go};
       tag_front   <= {tag_front[0], front_rd};
       tag_lane[0] <= front_rd ? pick_q : back_lane;
       tag_lane[1] <= tag_lane[0];
@@ -160,12 +180,12 @@ module frag_router
   logic [13:0] back_word;
   logic [2:0]  back_shift;
   logic [10:0] back_len;
-  logic [16:0] back_start;
   logic [7:0]  rd_left, in_left, out_left;
+  logic        rd_more, rd_last, in_more, in_last, out_last;
   logic [7:0]  last_mask;
   logic        first_out;
-  logic [63:0] prev_word, cur_word, desc_header_q;
-  logic        cur_ok, out_go;
+  logic [63:0] prev_word, src_word;
+  logic        src_valid, src_take, out_go;
   logic [127:0] joined;
 
   // descriptor between front and back
@@ -173,7 +193,7 @@ module frag_router
   logic [2:0]  desc_lane;
   logic [4:0]  desc_conn;
   logic [16:0] desc_start;
-  logic [10:0] desc_len;
+  logic [10:0] desc_len, desc_words, desc_out_words;
   logic [63:0] desc_header;
   logic        desc_take;
 
@@ -186,15 +206,14 @@ module frag_router
   logic [7:0]   parked;
   logic [63:0]  park_mem [8];
   logic [63:0]  header;
-  logic [10:0]  header_len;
-  logic [2:0]   rr_lane;
-  logic [7:0]   lane_busy, lane_candidates;
+  logic [10:0]  header_len, record_len;
+  logic [7:0]   rr_above, cand_above;
+  logic [7:0]   lane_busy, lane_candidates, lane_candidates_q;
 
   logic         pick_any;
-  logic [1:0]   look_wait;
-  logic [16:0]  lim_fit, lim_low;
+  logic [17:0]  fit_bias, low_bias;
   logic [4:0]   front_conn;
-  logic         start_req, start_issue, start_done, start_fit;
+  logic         start_req, start_take, start_done, start_fit;
   logic [16:0]  start_offset;
   logic         fed_set;
   logic         front_gap, front_disabled;
@@ -210,31 +229,43 @@ module frag_router
 
   assign lane_candidates = (lane_frag_ready | parked) & ~lane_busy;
 
-  // pick the next lane after the last one served
+  // pick the next lane after the last one served, from last cycle's
+  // candidates, as the lowest lane above it or else the lowest lane
+  function automatic logic [2:0] lowest(input logic [7:0] lanes);
+    lowest = '0;
+    for (int l = 7; l >= 0; l--)
+      if (lanes[l]) lowest = 3'(l);
+  endfunction
+
   always_comb begin
-    pick     = '0;
-    pick_any = 1'b0;
-    for (int i = 8; i >= 1; i--)
-      if (lane_candidates[3'(rr_lane + 3'(i))]) begin
-        pick     = 3'(rr_lane + 3'(i));
-        pick_any = 1'b1;
-      end
+    cand_above = lane_candidates_q & rr_above;
+    pick       = (cand_above != 0) ? lowest(cand_above) : lowest(lane_candidates_q);
+    pick_any   = lane_candidates_q != 0;
   end
 
-  // Register the lane choice to keep the round-robin search off the read
-  // request path, and recheck the chosen lane since it may have gone busy.
-  logic pick_ok;
+  // Register the candidates and the lane choice to keep the round-robin
+  // search off the read request path. A choice is used only after the front
+  // end has been idle for two cycles, because only the front end takes a
+  // lane away and its candidates are then up to date.
+  logic pick_ok, pick_parked, front_idle_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      pick_q  <= '0;
-      pick_ok <= 1'b0;
+      lane_candidates_q <= '0;
+      pick_q            <= '0;
+      pick_parked       <= 1'b0;
+      pick_ok           <= 1'b0;
+      front_idle_q      <= 1'b0;
     end else begin
-      pick_q  <= pick;
-      pick_ok <= pick_any && (front_state == F_IDLE);
+      lane_candidates_q <= lane_candidates;
+      pick_q            <= pick;
+      pick_parked       <= parked[pick];
+      front_idle_q      <= front_state == F_IDLE;
+      pick_ok           <= pick_any && front_state == F_IDLE && front_idle_q;
     end
 
-  assign front_rd  = (front_state == F_IDLE) && running && pick_ok && lane_candidates[pick_q] && !parked[pick_q];
+  assign front_slot = (front_state == F_IDLE) && running && pick_ok;
+  assign front_rd   = front_slot && !pick_parked;
   assign start_req = (front_state == F_START);
 
   always_ff @(posedge clk)
@@ -244,9 +275,9 @@ module frag_router
     if (rst) begin
       front_state    <= F_IDLE;
       front_lane     <= '0;
-      rr_lane        <= 3'd7;
+      rr_above       <= '0;
       parked         <= '0;
-      look_wait      <= '0;
+      look_pending   <= 1'b0;
       front_conn     <= '0;
       desc_valid     <= 1'b0;
       desc_drop      <= 1'b0;
@@ -254,6 +285,8 @@ module frag_router
       desc_conn      <= '0;
       desc_start     <= '0;
       desc_len       <= '0;
+      desc_words     <= '0;
+      desc_out_words <= '0;
       front_gap      <= 1'b0;
       front_disabled <= 1'b0;
       fed_set        <= 1'b0;
@@ -262,47 +295,50 @@ module frag_router
       front_disabled <= 1'b0;
       fed_set        <= 1'b0;
       if (desc_take) desc_valid <= 1'b0;
+      if (look_take) look_pending <= 1'b0;
 
       case (front_state)
         F_IDLE:
-          if (running && pick_ok && lane_candidates[pick_q]) begin
+          if (running && pick_ok) begin
             front_lane <= pick_q;
-            rr_lane    <= pick_q;
-            if (parked[pick_q]) front_state <= F_LOOKUP;
-            else              front_state <= F_HEADER;
-            look_wait  <= '0;
+            rr_above   <= 8'hfe << pick_q;
+            if (pick_parked) begin
+              front_state  <= F_LOOKUP;
+              look_pending <= 1'b1;
+            end else begin
+              front_state  <= F_HEADER;
+            end
           end
 
         F_HEADER:
           if (word_valid && word_front) begin
-            front_state <= F_LOOKUP;
-            look_wait   <= '0;
+            front_state  <= F_LOOKUP;
+            look_pending <= 1'b1;
           end
 
-        // wait out the two-cycle table read
-        F_LOOKUP: begin
-          look_wait <= look_wait + 1'b1;
-          if (look_wait == 2'd2) front_state <= F_DECIDE;
-        end
+        // wait for the table and sequence words
+        F_LOOKUP:
+          if (look_tag[1]) front_state <= F_DECIDE;
 
         F_DECIDE:
-          if (!look_data[8]) begin
-            if (!desc_valid || desc_take) begin
+          if (!look_entry[8]) begin
+            if (!desc_valid) begin
               desc_valid     <= 1'b1;
               desc_drop      <= 1'b1;
               desc_lane      <= front_lane;
-              desc_len       <= header_len;
+              desc_len       <= record_len;
+              desc_words     <= (record_len + 11'd7) >> 3;
               parked[front_lane] <= 1'b0;
               front_disabled <= 1'b1;
               front_state    <= F_IDLE;
             end
-          end else if (!desc_valid || desc_take) begin
-            front_conn  <= look_data[4:0];
+          end else if (!desc_valid) begin
+            front_conn  <= look_entry[4:0];
             front_state <= F_START;
           end
 
         F_START:
-          if (start_issue) front_state <= F_WAIT;
+          if (start_take) front_state <= F_WAIT;
 
         F_WAIT:
           if (start_done) begin
@@ -313,9 +349,11 @@ module frag_router
               desc_lane  <= front_lane;
               desc_conn  <= front_conn;
               desc_start <= start_offset;
-              desc_len   <= header_len;
+              desc_len   <= record_len;
+              desc_words <= (record_len + 11'd7) >> 3;
+              desc_out_words <= (11'(start_offset[2:0]) + record_len + 11'd7) >> 3;
               parked[front_lane] <= 1'b0;
-              front_gap  <= seq_data[8] && (header[15:8] != 8'(seq_data[7:0] + 8'd1));
+              front_gap  <= seq_entry[8] && (header[15:8] != 8'(seq_entry[7:0] + 8'd1));
             end else begin
               parked[front_lane] <= 1'b1;
             end
@@ -328,21 +366,27 @@ module frag_router
 
   // header from the lane or from the park slot
   always_ff @(posedge clk) begin
-    if (front_state == F_IDLE && running && pick_ok && lane_candidates[pick_q] && parked[pick_q]) header <= park_mem[pick_q];
+    if (front_state == F_IDLE && running && pick_ok && pick_parked) header <= park_mem[pick_q];
     if (front_state == F_HEADER && word_valid && word_front)           header <= word;
     if (front_state == F_LOOKUP) begin
-      lim_fit <= 17'(USABLE) - 17'(header_len);
-      lim_low <= 17'(LOW_MARK) - 17'(header_len);
+      record_len <= header_len;
+      fit_bias   <= 18'(header_len) - 18'(USABLE + 1);
+      low_bias   <= 18'(header_len) - 18'(LOW_MARK + 1);
     end
     if (front_state == F_WAIT && start_done && start_fit) desc_header <= header;
   end
 
-  // record the stream sequence and count gaps
-  always_comb begin
-    seq_we    = sweep || (front_state == F_WAIT && start_done && start_fit);
-    seq_waddr = sweep ? sweep_count[7:0] : header[7:0];
-    seq_wdata = sweep ? 9'd0 : {1'b1, header[15:8]};
-  end
+  // record the stream sequence a cycle late and count gaps
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      seq_we    <= 1'b0;
+      seq_waddr <= '0;
+      seq_wdata <= '0;
+    end else begin
+      seq_we    <= sweep || (front_state == F_WAIT && start_done && start_fit);
+      seq_waddr <= sweep ? sweep_count[7:0] : header[7:0];
+      seq_wdata <= sweep ? 9'd0 : {1'b1, header[15:8]};
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -380,12 +424,12 @@ module frag_router
       skid_credit <= skid_credit + {{SKID_BITS{1'b0}}, back_rd_go} - {{SKID_BITS{1'b0}}, skid_pop};
     end
 
-  assign back_rd   = back_active && rd_left != 0 && skid_credit < (SKID_BITS + 1)'(1 << SKID_BITS);
-  assign back_last = rd_left == 8'd1;
+  assign back_rd   = back_active && rd_more && !skid_credit[SKID_BITS];
+  assign back_last = rd_last;
 
   // anchors of the record
   logic [16:0] anchor_gap;
-  logic [6:0]  anchor_block;
+  logic [6:0]  anchor_block, anchor_next;
   logic        anchor_first, anchor_second;
   logic [1:0]  anchor_step;
 
@@ -393,29 +437,24 @@ module frag_router
   logic [15:0]          pend_mem [1 << PEND_BITS];
   logic [PEND_BITS-1:0] pend_wr, pend_rd;
   logic [PEND_BITS:0]   pend_count;
+  logic                 pend_room;
   logic [PEND_BITS:0]   done_count;
   logic                 pend_push, pend_pop;
   logic [15:0]          pend_head;
 
   assign desc_take = desc_valid && !back_active
-                  && (desc_drop || pend_count != (PEND_BITS + 1)'(1 << PEND_BITS));
+                  && (desc_drop || pend_room);
   assign pend_push = desc_take && !desc_drop;
 
-  // source word for the next output word
-  always_comb begin
-    cur_ok   = 1'b1;
-    cur_word = '0;
-    if (first_out)            cur_word = desc_header_q;
-    else if (in_left != 0) begin
-      cur_ok   = skid_count != 0;
-      cur_word = skid_mem[skid_rd];
-    end
-  end
+  // The next source word waits in a register: the header first, then the
+  // lane words, then zeros for a last word that holds only carried bytes.
+  logic skid_any;
 
-  assign joined   = {cur_word, prev_word};
-  assign out_go   = back_active && !back_drop && out_left != 0 && cur_ok && (!wr_valid || wr_ready);
-  assign skid_pop = (out_go && !first_out && in_left != 0)
-                 || (back_active && back_drop && skid_count != 0);
+  assign skid_any = skid_count != 0;
+  assign joined   = {src_word, prev_word};
+  assign out_go   = back_active && !back_drop && src_valid && (!wr_valid || wr_ready);
+  assign src_take = back_active && !back_drop && (out_go || !src_valid);
+  assign skid_pop = (src_take && in_more && skid_any) || (back_active && back_drop && skid_any);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -427,8 +466,14 @@ module frag_router
       back_shift  <= '0;
       back_len    <= '0;
       rd_left     <= '0;
+      rd_more     <= 1'b0;
+      rd_last     <= 1'b0;
       in_left     <= '0;
+      in_more     <= 1'b0;
+      in_last     <= 1'b0;
       out_left    <= '0;
+      out_last    <= 1'b0;
+      src_valid   <= 1'b0;
       first_out   <= 1'b0;
       wr_valid    <= 1'b0;
       anchor_step <= '0;
@@ -443,28 +488,45 @@ module frag_router
         back_word   <= desc_start[16:3];
         back_shift  <= desc_start[2:0];
         back_len    <= desc_len;
-        rd_left     <= 8'((desc_len + 11'd7) >> 3) - 8'd1;
-        in_left     <= 8'((desc_len + 11'd7) >> 3) - 8'd1;
-        out_left    <= 8'((11'(desc_start[2:0]) + desc_len + 11'd7) >> 3);
+        rd_left     <= 8'(desc_words - 11'd1);
+        rd_more     <= desc_words != 11'd1;
+        rd_last     <= desc_words == 11'd2;
+        in_left     <= 8'(desc_words - 11'd1);
+        in_more     <= desc_words != 11'd1;
+        in_last     <= desc_words == 11'd2;
+        out_left    <= 8'(desc_out_words);
+        out_last    <= desc_out_words == 11'd1;
+        src_valid   <= 1'b1;
         first_out   <= 1'b1;
         anchor_step <= desc_drop ? 2'd0 : 2'd1;
       end else if (back_active) begin
-        if (back_rd_go) rd_left <= rd_left - 1'b1;
+        if (back_rd_go) begin
+          rd_left <= rd_left - 1'b1;
+          rd_more <= rd_left != 8'd1;
+          rd_last <= rd_left == 8'd2;
+        end
+
+        if (skid_pop) begin
+          in_left <= in_left - 1'b1;
+          in_more <= in_left != 8'd1;
+          in_last <= in_left == 8'd2;
+        end
 
         if (back_drop) begin
-          if (skid_pop) in_left <= in_left - 1'b1;
-          if (rd_left == 0 && (in_left == 0 || (in_left == 8'd1 && skid_pop))) back_active <= 1'b0;
-        end else if (out_go) begin
-          wr_valid       <= 1'b1;
-          back_word      <= back_word + 1'b1;
-          out_left       <= out_left - 1'b1;
-          first_out      <= 1'b0;
-          if (!first_out && in_left != 0) in_left <= in_left - 1'b1;
-          if (out_left == 8'd1) back_active <= 1'b0;
+          if (!rd_more && (!in_more || (in_last && skid_pop))) back_active <= 1'b0;
+        end else begin
+          if (src_take) src_valid <= !in_more || skid_any;
+          if (out_go) begin
+            wr_valid  <= 1'b1;
+            back_word <= back_word + 1'b1;
+            out_left  <= out_left - 1'b1;
+            out_last  <= out_left == 8'd2;
+            first_out <= 1'b0;
+            if (out_last) back_active <= 1'b0;
+          end
         end
 
         if (anchor_step != 0) anchor_step <= anchor_step + 1'b1;
-        if (anchor_step == 2'd2) anchor_step <= 2'd0;
       end
     end
 
@@ -472,14 +534,15 @@ module frag_router
     if (out_go) begin
       wr.addr <= {back_conn, back_word};
       wr.data <= joined[8 * (8 - back_shift) +: 64];
-      wr.be   <= (first_out ? (8'hff << back_shift) : 8'hff) & (out_left == 8'd1 ? last_mask : 8'hff);
-      wr.last <= out_left == 8'd1;
+      wr.be   <= (first_out ? (8'hff << back_shift) : 8'hff) & (out_last ? last_mask : 8'hff);
+      wr.last <= out_last;
     end
 
   always_ff @(posedge clk) begin
-    if (desc_take) desc_header_q <= desc_header;
-    if (desc_take) prev_word <= '0;
-    else if (out_go) prev_word <= cur_word;
+    if (desc_take)     src_word <= desc_header;
+    else if (src_take) src_word <= in_more ? skid_mem[skid_rd] : '0;
+    if (desc_take)     prev_word <= '0;
+    else if (out_go)   prev_word <= src_word;
   end
 
   always_comb begin
@@ -501,35 +564,39 @@ module frag_router
     end
   end
 
-  always_comb begin
-    anchor_first  = anchor_gap < 17'(back_len);
-    anchor_second = anchor_gap + 17'd1024 < 17'(back_len);
-  end
+  // compare in step 1, write the first anchor in step 2 and the second in step 3
+  always_ff @(posedge clk)
+    if (anchor_step == 2'd1) begin
+      anchor_first  <= anchor_gap < 17'(back_len);
+      anchor_second <= anchor_gap + 17'd1024 < 17'(back_len);
+      anchor_next   <= anchor_block + 7'd1;
+    end
 
-  // anchor table, 128 per connection
-  logic [16:0] anchor_mem [4096];
+  // Each anchor is kept as its distance below the block boundary, at most
+  // 1,031 bytes, which fits 11 bits and so three EBR for the whole table.
   logic        anchor_we;
   logic [11:0] anchor_waddr, anchor_raddr;
-  logic [16:0] anchor_wdata, anchor_q, anchor_data;
-
-  always_ff @(posedge clk)
-    if (desc_take) back_start <= desc_start;
+  logic [10:0] anchor_wdata, anchor_data;
 
   always_comb begin
     anchor_we    = back_active && !back_drop
-                && ((anchor_step == 2'd1 && anchor_first) || (anchor_step == 2'd2 && anchor_second));
-    anchor_waddr = {back_conn, anchor_step == 2'd1 ? anchor_block : anchor_block + 7'd1};
-    anchor_wdata = back_start;
+                && ((anchor_step == 2'd2 && anchor_first) || (anchor_step == 2'd3 && anchor_second));
+    anchor_waddr = {back_conn, anchor_step == 2'd2 ? anchor_block : anchor_next};
+    anchor_wdata = anchor_step == 2'd2 ? anchor_gap[10:0] : 11'(anchor_gap + 17'd1024);
   end
 
-  always_ff @(posedge clk) begin
-    if (anchor_we) anchor_mem[anchor_waddr] <= anchor_wdata;
-    anchor_q    <= anchor_mem[anchor_raddr];
-    anchor_data <= anchor_q;
-  end
+  ebr_sdp #(.WIDTH(11), .ADDR_BITS(12)) u_anchor (
+    .wr_clk(clk), .wr_en(anchor_we), .wr_addr(anchor_waddr), .wr_data(anchor_wdata),
+    .rd_clk(clk), .rd_en(1'b1), .rd_addr(anchor_raddr), .rd_data(anchor_data)
+  );
 
-  // queue of pending tails, popped by wr_done
+  // queue of pending tails, moved to the pop slot once written
+  logic        pop_full;
+  logic [4:0]  pop_conn;
+  logic [10:0] pop_len;
+
   assign pend_head = pend_mem[pend_rd];
+  assign pend_pop  = !pop_full && done_count != 0;
 
   always_ff @(posedge clk)
     if (pend_push) pend_mem[pend_wr] <= {desc_conn, desc_len};
@@ -539,11 +606,14 @@ module frag_router
       pend_wr    <= '0;
       pend_rd    <= '0;
       pend_count <= '0;
+      pend_room  <= 1'b1;
       done_count <= '0;
     end else begin
       if (pend_push) pend_wr <= pend_wr + 1'b1;
       if (pend_pop)  pend_rd <= pend_rd + 1'b1;
       pend_count <= pend_count + {{PEND_BITS{1'b0}}, pend_push} - {{PEND_BITS{1'b0}}, pend_pop};
+      // room for one more even after a push in this cycle
+      pend_room  <= pend_count < (PEND_BITS + 1)'((1 << PEND_BITS) - 1);
       done_count <= done_count + {{PEND_BITS{1'b0}}, wr_done} - {{PEND_BITS{1'b0}}, pend_pop};
     end
 
@@ -552,191 +622,314 @@ module frag_router
     EV_POP, EV_UNA, EV_UPD, EV_ANC, EV_START
   } event_t;
 
-  logic [63:0] wtail_mem [32];
+  logic [17:0] wtail_mem [32];
+  logic [17:0] used_mem [32];
   logic [63:0] tail_mem [32];
-  logic [63:0] una_mem [32];
+  logic [31:0] una_mem [32];
   logic [31:0] low;
   logic [31:0] dirty;
 
+  // Every event kind waits in its own slot register, so that the choice
+  // of the next event and its interlock depend on registers only.
+  logic        take_pop, take_una, take_upd, take_anc;
+  logic        una_full, upd_slot, upd_slot_sync;
+  logic [4:0]  una_conn, upd_slot_conn;
+  logic [31:0] una_value;
+  logic [17:0] una_bias, a_una_bias;
+
   // anchor lookup state
-  logic        anc_busy, anc_need, anc_issue, anc_state_done;
+  logic        anc_busy, anc_need, anc_state_done, anc_above;
+  logic [1:0]  anc_extend;
+  logic [31:0] anc_tail_less;
   logic [1:0]  anc_port, anc_pick, anc_rr;
   logic        anc_pick_any;
   logic [4:0]  anc_conn_q;
 
-  // una and update channels
-  logic [1:0]  una_pick, una_rr, upd_pick, upd_rr;
-  logic        una_pick_any, upd_pick_any;
-  logic [3:0]  upd_full, upd_busy, upd_eligible;
-  logic [3:0]  sync_pending;
+  // una channels, one port granted a cycle ahead
+  logic [1:0]  una_port, una_last, una_next;
+  logic        una_in;
+
+  always_comb begin
+    una_next = una_last;
+    for (int i = 4; i >= 1; i--)
+      if (una_valid[2'(una_last + 2'(i))]) una_next = 2'(una_last + 2'(i));
+  end
+
+  always_comb begin
+    una_ready = '0;
+    if (running && !una_full) una_ready[una_port] = 1'b1;
+  end
+
+  assign una_in = running && !una_full && una_valid[una_port];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      una_port <= '0;
+      una_last <= 2'd3;
+      una_full <= 1'b0;
+      pop_full <= 1'b0;
+    end else begin
+      una_port <= una_next;
+      if (una_in) begin
+        una_full <= 1'b1;
+        una_last <= una_port;
+      end else if (take_una) begin
+        una_full <= 1'b0;
+      end
+      if (pend_pop)      pop_full <= 1'b1;
+      else if (take_pop) pop_full <= 1'b0;
+    end
+
+  always_ff @(posedge clk) begin
+    if (una_in) begin
+      una_conn  <= {una_port, una[una_port].conn};
+      una_value <= una[una_port].una;
+      una_bias  <= 18'd0 - 18'(una[una_port].una[17:0]) - 18'(LOW_MARK + 1);
+    end
+    if (pend_pop) begin
+      pop_conn <= pend_head[15:11];
+      pop_len  <= pend_head[10:0];
+    end
+  end
+
+  // update channels, eligibility registered a cycle ahead
+  logic [1:0]  upd_pick, upd_rr;
+  logic        upd_pick_any;
+  logic [3:0]  upd_full, upd_busy, upd_elig, upd_open;
+  logic [3:0]  sync_pending, upd_sync_next;
   logic [2:0]  sync_index [4];
   logic [2:0]  dirty_first [4];
+  logic [2:0]  upd_index [4];
   logic [3:0]  ready_q;
   logic        init_q;
 
-  always_comb begin
-    una_pick     = '0;
-    una_pick_any = 1'b0;
-    for (int i = 4; i >= 1; i--)
-      if (una_valid[2'(una_rr + 2'(i))]) begin
-        una_pick     = 2'(una_rr + 2'(i));
-        una_pick_any = 1'b1;
-      end
-  end
-
   always_comb
     for (int p = 0; p < 4; p++) begin
-      upd_eligible[p] = running && engine_ready[p] && ready_q[p] && !upd_full[p] && !upd_busy[p]
-                     && (sync_pending[p] || dirty[8*p +: 8] != 0);
       dirty_first[p] = '0;
       for (int c = 7; c >= 0; c--)
         if (dirty[8*p + c]) dirty_first[p] = 3'(c);
     end
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      upd_elig      <= '0;
+      upd_sync_next <= '0;
+      for (int p = 0; p < 4; p++) upd_index[p] <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        upd_elig[p]      <= running && init_q && engine_ready[p] && ready_q[p] && !upd_busy[p]
+                         && (sync_pending[p] || dirty[8*p +: 8] != 0);
+        upd_index[p]     <= sync_pending[p] ? sync_index[p] : dirty_first[p];
+        upd_sync_next[p] <= sync_pending[p];
+      end
+    end
+
+  assign upd_open = upd_elig & ~upd_busy & ~upd_full;
+
   always_comb begin
     upd_pick     = '0;
     upd_pick_any = 1'b0;
     for (int i = 4; i >= 1; i--)
-      if (upd_eligible[2'(upd_rr + 2'(i))]) begin
+      if (upd_open[2'(upd_rr + 2'(i))]) begin
         upd_pick     = 2'(upd_rr + 2'(i));
         upd_pick_any = 1'b1;
       end
   end
 
-  // choose one event per cycle
-  logic        sel_valid;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      upd_slot      <= 1'b0;
+      upd_slot_conn <= '0;
+      upd_slot_sync <= 1'b0;
+      upd_rr        <= '0;
+    end else if (!upd_slot) begin
+      if (upd_pick_any) begin
+        upd_slot      <= 1'b1;
+        upd_slot_conn <= {upd_pick, upd_index[upd_pick]};
+        upd_slot_sync <= upd_sync_next[upd_pick];
+        upd_rr        <= upd_pick;
+      end
+    end else if (take_upd) begin
+      upd_slot <= 1'b0;
+    end
+
+  // choose one event per cycle, in fixed priority
+  logic        sel_any, sel_same;
   event_t      sel_kind;
   logic [4:0]  sel_conn;
-  logic        sel_issue;
+  logic [10:0] sel_len;
+  logic        take_start;
 
-  always_comb begin
-    sel_valid = 1'b1;
-    sel_kind  = EV_POP;
-    sel_conn  = pend_head[15:11];
-    if (!running) begin
-      sel_valid = 1'b0;
-    end else if (done_count != 0) begin
-      sel_kind = EV_POP;
-      sel_conn = pend_head[15:11];
-    end else if (una_pick_any) begin
-      sel_kind = EV_UNA;
-      sel_conn = {una_pick, una[una_pick].conn};
-    end else if (upd_pick_any) begin
-      sel_kind = EV_UPD;
-      sel_conn = {upd_pick, sync_pending[upd_pick] ? sync_index[upd_pick] : dirty_first[upd_pick]};
-    end else if (anc_need) begin
-      sel_kind = EV_ANC;
-      sel_conn = anc_conn_q;
-    end else if (start_req) begin
-      sel_kind = EV_START;
-      sel_conn = front_conn;
-    end else begin
-      sel_valid = 1'b0;
-    end
-  end
-
-  // Hold an event for one cycle when the event ahead of it has the same
-  // connection, because that one writes back only after this one reads.
-  logic        a_valid;
+  // stage A holds the chosen event and reads the connection row
+  logic        a_valid, a_hold, a_load, a_advance;
   event_t      a_kind;
   logic [4:0]  a_conn;
   logic [10:0] a_len;
   logic [31:0] a_una;
   logic        a_sync;
 
-  assign sel_issue   = sel_valid && !(a_valid && a_conn == sel_conn);
-  assign pend_pop    = sel_issue && sel_kind == EV_POP;
-  assign start_issue = sel_issue && sel_kind == EV_START;
-  assign anc_issue   = sel_issue && sel_kind == EV_ANC;
-
   always_comb begin
-    una_ready = '0;
-    if (sel_issue && sel_kind == EV_UNA) una_ready[una_pick] = 1'b1;
+    sel_any  = pop_full || una_full || upd_slot || anc_need || start_req;
+    sel_kind = EV_START;
+    sel_conn = front_conn;
+    sel_len  = record_len;
+    sel_same = front_conn == a_conn;
+    if (pop_full) begin
+      sel_kind = EV_POP;
+      sel_conn = pop_conn;
+      sel_len  = pop_len;
+      sel_same = pop_conn == a_conn;
+    end else if (una_full) begin
+      sel_kind = EV_UNA;
+      sel_conn = una_conn;
+      sel_same = una_conn == a_conn;
+    end else if (upd_slot) begin
+      sel_kind = EV_UPD;
+      sel_conn = upd_slot_conn;
+      sel_same = upd_slot_conn == a_conn;
+    end else if (anc_need) begin
+      sel_kind = EV_ANC;
+      sel_conn = anc_conn_q;
+      sel_same = anc_conn_q == a_conn;
+    end
   end
+
+  // An event whose connection equals that of the event ahead of it stays
+  // in stage A for one more cycle, because that event writes its row back
+  // only at the end of the cycle in which this one would read it.
+  assign a_load    = !a_hold;
+  assign a_advance = a_valid && !a_hold;
+
+  assign take_pop   = a_load && pop_full;
+  assign take_una   = a_load && !pop_full && una_full;
+  assign take_upd   = a_load && !pop_full && !una_full && upd_slot;
+  assign take_anc   = a_load && !pop_full && !una_full && !upd_slot && anc_need;
+  assign take_start = a_load && !pop_full && !una_full && !upd_slot && !anc_need && start_req;
+  assign start_take = take_start;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       a_valid <= 1'b0;
+      a_hold  <= 1'b0;
       a_kind  <= EV_POP;
       a_conn  <= '0;
-      una_rr  <= '0;
-      upd_rr  <= '0;
     end else begin
-      a_valid <= sel_issue;
-      if (sel_issue) begin
-        a_kind <= sel_kind;
-        a_conn <= sel_conn;
+      a_hold <= a_advance && sel_any && sel_same;
+      if (a_load) begin
+        a_valid <= sel_any;
+        a_kind  <= sel_kind;
+        a_conn  <= sel_conn;
       end
-      if (sel_issue && sel_kind == EV_UNA) una_rr <= una_pick;
-      if (sel_issue && sel_kind == EV_UPD) upd_rr <= upd_pick;
     end
 
   always_ff @(posedge clk)
-    if (sel_issue) begin
-      a_len  <= (sel_kind == EV_POP) ? pend_head[10:0] : header_len;
-      a_una  <= una[una_pick].una;
-      a_sync <= sync_pending[upd_pick];
+    if (a_load) begin
+      a_len  <= sel_len;
+      a_una      <= una_value;
+      a_una_bias <= una_bias;
+      a_sync <= upd_slot_sync;
     end
 
-  // read the connection row
+  // stage B holds the row, computes and writes back
   logic        b_valid;
   event_t      b_kind;
   logic [4:0]  b_conn;
   logic [10:0] b_len;
-  logic [31:0] b_una;
+  logic [31:0] b_una, b_una32;
   logic        b_sync;
-  logic [63:0] b_wtail, b_tail, b_una64;
-  logic [17:0] b_used;
-  logic [31:0] b_tail_high_less;
-  logic        b_una_above;
+  logic [17:0] b_wtail, b_used, b_fit_bias, b_low_bias, b_una_bias;
+  logic [63:0] b_tail;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) b_valid <= 1'b0;
-    else     b_valid <= a_valid;
+    else     b_valid <= a_advance;
 
   always_ff @(posedge clk) begin
-    b_kind           <= a_kind;
-    b_conn           <= a_conn;
-    b_len            <= a_len;
-    b_una            <= a_una;
-    b_sync           <= a_sync;
-    b_wtail          <= wtail_mem[a_conn];
-    b_tail           <= tail_mem[a_conn];
-    b_una64          <= una_mem[a_conn];
-    b_used           <= 18'(wtail_mem[a_conn][17:0] - una_mem[a_conn][17:0]);
-    b_tail_high_less <= tail_mem[a_conn][63:32] - 32'd1;
-    b_una_above      <= a_una > tail_mem[a_conn][31:0];
+    b_kind     <= a_kind;
+    b_conn     <= a_conn;
+    b_len      <= a_len;
+    b_una      <= a_una;
+    b_sync     <= a_sync;
+    b_fit_bias <= fit_bias;
+    b_low_bias <= low_bias;
+    b_una_bias <= a_una_bias;
+    b_wtail    <= wtail_mem[a_conn];
+    b_used     <= used_mem[a_conn];
+    b_tail     <= tail_mem[a_conn];
+    b_una32    <= una_mem[a_conn];
   end
 
-  // compute and write back
-  logic        wtail_we, tail_we, una_we;
-  logic [4:0]  state_waddr;
-  logic [63:0] wtail_wdata, tail_wdata, una_wdata;
-  logic [17:0] una_used;
-  logic        b_fit;
-
-  assign b_fit    = b_used <= 18'(lim_fit);
-  assign una_used = 18'(b_wtail[17:0] - b_una[17:0]);
+  // Each space check is the sign of one sum, with the record length and
+  // the threshold folded into a bias beforehand. The ring use (wtail less
+  // una) is kept as a row field of its own and stays below 2^17, so the
+  // sign of an 18-bit sum decides.
+  // only the sign bits are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] used_fit, used_low, una_low;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        b_fit, b_low, b_una_low;
 
   always_comb begin
-    wtail_we    = sweep || (b_valid && b_kind == EV_START && b_fit);
+    used_fit  = b_used + b_fit_bias;
+    used_low  = b_used + b_low_bias;
+    una_low   = b_wtail + b_una_bias;
+    b_fit     = used_fit[17];
+    b_low     = !used_low[17];
+    b_una_low = !una_low[17];
+  end
+
+  // new tails and una
+  logic        wtail_we, used_we, tail_we, una_we;
+  logic [4:0]  state_waddr;
+  logic [17:0] wtail_wdata, used_wdata, tail_low;
+  logic [46:0] tail_high_next;
+  logic [63:0] tail_wdata;
+  logic [31:0] una_wdata;
+
+  assign tail_low       = 18'(b_tail[16:0]) + 18'(b_len);
+  assign tail_high_next = b_tail[63:17] + 47'd1;
+
+  // A record that does not fit rewrites the old values, so that the fit
+  // check steers write data only and never a write enable.
+  always_comb begin
+    wtail_we    = sweep || (b_valid && b_kind == EV_START);
+    used_we     = sweep || (b_valid && (b_kind == EV_START || b_kind == EV_UNA));
     tail_we     = sweep || (b_valid && b_kind == EV_POP);
     una_we      = sweep || (b_valid && b_kind == EV_UNA);
     state_waddr = sweep ? sweep_count[4:0] : b_conn;
-    wtail_wdata = sweep ? 64'd0 : b_wtail + 64'(b_len);
-    tail_wdata  = sweep ? 64'd0 : b_tail + 64'(b_len);
-    una_wdata   = sweep ? 64'd0 : {b_una_above ? b_tail_high_less : b_tail[63:32], b_una};
+    wtail_wdata = sweep ? 18'd0 : b_fit ? b_wtail + 18'(b_len) : b_wtail;
+    used_wdata  = sweep ? 18'd0 : (b_kind == EV_UNA) ? b_wtail - b_una[17:0] : b_fit ? b_used + 18'(b_len) : b_used;
+    tail_wdata  = sweep ? 64'd0 : {tail_low[17] ? tail_high_next : b_tail[63:17], tail_low[16:0]};
+    una_wdata   = sweep ? 32'd0 : b_una;
   end
 
   always_ff @(posedge clk) begin
     if (wtail_we) wtail_mem[state_waddr] <= wtail_wdata;
+    if (used_we)  used_mem[state_waddr]  <= used_wdata;
     if (tail_we)  tail_mem[state_waddr]  <= tail_wdata;
     if (una_we)   una_mem[state_waddr]   <= una_wdata;
   end
 
-  assign start_done   = b_valid && b_kind == EV_START;
-  assign start_fit    = b_fit;
-  assign start_offset = b_wtail[16:0];
+  // return the space check to the front end a cycle later
+  logic        low_we;
+  logic [4:0]  low_conn;
+  logic        low_value;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      start_done <= 1'b0;
+      low_we     <= 1'b0;
+    end else begin
+      start_done <= b_valid && b_kind == EV_START;
+      low_we     <= b_valid && ((b_kind == EV_START && b_fit) || b_kind == EV_UNA);
+    end
+
+  always_ff @(posedge clk) begin
+    start_fit    <= b_fit;
+    start_offset <= b_wtail[16:0];
+    low_conn     <= b_conn;
+    low_value    <= (b_kind == EV_START) ? b_low : b_una_low;
+  end
 
   // rising edges that ask for syncs
   logic [3:0] ready_rise;
@@ -760,12 +953,11 @@ module frag_router
       init_q  <= running;
 
       // free space below the headroom
-      if (b_valid && b_kind == EV_START && b_fit) low[b_conn] <= b_used > 18'(lim_low);
-      if (b_valid && b_kind == EV_UNA)            low[b_conn] <= una_used > 18'(LOW_MARK);
+      if (low_we) low[low_conn] <= low_value;
 
       if (b_valid && b_kind == EV_POP) dirty[b_conn] <= 1'b1;
 
-      if (sel_issue && sel_kind == EV_UPD) upd_busy[upd_pick] <= 1'b1;
+      if (!upd_slot && upd_pick_any) upd_busy[upd_pick] <= 1'b1;
 
       // load the port channel unless its engine dropped out meanwhile
       if (b_valid && b_kind == EV_UPD) begin
@@ -796,7 +988,7 @@ module frag_router
   for (genvar p = 0; p < 4; p++) begin : g_upd
     always_ff @(posedge clk)
       if (b_valid && b_kind == EV_UPD && b_conn[4:3] == 2'(p))
-        upd[p] <= {b_conn[2:0], b_sync, b_una64[31:0], b_tail[31:0]};
+        upd[p] <= {b_conn[2:0], b_sync, b_una32, b_tail[31:0]};
   end
 
   assign upd_valid = upd_full & engine_ready;
@@ -827,8 +1019,10 @@ module frag_router
       anc_rr     <= '0;
       anc_conn_q <= '0;
       anc_valid  <= '0;
+      anc_extend <= '0;
     end else begin
-      anc_valid <= '0;
+      anc_valid  <= '0;
+      anc_extend <= {anc_extend[0], anc_state_done};
       if (|anc_gnt) begin
         anc_busy   <= 1'b1;
         anc_need   <= 1'b1;
@@ -836,20 +1030,26 @@ module frag_router
         anc_rr     <= anc_pick;
         anc_conn_q <= anc_conn[anc_pick];
       end
-      if (anc_issue) anc_need <= 1'b0;
-      if (anc_state_done) begin
+      if (take_anc) anc_need <= 1'b0;
+      if (anc_extend[1]) begin
         anc_busy <= 1'b0;
         anc_valid[anc_port] <= 1'b1;
       end
     end
 
+  // take the row, then extend una to 64 bits below the tail in two steps
   always_ff @(posedge clk) begin
     if (|anc_gnt) anchor_raddr <= {anc_conn[anc_pick], anc_block[anc_pick]};
     if (anc_state_done) begin
-      anc_offset <= anchor_data;
-      anc_tail   <= b_tail;
-      anc_una    <= b_una64;
+      anc_offset      <= {anchor_raddr[6:0], 10'd0} - 17'(anchor_data);
+      anc_tail        <= b_tail;
+      anc_una[31:0]   <= b_una32;
     end
+    if (anc_extend[0]) begin
+      anc_above     <= anc_una[31:0] > anc_tail[31:0];
+      anc_tail_less <= anc_tail[63:32] - 32'd1;
+    end
+    if (anc_extend[1]) anc_una[63:32] <= anc_above ? anc_tail_less : anc_tail[63:32];
   end
 
   // connections fed by each cable in the last millisecond

@@ -44,10 +44,10 @@ module sram_ctrl
   localparam int FIFO_DEPTH = 1 << FIFO_BITS;
   localparam int BURST_BITS = $clog2(MIN_BURST + 1);
 
-  // Read data is visible after the sixth edge behind the command register,
-  // and write data leaves on the second.
-  localparam int READ_DELAY = 6;
-  localparam int DONE_DELAY = 2;
+  // Read data is visible after the eighth edge behind the command register,
+  // and write data leaves on the third.
+  localparam int READ_DELAY = 8;
+  localparam int DONE_DELAY = 3;
 
   // Report init_done only after the SRAM has taken the last clear word,
   // which it samples a little more than one cycle after the launch.
@@ -55,6 +55,9 @@ module sram_ctrl
 
   // write queue
   sram_wr_t             fifo_mem [FIFO_DEPTH];
+  logic [7:0]           fifo_parity [FIFO_DEPTH];
+  logic [7:0]           wr_parity, head_parity;
+  logic [63:0]          wr_data, head_data;
   logic [FIFO_BITS-1:0] fifo_wr_ptr, fifo_rd_ptr;
   logic [FIFO_BITS:0]   fifo_count;
   sram_wr_t             fifo_head;
@@ -62,10 +65,21 @@ module sram_ctrl
 
   assign wr_ready  = init_done && (fifo_count != (FIFO_BITS + 1)'(FIFO_DEPTH));
   assign fifo_push = wr_valid && wr_ready;
-  assign fifo_head = fifo_mem[fifo_rd_ptr];
+  assign fifo_head   = fifo_mem[fifo_rd_ptr];
+  assign head_parity = fifo_parity[fifo_rd_ptr];
+
+  // compute the byte parity on the way in, to keep it off the issue path
+  assign wr_data   = wr.data;
+  assign head_data = fifo_head.data;
+
+  always_comb
+    for (int k = 0; k < 8; k++) wr_parity[k] = byte_parity(wr_data[8*k +: 8]);
 
   always_ff @(posedge clk)
-    if (fifo_push) fifo_mem[fifo_wr_ptr] <= wr;
+    if (fifo_push) begin
+      fifo_mem[fifo_wr_ptr]    <= wr;
+      fifo_parity[fifo_wr_ptr] <= wr_parity;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -199,9 +213,6 @@ module sram_ctrl
   logic [71:0] cmd_wdata;
   logic        cmd_last, cmd_clear_end;
   logic [1:0]  cmd_port;
-  logic [63:0] write_data;
-
-  assign write_data = clearing ? 64'd0 : fifo_head.data;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -222,13 +233,14 @@ module sram_ctrl
     cmd_addr <= issue_read ? cur_addr : (clearing ? clear_count[18:0] : fifo_head.addr);
     cmd_be   <= clearing ? 8'hff : fifo_head.be;
     for (int k = 0; k < 8; k++) begin
-      cmd_wdata[9*k +: 8] <= write_data[8*k +: 8];
-      cmd_wdata[9*k + 8]  <= byte_parity(write_data[8*k +: 8]);
+      cmd_wdata[9*k +: 8] <= clearing ? 8'd0 : head_data[8*k +: 8];
+      cmd_wdata[9*k + 8]  <= clearing ? 1'b0 : head_parity[k];
     end
   end
 
   // pins
-  logic [71:0] pin_rdata;
+  logic [63:0] pin_data;
+  logic [7:0]  pin_perr;
 
   sram_io u_io (
     .clk        (clk),
@@ -238,7 +250,8 @@ module sram_ctrl
     .cmd_addr   (cmd_addr),
     .cmd_be     (cmd_be),
     .cmd_wdata  (cmd_wdata),
-    .pin_rdata  (pin_rdata),
+    .pin_data   (pin_data),
+    .pin_perr   (pin_perr),
     .sram_a_clk (sram_a_clk),
     .sram_a_addr(sram_a_addr),
     .sram_a_dq  (sram_a_dq),
@@ -284,7 +297,7 @@ module sram_ctrl
       for (int i = 1; i < READ_DELAY; i++) port_pipe[i] <= port_pipe[i-1];
     end
 
-  // return words with parity checked per byte
+  // return words with their parity flags
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       ret_valid <= 1'b0;
@@ -294,10 +307,9 @@ module sram_ctrl
       ret_port  <= port_pipe[READ_DELAY-1];
     end
 
-  always_ff @(posedge clk)
-    for (int k = 0; k < 8; k++) begin
-      ret_data[8*k +: 8] <= pin_rdata[9*k +: 8];
-      ret_perr[k]        <= ^pin_rdata[9*k +: 9];
-    end
+  always_ff @(posedge clk) begin
+    ret_data <= pin_data;
+    ret_perr <= pin_perr;
+  end
 
 endmodule

@@ -35,6 +35,7 @@ sim_failed_some() {
 
 common="rtl/common/readout_pkg.sv"
 prims="tb/sim_lib/ecp5_prims.sv"
+ebr="rtl/common/ebr_sdp.sv tb/sim_lib/dp16kd.sv tb/sim_lib/pdpw16kd.sv"
 ctrl="rtl/buffer/sram_io.sv rtl/buffer/sram_ctrl.sv"
 router="rtl/buffer/frag_router.sv"
 
@@ -48,7 +49,7 @@ else
 fi
 
 echo "lint: frag_router"
-if verilator --lint-only -Wall tb/buffer/lint.vlt $common $router \
+if verilator --lint-only -Wall --timescale 1ns/1ps tb/buffer/lint.vlt $common $ebr $router \
      --top-module frag_router > $out/lint_frag_router.log 2>&1; then
   result "lint frag_router" ok
 else
@@ -58,7 +59,7 @@ fi
 
 for tb in tb_sram_ctrl tb_frag_router; do
   echo "build: $tb"
-  if ! iverilog -g2012 -o $out/$tb.vvp $common $prims $ctrl $router \
+  if ! iverilog -g2012 -o $out/$tb.vvp $common $prims $ebr $ctrl $router \
          tb/buffer/sram_model.sv tb/buffer/$tb.sv > $out/$tb.build.log 2>&1; then
     grep -v "sorry: constant selects\|Static variable initialization" $out/$tb.build.log
     result "$tb build" bad

@@ -122,8 +122,13 @@ module tb_frag_router;
   int       align_seen [32][8];
   bit       len_min_seen = 0, len_max_seen = 0;
 
+  // Connection 31 starts just below 2^32 so that its una crosses that
+  // boundary, and the reference keeps offsets relative to each start.
+  localparam longint HIGH_START = 64'h1_0000_0000 - 3000;
+  longint   base [32];
+
   function automatic int ref_index(input int conn, input longint offset);
-    return conn * REF_SIZE + int'(offset);
+    return conn * REF_SIZE + int'(offset - base[conn]);
   endfunction
 
   // lane FIFO models
@@ -216,8 +221,12 @@ module tb_frag_router;
   int     max_used = 0;
   bit     stager_load = 1'b0;
 
-  initial
+  bit acks_on = 1'b1;
+
+  // restart every stream offset at zero
+  task automatic clear_reference();
     for (int c = 0; c < 32; c++) begin
+      base[c] = 0;
       pub_tail[c] = 0;
       acked[c] = 0;
       ack_enable[c] = 1;
@@ -225,6 +234,9 @@ module tb_frag_router;
       rec_count[c] = 0;
       for (int k = 0; k < 8; k++) align_seen[c][k] = 0;
     end
+  endtask
+
+  initial clear_reference();
 
   initial for (int s = 0; s < 256; s++) begin
     table_shadow[s] = (s < 32) ? 9'(256 + s) : 9'd0;
@@ -248,9 +260,12 @@ module tb_frag_router;
 
   task automatic take_update(input int p, input ring_upd_t u);
     int c;
+    logic [31:0] step;
     longint t;
+    // extend the 32-bit tail from the last one published
     c = 8 * p + u.conn;
-    t = u.tail;
+    step = u.tail - 32'(pub_tail[c]);
+    t = pub_tail[c] + longint'({32'd0, step});
     upd_count[p]++;
     if (sync_expect[p] != 0) begin
       if (!u.sync || !sync_expect[p][u.conn]) begin
@@ -302,7 +317,7 @@ module tb_frag_router;
       forever begin
         repeat (20 + $unsigned($random(seed)) % 40) @(posedge clk);
         c = 8 * p + ($unsigned($random(seed)) % 8);
-        if (engine_ready[p] && ack_enable[c] && acked[c] < pub_tail[c]) begin
+        if (acks_on && engine_ready[p] && ack_enable[c] && acked[c] < pub_tail[c]) begin
           sent = pub_tail[c];
           una_valid[p]     <= 1'b1;
           una[p].conn      <= 3'(c % 8);
@@ -330,6 +345,16 @@ module tb_frag_router;
       end
     end
   end
+
+  // transfers accepted while the router is in reset or sweeping
+  bit reset_window = 1'b0;
+  int reset_accepts = 0;
+  always @(posedge clk)
+    if (reset_window && ((una_valid & una_ready) != 0 || anc_gnt != 0 || lane_rd_req != 0
+                         || (wr_valid && wr_ready) || (upd_valid & upd_ready) != 0)) begin
+      if (reset_accepts < 5) $display("%t transfer accepted during reset", $realtime);
+      reset_accepts++;
+    end
 
   // counter pulses
   int disabled_count = 0, gap_count = 0;
@@ -425,6 +450,19 @@ module tb_frag_router;
     rst <= 1'b0;
     engine_ready <= 4'hf;
 
+    // start connection 31 just below 2^32, after the sweep and before init_done
+    wait (!dut.sweep);
+    @(negedge clk);
+    dut.tail_mem[31]  = HIGH_START;
+    dut.wtail_mem[31] = 18'(HIGH_START);
+    dut.used_mem[31]  = '0;
+    dut.una_mem[31]   = 32'(HIGH_START);
+    base[31]     = HIGH_START;
+    pub_tail[31] = HIGH_START;
+    acked[31]    = HIGH_START;
+    ref_len[31]  = HIGH_START;
+    ack_enable[31] = 0;
+
     $display("test: syncs after init_done");
     wait (init_done);
     repeat (400) @(posedge clk);
@@ -489,7 +527,9 @@ module tb_frag_router;
           end
         end
         for (int c = 1; c < 32; c += 5)
-          for (int b = 0; b < ref_len[c] / 1024; b++) begin
+          for (longint o = ((base[c] + 1023) / 1024) * 1024; o < ref_len[c]; o += 1024) begin
+            int b;
+            b = int'((o % RING_BYTES) / 1024);
             anchor_lookup(c % 4, c, b, offset, tail, una_value);
             expected = expected_anchor(c, b);
             if (expected < 0) bad++;
@@ -499,6 +539,22 @@ module tb_frag_router;
             end
           end
         check("anchors, tail and una from the lookup port", bad == 0);
+      end
+
+      // una below 2^32 while the tail is above, then both above
+      $display("test: una extended to 64 bits across 2^32");
+      begin
+        int offset;
+        longint tail, una_value;
+        check("connection 31 tail has passed 2^32 with una below it",
+              pub_tail[31] > 64'h1_0000_0000 && acked[31] < 64'h1_0000_0000);
+        anchor_lookup(3, 31, int'((64'h1_0000_0000 % RING_BYTES) / 1024), offset, tail, una_value);
+        check("lookup gives una below 2^32 and tail above", tail == pub_tail[31] && una_value == acked[31]);
+        ack_enable[31] = 1;
+        wait_acked(20000);
+        anchor_lookup(3, 31, int'((64'h1_0000_0000 % RING_BYTES) / 1024), offset, tail, una_value);
+        check("una update past 2^32 is extended from the tail", acked[31] > 64'h1_0000_0000
+              && tail == pub_tail[31] && una_value == acked[31]);
       end
 
       // free-space stall and the throttle it causes
@@ -564,6 +620,30 @@ module tb_frag_router;
       wait_written(20000);
       check("stream 9 resumes after it is enabled again", pub_tail[9] == ref_len[9]);
 
+      // remap stream 12 while its record is being written
+      $display("test: stream table write while a record of the stream is in flight");
+      begin
+        longint before12, before13;
+        bit seen;
+        wait_written(20000);
+        before12 = ref_len[12];
+        before13 = ref_len[13];
+        push_record(3, 12, 1024, 0);
+        seen = 0;
+        for (int n = 0; n < 5000 && !seen; n++) begin
+          @(posedge clk);
+          seen = wr_valid && wr.addr[18:14] == 5'd12;
+        end
+        table_write(12, 9'h10d);
+        push_record(3, 12, 300, 0);
+        wait_written(20000);
+        check("record in flight finishes under the old entry", seen && ref_len[12] == before12 + 1032
+              && pub_tail[12] == ref_len[12]);
+        check("next record of the stream uses the new entry", ref_len[13] == before13 + 308
+              && pub_tail[13] == ref_len[13]);
+        table_write(12, 9'h10c);
+      end
+
       // engine reset of port 2
       $display("test: engine of port 2 drops out and returns");
       engine_ready[2] <= 1'b0;
@@ -576,6 +656,81 @@ module tb_frag_router;
             && engine_errors == 0 && pub_tail[16] == ref_len[16]);
     end
 
+    if (!inject) begin
+      // clk125 reset in mid-traffic, then every port used in the first cycle after it
+      $display("test: clk125 reset in mid-traffic, access in the first cycle after it");
+      acks_on = 0;
+      repeat (200) @(posedge clk);
+      for (int r = 0; r < 6; r++)
+        for (int l = 0; l < 8; l++) push_record(l, 4 * l + r % 4, 300 + 50 * r, 0);
+      repeat (300) @(posedge clk);
+      reset_window = 1;
+      rst <= 1'b1;
+      repeat (4) @(posedge clk);
+
+      // the lane FIFO read sides restart empty and every offset restarts at zero
+      for (int l = 0; l < 8; l++) begin
+        lane_read[l] = lane_pushed[l];
+        lane_frags_read[l] = lane_frags[l];
+      end
+      clear_reference();
+      for (int s = 0; s < 256; s++) table_shadow[s] = (s < 32) ? 9'(256 + s) : 9'd0;
+      push_record(0, 0, 200, 0);
+      @(posedge clk);
+      rst          <= 1'b0;
+      una_valid[0] <= 1'b1;
+      una[0].conn  <= 3'd1;
+      una[0].una   <= 32'd0;
+      anc_req[1]   <= 1'b1;
+      anc_conn[1]  <= 5'd8;
+      anc_block[1] <= 7'd0;
+      st_we        <= 1'b1;
+      st_addr      <= 8'd40;
+      st_wdata     <= 9'h102;
+      @(posedge clk);
+      st_we <= 1'b0;
+      wait (init_done);
+      reset_window = 0;
+      check("no port accepts a transfer before init_done", reset_accepts == 0);
+
+      // the una offered since the first cycle is taken once the router runs
+      for (int n = 0; n < 100 && !una_ready[0]; n++) @(posedge clk);
+      check("una offered in the first cycle is taken after init_done", una_ready[0] == 1'b1);
+      @(posedge clk);
+      una_valid[0] <= 1'b0;
+
+      // the lookup asked for in the first cycle returns the cleared row
+      begin
+        int n;
+        for (n = 0; n < 100 && !anc_gnt[1]; n++) @(posedge clk);
+        @(posedge clk);
+        anc_req[1] <= 1'b0;
+        for (n = 0; n < 100 && !anc_valid[1]; n++) @(posedge clk);
+        check("lookup asked in the first cycle answers tail 0 and una 0", anc_valid[1] && anc_tail == 0 && anc_una == 0);
+      end
+
+      // a table write during the sweep is lost, one after it holds
+      st_addr <= 8'd40;
+      repeat (3) @(posedge clk);
+      check("table write in the first cycle after reset is lost to the sweep", st_rdata[8] == 1'b0);
+      table_write(40, 9'h102);
+      st_addr <= 8'd40;
+      repeat (3) @(posedge clk);
+      check("table write after init_done holds", st_rdata == 9'h102);
+      table_write(40, 9'h000);
+
+      acks_on = 1;
+      for (int r = 0; r < 4; r++)
+        for (int l = 0; l < 8; l++) push_record(l, 4 * l + r % 4, 56 + 97 * r, 0);
+      wait_written(100000);
+      wait_acked(20000);
+      for (int n = 0; n < 1000 && (sync_expect[0] | sync_expect[1] | sync_expect[2] | sync_expect[3]) != 0; n++)
+        @(posedge clk);
+      check("syncs and records from offset 0 after the reset", sync_expect[0] == 0 && sync_expect[1] == 0
+            && sync_expect[2] == 0 && sync_expect[3] == 0 && pub_tail[0] == ref_len[0] && ref_len[0] > 0
+            && engine_errors == 0 && lane_errors == 0);
+    end
+
     // SRAM contents byte for byte
     $display("test: SRAM contents against the reference");
     if (inject) chip_b.flip(4 * 16384 + 3, 2);
@@ -584,7 +739,7 @@ module tb_frag_router;
       bad = 0;
       for (int c = 0; c < 32; c++) begin
         longint first;
-        first = (ref_len[c] > RING_BYTES) ? ref_len[c] - RING_BYTES : 0;
+        first = (ref_len[c] - base[c] > RING_BYTES) ? ref_len[c] - RING_BYTES : base[c];
         for (longint o = first; o < ref_len[c]; o++)
           if (sram_byte(c, o) !== ref_bytes[ref_index(c, o)]) begin
             if (bad < 5) $display("conn %0d offset %0d: SRAM %h, reference %h", c, o, sram_byte(c, o), ref_bytes[ref_index(c, o)]);
