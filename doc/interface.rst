@@ -210,7 +210,7 @@ Addresses count 32-bit registers.
      - COUNTER[i]
      - R
      - 0
-     - event counters, 32 bits, wrapping, listed below
+     - event counters, 32 bits, wrapping, listed below. A read returns every event counted at least 100 clk125 cycles (0.8 µs) before it, because the counts are gathered into one block RAM by a sweep
    * - 0x002041
      - PARITY_CONN
      - R

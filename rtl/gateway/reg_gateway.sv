@@ -39,6 +39,7 @@ module reg_gateway
   output logic [7:0]         st_addr,
   output logic [8:0]         st_wdata,
   input  logic [8:0]         st_rdata,
+  input  logic               st_ready,
 
   // status and control
   input  logic [31:0]        status,
@@ -76,7 +77,6 @@ module reg_gateway
   logic [47:0] board_mac [PORTS];
   logic [31:0] board_ip [PORTS];
   logic [31:0] host_ip [PORTS];
-  logic [31:0] counter [COUNTERS];
 
   assign engine_rst_req = control[0];
   assign rx_rst_req     = control[7:4];
@@ -94,7 +94,7 @@ module reg_gateway
     end
 
   // command decode
-  typedef enum logic [1:0] {IDLE, TABLE_WAIT1, TABLE_WAIT2, ANSWER} gw_state_t;
+  typedef enum logic [2:0] {IDLE, DECODE, SELECT, TABLE_WAIT1, TABLE_WAIT2, RAM_WAIT1, RAM_WAIT2, ANSWER} gw_state_t;
 
   gw_state_t   state;
   logic [1:0]  channel, next_channel;
@@ -107,7 +107,6 @@ module reg_gateway
   logic [23:0] req_addr;
   logic [31:0] req_data;
   logic        req_read;
-  logic [31:0] read_data;
   logic        addr_ok, addr_writable;
 
   assign req_ctl  = request[63:56];
@@ -129,93 +128,184 @@ module reg_gateway
     end
   end
 
-  // register read mux
+  logic        is_counter_q;
+  logic [31:0] base_q, port_q, parity_q;
+  logic [2:0]  block_q;
+
+  // Each read group gets its own copy of the address, because one copy
+  // fanning out to every multiplexer was the slowest path.
+  // bit 3 of the base copy is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic [5:0] addr_base;
+  /* verilator lint_on UNUSEDSIGNAL */
+  (* keep *) logic [5:0] addr_port, addr_tcp;
+
+  // register read values by address block
+  logic [31:0] base_low, base_time, base_enable, port_value, parity_value;
+  logic [15:0] tcp_part [8];
+  logic [15:0] tcp_part_q [8];
+  logic [2:0]  tcp_group_q;
+  logic [2:0]  block;
+
   always_comb begin
-    read_data     = 32'h0;
     addr_ok       = 1'b1;
     addr_writable = 1'b0;
+    case (addr_base[2:0])
+      3'h0: base_low = BOARD_ID;
+      3'h1: base_low = VERSION;
+      3'h2: base_low = status;
+      3'h3: base_low = control;
+      default: base_low = {23'h0, mdio_in, 5'h0, mdio_reg};
+    endcase
+    case (addr_base[2:0])
+      3'h0: base_time = {16'h0, coalesce_us};
+      3'h1: base_time = {16'h0, rto_min_us};
+      3'h2: base_time = {16'h0, rto_max_us};
+      3'h3: base_time = {16'h0, holdoff_us};
+      3'h4: base_time = {16'h0, silence_us};
+      3'h5: base_time = {16'h0, probe_us};
+      default: base_time = {16'h0, outage_us};
+    endcase
+    base_enable = {24'h0, enable_mask[addr_base[1:0]]};
+
+    case (addr_port[3:0])
+      4'h0: port_value = {16'h0, board_mac[addr_port[5:4]][47:32]};
+      4'h1: port_value = board_mac[addr_port[5:4]][31:0];
+      4'h2: port_value = board_ip[addr_port[5:4]];
+      4'h3: port_value = host_ip[addr_port[5:4]];
+      4'h4: port_value = {16'h0, host_mac[addr_port[5:4]][47:32]};
+      4'h5: port_value = host_mac[addr_port[5:4]][31:0];
+      default: port_value = 32'h0;
+    endcase
+
+    // TCP ports in two steps, eight groups of eight first
+    for (int group = 0; group < 8; group++)
+      tcp_part[group] = (group < 4) ? local_port[8*group + 32'(addr_tcp[2:0])]
+                                    : host_port[8*(group - 4) + 32'(addr_tcp[2:0])];
+    parity_value = (req_addr[7:0] == 8'(COUNTERS)) ? {27'h0, parity_conn} : parity_seq;
+
+    // which addresses exist and which take writes
     casez (req_addr)
-      24'h000000: read_data = BOARD_ID;
-      24'h000001: read_data = VERSION;
-      24'h000002: read_data = status;
-      24'h000003: begin read_data = control; addr_writable = 1'b1; end
-      24'h000004: begin read_data = {23'h0, mdio_in, 5'h0, mdio_reg}; addr_writable = 1'b1; end
-      24'h000010: begin read_data = {16'h0, coalesce_us}; addr_writable = 1'b1; end
-      24'h000011: begin read_data = {16'h0, rto_min_us}; addr_writable = 1'b1; end
-      24'h000012: begin read_data = {16'h0, rto_max_us}; addr_writable = 1'b1; end
-      24'h000013: begin read_data = {16'h0, holdoff_us}; addr_writable = 1'b1; end
-      24'h000014: begin read_data = {16'h0, silence_us}; addr_writable = 1'b1; end
-      24'h000015: begin read_data = {16'h0, probe_us}; addr_writable = 1'b1; end
-      24'h000016: begin read_data = {16'h0, outage_us}; addr_writable = 1'b1; end
+      24'h000000, 24'h000001, 24'h000002: ;
+      24'h000003, 24'h000004, 24'h000010, 24'h000011, 24'h000012, 24'h000013,
+      24'h000014, 24'h000015, 24'h000016: addr_writable = 1'b1;
       24'h00002?: begin
-        addr_ok = (32'(req_addr[3:0]) < PORTS);
+        addr_ok = (req_addr[3:2] == 2'b00);
         addr_writable = addr_ok;
-        read_data = {24'h0, enable_mask[req_addr[1:0]]};
       end
       24'h0001??: begin
-        addr_ok = (req_addr[7:6] == 2'b00) && (req_addr[3:0] < 6);
-        addr_writable = addr_ok && (req_addr[3:0] < 4);
-        case (req_addr[3:0])
-          4'h0: read_data = {16'h0, board_mac[req_addr[5:4]][47:32]};
-          4'h1: read_data = board_mac[req_addr[5:4]][31:0];
-          4'h2: read_data = board_ip[req_addr[5:4]];
-          4'h3: read_data = host_ip[req_addr[5:4]];
-          4'h4: read_data = {16'h0, host_mac[req_addr[5:4]][47:32]};
-          4'h5: read_data = host_mac[req_addr[5:4]][31:0];
-          default: read_data = 32'h0;
-        endcase
+        addr_ok = (req_addr[7:6] == 2'b00) && (req_addr[3:0] < 4'd6);
+        addr_writable = addr_ok && (req_addr[3:0] < 4'd4);
       end
       24'h0002??: begin
         addr_ok = (req_addr[7:6] == 2'b00);
         addr_writable = addr_ok;
-        read_data = req_addr[5] ? {16'h0, host_port[req_addr[4:0]]} : {16'h0, local_port[req_addr[4:0]]};
       end
-      24'h0010??: begin
-        read_data = {23'h0, st_rdata};
-        addr_writable = 1'b1;
-      end
-      24'h0020??: begin
-        addr_ok = (32'(req_addr[7:0]) < COUNTERS + 2);
-        if (32'(req_addr[7:0]) < COUNTERS) read_data = counter[req_addr[6:0]];
-        else if (32'(req_addr[7:0]) == COUNTERS) read_data = {27'h0, parity_conn};
-        else read_data = parity_seq;
-      end
+      24'h0010??: addr_writable = 1'b1;
+      24'h0020??: addr_ok = (req_addr[7:0] < 8'(COUNTERS + 2));
       default: addr_ok = 1'b0;
+    endcase
+
+    case (req_addr[23:8])
+      16'h0000: block = 3'd0;
+      16'h0001: block = 3'd1;
+      16'h0002: block = 3'd2;
+      default:  block = 3'd3;
     endcase
   end
 
   // one command at a time
+  logic        is_table, is_counter;
+  logic [31:0] read_data_q;
+  logic        addr_ok_q, addr_writable_q;
+  logic        counter_read;
+  logic [31:0] counter_value;
+
+
+  assign is_table   = (gw_req[next_channel][55:40] == 16'h0010);
+  assign is_counter = (gw_req[next_channel][55:40] == 16'h0020) &&
+                      (gw_req[next_channel][39:32] < 8'(COUNTERS));
+  assign counter_read = (state == DECODE) && is_counter_q;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state        <= IDLE;
-      channel      <= '0;
-      request      <= '0;
-      gw_req_ready <= '0;
-      gw_rsp_valid <= '0;
-      st_we        <= 1'b0;
-      st_addr      <= '0;
-      st_wdata     <= '0;
+      state           <= IDLE;
+      channel         <= '0;
+      request         <= '0;
+      gw_req_ready    <= '0;
+      gw_rsp_valid    <= '0;
+      st_we           <= 1'b0;
+      st_addr         <= '0;
+      st_wdata        <= '0;
+      read_data_q     <= '0;
+      addr_ok_q       <= 1'b0;
+      addr_writable_q <= 1'b0;
+      is_counter_q    <= 1'b0;
+      base_q          <= '0;
+      port_q          <= '0;
+      tcp_group_q     <= '0;
+      for (int group = 0; group < 8; group++) tcp_part_q[group] <= '0;
+      parity_q        <= '0;
+      block_q         <= '0;
+      addr_base       <= '0;
+      addr_port       <= '0;
+      addr_tcp        <= '0;
       for (int p = 0; p < PORTS; p++) gw_rsp[p] <= '0;
     end else begin
       gw_req_ready <= '0;
       gw_rsp_valid <= '0;
       st_we        <= 1'b0;
       case (state)
+        // Stream-table commands wait for the router's table sweep after
+        // reset, which owns the table's write port until st_ready.
         IDLE:
-          if (found && !gw_req_ready[next_channel]) begin
+          if (found && !gw_req_ready[next_channel] && (st_ready || !is_table)) begin
             channel <= next_channel;
             request <= gw_req[next_channel];
             gw_req_ready[next_channel] <= 1'b1;
             st_addr <= gw_req[next_channel][39:32];
-            state   <= (gw_req[next_channel][55:40] == 16'h0010) ? TABLE_WAIT1 : ANSWER;
+            is_counter_q <= is_counter;
+            addr_base <= gw_req[next_channel][37:32];
+            addr_port <= gw_req[next_channel][37:32];
+            addr_tcp  <= gw_req[next_channel][37:32];
+            state   <= DECODE;
           end
+        DECODE: begin
+          // the base block in three parts, joined in SELECT
+          base_q          <= addr_base[5] ? base_enable : addr_base[4] ? base_time : base_low;
+          port_q          <= port_value;
+          tcp_part_q      <= tcp_part;
+          tcp_group_q     <= addr_tcp[5:3];
+          parity_q        <= parity_value;
+          block_q         <= block;
+          addr_ok_q       <= addr_ok;
+          addr_writable_q <= addr_writable;
+          state <= (req_addr[23:8] == 16'h0010) ? TABLE_WAIT1 : is_counter_q ? RAM_WAIT1 : SELECT;
+        end
+        SELECT: begin
+          case (block_q)
+            3'd0:    read_data_q <= base_q;
+            3'd1:    read_data_q <= port_q;
+            3'd2:    read_data_q <= {16'h0, tcp_part_q[tcp_group_q]};
+            default: read_data_q <= parity_q;
+          endcase
+          state <= ANSWER;
+        end
         TABLE_WAIT1: state <= TABLE_WAIT2;
-        TABLE_WAIT2: state <= ANSWER;
+        TABLE_WAIT2: begin
+          read_data_q <= {23'h0, st_rdata};
+          state <= ANSWER;
+        end
+        RAM_WAIT1: state <= RAM_WAIT2;
+        RAM_WAIT2: begin
+          read_data_q <= counter_value;
+          state <= ANSWER;
+        end
         ANSWER: begin
           gw_rsp_valid[channel] <= 1'b1;
-          gw_rsp[channel] <= {!addr_ok || (!req_read && !addr_writable), req_ctl[6:0],
-                              req_addr, req_read ? read_data : req_data};
-          if (!req_read && addr_writable && req_addr[23:8] == 16'h0010) begin
+          gw_rsp[channel] <= {!addr_ok_q || (!req_read && !addr_writable_q), req_ctl[6:0],
+                              req_addr, req_read ? read_data_q : req_data};
+          if (!req_read && addr_writable_q && req_addr[23:8] == 16'h0010) begin
             st_we    <= 1'b1;
             st_wdata <= req_data[8:0];
           end
@@ -227,7 +317,7 @@ module reg_gateway
 
   // register writes
   logic write_now;
-  assign write_now = (state == ANSWER) && !req_read && addr_writable;
+  assign write_now = (state == ANSWER) && !req_read && addr_writable_q;
 
   logic [ITEMS-1:0] dirty [PORTS];
   logic [PORTS-1:0] engine_ready_last;
@@ -327,13 +417,81 @@ module reg_gateway
       end
     end
 
-  // statistics counters
+  // Counters live in one block RAM. Each counter has a small pending count
+  // of pulses, which a sweep adds into its RAM word once every COUNTERS
+  // cycles, so that no 32-bit adder or wide read multiplexer is needed.
+  logic [COUNTERS-1:0] pulse_q;
+  logic [6:0]          pending [COUNTERS];
+  logic [6:0]          sweep, sweep_d1, sweep_d2;
+  logic                sweep_go, sweep_go_d1, sweep_go_d2;
+  logic [6:0]          taken_d1, taken_d2;
+  logic                clearing, clearing_d1, clearing_d2;
+  logic [31:0]         ram_value;
+  logic                ram_write;
+  logic [31:0]         ram_write_data;
+  logic [6:0]          ram_write_addr;
+
+  // take the pulses a cycle after they arrive
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pulse_q <= '0;
+    else     pulse_q <= cnt_pulse;
+
+  // a register read of a counter borrows the RAM read port for one cycle
+  assign sweep_go = !counter_read;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int i = 0; i < COUNTERS; i++) counter[i] <= '0;
+      sweep       <= '0;
+      clearing    <= 1'b1;
+      sweep_d1    <= '0;
+      sweep_d2    <= '0;
+      sweep_go_d1 <= 1'b0;
+      sweep_go_d2 <= 1'b0;
+      clearing_d1 <= 1'b0;
+      clearing_d2 <= 1'b0;
+      taken_d1    <= '0;
+      taken_d2    <= '0;
+      for (int i = 0; i < COUNTERS; i++) pending[i] <= '0;
     end else begin
       for (int i = 0; i < COUNTERS; i++)
-        if (cnt_pulse[i]) counter[i] <= counter[i] + 1'b1;
+        if (sweep_go && 32'(sweep) == i) pending[i] <= 7'(pulse_q[i]);
+        else                             pending[i] <= pending[i] + 7'(pulse_q[i]);
+
+      taken_d1    <= pending[sweep];
+      taken_d2    <= taken_d1;
+      sweep_d1    <= sweep;
+      sweep_d2    <= sweep_d1;
+      sweep_go_d1 <= sweep_go;
+      sweep_go_d2 <= sweep_go_d1;
+      clearing_d1 <= clearing;
+      clearing_d2 <= clearing_d1;
+      if (sweep_go) begin
+        if (32'(sweep) == COUNTERS - 1) begin
+          sweep    <= '0;
+          clearing <= 1'b0;
+        end else begin
+          sweep <= sweep + 1'b1;
+        end
+      end
     end
+
+  // add the taken pulses two cycles after the read
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ram_write      <= 1'b0;
+      ram_write_addr <= '0;
+      ram_write_data <= '0;
+    end else begin
+      ram_write      <= sweep_go_d2;
+      ram_write_addr <= sweep_d2;
+      ram_write_data <= (clearing_d2 ? 32'h0 : ram_value) + 32'(taken_d2);
+    end
+
+  ebr_sdp #(.WIDTH(32), .ADDR_BITS(7)) u_counters (
+    .wr_clk(clk), .wr_en(ram_write), .wr_addr(ram_write_addr), .wr_data(ram_write_data),
+    .rd_clk(clk), .rd_en(1'b1), .rd_addr(counter_read ? req_addr[6:0] : sweep), .rd_data(ram_value)
+  );
+
+  assign counter_value = ram_value;
 
 endmodule

@@ -286,6 +286,7 @@ module readout_top
     .st_addr(st_addr),
     .st_wdata(st_wdata),
     .st_rdata(st_rdata),
+    .st_ready(init_done),
     .status(status),
     .engine_rst_req(engine_rst_req),
     .rx_rst_req(rx_rst_req),
@@ -395,6 +396,21 @@ module readout_top
       .rd_clk(clk125), .rd_valid(una_valid[port]), .rd_ready(una_ready[port]), .rd_data(una[port])
     );
 
+    // Copy the port's addresses and TCP ports next to its stager and
+    // parser. They change only while the connections are disabled, and
+    // the extra stage takes the route across the device off their paths.
+    port_cfg_t   cfg_near;
+    logic [15:0] local_near [CONNS_PER_PORT];
+    logic [15:0] host_near [CONNS_PER_PORT];
+
+    always_ff @(posedge clk125) begin
+      cfg_near <= port_cfg[port];
+      for (int k = 0; k < CONNS_PER_PORT; k++) begin
+        local_near[k] <= local_port[8*port + k];
+        host_near[k]  <= host_port[8*port + k];
+      end
+    end
+
     tcp_engine #(.PORT(port)) u_engine (
       .clk(clk62),
       .rst(rst62),
@@ -447,9 +463,9 @@ module readout_top
       .anc_offset(anc_offset),
       .anc_tail(anc_tail),
       .anc_una(anc_una),
-      .cfg(port_cfg[port]),
-      .local_port(local_port[8*port +: 8]),
-      .host_port(host_port[8*port +: 8]),
+      .cfg(cfg_near),
+      .local_port(local_near),
+      .host_port(host_near),
       .tx_valid(stage_valid),
       .tx_ready(stage_ready),
       .tx_data(stage_data),
@@ -495,9 +511,9 @@ module readout_top
       .rx_ready(frame_ready),
       .rx_data(frame_data),
       .rx_last(frame_last),
-      .cfg(port_cfg[port]),
-      .local_port(local_port[8*port +: 8]),
-      .host_port(host_port[8*port +: 8]),
+      .cfg(cfg_near),
+      .local_port(local_near),
+      .host_port(host_near),
       .seg_valid(rx_seg_valid_125),
       .seg_ready(rx_seg_ready_125),
       .seg(rx_seg_125),

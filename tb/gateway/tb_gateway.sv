@@ -37,6 +37,7 @@ module tb_gateway;
   logic [7:0]          st_addr;
   logic [8:0]          st_wdata;
   logic [8:0]          st_rdata;
+  logic                st_ready = 1'b1;
   logic [31:0]         status = '0;
   logic                engine_rst_req;
   logic [PORTS-1:0]    rx_rst_req;
@@ -494,12 +495,13 @@ module tb_gateway;
         cnt_pulse = '0;
         if (step % 3 == 0) @(negedge clk);
       end
-      idle(2);
+      // a read sees every event counted 100 cycles before it
+      idle(100);
       for (int i = 0; i < COUNTERS; i++) check_register(24'h2000 + i, expected[i], i % PORTS);
       cnt_pulse[40] = 1'b1;
       @(negedge clk);
       cnt_pulse = '0;
-      idle(2);
+      idle(100);
       check_register(24'h2000 + 40, expected[40] + 1);
     end
     end_test();
