@@ -160,6 +160,9 @@ Unknown keys are an error.
    * - ``testbench.run_us``
      - length of the testbench run
      - 2,000
+   * - ``testbench.plusargs``
+     - further plusargs passed to the testbench as written, for events that leave the expected streams unchanged (host resets, dark links, cable pulls at a fragment boundary, pings)
+     - none
    * - ``testbench.lead_in_us``
      - idle time added before the first fragment of every lane, at 40 characters per µs, so that the board has locked its PLL and aligned its cables first
      - 80

@@ -11,7 +11,7 @@ LANES = 8
 PORTS = 4
 PPM_CLOCKS = ["rx_clk%d" % p for p in range(PORTS)] + ["dclk_l", "dclk_r", "clk25"]
 CASE_KEYS = {"seed", "lanes", "bad_fragments", "disabled_streams", "testbench", "description"}
-TESTBENCH_KEYS = {"drop_segments", "bad_fcs", "ppm", "ack_delay_us", "run_us"}
+TESTBENCH_KEYS = {"plusargs", "lead_in_us", "drop_segments", "bad_fcs", "ppm", "ack_delay_us", "run_us"}
 
 
 def load_case(path):
@@ -72,6 +72,8 @@ def tb_args(case):
         lines.append("+bad_fcs=%d:%d" % (bad["port"], bad["k"]))
     for name, ppm in sorted(testbench.get("ppm", {}).items()):
         lines.append("+ppm_%s=%d" % (name, ppm))
+    # plusargs that the model does not need, such as resets and pulls
+    lines.extend(testbench.get("plusargs", []))
     return lines
 
 

@@ -148,6 +148,8 @@ module seg_stager
   logic [15:0] walk_perr;
   logic        walk_error;
   logic [16:0] walk_step;
+  logic [31:0] una_gap;
+  logic [5:0]  walk_count;
   logic [23:0] delta_stepped;
 
   always_ff @(posedge clk125) delta_stepped <= delta + 24'(walk_step);
@@ -316,6 +318,8 @@ module seg_stager
       first_record <= '0;
       anchor       <= '0;
       walk_pos     <= '0;
+      una_gap      <= '0;
+      walk_count   <= '0;
       delta        <= '0;
       anchor_back_q <= '0;
       at_tail      <= 1'b0;
@@ -400,6 +404,7 @@ module seg_stager
             tail        <= anc_tail;
             anchor      <= anc_offset;
             tail_gap    <= anc_tail[31:0] - d.offset;
+            una_gap     <= anc_una[31:0] - d.offset;
             fetch_state <= F_RESUME;
           end
 
@@ -410,17 +415,21 @@ module seg_stager
 
         F_ANCHOR: begin
           anchor_back_q <= anchor_back;
-          at_tail       <= tail_gap == 32'd0;
+          // A header whose R is below the router's una was acknowledged
+          // already and its block may hold newer records, so F = R.
+          at_tail       <= tail_gap == 32'd0 || (una_gap != 32'd0 && !una_gap[31]);
           fetch_state   <= F_BACK;
         end
 
         F_BACK: begin
           delta       <= at_tail ? 24'd0 : 24'd0 - {7'd0, anchor_back_q};
+          walk_count  <= '0;
           fetch_state <= F_WALK_STEP;
         end
 
+        // the 2,054-byte reserve holds at most 33 records
         F_WALK_STEP:
-          if (delta[23]) begin
+          if (delta[23] && walk_count < 6'd33) begin
             walk_pos    <= resume[16:0] + delta[16:0];
             retry       <= 1'b0;
             fetch_state <= F_WALK_REQ;
@@ -470,6 +479,7 @@ module seg_stager
               parity_seq  <= d.seq;
             end
             delta       <= delta_stepped;
+            walk_count  <= walk_count + 1'b1;
             fetch_state <= F_WALK_STEP;
           end
 

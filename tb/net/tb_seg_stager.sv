@@ -165,7 +165,8 @@ module tb_seg_stager;
         anc_valid  <= 1'b1;
         anc_offset <= 17'(model_anchor);
         anc_tail   <= model_tail;
-        anc_una    <= '0;
+        // the router's una never passes R of a header still in flight
+        anc_una    <= model_tail - 64'd131072;
         @(negedge clk);
         anc_valid <= 1'b0;
       end

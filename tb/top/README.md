@@ -17,7 +17,7 @@ The script runs `python3 -m model.case`, builds the simulator with Verilator (ca
 | SRAM | `sram_model.sv` | 512K x 36, address and command at edge n, write data at edge n+2 with byte writes, read data from 3.2 ns after edge n+2 to 1.5 ns after edge n+3. It sees every FPGA pin 4.5 ns late and its data reaches the FPGA 0.5 ns after it drives. Contents are random at power-up. |
 | Delay | `delay_line.sv` | Transport delay used for board traces and the throttle. |
 
-Byte lane k of an SRAM is `dq[8k+7:8k]` with its parity bit on `dq[32+k]`, written under `bw_n[k]`.
+Byte lane k of an SRAM is `dq[9k+7:9k]` with its parity bit on `dq[9k+8]`, written under `bw_n[k]`.
 
 The host checks the IP header checksum, the TCP checksum, the ICMP checksum, the addresses and ports, the IP identification, DF flag and TTL of every TCP frame, a zero window in every segment, the SYN options, and that a resent byte equals the byte first received. Any such error, and any FCS, preamble or gap error on a frame from the board, fails the test. On an opening's close and at the end of the run the host writes the bytes it delivered in order to `recv<c>_<k>.bin`, k counting from 0.
 
