@@ -18,82 +18,88 @@ The plan was broken on purpose before any design work, by working concrete cases
      - high
      - The S2 result, the S3 row and the row written on the previous edge are forwarded into S1, matched on connection.
      - ``formal/pipeline.m``; engine testbench with same-connection events 1, 2 and 3 cycles apart
-     - open
+     - closed: ``make model`` passes and fails with each forward removed; engine testbench 36 passed, 0 failed
    * - R2
      - The router posts a tail while the record's words still wait behind a long read burst. A segment up to that tail reads the previous lap's bytes with a valid checksum, and TCP never resends them.
      - high
      - The tail is published only after the controller reports the record's last word written.
      - buffer unit test with read bursts that starve writes; top-level test with small records and zero coalescing
-     - open
+     - closed at unit level: buffer testbench checks every byte below each published tail; top-level short-record case listed under ``runs/tb``
    * - R3
      - After power-up the unwritten bytes of a segment's last word fail parity 31 times in 32, and the frame is aborted on every retransmission. A stored bit error stalls the connection for good.
      - high
      - The SRAM is cleared with good parity first, parity is checked only on the segment's byte lanes, and a repeated error is sent as read and counted.
      - buffer unit test with a stored bit error; top-level test with random SRAM contents and a stream that pauses mid-word
-     - open
+     - closed: controller testbench flags a flipped bit on its byte alone, stager testbench rereads once and counts a repeat; the top-level smoke case runs with random SRAM contents beyond a 4,096-word clear
    * - R4
      - A 10 ms outage at 80 Mb/s per connection reached the throttle at about 9.8 ms, because the budget left out the delayed-ACK segment, coalescing, queueing and the slow restart after a timeout.
      - high
      - Silence detection with probes, no window cut during an outage, restart with the previous window, coalescing of at most 100 µs and a 6,144-byte headroom.
      - model run: 10 ms outage on every port at full load, peak occupancy against 122,874 bytes
-     - open
+     - closed in the model: peak 118,680 bytes, no throttle, no byte lost (``runs/model``); not run in RTL at full length
    * - R5
      - A cable pull reset both sides of the lane FIFOs. Committed fragments were lost and the router was left inside a record.
      - high
      - A dclk reset clears only the write side and rewinds to the committed fragments.
      - lane unit test that stops the forwarded clock mid-fragment; top-level cable-pull test
-     - open
+     - closed at unit level: lane testbench stops the forwarded clock mid-fragment; top-level cable pull listed under ``runs/tb``
    * - R6
      - A clk62 reset while a cable is throttled cleared the event FIFOs, the engine never relearned the tail, and the throttle never released. Uncleared block RAM also let a timer scan resume an old connection.
      - high
      - The engine rewrites every row as CLOSED, then the router sends absolute una and tail for every connection before any opens.
      - engine testbench reset in mid-traffic with an event in the first cycle after release; top-level engine reset while throttled
-     - open
+     - open at top level: the engine testbench resets in mid-traffic and offers events from the first cycle after release (passes); the top-level testbench cannot yet write the CONTROL register, so the engine reset while throttled is not run
    * - R7
      - A host that resets a connection resumes at its last acknowledged byte, which usually falls inside a record, so it cannot find the next record.
      - medium
      - The resume header carries the offset of the first record at or after the resume point, found by a walk from an anchor.
      - model host-reset test; stager unit test of the walk; top-level host reset mid-record
-     - open
+     - closed in the model and the stager testbench; top-level host reset listed under ``runs/tb``
    * - R8
      - The forwarded-clock fallback needs the upper PLLs, but an oscillator in bank 0 or 1 took one of them.
      - medium
      - The oscillator is on LLC_GPLL0T_IN (W2) and the main PLL in the lower-left corner.
      - first full place-and-route reports the PLL and edge-clock placement
-     - open
+     - closed: the placement reports the PLL at EHXPLL_LL, both ECLKSYNCB and CLKDIVF placed and every RXC promoted to a global clock (``runs/pnr_first``)
    * - R9
      - An unregistered block-RAM read takes about 4.8 ns in grade 7 and leaves no room in the 6 ns out-of-context period of clk125 units.
      - medium
      - Every clk125 block RAM is read through its output register.
      - out-of-context runs of every clk125 unit at 167 MHz
-     - open
+     - open for the gateway (134 MHz against 167 MHz); every other clk125 unit passes 167 MHz (``runs/ooc_*``)
    * - S1
      - With 1,000-byte records, a host acknowledges 8,100 and dies while the ring fills to tail 137,000. The anchor of the resume point's block now holds a record of the next lap, and the walk reads payload as headers.
      - high
      - Anchors mark the record that covers each 1 KiB boundary, and the 2,054 bytes below una are counted as occupied, so neither the anchor nor the walked records can be overwritten.
      - model test of the nearly full ring; router unit test of the free-space rule
-     - open
+     - closed: model test of the nearly full ring, router free-space test, and the Murphi mutation without the reserve fails
    * - S2
      - After a board or engine reset the host still holds the connection in ESTABLISHED and answers the new SYN with an ACK for the old connection. The board repeats its SYN for ever and the ring fills.
      - high
      - In SYN_SENT an unacceptable ACK is answered with a RST whose sequence number is that ACK, and the SYN is sent again. The host models keep half-open connections.
      - model board-reset test; ``formal/message.m``; engine testbench; top-level engine reset
-     - open
+     - closed at unit level: model board-reset scenario, ``formal/message.m`` liveness with the rule removed fails, engine testbench; not run at top level
    * - S3
      - A lane reset asserted asynchronously while dclk runs lands near an edge on which the commit pointer loads, and the pointer takes a mix of old and new bits.
      - high
      - The cable monitor stops the edge clock before it asserts the lane reset, and the receive reset of a MAC is asserted synchronously.
      - lane unit test of the reset sequence; cable-pull test
-     - open
+     - closed by design: the cable monitor stops the edge clock before it asserts the reset (lane testbench cable pull); zero-delay simulation cannot show the race itself
    * - S4
      - A Gray-coded commit pointer that jumps by a whole fragment changes several bits at once, and a sample taken between them decodes to a wrong fill level.
      - high
      - Only the count of committed fragments or frames crosses, which steps by one, and the reader takes each length from the stored header.
      - lane and MAC unit tests; crossing table in the specification
-     - open
+     - closed by design: lane FIFOs and MAC receive FIFOs cross only a count that steps by one; lane and MAC testbenches pass; zero-delay simulation cannot show the race itself
    * - S5
      - Silence after 200 µs is shorter than a loaded round trip, so congestion was treated as a dark link and the full window was restarted into a full queue.
      - medium
      - An outage is declared only after 1 ms of unanswered probes, cwnd and ssthresh are saved at each accepted ACK and restored only for a declared outage.
      - model congestion test with a 0.5 ms round trip
-     - open
+     - closed: model scenario with a 0.5 ms round trip declares no outage and cuts the window; supervisor and engine testbenches pass
+   * - M1
+     - Found by the message model: a resume header queued again by a timeout reaches the stager after the host has acknowledged it and the router has reused the block of R. The walk then starts in newer records and gives a wrong F.
+     - low
+     - The stager sends F = R without a walk when R is below the router's una, and stops any walk after 33 records. The host discards such a header anyway, because its bytes were acknowledged.
+     - Murphi mutation ``message_walk_acknowledged_header``; stager testbench
+     - closed at model level; the stager testbench does not yet offer a stale header
