@@ -579,6 +579,9 @@ def run(args):
 
         # the check must pass on the clean tree
         command = row["check"]
+        if command not in baseline and command in args.clean_passed:
+            baseline[command] = (0, "the calling run")
+            print(f"{ident}: {command} passed on the clean tree in the calling run", flush=True)
         if command not in baseline:
             log_path = os.path.join(work, f"baseline-{ident}.log")
             print(f"{ident}: running {command} on the clean tree", flush=True)
@@ -647,6 +650,8 @@ def main():
     run_parser = commands.add_parser("run", help="plant every fault in a copy and run its check")
     run_parser.add_argument("--ids", nargs="*")
     run_parser.add_argument("--time-limit", type=float, default=900)
+    run_parser.add_argument("--clean-passed", nargs="*", default=[],
+                            help="check commands that the calling run has just passed on this tree")
     run_parser.add_argument("--work", default=WORK, help="folder for the copies, logs and results")
     run_parser.add_argument("--keep", action="store_true", help="keep the mutated copies")
     run_parser.add_argument("--untracked", action="store_true",
