@@ -59,13 +59,21 @@ $(BUILD)/synth/readout.json: $(BUILD)/synth/inputs.sha
 synth: $(BUILD)/synth/readout.json
 
 # place and route on one seed
+# Routing is stopped after PNR_LIMIT seconds, because on a design that
+# does not route, router2 keeps iterating.
+PNR_LIMIT ?= 2700
+
 $(BUILD)/pnr-$(SEED)/readout.config: $(BUILD)/pnr-$(SEED)/inputs.sha | $(BUILD)/synth/readout.json
-	/usr/bin/time -v -o $(BUILD)/pnr-$(SEED)/time.txt \
-	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) --placer static --router router2 --seed $(SEED) \
+	rm -f $(BUILD)/pnr-$(SEED)/placement.csv; \
+	PLACEMENT_CSV=$(BUILD)/pnr-$(SEED)/placement.csv /usr/bin/time -v -o $(BUILD)/pnr-$(SEED)/time.txt \
+	timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) \
+	  --placer static --router router2 --seed $(SEED) --pre-route scripts/dump_placement.py \
 	  --textcfg $@ --report $(BUILD)/pnr-$(SEED)/report.json --log $(BUILD)/pnr-$(SEED)/nextpnr.log \
-	  --placed-svg $(BUILD)/pnr-$(SEED)/placed.svg > /dev/null 2>&1 || \
-	  { tail -20 $(BUILD)/pnr-$(SEED)/nextpnr.log; exit 1; }
-	python3 scripts/check_timing.py $(BUILD)/pnr-$(SEED)/nextpnr.log $(BUILD)/pnr-$(SEED)/report.json
+	  > /dev/null 2>&1; status=$$?; \
+	[ ! -f $(BUILD)/pnr-$(SEED)/placement.csv ] || \
+	  python3 scripts/placement_png.py $(BUILD)/pnr-$(SEED)/placement.csv $(BUILD)/pnr-$(SEED)/placement.png; \
+	[ $$status -eq 0 ] || { tail -20 $(BUILD)/pnr-$(SEED)/nextpnr.log; rm -f $@; exit 1; }
+	python3 scripts/check_timing.py --require-pass $(BUILD)/pnr-$(SEED)/nextpnr.log $(BUILD)/pnr-$(SEED)/report.json
 
 pnr: $(BUILD)/pnr-$(SEED)/readout.config
 

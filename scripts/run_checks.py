@@ -2,12 +2,20 @@
 # Run the check list and summarise
 
 import argparse
+import os
 import subprocess
 import sys
 import time
 
+# Synthesis and place-and-route run beside the other checks, because
+# nextpnr uses one core and takes most of the time.
+BACKGROUND_CHECKS = [
+    ("synthesis", "make synth"),
+    ("place, route and pack", "make pack"),
+]
+
 CI_CHECKS = [
-    ("pinout", "make pinout-check"),
+    ("pinout", "python3 scripts/pinout.py --check"),
     ("constraints", "python3 scripts/check_constraints.py"),
     ("lint", "make lint"),
     ("model tests", "make model-test"),
@@ -17,10 +25,11 @@ CI_CHECKS = [
     ("engine unit tests", "bash tb/engine/run.sh"),
     ("gateway unit tests", "bash tb/gateway/run.sh"),
     ("top-level smoke test", "make tb CASE=tests/cases/smoke.json"),
-    ("synthesis", "make synth"),
-    ("place, route and pack", "make pack"),
-    ("planted faults", "python3 scripts/faults.py run"),
+    ("planted faults", "python3 scripts/faults.py run --time-limit 1800"),
 ]
+
+UNIT_COMMANDS = ["bash tb/lane/run.sh", "bash tb/buffer/run.sh", "bash tb/net/run.sh",
+                 "bash tb/engine/run.sh", "bash tb/gateway/run.sh"]
 
 
 def load_known_misses(path):
@@ -37,6 +46,28 @@ def load_known_misses(path):
     return misses
 
 
+def judge(name, code, misses):
+    if name in misses:
+        return "known miss" if code != 0 else "FAILED (listed as a known miss but passed)"
+    return "passed" if code == 0 else "FAILED"
+
+
+def start_background(checks, log_dir):
+    # one shell runs the chain in order and stops at the first failure
+    os.makedirs(log_dir, exist_ok=True)
+    script = []
+    for index, (name, command) in enumerate(checks):
+        log = os.path.join(log_dir, f"background-{index}.log")
+        script.append(f"start=$(date +%s); {command} > {log} 2>&1; "
+                      f"echo $? $(( $(date +%s) - start )) > {log}.status || exit 1; "
+                      f"[ $(cut -d' ' -f1 {log}.status) -eq 0 ] || exit 1")
+    for index in range(len(checks)):
+        status = os.path.join(log_dir, f"background-{index}.log.status")
+        if os.path.exists(status):
+            os.remove(status)
+    return subprocess.Popen(["bash", "-c", "; ".join(script)])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ci", action="store_true")
@@ -44,31 +75,58 @@ def main():
     args = parser.parse_args()
 
     misses = load_known_misses("tests/known_misses.txt")
-    passed = failed = known = 0
+    log_dir = "build/checks"
+    background = [c for c in BACKGROUND_CHECKS if not args.only or c[0] in args.only]
+    foreground = [c for c in CI_CHECKS if not args.only or c[0] in args.only]
+    chain = start_background(background, log_dir) if background else None
+    if chain:
+        print(f"==> started in the background: {', '.join(name for name, _ in background)}", flush=True)
+
     results = []
-    for name, command in CI_CHECKS:
-        if args.only and name not in args.only:
-            continue
+    passed_commands = {}
+    for name, command in foreground:
+        if name == "planted faults":
+            # the fault run need not repeat checks that passed above
+            clean = [cmd for cmd, ok in passed_commands.items() if ok]
+            if all(passed_commands.get(cmd) for cmd in UNIT_COMMANDS):
+                clean.append("make unit-test")
+                if passed_commands.get("make tb CASE=tests/cases/smoke.json"):
+                    clean.append("make unit-test tb CASE=tests/cases/smoke.json")
+            if clean:
+                command += " --clean-passed " + " ".join("'%s'" % cmd for cmd in clean)
         print(f"==> {name}: {command}", flush=True)
         start = time.time()
         code = subprocess.call(command, shell=True)
         seconds = time.time() - start
-        if name in misses:
-            if code != 0:
-                state = "known miss"
-                known += 1
-            else:
-                state = "FAILED (listed as a known miss but passed)"
-                failed += 1
-        elif code == 0:
-            state = "passed"
-            passed += 1
-        else:
-            state = "FAILED"
-            failed += 1
+        passed_commands[command] = code == 0
+        state = judge(name, code, misses)
         results.append((name, state, seconds))
         print(f"<== {name}: {state} in {seconds:.0f} s", flush=True)
 
+    # collect the background chain
+    if chain:
+        print("==> waiting for the background checks", flush=True)
+        chain.wait()
+        for index, (name, command) in enumerate(background):
+            log = os.path.join(log_dir, f"background-{index}.log")
+            status = log + ".status"
+            print(f"==> {name}: {command} (log {log})", flush=True)
+            if os.path.exists(log):
+                with open(log) as handle:
+                    lines = handle.readlines()
+                sys.stdout.write("".join(lines[-40:]))
+            if os.path.exists(status):
+                code, seconds = (int(field) for field in open(status).read().split())
+            else:
+                code, seconds = 1, 0
+                print(f"<== {name}: not run, an earlier background check failed")
+            state = judge(name, code, misses)
+            results.append((name, state, seconds))
+            print(f"<== {name}: {state} in {seconds:.0f} s", flush=True)
+
+    passed = sum(1 for _, state, _ in results if state == "passed")
+    failed = sum(1 for _, state, _ in results if state.startswith("FAILED"))
+    known = sum(1 for _, state, _ in results if state == "known miss")
     print()
     for name, state, seconds in results:
         reason = f" ({misses[name]})" if state == "known miss" else ""
