@@ -65,3 +65,11 @@ Every operator changes the first place on the line where it applies. In RTL, com
 | timed out | the check ran past the time limit on the fault | failed, CI fails |
 | operator changed | the operator no longer gives the recorded line | failed, CI fails |
 | equivalent | listed as shown equivalent, not run | neither |
+
+## Rows changed after a run
+
+| Row | Change | Reason |
+|---|---|---|
+| F001 | left the table | its line in `rtl/gateway/reg_gateway.sv` was rewritten when the read multiplexer was registered (line gone) |
+| F006 | left the table | its line in the `Makefile` moved when the cell models were added to the lint and synthesis commands (line gone) |
+| F003 | marked equivalent | the fault moves CLKOP's coarse phase by one VCO period. The PLL feeds back from CLKOP, so CLKOP stays aligned with the oscillator and only CLKOS moves against it by 1.6 ns. Every clk125 to clk62 crossing is an asynchronous FIFO, so the design behaves the same, and the smoke test passed on the fault. F007 to F010 were drawn after it. |
