@@ -87,7 +87,7 @@ module frag_router
   always_comb begin
     table_waddr = sweep ? sweep_count[7:0] : st_addr;
     table_we    = sweep || st_we;
-    table_wdata = sweep ? {sweep_count[7:5] == 3'd0, 3'd0, sweep_count[4:0]} : st_wdata;
+    table_wdata = sweep ? ((sweep_count[7:5] == 3'd0) ? {4'b1000, sweep_count[4:0]} : 9'h000) : st_wdata;
   end
 
   // The router borrows the read port for one cycle only while the gateway

@@ -57,10 +57,10 @@ module lb_sram_ctrl
   always @(posedge clk) oe_q <= oe_d;
   assign sram_dq = oe_q ? data_q : 36'bz;
 
+  // byte lane b in dq[9b+7:9b], its parity in dq[9b+8]
   function automatic logic [35:0] with_parity(logic [31:0] value);
     logic [35:0] word;
-    word[31:0] = value;
-    for (int b = 0; b < 4; b++) word[32 + b] = ^value[8 * b +: 8];
+    for (int b = 0; b < 4; b++) word[9 * b +: 9] = {^value[8 * b +: 8], value[8 * b +: 8]};
     return word;
   endfunction
 
@@ -118,10 +118,7 @@ module lb_sram_ctrl
       if (op.valid && op.write) begin
         automatic logic [35:0] value = shadow.exists(int'(op.addr)) ? shadow[int'(op.addr)] : '0;
         for (int b = 0; b < 4; b++)
-          if (!op.bw_n[b]) begin
-            value[8 * b +: 8] = op.data[8 * b +: 8];
-            value[32 + b] = op.data[32 + b];
-          end
+          if (!op.bw_n[b]) value[9 * b +: 9] = op.data[9 * b +: 9];
         shadow[int'(op.addr)] = value;
 
         // the data follows two cycles after its command

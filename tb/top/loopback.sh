@@ -3,7 +3,9 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/tb/loopback"
+build=${TB_BUILD_DIR:-$root/build/tb}
+case $build in /*) ;; *) build="$root/$build" ;; esac
+build="$build/loopback"
 mkdir -p "$build"
 cd "$build" || exit 1
 

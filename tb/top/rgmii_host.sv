@@ -65,6 +65,11 @@ module rgmii_host
   bit          ooo_valid [8][1 << BUFFER_BITS];
   int          ooo_count [8];
   int          opening_serial;
+  int          openings_expected = -1;
+  bit          header_seen [8];
+  longint      resume_at [8];
+  longint      acked_at [8];
+  longint      resume_limit [8];
 
   // scenario lists
   int          drop_conn [$];
@@ -75,6 +80,29 @@ module rgmii_host
   real         ping_at [$];
   logic [15:0] ip_ident;
 
+  // register gateway datagrams and commands
+  localparam logic [15:0] GATEWAY_PORT = 16'd7000;
+  localparam logic [15:0] GATEWAY_SOURCE = 16'd50000;
+  localparam int CHECK_EXACT = 0;
+  localparam int CHECK_NONE = 1;
+  localparam int CHECK_GROWS = 2;
+
+  real         gw_at [$];
+  int          gw_first [$];
+  int          gw_count [$];
+  bit          gw_lost [$];
+  bit          gw_sent [$];
+  bit          gw_answered [$];
+  logic [7:0]  cmd_control [$];
+  logic [23:0] cmd_address [$];
+  logic [31:0] cmd_data [$];
+  int          cmd_check [$];
+  logic [31:0] last_read [int];
+  int          gw_commands;
+  int          gw_commands_answered;
+  int          gw_commands_lost;
+  int          gw_errors;
+
   // frames to the board, without preamble and FCS
   byte unsigned tx_queue [$];
   int          tx_lengths [$];
@@ -82,6 +110,55 @@ module rgmii_host
   function automatic void error(string text);
     if (errors < 20) $display("%0t ERROR host %0d: %s", $time, PORT, text);
     errors++;
+  endfunction
+
+  function automatic void gw_error(string text);
+    if (gw_errors < 20) $display("%0t ERROR host %0d gateway: %s", $time, PORT, text);
+    gw_errors++;
+  endfunction
+
+  // parse one gateway entry p:t:ctl:addr:data[:count] of this port
+  function automatic void add_command(string entry);
+    string fields[$];
+    string data;
+    int count = 1;
+    real at;
+
+    if (split_text(entry, ":", fields) < 5 || fields.size() > 6) begin
+      gw_error($sformatf("cannot parse gateway entry %s", entry));
+      return;
+    end
+    if (fields[0].atoi() != PORT) return;
+    at = fields[1].atoreal() * 1000.0;
+    if (fields.size() == 6) count = fields[5].atoi();
+
+    // start a datagram unless the previous entry of this port has the same time
+    if (gw_at.size() == 0 || gw_at[gw_at.size() - 1] != at) begin
+      gw_at.push_back(at);
+      gw_first.push_back(cmd_control.size());
+      gw_count.push_back(0);
+      gw_lost.push_back(1'b0);
+      gw_sent.push_back(1'b0);
+      gw_answered.push_back(1'b0);
+    end
+
+    data = fields[4];
+    for (int k = 0; k < count; k++) begin
+      cmd_control.push_back(8'(fields[2].atohex()));
+      cmd_address.push_back(24'(fields[3].atohex()));
+      if (data == "x") begin
+        cmd_data.push_back(32'd0);
+        cmd_check.push_back(CHECK_NONE);
+      end else if (data == "+") begin
+        cmd_data.push_back(32'd0);
+        cmd_check.push_back(CHECK_GROWS);
+      end else begin
+        cmd_data.push_back(32'(data.atohex()));
+        cmd_check.push_back(CHECK_EXACT);
+      end
+      gw_count[gw_count.size() - 1]++;
+      gw_commands++;
+    end
   endfunction
 
   function automatic bit is_dark(real now);
@@ -148,6 +225,38 @@ module rgmii_host
           join_none
         end
     end
+    if ($value$plusargs("openings=%s", text)) openings_expected = text.atoi();
+    if ($value$plusargs("gw=%s", text)) begin
+      void'(split_text(text, ";", items));
+      foreach (items[i]) add_command(items[i]);
+    end
+    if ($value$plusargs("gw_lost=%s", text)) begin
+      void'(split_list(text, items));
+      foreach (items[i]) begin
+        string parts[$];
+        if (split_text(items[i], ":", parts) == 2 && parts[0].atoi() == PORT) begin
+          automatic bit found = 1'b0;
+          foreach (gw_at[d])
+            if (gw_at[d] == parts[1].atoreal() * 1000.0 && !gw_lost[d]) begin
+              gw_lost[d] = 1'b1;
+              gw_commands -= gw_count[d];
+              gw_commands_lost += gw_count[d];
+              found = 1'b1;
+            end
+          if (!found) gw_error($sformatf("no gateway datagram at %s us to lose", parts[1]));
+        end
+      end
+    end
+    foreach (gw_at[d]) begin
+      automatic int datagram = d;
+      fork
+        begin
+          #(gw_at[datagram]);
+          send_datagram(datagram);
+        end
+      join_none
+    end
+
     foreach (ping_at[i]) begin
       automatic real at = ping_at[i];
       fork
@@ -271,6 +380,9 @@ module rgmii_host
   localparam logic [5:0] ACK = 6'h10;
 
   function automatic void send_ack(int i);
+    logic [31:0] delivered = rcv_nxt[i] - irs[i] - 32'd1;
+    if (header_seen[i] && delivered >= 32'd16 && resume_at[i] + longint'(delivered) - 16 > acked_at[i])
+      acked_at[i] = resume_at[i] + longint'(delivered) - 16;
     send_tcp(i, ACK, snd_nxt[i], rcv_nxt[i], 16'(WINDOW >> WINDOW_SHIFT), 1'b0);
     delack_pending[i] = 1'b0;
     unacked[i] = 0;
@@ -303,6 +415,45 @@ module rgmii_host
     finish_ip();
     probes_sent++;
     $display("%0t host %0d: ARP request and echo request to the board", $time, PORT);
+  endfunction
+
+  // gateway request from its own UDP source port, one per datagram
+  function automatic void send_datagram(int d);
+    int udp_length = 8 + 8 * gw_count[d];
+    logic [31:0] pseudo;
+    logic [15:0] sum;
+
+    begin_ip(BOARD_MAC, 8'd17);
+    put16(GATEWAY_SOURCE + 16'(d));
+    put16(GATEWAY_PORT);
+    put16(16'(udp_length));
+    put16(16'd0);
+
+    // Send reads with a data pattern so that an echo of the request is caught.
+    for (int j = gw_first[d]; j < gw_first[d] + gw_count[d]; j++) begin
+      put32({cmd_control[j] & 8'h7F, cmd_address[j]});
+      put32(cmd_control[j][0] ? 32'h5A5A_5A5A : cmd_data[j]);
+    end
+
+    pseudo = 32'd0;
+    pseudo = csum_add(pseudo, HOST_IP[31:16]);
+    pseudo = csum_add(pseudo, HOST_IP[15:0]);
+    pseudo = csum_add(pseudo, BOARD_IP[31:16]);
+    pseudo = csum_add(pseudo, BOARD_IP[15:0]);
+    pseudo = csum_add(pseudo, 16'd17);
+    pseudo = csum_add(pseudo, 16'(udp_length));
+    sum = sum_frame(34, udp_length, pseudo);
+    if (sum == 16'd0) sum = 16'hFFFF;
+    frame[40] = sum[15:8];
+    frame[41] = sum[7:0];
+    finish_ip();
+    gw_sent[d] = 1'b1;
+    if (gw_lost[d])
+      $display("%0t host %0d: gateway datagram %0d sent, %0d commands, to be dropped", $time,
+               PORT, d, gw_count[d]);
+    else
+      $display("%0t host %0d: gateway datagram %0d sent, %0d commands", $time, PORT, d,
+               gw_count[d]);
   endfunction
 
   // ---------------------------------------------------------------- openings
@@ -352,7 +503,10 @@ module rgmii_host
     send_tcp(i, SYN | ACK, iss[i], rcv_nxt[i], 16'hFFFF, 1'b1);
   endfunction
 
+  // The board resumes at its last acknowledged byte, which never lies above what this host acknowledged.
   function automatic void establish(int i);
+    resume_limit[i] = openings[i] == 0 ? 0 : acked_at[i];
+    header_seen[i] = 1'b0;
     state[i] = ESTABLISHED;
     openings[i]++;
     stream[i].delete();
@@ -438,6 +592,85 @@ module rgmii_host
     end
   endfunction
 
+  function automatic void check_command(int j, logic [31:0] word_high, logic [31:0] word_low);
+    logic [7:0]  control = word_high[31:24];
+    logic [23:0] address = word_high[23:0];
+    logic [31:0] expect_data = cmd_data[j];
+    string       name = $sformatf("command %0d (control %02h, address %06h)", j,
+                                  cmd_control[j] & 8'h7F, cmd_address[j]);
+
+    if (control != cmd_control[j])
+      gw_error($sformatf("%s: answer control %02h, expected %02h", name, control, cmd_control[j]));
+    if (address != cmd_address[j])
+      gw_error($sformatf("%s: answer address %06h", name, address));
+
+    // a write repeats its data, a read returns the register
+    if (!cmd_control[j][0] || cmd_check[j] == CHECK_EXACT) begin
+      if (word_low != expect_data)
+        gw_error($sformatf("%s: answer data %08h, expected %08h", name, word_low, expect_data));
+    end else if (cmd_check[j] == CHECK_GROWS) begin
+      if (!last_read.exists(int'(address)))
+        gw_error($sformatf("%s: no earlier read to compare with", name));
+      else if ($signed(word_low - last_read[int'(address)]) <= 0)
+        gw_error($sformatf("%s: read %08h after %08h, expected it to grow", name, word_low,
+                           last_read[int'(address)]));
+    end
+    if (cmd_control[j][0]) begin
+      last_read[int'(address)] = word_low;
+      $display("%0t host %0d: gateway read %06h = %08h, control %02h", $time, PORT, address,
+               word_low, control);
+    end
+  endfunction
+
+  function automatic void receive_udp(int length);
+    logic [15:0] source_port = get16(34);
+    logic [15:0] dest_port = get16(36);
+    int          d = int'(dest_port) - int'(GATEWAY_SOURCE);
+    int          payload = length - 8;
+    logic [31:0] pseudo;
+
+    if (length < 8 || int'(get16(38)) != length) begin
+      gw_error($sformatf("UDP length %0d in an IP payload of %0d bytes", get16(38), length));
+      return;
+    end
+    if (get16(40) != 16'd0) begin
+      pseudo = 32'd0;
+      pseudo = csum_add(pseudo, BOARD_IP[31:16]);
+      pseudo = csum_add(pseudo, BOARD_IP[15:0]);
+      pseudo = csum_add(pseudo, HOST_IP[31:16]);
+      pseudo = csum_add(pseudo, HOST_IP[15:0]);
+      pseudo = csum_add(pseudo, 16'd17);
+      pseudo = csum_add(pseudo, 16'(length));
+      if (sum_packet(34, length, pseudo) != 16'd0) begin
+        gw_error("bad UDP checksum");
+        return;
+      end
+    end
+    if (source_port != GATEWAY_PORT || d < 0 || d >= gw_at.size() || !gw_sent[d]) begin
+      gw_error($sformatf("datagram from port %0d to port %0d matches no request", source_port,
+                         dest_port));
+      return;
+    end
+    if (gw_answered[d]) begin
+      gw_error($sformatf("datagram %0d answered twice", d));
+      return;
+    end
+    gw_answered[d] = 1'b1;
+    if (gw_lost[d]) begin
+      gw_error($sformatf("datagram %0d answered, but its frame was to be dropped", d));
+      return;
+    end
+    if (payload != 8 * gw_count[d]) begin
+      gw_error($sformatf("datagram %0d: answer of %0d bytes for %0d commands", d, payload,
+                         gw_count[d]));
+      return;
+    end
+    for (int k = 0; k < gw_count[d]; k++)
+      check_command(gw_first[d] + k, get32(42 + 8 * k), get32(46 + 8 * k));
+    gw_commands_answered += gw_count[d];
+    $display("%0t host %0d: gateway datagram %0d answered", $time, PORT, d);
+  endfunction
+
   function automatic bit take_drop(int i);
     foreach (drop_conn[j])
       if (drop_conn[j] == i && drop_index[j] == data_segments[i]) return 1'b1;
@@ -452,6 +685,20 @@ module rgmii_host
         error($sformatf("connection %0d: resent byte at offset %0d differs", 8 * PORT + i, at + j));
         return;
       end
+  endfunction
+
+  function automatic void check_resume(int i);
+    logic [63:0] resume;
+    if (header_seen[i] || stream[i].size() < 16) return;
+    for (int j = 0; j < 8; j++) resume = {resume[55:0], stream[i][j]};
+    header_seen[i] = 1'b1;
+    resume_at[i] = longint'(resume);
+    acked_at[i] = longint'(resume);
+    $display("%0t host %0d: connection %0d opening %0d resumes at %0d, acknowledged up to %0d",
+             $time, PORT, 8 * PORT + i, openings[i] - 1, resume, resume_limit[i]);
+    if (longint'(resume) > resume_limit[i])
+      error($sformatf("connection %0d: opening %0d resumes at %0d above the acknowledged %0d",
+                      8 * PORT + i, openings[i] - 1, resume, resume_limit[i]));
   endfunction
 
   function automatic void receive_data(int i, logic [31:0] seq, int start, int length);
@@ -522,6 +769,7 @@ module rgmii_host
       bytes_total[i]++;
       filled = 1'b1;
     end
+    check_resume(i);
 
     // acknowledge at once, on every second full segment, or after the delay
     if (filled || offset < 0 || unacked[i] >= 2 * MSS) begin
@@ -680,6 +928,8 @@ module rgmii_host
       receive_tcp(length - 20);
     end else if (protocol == 8'd1) begin
       receive_icmp(length - 20);
+    end else if (protocol == 8'd17) begin
+      receive_udp(length - 20);
     end else begin
       error($sformatf("unexpected IP protocol %0d", protocol));
     end
@@ -857,6 +1107,18 @@ module rgmii_host
     if (arp_replies < probes_sent || echo_replies < probes_sent)
       error($sformatf("%0d probes, %0d ARP replies, %0d echo replies", probes_sent, arp_replies,
                       echo_replies));
+    for (int i = 0; i < 8; i++)
+      if (openings_expected >= 0 && openings[i] != openings_expected)
+        error($sformatf("connection %0d: %0d openings, expected %0d", 8 * PORT + i, openings[i],
+                        openings_expected));
+    foreach (gw_at[d])
+      if (!gw_sent[d])
+        gw_error($sformatf("datagram %0d not sent before the end of the run", d));
+      else if (!gw_lost[d] && !gw_answered[d])
+        gw_error($sformatf("datagram %0d not answered", d));
+    if (gw_at.size() != 0)
+      $display("host %0d: %0d gateway datagrams, %0d of %0d commands answered, %0d in dropped frames, %0d gateway errors",
+               PORT, gw_at.size(), gw_commands_answered, gw_commands, gw_commands_lost, gw_errors);
     $display("host %0d: %0d frames received, %0d sent, %0d lost to dark, %0d errors", PORT,
              frames_received, frames_sent, frames_dark, errors);
     $display("host %0d: %0d ARP and %0d echo answered, %0d segments dropped, %0d challenge ACKs, %0d stray",

@@ -12,7 +12,9 @@ cd "$root" || exit 1
 case_file=$1
 [ -f "$case_file" ] || case_file="tests/cases/$1.json"
 name=$(basename "$case_file" .json)
-outdir="$root/build/tb/run/$name"
+build=${TB_BUILD_DIR:-$root/build/tb}
+case $build in /*) ;; *) build="$root/$build" ;; esac
+outdir="$build/run/$name"
 clear_words=${CLEAR_WORDS:-4096}
 limit=${TB_TIMEOUT:-3600}
 passed=0
@@ -66,7 +68,7 @@ done
 # build, cached on the content of every input
 flags="--binary --timing -j 0 -O2 -Wno-fatal --top-module tb_top -GCLEAR_WORDS=$clear_words"
 key=$( (cat $sources rtl/files.f; echo "$flags"; verilator --version) | sha256sum | cut -c1-16)
-objdir="$root/build/tb/obj-$key"
+objdir="$build/obj-$key"
 if [ -x "$objdir/Vtb_top" ]; then
   echo "run: build $key cached"
   step 0 "build"
@@ -95,7 +97,7 @@ args=$(grep -v '^[[:space:]]*$' "$outdir/tb_args.txt" | tr '\n' ' ')
 # shellcheck disable=SC2086
 timeout "$limit" "$objdir/Vtb_top" +outdir="$outdir" $args > "$outdir/sim.log" 2>&1
 status=$?
-grep -E "^(PASS|FAIL)|ERROR|tb_top:|host [0-9]: [0-9]+ frames" "$outdir/sim.log" | head -60
+grep -E "^(PASS|FAIL)|ERROR|tb_top:|host [0-9]: [0-9]+ (frames|gateway datagrams)" "$outdir/sim.log" | head -60
 if [ $status -eq 124 ]; then
   step 1 "simulation finished within $limit s"
 elif [ $status -ne 0 ]; then

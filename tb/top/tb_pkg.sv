@@ -147,6 +147,19 @@ package tb_pkg;
     return items.size();
   endfunction
 
+  // split text at every separator character, dropping empty items
+  function automatic int split_text(input string text, input byte separator,
+                                    output string items[$]);
+    int start = 0;
+    items.delete();
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text.getc(i) == separator) begin
+        if (i > start) items.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    return items.size();
+  endfunction
+
   function automatic int split_fields(input string text, output longint fields[$]);
     int start = 0;
     fields.delete();

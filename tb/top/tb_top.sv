@@ -109,6 +109,7 @@ module tb_top;
     string text;
     longint bytes;
     int host_errors;
+    int gw_commands, gw_answered, gw_lost, gw_errors;
 
     if ($value$plusargs("run_us=%s", text)) run_ns = text.atoreal() * 1000.0;
     $display("tb_top: running %0.1f us, SRAM clear of %0d words", run_ns / 1000.0, CLEAR_WORDS);
@@ -125,6 +126,18 @@ module tb_top;
     result("host protocol", host_errors == 0,
            $sformatf("%0d errors, %0d bytes delivered in order", host_errors, bytes));
     result("traffic", bytes > 0, "some bytes reach the hosts");
+    gw_commands = g_port[0].u_host.gw_commands + g_port[1].u_host.gw_commands +
+                  g_port[2].u_host.gw_commands + g_port[3].u_host.gw_commands;
+    gw_answered = g_port[0].u_host.gw_commands_answered + g_port[1].u_host.gw_commands_answered +
+                  g_port[2].u_host.gw_commands_answered + g_port[3].u_host.gw_commands_answered;
+    gw_lost = g_port[0].u_host.gw_commands_lost + g_port[1].u_host.gw_commands_lost +
+              g_port[2].u_host.gw_commands_lost + g_port[3].u_host.gw_commands_lost;
+    gw_errors = g_port[0].u_host.gw_errors + g_port[1].u_host.gw_errors +
+                g_port[2].u_host.gw_errors + g_port[3].u_host.gw_errors;
+    if (gw_commands + gw_lost != 0 || gw_errors != 0)
+      result("register gateway", gw_errors == 0,
+             $sformatf("%0d of %0d commands answered, %0d in dropped frames, %0d errors",
+                       gw_answered, gw_commands, gw_lost, gw_errors));
     result("sram bus", u_sram_a.errors + u_sram_b.errors == 0,
            $sformatf("%0d contentions, %0d undriven writes",
                      u_sram_a.contentions + u_sram_b.contentions,

@@ -6,7 +6,7 @@ You run one case with
 
     tb/top/run.sh smoke          # or a path to a case file
 
-The script runs `python3 -m model.case`, builds the simulator with Verilator (cached under `build/tb/obj-<hash>`, keyed on the content of every source, the flags and the Verilator version), runs it with the plusargs from `tb_args.txt`, and then runs `python3 -m model.check`. The outputs are in `build/tb/run/<case>/`. It ends with `N passed, N failed` and exits non-zero on any failure. The environment variable `CLEAR_WORDS` sets the SRAM clear length of the build (default 4096, which keeps short runs short), and `TB_TIMEOUT` limits the simulation in seconds (default 3600).
+The script runs `python3 -m model.case`, builds the simulator with Verilator (cached under `build/tb/obj-<hash>`, keyed on the content of every source, the flags and the Verilator version), runs it with the plusargs from `tb_args.txt`, and then runs `python3 -m model.check`. The outputs are in `build/tb/run/<case>/`. It ends with `N passed, N failed` and exits non-zero on any failure. The environment variable `CLEAR_WORDS` sets the SRAM clear length of the build (default 4096, which keeps short runs short), `TB_TIMEOUT` limits the simulation in seconds (default 3600), and `TB_BUILD_DIR` moves the builds and runs of this script and of `loopback.sh` to another folder than `build/tb`, so that two people can run cases at once.
 
 ## Models
 
@@ -18,6 +18,10 @@ The script runs `python3 -m model.case`, builds the simulator with Verilator (ca
 | Delay | `delay_line.sv` | Transport delay used for board traces and the throttle. |
 
 Byte lane k of an SRAM is `dq[9k+7:9k]` with its parity bit on `dq[9k+8]`, written under `bw_n[k]`.
+
+The host also sends register-gateway datagrams to UDP port 7000 of the board, each from its own source port (50000 plus the datagram's number on that host) and with a correct UDP checksum. Every answer must come from port 7000 to that source port, hold exactly one 64-bit answer per command, and repeat the control and address fields. A write must repeat its data, and a read returns the register, which is compared with the expected value when the case gives one. A read request carries 0x5A5A5A5A in its data field, so an answer that only echoes the request is caught. A datagram that is not answered by the end of the run fails the test.
+
+At each opening the host reads R from the resume header. R must be zero on the first opening of a connection, and on a later one it must not exceed the stream offset up to which the host acknowledged the previous opening, because the board resumes at its last acknowledged byte.
 
 The host checks the IP header checksum, the TCP checksum, the ICMP checksum, the addresses and ports, the IP identification, DF flag and TTL of every TCP frame, a zero window in every segment, the SYN options, and that a resent byte equals the byte first received. Any such error, and any FCS, preamble or gap error on a frame from the board, fails the test. On an opening's close and at the end of the run the host writes the bytes it delivered in order to `recv<c>_<k>.bin`, k counting from 0.
 
@@ -44,12 +48,29 @@ Times are in microseconds. Counts and opening numbers start at 1 for segments an
 | `+cable_pull=s:t:d[:1],...` | none | cable s (`l` or `r`) stops its forwarded clock at t for d |
 | `+fe_settle_us=T` | 20 | idles after a restarted clock before fragments resume |
 | `+sram_flip=s:w:b[:n],...` | none | SRAM s (`a` or `b`) flips bit b of word w after the n-th write to it (default 2, the first write after the clear) |
+| `+gw=p:t:ctl:addr:data[:n];...` | none | host p sends gateway commands at t, see below |
+| `+gw_lost=p:t,...` | none | the datagram that host p sends at t must not be answered, because the board drops its frame |
+| `+openings=N` | none | every connection must end the run with exactly N openings |
 | `+lb_throttle=t1:t2` | none | loopback only: asserts the left throttle from t1 to t2 |
 | `+lb_inject=NAME` | none | loopback only: plants one fault (`tcp_sum`, `ip_sum`, `fcs`, `window`, `turnaround`, `undriven`, `lane_bit`) |
+
+The gateway entries are separated by semicolons, and the entries of one host with the same time go into one datagram in the order written. The fields `ctl`, `addr` and `data` are hexadecimal. The control byte is sent with bit 7 cleared, and the answer must carry `ctl` exactly, so you write bit 7 set where you expect the error answer (an unmapped address or a write to a read-only register). For a write, `data` is written and must come back. For a read, `data` is the expected value, `x` leaves it unchecked and `+` requires a value above the previous read of the same address on that host, as a growing counter gives. The optional `n` repeats the command n times, and with n of 0 the datagram carries no command and must be answered with an empty one. Every read is printed with its answer.
 
 A cable pull waits until every lane of the cable has ended its fragment and sent two idles, then stops the clock low at a character boundary. With the fourth field set to 1 the clock stops at the next character boundary inside a fragment, and each cut fragment is sent again whole after the restart. Note that a fragment whose end character went out less than two idles before the cut is also sent again, and if the receiver had already committed it, the stream holds it twice.
 
 The front end reacts to the throttle 20 µs after each change (the parameter `THROTTLE_DELAY_NS`). During a pull and for `fe_settle_us` after it, no fragment starts, so a pull loses no data.
+
+## Register and reset cases
+
+These cases drive the board through the register gateway while every connection carries traffic. Their streams are checked against the model like any other case, because a reset costs no byte.
+
+| Case | Stimulus | Required beyond the streams |
+|---|---|---|
+| `top_gateway` | reads of ID, VERSION, STATUS, the port settings and timers, STREAM entries 5 and 37, counters 36 + p and 40 + p read twice, a write and read back of COALESCE_US, a write to an unmapped address and to ID, a read of an unmapped address, a datagram of 184 commands (1,472 bytes) and an empty one | every answer as given, one opening per connection |
+| `top_engine_reset` | CONTROL bit 0 set at 300 µs and cleared at 340 µs, with STATUS read during and after the reset | STATUS 0x0FFF during the reset and 0xFFFF after it, exactly two openings per connection (the host's acknowledgment of the old connection must be cleared by the board's RST) |
+| `top_rx_reset` | host 2 sends a datagram of 180 commands at 300 µs, and host 0 sets CONTROL bit 6 at 304 µs and clears it at 330 µs | the long datagram is never answered, a later one from host 2 is, one opening per connection |
+
+The engine and receive reset cases run the hosts with a 30 µs delayed acknowledgment, so that most resume points lie above zero and acknowledgments flow while the receive side is held in reset.
 
 ## Loopback test
 
