@@ -91,7 +91,8 @@ else
   fi
 fi
 
-# simulate
+# simulate, after removing the streams of any earlier run
+rm -f "$outdir"/recv*.bin
 echo "run: simulating, log in $outdir/sim.log"
 args=$(grep -v '^[[:space:]]*$' "$outdir/tb_args.txt" | tr '\n' ' ')
 # shellcheck disable=SC2086
