@@ -458,7 +458,7 @@ Each clock domain has its own reset, asserted asynchronously and released synchr
      - cable monitor
      - clears the write side of the cable's four lane FIFOs, rewinds each write pointer to its committed fragments and restarts alignment. The committed count and the read side are kept, so the router drains whole records and the other cable and every connection carry on. The commit state of a lane FIFO is cleared only by the clk125 reset
 
-A cable monitor resets its cable when the forwarded clock stops for 1 µs. A lane that loses lock searches for commas again on its own, without a reset. It first stops the edge clock through ECLKSYNCB, then asserts the reset while no dclk edge can arrive, and keeps it asserted until the clock has run again for 10 µs. The commit count and write pointer therefore never take an asynchronous reset during a dclk edge.
+A cable monitor resets its cable when the forwarded clock stops for 1 µs. A fragment is committed only when the forwarded clock has run for eight more characters after its K29.7, because the capture, alignment, decoding and CRC stages need those edges. A fragment whose clock stops earlier is lost with the cable, so a front end that must lose nothing sends again every fragment that was not followed by eight idles when its cable went down. A lane that loses lock searches for commas again on its own, without a reset. It first stops the edge clock through ECLKSYNCB, then asserts the reset while no dclk edge can arrive, and keeps it asserted until the clock has run again for 10 µs. The commit count and write pointer therefore never take an asynchronous reset during a dclk edge.
 
 Clock crossings
 ---------------

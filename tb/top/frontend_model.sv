@@ -161,14 +161,16 @@ module frontend_model
       item = chars[k].pop_front();
     end
 
-    // keep the fragment until two idles have followed it
+    // Keep the fragment until eight idles have followed it, because the
+    // receiver commits a fragment only when its clock has run that long
+    // after the end character.
     if (item == ((CHAR_K << 8) | K27_7)) begin
       fragment_chars[k] = {item};
       in_fragment[k] = 1'b1;
       idles_after[k] = 0;
     end else if (in_fragment[k] && item == ((CHAR_K << 8) | K28_5)) begin
       idles_after[k]++;
-      if (idles_after[k] == 2) begin
+      if (idles_after[k] == 8) begin
         in_fragment[k] = 1'b0;
         fragments_sent[k]++;
       end

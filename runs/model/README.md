@@ -28,7 +28,7 @@ The drop probability applies to every frame in both directions on every port.
 |---|---|---|---|---|---|
 | `python3 -m model.sim --run-ms 200 --drain-ms 100 --drop 0.001` | 2.550 Gb/s | 0 | 17,116 | 383,700 bytes | 8.0 s |
 | `python3 -m model.sim --run-ms 200 --drain-ms 100 --drop 0.01` | 2.550 Gb/s | 0 | 48,448 | 2,085,380 bytes | 6.7 s |
-| `python3 -m model.sim --run-ms 200 --drain-ms 100 --drop 0.01 --reorder 0.01 --length 56 1024 --idles 2 10` | 2.522 Gb/s (all offered) | 0 | 43,852 | 2,045,738 bytes | 11.3 s |
+| `python3 -m model.sim --run-ms 200 --drain-ms 100 --drop 0.01 --reorder 0.01 --length 56 1024 --idles 2 10` | 2.522 Gb/s (all offered) | 0 | 51,731 | 2,051,517 bytes | 11.3 s |
 
 Each port carries 80 MB/s of its 118.7 MB/s, so the loss costs retransmissions and ring space but no goodput. To see the margin, `--saturate` maps the sixteen streams of the left cable onto port 0, which offers 160 MB/s to one link. The throttle then holds the cable, as it should.
 

@@ -56,7 +56,7 @@ Times are in microseconds. Counts and opening numbers start at 1 for segments an
 
 The gateway entries are separated by semicolons, and the entries of one host with the same time go into one datagram in the order written. The fields `ctl`, `addr` and `data` are hexadecimal. The control byte is sent with bit 7 cleared, and the answer must carry `ctl` exactly, so you write bit 7 set where you expect the error answer (an unmapped address or a write to a read-only register). For a write, `data` is written and must come back. For a read, `data` is the expected value, `x` leaves it unchecked and `+` requires a value above the previous read of the same address on that host, as a growing counter gives. The optional `n` repeats the command n times, and with n of 0 the datagram carries no command and must be answered with an empty one. Every read is printed with its answer.
 
-A cable pull waits until every lane of the cable has ended its fragment and sent two idles, then stops the clock low at a character boundary. With the fourth field set to 1 the clock stops at the next character boundary inside a fragment, and each cut fragment is sent again whole after the restart. Note that a fragment whose end character went out less than two idles before the cut is also sent again, and if the receiver had already committed it, the stream holds it twice.
+A cable pull waits until every lane of the cable has ended its fragment and sent eight idles, then stops the clock low at a character boundary. With the fourth field set to 1 the clock stops at the next character boundary inside a fragment, and each cut fragment is sent again whole after the restart. Note that a fragment whose end character went out less than eight idles before the cut is also sent again, and if the receiver had already committed it, the stream holds it twice.
 
 The front end reacts to the throttle 20 µs after each change (the parameter `THROTTLE_DELAY_NS`). During a pull and for `fe_settle_us` after it, no fragment starts, so a pull loses no data.
 
