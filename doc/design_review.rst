@@ -24,7 +24,7 @@ The plan was broken on purpose before any design work, by working concrete cases
      - high
      - The tail is published only after the controller reports the record's last word written.
      - buffer unit test with read bursts that starve writes; top-level test with small records and zero coalescing
-     - closed at unit level: buffer testbench checks every byte below each published tail; top-level short-record case listed under ``runs/tb``
+     - closed: buffer testbench checks every byte below each published tail; top-level case ``small_records`` matches the model on every stream (``runs/tb``)
    * - R3
      - After power-up the unwritten bytes of a segment's last word fail parity 31 times in 32, and the frame is aborted on every retransmission. A stored bit error stalls the connection for good.
      - high
@@ -42,13 +42,13 @@ The plan was broken on purpose before any design work, by working concrete cases
      - high
      - A dclk reset clears only the write side and rewinds to the committed fragments.
      - lane unit test that stops the forwarded clock mid-fragment; top-level cable-pull test
-     - closed at unit level: lane testbench stops the forwarded clock mid-fragment; top-level cable pull listed under ``runs/tb``
+     - closed: lane testbench stops the forwarded clock mid-fragment; top-level case ``disturb`` pulls the right cable for 40 µs and every stream matches the model
    * - R6
      - A clk62 reset while a cable is throttled cleared the event FIFOs, the engine never relearned the tail, and the throttle never released. Uncleared block RAM also let a timer scan resume an old connection.
      - high
      - The engine rewrites every row as CLOSED, then the router sends absolute una and tail for every connection before any opens.
      - engine testbench reset in mid-traffic with an event in the first cycle after release; top-level engine reset while throttled
-     - open at top level: the engine testbench resets in mid-traffic and offers events from the first cycle after release (passes); the top-level testbench cannot yet write the CONTROL register, so the engine reset while throttled is not run
+     - partly closed: the engine testbench resets in mid-traffic and offers events from the first cycle after release, and the top-level case ``top_engine_reset`` resets the engines in mid-traffic with every stream matching; the reset while a cable is throttled is not run, because a full ring takes about 20 ms of board time
    * - R7
      - A host that resets a connection resumes at its last acknowledged byte, which usually falls inside a record, so it cannot find the next record.
      - medium
@@ -78,7 +78,7 @@ The plan was broken on purpose before any design work, by working concrete cases
      - high
      - In SYN_SENT an unacceptable ACK is answered with a RST whose sequence number is that ACK, and the SYN is sent again. The host models keep half-open connections.
      - model board-reset test; ``formal/message.m``; engine testbench; top-level engine reset
-     - closed at unit level: model board-reset scenario, ``formal/message.m`` liveness with the rule removed fails, engine testbench; not run at top level
+     - closed: model board-reset scenario, ``formal/message.m`` liveness fails with the rule removed, engine testbench, and top-level case ``top_engine_reset``, where every host answers the new SYN with the old connection's ACK and the board clears it with a RST
    * - S3
      - A lane reset asserted asynchronously while dclk runs lands near an edge on which the commit pointer loads, and the pointer takes a mix of old and new bits.
      - high
