@@ -161,7 +161,7 @@ Unknown keys are an error.
      - length of the testbench run
      - 2,000
    * - ``testbench.plusargs``
-     - further plusargs passed to the testbench as written, for events that leave the expected streams unchanged (host resets, dark links, cable pulls at a fragment boundary, pings)
+     - further plusargs passed to the testbench as written, for events that leave the expected streams unchanged (host resets, dark links, cable pulls at a fragment boundary, pings, register datagrams with ``+gw``, ``+gw_lost`` and ``+openings``), listed in ``tb/top/README.md``
      - none
    * - ``testbench.lead_in_us``
      - idle time added before the first fragment of every lane, at 40 characters per µs, so that the board has locked its PLL and aligned its cables first
