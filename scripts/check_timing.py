@@ -13,7 +13,11 @@ def parse_log(path):
         raise SystemExit(f"check_timing: {path} does not end normally")
     # the last block of Fmax lines is the routed one
     fmax = {}
-    for match in re.finditer(r"Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", text):
+    lines = [line for line in text.splitlines() if "Max frequency for clock" in line]
+    for line in lines:
+        match = re.search(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", line)
+        if not match:
+            raise SystemExit(f"check_timing: line not understood: {line}")
         fmax[match.group(1)] = (float(match.group(2)), float(match.group(4)), match.group(3))
     holds = re.findall(r"(\d+) Hold/min time violations", text)
     hold_count = int(holds[-1]) if holds else 0

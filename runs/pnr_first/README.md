@@ -1,6 +1,6 @@
 # First full-size place and route
 
-The whole design was synthesized with `synth_ecp5` and placed and routed with nextpnr-ecp5 0.11.1 on the LFE5U-85F-7 in the CABGA554 package, with `constraints/pins.lpf` and `constraints/timing.lpf`, seed 1. The design places, and the placement proves the clock plan, but it does not route: no run brought the routing overuse to zero, so there is no bitstream and no routed timing yet.
+The whole design was synthesized with `synth_ecp5` and placed and routed with nextpnr-ecp5 0.11.1 on the LFE5U-85F-7 in the CABGA554 package, with `constraints/pins.lpf` and `constraints/timing.lpf`, seed 1. The design places, and the placement proves the clock plan. The first six runs did not route. The seventh, the CI dry run at commit `e5211c7`, routed, but no clock meets its target, so nextpnr stops before it writes a configuration and there is no bitstream yet.
 
 ## Resources
 
@@ -46,8 +46,36 @@ The PLL sits in the lower-left corner, fed from W2, so the upper PLLs stay free 
 | B | second | HeAP, router2 | 57.0 / 48.4 MHz | overuse 193 at iteration 30, 978 at 120, 3,348 at 134 | stopped |
 | C | second | static, router1 | 56.5 / 51.9 MHz | 290,471 arcs left after 243 s | stopped |
 | E | second | HeAP without timing-driven placement, router2 | 37.1 / 36.7 MHz | overuse 852 at iteration 27, 1,205 at 32 | stopped |
+| CI | third (`e5211c7`) | static, router2 | | overuse 0 after 94 iterations, router2 418 s, whole run 21 minutes, 3.1 GB | routed, timing fails |
 
 The second netlist has the gateway counters in block RAM, the network units and the router closed out of context, and the engine with its S1 checks. Its placement estimate rose from 43.9 to about 57 MHz for clk125, still less than half of the 125 MHz target, while every clk125 unit passes 167 MHz out of context except the gateway (134 MHz).
+
+## Routed timing
+
+The third netlist adds the gateway's registered read multiplexer, the settings copies next to each port and the stager's bounded walk. It uses 63,531 LUT4 (75%), 35,976 flip-flops and 70 EBR, and it routed.
+
+| Clock | Routed Fmax | Target | Worst path | Routing share |
+|---|---|---|---|---|
+| clk125 | 66.84 MHz | 125 MHz | gateway address decode to a TCP port register's clock enable | 12.8 of 15.0 ns |
+| clk62 | 55.57 MHz | 62.5 MHz | reset of port 0's command FIFO to port 3's engine S1 register | 16.4 of 18.0 ns |
+| dclk_l / dclk_r | 90.03 / 83.92 MHz | 100 MHz | lane 2 decoder error flag | 8.8 to 9.2 ns |
+| rx_clk[0..3] | 119.0 to 109.7 MHz | 125 MHz | MAC read-pointer Gray decode | 5.5 to 6.2 ns |
+| clk25 | 283.9 MHz | 25 MHz | power-on counter | |
+
+No hold violation was reported. Report lines of the two worst paths:
+
+```
+== posedge $glbnet$clk62
+Info:  clk-to-q  0.46  g_port[0].u_cmd_fifo.rd_rst_TRELLIS_FF_Q
+Info:   routing  6.88  g_port[3].u_rx_fifo.mem.0.29_DO_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1
+Info:   routing  5.83  g_port[3].u_engine.s1_event_TRELLIS_FF_Q_145
+== posedge $glbnet$clk125
+Info:  clk-to-q  0.46  u_gateway.request_TRELLIS_FF_Q_50
+Info:   routing  3.39  u_gateway.host_port_TRELLIS_FF_Q_28_CE_LUT4_Z
+Info:   routing  1.76  u_gateway.host_port_TRELLIS_FF_Q_79
+```
+
+Routing takes 80 to 90% of every worst path. The clk62 path starts at a reset flop that yosys merged across every event FIFO of the domain, because the reset synchronizers are identical, and the merged net reaches all four engines. The FIFO's read valid no longer takes the reset term, since the reset already clears both the pointer and its synchronizer. The clk125 path is a register write enable decoded in the gateway and carried to settings registers that the placer put next to the ports. The write now takes effect a cycle after the answer, from registered address and data. The result of both fixes is in the next run below.
 
 ## Causes and what comes next
 
