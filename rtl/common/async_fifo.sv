@@ -66,8 +66,10 @@ module async_fifo #(
   always_ff @(posedge wr_clk)
     if (wr_valid && wr_ready) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
 
-  // read side
-  assign rd_valid = !rd_rst && (wr_gray_at_rd != rd_gray);
+  // Read side. Reset clears both the pointer and its synchronizer, so
+  // rd_valid is low in reset without a term from the reset net, which
+  // yosys merges across every FIFO of the domain.
+  assign rd_valid = wr_gray_at_rd != rd_gray;
   assign rd_data  = mem[rd_bin[ADDR_BITS-1:0]];
 
   always_ff @(posedge rd_clk or posedge rd_rst)

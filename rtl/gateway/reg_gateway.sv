@@ -315,9 +315,25 @@ module reg_gateway
       endcase
     end
 
-  // register writes
-  logic write_now;
+  // Register writes take effect one cycle after the answer, from
+  // registered address and data, because the settings registers sit next
+  // to their users across the device and a decoded enable did not reach
+  // them in one cycle.
+  logic        write_now, write_q;
+  logic [23:0] write_addr;
+  logic [31:0] write_data;
   assign write_now = (state == ANSWER) && !req_read && addr_writable_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      write_q    <= 1'b0;
+      write_addr <= '0;
+      write_data <= '0;
+    end else begin
+      write_q    <= write_now;
+      write_addr <= req_addr;
+      write_data <= req_data;
+    end
 
   logic [ITEMS-1:0] dirty [PORTS];
   logic [PORTS-1:0] engine_ready_last;
@@ -343,29 +359,29 @@ module reg_gateway
         local_port[c] <= 16'(49152 + c);
         host_port[c]  <= 16'(5001 + (c % CONNS_PER_PORT));
       end
-    end else if (write_now) begin
-      casez (req_addr)
-        24'h000003: control <= req_data;
-        24'h000004: mdio_reg <= req_data[2:0];
-        24'h000010: coalesce_us <= req_data[15:0];
-        24'h000011: rto_min_us <= req_data[15:0];
-        24'h000012: rto_max_us <= req_data[15:0];
-        24'h000013: holdoff_us <= req_data[15:0];
-        24'h000014: silence_us <= req_data[15:0];
-        24'h000015: probe_us <= req_data[15:0];
-        24'h000016: outage_us <= req_data[15:0];
-        24'h00002?: enable_mask[req_addr[1:0]] <= req_data[7:0];
+    end else if (write_q) begin
+      casez (write_addr)
+        24'h000003: control <= write_data;
+        24'h000004: mdio_reg <= write_data[2:0];
+        24'h000010: coalesce_us <= write_data[15:0];
+        24'h000011: rto_min_us <= write_data[15:0];
+        24'h000012: rto_max_us <= write_data[15:0];
+        24'h000013: holdoff_us <= write_data[15:0];
+        24'h000014: silence_us <= write_data[15:0];
+        24'h000015: probe_us <= write_data[15:0];
+        24'h000016: outage_us <= write_data[15:0];
+        24'h00002?: enable_mask[write_addr[1:0]] <= write_data[7:0];
         24'h0001??:
-          case (req_addr[3:0])
-            4'h0: board_mac[req_addr[5:4]][47:32] <= req_data[15:0];
-            4'h1: board_mac[req_addr[5:4]][31:0] <= req_data;
-            4'h2: board_ip[req_addr[5:4]] <= req_data;
-            4'h3: host_ip[req_addr[5:4]] <= req_data;
+          case (write_addr[3:0])
+            4'h0: board_mac[write_addr[5:4]][47:32] <= write_data[15:0];
+            4'h1: board_mac[write_addr[5:4]][31:0] <= write_data;
+            4'h2: board_ip[write_addr[5:4]] <= write_data;
+            4'h3: host_ip[write_addr[5:4]] <= write_data;
             default: ;
           endcase
         24'h0002??:
-          if (req_addr[5]) host_port[req_addr[4:0]] <= req_data[15:0];
-          else local_port[req_addr[4:0]] <= req_data[15:0];
+          if (write_addr[5]) host_port[write_addr[4:0]] <= write_data[15:0];
+          else local_port[write_addr[4:0]] <= write_data[15:0];
         default: ;
       endcase
     end
@@ -380,12 +396,12 @@ module reg_gateway
       for (int p = 0; p < PORTS; p++) begin
         if (engine_ready[p] && !engine_ready_last[p]) dirty[p] <= '1;
         else if (cmd_valid[p] && cmd_ready[p] && !sup_valid[p]) dirty[p][cmd[p].code[2:0]] <= 1'b0;
-        if (write_now) begin
-          if (req_addr == 24'h000010) dirty[p][ITEM_COALESCE] <= 1'b1;
-          if (req_addr == 24'h000011) dirty[p][ITEM_RTO_MIN] <= 1'b1;
-          if (req_addr == 24'h000012) dirty[p][ITEM_RTO_MAX] <= 1'b1;
-          if (req_addr == 24'h000013) dirty[p][ITEM_HOLDOFF] <= 1'b1;
-          if (req_addr == 24'(32'h20 + p)) dirty[p][ITEM_ENABLE] <= 1'b1;
+        if (write_q) begin
+          if (write_addr == 24'h000010) dirty[p][ITEM_COALESCE] <= 1'b1;
+          if (write_addr == 24'h000011) dirty[p][ITEM_RTO_MIN] <= 1'b1;
+          if (write_addr == 24'h000012) dirty[p][ITEM_RTO_MAX] <= 1'b1;
+          if (write_addr == 24'h000013) dirty[p][ITEM_HOLDOFF] <= 1'b1;
+          if (write_addr == 24'(32'h20 + p)) dirty[p][ITEM_ENABLE] <= 1'b1;
         end
       end
     end
