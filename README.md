@@ -44,10 +44,10 @@ Figures name the commit and the run record that made them.
 | clk125 units alone at 167 MHz | lane FIFO read 201.0, router 173.5, SRAM controller 167.9, stager 190.5, MAC 219.0, parser 183.6 MHz; gateway 134.3 MHz (not met) | `runs/ooc_lane`, `runs/ooc_buffer`, `runs/ooc_net` |
 | link receivers alone at 133 MHz | 141.9 MHz | `89a7b58`, `runs/ooc_lane` |
 | pinout and clock plan | frozen: 200 of 259 pins, PLL at EHXPLL_LL, both forwarded clocks into ECLKSYNCB and CLKDIVF, every RXC on a global clock | `bbaa11b`, `doc/pinout.rst`, `runs/pnr_first` |
-| whole design placed and routed | not met: it places at 75% LUT use but does not route, and the placement estimates clk125 at 57 MHz and clk62 at 48 to 52 MHz | `bb2f495`, `runs/pnr_first` |
-| resources | 42,392 LUT4 and 7,570 carry cells (63,058 LUT4 after packing, estimate 50,700), 35,792 flip-flops, 70 EBR (estimate 132), no multiplier | `bb2f495`, `runs/pnr_first` |
+| whole design placed, routed and packed | not met: it routed once (CI dry run of `e5211c7`, router2, 21 minutes) with clk125 at 66.8, clk62 at 55.6, dclk at 84 to 90 and rx_clk at 110 to 119 MHz and no hold violation, so nothing is packed. Other netlists and placements did not route within 45 minutes | `e5211c7`, `runs/pnr_first` |
+| resources | 63,531 LUT4 after packing with carries and RAM (75%, estimate 50,700), 35,976 flip-flops, 70 EBR (estimate 132), no multiplier | `e5211c7`, `runs/pnr_first` |
 
-CI runs the pinout and constraint checks, lint, the model tests, every unit testbench, the top-level smoke case, the planted faults, synthesis and place-and-route. Place-and-route is listed in `tests/known_misses.txt` while the design does not route, so CI reports it as a known miss. A CI run takes about an hour, well over the twenty minutes aimed at, because place-and-route is given 45 minutes before it is stopped.
+CI runs the pinout and constraint checks, lint, the model tests, every unit testbench, the top-level smoke case, the planted faults, synthesis and place-and-route. Place-and-route is listed in `tests/known_misses.txt` while the design misses its clocks, so CI reports it as a known miss. A dry run of `.ci/run` in a fresh clone of `e5211c7` with an empty HOME ended with `checks: 12 passed, 0 failed` and one known miss after 55 minutes, well over the twenty minutes aimed at. The planted faults take 36 minutes of it, and place-and-route runs beside them.
 
 ## Known issues
 
@@ -55,7 +55,7 @@ Each item gives what was run and why it is open.
 
 | Item | State |
 |---|---|
-| whole-design routing and timing | three different attempts (static placer with router1 and router2, HeAP with router2, HeAP without timing-driven placement) did not route. The congestion sits around the register gateway, whose 1,660 settings wires fan out to the stagers and parsers, and the placement estimate is far below every clock target. No bitstream, routed Fmax, hold figure or crossing delay exists yet. The next step is per-port settings registers on a narrow bus, then lower LUT use |
+| whole-design routing and timing | routing converges on some netlists and placements only, and the one routed run misses every clock, with routing 80 to 90% of each worst path. The congestion sits around the register gateway, whose 1,660 settings wires fan out to the stagers and parsers. The two worst routed paths were fixed in `56d5878` and not yet routed again to completion. No bitstream or crossing-delay figure exists yet. The next steps are per-port settings registers on a narrow bus, lower LUT use, register stages on device-crossing buses and a floorplan for the SRAM controller |
 | LUT use above the estimates | the engines take about 6,400 LUT4 each against 5,000 with their stagers, the stagers and parsers about 2,400 and 2,300 each, the gateway 3,700 against 3,000, the router 2,700 against 1,500 |
 | gateway out-of-context timing | 134.3 MHz against 167 MHz, limited by its read multiplexer and the settings fan-out |
 | thin out-of-context margins | the engine passes 83 MHz by 0.21 ns, and the router misses 167 MHz on seed 3 (163.4 MHz) |
@@ -64,6 +64,7 @@ Each item gives what was run and why it is open.
 | per-connection pacing | not started |
 | SRAM bus drive enable | the enable is not in the I/O cell and its route reaches 7.1 ns, which the SRAM budget does not cover |
 | stale resume header | the stager skips the walk when R is below the router's una, but its testbench does not offer such a header |
+| resume inside a record at top level (R7) | every resume point in the top-level runs, `top_resume` included, fell on a record boundary, because each segment there carried whole records. The model and the stager testbench cover a resume inside a record |
 | simulation models | the PLL model ignores the oscillator's ppm offset and the phase settings, so the board's clocks are exact in simulation |
 | loss of lock | a lane counts code violations in fixed blocks of 256 characters, so 16 violations split over two blocks keep the lock |
 | Murphi models | the message model with two overtaking slots and both resets did not finish in 10 minutes, so it runs as two cut-down models (`doc/formal.rst`) |
