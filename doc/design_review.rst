@@ -54,13 +54,13 @@ The plan was broken on purpose before any design work, by working concrete cases
      - medium
      - The resume header carries the offset of the first record at or after the resume point, found by a walk from an anchor.
      - model host-reset test; stager unit test of the walk; top-level host reset mid-record
-     - closed in the model and the stager testbench; top-level host reset listed under ``runs/tb``
+     - closed in the model and the stager testbench; the top-level cases ``disturb`` and ``top_resume`` reset hosts in mid-stream and every stream matches, but their resume points fell on record boundaries
    * - R8
      - The forwarded-clock fallback needs the upper PLLs, but an oscillator in bank 0 or 1 took one of them.
      - medium
      - The oscillator is on LLC_GPLL0T_IN (W2) and the main PLL in the lower-left corner.
      - first full place-and-route reports the PLL and edge-clock placement
-     - closed: the placement reports the PLL at EHXPLL_LL, both ECLKSYNCB and CLKDIVF placed and every RXC promoted to a global clock (``runs/pnr_first``)
+     - closed: the placement reports the PLL at EHXPLL_LL, both ECLKSYNCB and CLKDIVF placed and every RXC promoted to a global clock, and the routed run of ``e5211c7`` routes every one of them (``runs/pnr_first``)
    * - R9
      - An unregistered block-RAM read takes about 4.8 ns in grade 7 and leaves no room in the 6 ns out-of-context period of clk125 units.
      - medium

@@ -12,6 +12,8 @@ Each case drives `readout_top` through the pin-level models of `tb/top` with Ver
 | `top_gateway`: register reads and writes from the hosts during traffic | `3a2bb4e` | 2 ms | 92 s | every answer correct, 32 of 32 equal (it failed before the stream-table fix) |
 | `top_engine_reset`: CONTROL bit 0 set for 40 µs in mid-traffic | `3a2bb4e` | 3 ms | 119 s | 32 of 32 equal, every connection reopened once after the board cleared the host's old connection with a RST |
 | `top_rx_reset`: receive reset of port 2 during a long gateway datagram | `414cb9f` | 2.5 ms | 101 s | 32 of 32 equal, the cut datagram unanswered |
+| `top_resume`: host resets of four connections while full-size records stream | `3a2bb4e` | 9 ms | about 330 s | 32 of 32 equal, each reset connection reopened at R = F = 2,064, a record boundary |
+| `smoke` again after the gateway write stage and the FIFO read-valid change | `56d5878` | 12 ms | about 420 s | 32 of 32 equal |
 
 ## Failures and fixes
 
@@ -25,4 +27,4 @@ The second run matched 13 of 32 streams. The first one or two fragments of every
 
 ## Not run
 
-The engine reset while a cable is throttled (review row R6) needs a full 128 KiB ring, which takes about 12 ms to fill and 8 ms to drain, and was not run. No full-length rate or 10 ms outage run was made in RTL. Coverage was not measured.
+The engine reset while a cable is throttled (review row R6) needs a full 128 KiB ring, which takes about 12 ms to fill and 8 ms to drain, and was not run. No full-length rate or 10 ms outage run was made in RTL. No top-level run resumed inside a record, because every segment in these runs carried whole records, so the acknowledged offsets were record boundaries. Coverage was not measured.
