@@ -12,8 +12,8 @@ Each case drives `readout_top` through the pin-level models of `tb/top` with Ver
 | `top_gateway`: register reads and writes from the hosts during traffic | `3a2bb4e` | 2 ms | 92 s | every answer correct, 32 of 32 equal (it failed before the stream-table fix) |
 | `top_engine_reset`: CONTROL bit 0 set for 40 µs in mid-traffic | `3a2bb4e` | 3 ms | 119 s | 32 of 32 equal, every connection reopened once after the board cleared the host's old connection with a RST |
 | `top_rx_reset`: receive reset of port 2 during a long gateway datagram | `414cb9f` | 2.5 ms | 101 s | 32 of 32 equal, the cut datagram unanswered |
-| `top_resume`: host resets of four connections while full-size records stream | `3a2bb4e` | 9 ms | about 330 s | 32 of 32 equal, each reset connection reopened at R = F = 2,064, a record boundary |
-| `smoke` again after the gateway write stage and the FIFO read-valid change | `56d5878` | 12 ms | about 420 s | 32 of 32 equal |
+| `top_resume`: host resets of four connections while full-size records stream | `3a2bb4e` | 9 ms | 375 s | 32 of 32 equal, each reset connection reopened at R = F = 2,064, a record boundary |
+| `smoke` again after the gateway write stage and the FIFO read-valid change | `56d5878` | 12 ms | 490 s | 32 of 32 equal |
 
 ## Failures and fixes
 
