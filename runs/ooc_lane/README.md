@@ -66,7 +66,23 @@ To show what the output register would give, the netlist of the final run was ed
 | `frag_ready` registered (final) | 148.72 MHz | 154.32 MHz | EBR read to `rd_data` |
 | final, EBR output register forced on (experiment) | 148.06 MHz | 193.24 MHz | `frag_ready` update from `rd_frag_end` |
 
-The clk125 target can only be met with the EBR output register switched on. That needs either a structural PDPW16KD with `REGMODE_B = "OUTREG"` inside `lane_fifo`, or an output-register option in the yosys memory library. At the working frequency of 125 MHz the present path has 1.5 ns of slack.
+The clk125 target can only be met with the EBR output register switched on. The lane FIFO now stores its words through the shared wrapper `rtl/common/ebr_sdp.sv`, which places two PDPW16KD cells with `REGMODE = "OUTREG"` by hand, and `run.sh` reads the wrapper and the DP16KD model as a black box. The rerun at commit `89a7b58` meets both clocks:
+
+```
+     2248   LUT4
+      298   CCU2C
+        8   PDPW16KD
+     1975   TRELLIS_FF
+Info: Max frequency for clock   'dclk': 141.90 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk125': 200.96 MHz (PASS at 167.00 MHz)
+```
+
+| Run | dclk | clk125 | LUT4 with carries | Flip-flops | EBR |
+|---|---|---|---|---|---|
+| behavioural RAM (above) | 148.72 MHz | 154.32 MHz, fail | 2,815 | 2,231 | 8 |
+| `ebr_sdp` with the output register | 141.90 MHz | 200.96 MHz, pass | 2,844 | 1,975 | 8 |
+
+Eight lanes therefore take about 5,700 LUT4 and 16 EBR against the estimate of 7,200 LUTs and 16 EBR.
 
 ## Not covered
 
