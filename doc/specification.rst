@@ -427,7 +427,7 @@ The resume header is built by the stager from the router's 64-bit una and a walk
 MAC and receive parser
 ----------------------
 
-The MAC sends preamble, start delimiter, the frame padded to 60 bytes and the FCS, then at least 12 idle bytes. After a reset it sends the inter-frame gap before its first frame. It receives on RXC with IDDRX1F cells into a store-and-forward FIFO that commits a frame only when its FCS is good and its length is 64 to 1,518 bytes. Any other frame is dropped whole and counted, as are frames that find the FIFO full. Only the committed frame count crosses to clk125, Gray-coded. The read side gives whole frames, one byte per cycle.
+The PHYs are strapped for internal RGMII delay in both directions (assumed), so the MAC sends TXC edge-aligned with its data and captures receive data on RXC directly. The MAC sends preamble, start delimiter, the frame padded to 60 bytes and the FCS, then at least 12 idle bytes. After a reset it sends the inter-frame gap before its first frame. It receives on RXC with IDDRX1F cells into a store-and-forward FIFO that commits a frame only when its FCS is good and its length is 64 to 1,518 bytes. Any other frame is dropped whole and counted, as are frames that find the FIFO full. Only the committed frame count crosses to clk125, Gray-coded. The read side gives whole frames, one byte per cycle.
 
 The parser checks the destination MAC (the port's address or broadcast), the IPv4 header checksum and the destination IP. It hands TCP segments that match a connection (host IP, host port, local port) to the engine with their flags, sequence number, acknowledgment, window and options. It answers ARP requests for the port's IP, learns the host's MAC from ARP replies and requests, and answers ICMP echo requests. UDP datagrams to the gateway port go to the register gateway.
 
@@ -616,6 +616,8 @@ Depths
 Resources
 ~~~~~~~~~
 
+The estimates come from the plan. The measured figures are out-of-context runs of each unit (LUT4 includes carry cells), recorded under ``runs/``.
+
 .. list-table::
    :header-rows: 1
 
@@ -623,37 +625,57 @@ Resources
      - Count
      - LUT estimate
      - EBR estimate
+     - LUT4 measured
+     - EBR measured
    * - Link receiver, 8b/10b, fragment CRC
      - 8
      - 7,200
+     - 16
+     - 5,700
      - 16
    * - Fragment router and buffer writer
      - 1
      - 1,500
      - 6
+     - 2,900
+     - 5
    * - SRAM controller with parity
      - 2
      - 3,000
      - 8
+     - about 450
+     - 0
    * - TCP sender engine with stager, 8 connections
      - 4
      - 20,000
      - 48
+     - 35,000
+     - 36
    * - Receive parser
      - 4
      - 8,000
      - 16
+     - 9,200
+     - 4
    * - RGMII MAC with FIFOs and counters
      - 4
      - 8,000
      - 32
+     - 3,100
+     - 8
    * - Register gateway, statistics, outage supervisor
      - 1
      - 3,000
      - 6
+     - 4,000
+     - 1
    * - Total
      -
      - 50,700
      - 132
+     - 60,000
+     - 70
 
-The measured use of each unit is recorded under ``runs/``.
+The whole device takes 63,531 LUT4 (75%) and 70 EBR after packing. The engines are the largest excess over the estimates.
+
+
