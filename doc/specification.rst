@@ -643,7 +643,7 @@ The estimates come from the plan. The measured figures are out-of-context runs o
      - 2
      - 3,000
      - 8
-     - about 450
+     - about 400
      - 0
    * - TCP sender engine with stager, 8 connections
      - 4
