@@ -553,7 +553,7 @@ Rates
      - 62.5 M per second per engine
      - one ACK per two segments is about 5,000 per ms per port
 
-The steady total of about 690 MB/s needs a scheduler efficiency of at least 69% of the raw 1,000 MB/s. Bursts of eight words with one turnaround cycle give 8/9 = 89%.
+The steady total of about 690 MB/s needs a scheduler efficiency of at least 69% of the raw 1,000 MB/s. Bursts of eight words with one turnaround cycle give 8/9 = 89%, and the controller's testbench measures 0.889 with both directions saturated (17,775 words in 20,000 cycles).
 
 Ring occupancy through a 10 ms outage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
