@@ -75,7 +75,13 @@ Info:   routing  3.39  u_gateway.host_port_TRELLIS_FF_Q_28_CE_LUT4_Z
 Info:   routing  1.76  u_gateway.host_port_TRELLIS_FF_Q_79
 ```
 
-Routing takes 80 to 90% of every worst path. The clk62 path starts at a reset flop that yosys merged across every event FIFO of the domain, because the reset synchronizers are identical, and the merged net reaches all four engines. The FIFO's read valid no longer takes the reset term, since the reset already clears both the pointer and its synchronizer. The clk125 path is a register write enable decoded in the gateway and carried to settings registers that the placer put next to the ports. The write now takes effect a cycle after the answer, from registered address and data. The result of both fixes is in the next run below.
+Routing takes 80 to 90% of every worst path. The clk62 path starts at a reset flop that yosys merged across every event FIFO of the domain, because the reset synchronizers are identical, and the merged net reaches all four engines. The FIFO's read valid no longer takes the reset term, since the reset already clears both the pointer and its synchronizer. The clk125 path is a register write enable decoded in the gateway and carried to settings registers that the placer put next to the ports. The write now takes effect a cycle after the answer, from registered address and data. The result of both fixes is in the next section.
+
+## Runs after the two fixes
+
+The netlist of commit `56d5878` has both fixes and 42,729 LUT4, 36,025 flip-flops and 70 EBR after synthesis. It did not route on seed 1 (overuse 1,376 at iteration 39, 10,627 at 63), seed 2 or seed 3 (overuse 1,255 at iteration 14, 6,598 at 55), and both runs were stopped. The CI dry run of `a5d59f2`, which has the same RTL, diverged in the same way on seed 1. Seed 2 came closest (overuse 515 at iteration 19) and then grew again (2,649 at 91).
+
+Routing therefore converges on some placements of this design and not on others, so routed timing cannot yet be compared before and after a change. Lowering the congestion comes before any further timing work.
 
 ## Causes and what comes next
 
