@@ -79,7 +79,7 @@ Routing takes 80 to 90% of every worst path. The clk62 path starts at a reset fl
 
 ## Runs after the two fixes
 
-The netlist of commit `56d5878` has both fixes and 42,729 LUT4, 36,025 flip-flops and 70 EBR after synthesis. It did not route on seed 1 (overuse 1,376 at iteration 39, 10,627 at 63), seed 2 or seed 3 (overuse 1,255 at iteration 14, 6,598 at 55), and both runs were stopped. The CI dry run of `a5d59f2`, which has the same RTL, diverged in the same way on seed 1. Seed 2 came closest (overuse 515 at iteration 19) and then grew again (2,649 at 91).
+The netlist of commit `56d5878` has both fixes and 42,729 LUT4, 36,025 flip-flops and 70 EBR after synthesis. It did not route on any of seeds 1 to 3, and every run was stopped. Seed 1 reached overuse 1,376 at iteration 39 and 10,627 at 63. Seed 2 came closest, with 515 at iteration 19, and then grew again to 2,649 at 91. Seed 3 reached 1,255 at iteration 14 and 6,598 at 55. The CI dry run of `a5d59f2`, which has the same RTL, diverged in the same way on seed 1.
 
 Routing therefore converges on some placements of this design and not on others, so routed timing cannot yet be compared before and after a change. Lowering the congestion comes before any further timing work.
 
