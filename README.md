@@ -47,7 +47,7 @@ Figures name the commit and the run record that made them.
 | whole design placed, routed and packed | not met: it routed once (CI dry run of `e5211c7`, router2, 21 minutes) with clk125 at 66.8, clk62 at 55.6, dclk at 84 to 90 and rx_clk at 110 to 119 MHz and no hold violation, so nothing is packed. Other netlists and placements did not route within 45 minutes | `e5211c7`, `runs/pnr_first` |
 | resources | 63,531 LUT4 after packing with carries and RAM (75%, estimate 50,700), 35,976 flip-flops, 70 EBR (estimate 132), no multiplier | `e5211c7`, `runs/pnr_first` |
 
-CI runs the pinout and constraint checks, lint, the model tests, every unit testbench, the top-level smoke case, the planted faults, synthesis and place-and-route. Place-and-route is listed in `tests/known_misses.txt` while the design misses its clocks, so CI reports it as a known miss. A dry run of `.ci/run` in a fresh clone of `e5211c7` with an empty HOME ended with `checks: 12 passed, 0 failed` and one known miss after 55 minutes, well over the twenty minutes aimed at. The planted faults take 36 minutes of it, and place-and-route runs beside them.
+CI runs the pinout and constraint checks, lint, the model tests, every unit testbench, the top-level smoke case, the planted faults, synthesis and place-and-route. Place-and-route is listed in `tests/known_misses.txt` while the design misses its clocks, so CI reports it as a known miss. Dry runs of `.ci/run` in fresh clones with an empty HOME ended with `checks: 12 passed, 0 failed` and one known miss, after 55 minutes at `e5211c7` and 52 minutes at `a5d59f2`, well over the twenty minutes aimed at. The planted faults take 36 minutes of it, and place-and-route runs beside them and is stopped after 45 minutes when it does not route.
 
 ## Known issues
 
