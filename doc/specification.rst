@@ -53,6 +53,10 @@ Each lane is captured by an IDDRX2F cell, aligned on commas, decoded and checked
      - 1
      - clk125
      - ``reg_gateway``, ``outage_supervisor``
+   * - Port settings (addresses and TCP ports)
+     - 4
+     - clk125
+     - ``port_settings``
 
 Lane format
 -----------

@@ -307,4 +307,37 @@ Receive parser (``rx_parser``, clk125)
 Register gateway (``reg_gateway``) and outage supervisor (``outage_supervisor``), clk125
 ---------------------------------------------------------------------------------------
 
-The gateway serves the four parsers' command channels round robin, one command at a time, and answers each on the channel that sent it. The supervisor takes ``frame_seen[4]``, the synchronized ``outstanding[4]`` and the settings ``silence_us``, ``probe_us`` and ``outage_us`` (16 bits each), drives ``probe_req[4]`` and sends CMD_OUTAGE and CMD_RETURN into the engines' command FIFOs. The register map is in :doc:`interface`.
+The gateway serves the four parsers' command channels round robin, one command at a time, and answers each on the channel that sent it. Each port's addresses and TCP ports are kept next to its stager and parser in a ``port_settings`` unit, which the gateway writes and reads over a settings bus, described below. The supervisor takes ``frame_seen[4]``, the synchronized ``outstanding[4]`` and the settings ``silence_us``, ``probe_us`` and ``outage_us`` (16 bits each), drives ``probe_req[4]`` and sends CMD_OUTAGE and CMD_RETURN into the engines' command FIFOs. The register map is in :doc:`interface`.
+
+Port settings (``port_settings``), clk125, one per port
+-------------------------------------------------------
+
+The unit holds the port's board MAC, board IP, host IP and the local and host TCP ports of its eight connections, with the reset defaults of the register map, and gives them to the port's stager and parser as ``cfg`` (``port_cfg_t``), ``local_port[8]`` and ``host_port[8]``. ``cfg.host_mac`` is the ``host_mac[47:0]`` input (learned by ARP, or the default), registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``set_we``
+     - in
+     - one-cycle write strobe, given only for a writable register of the address block (0x0001xx) or the TCP port block (0x0002xx)
+   * - ``set_tcp``
+     - in
+     - 1 for the TCP port block, 0 for the address block
+   * - ``set_addr[5:0]``
+     - in
+     - register address bits 5 to 0: port in bits 5 to 4 and register in bits 3 to 0 for the address block; host side in bit 5 and connection in bits 4 to 0 for the TCP port block
+   * - ``set_data[31:0]``
+     - in
+     - write data
+   * - ``rd_data[31:0]``
+     - out
+     - value of the register that ``set_tcp`` and ``set_addr`` name, two cycles after them, whichever port the address names
+   * - ``host_mac[47:0]``
+     - in
+     - the port's host MAC
+
+The gateway drives every bus signal from registers. ``set_tcp``, ``set_addr`` and ``set_data`` follow the current command's address and data one cycle behind; ``set_we`` pulses in the cycle after the answer. Each unit registers the bus on entry, so a write lands two cycles after the answer, and the gateway takes ``rd_data`` of the addressed port three cycles after the command's decode. About 80 wires leave the gateway this way, instead of every port's 160 address bits and 256 TCP port bits in parallel.
+

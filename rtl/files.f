@@ -24,6 +24,7 @@ rtl/net/seg_stager.sv
 rtl/net/rgmii_mac.sv
 rtl/net/rx_parser.sv
 rtl/net/outage_supervisor.sv
+rtl/gateway/port_settings.sv
 rtl/gateway/reg_gateway.sv
 rtl/top/clock_reset.sv
 rtl/top/readout_top.sv

@@ -16,11 +16,12 @@ module reg_gateway
   output logic [PORTS-1:0]   gw_rsp_valid,
   output logic [63:0]        gw_rsp [PORTS],
 
-  // addresses and ports
-  output port_cfg_t          port_cfg [PORTS],
-  input  logic [47:0]        host_mac [PORTS],
-  output logic [15:0]        local_port [CONNS],
-  output logic [15:0]        host_port [CONNS],
+  // settings bus to the per-port settings (port_settings)
+  output logic               set_we,
+  output logic               set_tcp,
+  output logic [5:0]         set_addr,
+  output logic [31:0]        set_data,
+  input  logic [31:0]        set_rdata [PORTS],
   output logic [15:0]        silence_us,
   output logic [15:0]        probe_us,
   output logic [15:0]        outage_us,
@@ -74,9 +75,6 @@ module reg_gateway
   logic [2:0]  mdio_reg;
   logic [15:0] coalesce_us, rto_min_us, rto_max_us, holdoff_us;
   logic [7:0]  enable_mask [PORTS];
-  logic [47:0] board_mac [PORTS];
-  logic [31:0] board_ip [PORTS];
-  logic [31:0] host_ip [PORTS];
 
   assign engine_rst_req = control[0];
   assign rx_rst_req     = control[7:4];
@@ -85,16 +83,9 @@ module reg_gateway
   assign mdio_out       = mdio_reg[1];
   assign mdio_oe        = mdio_reg[2];
 
-  always_comb
-    for (int p = 0; p < PORTS; p++) begin
-      port_cfg[p].board_mac = board_mac[p];
-      port_cfg[p].host_mac  = host_mac[p];
-      port_cfg[p].board_ip  = board_ip[p];
-      port_cfg[p].host_ip   = host_ip[p];
-    end
-
   // command decode
-  typedef enum logic [2:0] {IDLE, DECODE, SELECT, TABLE_WAIT1, TABLE_WAIT2, RAM_WAIT1, RAM_WAIT2, ANSWER} gw_state_t;
+  typedef enum logic [3:0] {IDLE, DECODE, SELECT, TABLE_WAIT1, TABLE_WAIT2, RAM_WAIT1, RAM_WAIT2,
+                            PORT_WAIT1, PORT_WAIT2, PORT_WAIT3, ANSWER} gw_state_t;
 
   gw_state_t   state;
   logic [1:0]  channel, next_channel;
@@ -129,22 +120,19 @@ module reg_gateway
   end
 
   logic        is_counter_q;
-  logic [31:0] base_q, port_q, parity_q;
+  logic [31:0] base_q, parity_q;
   logic [2:0]  block_q;
+  logic [1:0]  port_sel_q;
 
-  // Each read group gets its own copy of the address, because one copy
-  // fanning out to every multiplexer was the slowest path.
+  // The base block reads from its own copy of the address, away from the
+  // copy that drives the settings bus.
   // bit 3 of the base copy is not needed
   /* verilator lint_off UNUSEDSIGNAL */
   (* keep *) logic [5:0] addr_base;
   /* verilator lint_on UNUSEDSIGNAL */
-  (* keep *) logic [5:0] addr_port, addr_tcp;
 
   // register read values by address block
-  logic [31:0] base_low, base_time, base_enable, port_value, parity_value;
-  logic [15:0] tcp_part [8];
-  logic [15:0] tcp_part_q [8];
-  logic [2:0]  tcp_group_q;
+  logic [31:0] base_low, base_time, base_enable, parity_value;
   logic [2:0]  block;
 
   always_comb begin
@@ -168,20 +156,6 @@ module reg_gateway
     endcase
     base_enable = {24'h0, enable_mask[addr_base[1:0]]};
 
-    case (addr_port[3:0])
-      4'h0: port_value = {16'h0, board_mac[addr_port[5:4]][47:32]};
-      4'h1: port_value = board_mac[addr_port[5:4]][31:0];
-      4'h2: port_value = board_ip[addr_port[5:4]];
-      4'h3: port_value = host_ip[addr_port[5:4]];
-      4'h4: port_value = {16'h0, host_mac[addr_port[5:4]][47:32]};
-      4'h5: port_value = host_mac[addr_port[5:4]][31:0];
-      default: port_value = 32'h0;
-    endcase
-
-    // TCP ports in two steps, eight groups of eight first
-    for (int group = 0; group < 8; group++)
-      tcp_part[group] = (group < 4) ? local_port[8*group + 32'(addr_tcp[2:0])]
-                                    : host_port[8*(group - 4) + 32'(addr_tcp[2:0])];
     parity_value = (req_addr[7:0] == 8'(COUNTERS)) ? {27'h0, parity_conn} : parity_seq;
 
     // which addresses exist and which take writes
@@ -242,14 +216,10 @@ module reg_gateway
       addr_writable_q <= 1'b0;
       is_counter_q    <= 1'b0;
       base_q          <= '0;
-      port_q          <= '0;
-      tcp_group_q     <= '0;
-      for (int group = 0; group < 8; group++) tcp_part_q[group] <= '0;
       parity_q        <= '0;
       block_q         <= '0;
+      port_sel_q      <= '0;
       addr_base       <= '0;
-      addr_port       <= '0;
-      addr_tcp        <= '0;
       for (int p = 0; p < PORTS; p++) gw_rsp[p] <= '0;
     end else begin
       gw_req_ready <= '0;
@@ -266,29 +236,29 @@ module reg_gateway
             st_addr <= gw_req[next_channel][39:32];
             is_counter_q <= is_counter;
             addr_base <= gw_req[next_channel][37:32];
-            addr_port <= gw_req[next_channel][37:32];
-            addr_tcp  <= gw_req[next_channel][37:32];
             state   <= DECODE;
           end
         DECODE: begin
           // the base block in three parts, joined in SELECT
           base_q          <= addr_base[5] ? base_enable : addr_base[4] ? base_time : base_low;
-          port_q          <= port_value;
-          tcp_part_q      <= tcp_part;
-          tcp_group_q     <= addr_tcp[5:3];
           parity_q        <= parity_value;
           block_q         <= block;
+          port_sel_q      <= (block == 3'd2) ? req_addr[4:3] : req_addr[5:4];
           addr_ok_q       <= addr_ok;
           addr_writable_q <= addr_writable;
-          state <= (req_addr[23:8] == 16'h0010) ? TABLE_WAIT1 : is_counter_q ? RAM_WAIT1 : SELECT;
+          state <= (req_addr[23:8] == 16'h0010) ? TABLE_WAIT1 : is_counter_q ? RAM_WAIT1 :
+                   (block == 3'd1 || block == 3'd2) ? PORT_WAIT1 : SELECT;
         end
         SELECT: begin
-          case (block_q)
-            3'd0:    read_data_q <= base_q;
-            3'd1:    read_data_q <= port_q;
-            3'd2:    read_data_q <= {16'h0, tcp_part_q[tcp_group_q]};
-            default: read_data_q <= parity_q;
-          endcase
+          read_data_q <= (block_q == 3'd0) ? base_q : parity_q;
+          state <= ANSWER;
+        end
+        // the settings bus carries the address from the cycle after
+        // DECODE, and each port answers two cycles later
+        PORT_WAIT1: state <= PORT_WAIT2;
+        PORT_WAIT2: state <= PORT_WAIT3;
+        PORT_WAIT3: begin
+          read_data_q <= set_rdata[port_sel_q];
           state <= ANSWER;
         end
         TABLE_WAIT1: state <= TABLE_WAIT2;
@@ -316,9 +286,9 @@ module reg_gateway
     end
 
   // Register writes take effect one cycle after the answer, from
-  // registered address and data, because the settings registers sit next
-  // to their users across the device and a decoded enable did not reach
-  // them in one cycle.
+  // registered address and data. The per-port settings take theirs over
+  // the settings bus, which carries the same registered address and data;
+  // they land one cycle later still.
   logic        write_now, write_q;
   logic [23:0] write_addr;
   logic [31:0] write_data;
@@ -329,10 +299,18 @@ module reg_gateway
       write_q    <= 1'b0;
       write_addr <= '0;
       write_data <= '0;
+      set_we     <= 1'b0;
+      set_tcp    <= 1'b0;
+      set_addr   <= '0;
+      set_data   <= '0;
     end else begin
       write_q    <= write_now;
       write_addr <= req_addr;
       write_data <= req_data;
+      set_we     <= write_now && (req_addr[23:8] == 16'h0001 || req_addr[23:8] == 16'h0002);
+      set_tcp    <= req_addr[9];
+      set_addr   <= req_addr[5:0];
+      set_data   <= req_data;
     end
 
   logic [ITEMS-1:0] dirty [PORTS];
@@ -349,16 +327,7 @@ module reg_gateway
       silence_us  <= 16'd200;
       probe_us    <= 16'd100;
       outage_us   <= 16'd1000;
-      for (int p = 0; p < PORTS; p++) begin
-        enable_mask[p] <= 8'hFF;
-        board_mac[p]   <= {40'h02_00_00_00_00, 8'(p)};
-        board_ip[p]    <= {8'd10, 8'd1, 8'(p), 8'd2};
-        host_ip[p]     <= {8'd10, 8'd1, 8'(p), 8'd1};
-      end
-      for (int c = 0; c < CONNS; c++) begin
-        local_port[c] <= 16'(49152 + c);
-        host_port[c]  <= 16'(5001 + (c % CONNS_PER_PORT));
-      end
+      for (int p = 0; p < PORTS; p++) enable_mask[p] <= 8'hFF;
     end else if (write_q) begin
       casez (write_addr)
         24'h000003: control <= write_data;
@@ -371,17 +340,6 @@ module reg_gateway
         24'h000015: probe_us <= write_data[15:0];
         24'h000016: outage_us <= write_data[15:0];
         24'h00002?: enable_mask[write_addr[1:0]] <= write_data[7:0];
-        24'h0001??:
-          case (write_addr[3:0])
-            4'h0: board_mac[write_addr[5:4]][47:32] <= write_data[15:0];
-            4'h1: board_mac[write_addr[5:4]][31:0] <= write_data;
-            4'h2: board_ip[write_addr[5:4]] <= write_data;
-            4'h3: host_ip[write_addr[5:4]] <= write_data;
-            default: ;
-          endcase
-        24'h0002??:
-          if (write_addr[5]) host_port[write_addr[4:0]] <= write_data[15:0];
-          else local_port[write_addr[4:0]] <= write_data[15:0];
         default: ;
       endcase
     end

@@ -218,10 +218,10 @@ module readout_top
   logic [PORTS-1:0]  gw_req_valid, gw_req_ready, gw_rsp_valid;
   logic [63:0]       gw_req [PORTS];
   logic [63:0]       gw_rsp [PORTS];
-  port_cfg_t         port_cfg [PORTS];
-  logic [47:0]       host_mac [PORTS];
-  logic [15:0]       local_port [CONNS];
-  logic [15:0]       host_port [CONNS];
+  logic              set_we, set_tcp;
+  logic [5:0]        set_addr;
+  logic [31:0]       set_data;
+  logic [31:0]       set_rdata [PORTS];
   logic [15:0]       silence_us, probe_us, outage_us;
   logic [PORTS-1:0]  sup_valid, sup_ready, cmd_valid, cmd_ready;
   engine_cmd_t       sup_cmd [PORTS];
@@ -268,10 +268,11 @@ module readout_top
     .gw_req(gw_req),
     .gw_rsp_valid(gw_rsp_valid),
     .gw_rsp(gw_rsp),
-    .port_cfg(port_cfg),
-    .host_mac(host_mac),
-    .local_port(local_port),
-    .host_port(host_port),
+    .set_we(set_we),
+    .set_tcp(set_tcp),
+    .set_addr(set_addr),
+    .set_data(set_data),
+    .set_rdata(set_rdata),
     .silence_us(silence_us),
     .probe_us(probe_us),
     .outage_us(outage_us),
@@ -356,13 +357,13 @@ module readout_top
     logic              frame_valid, frame_ready, frame_last;
     logic [7:0]        frame_data;
     logic              rst_any;
-    logic [47:0]       learned_mac;
+    logic [47:0]       learned_mac, host_mac;
     logic              learned_mac_valid;
 
     assign rst_any = rst125 || rst62;
 
     // host MAC from ARP, or the reset default until ARP has answered
-    assign host_mac[port] = learned_mac_valid ? learned_mac : {40'h02_00_00_00_01, 8'(port)};
+    assign host_mac = learned_mac_valid ? learned_mac : {40'h02_00_00_00_01, 8'(port)};
 
     // events into the engine
     async_fifo #(.WIDTH($bits(rx_seg_t)), .ADDR_BITS(4)) u_rx_fifo (
@@ -396,20 +397,25 @@ module readout_top
       .rd_clk(clk125), .rd_valid(una_valid[port]), .rd_ready(una_ready[port]), .rd_data(una[port])
     );
 
-    // Copy the port's addresses and TCP ports next to its stager and
-    // parser. They change only while the connections are disabled, and
-    // the extra stage takes the route across the device off their paths.
+    // The port's addresses and TCP ports sit next to its stager and
+    // parser, written and read by the gateway over the settings bus.
     port_cfg_t   cfg_near;
     logic [15:0] local_near [CONNS_PER_PORT];
     logic [15:0] host_near [CONNS_PER_PORT];
 
-    always_ff @(posedge clk125) begin
-      cfg_near <= port_cfg[port];
-      for (int k = 0; k < CONNS_PER_PORT; k++) begin
-        local_near[k] <= local_port[8*port + k];
-        host_near[k]  <= host_port[8*port + k];
-      end
-    end
+    port_settings #(.PORT(port)) u_settings (
+      .clk(clk125),
+      .rst(rst125),
+      .set_we(set_we),
+      .set_tcp(set_tcp),
+      .set_addr(set_addr),
+      .set_data(set_data),
+      .rd_data(set_rdata[port]),
+      .host_mac(host_mac),
+      .cfg(cfg_near),
+      .local_port(local_near),
+      .host_port(host_near)
+    );
 
     tcp_engine #(.PORT(port)) u_engine (
       .clk(clk62),

@@ -11,7 +11,7 @@ echo "build gateway testbench"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
     --top-module tb_gateway -Mdir "$build/obj" \
     rtl/common/readout_pkg.sv rtl/common/ebr_sdp.sv tb/sim_lib/dp16kd.sv tb/sim_lib/pdpw16kd.sv \
-    rtl/gateway/reg_gateway.sv tb/gateway/tb_gateway.sv > "$build/build.log" 2>&1; then
+    rtl/gateway/port_settings.sv rtl/gateway/reg_gateway.sv tb/gateway/tb_gateway.sv > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "0 passed, 1 failed"
   exit 1

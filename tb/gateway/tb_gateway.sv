@@ -47,7 +47,30 @@ module tb_gateway;
   logic [4:0]          parity_conn = '0;
   logic [31:0]         parity_seq = '0;
 
+  logic                set_we, set_tcp;
+  logic [5:0]          set_addr;
+  logic [31:0]         set_data;
+  logic [31:0]         set_rdata [PORTS];
+
   reg_gateway #(.COUNTERS(COUNTERS)) dut (.*);
+
+  // the per-port settings on the settings bus, as in the top level
+  for (genvar p = 0; p < PORTS; p++) begin : g_settings
+    logic [15:0] local_part [CONNS_PER_PORT];
+    logic [15:0] host_part [CONNS_PER_PORT];
+
+    port_settings #(.PORT(p)) u_settings (
+      .clk(clk), .rst(rst),
+      .set_we(set_we), .set_tcp(set_tcp), .set_addr(set_addr), .set_data(set_data),
+      .rd_data(set_rdata[p]), .host_mac(host_mac[p]),
+      .cfg(port_cfg[p]), .local_port(local_part), .host_port(host_part)
+    );
+
+    for (genvar k = 0; k < CONNS_PER_PORT; k++) begin : g_conn
+      assign local_port[CONNS_PER_PORT * p + k] = local_part[k];
+      assign host_port[CONNS_PER_PORT * p + k]  = host_part[k];
+    end
+  end
 
   // results
   int    passed = 0;
@@ -243,6 +266,8 @@ module tb_gateway;
 
   // compare the configuration outputs with the model
   task automatic check_outputs(string when);
+    // settings-bus writes land two cycles after the answer
+    repeat (3) @(negedge clk);
     for (int n = 0; n < PORTS; n++) begin
       expect_equal($sformatf("%s: port_cfg[%0d].board_mac", when, n),
                    {model[24'h100 + 16 * n][15:0], model[24'h101 + 16 * n]}, port_cfg[n].board_mac);

@@ -1,0 +1,113 @@
+// Settings of one port, kept next to its stager and parser
+//
+// The register gateway writes and reads them over a narrow settings bus,
+// so that about 80 wires cross the device instead of every port's
+// addresses and TCP ports in parallel.
+//
+// Bus timing (clk125): the gateway drives set_tcp, set_addr and set_data
+// from registers and pulses set_we for one cycle. The bus is registered
+// on entry, the write lands one cycle later, and rd_data, the register
+// that the registered address selects, follows two cycles after the
+// address. rd_data does not depend on whether the address names this
+// port: the gateway picks the port.
+
+module port_settings
+  import readout_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // settings bus from the gateway
+  input  logic        set_we,
+  input  logic        set_tcp,       // 1: TCP port block, 0: address block
+  input  logic [5:0]  set_addr,      // register address bits 5..0
+  input  logic [31:0] set_data,
+  output logic [31:0] rd_data,
+
+  // host MAC as learned by ARP, or its default
+  input  logic [47:0] host_mac,
+
+  // settings for the stager and the parser
+  output port_cfg_t   cfg,
+  output logic [15:0] local_port [CONNS_PER_PORT],
+  output logic [15:0] host_port [CONNS_PER_PORT]
+);
+
+  logic        we_q, tcp_q;
+  logic [5:0]  addr_q;
+  logic [31:0] data_q;
+  logic [47:0] board_mac, host_mac_q;
+  logic [31:0] board_ip, host_ip;
+
+  // the address block holds the port in bits 5..4, the TCP port block
+  // holds the connection in bits 4..0 and the host side in bit 5
+  logic mine;
+  assign mine = tcp_q ? (addr_q[4:3] == 2'(PORT)) : (addr_q[5:4] == 2'(PORT));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      we_q   <= 1'b0;
+      tcp_q  <= 1'b0;
+      addr_q <= '0;
+      data_q <= '0;
+    end else begin
+      we_q   <= set_we;
+      tcp_q  <= set_tcp;
+      addr_q <= set_addr;
+      data_q <= set_data;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      board_mac <= {40'h02_00_00_00_00, 8'(PORT)};
+      board_ip  <= {8'd10, 8'd1, 8'(PORT), 8'd2};
+      host_ip   <= {8'd10, 8'd1, 8'(PORT), 8'd1};
+      for (int k = 0; k < CONNS_PER_PORT; k++) begin
+        local_port[k] <= 16'(49152 + CONNS_PER_PORT * PORT + k);
+        host_port[k]  <= 16'(5001 + k);
+      end
+    end else if (we_q && mine) begin
+      if (tcp_q) begin
+        if (addr_q[5]) host_port[addr_q[2:0]] <= data_q[15:0];
+        else           local_port[addr_q[2:0]] <= data_q[15:0];
+      end else begin
+        case (addr_q[3:0])
+          4'h0: board_mac[47:32] <= data_q[15:0];
+          4'h1: board_mac[31:0] <= data_q;
+          4'h2: board_ip <= data_q;
+          4'h3: host_ip <= data_q;
+          default: ;
+        endcase
+      end
+    end
+
+  // read back, two cycles after the address
+  // the host MAC is copied in reset too, so it is valid when reset ends
+  always_ff @(posedge clk) host_mac_q <= host_mac;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rd_data <= '0;
+    end else begin
+      if (tcp_q)
+        rd_data <= {16'h0, addr_q[5] ? host_port[addr_q[2:0]] : local_port[addr_q[2:0]]};
+      else
+        case (addr_q[3:0])
+          4'h0: rd_data <= {16'h0, board_mac[47:32]};
+          4'h1: rd_data <= board_mac[31:0];
+          4'h2: rd_data <= board_ip;
+          4'h3: rd_data <= host_ip;
+          4'h4: rd_data <= {16'h0, host_mac_q[47:32]};
+          4'h5: rd_data <= host_mac_q[31:0];
+          default: rd_data <= '0;
+        endcase
+    end
+
+  assign cfg.board_mac = board_mac;
+  assign cfg.host_mac  = host_mac_q;
+  assign cfg.board_ip  = board_ip;
+  assign cfg.host_ip   = host_ip;
+
+endmodule
