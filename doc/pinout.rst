@@ -45,7 +45,7 @@ Each SRAM takes 62 pins (19 address, 36 data, clock, CE_N, WE_N and four byte wr
 Clock pins
 ----------
 
-The oscillator enters on W2, the dedicated input of the lower-left PLL, so the main PLL (EHXPLL_LL) sits in the lower-left corner and the upper PLLs stay free. Each forwarded clock enters on a PCLK pin of its bank, from which it reaches the bank's ECLKSYNCB, and each RXC enters on a PCLK pin that reaches a primary clock. The placement that the first full place-and-route reported is recorded in ``runs/pnr_first/``.
+The oscillator enters on W2, the dedicated input of the lower-left PLL, so the main PLL (EHXPLL_LL) sits in the lower-left corner and the upper PLLs stay free. Each forwarded clock enters on a PCLK pin of its bank, from which it reaches the bank's ECLKSYNCB, and each RXC enters on a PCLK pin that reaches a primary clock. Eight clocks take primary clock networks: clk125, clk62, dclk_l, dclk_r and the four rx_clk. They all reach block RAM or logic inputs, and nextpnr-ecp5 routes such clocks on primary networks 0 to 7 only, leaving any further clock to general routing without a warning. No logic therefore runs on clk25, so that it takes no primary network. The placement that the first full place-and-route reported is recorded in ``runs/pnr_first/``.
 
 Pins
 ----

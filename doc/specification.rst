@@ -193,7 +193,7 @@ Clocks
    * - clk25
      - oscillator on pin W2 (LLC_GPLL0T_IN)
      - 25 MHz
-     - PLL reference, power-on reset counter
+     - PLL reference only, through the PLL's dedicated input; no logic runs on it
    * - clk125
      - EHXPLLL CLKOP, VCO 625 MHz
      - 125 MHz
@@ -446,11 +446,8 @@ Each clock domain has its own reset, asserted asynchronously and released synchr
    * - Domain
      - Source
      - What a reset of this domain alone does
-   * - clk25
-     - power-on counter
-     - holds the PLL in reset, and so every other domain
    * - clk125
-     - PLL lock lost, or clk25 reset
+     - PLL not locked: from the end of configuration until the first lock, and whenever lock is lost
      - restarts the board: stream offsets return to zero, the SRAM is cleared again and every connection reopens
    * - clk62
      - PLL lock lost, or the engine reset bit of the control register

@@ -24,6 +24,23 @@ def parse_log(path):
     return fmax, hold_count
 
 
+def unrouted_globals(path):
+    """Clocks that nextpnr promoted but did not route on a primary network.
+
+    nextpnr-ecp5 routes a promoted clock that also reaches non-clock pins
+    (block RAM clocks count as such) only on networks 0 to 7, and leaves a
+    ninth such clock to the general router without a warning."""
+    text = open(path).read()
+    promoted = re.findall(r"promoting clock net (\S+) to global network", text)
+    routed = re.findall(r"routing clock net \$glbnet\$(\S+) using global (\d+)", text)
+    if "Routing globals..." not in text:
+        raise SystemExit(f"check_timing: {path} has no global routing section")
+    if not promoted:
+        raise SystemExit(f"check_timing: {path} promotes no clock")
+    names = {name for name, _ in routed}
+    return [name for name in promoted if name not in names], routed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log")
@@ -32,6 +49,11 @@ def main():
     args = parser.parse_args()
 
     fmax, hold_count = parse_log(args.log)
+    missing, routed = unrouted_globals(args.log)
+    for name, network in routed:
+        print(f"clock {name} on primary network {network}")
+    if missing:
+        raise SystemExit(f"check_timing: promoted clocks not routed on a primary network: {', '.join(missing)}")
     with open(args.report) as handle:
         report = json.load(handle)
     if "fmax" not in report or "utilization" not in report:

@@ -1,8 +1,14 @@
 // Clocks and domain resets
 
-module clock_reset #(
-  parameter int POR_CYCLES = 256
-) (
+//
+// clk25 feeds only the PLL, through the PLL's dedicated input. No logic
+// runs on it, so it takes no global clock: nextpnr routes at most eight
+// globals that also reach block RAM or logic, and the eight clocks of
+// the fabric (clk125, clk62, two dclk, four rx_clk) need all of them.
+// The PLL starts when configuration ends, with its reset input disabled
+// (PLLRST_ENA), and the board stays in reset until the PLL has locked.
+
+module clock_reset (
   input  logic clk25,
   input  logic engine_rst_req,
   output logic clk125,
@@ -11,16 +17,6 @@ module clock_reset #(
   output logic rst125,
   output logic rst62
 );
-
-  // count out the power-on delay in clk25
-  logic [15:0] por_count = '0;
-  logic        por_done = 1'b0;
-
-  always_ff @(posedge clk25)
-    if (!por_done) begin
-      por_count <= por_count + 1'b1;
-      por_done  <= (por_count == 16'(POR_CYCLES - 1));
-    end
 
   // 25 MHz x 5 = 125 MHz, VCO 625 MHz, CLKOS 62.5 MHz
   EHXPLLL #(
@@ -34,13 +30,14 @@ module clock_reset #(
     .CLKOS_CPHASE(9),
     .CLKOP_FPHASE(0),
     .CLKOS_FPHASE(0),
-    .FEEDBK_PATH("CLKOP")
+    .FEEDBK_PATH("CLKOP"),
+    .PLLRST_ENA("DISABLED")
   ) u_pll (
     .CLKI(clk25),
     .CLKFB(clk125),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0),
-    .RST(!por_done),
+    .RST(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
     .CLKOP(clk125),
     .CLKOS(clk62),

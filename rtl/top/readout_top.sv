@@ -3,8 +3,7 @@
 module readout_top
   import readout_pkg::*;
 #(
-  parameter int CLEAR_WORDS = 524288,
-  parameter int POR_CYCLES = 256
+  parameter int CLEAR_WORDS = 524288
 ) (
   input  wire         clk25,
 
@@ -52,7 +51,7 @@ module readout_top
   logic clk125, clk62, pll_locked, rst125, rst62;
   logic engine_rst_req;
 
-  clock_reset #(.POR_CYCLES(POR_CYCLES)) u_clock (
+  clock_reset u_clock (
     .clk25(clk25),
     .engine_rst_req(engine_rst_req),
     .clk125(clk125),

@@ -67,11 +67,13 @@ module EHXPLLL #(
     forever #(OS_PERIOD / 2.0) CLKOS = ~CLKOS;
   end
 
-  // lock after 100 reference edges out of reset
+  // lock after 100 reference edges out of reset; RST acts only when the
+  // reset input is enabled, as in the device
   integer ref_edges = 0;
+  wire    pll_rst = RST && (PLLRST_ENA == "ENABLED");
   initial LOCK = 1'b0;
-  always @(posedge CLKI or posedge RST)
-    if (RST) begin
+  always @(posedge CLKI or posedge pll_rst)
+    if (pll_rst) begin
       ref_edges <= 0;
       LOCK <= 1'b0;
     end else if (ref_edges < 100) begin
