@@ -84,7 +84,7 @@ module reg_gateway
   assign mdio_oe        = mdio_reg[2];
 
   // command decode
-  typedef enum logic [3:0] {IDLE, DECODE, SELECT, TABLE_WAIT1, TABLE_WAIT2, RAM_WAIT1, RAM_WAIT2,
+  typedef enum logic [3:0] {IDLE, PICK, DECODE, SELECT, TABLE_WAIT1, TABLE_WAIT2, RAM_WAIT1, RAM_WAIT2,
                             PORT_WAIT1, PORT_WAIT2, PORT_WAIT3, ANSWER} gw_state_t;
 
   gw_state_t   state;
@@ -135,6 +135,28 @@ module reg_gateway
   logic [31:0] base_low, base_time, base_enable, parity_value;
   logic [2:0]  block;
 
+  // The address check takes two cycles: the block flags are registered a
+  // cycle after the request, and the check a cycle after them, which is
+  // before ANSWER on every path through the states.
+  logic blk_base_q, blk_port_q, blk_tcp_q, blk_table_q, blk_counter_q, counter_addr_ok_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      blk_base_q        <= 1'b0;
+      blk_port_q        <= 1'b0;
+      blk_tcp_q         <= 1'b0;
+      blk_table_q       <= 1'b0;
+      blk_counter_q     <= 1'b0;
+      counter_addr_ok_q <= 1'b0;
+    end else begin
+      blk_base_q        <= (req_addr[23:8] == 16'h0000);
+      blk_port_q        <= (req_addr[23:8] == 16'h0001);
+      blk_tcp_q         <= (req_addr[23:8] == 16'h0002);
+      blk_table_q       <= (req_addr[23:8] == 16'h0010);
+      blk_counter_q     <= (req_addr[23:8] == 16'h0020);
+      counter_addr_ok_q <= (req_addr[7:0] < 8'(COUNTERS + 2));
+    end
+
   always_comb begin
     addr_ok       = 1'b1;
     addr_writable = 1'b0;
@@ -158,27 +180,31 @@ module reg_gateway
 
     parity_value = (req_addr[7:0] == 8'(COUNTERS)) ? {27'h0, parity_conn} : parity_seq;
 
-    // which addresses exist and which take writes
-    casez (req_addr)
-      24'h000000, 24'h000001, 24'h000002: ;
-      24'h000003, 24'h000004, 24'h000010, 24'h000011, 24'h000012, 24'h000013,
-      24'h000014, 24'h000015, 24'h000016: addr_writable = 1'b1;
-      24'h00002?: begin
-        addr_ok = (req_addr[3:2] == 2'b00);
-        addr_writable = addr_ok;
-      end
-      24'h0001??: begin
-        addr_ok = (req_addr[7:6] == 2'b00) && (req_addr[3:0] < 4'd6);
-        addr_writable = addr_ok && (req_addr[3:0] < 4'd4);
-      end
-      24'h0002??: begin
-        addr_ok = (req_addr[7:6] == 2'b00);
-        addr_writable = addr_ok;
-      end
-      24'h0010??: addr_writable = 1'b1;
-      24'h0020??: addr_ok = (req_addr[7:0] < 8'(COUNTERS + 2));
-      default: addr_ok = 1'b0;
-    endcase
+    // which addresses exist and which take writes, from the block flags
+    // registered a cycle after the request
+    if (blk_base_q) begin
+      casez (req_addr[7:0])
+        8'h00, 8'h01, 8'h02: ;
+        8'h03, 8'h04, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16: addr_writable = 1'b1;
+        8'h2?: begin
+          addr_ok = (req_addr[3:2] == 2'b00);
+          addr_writable = addr_ok;
+        end
+        default: addr_ok = 1'b0;
+      endcase
+    end else if (blk_port_q) begin
+      addr_ok = (req_addr[7:6] == 2'b00) && (req_addr[3:0] < 4'd6);
+      addr_writable = addr_ok && (req_addr[3:0] < 4'd4);
+    end else if (blk_tcp_q) begin
+      addr_ok = (req_addr[7:6] == 2'b00);
+      addr_writable = addr_ok;
+    end else if (blk_table_q) begin
+      addr_writable = 1'b1;
+    end else if (blk_counter_q) begin
+      addr_ok = counter_addr_ok_q;
+    end else begin
+      addr_ok = 1'b0;
+    end
 
     case (req_addr[23:8])
       16'h0000: block = 3'd0;
@@ -196,10 +222,17 @@ module reg_gateway
   logic [31:0] counter_value;
 
 
-  assign is_table   = (gw_req[next_channel][55:40] == 16'h0010);
-  assign is_counter = (gw_req[next_channel][55:40] == 16'h0020) &&
-                      (gw_req[next_channel][39:32] < 8'(COUNTERS));
-  assign counter_read = (state == DECODE) && is_counter_q;
+  // each channel's request is classified before the channel is chosen
+  logic [PORTS-1:0] table_req, counter_req;
+
+  always_comb
+    for (int p = 0; p < PORTS; p++) begin
+      table_req[p]   = (gw_req[p][55:40] == 16'h0010);
+      counter_req[p] = (gw_req[p][55:40] == 16'h0020) && (gw_req[p][39:32] < 8'(COUNTERS));
+    end
+
+  assign is_table   = table_req[channel];
+  assign is_counter = counter_req[channel];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -208,6 +241,7 @@ module reg_gateway
       request         <= '0;
       gw_req_ready    <= '0;
       gw_rsp_valid    <= '0;
+      counter_read    <= 1'b0;
       st_we           <= 1'b0;
       st_addr         <= '0;
       st_wdata        <= '0;
@@ -225,17 +259,29 @@ module reg_gateway
       gw_req_ready <= '0;
       gw_rsp_valid <= '0;
       st_we        <= 1'b0;
+      addr_ok_q       <= addr_ok;
+      addr_writable_q <= addr_writable;
+      // a counter read borrows the RAM read port in DECODE, from a flop
+      counter_read <= 1'b0;
       case (state)
         // Stream-table commands wait for the router's table sweep after
         // reset, which owns the table's write port until st_ready.
+        // The round-robin choice is registered before the request is
+        // taken, so that the choice and the 64-bit request multiplexer are
+        // not in one cycle.
         IDLE:
-          if (found && !gw_req_ready[next_channel] && (st_ready || !is_table)) begin
+          if (found && !gw_req_ready[next_channel]) begin
             channel <= next_channel;
-            request <= gw_req[next_channel];
-            gw_req_ready[next_channel] <= 1'b1;
-            st_addr <= gw_req[next_channel][39:32];
+            state   <= PICK;
+          end
+        PICK:
+          if (st_ready || !is_table) begin
+            request <= gw_req[channel];
+            gw_req_ready[channel] <= 1'b1;
+            st_addr <= gw_req[channel][39:32];
             is_counter_q <= is_counter;
-            addr_base <= gw_req[next_channel][37:32];
+            counter_read <= is_counter;
+            addr_base <= gw_req[channel][37:32];
             state   <= DECODE;
           end
         DECODE: begin
@@ -244,8 +290,6 @@ module reg_gateway
           parity_q        <= parity_value;
           block_q         <= block;
           port_sel_q      <= (block == 3'd2) ? req_addr[4:3] : req_addr[5:4];
-          addr_ok_q       <= addr_ok;
-          addr_writable_q <= addr_writable;
           state <= (req_addr[23:8] == 16'h0010) ? TABLE_WAIT1 : is_counter_q ? RAM_WAIT1 :
                    (block == 3'd1 || block == 3'd2) ? PORT_WAIT1 : SELECT;
         end
@@ -398,7 +442,11 @@ module reg_gateway
   logic [6:0]          pending [COUNTERS];
   logic [6:0]          sweep, sweep_d1, sweep_d2;
   logic                sweep_go, sweep_go_d1, sweep_go_d2;
-  logic [6:0]          taken_d1, taken_d2;
+  // the pending count of the swept counter is taken in two steps: one of
+  // eight within each group of eight counters, then the group
+  localparam int GROUPS = (COUNTERS + 7) / 8;
+  logic [6:0]          taken_group [GROUPS];
+  logic [6:0]          taken_d2;
   logic                clearing, clearing_d1, clearing_d2;
   logic [31:0]         ram_value;
   logic                ram_write;
@@ -423,7 +471,7 @@ module reg_gateway
       sweep_go_d2 <= 1'b0;
       clearing_d1 <= 1'b0;
       clearing_d2 <= 1'b0;
-      taken_d1    <= '0;
+      for (int g = 0; g < GROUPS; g++) taken_group[g] <= '0;
       taken_d2    <= '0;
       for (int i = 0; i < COUNTERS; i++) pending[i] <= '0;
     end else begin
@@ -431,8 +479,9 @@ module reg_gateway
         if (sweep_go && 32'(sweep) == i) pending[i] <= 7'(pulse_q[i]);
         else                             pending[i] <= pending[i] + 7'(pulse_q[i]);
 
-      taken_d1    <= pending[sweep];
-      taken_d2    <= taken_d1;
+      for (int g = 0; g < GROUPS; g++)
+        taken_group[g] <= (8 * g + 32'(sweep[2:0]) < COUNTERS) ? pending[8 * g + 32'(sweep[2:0])] : '0;
+      taken_d2    <= taken_group[sweep_d1[6:3]];
       sweep_d1    <= sweep;
       sweep_d2    <= sweep_d1;
       sweep_go_d1 <= sweep_go;
