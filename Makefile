@@ -10,7 +10,7 @@ DEVICE   := --85k --package CABGA554 --speed 7
 LPF      := constraints/pins.lpf constraints/timing.lpf
 export TMPDIR := /tmp
 
-.PHONY: ci lint model-test unit-test tb synth pnr pack pinout-check model release ooc seeds clean
+.PHONY: ci lint model-test unit-test tb synth pnr timing pack pinout-check model release ooc seeds clean
 
 # CI: everything short
 ci:
@@ -60,22 +60,29 @@ synth: $(BUILD)/synth/readout.json
 
 # place and route on one seed
 # Routing is stopped after PNR_LIMIT seconds, because on a design that
-# does not route, router2 keeps iterating.
+# does not route, router2 keeps iterating. nextpnr writes the routed
+# configuration even when a clock misses its target, so that a routed
+# design can be packed; the timing target below judges every clock from
+# the log, and CI runs it as a check of its own.
 PNR_LIMIT ?= 2700
 
 $(BUILD)/pnr-$(SEED)/readout.config: $(BUILD)/pnr-$(SEED)/inputs.sha | $(BUILD)/synth/readout.json
 	rm -f $(BUILD)/pnr-$(SEED)/placement.csv; \
 	PLACEMENT_CSV=$(BUILD)/pnr-$(SEED)/placement.csv /usr/bin/time -v -o $(BUILD)/pnr-$(SEED)/time.txt \
-	timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) \
+	timeout $(PNR_LIMIT) nextpnr-ecp5 --timing-allow-fail $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) \
 	  --placer static --router router2 --seed $(SEED) --pre-route scripts/dump_placement.py \
 	  --textcfg $@ --report $(BUILD)/pnr-$(SEED)/report.json --log $(BUILD)/pnr-$(SEED)/nextpnr.log \
 	  > /dev/null 2>&1; status=$$?; \
 	[ ! -f $(BUILD)/pnr-$(SEED)/placement.csv ] || \
 	  python3 scripts/placement_png.py $(BUILD)/pnr-$(SEED)/placement.csv $(BUILD)/pnr-$(SEED)/placement.png; \
 	[ $$status -eq 0 ] || { tail -20 $(BUILD)/pnr-$(SEED)/nextpnr.log; rm -f $@; exit 1; }
-	python3 scripts/check_timing.py --require-pass $(BUILD)/pnr-$(SEED)/nextpnr.log $(BUILD)/pnr-$(SEED)/report.json
+	python3 scripts/check_timing.py $(BUILD)/pnr-$(SEED)/nextpnr.log $(BUILD)/pnr-$(SEED)/report.json
 
 pnr: $(BUILD)/pnr-$(SEED)/readout.config
+
+# routed timing: every clock must meet its target with no hold violation
+timing: $(BUILD)/pnr-$(SEED)/readout.config
+	python3 scripts/check_timing.py --require-pass $(BUILD)/pnr-$(SEED)/nextpnr.log $(BUILD)/pnr-$(SEED)/report.json
 
 # bitstream, never committed
 $(BUILD)/pnr-$(SEED)/readout.bit: $(BUILD)/pnr-$(SEED)/readout.config

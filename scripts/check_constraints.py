@@ -229,6 +229,10 @@ def main():
     commands = [expand(" ".join(command.split("\\\n")), variables)
                 for command in re.findall(r"^\t(?:[^\n]*\\\n)*[^\n]*", makefile, re.M)]
     routes = [command for command in commands if "nextpnr-ecp5" in command]
+    # nextpnr may write a configuration that misses a clock only when a
+    # command of the Makefile judges the routed timing with --require-pass
+    timing_judged = any("check_timing.py" in command and "--require-pass" in command.split()
+                        for command in commands)
     if not routes:
         errors.append("no nextpnr-ecp5 command in the Makefile")
     for command in routes:
@@ -244,6 +248,8 @@ def main():
             if word.startswith("--") and any(size in word for size in ("12k", "25k", "45k", "85k", "um-", "um5g-")) \
                     and word not in device:
                 errors.append(f"place and route ({label}): device option {word} is not the specified part")
+            if word == "--timing-allow-fail" and timing_judged:
+                continue
             if "allow" in word or word == "--ignore-loops":
                 errors.append(f"place and route ({label}): {word} hides a failure")
         if "--out-of-context" not in words:

@@ -2,6 +2,7 @@
 # Planted fault draw and run
 
 import argparse
+import concurrent.futures
 import csv
 import fnmatch
 import glob
@@ -326,6 +327,13 @@ def allow_timing_failure(line):
     return line[:match.end()] + "--timing-allow-fail " + line[match.end():]
 
 
+def drop_timing_judgement(line):
+    match = re.search(r"check_timing\.py.*?(\s--require-pass)\b", line)
+    if not match or line.lstrip().startswith("#"):
+        return None
+    return line[:match.start(1)] + line[match.end(1):]
+
+
 OPERATORS = {
     "rtl": {
         "invert_if": invert_if,
@@ -347,6 +355,7 @@ OPERATORS = {
         "change_package": change_package,
         "drop_constraint_file": drop_constraint_file,
         "allow_timing_failure": allow_timing_failure,
+        "drop_timing_judgement": drop_timing_judgement,
     },
 }
 
@@ -530,15 +539,15 @@ def run(args):
     # fails there would count every fault as caught.
     baseline_tree = os.path.join(work, "baseline")
     copy_tree(root, baseline_tree, args.untracked)
-    baseline = {}
     probes = {}
-    results = []
+    results = {}
+    planted = []
     for row in rows:
         ident = row["id"]
         print(f"{ident} {row['file']}:{row['line']} {row['operator']}", flush=True)
         if row["state"] == "equivalent":
             print(f"{ident}: equivalent, not run", flush=True)
-            results.append((row, "equivalent", ""))
+            results[ident] = (row, "equivalent", "")
             continue
 
         # copy the tree and find the line
@@ -549,7 +558,7 @@ def run(args):
         number = int(row["line"])
         if number > len(lines) or lines[number - 1] != row["original"]:
             print(f"{ident}: line gone", flush=True)
-            results.append((row, "line gone", "the recorded line no longer reads as drawn"))
+            results[ident] = (row, "line gone", "the recorded line no longer reads as drawn")
             shutil.rmtree(tree)
             continue
 
@@ -557,7 +566,7 @@ def run(args):
         operator = operators.get(row["operator"])
         if operator is None or operator(row["original"]) != row["mutated"]:
             print(f"{ident}: operator {row['operator']} no longer gives the recorded line", flush=True)
-            results.append((row, "operator changed", "the operator gives another line"))
+            results[ident] = (row, "operator changed", "the operator gives another line")
             shutil.rmtree(tree)
             continue
         lines[number - 1] = row["mutated"]
@@ -573,30 +582,51 @@ def run(args):
                 compiled = compile_probe(tree, row["file"], os.path.join(work, f"{ident}-compile.log"))
                 if compiled is False:
                     print(f"{ident}: does not build (see {work}/{ident}-compile.log)", flush=True)
-                    results.append((row, "does not build", "verilator rejects the mutated RTL"))
+                    results[ident] = (row, "does not build", "verilator rejects the mutated RTL")
                     shutil.rmtree(tree)
                     continue
+        planted.append((row, tree))
 
-        # the check must pass on the clean tree
+    # Every check must pass on the clean tree. Those not passed by the
+    # calling run are run once each, side by side.
+    baseline = {}
+    to_run = []
+    for row, _ in planted:
         command = row["check"]
-        if command not in baseline and command in args.clean_passed:
+        if command in baseline or command in to_run:
+            continue
+        if command in args.clean_passed:
             baseline[command] = (0, "the calling run")
-            print(f"{ident}: {command} passed on the clean tree in the calling run", flush=True)
-        if command not in baseline:
-            log_path = os.path.join(work, f"baseline-{ident}.log")
-            print(f"{ident}: running {command} on the clean tree", flush=True)
-            code, seconds = run_command(command, baseline_tree, log_path, args.time_limit)
-            baseline[command] = (code, log_path)
-            print(f"{ident}: clean tree {'passes' if code == 0 else 'FAILS'} in {seconds:.0f} s: "
-                  f"{summary_of(log_path)}", flush=True)
+            print(f"{command}: passed on the clean tree in the calling run", flush=True)
+        else:
+            to_run.append(command)
+
+    # each clean run gets a copy of its own, so that runs side by side do
+    # not share a build folder
+    def run_baseline(index, command):
+        log_path = os.path.join(work, f"baseline-{index}.log")
+        clean_tree = os.path.join(work, f"baseline-{index}")
+        copy_tree(root, clean_tree, args.untracked)
+        print(f"clean tree: running {command}", flush=True)
+        code, seconds = run_command(command, clean_tree, log_path, args.time_limit)
+        if not args.keep:
+            shutil.rmtree(clean_tree)
+        print(f"clean tree: {command} {'passes' if code == 0 else 'FAILS'} in {seconds:.0f} s: "
+              f"{summary_of(log_path)}", flush=True)
+        return command, (code, log_path)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for command, outcome in pool.map(lambda item: run_baseline(*item), enumerate(to_run)):
+            baseline[command] = outcome
+
+    def run_fault(row, tree):
+        ident = row["id"]
+        command = row["check"]
         code, log_path = baseline[command]
         if code != 0:
             state = "timed out" if code is None else "check fails on the clean tree"
-            results.append((row, "not judged", f"{state}, see {log_path}"))
             shutil.rmtree(tree)
-            continue
-
-        # run the check on the fault
+            return row, "not judged", f"{state}, see {log_path}"
         log_path = os.path.join(work, f"{ident}.log")
         print(f"{ident}: running {command}", flush=True)
         code, seconds = run_command(command, tree, log_path, args.time_limit)
@@ -607,9 +637,16 @@ def run(args):
         else:
             state = "caught"
         print(f"{ident}: {state} in {seconds:.0f} s: {summary_of(log_path)}", flush=True)
-        results.append((row, state, summary_of(log_path)))
         if not args.keep:
             shutil.rmtree(tree)
+        return row, state, summary_of(log_path)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_fault, row, tree) for row, tree in planted]
+        for future in futures:
+            row, state, detail = future.result()
+            results[row["id"]] = (row, state, detail)
+    results = [results[row["id"]] for row in rows if row["id"] in results]
 
     if not args.keep:
         shutil.rmtree(baseline_tree)
@@ -654,6 +691,7 @@ def main():
                             help="check commands that the calling run has just passed on this tree")
     run_parser.add_argument("--work", default=WORK, help="folder for the copies, logs and results")
     run_parser.add_argument("--keep", action="store_true", help="keep the mutated copies")
+    run_parser.add_argument("--jobs", type=int, default=6, help="checks run side by side")
     run_parser.add_argument("--untracked", action="store_true",
                             help="copy files that git does not track yet, for a trial before they are committed")
     commands.add_parser("operators", help="list the operators")

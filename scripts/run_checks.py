@@ -2,16 +2,21 @@
 # Run the check list and summarise
 
 import argparse
+import concurrent.futures
 import os
 import subprocess
 import sys
 import time
 
 # Synthesis and place-and-route run beside the other checks, because
-# nextpnr uses one core and takes most of the time.
+# nextpnr uses one core and takes most of the time. Place and route writes
+# the routed design even when a clock misses; the timing check judges the
+# clocks from its log.
 BACKGROUND_CHECKS = [
     ("synthesis", "make synth"),
-    ("place, route and pack", "make pack"),
+    ("place and route", "make pnr"),
+    ("pack", "make pack"),
+    ("timing", "make timing"),
 ]
 
 CI_CHECKS = [
@@ -25,8 +30,12 @@ CI_CHECKS = [
     ("engine unit tests", "bash tb/engine/run.sh"),
     ("gateway unit tests", "bash tb/gateway/run.sh"),
     ("top-level smoke test", "make tb CASE=tests/cases/smoke.json"),
-    ("planted faults", "python3 scripts/faults.py run --time-limit 1800"),
+    ("planted faults", "python3 scripts/faults.py run --time-limit 1800 --jobs 8"),
 ]
+
+# checks that run side by side before the planted faults; each writes to
+# a build folder of its own
+PARALLEL_JOBS = 6
 
 UNIT_COMMANDS = ["bash tb/lane/run.sh", "bash tb/buffer/run.sh", "bash tb/net/run.sh",
                  "bash tb/engine/run.sh", "bash tb/gateway/run.sh"]
@@ -76,6 +85,7 @@ def main():
 
     misses = load_known_misses("tests/known_misses.txt")
     log_dir = "build/checks"
+    os.makedirs(log_dir, exist_ok=True)
     background = [c for c in BACKGROUND_CHECKS if not args.only or c[0] in args.only]
     foreground = [c for c in CI_CHECKS if not args.only or c[0] in args.only]
     chain = start_background(background, log_dir) if background else None
@@ -84,16 +94,39 @@ def main():
 
     results = []
     passed_commands = {}
+
+    # every check but the planted faults, side by side, each into a log
+    def run_logged(item):
+        name, command = item
+        log = os.path.join(log_dir, name.replace(" ", "-") + ".log")
+        start = time.time()
+        with open(log, "w") as handle:
+            code = subprocess.call(command, shell=True, stdout=handle, stderr=subprocess.STDOUT)
+        return name, command, code, time.time() - start, log
+
+    first = [check for check in foreground if check[0] != "planted faults"]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=PARALLEL_JOBS) as pool:
+        for name, command, code, seconds, log in pool.map(run_logged, first):
+            print(f"==> {name}: {command} (log {log})", flush=True)
+            with open(log, errors="replace") as handle:
+                lines = handle.readlines()
+            sys.stdout.write("".join(lines[-25:]))
+            passed_commands[command] = code == 0
+            state = judge(name, code, misses)
+            results.append((name, state, seconds))
+            print(f"<== {name}: {state} in {seconds:.0f} s", flush=True)
+
     for name, command in foreground:
-        if name == "planted faults":
-            # the fault run need not repeat checks that passed above
-            clean = [cmd for cmd, ok in passed_commands.items() if ok]
-            if all(passed_commands.get(cmd) for cmd in UNIT_COMMANDS):
-                clean.append("make unit-test")
-                if passed_commands.get("make tb CASE=tests/cases/smoke.json"):
-                    clean.append("make unit-test tb CASE=tests/cases/smoke.json")
-            if clean:
-                command += " --clean-passed " + " ".join("'%s'" % cmd for cmd in clean)
+        if name != "planted faults":
+            continue
+        # the fault run need not repeat checks that passed above
+        clean = [cmd for cmd, ok in passed_commands.items() if ok]
+        if all(passed_commands.get(cmd) for cmd in UNIT_COMMANDS):
+            clean.append("make unit-test")
+            if passed_commands.get("make tb CASE=tests/cases/smoke.json"):
+                clean.append("make unit-test tb CASE=tests/cases/smoke.json")
+        if clean:
+            command += " --clean-passed " + " ".join("'%s'" % cmd for cmd in clean)
         print(f"==> {name}: {command}", flush=True)
         start = time.time()
         code = subprocess.call(command, shell=True)

@@ -34,6 +34,7 @@ Every operator changes the first place on the line where it applies. In RTL, com
 | `change_package` | Makefile | CABGA554 becomes CABGA381 |
 | `drop_constraint_file` | Makefile | the last constraint file of a list is dropped |
 | `allow_timing_failure` | Makefile | `--timing-allow-fail` is added to nextpnr |
+| `drop_timing_judgement` | Makefile | `--require-pass` is dropped from the routed timing check |
 
 ## Checks
 
@@ -49,7 +50,7 @@ Every operator changes the first place on the line where it applies. In RTL, com
 | `constraints/pins.lpf` | `python3 scripts/pinout.py --check` |
 | `constraints/timing.lpf`, `Makefile` | `python3 scripts/check_constraints.py` |
 
-`scripts/check_constraints.py` compares every clock that enters on a pin with the frequency in the specification, requires one LOCATE and one IOBUF line with the documented standard for every port of `readout_top`, and requires every place-and-route command to name the specified part, package and speed grade, to pass every constraint file and to carry no option that lets a timing failure pass.
+`scripts/check_constraints.py` compares every clock that enters on a pin with the frequency in the specification, requires one LOCATE and one IOBUF line with the documented standard for every port of `readout_top`, and requires every place-and-route command to name the specified part, package and speed grade, to pass every constraint file and to carry no option that lets a failure pass. `--timing-allow-fail` is the one exception, and only while a command of the `Makefile` judges the routed timing with `check_timing.py --require-pass`.
 
 ## Results
 
@@ -73,3 +74,4 @@ Every operator changes the first place on the line where it applies. In RTL, com
 | F001 | left the table | its line in `rtl/gateway/reg_gateway.sv` was rewritten when the read multiplexer was registered (line gone) |
 | F006 | left the table | its line in the `Makefile` moved when the cell models were added to the lint and synthesis commands (line gone) |
 | F003 | marked equivalent | the fault moves CLKOP's coarse phase by one VCO period. The PLL feeds back from CLKOP, so CLKOP stays aligned with the oscillator and only CLKOS moves against it by 1.6 ns. Every clk125 to clk62 crossing is an asynchronous FIFO, so the design behaves the same, and the smoke test passed on the fault. F007 to F010 were drawn after it. |
+| F010 | left the table | its line moved when place and route began to write the routed design even when a clock misses, with the timing judged by the `timing` target (line gone). F011 was drawn from the `Makefile` in its place (seed 11) and numbered on from F010 |
