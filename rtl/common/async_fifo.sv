@@ -33,8 +33,8 @@ module async_fifo #(
 
   function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] value);
     logic [ADDR_BITS:0] result;
-    result[ADDR_BITS] = value[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    // each bit from an XOR tree of the bits above it, not a ripple
+    for (int i = 0; i <= ADDR_BITS; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 

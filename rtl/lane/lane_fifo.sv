@@ -26,8 +26,8 @@ module lane_fifo (
 
   function automatic logic [9:0] from_gray(input logic [9:0] value);
     logic [9:0] result;
-    result[9] = value[9];
-    for (int i = 8; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    // each bit from an XOR tree of the bits above it, not a ripple
+    for (int i = 0; i <= 9; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 

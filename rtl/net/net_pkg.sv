@@ -20,8 +20,8 @@ package net_pkg;
 
   function automatic logic [15:0] from_gray(input logic [15:0] value);
     logic [15:0] result;
-    result[15] = value[15];
-    for (int i = 14; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    // each bit from an XOR tree of the bits above it, not a ripple
+    for (int i = 0; i <= 15; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 
