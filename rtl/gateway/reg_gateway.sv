@@ -135,6 +135,14 @@ module reg_gateway
   logic [31:0] base_low, base_time, base_enable, parity_value;
   logic [2:0]  block;
 
+  // The status word comes from units across the device, so it is read
+  // from a copy taken every cycle next to the read multiplexer.
+  logic [31:0] status_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) status_q <= '0;
+    else     status_q <= status;
+
   // The address check takes two cycles: the block flags are registered a
   // cycle after the request, and the check a cycle after them, which is
   // before ANSWER on every path through the states.
@@ -163,7 +171,7 @@ module reg_gateway
     case (addr_base[2:0])
       3'h0: base_low = BOARD_ID;
       3'h1: base_low = VERSION;
-      3'h2: base_low = status;
+      3'h2: base_low = status_q;
       3'h3: base_low = control;
       default: base_low = {23'h0, mdio_in, 5'h0, mdio_reg};
     endcase
