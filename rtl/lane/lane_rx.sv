@@ -98,15 +98,23 @@ module lane_rx (
       end
     end
 
-  // Decoder stage
-  logic       disparity, disparity_next;
-  logic [7:0] decoded;
-  logic       decoded_k, decoded_error;
-  logic       dec_valid, dec_locked, dec_error, dec_k, dec_sof, dec_eof, dec_idle;
-  logic [7:0] dec_data;
+  // Decoder stages
+  // The lookups are registered ahead of the disparity checks, because the
+  // whole decode in one cycle misses dclk in the full device. The running
+  // disparity is read and written in the second stage alone, so it needs
+  // no bypass, even for characters on consecutive cycles.
+  logic [21:0] char_terms, term_bits;
+  logic        term_valid, term_locked;
+  logic        disparity, disparity_next;
+  logic [7:0]  decoded;
+  logic        decoded_k, decoded_error;
+  logic        dec_valid, dec_locked, dec_error, dec_k, dec_sof, dec_eof, dec_idle;
+  logic [7:0]  dec_data;
 
-  decoder_8b10b u_decoder (
-    .code   (char_bits),
+  decoder_8b10b_classify u_classify (.code(char_bits), .terms(char_terms));
+
+  decoder_8b10b_resolve u_resolve (
+    .terms  (term_bits),
     .rd_in  (disparity),
     .data   (decoded),
     .is_k   (decoded_k),
@@ -116,25 +124,34 @@ module lane_rx (
 
   always_ff @(posedge dclk or posedge dclk_rst)
     if (dclk_rst) begin
-      disparity  <= 1'b0;
-      dec_valid  <= 1'b0;
-      dec_locked <= 1'b0;
-      dec_error  <= 1'b0;
-      dec_k      <= 1'b0;
-      dec_sof    <= 1'b0;
-      dec_eof    <= 1'b0;
-      dec_idle   <= 1'b0;
-      dec_data   <= '0;
+      term_valid  <= 1'b0;
+      term_locked <= 1'b0;
+      term_bits   <= '0;
+      disparity   <= 1'b0;
+      dec_valid   <= 1'b0;
+      dec_locked  <= 1'b0;
+      dec_error   <= 1'b0;
+      dec_k       <= 1'b0;
+      dec_sof     <= 1'b0;
+      dec_eof     <= 1'b0;
+      dec_idle    <= 1'b0;
+      dec_data    <= '0;
     end else begin
-      if (char_valid) disparity <= disparity_next;
-      dec_valid  <= char_valid;
-      dec_locked <= char_locked;
-      dec_error  <= decoded_error;
-      dec_k      <= decoded_k && !decoded_error;
-      dec_sof    <= decoded_k && !decoded_error && decoded == K27_7;
-      dec_eof    <= decoded_k && !decoded_error && decoded == K29_7;
-      dec_idle   <= decoded_k && !decoded_error && decoded == K28_5;
-      dec_data   <= decoded;
+      // register the terms that need no disparity
+      term_valid  <= char_valid;
+      term_locked <= char_locked;
+      term_bits   <= char_terms;
+
+      // pick the terms with the running disparity
+      if (term_valid) disparity <= disparity_next;
+      dec_valid   <= term_valid;
+      dec_locked  <= term_locked;
+      dec_error   <= decoded_error;
+      dec_k       <= decoded_k && !decoded_error;
+      dec_sof     <= decoded_k && !decoded_error && decoded == K27_7;
+      dec_eof     <= decoded_k && !decoded_error && decoded == K29_7;
+      dec_idle    <= decoded_k && !decoded_error && decoded == K28_5;
+      dec_data    <= decoded;
     end
 
   // Loss of lock, counted in blocks of 256 characters

@@ -84,6 +84,47 @@ Info: Max frequency for clock 'clk125': 200.96 MHz (PASS at 167.00 MHz)
 
 Eight lanes therefore take about 5,700 LUT4 and 16 EBR against the estimate of 7,200 LUTs and 16 EBR.
 
+## Decoder in two stages
+
+In the routed full design dclk reached 86 to 92 MHz against its 100 MHz target. The worst path of cable 1 ran from the registered character through the whole of `decoder_8b10b` into the decoder's output registers, 12 cells and 11.25 ns, 8.32 ns of it routing. Out of context that path never limits dclk, because the placement here is compact.
+
+The decoder is now split into two halves with a register between them. `decoder_8b10b_classify` does the 6b and 4b lookups, the ones counts, the special codes and the x.7 rules, and gives each term that depends on the running disparity for both disparities. `lane_rx` registers its 22 bits as `term_bits`, together with `term_valid` and `term_locked`. In the next cycle `decoder_8b10b_resolve` picks the terms with the running disparity, which is read and written in that stage alone. `decoder_8b10b` chains both halves without the register, and the decoder testbench checks it on all 2,048 pairs of code and disparity. A character reaches the framer one dclk cycle later. In simulation the `frag_commit` pulse of `lane_rx` comes five dclk edges after the edge that takes in the last bit of the K29.7, against four before, well inside the 20 edges of the eight characters that the specification allows.
+
+The longest chain of each stage, as yosys maps the decoder and the `dec_*` logic alone (LUT4 and PFUMX or L6MUX21 cells):
+
+| Stage | Cells |
+|---|---|
+| one-stage decoder, `char_bits` to `dec_*` | 9 |
+| `char_bits` to `term_bits` | 5 |
+| `term_bits` and `disparity` to `dec_*` | 5 |
+
+Both runs below use the same sources apart from the decoder, and neither is limited by it. In both, the worst dclk path runs from a lane FIFO's write pointer through the room test into the block-RAM write enable or the commit enable (two carry chains and one LUT4), the same path that limited the 141.90 MHz run above.
+
+| Run | dclk | clk125 | LUT4 with carries | Flip-flops | EBR |
+|---|---|---|---|---|---|
+| one-stage decoder | 151.15 MHz | 185.53 MHz | 2,816 | 1,975 | 8 |
+| two-stage decoder | 150.81 MHz | 189.25 MHz | 2,911 | 2,071 | 8 |
+
+The split costs about 24 LUT4 and 24 flip-flops per lane, so eight lanes now take about 5,820 LUT4. Lines from the run with the two-stage decoder:
+
+```
+     2309   LUT4
+      301   CCU2C
+     2071   TRELLIS_FF
+Info: Max frequency for clock   'dclk': 150.81 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk125': 189.25 MHz (PASS at 167.00 MHz)
+Info: 2.33 ns logic, 4.30 ns routing
+```
+
+The whole design was then routed once with the split (`make pnr`, seed 1, 27.8 minutes). dclk reached 87.80 MHz on cable 0 and 86.69 MHz on cable 1, so its 100 MHz target is still missed. Neither worst path is in the decoder now. Both start and end in the framer of `lane_rx`. On cable 0 the path runs into the clock enables of `accum`, 9 LUT4 and 11.39 ns, 9.06 ns of it routing. On cable 1 it runs into the clock enables of `word`, 7 cells and 11.53 ns, and its last net alone takes 3.39 ns. The framer path into `accum` had already limited cable 0 in the earlier whole-design run (10.84 ns), so the framer's enables are the next dclk path to shorten.
+
+```
+Warning: Max frequency for clock    '$glbnet$g_cable[1].u_cable.dclk': 86.69 MHz (FAIL at 100.00 MHz)
+Warning: Max frequency for clock    '$glbnet$g_cable[0].u_cable.dclk': 87.80 MHz (FAIL at 100.00 MHz)
+```
+
 ## Not covered
 
 The edge-clock path from the forwarded-clock pin through ECLKSYNCB and CLKDIVF to the IDDRX2F cells is not placed here. It needs the pinned top level. nextpnr reports the routed delays of the crossings between dclk and clk125 (1.3 to 1.5 ns here) but does not check them against a bound, and the Gray-code skew bounds of the specification are not checked by this run.
+
+The whole-design run with the two-stage decoder was made on seed 1 only, and the decoder's chain lengths above come from yosys alone, not from routed paths, because nextpnr reports only the worst path of each clock.
