@@ -16,6 +16,22 @@ package engine_pkg;
     EV_SERVICE = 2'd3
   } event_kind_t;
 
+  // Descriptor forms that S2 chooses and S3 builds
+  typedef enum logic [3:0] {
+    DESC_RST_AT_ACK,
+    DESC_ACK_AT_ACK,
+    DESC_ACK_AT_MAX,
+    DESC_RST_AT_MAX,
+    DESC_RST_ACK_AT_MAX,
+    DESC_RST_AT_UNA,
+    DESC_RST_ACK_AT_NXT,
+    DESC_SYN,
+    DESC_HEADER,
+    DESC_RESEND,
+    DESC_PROBE,
+    DESC_DATA
+  } desc_form_t;
+
   localparam logic [16:0] WINDOW_LIMIT = 17'h1FFFF;
   localparam logic [10:0] MSS_LOCAL    = 11'd1460;
   localparam logic [10:0] MSS_DEFAULT  = 11'd536;

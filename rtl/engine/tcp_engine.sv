@@ -114,6 +114,7 @@ module tcp_engine
   logic        s1_emit, s2_emit;
   event_t      s1_event, s2_event;
   logic [2:0]  s3_conn;
+  logic        s3_desc_valid;
 
   logic [2:0]  pending_desc;
   logic        room_one, room_two;
@@ -123,16 +124,34 @@ module tcp_engine
   logic [2:0]  read_conn;
   event_t      s0_event;
 
-  // Count descriptors that events in S1 to S3 may still emit
+  // The descriptor FIFO's free count and ready are taken a cycle late, from
+  // flops, because they are decoded from a synchronizer at the FIFO. The
+  // late count misses at most the descriptor written in the cycle before,
+  // so that one is counted as pending too.
+  logic [4:0] desc_free_q;
+  logic       desc_ready_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      desc_free_q  <= '0;
+      desc_ready_q <= 1'b0;
+    end else begin
+      desc_free_q  <= desc_free;
+      desc_ready_q <= desc_ready;
+    end
+
+  // Count descriptors that events in S1 to S3 may still emit, the one in
+  // the output register and the one written last cycle
   always_ff @(posedge clk or posedge rst)
     if (rst) pending_desc <= '0;
-    else     pending_desc <= 3'(s0_emit) + 3'(s1_valid && s1_emit) + 3'(s2_valid && s2_emit);
+    else     pending_desc <= 3'(s0_emit) + 3'(s1_valid && s1_emit) + 3'(s2_valid && s2_emit) +
+                             3'(s3_desc_valid) + 3'(desc_valid);
 
   // An event that can emit a descriptor enters only when the descriptor
   // FIFO keeps a free entry for it after every event ahead of it. A
   // service event also leaves one entry for a received segment.
-  assign room_one = desc_ready && ({2'b0, pending_desc} < desc_free);
-  assign room_two = desc_ready && ({2'b0, pending_desc} + 5'd1 < desc_free);
+  assign room_one = desc_ready_q && ({2'b0, pending_desc} < desc_free_q);
+  assign room_two = desc_ready_q && ({2'b0, pending_desc} + 5'd1 < desc_free_q);
 
   // Decode commands
   assign cmd_walk   = (cmd.code == CMD_OUTAGE) || (cmd.code == CMD_RETURN);
@@ -319,8 +338,12 @@ module tcp_engine
       fwd_prev <= s3_valid && (s3_conn == s0_event.conn);
     end
 
+  // The stage registers load every cycle, without an enable: a stage's
+  // values are used only while its valid flag is set, and the valid flags
+  // advance every cycle, so an enable would only put the take decision
+  // on some 600 clock enables across the engine.
   always_ff @(posedge clk)
-    if (s0_valid) s1_event <= s0_event;
+    s1_event <= s0_event;
 
   // Take the newest copy of the row, matched on connection in S0
   assign held_row = fwd_s3 ? s3_row : (fwd_prev ? prev_row : ram_q);
@@ -409,7 +432,7 @@ module tcp_engine
     end
 
   always_ff @(posedge clk)
-    if (s1_valid) begin
+    begin
       s2_event        <= s1_event;
       s2_row          <= s1_row;
       s2_acked        <= s1_acked;
@@ -434,7 +457,7 @@ module tcp_engine
   rx_seg_t     seg;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        s2_desc_valid;
-  seg_desc_t   s2_desc;
+  desc_form_t  s2_form;
   logic        s2_una_valid;
   logic [31:0] s2_una;
 
@@ -587,35 +610,11 @@ module tcp_engine
     else                                   host_wscale = seg.ws;
   end
 
-  // Form the sequence numbers and offsets that descriptors share
-  logic [31:0] snd_nxt, snd_max, header_offset;
-
-  assign snd_nxt       = r.una_seq + {15'b0, r.flight};
-  assign snd_max       = r.una_seq + {15'b0, r.sent};
-  assign header_offset = r.una_off + 32'd16;
-
-  // Start a segment descriptor
-  function automatic seg_desc_t make_desc(input logic [2:0] conn, input seg_kind_t kind,
-                                          input logic [31:0] seq, input logic [31:0] ack,
-                                          input logic ack_flag, input logic [10:0] len,
-                                          input logic [31:0] offset);
-    seg_desc_t d;
-    d.conn     = conn;
-    d.kind     = kind;
-    d.seq      = seq;
-    d.ack      = ack;
-    d.ack_flag = ack_flag;
-    d.len      = len;
-    d.offset   = offset;
-    return d;
-  endfunction
-
-  // Data segment pick. Like an accepted acknowledgment, its row and
-  // descriptor are formed apart and chosen last. It starts from the
-  // service result, which then only advances the round-trip estimate.
+  // Data segment pick. Like an accepted acknowledgment, its row is
+  // formed apart and chosen last. It starts from the service result,
+  // which then only advances the round-trip estimate.
   row_t      n;
   row_t      picked;
-  seg_desc_t picked_desc;
   logic      pick;
 
   assign pick = s2_valid && s2_event.kind == EV_SERVICE && r.state == ESTABLISHED &&
@@ -623,8 +622,6 @@ module tcp_engine
 
   always_comb begin
     picked        = n;
-    picked_desc   = make_desc(s2_event.conn, SEG_DATA, snd_nxt, r.rcv_nxt, 1'b1, pick_len,
-                              r.una_off + {15'b0, r.flight});
     picked.flight = pick_end;
     if (pick_beyond) picked.sent = pick_end;
     if (!r.timer_on) begin
@@ -639,7 +636,9 @@ module tcp_engine
   end
 
   // Accepted acknowledgment. Its row is formed apart and chosen last,
-  // because the acceptance test is the latest signal of the stage.
+  // because the acceptance test is the latest signal of the stage. It
+  // starts from n, which equals r whenever an acknowledgment is accepted,
+  // so that the fields it keeps never wait for the test.
   row_t accepted;
   logic accept;
 
@@ -651,8 +650,7 @@ module tcp_engine
   assign accepted_mss_end = (acked >= r.flight) ? {7'b0, r.mss} : mss_end - {1'b0, acked};
 
   always_comb begin
-    accepted     = r;
-    accepted.wnd = s2_window;
+    accepted = n;
 
     // free the acknowledged bytes
     accepted.una_seq        = seg.ack;
@@ -685,7 +683,7 @@ module tcp_engine
   // because S1 forms the elapsed times from them
   logic        restart, coal_restart;
   logic        n_desc_valid;
-  seg_desc_t   n_desc;
+  desc_form_t  n_form;
   logic [17:0] n_mss_end;
 
   always_comb begin
@@ -695,7 +693,7 @@ module tcp_engine
     coal_restart = 1'b0;
     s2_establish = 1'b0;
     n_desc_valid = 1'b0;
-    n_desc       = '0;
+    n_form       = DESC_DATA;
 
     unique case (s2_event.kind)
 
@@ -716,7 +714,7 @@ module tcp_engine
             end else if (seg.ack_flag && !ack_same) begin
               // clear an old connection at the host, then send the SYN again
               n_desc_valid  = 1'b1;
-              n_desc        = make_desc(s2_event.conn, SEG_RST, seg.ack, '0, 1'b0, '0, '0);
+              n_form        = DESC_RST_AT_ACK;
               n.syn_retry   = 1'b1;
               n.timer_on    = 1'b1;
               n.timer_start = now;
@@ -725,7 +723,7 @@ module tcp_engine
               // establish and acknowledge the SYN-ACK
               s2_establish     = 1'b1;
               n_desc_valid     = 1'b1;
-              n_desc           = make_desc(s2_event.conn, SEG_ACK, seg.ack, seg.seq + 1'b1, 1'b1, '0, '0);
+              n_form           = DESC_ACK_AT_ACK;
               n.state          = ESTABLISHED;
               n.rcv_nxt        = seg.seq + 1'b1;
               n.mss            = host_mss;
@@ -765,12 +763,11 @@ module tcp_engine
             end else if (seg.syn) begin
               // answer a repeated SYN-ACK
               n_desc_valid  = 1'b1;
-              n_desc        = make_desc(s2_event.conn, SEG_ACK, snd_max, r.rcv_nxt, 1'b1, '0, '0);
+              n_form        = DESC_ACK_AT_MAX;
             end else if (seg.fin) begin
               // refuse a close with a RST, then reopen
               n_desc_valid  = 1'b1;
-              n_desc        = make_desc(s2_event.conn, SEG_RST, seg.ack_flag ? seg.ack : snd_max,
-                                         '0, 1'b0, '0, '0);
+              n_form        = seg.ack_flag ? DESC_RST_AT_ACK : DESC_RST_AT_MAX;
               n.state       = HOLDOFF;
               n.timer_on    = 1'b1;
               n.timer_start = now;
@@ -788,13 +785,7 @@ module tcp_engine
                   n.bytes_acked = '0;
                   n.rtt_on      = 1'b0;
                   n_desc_valid  = 1'b1;
-                  if (!r.hdr_acked)
-                    n_desc = make_desc(s2_event.conn, SEG_HDR, r.una_seq, r.rcv_nxt, 1'b1,
-                                       11'd16, header_offset);
-                  else
-                    n_desc = make_desc(s2_event.conn, SEG_DATA, r.una_seq, r.rcv_nxt, 1'b1,
-                                       (r.sent < {6'b0, r.mss}) ? r.sent[10:0] : r.mss,
-                                       r.una_off);
+                  n_form        = r.hdr_acked ? DESC_RESEND : DESC_HEADER;
                 end
               end
             end
@@ -846,10 +837,7 @@ module tcp_engine
           CMD_ABORT: begin
             if (r.state == SYN_SENT || r.state == ESTABLISHED) begin
               n_desc_valid  = 1'b1;
-              if (r.state == SYN_SENT)
-                n_desc = make_desc(s2_event.conn, SEG_RST, r.una_seq, '0, 1'b0, '0, '0);
-              else
-                n_desc = make_desc(s2_event.conn, SEG_RST, snd_max, r.rcv_nxt, 1'b1, '0, '0);
+              n_form        = (r.state == SYN_SENT) ? DESC_RST_AT_UNA : DESC_RST_ACK_AT_MAX;
               n.state       = HOLDOFF;
               n.timer_on    = 1'b1;
               n.timer_start = now;
@@ -869,7 +857,7 @@ module tcp_engine
             if (r.synced && s2_enabled) begin
               // open with the cycle count as ISS, the header at ISS+1
               n_desc_valid  = 1'b1;
-              n_desc        = make_desc(s2_event.conn, SEG_SYN, cycles, '0, 1'b0, '0, '0);
+              n_form        = DESC_SYN;
               n.state       = SYN_SENT;
               n.una_seq     = cycles + 1'b1;
               n.una_off     = r.hdr_acked ? r.una_off - 32'd16 : r.una_off;
@@ -890,13 +878,13 @@ module tcp_engine
             if (!s2_enabled) begin
               // a cleared enable bit aborts the opening
               n_desc_valid  = 1'b1;
-              n_desc        = make_desc(s2_event.conn, SEG_RST, r.una_seq, '0, 1'b0, '0, '0);
+              n_form        = DESC_RST_AT_UNA;
               n.state       = CLOSED;
               n.timer_on    = 1'b0;
               n.syn_retry   = 1'b0;
             end else if (expired) begin
               n_desc_valid  = 1'b1;
-              n_desc        = make_desc(s2_event.conn, SEG_SYN, r.una_seq - 1'b1, '0, 1'b0, '0, '0);
+              n_form        = DESC_SYN;
               n.timer_start = now;
               restart       = 1'b1;
               n.syn_retry   = 1'b0;
@@ -939,7 +927,7 @@ module tcp_engine
             if (!s2_enabled) begin
               // a cleared enable bit closes the connection at snd_nxt
               n_desc_valid  = 1'b1;
-              n_desc        = make_desc(s2_event.conn, SEG_RST, snd_nxt, r.rcv_nxt, 1'b1, '0, '0);
+              n_form        = DESC_RST_ACK_AT_NXT;
               n.state       = CLOSED;
               n.timer_on    = 1'b0;
             end else if (expired) begin
@@ -955,14 +943,12 @@ module tcp_engine
                 if (r.backlog != '0) begin
                   n_desc_valid  = 1'b1;
                   if (!r.hdr_acked) begin
-                    n_desc    = make_desc(s2_event.conn, SEG_HDR, r.una_seq, r.rcv_nxt, 1'b1,
-                                          11'd16, header_offset);
+                    n_form    = DESC_HEADER;
                     n.flight  = HEADER_BYTES;
                     n_mss_end = {7'b0, r.mss} + 18'd16;
                     if (r.sent < HEADER_BYTES) n.sent = HEADER_BYTES;
                   end else begin
-                    n_desc    = make_desc(s2_event.conn, SEG_DATA, r.una_seq, r.rcv_nxt, 1'b1,
-                                          11'd1, r.una_off);
+                    n_form    = DESC_PROBE;
                     n.flight  = 17'd1;
                     n_mss_end = {7'b0, r.mss} + 18'd1;
                     if (r.sent == '0) n.sent = 17'd1;
@@ -986,8 +972,7 @@ module tcp_engine
               // send the resume header as a segment of its own
               if (header_room) begin
                 n_desc_valid  = 1'b1;
-                n_desc        = make_desc(s2_event.conn, SEG_HDR, r.una_seq, r.rcv_nxt, 1'b1,
-                                           11'd16, header_offset);
+                n_form        = DESC_HEADER;
                 n.flight      = HEADER_BYTES;
                 n_mss_end     = {7'b0, r.mss} + 18'd16;
                 if (r.sent < HEADER_BYTES) n.sent = HEADER_BYTES;
@@ -1024,9 +1009,9 @@ module tcp_engine
     s2_una_valid     = accept;
     s2_next          = accept ? accepted : (pick ? picked : n);
     s2_timer_restart = accept || restart;
-    s2_coal_restart  = !accept && coal_restart;
+    s2_coal_restart  = coal_restart;
     fwd_mss_end      = accept ? accepted_mss_end : n_mss_end;
-    s2_desc          = pick ? picked_desc : n_desc;
+    s2_form          = pick ? DESC_DATA : n_form;
     s2_desc_valid    = pick || n_desc_valid;
   end
 
@@ -1036,8 +1021,10 @@ module tcp_engine
   // S3 write back and emit
   // -------------------------------------------------------------------
 
-  logic        s3_desc_valid;
-  seg_desc_t   s3_desc;
+  desc_form_t  s3_form;
+  logic [31:0] s3_seg_ack;
+  logic [16:0] s3_flight;
+  logic [10:0] s3_pick_len;
   logic        s3_una_valid;
   logic [31:0] s3_una;
 
@@ -1053,17 +1040,88 @@ module tcp_engine
     end
 
   always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_conn <= s2_event.conn;
-      s3_row  <= s2_next;
-      s3_desc <= s2_desc;
-      s3_una  <= s2_una;
-    end
+    s3_conn     <= s2_event.conn;
+    s3_row      <= s2_next;
+    s3_form     <= s2_form;
+    s3_seg_ack  <= seg.ack;
+    s3_flight   <= r.flight;
+    s3_pick_len <= pick_len;
+    s3_una      <= s2_una;
     if (s3_valid) prev_row <= s3_row;
   end
 
-  assign desc_valid = s3_desc_valid;
-  assign desc       = s3_desc;
+  // Start a segment descriptor
+  function automatic seg_desc_t make_desc(input logic [2:0] conn, input seg_kind_t kind,
+                                          input logic [31:0] seq, input logic [31:0] ack,
+                                          input logic ack_flag, input logic [10:0] len,
+                                          input logic [31:0] offset);
+    seg_desc_t d;
+    d.conn     = conn;
+    d.kind     = kind;
+    d.seq      = seq;
+    d.ack      = ack;
+    d.ack_flag = ack_flag;
+    d.len      = len;
+    d.offset   = offset;
+    return d;
+  endfunction
+
+  // Build the descriptor in S3 from the form that S2 chose, which keeps
+  // the S2 decision off the 114 descriptor bits. Each form reads only row
+  // fields that its S2 action leaves alone, except that an opening sets
+  // una_seq to ISS + 1 and a SYN-ACK sets rcv_nxt to the host's ISS + 1,
+  // which are the values those forms send. The data pick moves flight, so
+  // snd_nxt and the data offset use the flight of the S2 row.
+  logic [31:0] snd_nxt, snd_max, header_offset, data_offset;
+  logic [10:0] resend_len;
+  seg_desc_t   s3_desc;
+
+  assign snd_nxt       = s3_row.una_seq + {15'b0, s3_flight};
+  assign snd_max       = s3_row.una_seq + {15'b0, s3_row.sent};
+  assign header_offset = s3_row.una_off + 32'd16;
+  assign data_offset   = s3_row.una_off + {15'b0, s3_flight};
+  assign resend_len    = (s3_row.sent < {6'b0, s3_row.mss}) ? s3_row.sent[10:0] : s3_row.mss;
+
+  always_comb begin
+    unique case (s3_form)
+      DESC_RST_AT_ACK:
+        s3_desc = make_desc(s3_conn, SEG_RST, s3_seg_ack, '0, 1'b0, '0, '0);
+      DESC_ACK_AT_ACK:
+        s3_desc = make_desc(s3_conn, SEG_ACK, s3_seg_ack, s3_row.rcv_nxt, 1'b1, '0, '0);
+      DESC_ACK_AT_MAX:
+        s3_desc = make_desc(s3_conn, SEG_ACK, snd_max, s3_row.rcv_nxt, 1'b1, '0, '0);
+      DESC_RST_AT_MAX:
+        s3_desc = make_desc(s3_conn, SEG_RST, snd_max, '0, 1'b0, '0, '0);
+      DESC_RST_ACK_AT_MAX:
+        s3_desc = make_desc(s3_conn, SEG_RST, snd_max, s3_row.rcv_nxt, 1'b1, '0, '0);
+      DESC_RST_AT_UNA:
+        s3_desc = make_desc(s3_conn, SEG_RST, s3_row.una_seq, '0, 1'b0, '0, '0);
+      DESC_RST_ACK_AT_NXT:
+        s3_desc = make_desc(s3_conn, SEG_RST, snd_nxt, s3_row.rcv_nxt, 1'b1, '0, '0);
+      DESC_SYN:
+        s3_desc = make_desc(s3_conn, SEG_SYN, s3_row.una_seq - 1'b1, '0, 1'b0, '0, '0);
+      DESC_HEADER:
+        s3_desc = make_desc(s3_conn, SEG_HDR, s3_row.una_seq, s3_row.rcv_nxt, 1'b1, 11'd16,
+                            header_offset);
+      DESC_RESEND:
+        s3_desc = make_desc(s3_conn, SEG_DATA, s3_row.una_seq, s3_row.rcv_nxt, 1'b1, resend_len,
+                            s3_row.una_off);
+      DESC_PROBE:
+        s3_desc = make_desc(s3_conn, SEG_DATA, s3_row.una_seq, s3_row.rcv_nxt, 1'b1, 11'd1,
+                            s3_row.una_off);
+      default:  // DESC_DATA
+        s3_desc = make_desc(s3_conn, SEG_DATA, snd_nxt, s3_row.rcv_nxt, 1'b1, s3_pick_len,
+                            data_offset);
+    endcase
+  end
+
+  // Register the descriptor for output
+  always_ff @(posedge clk or posedge rst)
+    if (rst) desc_valid <= 1'b0;
+    else     desc_valid <= s3_desc_valid;
+
+  always_ff @(posedge clk)
+    desc <= s3_desc;
 
   // Keep the newest una of every connection until the router takes it.
   // Una only grows, so a newer value replaces one not yet sent.

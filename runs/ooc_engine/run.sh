@@ -20,5 +20,5 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static
 end=$(date +%s)
 echo "== tcp_engine: $((end - start)) s, nextpnr status $status"
 grep -E "LUT4|CCU2C|PFUMX|L6MUX21|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4" "$out/tcp_engine.yosys.log" | tail -7
-grep -E "Max frequency|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|PDPW16KD|TRELLIS_RAMW)" "$out/tcp_engine.nextpnr.log" | tail -6
+grep -E "Max frequency|Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|PDPW16KD|TRELLIS_RAMW):" "$out/tcp_engine.nextpnr.log" | tail -6
 exit $status

@@ -20,7 +20,60 @@ A connection row is 360 bits. The fields that S1 checks are kept in distributed 
 
 The block RAM is declared with `no_rw_check`. Without it, yosys emulates the read of the old row on a same-row write with a 244-bit write delay register and a bypass multiplexer behind the EBR. That case never needs the RAM output, because the engine then forwards the row written on the previous edge, so the emulation only duplicated that forward.
 
-## Result
+## Descriptor built after S2
+
+Without load enables on the stage registers, and with the descriptor FIFO's free count taken from flops, the engine reached only 78.05 MHz. The worst path started at the RTO field of the S2 row, ran through the expiry compare and the service decision into the 114-bit descriptor multiplexer, and ended at the S3 descriptor register (`s3_desc`). Of its 12.47 ns, 9.43 ns were routing. Every `make_desc` call of S2 fed that multiplexer, and its selects were the latest decisions of the stage.
+
+S2 now registers only the form of the descriptor (`desc_form_t`, twelve forms in 4 bits), together with the three values that the row written in S3 no longer holds: the host's acknowledgment number, the flight before a pick and the pick length. S3 builds the descriptor from these and from `s3_row`, and a register drives `desc_valid` and `desc` one cycle after S3. Each form reads only row fields that its S2 action leaves unchanged. The two exceptions are the opening, which sets `una_seq` to ISS + 1, and the SYN-ACK, which sets `rcv_nxt` to the host's ISS + 1, and both are the values those forms send.
+
+The extra cycle is covered by the room check, because `pending_desc` now also counts the descriptor in S3. Up to five descriptors can then be missing from the registered free count (S1, S2, S3, the output register and the one written last cycle). Una updates still leave from S3, so a descriptor still enters its FIFO ahead of the una update of any later acknowledgment. The row forwarding and `prev_row` are unchanged.
+
+The accepted row now starts from the result of the other actions (`n`) instead of the S2 row. The two are equal whenever an acknowledgment is accepted, so the fields that an acceptance keeps, such as `wscale`, `mss` and `rcv_nxt`, no longer wait for the acceptance test. Without this, yosys shared the three window shifters of S1 and drove their shift amount from `s2_next.wscale`, which put the acceptance test in front of `s2_window`.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4, of which carry and RAM | 6,465 (1,452 and 222) | 6,034 (1,452 and 222) |
+| TRELLIS_COMB after packing | 6,809 | 6,378 |
+| TRELLIS_FF | 1,986 | 2,058 |
+| DP16KD | 7 | 7 |
+| TRELLIS_DPR16X4 | 37 | 37 |
+| Fmax, default seed (`run.sh`) | 78.05 MHz | 85.89 MHz |
+| Fmax, seed 2 | 80.22 MHz | 84.28 MHz |
+| Fmax, seed 3 | 75.01 MHz | 81.62 MHz |
+| Fmax, seed 4 | 75.45 MHz | 84.39 MHz |
+
+```
+Info: Max frequency for clock 'clk': 85.89 MHz (PASS at 83.00 MHz)
+Info: Max frequency for clock 'clk': 84.28 MHz (PASS at 83.00 MHz)
+```
+
+The lines are from the default seed and from seed 2. The other seeds were run with the `nextpnr-ecp5` command of `run.sh` and `--seed N` on the same netlist.
+
+The worst path now starts at the RTO field of the S2 row (`r.rto`) and runs through the expiry compare, the timeout action that cuts `cwnd` to two MSS and the acceptance and pick selects of `s2_next`. On the default seed it ends at `s3_row` (`cwnd`), with 11.64 ns, of which 3.39 ns are logic and 8.26 ns routing. On seed 2 the same path ends at the S2 row register through the S2 forward, with 11.86 ns. The descriptor path is not the worst path on any of the four seeds.
+
+```
+Info:   clk-to-q  0.46  0.46 Source s2_row_TRELLIS_FF_Q_34.Q
+Info:    routing  1.29  1.75 Net r[152] (83,45) -> (81,49)
+Info:    routing  0.12 11.64 Net s2_next[251] (54,50) -> (54,50)
+Info:      setup  0.00 11.64 Sink s3_row_TRELLIS_FF_Q_291.DI
+```
+
+With the segment stager of `runs/ooc_net` (2,401 LUT4, 2 EBR), one port now needs about 8,400 LUT4 and 9 EBR, and four ports about 33,700 LUT4 and 36 EBR.
+
+| Change | Default seed | Seed 2 | Critical path |
+|---|---|---|---|
+| stage registers without enables, free count from flops | 78.05 MHz | 80.22 MHz | RTO field, service decision, descriptor multiplexer, `s3_desc` |
+| descriptor form registered in S2, descriptor built in S3 | 83.17 MHz | 88.39 MHz | acceptance test, `s2_next.wscale`, shared window shifter, `s2_window` |
+| accepted row started from `n` | 84.35 MHz | 83.46 MHz | acceptance test, `s1_mss_end` |
+| window shift written as a case of constant shifts | 82.09 MHz | not run | about 520 more LUT4 (taken out) |
+| coalescing restart flag without the acceptance test | 85.89 MHz | 84.28 MHz | RTO field, expiry, `cwnd`, `s3_row` |
+| service actions left out of the restart flag and `n_mss_end` | 87.50 MHz | 83.02 MHz | `timer_start` forward, 76.99 MHz on seed 4 (taken out) |
+
+The last row is exact, because a service event never takes its row from a service event in S2, but over four seeds it was no better than the row above it. The fifth row is the state of the RTL.
+
+The margin is still small, and seed 3 misses 83 MHz at 81.62 MHz. What limits the engine now is the S2 computation and its forward into S1, with the expiry, acceptance and window decisions in front of the row fields they write.
+
+## Result of the forwarding series
 
 The engine meets 83 MHz, by 0.21 ns.
 
@@ -76,4 +129,4 @@ Each run below changed the path that the previous one reported. The runs between
 
 ## Not checked
 
-Only the out-of-context clock on the default placer seed was timed. Hold, other seeds and the full design were not run. The margin of 0.21 ns is within the spread of the runs above, so the engine can miss 83 MHz again after an unrelated change or in the full device.
+The forwarding series timed only the default placer seed. The descriptor change was timed on the default seed and seeds 2 to 4, out of context only. Hold and the full design were not run. The seeds spread from 81.62 to 85.89 MHz, which is 0.61 ns of path delay and more than the margin of 0.41 ns on the default seed, so the engine can miss 83 MHz after an unrelated change or in the full device.
