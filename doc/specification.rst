@@ -401,7 +401,7 @@ Settled details
 Engine pipeline
 ~~~~~~~~~~~~~~~
 
-Events enter a four-stage pipeline, at most one per clk62 cycle.
+Events enter a four-stage pipeline, at most one per clk62 cycle. A segment descriptor is built in S3 and leaves the engine from a register one cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +415,7 @@ Events enter a four-stage pipeline, at most one per clk62 cycle.
    * - S2 compute
      - compute the new row and the outputs
    * - S3 write back and emit
-     - write the row, emit segment descriptors and una updates
+     - write the row, emit una updates, build the segment descriptor
 
 The RAM has a synchronous read with one cycle of latency, and a read on the edge that writes the same row returns an undefined row. The row for an event in S1 is therefore taken, in this order of priority, from the compute result of S2, from the row held in S3, from the row written on the previous edge, and only then from the RAM, each matched on connection number. An event of the same connection can thus follow one, two or three cycles behind and still see every earlier update. No other stall or bypass exists. Event kinds are: received segment, tail update, command, supervisor event and service (timer check and segment pick). Received segments have priority, then tail updates, then commands and supervisor events, then service events, which visit the eight connections in turn. A service event is not issued while the descriptor FIFO has fewer than two free entries.
 
@@ -438,7 +438,7 @@ The parser checks the destination MAC (the port's address or broadcast), the IPv
 Resets
 ------
 
-Each clock domain has its own reset, asserted asynchronously and released synchronously. No port accepts a transfer while the logic behind it is in reset, and a writer whose reader is in reset is held.
+Each clock domain has its own reset, asserted asynchronously and released synchronously. No port accepts a transfer while the logic behind it is in reset, and a writer whose reader is in reset is held. Each unit of clk125 and each engine takes its own registered copy of its domain reset, so that no reset net spans the device, and all of them leave reset on the same edge, one cycle after the domain reset.
 
 .. list-table::
    :header-rows: 1

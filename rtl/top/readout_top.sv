@@ -81,11 +81,15 @@ module readout_top
     logic        cable_locked [4];
     logic        cable_crc [4], cable_len [4], cable_code [4], cable_overflow [4];
 
+    logic rst_cable;
+
+    reset_copy u_rst_cable (.clk(clk125), .rst_in(rst125), .rst_out(rst_cable));
+
     cable_rx u_cable (
       .fclk(side == 0 ? fclk_l : fclk_r),
       .lane_pins(side == 0 ? lane_l : lane_r),
       .clk125(clk125),
-      .rst125(rst125),
+      .rst125(rst_cable),
       .frag_ready(cable_frag_ready),
       .rd_req(cable_rd_req),
       .rd_valid(cable_rd_valid),
@@ -131,9 +135,13 @@ module readout_top
   logic [63:0] ret_data;
   logic [7:0]  ret_perr;
 
+  logic rst_sram;
+
+  reset_copy u_rst_sram (.clk(clk125), .rst_in(rst125), .rst_out(rst_sram));
+
   sram_ctrl #(.CLEAR_WORDS(CLEAR_WORDS)) u_sram (
     .clk(clk125),
-    .rst(rst125),
+    .rst(rst_sram),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
     .wr(wr_word),
@@ -175,9 +183,13 @@ module readout_top
   logic [63:0]       anc_tail, anc_una;
   logic              cnt_disabled, cnt_seq_gap;
 
+  logic rst_router;
+
+  reset_copy u_rst_router (.clk(clk125), .rst_in(rst125), .rst_out(rst_router));
+
   frag_router u_router (
     .clk(clk125),
-    .rst(rst125),
+    .rst(rst_router),
     .lane_frag_ready(frag_ready),
     .lane_rd_req(lane_rd_req),
     .lane_rd_valid(lane_rd_valid),
@@ -245,8 +257,12 @@ module readout_top
                       cnt_realign, cnt_overflow, cnt_code, cnt_len, cnt_crc};
 
   // keep the last parity event
-  always_ff @(posedge clk125 or posedge rst125)
-    if (rst125) begin
+  logic rst_gateway;
+
+  reset_copy u_rst_gateway (.clk(clk125), .rst_in(rst125), .rst_out(rst_gateway));
+
+  always_ff @(posedge clk125 or posedge rst_gateway)
+    if (rst_gateway) begin
       parity_conn_last <= '0;
       parity_seq_last  <= '0;
     end else begin
@@ -261,7 +277,7 @@ module readout_top
 
   reg_gateway #(.COUNTERS(COUNTERS)) u_gateway (
     .clk(clk125),
-    .rst(rst125),
+    .rst(rst_gateway),
     .gw_req_valid(gw_req_valid),
     .gw_req_ready(gw_req_ready),
     .gw_req(gw_req),
@@ -318,9 +334,13 @@ module readout_top
     assign cnt_outage[port] = sup_valid[port] && sup_ready[port] && sup_cmd[port].code == CMD_OUTAGE;
   end
 
+  logic rst_supervisor;
+
+  reset_copy u_rst_supervisor (.clk(clk125), .rst_in(rst125), .rst_out(rst_supervisor));
+
   outage_supervisor u_supervisor (
     .clk125(clk125),
-    .rst(rst125),
+    .rst(rst_supervisor),
     .frame_seen(frame_seen_list),
     .outstanding(outstanding_list),
     .silence_us(silence_us),
@@ -402,9 +422,18 @@ module readout_top
     logic [15:0] local_near [CONNS_PER_PORT];
     logic [15:0] host_near [CONNS_PER_PORT];
 
+    // local copies of the domain resets
+    logic rst_settings, rst_stager, rst_mac, rst_parser, rst_engine;
+
+    reset_copy u_rst_settings (.clk(clk125), .rst_in(rst125), .rst_out(rst_settings));
+    reset_copy u_rst_stager (.clk(clk125), .rst_in(rst125), .rst_out(rst_stager));
+    reset_copy u_rst_mac (.clk(clk125), .rst_in(rst125), .rst_out(rst_mac));
+    reset_copy u_rst_parser (.clk(clk125), .rst_in(rst125), .rst_out(rst_parser));
+    reset_copy u_rst_engine (.clk(clk62), .rst_in(rst62), .rst_out(rst_engine));
+
     port_settings #(.PORT(port)) u_settings (
       .clk(clk125),
-      .rst(rst125),
+      .rst(rst_settings),
       .set_we(set_we),
       .set_tcp(set_tcp),
       .set_addr(set_addr),
@@ -418,7 +447,7 @@ module readout_top
 
     tcp_engine #(.PORT(port)) u_engine (
       .clk(clk62),
-      .rst(rst62),
+      .rst(rst_engine),
       .rx_valid(rx_seg_valid_62),
       .rx_ready(rx_seg_ready_62),
       .rx(rx_seg_62),
@@ -449,7 +478,7 @@ module readout_top
 
     seg_stager #(.PORT(port)) u_stager (
       .clk125(clk125),
-      .rst(rst125),
+      .rst(rst_stager),
       .desc_valid(desc_valid_125),
       .desc_ready(desc_ready_125),
       .desc(desc_125),
@@ -482,7 +511,7 @@ module readout_top
 
     rgmii_mac u_mac (
       .clk125(clk125),
-      .rst(rst125),
+      .rst(rst_mac),
       .txc(rgmii_txc[port]),
       .tx_ctl(rgmii_tx_ctl[port]),
       .txd(rgmii_txd[4*port +: 4]),
@@ -511,7 +540,7 @@ module readout_top
 
     rx_parser u_parser (
       .clk125(clk125),
-      .rst(rst125),
+      .rst(rst_parser),
       .rx_valid(frame_valid),
       .rx_ready(frame_ready),
       .rx_data(frame_data),
