@@ -103,3 +103,9 @@ The plan was broken on purpose before any design work, by working concrete cases
      - The stager sends F = R without a walk when R is below the router's una, and stops any walk after 33 records. The host discards such a header anyway, because its bytes were acknowledged.
      - Murphi mutation ``message_walk_acknowledged_header``; stager testbench
      - closed at model level; the stager testbench does not yet offer a stale header
+   * - P1
+     - Found by the place-and-route record: nextpnr-ecp5 routes at most eight promoted clocks that also reach block RAM or logic, on primary networks 0 to 7. The power-on counter made clk25 a ninth, so clk125 was left to the general router without a warning, and the routing did not converge.
+     - high
+     - No logic runs on clk25, which drives only the PLL's dedicated input; the PLL's reset input stays disabled, as it already was on the device. ``scripts/check_timing.py`` fails when a promoted clock is not routed on a primary network.
+     - routed runs in ``runs/pnr_routed``; ``check_timing.py`` on the log of an earlier run
+     - closed: runs 1, 2, 4 and 5 of ``runs/pnr_routed`` route all eight clocks on networks 0 to 7, clk125 on network 7; on the log of the earlier seed-2 run the check names clk125

@@ -66,7 +66,11 @@ def main():
     for clock, (achieved, target, result) in sorted(fmax.items()):
         print(f"{clock:48s} {achieved:9.2f} {target:7.2f}  {result}")
         failed += result != "PASS"
-    print(f"hold violations: {hold_count}")
+    # nextpnr prints a hold section only when it finds a violation
+    if hold_count:
+        print(f"hold violations: {hold_count}")
+    else:
+        print("hold violations: none reported (nextpnr prints the hold section only when it finds one)")
     usage = report["utilization"]
     for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "EHXPLLL", "MULT18X18D", "TRELLIS_IO"):
         if cell in usage:
