@@ -32,49 +32,63 @@ module sram_io (
 
   // The two chips sit on opposite edges of the die, so every pin level is
   // registered once per chip next to its banks, and the bus drive once per
-  // pin. Keep stops synthesis from merging the copies.
-  (* keep *) logic [18:0] addr_a, addr_b;
-  (* keep *) logic        ce_n_a, ce_n_b, we_n_a, we_n_b;
-  (* keep *) logic [3:0]  bw_n_a, bw_n_b;
-  (* keep *) logic        drive_a, drive_b, drive_a_d, drive_b_d;
-  (* keep *) logic [71:0] drive;
+  // pin. Each copy is its own always block with keep, because yosys merges
+  // identical flops despite keep on their wires.
+  logic [18:0] addr_a, addr_b;
+  logic        ce_n_a, ce_n_b, we_n_a, we_n_b;
+  logic [3:0]  bw_n_a, bw_n_b;
+  logic        drive_a, drive_b, drive_a_d, drive_b_d;
+  logic [71:0] drive;
   logic [71:0] wdata_d1, wdata_d2, wdata_d3;
   logic [71:0] dq_out, dq_sample;
   wire  [71:0] dq_in;
 
   // decode the command into pin levels per chip
-  always_ff @(posedge clk or posedge rst)
+  (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst) begin
       ce_n_a <= 1'b1;
-      ce_n_b <= 1'b1;
       we_n_a <= 1'b1;
-      we_n_b <= 1'b1;
       bw_n_a <= 4'hf;
-      bw_n_b <= 4'hf;
     end else begin
       ce_n_a <= !cmd_valid;
-      ce_n_b <= !cmd_valid;
       we_n_a <= !(cmd_valid && cmd_write);
-      we_n_b <= !(cmd_valid && cmd_write);
       bw_n_a <= (cmd_valid && cmd_write) ? ~cmd_be[3:0] : 4'hf;
+    end
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ce_n_b <= 1'b1;
+      we_n_b <= 1'b1;
+      bw_n_b <= 4'hf;
+    end else begin
+      ce_n_b <= !cmd_valid;
+      we_n_b <= !(cmd_valid && cmd_write);
       bw_n_b <= (cmd_valid && cmd_write) ? ~cmd_be[7:4] : 4'hf;
     end
 
-  always_ff @(posedge clk) begin
-    addr_a <= cmd_addr;
-    addr_b <= cmd_addr;
-  end
+  (* keep *) always_ff @(posedge clk) addr_a <= cmd_addr;
+  (* keep *) always_ff @(posedge clk) addr_b <= cmd_addr;
 
   // Drive the bus two cycles after the PIO took a write enable, from the
   // same flop that it sampled. The drive stays out of reset, so a write
   // that reached the pins before a reset still gets its data, and one
   // that a reset cancelled drives nothing.
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     drive_a   <= !we_n_a;
-    drive_b   <= !we_n_b;
     drive_a_d <= drive_a;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    drive_b   <= !we_n_b;
     drive_b_d <= drive_b;
-    drive     <= {{36{drive_b_d}}, {36{drive_a_d}}};
+  end
+
+  for (genvar i = 0; i < 36; i++) begin : g_drive_copy
+    (* keep *) always_ff @(posedge clk) drive[i] <= drive_a_d;
+    (* keep *) always_ff @(posedge clk) drive[36 + i] <= drive_b_d;
+  end
+
+  always_ff @(posedge clk) begin
     wdata_d1  <= cmd_wdata;
     wdata_d2  <= wdata_d1;
     wdata_d3  <= wdata_d2;
