@@ -46,8 +46,7 @@ module port_settings
   logic mine;
   assign mine = tcp_q ? (addr_q[4:3] == 2'(PORT)) : (addr_q[5:4] == 2'(PORT));
 
-  // take the bus in; keep stops yosys from merging the four ports' copies
-  (* keep *) always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk or posedge rst)
     if (rst) begin
       we_q   <= 1'b0;
       tcp_q  <= 1'b0;

@@ -476,25 +476,6 @@ module readout_top
       .q({engine_ready_125[port], outstanding_125[port]})
     );
 
-    // Take the SRAM read words into a register next to the stager, so that
-    // the stager need not sit near the SRAM controller. The stager waits
-    // for its words, so the extra cycle changes nothing else.
-    logic        ret_valid_near;
-    logic [1:0]  ret_port_near;
-    logic [63:0] ret_data_near;
-    logic [7:0]  ret_perr_near;
-
-    always_ff @(posedge clk125 or posedge rst_stager)
-      if (rst_stager) ret_valid_near <= 1'b0;
-      else            ret_valid_near <= ret_valid && ret_port == 2'(port);
-
-    // keep each port's copy apart from the others
-    (* keep *) always_ff @(posedge clk125) begin
-      ret_port_near <= ret_port;
-      ret_data_near <= ret_data;
-      ret_perr_near <= ret_perr;
-    end
-
     seg_stager #(.PORT(port)) u_stager (
       .clk125(clk125),
       .rst(rst_stager),
@@ -504,10 +485,10 @@ module readout_top
       .rd_valid(rd_valid[port]),
       .rd_ready(rd_ready[port]),
       .rd(rd_request[port]),
-      .ret_valid(ret_valid_near),
-      .ret_port(ret_port_near),
-      .ret_data(ret_data_near),
-      .ret_perr(ret_perr_near),
+      .ret_valid(ret_valid),
+      .ret_port(ret_port),
+      .ret_data(ret_data),
+      .ret_perr(ret_perr),
       .anc_req(anc_req[port]),
       .anc_gnt(anc_gnt[port]),
       .anc_conn(anc_conn[port]),
