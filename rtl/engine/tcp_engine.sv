@@ -94,10 +94,18 @@ module tcp_engine
   logic [11:0] cmd_ticks, rto_ticks;
   logic [31:0] coal_us;
 
+  // Settings apply a cycle after their command is taken, from registers,
+  // so that the conversion to ticks does not follow the command FIFO's
+  // read in the same cycle. Every event taken after the command still
+  // sees the new value, since settings are read from S1 on.
+  logic        setting_valid;
+  cmd_code_t   setting_code;
+  logic [31:0] setting_value;
+
   // A zero RTO would fire on every visit, so RTO limits are one tick or more
-  assign cmd_ticks = us_to_ticks(cmd.value);
+  assign cmd_ticks = us_to_ticks(setting_value);
   assign rto_ticks = (cmd_ticks == '0) ? 12'd1 : cmd_ticks;
-  assign coal_us   = (cmd.value > 32'd100) ? 32'd100 : cmd.value;
+  assign coal_us   = (setting_value > 32'd100) ? 32'd100 : setting_value;
 
   // -------------------------------------------------------------------
   // S0 select and read
@@ -221,11 +229,19 @@ module tcp_engine
       walk_conn    <= '0;
       walk_code    <= CMD_OUTAGE;
       service_conn <= '0;
+      setting_valid <= 1'b0;
+      setting_code  <= CMD_ENABLE;
+      setting_value <= '0;
     end else begin
       if (take_service) service_conn <= service_conn + 1'b1;
       if (take_walk) begin
         walk_conn <= walk_conn + 1'b1;
         if (walk_conn == 3'd7) walk_busy <= 1'b0;
+      end
+      setting_valid <= take_cmd && cmd_config;
+      if (take_cmd) begin
+        setting_code  <= cmd.code;
+        setting_value <= cmd.value;
       end
       if (take_cmd) begin
         if (cmd_walk) begin
@@ -233,8 +249,14 @@ module tcp_engine
           walk_conn <= 3'd1;
           walk_code <= cmd.code;
         end
-        unique case (cmd.code)
-          CMD_ENABLE:   enable_mask <= cmd.value[7:0];
+        if (cmd.code == CMD_OUTAGE) outage <= 1'b1;
+        if (cmd.code == CMD_RETURN) outage <= 1'b0;
+      end
+
+      // apply a setting taken in the cycle before
+      if (setting_valid)
+        unique case (setting_code)
+          CMD_ENABLE:   enable_mask <= setting_value[7:0];
           CMD_COALESCE: coal_ticks  <= 7'(us_to_ticks(coal_us));
           CMD_RTO_MIN:  rto_min     <= rto_ticks;
           CMD_RTO_MAX: begin
@@ -242,11 +264,8 @@ module tcp_engine
             rto_init <= (rto_ticks < RTO_INITIAL) ? rto_ticks : RTO_INITIAL;
           end
           CMD_HOLDOFF:  holdoff     <= cmd_ticks;
-          CMD_OUTAGE:   outage      <= 1'b1;
-          CMD_RETURN:   outage      <= 1'b0;
           default: ;
         endcase
-      end
     end
 
   // -------------------------------------------------------------------
