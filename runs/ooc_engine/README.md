@@ -127,6 +127,23 @@ Each run below changed the path that the previous one reported. The runs between
 | 29 | `rcv_nxt` in distributed RAM | 77.63 MHz | header room, service decision, `flight + mss` forward |
 | 30 | as 29 with the full-segment test ahead of the room test | 84.50 MHz | header room into the descriptor |
 
+## Settings applied a cycle later
+
+In the full device the worst clk62 path of run 9a (`runs/pnr_routed`, 62.47 MHz) ran from the command FIFO's read through the conversion from microseconds to ticks into the RTO settings. Commit `7f16c77` registers a taken setting and converts and applies it in the next cycle. clk62 then met 62.5 MHz in the full device on seeds 1 and 3 (65.23 and 63.84 MHz). Out of context the engine lost margin on the S2 acceptance path, which the change does not touch:
+
+| Seed | `87db1e3` | `7f16c77` |
+|---|---|---|
+| default (1) | 85.89 MHz | 80.41 MHz |
+| 2 | 84.28 MHz | 84.05 MHz |
+| 3 | 81.62 MHz | 82.93 MHz |
+| 4 | 84.39 MHz | 79.71 MHz |
+
+```
+ERROR: Max frequency for clock 'clk': 80.41 MHz (FAIL at 83.00 MHz)
+```
+
+So the engine alone misses 83 MHz on two of four seeds at `7f16c77`, and its S2 to S1 forward loop is the work that remains.
+
 ## Not checked
 
 The forwarding series timed only the default placer seed. The descriptor change was timed on the default seed and seeds 2 to 4, out of context only. Hold and the full design were not run. The seeds spread from 81.62 to 85.89 MHz, which is 0.61 ns of path delay and more than the margin of 0.41 ns on the default seed, so the engine can miss 83 MHz after an unrelated change or in the full device.
