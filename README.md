@@ -49,7 +49,7 @@ Figures name the commit and the run record that made them.
 | routed timing | not met: clk62 met on seeds 1 and 3 (65.23 and 63.84 MHz against 62.5) and every rx_clk met (137.8 to 179.7 MHz), but clk125 reached 65.6 and 64.3 MHz (125) and dclk 80.7 to 99.6 MHz (100); no hold violation reported. The netlist before it, `8b695c9`, gave clk125 80.5 MHz on seed 1 | `7f16c77`, `runs/pnr_routed` run 10 |
 | resources | 62,911 LUT4 with carries and distributed RAM (75%, plan 50,700), 35,534 flip-flops, 70 EBR (plan 132), one PLL, no multiplier | `7f16c77`, `runs/pnr_routed` run 10a |
 
-CI runs the pinout and constraint checks, lint, the model tests, every unit testbench and the top-level smoke case six at a time, then the planted faults eight at a time, while synthesis, place and route, pack and timing run beside them. Timing is listed in `tests/known_misses.txt` while the design misses its clocks, so CI reports it as a known miss; a listed check that passes fails CI. Dry runs of `.ci/run` in fresh clones with an empty HOME ended with `checks: 14 passed, 0 failed` and timing as the one known miss, after 28.7 minutes at `d9e75ef` and 26.3 minutes at `8b695c9`, against the twenty minutes aimed at. Synthesis and place and route take about 26 of those minutes, and the planted faults 15 to 17.
+CI runs the pinout and constraint checks, lint, the model tests, every unit testbench and the top-level smoke case six at a time, then the planted faults eight at a time, while synthesis, place and route, pack and timing run beside them. Timing is listed in `tests/known_misses.txt` while the design misses its clocks, so CI reports it as a known miss; a listed check that passes fails CI. Dry runs of `.ci/run` in fresh clones with an empty HOME ended with `checks: 14 passed, 0 failed` and timing as the one known miss, after 28.7 minutes at `d9e75ef`, 26.3 minutes at `8b695c9` and 26.6 minutes at `7f16c77`, against the twenty minutes aimed at. Synthesis and place and route take about 26 of those minutes, and the planted faults 15 to 17.
 
 ## Known issues
 
