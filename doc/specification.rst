@@ -677,6 +677,6 @@ The estimates come from the plan. The measured figures are out-of-context runs o
      - 60,000
      - 70
 
-The whole device takes 63,531 LUT4 (75%) and 70 EBR after packing. The engines are the largest excess over the estimates.
+The whole device takes 62,911 LUT4 (75%) and 70 EBR after packing (commit ``7f16c77``, ``runs/pnr_routed``). The engines are the largest excess over the estimates.
 
 
