@@ -51,15 +51,24 @@ module frag_router
   localparam int USABLE     = RING_BYTES - ANCHOR_RESERVE;
   localparam int LOW_MARK   = USABLE - HEADROOM;
   localparam int LEVEL_HIGH = 2048 / 8;
-  localparam int SKID_BITS  = 3;
+  localparam int SKID_BITS  = 4;
   localparam int PEND_BITS  = 4;
+  localparam int TICK_BITS  = $clog2(FED_TICK);
+
+  // local reset copies, one per group of units
+  logic rst_front, rst_back, rst_seq, rst_port;
+
+  reset_copy u_rst_front (.clk(clk), .rst_in(rst), .rst_out(rst_front));
+  reset_copy u_rst_back  (.clk(clk), .rst_in(rst), .rst_out(rst_back));
+  reset_copy u_rst_seq   (.clk(clk), .rst_in(rst), .rst_out(rst_seq));
+  reset_copy u_rst_port  (.clk(clk), .rst_in(rst), .rst_out(rst_port));
 
   // table sweep after reset
   logic       sweep;
   logic [8:0] sweep_count;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) begin
       sweep       <= 1'b1;
       sweep_count <= '0;
     end else if (sweep) begin
@@ -67,8 +76,22 @@ module frag_router
       if (sweep_count == 9'd255) sweep <= 1'b0;
     end
 
-  logic running;
-  assign running = init_done && !sweep;
+  // register the controller and engine status on entry
+  logic       init_in, done_in, running;
+  logic [3:0] engine_in;
+
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) begin
+      init_in   <= 1'b0;
+      done_in   <= 1'b0;
+      engine_in <= '0;
+      running   <= 1'b0;
+    end else begin
+      init_in   <= init_done;
+      done_in   <= wr_done;
+      engine_in <= engine_ready;
+      running   <= init_in && !sweep;
+    end
 
   // stream table, written by the gateway or the sweep
   logic [7:0] table_waddr, table_raddr, st_addr_q;
@@ -101,8 +124,8 @@ module frag_router
     .rd_clk(clk), .rd_en(1'b1), .rd_addr(table_raddr), .rd_data(table_q)
   );
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_front)
+    if (rst_front) begin
       st_addr_q <= '0;
       st_we_q   <= 1'b0;
       look_tag  <= '0;
@@ -132,47 +155,118 @@ module frag_router
   always_ff @(posedge clk)
     if (look_tag[1]) seq_entry <= seq_q;
 
-  // lane read arbiter, the front end first
-  logic       front_slot, front_rd, back_rd, back_rd_go, back_last;
-  logic [2:0] front_lane, back_lane, pick, pick_q;
-  logic [1:0] tag_valid, tag_front;
-  logic [2:0] tag_lane [2];
-  logic       word_valid, word_front;
-  logic [63:0] word;
+  // Lane interface
 
-  // The back end yields every cycle in which the front end may read,
-  // parked or not, so that its read does not wait for the park lookup.
-  assign back_rd_go = back_rd && !front_slot;
+  // Every lane signal enters a register, so that the lanes can sit at the
+  // cable edges with any number of pipe stages in between. The router
+  // sends one request per cycle and every lane answers with the same
+  // latency, so at most one lane answers in a cycle.
+  logic [7:0]       ready_in, valid_in;
+  logic [7:0][63:0] data_in;
+  logic [7:0][9:0]  level_in;
 
-  always_comb begin
-    lane_rd_req      = '0;
-    lane_rd_frag_end = '0;
-    if (front_rd) lane_rd_req[pick_q] = 1'b1;
-    if (back_rd_go) begin
-      lane_rd_req[back_lane]      = 1'b1;
-      lane_rd_frag_end[back_lane] = back_last;
+  always_ff @(posedge clk or posedge rst_front)
+    if (rst_front) begin
+      ready_in <= '0;
+      valid_in <= '0;
+    end else begin
+      ready_in <= lane_frag_ready;
+      valid_in <= lane_rd_valid;
     end
+
+  // clear idle lanes on entry, so that the lanes merge with an OR
+  always_ff @(posedge clk) begin
+    level_in <= lane_level;
+    for (int l = 0; l < 8; l++)
+      data_in[l] <= lane_rd_valid[l] ? lane_rd_data[l] : 64'd0;
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      tag_valid   <= '0;
-      tag_front   <= '0;
-      tag_lane[0] <= '0;
-      tag_lane[1] <= '0;
+  function automatic logic [2:0] lowest(input logic [7:0] lanes);
+    lowest = '0;
+    for (int l = 7; l >= 0; l--)
+      if (lanes[l]) lowest = 3'(l);
+  endfunction
+
+  function automatic logic [2:0] encode(input logic [7:0] onehot);
+    encode = '0;
+    for (int l = 0; l < 8; l++)
+      if (onehot[l]) encode = encode | 3'(l);
+  endfunction
+
+  // merge the answers
+  logic [7:0]  fetch_wait, landed, lane_busy;
+  logic        word_valid, word_header;
+  logic [2:0]  word_lane;
+  logic [63:0] word, merged;
+
+  always_comb begin
+    merged = '0;
+    for (int l = 0; l < 8; l++) merged = merged | data_in[l];
+  end
+
+  always_ff @(posedge clk or posedge rst_front)
+    if (rst_front) begin
       word_valid  <= 1'b0;
-      word_front  <= 1'b0;
+      word_header <= 1'b0;
     end else begin
-      tag_valid   <= {tag_valid[0], front_rd || back_rd_go};
-      tag_front   <= {tag_front[0], front_rd};
-      tag_lane[0] <= front_rd ? pick_q : back_lane;
-      tag_lane[1] <= tag_lane[0];
-      word_valid  <= tag_valid[1] && lane_rd_valid[tag_lane[1]];
-      word_front  <= tag_front[1];
+      word_valid  <= valid_in != 0;
+      word_header <= (valid_in & fetch_wait) != 0;
+    end
+
+  always_ff @(posedge clk) begin
+    word      <= merged;
+    word_lane <= encode(valid_in);
+  end
+
+  // Fetch the header of every lane with a committed record ahead of the
+  // front end, at most every other cycle, and land it in the park slot.
+  // The front end then chooses only among lanes whose header has landed.
+  // The cycle after a fetch is skipped, so that the choice never needs
+  // the lane just fetched.
+  logic [7:0]  fetch_next, fetch_now, back_now;
+  logic [2:0]  fetch_lane;
+  logic        fetch_any, fetch_go;
+  logic [63:0] park_mem [8];
+
+  assign fetch_go = running && fetch_any;
+
+  always_comb begin
+    fetch_now = '0;
+    if (fetch_go) fetch_now[fetch_lane] = 1'b1;
+    fetch_next = ready_in & ~landed & ~fetch_wait & ~lane_busy;
+  end
+
+  always_ff @(posedge clk or posedge rst_front)
+    if (rst_front) begin
+      fetch_any  <= 1'b0;
+      fetch_lane <= '0;
+    end else begin
+      fetch_any  <= !fetch_go && fetch_next != 0;
+      fetch_lane <= lowest(fetch_next);
     end
 
   always_ff @(posedge clk)
-    word <= lane_rd_data[tag_lane[1]];
+    if (word_valid && word_header) park_mem[word_lane] <= word;
+
+  // requests leave from registers, header fetches first
+  logic back_rd, back_rd_go, back_last;
+  logic [2:0] back_lane;
+
+  assign back_rd_go = back_rd && !fetch_go;
+
+  always_comb begin
+    back_now = '0;
+    if (back_rd_go) back_now[back_lane] = 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst_front)
+    if (rst_front) begin
+      lane_rd_req      <= '0;
+      lane_rd_frag_end <= '0;
+    end else begin
+      lane_rd_req      <= fetch_now | back_now;
+      lane_rd_frag_end <= back_now & {8{back_last}};
+    end
 
   // back end state
   logic        back_active, back_drop;
@@ -193,22 +287,22 @@ module frag_router
   logic [2:0]  desc_lane;
   logic [4:0]  desc_conn;
   logic [16:0] desc_start;
-  logic [10:0] desc_len, desc_words, desc_out_words;
+  logic [10:0] desc_len;
+  logic [7:0]  desc_words, desc_out_words;
   logic [63:0] desc_header;
   logic        desc_take;
 
-  // front end: header, lookup, space check
+  // front end: lookup and space check
   typedef enum logic [2:0] {
-    F_IDLE, F_HEADER, F_LOOKUP, F_DECIDE, F_START, F_WAIT
+    F_IDLE, F_LOOKUP, F_DECIDE, F_START, F_WAIT
   } front_state_t;
 
   front_state_t front_state;
-  logic [7:0]   parked;
-  logic [63:0]  park_mem [8];
+  logic [2:0]   front_lane, pick, pick_q;
   logic [63:0]  header;
   logic [10:0]  header_len, record_len;
   logic [7:0]   rr_above, cand_above;
-  logic [7:0]   lane_busy, lane_candidates, lane_candidates_q;
+  logic [7:0]   lane_candidates, lane_candidates_q;
 
   logic         pick_any;
   logic [17:0]  fit_bias, low_bias;
@@ -227,16 +321,10 @@ module frag_router
     if (back_active) lane_busy[back_lane] = 1'b1;
   end
 
-  assign lane_candidates = (lane_frag_ready | parked) & ~lane_busy;
+  assign lane_candidates = landed & ~lane_busy;
 
   // pick the next lane after the last one served, from last cycle's
   // candidates, as the lowest lane above it or else the lowest lane
-  function automatic logic [2:0] lowest(input logic [7:0] lanes);
-    lowest = '0;
-    for (int l = 7; l >= 0; l--)
-      if (lanes[l]) lowest = 3'(l);
-  endfunction
-
   always_comb begin
     cand_above = lane_candidates_q & rr_above;
     pick       = (cand_above != 0) ? lowest(cand_above) : lowest(lane_candidates_q);
@@ -244,49 +332,38 @@ module frag_router
   end
 
   // Register the candidates and the lane choice to keep the round-robin
-  // search off the read request path. A choice is used only after the front
-  // end has been idle for two cycles, because only the front end takes a
+  // search off the header path. A choice is used only after the front end
+  // has been idle for two cycles, because only the front end takes a
   // lane away and its candidates are then up to date.
-  logic pick_ok, pick_parked, front_idle_q;
+  logic pick_ok, front_idle_q;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_front)
+    if (rst_front) begin
       lane_candidates_q <= '0;
       pick_q            <= '0;
-      pick_parked       <= 1'b0;
       pick_ok           <= 1'b0;
       front_idle_q      <= 1'b0;
     end else begin
       lane_candidates_q <= lane_candidates;
       pick_q            <= pick;
-      pick_parked       <= parked[pick];
       front_idle_q      <= front_state == F_IDLE;
       pick_ok           <= pick_any && front_state == F_IDLE && front_idle_q;
     end
 
-  assign front_slot = (front_state == F_IDLE) && running && pick_ok;
-  assign front_rd   = front_slot && !pick_parked;
   assign start_req = (front_state == F_START);
 
-  always_ff @(posedge clk)
-    if (front_state == F_HEADER && word_valid && word_front) park_mem[front_lane] <= word;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_front)
+    if (rst_front) begin
       front_state    <= F_IDLE;
       front_lane     <= '0;
       rr_above       <= '0;
-      parked         <= '0;
+      landed         <= '0;
+      fetch_wait     <= '0;
       look_pending   <= 1'b0;
       front_conn     <= '0;
       desc_valid     <= 1'b0;
       desc_drop      <= 1'b0;
       desc_lane      <= '0;
-      desc_conn      <= '0;
-      desc_start     <= '0;
-      desc_len       <= '0;
-      desc_words     <= '0;
-      desc_out_words <= '0;
       front_gap      <= 1'b0;
       front_disabled <= 1'b0;
       fed_set        <= 1'b0;
@@ -297,21 +374,18 @@ module frag_router
       if (desc_take) desc_valid <= 1'b0;
       if (look_take) look_pending <= 1'b0;
 
+      // a header stays landed until its record is taken or dropped
+      fetch_wait <= fetch_wait | fetch_now;
+      if (word_valid && word_header) begin
+        fetch_wait[word_lane] <= 1'b0;
+        landed[word_lane]     <= 1'b1;
+      end
+
       case (front_state)
         F_IDLE:
           if (running && pick_ok) begin
-            front_lane <= pick_q;
-            rr_above   <= 8'hfe << pick_q;
-            if (pick_parked) begin
-              front_state  <= F_LOOKUP;
-              look_pending <= 1'b1;
-            end else begin
-              front_state  <= F_HEADER;
-            end
-          end
-
-        F_HEADER:
-          if (word_valid && word_front) begin
+            front_lane   <= pick_q;
+            rr_above     <= 8'hfe << pick_q;
             front_state  <= F_LOOKUP;
             look_pending <= 1'b1;
           end
@@ -323,14 +397,12 @@ module frag_router
         F_DECIDE:
           if (!look_entry[8]) begin
             if (!desc_valid) begin
-              desc_valid     <= 1'b1;
-              desc_drop      <= 1'b1;
-              desc_lane      <= front_lane;
-              desc_len       <= record_len;
-              desc_words     <= (record_len + 11'd7) >> 3;
-              parked[front_lane] <= 1'b0;
-              front_disabled <= 1'b1;
-              front_state    <= F_IDLE;
+              desc_valid         <= 1'b1;
+              desc_drop          <= 1'b1;
+              desc_lane          <= front_lane;
+              landed[front_lane] <= 1'b0;
+              front_disabled     <= 1'b1;
+              front_state        <= F_IDLE;
             end
           end else if (!desc_valid) begin
             front_conn  <= look_entry[4:0];
@@ -344,18 +416,11 @@ module frag_router
           if (start_done) begin
             fed_set <= 1'b1;
             if (start_fit) begin
-              desc_valid <= 1'b1;
-              desc_drop  <= 1'b0;
-              desc_lane  <= front_lane;
-              desc_conn  <= front_conn;
-              desc_start <= start_offset;
-              desc_len   <= record_len;
-              desc_words <= (record_len + 11'd7) >> 3;
-              desc_out_words <= (11'(start_offset[2:0]) + record_len + 11'd7) >> 3;
-              parked[front_lane] <= 1'b0;
-              front_gap  <= seq_entry[8] && (header[15:8] != 8'(seq_entry[7:0] + 8'd1));
-            end else begin
-              parked[front_lane] <= 1'b1;
+              desc_valid         <= 1'b1;
+              desc_drop          <= 1'b0;
+              desc_lane          <= front_lane;
+              landed[front_lane] <= 1'b0;
+              front_gap          <= seq_entry[8] && (header[15:8] != 8'(seq_entry[7:0] + 8'd1));
             end
             front_state <= F_IDLE;
           end
@@ -364,38 +429,42 @@ module frag_router
       endcase
     end
 
-  // header from the lane or from the park slot
+  // descriptor fields and the header from its park slot
   always_ff @(posedge clk) begin
-    if (front_state == F_IDLE && running && pick_ok && pick_parked) header <= park_mem[pick_q];
-    if (front_state == F_HEADER && word_valid && word_front)           header <= word;
+    if (front_state == F_IDLE && running && pick_ok) header <= park_mem[pick_q];
     if (front_state == F_LOOKUP) begin
       record_len <= header_len;
       fit_bias   <= 18'(header_len) - 18'(USABLE + 1);
       low_bias   <= 18'(header_len) - 18'(LOW_MARK + 1);
     end
-    if (front_state == F_WAIT && start_done && start_fit) desc_header <= header;
+    if (front_state == F_DECIDE && !desc_valid) begin
+      desc_len   <= record_len;
+      desc_words <= 8'((record_len + 11'd7) >> 3);
+    end
+    if (front_state == F_WAIT && start_done && start_fit) begin
+      desc_conn      <= front_conn;
+      desc_start     <= start_offset;
+      desc_out_words <= 8'((11'(start_offset[2:0]) + record_len + 11'd7) >> 3);
+      desc_header    <= header;
+    end
   end
 
   // record the stream sequence a cycle late and count gaps
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      seq_we    <= 1'b0;
-      seq_waddr <= '0;
-      seq_wdata <= '0;
-    end else begin
-      seq_we    <= sweep || (front_state == F_WAIT && start_done && start_fit);
-      seq_waddr <= sweep ? sweep_count[7:0] : header[7:0];
-      seq_wdata <= sweep ? 9'd0 : {1'b1, header[15:8]};
-    end
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_front)
+    if (rst_front) begin
+      seq_we               <= 1'b0;
       cnt_seq_gaps         <= 1'b0;
       cnt_disabled_streams <= 1'b0;
     end else begin
+      seq_we               <= sweep || (front_state == F_WAIT && start_done && start_fit);
       cnt_seq_gaps         <= front_gap;
       cnt_disabled_streams <= front_disabled;
     end
+
+  always_ff @(posedge clk) begin
+    seq_waddr <= sweep ? sweep_count[7:0] : header[7:0];
+    seq_wdata <= sweep ? 9'd0 : {1'b1, header[15:8]};
+  end
 
   // back end: shift the record onto the tail and write it
 
@@ -405,14 +474,14 @@ module frag_router
   logic [SKID_BITS:0]   skid_count, skid_credit;
   logic                 skid_push, skid_pop;
 
-  assign skid_push = word_valid && !word_front;
+  assign skid_push = word_valid && !word_header;
 
   always_ff @(posedge clk)
     if (skid_push) skid_mem[skid_wr] <= word;
 
   // count words in the skid buffer and on their way
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_back)
+    if (rst_back) begin
       skid_wr     <= '0;
       skid_rd     <= '0;
       skid_count  <= '0;
@@ -428,14 +497,17 @@ module frag_router
   assign back_last = rd_last;
 
   // anchors of the record
-  logic [16:0] anchor_gap;
+  logic [9:0]  anchor_gap;
   logic [6:0]  anchor_block, anchor_next;
   logic        anchor_first, anchor_second;
   logic [1:0]  anchor_step;
+  logic        anchor_we;
+  logic [11:0] anchor_waddr, anchor_raddr;
+  logic [10:0] anchor_wdata, anchor_data;
 
   // pending tails in record order
   logic [15:0]          pend_mem [1 << PEND_BITS];
-  logic [PEND_BITS-1:0] pend_wr, pend_rd;
+  logic [PEND_BITS:0]   pend_wr, pend_rd;
   logic [PEND_BITS:0]   pend_count;
   logic                 pend_room;
   logic [PEND_BITS:0]   done_count;
@@ -446,175 +518,83 @@ module frag_router
                   && (desc_drop || pend_room);
   assign pend_push = desc_take && !desc_drop;
 
-  // The next source word waits in a register: the header first, then the
-  // lane words, then zeros for a last word that holds only carried bytes.
-  logic skid_any;
-
-  assign skid_any = skid_count != 0;
-  assign joined   = {src_word, prev_word};
-  assign out_go   = back_active && !back_drop && src_valid && (!wr_valid || wr_ready);
-  assign src_take = back_active && !back_drop && (out_go || !src_valid);
-  assign skid_pop = (src_take && in_more && skid_any) || (back_active && back_drop && skid_any);
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      back_active <= 1'b0;
-      back_drop   <= 1'b0;
-      back_lane   <= '0;
-      back_conn   <= '0;
-      back_word   <= '0;
-      back_shift  <= '0;
-      back_len    <= '0;
-      rd_left     <= '0;
-      rd_more     <= 1'b0;
-      rd_last     <= 1'b0;
-      in_left     <= '0;
-      in_more     <= 1'b0;
-      in_last     <= 1'b0;
-      out_left    <= '0;
-      out_last    <= 1'b0;
-      src_valid   <= 1'b0;
-      first_out   <= 1'b0;
-      wr_valid    <= 1'b0;
-      anchor_step <= '0;
-    end else begin
-      if (wr_valid && wr_ready) wr_valid <= 1'b0;
-
-      if (desc_take) begin
-        back_active <= 1'b1;
-        back_drop   <= desc_drop;
-        back_lane   <= desc_lane;
-        back_conn   <= desc_conn;
-        back_word   <= desc_start[16:3];
-        back_shift  <= desc_start[2:0];
-        back_len    <= desc_len;
-        rd_left     <= 8'(desc_words - 11'd1);
-        rd_more     <= desc_words != 11'd1;
-        rd_last     <= desc_words == 11'd2;
-        in_left     <= 8'(desc_words - 11'd1);
-        in_more     <= desc_words != 11'd1;
-        in_last     <= desc_words == 11'd2;
-        out_left    <= 8'(desc_out_words);
-        out_last    <= desc_out_words == 11'd1;
-        src_valid   <= 1'b1;
-        first_out   <= 1'b1;
-        anchor_step <= desc_drop ? 2'd0 : 2'd1;
-      end else if (back_active) begin
-        if (back_rd_go) begin
-          rd_left <= rd_left - 1'b1;
-          rd_more <= rd_left != 8'd1;
-          rd_last <= rd_left == 8'd2;
-        end
-
-        if (skid_pop) begin
-          in_left <= in_left - 1'b1;
-          in_more <= in_left != 8'd1;
-          in_last <= in_left == 8'd2;
-        end
-
-        if (back_drop) begin
-          if (!rd_more && (!in_more || (in_last && skid_pop))) back_active <= 1'b0;
-        end else begin
-          if (src_take) src_valid <= !in_more || skid_any;
-          if (out_go) begin
-            wr_valid  <= 1'b1;
-            back_word <= back_word + 1'b1;
-            out_left  <= out_left - 1'b1;
-            out_last  <= out_left == 8'd2;
-            first_out <= 1'b0;
-            if (out_last) back_active <= 1'b0;
-          end
-        end
-
-        if (anchor_step != 0) anchor_step <= anchor_step + 1'b1;
-      end
-    end
-
-  always_ff @(posedge clk)
-    if (out_go) begin
-      wr.addr <= {back_conn, back_word};
-      wr.data <= joined[8 * (8 - back_shift) +: 64];
-      wr.be   <= (first_out ? (8'hff << back_shift) : 8'hff) & (out_last ? last_mask : 8'hff);
-      wr.last <= out_last;
-    end
-
-  always_ff @(posedge clk) begin
-    if (desc_take)     src_word <= desc_header;
-    else if (src_take) src_word <= in_more ? skid_mem[skid_rd] : '0;
-    if (desc_take)     prev_word <= '0;
-    else if (out_go)   prev_word <= src_word;
-  end
-
-  always_comb begin
-    logic [2:0] end_lane;
-    end_lane  = 3'(back_shift + back_len[2:0]);
-    last_mask = (end_lane == 3'd0) ? 8'hff : ~(8'hff << end_lane);
-  end
-
-  // find the 1 KiB boundaries inside the record
-  always_ff @(posedge clk) begin
-    if (desc_take) begin
-      if (desc_start[9:0] == 10'd0) begin
-        anchor_block <= desc_start[16:10];
-        anchor_gap   <= '0;
-      end else begin
-        anchor_block <= desc_start[16:10] + 7'd1;
-        anchor_gap   <= 17'd1024 - 17'(desc_start[9:0]);
-      end
-    end
-  end
-
-  // compare in step 1, write the first anchor in step 2 and the second in step 3
-  always_ff @(posedge clk)
-    if (anchor_step == 2'd1) begin
-      anchor_first  <= anchor_gap < 17'(back_len);
-      anchor_second <= anchor_gap + 17'd1024 < 17'(back_len);
-      anchor_next   <= anchor_block + 7'd1;
-    end
-
-  // Each anchor is kept as its distance below the block boundary, at most
-  // 1,031 bytes, which fits 11 bits and so three EBR for the whole table.
-  logic        anchor_we;
-  logic [11:0] anchor_waddr, anchor_raddr;
-  logic [10:0] anchor_wdata, anchor_data;
-
-  always_comb begin
-    anchor_we    = back_active && !back_drop
-                && ((anchor_step == 2'd2 && anchor_first) || (anchor_step == 2'd3 && anchor_second));
-    anchor_waddr = {back_conn, anchor_step == 2'd2 ? anchor_block : anchor_next};
-    anchor_wdata = anchor_step == 2'd2 ? anchor_gap[10:0] : 11'(anchor_gap + 17'd1024);
-  end
-
-  ebr_sdp #(.WIDTH(11), .ADDR_BITS(12)) u_anchor (
-    .wr_clk(clk), .wr_en(anchor_we), .wr_addr(anchor_waddr), .wr_data(anchor_wdata),
-    .rd_clk(clk), .rd_en(1'b1), .rd_addr(anchor_raddr), .rd_data(anchor_data)
-  );
-
   // queue of pending tails, moved to the pop slot once written
   logic        pop_full;
   logic [4:0]  pop_conn;
   logic [10:0] pop_len;
 
-  assign pend_head = pend_mem[pend_rd];
-  assign pend_pop  = !pop_full && done_count != 0;
+  // count from the pointers, to keep the push out of the room flag
+  assign pend_count = pend_wr - pend_rd;
+  assign pend_head  = pend_mem[pend_rd[PEND_BITS-1:0]];
+  assign pend_pop   = !pop_full && done_count != 0;
 
   always_ff @(posedge clk)
-    if (pend_push) pend_mem[pend_wr] <= {desc_conn, desc_len};
+    if (pend_push) pend_mem[pend_wr[PEND_BITS-1:0]] <= {desc_conn, desc_len};
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_back)
+    if (rst_back) begin
       pend_wr    <= '0;
       pend_rd    <= '0;
-      pend_count <= '0;
       pend_room  <= 1'b1;
       done_count <= '0;
     end else begin
       if (pend_push) pend_wr <= pend_wr + 1'b1;
       if (pend_pop)  pend_rd <= pend_rd + 1'b1;
-      pend_count <= pend_count + {{PEND_BITS{1'b0}}, pend_push} - {{PEND_BITS{1'b0}}, pend_pop};
       // room for one more even after a push in this cycle
       pend_room  <= pend_count < (PEND_BITS + 1)'((1 << PEND_BITS) - 1);
-      done_count <= done_count + {{PEND_BITS{1'b0}}, wr_done} - {{PEND_BITS{1'b0}}, pend_pop};
+      done_count <= done_count + {{PEND_BITS{1'b0}}, done_in} - {{PEND_BITS{1'b0}}, pend_pop};
+    end
+
+  // Connections fed by each cable in the last millisecond. Each entry is
+  // a five-bit thermometer that is set on a record and shifts down on
+  // every tick, so it reads as fed for 1.0 to 1.25 ms. Its flops use the
+  // set and enable inputs only, and the sweep after a reset empties it.
+  logic [TICK_BITS-1:0] tick_count;
+  logic                 tick, age_step;
+  logic [4:0]           fed_age [2][32];
+  logic                 fed_mark [2][32];
+  logic [31:0]          fed [2];
+  logic [7:0]           level_high;
+  logic [31:0]          low;
+
+  // quarter-millisecond tick
+  always_ff @(posedge clk or posedge rst_port)
+    if (rst_port) begin
+      tick_count <= '0;
+      tick       <= 1'b0;
+    end else begin
+      tick       <= tick_count == TICK_BITS'(FED_TICK - 1);
+      tick_count <= (tick_count == TICK_BITS'(FED_TICK - 1)) ? '0 : tick_count + 1'b1;
+    end
+
+  assign age_step = tick || sweep;
+
+  // mark the connection fed by the record's cable
+  always_comb
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < 32; c++)
+        fed_mark[k][c] = fed_set && front_lane[2] == 1'(k) && front_conn == 5'(c);
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < 32; c++)
+        if (fed_mark[k][c]) fed_age[k][c] <= '1;
+        else if (age_step)  fed_age[k][c] <= fed_age[k][c] >> 1;
+
+  // fed while the lowest bit is set
+  always_comb
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < 32; c++) fed[k][c] = fed_age[k][c][0];
+
+  // lane FIFOs above 2 KiB
+  always_comb
+    for (int l = 0; l < 8; l++) level_high[l] = level_in[l] > 10'(LEVEL_HIGH);
+
+  always_ff @(posedge clk or posedge rst_port)
+    if (rst_port) throttle <= '0;
+    else begin
+      throttle[0] <= |(fed[0] & low) || |level_high[3:0];
+      throttle[1] <= |(fed[1] & low) || |level_high[7:4];
     end
 
   // connection state sequencer
@@ -626,24 +606,43 @@ module frag_router
   logic [17:0] used_mem [32];
   logic [63:0] tail_mem [32];
   logic [31:0] una_mem [32];
-  logic [31:0] low;
   logic [31:0] dirty;
 
   // Every event kind waits in its own slot register, so that the choice
   // of the next event and its interlock depend on registers only.
   logic        take_pop, take_una, take_upd, take_anc;
-  logic        una_full, upd_slot, upd_slot_sync;
-  logic [4:0]  una_conn, upd_slot_conn;
+  logic        una_full, upd_slot, upd_slot_sync, anc_need;
+  logic [4:0]  una_conn, upd_slot_conn, anc_conn_q;
   logic [31:0] una_value;
   logic [17:0] una_bias, a_una_bias;
 
-  // anchor lookup state
-  logic        anc_busy, anc_need, anc_state_done, anc_above;
-  logic [1:0]  anc_extend;
-  logic [31:0] anc_tail_less;
-  logic [1:0]  anc_port, anc_pick, anc_rr;
-  logic        anc_pick_any;
-  logic [4:0]  anc_conn_q;
+  // Each port channel lands in a one-entry register whose ready flag is a
+  // register of its own, low while the router does not run. A channel
+  // takes a transfer at most every other cycle, which is far more than
+  // una updates and anchor lookups need.
+  logic       port_hold;
+  logic [3:0] una_held_valid, una_take, una_land;
+  una_upd_t [3:0] una_held;
+
+  // hold the ports until the router runs
+  always_ff @(posedge clk or posedge rst_port)
+    if (rst_port) port_hold <= 1'b1;
+    else          port_hold <= !running;
+
+  assign una_land = (una_held_valid & ~una_take) | (una_valid & una_ready);
+
+  always_ff @(posedge clk or posedge port_hold)
+    if (port_hold) begin
+      una_held_valid <= '0;
+      una_ready      <= '0;
+    end else begin
+      una_held_valid <= una_land;
+      una_ready      <= ~una_land;
+    end
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 4; p++)
+      if (una_valid[p] && una_ready[p]) una_held[p] <= una[p];
 
   // una channels, one port granted a cycle ahead
   logic [1:0]  una_port, una_last, una_next;
@@ -652,18 +651,18 @@ module frag_router
   always_comb begin
     una_next = una_last;
     for (int i = 4; i >= 1; i--)
-      if (una_valid[2'(una_last + 2'(i))]) una_next = 2'(una_last + 2'(i));
+      if (una_held_valid[2'(una_last + 2'(i))]) una_next = 2'(una_last + 2'(i));
   end
 
   always_comb begin
-    una_ready = '0;
-    if (running && !una_full) una_ready[una_port] = 1'b1;
+    una_take = '0;
+    if (running && !una_full) una_take[una_port] = 1'b1;
   end
 
-  assign una_in = running && !una_full && una_valid[una_port];
+  assign una_in = running && !una_full && una_held_valid[una_port];
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) begin
       una_port <= '0;
       una_last <= 2'd3;
       una_full <= 1'b0;
@@ -682,9 +681,9 @@ module frag_router
 
   always_ff @(posedge clk) begin
     if (una_in) begin
-      una_conn  <= {una_port, una[una_port].conn};
-      una_value <= una[una_port].una;
-      una_bias  <= 18'd0 - 18'(una[una_port].una[17:0]) - 18'(LOW_MARK + 1);
+      una_conn  <= {una_port, una_held[una_port].conn};
+      una_value <= una_held[una_port].una;
+      una_bias  <= 18'd0 - 18'(una_held[una_port].una[17:0]) - 18'(LOW_MARK + 1);
     end
     if (pend_pop) begin
       pop_conn <= pend_head[15:11];
@@ -702,6 +701,7 @@ module frag_router
   logic [2:0]  upd_index [4];
   logic [3:0]  ready_q;
   logic        init_q;
+  logic [3:0]  upd_sent;
 
   always_comb
     for (int p = 0; p < 4; p++) begin
@@ -710,14 +710,14 @@ module frag_router
         if (dirty[8*p + c]) dirty_first[p] = 3'(c);
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) begin
       upd_elig      <= '0;
       upd_sync_next <= '0;
       for (int p = 0; p < 4; p++) upd_index[p] <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        upd_elig[p]      <= running && init_q && engine_ready[p] && ready_q[p] && !upd_busy[p]
+        upd_elig[p]      <= running && init_q && engine_in[p] && ready_q[p] && !upd_busy[p]
                          && (sync_pending[p] || dirty[8*p +: 8] != 0);
         upd_index[p]     <= sync_pending[p] ? sync_index[p] : dirty_first[p];
         upd_sync_next[p] <= sync_pending[p];
@@ -736,8 +736,8 @@ module frag_router
       end
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) begin
       upd_slot      <= 1'b0;
       upd_slot_conn <= '0;
       upd_slot_sync <= 1'b0;
@@ -807,8 +807,8 @@ module frag_router
   assign take_start = a_load && !pop_full && !una_full && !upd_slot && !anc_need && start_req;
   assign start_take = take_start;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) begin
       a_valid <= 1'b0;
       a_hold  <= 1'b0;
       a_kind  <= EV_POP;
@@ -840,8 +840,8 @@ module frag_router
   logic [17:0] b_wtail, b_used, b_fit_bias, b_low_bias, b_una_bias;
   logic [63:0] b_tail;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) b_valid <= 1'b0;
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) b_valid <= 1'b0;
     else     b_valid <= a_advance;
 
   always_ff @(posedge clk) begin
@@ -915,8 +915,8 @@ module frag_router
   logic [4:0]  low_conn;
   logic        low_value;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) begin
       start_done <= 1'b0;
       low_we     <= 1'b0;
     end else begin
@@ -935,11 +935,11 @@ module frag_router
   logic [3:0] ready_rise;
   logic       init_rise;
 
-  assign ready_rise = engine_ready & ~ready_q;
+  assign ready_rise = engine_in & ~ready_q;
   assign init_rise  = running && !init_q;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) begin
       low          <= '0;
       dirty        <= '0;
       ready_q      <= '0;
@@ -949,7 +949,7 @@ module frag_router
       upd_busy     <= '0;
       for (int p = 0; p < 4; p++) sync_index[p] <= '0;
     end else begin
-      ready_q <= engine_ready;
+      ready_q <= engine_in;
       init_q  <= running;
 
       // free space below the headroom
@@ -962,7 +962,7 @@ module frag_router
       // load the port channel unless its engine dropped out meanwhile
       if (b_valid && b_kind == EV_UPD) begin
         upd_busy[b_conn[4:3]] <= 1'b0;
-        if (engine_ready[b_conn[4:3]] && ready_q[b_conn[4:3]]) begin
+        if (engine_in[b_conn[4:3]] && ready_q[b_conn[4:3]]) begin
           upd_full[b_conn[4:3]] <= 1'b1;
           dirty[b_conn]         <= 1'b0;
           if (b_sync) begin
@@ -973,10 +973,10 @@ module frag_router
       end
 
       for (int p = 0; p < 4; p++) begin
-        if (upd_valid[p] && upd_ready[p]) upd_full[p] <= 1'b0;
+        if (upd_sent[p]) upd_full[p] <= 1'b0;
 
         // drop the waiting update while the engine is not ready
-        if (!engine_ready[p]) upd_full[p] <= 1'b0;
+        if (!engine_in[p]) upd_full[p] <= 1'b0;
 
         if (init_rise || ready_rise[p]) begin
           sync_pending[p] <= 1'b1;
@@ -985,34 +985,63 @@ module frag_router
       end
     end
 
+  // The update register of each port is its output. An update is
+  // withdrawn in the cycle after the registered engine status falls.
   for (genvar p = 0; p < 4; p++) begin : g_upd
     always_ff @(posedge clk)
       if (b_valid && b_kind == EV_UPD && b_conn[4:3] == 2'(p))
         upd[p] <= {b_conn[2:0], b_sync, b_una32, b_tail[31:0]};
   end
 
-  assign upd_valid = upd_full & engine_ready;
+  assign upd_valid = upd_full;
+  assign upd_sent  = upd_full & upd_ready;
+
+  // anchor lookup state
+  logic        anc_busy, anc_state_done, anc_above;
+  logic [1:0]  anc_extend;
+  logic [31:0] anc_tail_less;
+  logic [1:0]  anc_port, anc_pick, anc_rr;
+  logic        anc_pick_any;
+
+  // lookup requests land like una updates
+  logic [3:0]  anc_held_valid, anc_take, anc_land;
+  logic [11:0] anc_held [4];
+
+  assign anc_land = (anc_held_valid & ~anc_take) | (anc_req & anc_gnt);
+
+  always_ff @(posedge clk or posedge port_hold)
+    if (port_hold) begin
+      anc_held_valid <= '0;
+      anc_gnt        <= '0;
+    end else begin
+      anc_held_valid <= anc_land;
+      anc_gnt        <= ~anc_land;
+    end
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 4; p++)
+      if (anc_req[p] && anc_gnt[p]) anc_held[p] <= {anc_conn[p], anc_block[p]};
 
   // anchor lookups, one at a time
   always_comb begin
     anc_pick     = '0;
     anc_pick_any = 1'b0;
     for (int i = 4; i >= 1; i--)
-      if (anc_req[2'(anc_rr + 2'(i))]) begin
+      if (anc_held_valid[2'(anc_rr + 2'(i))]) begin
         anc_pick     = 2'(anc_rr + 2'(i));
         anc_pick_any = 1'b1;
       end
   end
 
   always_comb begin
-    anc_gnt = '0;
-    if (running && !anc_busy && anc_pick_any) anc_gnt[anc_pick] = 1'b1;
+    anc_take = '0;
+    if (running && !anc_busy && anc_pick_any) anc_take[anc_pick] = 1'b1;
   end
 
   assign anc_state_done = b_valid && b_kind == EV_ANC;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) begin
       anc_busy   <= 1'b0;
       anc_need   <= 1'b0;
       anc_port   <= '0;
@@ -1023,12 +1052,12 @@ module frag_router
     end else begin
       anc_valid  <= '0;
       anc_extend <= {anc_extend[0], anc_state_done};
-      if (|anc_gnt) begin
+      if (|anc_take) begin
         anc_busy   <= 1'b1;
         anc_need   <= 1'b1;
         anc_port   <= anc_pick;
         anc_rr     <= anc_pick;
-        anc_conn_q <= anc_conn[anc_pick];
+        anc_conn_q <= anc_held[anc_pick][11:7];
       end
       if (take_anc) anc_need <= 1'b0;
       if (anc_extend[1]) begin
@@ -1039,7 +1068,7 @@ module frag_router
 
   // take the row, then extend una to 64 bits below the tail in two steps
   always_ff @(posedge clk) begin
-    if (|anc_gnt) anchor_raddr <= {anc_conn[anc_pick], anc_block[anc_pick]};
+    if (|anc_take) anchor_raddr <= anc_held[anc_pick];
     if (anc_state_done) begin
       anc_offset      <= {anchor_raddr[6:0], 10'd0} - 17'(anchor_data);
       anc_tail        <= b_tail;
@@ -1052,44 +1081,157 @@ module frag_router
     if (anc_extend[1]) anc_una[63:32] <= anc_above ? anc_tail_less : anc_tail[63:32];
   end
 
-  // connections fed by each cable in the last millisecond
-  logic [17:0] tick_count;
-  logic        tick;
-  logic [2:0]  fed_age [2][32];
-  logic [31:0] fed [2];
-  logic [7:0]  level_high;
+  // SRAM words leave through a registered stage
+  logic     word_out_valid, word_out_ready;
+  sram_wr_t word_out;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      tick_count <= '0;
-      tick       <= 1'b0;
+  // The next source word waits in a register: the header first, then the
+  // lane words, then zeros for a last word that holds only carried bytes.
+  logic skid_any;
+
+  assign skid_any = skid_count != 0;
+  assign joined   = {src_word, prev_word};
+  assign out_go   = back_active && !back_drop && src_valid && (!word_out_valid || word_out_ready);
+  assign src_take = back_active && !back_drop && (out_go || !src_valid);
+  assign skid_pop = (src_take && in_more && skid_any) || (back_active && back_drop && skid_any);
+
+  always_ff @(posedge clk or posedge rst_back)
+    if (rst_back) begin
+      back_active    <= 1'b0;
+      back_drop      <= 1'b0;
+      back_lane      <= '0;
+      rd_left        <= '0;
+      rd_more        <= 1'b0;
+      rd_last        <= 1'b0;
+      in_left        <= '0;
+      in_more        <= 1'b0;
+      in_last        <= 1'b0;
+      out_left       <= '0;
+      out_last       <= 1'b0;
+      src_valid      <= 1'b0;
+      word_out_valid <= 1'b0;
+      anchor_step    <= '0;
     end else begin
-      tick       <= tick_count == 18'(FED_TICK - 1);
-      tick_count <= (tick_count == 18'(FED_TICK - 1)) ? '0 : tick_count + 1'b1;
+      if (word_out_valid && word_out_ready) word_out_valid <= 1'b0;
+
+      if (desc_take) begin
+        back_active <= 1'b1;
+        back_drop   <= desc_drop;
+        back_lane   <= desc_lane;
+        rd_left     <= desc_words - 8'd1;
+        rd_more     <= desc_words != 8'd1;
+        rd_last     <= desc_words == 8'd2;
+        in_left     <= desc_words - 8'd1;
+        in_more     <= desc_words != 8'd1;
+        in_last     <= desc_words == 8'd2;
+        out_left    <= desc_out_words;
+        out_last    <= desc_out_words == 8'd1;
+        src_valid   <= 1'b1;
+        anchor_step <= desc_drop ? 2'd0 : 2'd1;
+      end else if (back_active) begin
+        if (back_rd_go) begin
+          rd_left <= rd_left - 1'b1;
+          rd_more <= rd_left != 8'd1;
+          rd_last <= rd_left == 8'd2;
+        end
+
+        if (skid_pop) begin
+          in_left <= in_left - 1'b1;
+          in_more <= in_left != 8'd1;
+          in_last <= in_left == 8'd2;
+        end
+
+        if (back_drop) begin
+          if (!rd_more && (!in_more || (in_last && skid_pop))) back_active <= 1'b0;
+        end else begin
+          if (src_take) src_valid <= !in_more || skid_any;
+          if (out_go) begin
+            word_out_valid <= 1'b1;
+            out_left       <= out_left - 1'b1;
+            out_last       <= out_left == 8'd2;
+            if (out_last) back_active <= 1'b0;
+          end
+        end
+
+        if (anchor_step != 0) anchor_step <= anchor_step + 1'b1;
+      end
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      for (int k = 0; k < 2; k++)
-        for (int c = 0; c < 32; c++) fed_age[k][c] <= '0;
-    end else begin
-      for (int k = 0; k < 2; k++)
-        for (int c = 0; c < 32; c++)
-          if (fed_set && front_lane[2] == 1'(k) && front_conn == 5'(c)) fed_age[k][c] <= 3'd5;
-          else if (tick && fed_age[k][c] != 0)                           fed_age[k][c] <= fed_age[k][c] - 1'b1;
+  // record fields and the SRAM word, no reset needed
+  always_ff @(posedge clk) begin
+    if (desc_take) begin
+      back_conn  <= desc_conn;
+      back_word  <= desc_start[16:3];
+      back_shift <= desc_start[2:0];
+      back_len   <= desc_len;
+      first_out  <= 1'b1;
+    end else if (out_go) begin
+      back_word <= back_word + 1'b1;
+      first_out <= 1'b0;
     end
 
-  always_comb begin
-    for (int k = 0; k < 2; k++)
-      for (int c = 0; c < 32; c++) fed[k][c] = fed_age[k][c] != 0;
-    for (int l = 0; l < 8; l++) level_high[l] = lane_level[l] > 10'(LEVEL_HIGH);
+    if (out_go) begin
+      word_out.addr <= {back_conn, back_word};
+      word_out.data <= joined[8 * (8 - back_shift) +: 64];
+      word_out.be   <= (first_out ? (8'hff << back_shift) : 8'hff) & (out_last ? last_mask : 8'hff);
+      word_out.last <= out_last;
+    end
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) throttle <= '0;
-    else begin
-      throttle[0] <= |(fed[0] & low) || |level_high[3:0];
-      throttle[1] <= |(fed[1] & low) || |level_high[7:4];
+  skid_buffer #(.WIDTH($bits(sram_wr_t))) u_wr_out (
+    .clk(clk), .rst(rst_back),
+    .in_valid(word_out_valid), .in_ready(word_out_ready), .in_data(word_out),
+    .out_valid(wr_valid), .out_ready(wr_ready), .out_data(wr)
+  );
+
+  always_ff @(posedge clk) begin
+    if (desc_take)     src_word <= desc_header;
+    else if (src_take) src_word <= in_more ? skid_mem[skid_rd] : '0;
+    if (desc_take)     prev_word <= '0;
+    else if (out_go)   prev_word <= src_word;
+  end
+
+  always_comb begin
+    logic [2:0] end_lane;
+    end_lane  = 3'(back_shift + back_len[2:0]);
+    last_mask = (end_lane == 3'd0) ? 8'hff : ~(8'hff << end_lane);
+  end
+
+  // find the 1 KiB boundaries inside the record
+  always_ff @(posedge clk) begin
+    if (desc_take) begin
+      if (desc_start[9:0] == 10'd0) begin
+        anchor_block <= desc_start[16:10];
+        anchor_gap   <= '0;
+      end else begin
+        anchor_block <= desc_start[16:10] + 7'd1;
+        anchor_gap   <= 10'd0 - desc_start[9:0];
+      end
+    end
+  end
+
+  // compare in step 1, write the first anchor in step 2 and the second in step 3
+  always_ff @(posedge clk)
+    if (anchor_step == 2'd1) begin
+      anchor_first  <= 11'(anchor_gap) < back_len;
+      anchor_second <= {1'b1, anchor_gap} < back_len;
+      anchor_next   <= anchor_block + 7'd1;
     end
 
+  // Each anchor is kept as its distance below the block boundary, at most
+  // 1,031 bytes, which fits 11 bits and so three EBR for the whole table.
+
+  always_comb begin
+    anchor_we    = back_active && !back_drop
+                && ((anchor_step == 2'd2 && anchor_first) || (anchor_step == 2'd3 && anchor_second));
+    anchor_waddr = {back_conn, anchor_step == 2'd2 ? anchor_block : anchor_next};
+    anchor_wdata = {anchor_step == 2'd3, anchor_gap};
+  end
+
+  ebr_sdp #(.WIDTH(11), .ADDR_BITS(12)) u_anchor (
+    .wr_clk(clk), .wr_en(anchor_we), .wr_addr(anchor_waddr), .wr_data(anchor_wdata),
+    .rd_clk(clk), .rd_en(1'b1), .rd_addr(anchor_raddr), .rd_data(anchor_data)
+  );
+
 endmodule
+

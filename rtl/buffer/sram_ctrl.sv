@@ -4,7 +4,8 @@ module sram_ctrl
   import readout_pkg::*;
 #(
   parameter int CLEAR_WORDS = 524288,
-  parameter int MIN_BURST   = 8
+  parameter int MIN_BURST   = 8,
+  parameter int LINK_STAGES = 1
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -45,13 +46,56 @@ module sram_ctrl
   localparam int BURST_BITS = $clog2(MIN_BURST + 1);
 
   // Read data is visible after the eighth edge behind the command register,
-  // and write data leaves on the third.
-  localparam int READ_DELAY = 8;
-  localparam int DONE_DELAY = 3;
+  // and write data leaves on the third, plus the link stages to the pins.
+  localparam int READ_DELAY = 8 + 2 * LINK_STAGES;
+  localparam int DONE_DELAY = 3 + LINK_STAGES;
 
   // Report init_done only after the SRAM has taken the last clear word,
   // which it samples a little more than one cycle after the launch.
   localparam int CLEAR_DELAY = DONE_DELAY + 2;
+
+  // local reset copies for the core and each pin stage
+  logic rst_core, rst_io_a, rst_io_b;
+
+  reset_copy u_rst_core (.clk(clk), .rst_in(rst), .rst_out(rst_core));
+  reset_copy u_rst_io_a (.clk(clk), .rst_in(rst), .rst_out(rst_io_a));
+  reset_copy u_rst_io_b (.clk(clk), .rst_in(rst), .rst_out(rst_io_b));
+
+  // Requests enter through registered stages, held in reset until the
+  // clear is done, so that no request is accepted before init_done. Writes
+  // pass a skid buffer at full rate. Reads land in a one-entry register
+  // per stager, at most one every other cycle, because each asks for a
+  // burst of words.
+  logic           hold;
+  logic           wr_held_valid, wr_held_ready;
+  sram_wr_t       wr_held;
+  logic [3:0]     rd_held_valid, rd_held_ready, rd_land;
+  sram_rd_t [3:0] rd_held;
+
+  always_ff @(posedge clk or posedge rst_core)
+    if (rst_core) hold <= 1'b1;
+    else          hold <= !init_done;
+
+  skid_buffer #(.WIDTH($bits(sram_wr_t))) u_wr_in (
+    .clk(clk), .rst(hold),
+    .in_valid(wr_valid), .in_ready(wr_ready), .in_data(wr),
+    .out_valid(wr_held_valid), .out_ready(wr_held_ready), .out_data(wr_held)
+  );
+
+  assign rd_land = (rd_held_valid & ~rd_held_ready) | (rd_valid & rd_ready);
+
+  always_ff @(posedge clk or posedge hold)
+    if (hold) begin
+      rd_held_valid <= '0;
+      rd_ready      <= '0;
+    end else begin
+      rd_held_valid <= rd_land;
+      rd_ready      <= ~rd_land;
+    end
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 4; p++)
+      if (rd_valid[p] && rd_ready[p]) rd_held[p] <= rd[p];
 
   // write queue
   sram_wr_t             fifo_mem [FIFO_DEPTH];
@@ -63,13 +107,12 @@ module sram_ctrl
   sram_wr_t             fifo_head;
   logic                 fifo_push, fifo_pop;
 
-  assign wr_ready  = init_done && (fifo_count != (FIFO_BITS + 1)'(FIFO_DEPTH));
-  assign fifo_push = wr_valid && wr_ready;
+  assign fifo_push   = wr_held_valid && wr_held_ready;
   assign fifo_head   = fifo_mem[fifo_rd_ptr];
   assign head_parity = fifo_parity[fifo_rd_ptr];
 
   // compute the byte parity on the way in, to keep it off the issue path
-  assign wr_data   = wr.data;
+  assign wr_data   = wr_held.data;
   assign head_data = fifo_head.data;
 
   always_comb
@@ -77,19 +120,22 @@ module sram_ctrl
 
   always_ff @(posedge clk)
     if (fifo_push) begin
-      fifo_mem[fifo_wr_ptr]    <= wr;
+      fifo_mem[fifo_wr_ptr]    <= wr_held;
       fifo_parity[fifo_wr_ptr] <= wr_parity;
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      fifo_wr_ptr <= '0;
-      fifo_rd_ptr <= '0;
-      fifo_count  <= '0;
+  always_ff @(posedge clk or posedge rst_core)
+    if (rst_core) begin
+      fifo_wr_ptr   <= '0;
+      fifo_rd_ptr   <= '0;
+      fifo_count    <= '0;
+      wr_held_ready <= 1'b1;
     end else begin
       if (fifo_push) fifo_wr_ptr <= fifo_wr_ptr + 1'b1;
       if (fifo_pop)  fifo_rd_ptr <= fifo_rd_ptr + 1'b1;
-      fifo_count <= fifo_count + {{FIFO_BITS{1'b0}}, fifo_push} - {{FIFO_BITS{1'b0}}, fifo_pop};
+      fifo_count    <= fifo_count + {{FIFO_BITS{1'b0}}, fifo_push} - {{FIFO_BITS{1'b0}}, fifo_pop};
+      // room for one more even after a push in this cycle
+      wr_held_ready <= fifo_count < (FIFO_BITS + 1)'(FIFO_DEPTH - 1);
     end
 
   // read requests, one held and one waiting
@@ -108,7 +154,7 @@ module sram_ctrl
     grant     = '0;
     grant_any = 1'b0;
     for (int i = 4; i >= 1; i--) begin
-      if (rd_valid[2'(rr_last + 2'(i))]) begin
+      if (rd_held_valid[2'(rr_last + 2'(i))]) begin
         grant     = 2'(rr_last + 2'(i));
         grant_any = 1'b1;
       end
@@ -116,48 +162,52 @@ module sram_ctrl
   end
 
   always_comb begin
-    rd_ready = '0;
-    if (init_done && !next_valid && grant_any) rd_ready[grant] = 1'b1;
+    rd_held_ready = '0;
+    if (!next_valid && grant_any) rd_held_ready[grant] = 1'b1;
   end
 
   assign cur_finish = issue_read && (cur_left == 9'd1);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_core)
+    if (rst_core) begin
       next_valid <= 1'b0;
-      next_port  <= '0;
-      next_req   <= '0;
       rr_last    <= 2'd3;
       cur_valid  <= 1'b0;
-      cur_port   <= '0;
-      cur_addr   <= '0;
       cur_left   <= '0;
     end else begin
       // take a request into the waiting slot
-      if (|rd_ready) begin
+      if (|rd_held_ready) begin
         next_valid <= 1'b1;
-        next_port  <= grant;
-        next_req   <= rd[grant];
         rr_last    <= grant;
       end
 
-      // step the held request, wrapping inside the ring
-      if (issue_read) begin
-        cur_addr[13:0] <= cur_addr[13:0] + 14'd1;
-        cur_left       <= cur_left - 9'd1;
-      end
+      if (issue_read) cur_left <= cur_left - 9'd1;
 
       // move the waiting request up
       if (next_valid && (!cur_valid || cur_finish)) begin
         cur_valid  <= 1'b1;
-        cur_port   <= next_port;
-        cur_addr   <= next_req.addr;
         cur_left   <= (next_req.words == 9'd0) ? 9'd1 : next_req.words;
         next_valid <= 1'b0;
       end else if (cur_finish) begin
         cur_valid <= 1'b0;
       end
     end
+
+  // request fields, no reset needed
+  always_ff @(posedge clk) begin
+    if (|rd_held_ready) begin
+      next_port <= grant;
+      next_req  <= rd_held[grant];
+    end
+
+    // step the held request, wrapping inside the ring
+    if (issue_read) cur_addr[13:0] <= cur_addr[13:0] + 14'd1;
+
+    if (next_valid && (!cur_valid || cur_finish)) begin
+      cur_port <= next_port;
+      cur_addr <= next_req.addr;
+    end
+  end
 
   // power-up clear
   logic        clearing;
@@ -186,8 +236,8 @@ module sram_ctrl
 
   assign fifo_pop = issue_write && !clearing;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_core)
+    if (rst_core) begin
       dir_read <= 1'b0;
       burst    <= '0;
     end else if (turn) begin
@@ -197,8 +247,8 @@ module sram_ctrl
       burst <= burst + 1'b1;
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_core)
+    if (rst_core) begin
       clearing    <= 1'b1;
       clear_count <= '0;
     end else if (clearing) begin
@@ -214,23 +264,25 @@ module sram_ctrl
   logic        cmd_last, cmd_clear_end;
   logic [1:0]  cmd_port;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_core)
+    if (rst_core) begin
       cmd_valid     <= 1'b0;
       cmd_write     <= 1'b0;
       cmd_last      <= 1'b0;
       cmd_clear_end <= 1'b0;
-      cmd_port      <= '0;
     end else begin
       cmd_valid     <= issue_write || issue_read;
       cmd_write     <= issue_write;
       cmd_last      <= fifo_pop && fifo_head.last;
       cmd_clear_end <= clearing && clear_count == 20'(CLEAR_WORDS - 1);
-      cmd_port      <= cur_port;
     end
 
   always_ff @(posedge clk) begin
-    cmd_addr <= issue_read ? cur_addr : (clearing ? clear_count[18:0] : fifo_head.addr);
+    cmd_port <= cur_port;
+    // The address holds between commands, so the pins never take an
+    // unwritten FIFO entry.
+    if (issue_write || issue_read)
+      cmd_addr <= issue_read ? cur_addr : (clearing ? clear_count[18:0] : fifo_head.addr);
     cmd_be   <= clearing ? 8'hff : fifo_head.be;
     for (int k = 0; k < 8; k++) begin
       cmd_wdata[9*k +: 8] <= clearing ? 8'd0 : head_data[8*k +: 8];
@@ -238,40 +290,105 @@ module sram_ctrl
     end
   end
 
-  // pins
-  logic [63:0] pin_data;
-  logic [7:0]  pin_perr;
+  // Links to the pin stages, one register chain per chip and direction.
+  // The command chains of the two chips carry the same bits, and yosys
+  // merges identical flops unless each bit has its own always block with
+  // keep, so the command chains are built bit by bit.
+  typedef struct packed {
+    logic        valid;
+    logic        write;
+    logic [18:0] addr;
+    logic [3:0]  be;
+    logic [35:0] wdata;
+  } link_t;
 
-  sram_io u_io (
-    .clk        (clk),
-    .rst        (rst),
-    .cmd_valid  (cmd_valid),
-    .cmd_write  (cmd_write),
-    .cmd_addr   (cmd_addr),
-    .cmd_be     (cmd_be),
-    .cmd_wdata  (cmd_wdata),
-    .pin_data   (pin_data),
-    .pin_perr   (pin_perr),
-    .sram_a_clk (sram_a_clk),
-    .sram_a_addr(sram_a_addr),
-    .sram_a_dq  (sram_a_dq),
-    .sram_a_ce_n(sram_a_ce_n),
-    .sram_a_we_n(sram_a_we_n),
-    .sram_a_bw_n(sram_a_bw_n),
-    .sram_b_clk (sram_b_clk),
-    .sram_b_addr(sram_b_addr),
-    .sram_b_dq  (sram_b_dq),
-    .sram_b_ce_n(sram_b_ce_n),
-    .sram_b_we_n(sram_b_we_n),
-    .sram_b_bw_n(sram_b_bw_n)
+  localparam int LINK_BITS = $bits(link_t);
+
+  link_t       cmd_a, cmd_b, pin_cmd_a, pin_cmd_b;
+  logic [35:0] pin_a, pin_b, back_a, back_b;
+
+  assign cmd_a = {cmd_valid, cmd_write, cmd_addr, cmd_be[3:0], cmd_wdata[35:0]};
+  assign cmd_b = {cmd_valid, cmd_write, cmd_addr, cmd_be[7:4], cmd_wdata[71:36]};
+
+  if (LINK_STAGES == 0) begin : g_direct
+    assign pin_cmd_a = cmd_a;
+    assign pin_cmd_b = cmd_b;
+    assign back_a    = pin_a;
+    assign back_b    = pin_b;
+  end else begin : g_link
+    logic [LINK_STAGES-1:0][LINK_BITS-1:0] out_a, out_b;
+    logic [35:0] in_a [LINK_STAGES];
+    logic [35:0] in_b [LINK_STAGES];
+
+    for (genvar stage = 0; stage < LINK_STAGES; stage++) begin : g_stage
+      for (genvar i = 0; i < LINK_BITS; i++) begin : g_bit
+        if (stage == 0) begin : g_first
+          (* keep *) always_ff @(posedge clk) out_a[stage][i] <= cmd_a[i];
+          (* keep *) always_ff @(posedge clk) out_b[stage][i] <= cmd_b[i];
+        end else begin : g_next
+          (* keep *) always_ff @(posedge clk) out_a[stage][i] <= out_a[stage-1][i];
+          (* keep *) always_ff @(posedge clk) out_b[stage][i] <= out_b[stage-1][i];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      in_a[0] <= pin_a;
+      in_b[0] <= pin_b;
+      for (int i = 1; i < LINK_STAGES; i++) begin
+        in_a[i] <= in_a[i-1];
+        in_b[i] <= in_b[i-1];
+      end
+    end
+
+    assign pin_cmd_a = out_a[LINK_STAGES-1];
+    assign pin_cmd_b = out_b[LINK_STAGES-1];
+    assign back_a    = in_a[LINK_STAGES-1];
+    assign back_b    = in_b[LINK_STAGES-1];
+  end
+
+  sram_io u_io_a (
+    .clk      (clk),
+    .rst      (rst_io_a),
+    .cmd_valid(pin_cmd_a.valid),
+    .cmd_write(pin_cmd_a.write),
+    .cmd_addr (pin_cmd_a.addr),
+    .cmd_be   (pin_cmd_a.be),
+    .cmd_wdata(pin_cmd_a.wdata),
+    .pin_data (pin_a[31:0]),
+    .pin_perr (pin_a[35:32]),
+    .sram_clk (sram_a_clk),
+    .sram_addr(sram_a_addr),
+    .sram_dq  (sram_a_dq),
+    .sram_ce_n(sram_a_ce_n),
+    .sram_we_n(sram_a_we_n),
+    .sram_bw_n(sram_a_bw_n)
+  );
+
+  sram_io u_io_b (
+    .clk      (clk),
+    .rst      (rst_io_b),
+    .cmd_valid(pin_cmd_b.valid),
+    .cmd_write(pin_cmd_b.write),
+    .cmd_addr (pin_cmd_b.addr),
+    .cmd_be   (pin_cmd_b.be),
+    .cmd_wdata(pin_cmd_b.wdata),
+    .pin_data (pin_b[31:0]),
+    .pin_perr (pin_b[35:32]),
+    .sram_clk (sram_b_clk),
+    .sram_addr(sram_b_addr),
+    .sram_dq  (sram_b_dq),
+    .sram_ce_n(sram_b_ce_n),
+    .sram_we_n(sram_b_we_n),
+    .sram_bw_n(sram_b_bw_n)
   );
 
   // align write completions with the data launch
   logic [DONE_DELAY-1:0]  last_pipe;
   logic [CLEAR_DELAY-1:0] clear_pipe;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_core)
+    if (rst_core) begin
       last_pipe  <= '0;
       clear_pipe <= '0;
       wr_done    <= 1'b0;
@@ -287,29 +404,24 @@ module sram_ctrl
   logic [READ_DELAY-1:0] read_pipe;
   logic [1:0]            port_pipe [READ_DELAY];
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      read_pipe <= '0;
-      for (int i = 0; i < READ_DELAY; i++) port_pipe[i] <= '0;
-    end else begin
-      read_pipe    <= {read_pipe[READ_DELAY-2:0], cmd_valid && !cmd_write};
-      port_pipe[0] <= cmd_port;
-      for (int i = 1; i < READ_DELAY; i++) port_pipe[i] <= port_pipe[i-1];
-    end
-
-  // return words with their parity flags
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      ret_valid <= 1'b0;
-      ret_port  <= '0;
-    end else begin
-      ret_valid <= read_pipe[READ_DELAY-1];
-      ret_port  <= port_pipe[READ_DELAY-1];
-    end
+  always_ff @(posedge clk or posedge rst_core)
+    if (rst_core) read_pipe <= '0;
+    else          read_pipe <= {read_pipe[READ_DELAY-2:0], cmd_valid && !cmd_write};
 
   always_ff @(posedge clk) begin
-    ret_data <= pin_data;
-    ret_perr <= pin_perr;
+    port_pipe[0] <= cmd_port;
+    for (int i = 1; i < READ_DELAY; i++) port_pipe[i] <= port_pipe[i-1];
+  end
+
+  // return words with their parity flags
+  always_ff @(posedge clk or posedge rst_core)
+    if (rst_core) ret_valid <= 1'b0;
+    else          ret_valid <= read_pipe[READ_DELAY-1];
+
+  always_ff @(posedge clk) begin
+    ret_port <= port_pipe[READ_DELAY-1];
+    ret_data <= {back_b[31:0], back_a[31:0]};
+    ret_perr <= {back_b[35:32], back_a[35:32]};
   end
 
 endmodule

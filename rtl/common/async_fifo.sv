@@ -2,7 +2,8 @@
 
 module async_fifo #(
   parameter int WIDTH = 32,
-  parameter int ADDR_BITS = 4
+  parameter int ADDR_BITS = 4,
+  parameter bit OUTPUT_REG = 1'b0
 ) (
   // either domain's reset, asserted asynchronously
   input  logic               rst_any,
@@ -22,7 +23,6 @@ module async_fifo #(
   localparam int DEPTH = 1 << ADDR_BITS;
 
   logic [WIDTH-1:0] mem [DEPTH];
-
   logic               wr_rst, rd_rst;
   logic [ADDR_BITS:0] wr_bin, wr_gray, rd_bin, rd_gray;
   logic [ADDR_BITS:0] rd_gray_at_wr, wr_gray_at_rd, rd_bin_at_wr;
@@ -66,17 +66,34 @@ module async_fifo #(
   always_ff @(posedge wr_clk)
     if (wr_valid && wr_ready) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
 
-  // Read side. Reset clears both the pointer and its synchronizer, so
-  // rd_valid is low in reset without a term from the reset net, which
+  // Read side. Reset clears both the pointer and its synchronizer, so the
+  // FIFO reads empty in reset without a term from the reset net, which
   // yosys merges across every FIFO of the domain.
-  assign rd_valid = wr_gray_at_rd != rd_gray;
-  assign rd_data  = mem[rd_bin[ADDR_BITS-1:0]];
+  logic ram_valid, ram_take;
+  assign ram_valid = wr_gray_at_rd != rd_gray;
+
+  if (OUTPUT_REG) begin : g_output_reg
+    // The word is taken into a register at the reader, so the RAM read and
+    // the pointer compare sit beside the reader and only flops leave.
+    assign ram_take = ram_valid && (!rd_valid || rd_ready);
+
+    always_ff @(posedge rd_clk or posedge rd_rst)
+      if (rd_rst)                     rd_valid <= 1'b0;
+      else if (!rd_valid || rd_ready) rd_valid <= ram_valid;
+
+    always_ff @(posedge rd_clk)
+      if (ram_take) rd_data <= mem[rd_bin[ADDR_BITS-1:0]];
+  end else begin : g_direct
+    assign ram_take = ram_valid && rd_ready;
+    assign rd_valid = ram_valid;
+    assign rd_data  = mem[rd_bin[ADDR_BITS-1:0]];
+  end
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
       rd_bin  <= '0;
       rd_gray <= '0;
-    end else if (rd_valid && rd_ready) begin
+    end else if (ram_take) begin
       rd_bin  <= rd_bin + 1'b1;
       rd_gray <= to_gray(rd_bin + 1'b1);
     end

@@ -43,32 +43,32 @@ package engine_pkg;
 
   // Offsets are stream offsets, and the four 17-bit positions count bytes
   // above una_off, so that every comparison among them is unsigned. The
-  // last FAST_BITS of the row are kept in distributed RAM, because the
-  // timer, coalescing, window, acknowledgment, sequence and segment checks
-  // use them in S1.
+  // last FAST_BITS of the row are kept in distributed RAM, because S1
+  // checks them: acknowledgment, sequence and window for a received
+  // segment, timers and the segment pick for a service event.
   typedef struct packed {
-    conn_state_t state;
     logic        synced;
-    logic        hdr_acked;
-    logic        timer_on;
-    logic        syn_retry;
     logic        rtt_on;
     logic [1:0]  rtt_phase;
     logic [1:0]  dup_acks;
     logic [31:0] una_off;
-    logic [16:0] sent;
-    logic [16:0] backlog;
     logic [16:0] timed;
-    logic [16:0] cwnd;
     logic [16:0] ssthresh;
     logic [16:0] bytes_acked;
     logic [16:0] saved_cwnd;
     logic [16:0] saved_ssthresh;
-    logic [16:0] wnd;
-    logic [11:0] rto;
     logic [11:0] srtt;
     logic [11:0] rttvar;
     logic [11:0] rtt_time;
+    conn_state_t state;
+    logic        hdr_acked;
+    logic        timer_on;
+    logic        syn_retry;
+    logic [16:0] sent;
+    logic [16:0] backlog;
+    logic [16:0] cwnd;
+    logic [16:0] wnd;
+    logic [11:0] rto;
     logic [16:0] flight;
     logic [10:0] mss;
     logic [31:0] una_seq;
@@ -79,6 +79,6 @@ package engine_pkg;
   } row_t;
 
   localparam int ROW_BITS  = $bits(row_t);
-  localparam int FAST_BITS = 17 + 11 + 32 + 32 + 13 + 7 + 4;
+  localparam int FAST_BITS = 2 + 3 + 4 * 17 + 12 + 17 + 11 + 32 + 32 + 13 + 7 + 4;
 
 endpackage

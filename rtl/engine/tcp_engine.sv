@@ -50,26 +50,24 @@ module tcp_engine
   // Time base
   // -------------------------------------------------------------------
 
-  logic [31:0] cycles;
+  logic [31:0] iss;
   logic [5:0]  prescale;
-  logic [12:0] now, now_next;
-  logic        tick;
+  logic [12:0] now;
+  logic [12:0] now_next;
 
-  // Keep the tick count of the next cycle too, which S1 checks against
+  // Count the ISS from one, and keep the tick count of the next cycle too
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      cycles   <= '0;
+      iss      <= 32'd1;
       prescale <= '0;
       now      <= '0;
       now_next <= '0;
     end else begin
-      cycles   <= cycles + 1'b1;
+      iss      <= iss + 1'b1;
       prescale <= prescale + 1'b1;
       if (prescale == 6'd63) now <= now + 1'b1;
       if (prescale == 6'd62) now_next <= now_next + 1'b1;
     end
-
-  assign tick = (prescale == 6'd63);
 
   // -------------------------------------------------------------------
   // Configuration
@@ -82,17 +80,17 @@ module tcp_engine
 
   // Round microseconds up to ticks of 1.024 us: us - floor(3 us / 128).
   // Timer values are limited to 4095 ticks so that 13-bit time stamps
-  // never wrap before a check.
+  // never wrap before a check. From 8192 us on the result is above 4095,
+  // so only the low 13 bits enter the arithmetic.
   function automatic logic [11:0] us_to_ticks(input logic [31:0] us);
-    logic [33:0] triple;
-    logic [33:0] ticks;
-    triple = {2'b0, us} + {1'b0, us, 1'b0};
-    ticks  = {2'b0, us} - (triple >> 7);
-    return (ticks > 34'd4095) ? 12'd4095 : ticks[11:0];
+    logic [14:0] triple;
+    logic [12:0] ticks;
+    triple = {2'b0, us[12:0]} + {1'b0, us[12:0], 1'b0};
+    ticks  = us[12:0] - 13'(triple >> 7);
+    return (us[31:13] != '0 || ticks[12]) ? 12'd4095 : ticks[11:0];
   endfunction
 
   logic [11:0] cmd_ticks, rto_ticks;
-  logic [31:0] coal_us;
 
   // Settings apply a cycle after their command is taken, from registers,
   // so that the conversion to ticks does not follow the command FIFO's
@@ -105,7 +103,6 @@ module tcp_engine
   // A zero RTO would fire on every visit, so RTO limits are one tick or more
   assign cmd_ticks = us_to_ticks(setting_value);
   assign rto_ticks = (cmd_ticks == '0) ? 12'd1 : cmd_ticks;
-  assign coal_us   = (setting_value > 32'd100) ? 32'd100 : setting_value;
 
   // -------------------------------------------------------------------
   // S0 select and read
@@ -128,6 +125,7 @@ module tcp_engine
   logic        room_one, room_two;
   logic        cmd_config, cmd_walk, cmd_abort;
   logic        take_walk, take_rx, take_upd, take_cmd, take_service;
+  logic        service_behind;
   logic        s0_valid, s0_emit;
   logic [2:0]  read_conn;
   event_t      s0_event;
@@ -166,6 +164,13 @@ module tcp_engine
   assign cmd_abort  = (cmd.code == CMD_ABORT);
   assign cmd_config = !cmd_walk && !cmd_abort;
 
+  // Hold a service event back for a cycle when the event ahead of it in
+  // S1 is of the same connection. The service checks are then formed in
+  // S1 from a row that never comes from S2, which keeps the segment pick
+  // out of the S2 to S1 forward. Two service events in a row are always
+  // of different connections.
+  assign service_behind = s1_valid && (s1_event.conn == service_conn);
+
   // Pick one event: segments, tail updates, commands, then service.
   // An outage or return command is taken whole and then visits the
   // eight connections on consecutive cycles ahead of every other event,
@@ -175,7 +180,8 @@ module tcp_engine
   assign take_upd     = ready && !walk_busy && !take_rx && upd_valid;
   assign take_cmd     = ready && !walk_busy && !take_rx && !take_upd && cmd_valid &&
                         (!cmd_abort || room_one);
-  assign take_service = ready && !walk_busy && !take_rx && !take_upd && !take_cmd && room_two;
+  assign take_service = ready && !walk_busy && !take_rx && !take_upd && !take_cmd && room_two &&
+                        !service_behind;
 
   assign rx_ready  = take_rx;
   assign upd_ready = take_upd;
@@ -227,11 +233,8 @@ module tcp_engine
       outage       <= 1'b0;
       walk_busy    <= 1'b0;
       walk_conn    <= '0;
-      walk_code    <= CMD_OUTAGE;
       service_conn <= '0;
       setting_valid <= 1'b0;
-      setting_code  <= CMD_ENABLE;
-      setting_value <= '0;
     end else begin
       if (take_service) service_conn <= service_conn + 1'b1;
       if (take_walk) begin
@@ -240,14 +243,9 @@ module tcp_engine
       end
       setting_valid <= take_cmd && cmd_config;
       if (take_cmd) begin
-        setting_code  <= cmd.code;
-        setting_value <= cmd.value;
-      end
-      if (take_cmd) begin
         if (cmd_walk) begin
           walk_busy <= 1'b1;
           walk_conn <= 3'd1;
-          walk_code <= cmd.code;
         end
         if (cmd.code == CMD_OUTAGE) outage <= 1'b1;
         if (cmd.code == CMD_RETURN) outage <= 1'b0;
@@ -257,7 +255,8 @@ module tcp_engine
       if (setting_valid)
         unique case (setting_code)
           CMD_ENABLE:   enable_mask <= setting_value[7:0];
-          CMD_COALESCE: coal_ticks  <= 7'(us_to_ticks(coal_us));
+          // 100 us is 98 ticks, and the conversion never decreases
+          CMD_COALESCE: coal_ticks  <= (cmd_ticks > 12'd98) ? 7'd98 : cmd_ticks[6:0];
           CMD_RTO_MIN:  rto_min     <= rto_ticks;
           CMD_RTO_MAX: begin
             rto_max  <= rto_ticks;
@@ -267,6 +266,16 @@ module tcp_engine
           default: ;
         endcase
     end
+
+  // Keep the taken command. A walk uses its code too, because no other
+  // command is taken while the walk runs.
+  always_ff @(posedge clk)
+    if (take_cmd) begin
+      setting_code  <= cmd.code;
+      setting_value <= cmd.value;
+    end
+
+  assign walk_code = setting_code;
 
   // -------------------------------------------------------------------
   // Row memory and reset rewrite
@@ -331,38 +340,48 @@ module tcp_engine
   logic        s1_ack_ahead, s2_ack_ahead;
   logic        s1_ack_header, s2_ack_header;
   logic        s1_seq_ok, s2_seq_ok;
-  logic [12:0] s1_elapsed, s2_elapsed;
-  logic [6:0]  s1_coal_elapsed, s2_coal_elapsed;
   logic [16:0] s1_window, s2_window;
-  logic [17:0] s1_mss_end, s2_mss_end;
-  logic [17:0] fwd_mss_end;
   logic        s2_enabled;
-  logic [17:0] held_mss_end;
-  logic        s2_una_from_ack, s2_una_from_open;
-  logic        s2_timer_restart, s2_coal_restart, s2_establish;
+  logic        s2_una_from_ack, s2_una_from_open, s2_establish;
   logic [3:0]  host_wscale;
+
+  // Service checks, formed in S1 on the held row
+  typedef enum logic [1:0] {
+    END_MSS,
+    END_CWND,
+    END_WND,
+    END_BACKLOG
+  } pick_end_t;
+
+  logic [17:0] s1_mss_end;
+  logic [16:0] s2_mss_end;
+  logic        s1_expired, s2_expired;
+  logic        s1_pick_send, s2_pick_send;
+  logic        s1_pick_ok, s2_pick_ok;
+  pick_end_t   s1_pick_end, s2_pick_end;
+  logic        s1_pick_resend, s2_pick_resend;
+  logic        s1_header_room, s2_header_room;
+  logic        s1_backlog_ahead, s2_backlog_ahead;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       s1_valid <= 1'b0;
       s1_emit  <= 1'b0;
-      fwd_s2   <= 1'b0;
-      fwd_s3   <= 1'b0;
-      fwd_prev <= 1'b0;
     end else begin
       s1_valid <= s0_valid;
       s1_emit  <= s0_emit;
-      fwd_s2   <= s1_valid && (s1_event.conn == s0_event.conn);
-      fwd_s3   <= s2_valid && (s2_event.conn == s0_event.conn);
-      fwd_prev <= s3_valid && (s3_conn == s0_event.conn);
     end
 
   // The stage registers load every cycle, without an enable: a stage's
   // values are used only while its valid flag is set, and the valid flags
   // advance every cycle, so an enable would only put the take decision
   // on some 600 clock enables across the engine.
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     s1_event <= s0_event;
+    fwd_s2   <= s1_valid && (s1_event.conn == s0_event.conn);
+    fwd_s3   <= s2_valid && (s2_event.conn == s0_event.conn);
+    fwd_prev <= s3_valid && (s3_conn == s0_event.conn);
+  end
 
   // Take the newest copy of the row, matched on connection in S0
   assign held_row = fwd_s3 ? s3_row : (fwd_prev ? prev_row : ram_q);
@@ -374,8 +393,9 @@ module tcp_engine
     return (diff[31:17] == '0) && (diff[16:0] != '0);
   endfunction
 
-  function automatic logic ack_header(input logic [16:0] acked);
-    return acked >= HEADER_BYTES;
+  // Test for at least HEADER_BYTES (16) on the high bits, without a carry chain
+  function automatic logic covers_header(input logic [16:4] bytes);
+    return bytes != '0;
   endfunction
 
   // Scale a host window, limited to 17 bits
@@ -385,60 +405,93 @@ module tcp_engine
     return (shifted[31:17] != '0) ? WINDOW_LIMIT : shifted[16:0];
   endfunction
 
-  assign held_mss_end = {1'b0, held_row.flight} + {7'b0, held_row.mss};
-
-  // Check the row in S1. A row from S2 is not known until late, but each
-  // field checked here takes one of a few values known early, so every
-  // candidate is formed and the S2 result only selects one.
+  // Check a received segment against the row in S1. A row from S2 is not
+  // known until late, but each field checked here takes one of a few
+  // values known early, so every candidate is formed and the S2 result
+  // only selects one.
   always_comb begin
-    logic [31:0] ack_fwd_diff, ack_kept_diff, ack_held_diff;
-    logic [16:0] window_est, window_kept, window_held;
+    logic [31:0] una_base, rcv_base, ack_fwd_diff, ack_base_diff;
+    logic [3:0]  scale_base;
+    logic [16:0] window_est, window_base;
 
+    // take these fields from the S2 row when it is forwarded, because only
+    // an accepted acknowledgment, an opening and a SYN-ACK change them
+    una_base      = fwd_s2 ? s2_row.una_seq : held_row.una_seq;
+    rcv_base      = fwd_s2 ? s2_row.rcv_nxt : held_row.rcv_nxt;
+    scale_base    = fwd_s2 ? s2_row.wscale : held_row.wscale;
     ack_fwd_diff  = s1_event.rx.ack - s2_event.rx.ack;
-    ack_kept_diff = s1_event.rx.ack - s2_row.una_seq;
-    ack_held_diff = s1_event.rx.ack - held_row.una_seq;
+    ack_base_diff = s1_event.rx.ack - una_base;
     window_est    = scale_window(s1_event.rx.window, host_wscale);
-    window_kept   = scale_window(s1_event.rx.window, s2_row.wscale);
-    window_held   = scale_window(s1_event.rx.window, held_row.wscale);
+    window_base   = scale_window(s1_event.rx.window, scale_base);
 
-    if (fwd_s2) begin
-      if (s2_una_from_ack) begin
-        s1_acked      = ack_fwd_diff[16:0];
-        s1_ack_same   = (s1_event.rx.ack == s2_event.rx.ack);
-        s1_ack_ahead  = ack_ahead(ack_fwd_diff);
-        s1_ack_header = ack_header(ack_fwd_diff[16:0]);
-      end else if (s2_una_from_open) begin
-        // a connection in SYN_SENT only tests for equality
-        s1_acked      = ack_kept_diff[16:0];
-        s1_ack_same   = (s1_event.rx.ack == cycles + 1'b1);
-        s1_ack_ahead  = ack_ahead(ack_kept_diff);
-        s1_ack_header = ack_header(ack_kept_diff[16:0]);
-      end else begin
-        s1_acked      = ack_kept_diff[16:0];
-        s1_ack_same   = (s1_event.rx.ack == s2_row.una_seq);
-        s1_ack_ahead  = ack_ahead(ack_kept_diff);
-        s1_ack_header = ack_header(ack_kept_diff[16:0]);
-      end
-      s1_seq_ok       = s2_establish ? (s1_event.rx.seq == s2_event.rx.seq + 1'b1) :
-                                       (s1_event.rx.seq == s2_row.rcv_nxt);
-      s1_elapsed      = s2_timer_restart ? {12'b0, tick} : now_next - s2_row.timer_start;
-      s1_coal_elapsed = s2_coal_restart ? {6'b0, tick} : now_next[6:0] - s2_row.coal_start;
-      s1_window       = s2_establish ? window_est : window_kept;
-      s1_mss_end      = fwd_mss_end;
+    if (fwd_s2 && s2_una_from_ack) begin
+      s1_acked      = ack_fwd_diff[16:0];
+      s1_ack_same   = (s1_event.rx.ack == s2_event.rx.ack);
+      s1_ack_ahead  = ack_ahead(ack_fwd_diff);
+      s1_ack_header = covers_header(ack_fwd_diff[16:4]);
     end else begin
-      s1_acked        = ack_held_diff[16:0];
-      s1_ack_same     = (s1_event.rx.ack == held_row.una_seq);
-      s1_ack_ahead    = ack_ahead(ack_held_diff);
-      s1_ack_header   = ack_header(ack_held_diff[16:0]);
-      s1_seq_ok       = (s1_event.rx.seq == held_row.rcv_nxt);
-      s1_elapsed      = now_next - held_row.timer_start;
-      s1_coal_elapsed = now_next[6:0] - held_row.coal_start;
-      s1_window       = window_held;
-      s1_mss_end      = held_mss_end;
+      s1_acked      = ack_base_diff[16:0];
+      s1_ack_ahead  = ack_ahead(ack_base_diff);
+      s1_ack_header = covers_header(ack_base_diff[16:4]);
+      // a connection in SYN_SENT only tests for equality
+      if (fwd_s2 && s2_una_from_open) s1_ack_same = (s1_event.rx.ack == iss);
+      else                            s1_ack_same = (s1_event.rx.ack == una_base);
+    end
+
+    if (fwd_s2 && s2_establish) begin
+      s1_seq_ok = (s1_event.rx.seq == s2_event.rx.seq + 1'b1);
+      s1_window = window_est;
+    end else begin
+      s1_seq_ok = (s1_event.rx.seq == rcv_base);
+      s1_window = window_base;
     end
 
     // a SYN-ACK carries its window unscaled
     if (s1_event.rx.syn) s1_window = {1'b0, s1_event.rx.window};
+  end
+
+  // Check the timers and pick a segment for a service event. Its row is
+  // the held row, because S0 holds a service event back behind an event
+  // of its connection. The new flight is the least of cwnd, the host's
+  // window, the backlog and one MSS past the current flight.
+  always_comb begin
+    logic [12:0] elapsed;
+    logic [6:0]  coal_elapsed;
+    logic        coal_expired;
+    logic        mss_le_cwnd, mss_le_wnd, mss_le_backlog;
+    logic        cwnd_le_wnd, cwnd_le_backlog, wnd_le_backlog;
+    logic        pick_full, pick_room;
+
+    elapsed      = now_next - held_row.timer_start;
+    coal_elapsed = now_next[6:0] - held_row.coal_start;
+    s1_expired   = held_row.timer_on &&
+                   (elapsed >= {1'b0, held_row.syn_retry ? rto_min : held_row.rto});
+    coal_expired = (coal_elapsed >= coal_ticks);
+
+    s1_mss_end      = {1'b0, held_row.flight} + {7'b0, held_row.mss};
+    mss_le_cwnd     = s1_mss_end <= {1'b0, held_row.cwnd};
+    mss_le_wnd      = s1_mss_end <= {1'b0, held_row.wnd};
+    mss_le_backlog  = s1_mss_end <= {1'b0, held_row.backlog};
+    cwnd_le_wnd     = held_row.cwnd <= held_row.wnd;
+    cwnd_le_backlog = held_row.cwnd <= held_row.backlog;
+    wnd_le_backlog  = held_row.wnd <= held_row.backlog;
+    pick_full       = mss_le_cwnd && mss_le_wnd && mss_le_backlog;
+
+    if (pick_full)                            s1_pick_end = END_MSS;
+    else if (cwnd_le_wnd && cwnd_le_backlog)  s1_pick_end = END_CWND;
+    else if (wnd_le_backlog)                  s1_pick_end = END_WND;
+    else                                      s1_pick_end = END_BACKLOG;
+
+    // a full segment always has room, because the MSS is never zero
+    s1_backlog_ahead = held_row.backlog > held_row.flight;
+    pick_room        = (held_row.cwnd > held_row.flight) && (held_row.wnd > held_row.flight) &&
+                       s1_backlog_ahead;
+    s1_pick_resend   = held_row.flight < held_row.sent;
+    s1_pick_send     = pick_full || (pick_room && (s1_pick_resend || coal_expired));
+    s1_header_room   = covers_header(held_row.cwnd[16:4]) && covers_header(held_row.wnd[16:4]);
+    s1_pick_ok       = held_row.state == ESTABLISHED && enable_mask[s1_event.conn] &&
+                       !s1_expired && (held_row.hdr_acked || held_row.flight != '0) &&
+                       s1_pick_send;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -450,21 +503,25 @@ module tcp_engine
       s2_emit  <= s1_emit;
     end
 
-  always_ff @(posedge clk)
-    begin
-      s2_event        <= s1_event;
-      s2_row          <= s1_row;
-      s2_acked        <= s1_acked;
-      s2_ack_same     <= s1_ack_same;
-      s2_ack_ahead    <= s1_ack_ahead;
-      s2_ack_header   <= s1_ack_header;
-      s2_seq_ok       <= s1_seq_ok;
-      s2_elapsed      <= s1_elapsed;
-      s2_coal_elapsed <= s1_coal_elapsed;
-      s2_window       <= s1_window;
-      s2_mss_end      <= s1_mss_end;
-      s2_enabled      <= enable_mask[s1_event.conn];
-    end
+  always_ff @(posedge clk) begin
+    s2_event         <= s1_event;
+    s2_row           <= s1_row;
+    s2_acked         <= s1_acked;
+    s2_ack_same      <= s1_ack_same;
+    s2_ack_ahead     <= s1_ack_ahead;
+    s2_ack_header    <= s1_ack_header;
+    s2_seq_ok        <= s1_seq_ok;
+    s2_window        <= s1_window;
+    s2_enabled       <= enable_mask[s1_event.conn];
+    s2_mss_end       <= s1_mss_end[16:0];
+    s2_expired       <= s1_expired;
+    s2_pick_send     <= s1_pick_send;
+    s2_pick_ok       <= s1_pick_ok;
+    s2_pick_end      <= s1_pick_end;
+    s2_pick_resend   <= s1_pick_resend;
+    s2_header_room   <= s1_header_room;
+    s2_backlog_ahead <= s1_backlog_ahead;
+  end
 
   // -------------------------------------------------------------------
   // S2 compute
@@ -545,15 +602,9 @@ module tcp_engine
   assign rto_backoff = (rto_twice > {1'b0, rto_max}) ? rto_max : rto_twice[11:0];
 
   // Timer check
-  logic        expired;
-  logic        coal_expired;
   logic [11:0] rtt_sample;
 
-  // Compare with both lengths, then choose
-  assign expired       = r.timer_on && (r.syn_retry ? (s2_elapsed >= {1'b0, rto_min}) :
-                                                      (s2_elapsed >= {1'b0, r.rto}));
-  assign coal_expired  = (s2_coal_elapsed >= coal_ticks);
-  assign rtt_sample    = now[11:0] - r.rtt_time;
+  assign rtt_sample = now[11:0] - r.rtt_time;
 
   // Round-trip estimate steps: srtt and the deviation first, then rttvar
   logic        [12:0] rtt_delta;
@@ -564,57 +615,21 @@ module tcp_engine
   assign srtt_next  = r.srtt + {{2{rtt_delta[12]}}, rtt_delta[12:3]};
   assign rtt_spread = $signed({1'b0, r.rtt_time}) - $signed({1'b0, r.rttvar});
 
-  // Segment pick: the new flight is the least of cwnd, the host's window,
-  // the backlog and one MSS past the current flight
-  logic [17:0] mss_end;
-  logic        mss_le_cwnd, mss_le_wnd, mss_le_backlog;
-  logic        cwnd_le_wnd, cwnd_le_backlog, wnd_le_backlog;
+  // Segment end and length from the choice made in S1. One MSS past the
+  // flight is chosen only when it fits, so its length is the MSS.
   logic [16:0] pick_end;
   logic [10:0] pick_len;
-  logic        pick_room, pick_full, pick_resend, pick_send;
-  logic        header_room;
-
-  // Form flight plus MSS here for other events, which need it only for
-  // the row that S1 forwards. The pick serves service events alone.
-  assign mss_end         = (s2_event.kind == EV_SERVICE) ? s2_mss_end :
-                           {1'b0, r.flight} + {7'b0, r.mss};
-  assign mss_le_cwnd     = s2_mss_end <= {1'b0, r.cwnd};
-  assign mss_le_wnd      = s2_mss_end <= {1'b0, r.wnd};
-  assign mss_le_backlog  = s2_mss_end <= {1'b0, r.backlog};
-  assign cwnd_le_wnd     = r.cwnd <= r.wnd;
-  assign cwnd_le_backlog = r.cwnd <= r.backlog;
-  assign wnd_le_backlog  = r.wnd <= r.backlog;
-
-  // Compare every candidate with snd_max in parallel, so that the new
-  // snd_max does not wait for the chosen end
-  logic pick_beyond;
 
   always_comb begin
-    if (mss_le_cwnd && mss_le_wnd && mss_le_backlog) begin
-      pick_end    = s2_mss_end[16:0];
-      pick_len    = r.mss;
-      pick_beyond = s2_mss_end > {1'b0, r.sent};
-    end else if (cwnd_le_wnd && cwnd_le_backlog) begin
-      pick_end    = r.cwnd;
-      pick_len    = 11'(r.cwnd - r.flight);
-      pick_beyond = r.cwnd > r.sent;
-    end else if (wnd_le_backlog) begin
-      pick_end    = r.wnd;
-      pick_len    = 11'(r.wnd - r.flight);
-      pick_beyond = r.wnd > r.sent;
-    end else begin
-      pick_end    = r.backlog;
-      pick_len    = 11'(r.backlog - r.flight);
-      pick_beyond = r.backlog > r.sent;
-    end
+    unique case (s2_pick_end)
+      END_MSS:  pick_end = s2_mss_end;
+      END_CWND: pick_end = r.cwnd;
+      END_WND:  pick_end = r.wnd;
+      default:  pick_end = r.backlog;
+    endcase
   end
 
-  // A full segment always has room, because the MSS is never zero
-  assign pick_room   = (r.cwnd > r.flight) && (r.wnd > r.flight) && (r.backlog > r.flight);
-  assign pick_full   = mss_le_cwnd && mss_le_wnd && mss_le_backlog;
-  assign pick_resend = r.flight < r.sent;
-  assign pick_send   = pick_full || (pick_room && (pick_resend || coal_expired));
-  assign header_room = (r.cwnd >= HEADER_BYTES) && (r.wnd >= HEADER_BYTES);
+  assign pick_len = 11'(pick_end - r.flight);
 
   // Host options of a SYN-ACK
   logic [10:0] host_mss;
@@ -622,7 +637,7 @@ module tcp_engine
   always_comb begin
     if (!seg.mss_valid)                    host_mss = MSS_DEFAULT;
     else if (seg.mss > {5'b0, MSS_LOCAL})  host_mss = MSS_LOCAL;
-    else if (seg.mss < {5'b0, MSS_FLOOR})  host_mss = MSS_FLOOR;
+    else if (seg.mss[15:4] == '0)          host_mss = MSS_FLOOR;  // below 16
     else                                   host_mss = seg.mss[10:0];
     if (!seg.ws_valid)                     host_wscale = 4'd0;
     else if (seg.ws > 4'd14)               host_wscale = 4'd14;
@@ -636,18 +651,17 @@ module tcp_engine
   row_t      picked;
   logic      pick;
 
-  assign pick = s2_valid && s2_event.kind == EV_SERVICE && r.state == ESTABLISHED &&
-                s2_enabled && !expired && (r.hdr_acked || r.flight != '0) && pick_send;
+  assign pick = s2_valid && s2_event.kind == EV_SERVICE && s2_pick_ok;
 
   always_comb begin
     picked        = n;
     picked.flight = pick_end;
-    if (pick_beyond) picked.sent = pick_end;
+    if (pick_end > r.sent) picked.sent = pick_end;
     if (!r.timer_on) begin
       picked.timer_on    = 1'b1;
       picked.timer_start = now;
     end
-    if (!pick_resend && !r.rtt_on && r.rtt_phase == 2'd0) begin
+    if (!s2_pick_resend && !r.rtt_on && r.rtt_phase == 2'd0) begin
       picked.rtt_on   = 1'b1;
       picked.rtt_time = now[11:0];
       picked.timed    = pick_end;
@@ -663,10 +677,6 @@ module tcp_engine
 
   assign accept = s2_valid && s2_event.kind == EV_RX && r.state == ESTABLISHED && !seg.rst &&
                   !seg.syn && !seg.fin && seg.ack_flag && seq_ok && ack_new && ack_covers_header;
-
-  logic [17:0] accepted_mss_end;
-
-  assign accepted_mss_end = (acked >= r.flight) ? {7'b0, r.mss} : mss_end - {1'b0, acked};
 
   always_comb begin
     accepted = n;
@@ -698,18 +708,11 @@ module tcp_engine
     end
   end
 
-  // Restart flags go with every write of timer_start and coal_start,
-  // because S1 forms the elapsed times from them
-  logic        restart, coal_restart;
   logic        n_desc_valid;
   desc_form_t  n_form;
-  logic [17:0] n_mss_end;
 
   always_comb begin
     n            = r;
-    n_mss_end    = mss_end;
-    restart      = 1'b0;
-    coal_restart = 1'b0;
     s2_establish = 1'b0;
     n_desc_valid = 1'b0;
     n_form       = DESC_DATA;
@@ -726,7 +729,6 @@ module tcp_engine
                 n.state       = HOLDOFF;
                 n.timer_on    = 1'b1;
                 n.timer_start = now;
-                restart       = 1'b1;
                 n.rto         = holdoff;
                 n.syn_retry   = 1'b0;
               end
@@ -737,7 +739,6 @@ module tcp_engine
               n.syn_retry   = 1'b1;
               n.timer_on    = 1'b1;
               n.timer_start = now;
-              restart       = 1'b1;
             end else if (seg.ack_flag && seg.syn) begin
               // establish and acknowledge the SYN-ACK
               s2_establish     = 1'b1;
@@ -754,7 +755,6 @@ module tcp_engine
               n.saved_cwnd     = {3'b0, host_mss, 3'b0} + {5'b0, host_mss, 1'b0};
               n.saved_ssthresh = WINDOW_LIMIT;
               n.flight         = '0;
-              n_mss_end        = {7'b0, host_mss};
               n.sent           = '0;
               n.dup_acks       = '0;
               n.timer_on       = 1'b0;
@@ -765,7 +765,6 @@ module tcp_engine
               n.rttvar         = '0;
               n.rto            = rto_init;
               n.coal_start     = now[6:0];
-              coal_restart     = 1'b1;
             end
           end
 
@@ -776,7 +775,6 @@ module tcp_engine
                 n.state       = HOLDOFF;
                 n.timer_on    = 1'b1;
                 n.timer_start = now;
-                restart       = 1'b1;
                 n.rto         = holdoff;
               end
             end else if (seg.syn) begin
@@ -790,7 +788,6 @@ module tcp_engine
               n.state       = HOLDOFF;
               n.timer_on    = 1'b1;
               n.timer_start = now;
-              restart       = 1'b1;
               n.rto         = holdoff;
             end else if (seg.ack_flag && seq_ok) begin
               n.wnd = s2_window;
@@ -829,7 +826,6 @@ module tcp_engine
           n.backlog = 17'(s2_event.upd.tail - r.una_off);
           if (r.backlog == r.sent) begin
             n.coal_start = now[6:0];
-            coal_restart = 1'b1;
           end
         end
       end
@@ -845,12 +841,10 @@ module tcp_engine
             // resend from una at once with the restored window
             if (r.state == ESTABLISHED && r.sent != '0) begin
               n.flight      = '0;
-              n_mss_end     = {7'b0, r.mss};
               n.dup_acks    = '0;
               n.rtt_on      = 1'b0;
               n.timer_on    = 1'b1;
               n.timer_start = now;
-              restart       = 1'b1;
             end
           end
           CMD_ABORT: begin
@@ -860,7 +854,6 @@ module tcp_engine
               n.state       = HOLDOFF;
               n.timer_on    = 1'b1;
               n.timer_start = now;
-              restart       = 1'b1;
               n.rto         = holdoff;
               n.syn_retry   = 1'b0;
             end
@@ -878,16 +871,14 @@ module tcp_engine
               n_desc_valid  = 1'b1;
               n_form        = DESC_SYN;
               n.state       = SYN_SENT;
-              n.una_seq     = cycles + 1'b1;
+              n.una_seq     = iss;
               n.una_off     = r.hdr_acked ? r.una_off - 32'd16 : r.una_off;
               n.backlog     = r.hdr_acked ? r.backlog + HEADER_BYTES : r.backlog;
               n.hdr_acked   = 1'b0;
               n.flight      = '0;
-              n_mss_end     = {7'b0, r.mss};
               n.sent        = '0;
               n.timer_on    = 1'b1;
               n.timer_start = now;
-              restart       = 1'b1;
               n.syn_retry   = 1'b0;
               n.rto         = rto_init;
             end
@@ -901,18 +892,17 @@ module tcp_engine
               n.state       = CLOSED;
               n.timer_on    = 1'b0;
               n.syn_retry   = 1'b0;
-            end else if (expired) begin
+            end else if (s2_expired) begin
               n_desc_valid  = 1'b1;
               n_form        = DESC_SYN;
               n.timer_start = now;
-              restart       = 1'b1;
               n.syn_retry   = 1'b0;
               if (!r.syn_retry) n.rto = rto_backoff;
             end
           end
 
           HOLDOFF: begin
-            if (expired || !s2_enabled) begin
+            if (s2_expired || !s2_enabled) begin
               n.state    = CLOSED;
               n.timer_on = 1'b0;
             end
@@ -949,27 +939,23 @@ module tcp_engine
               n_form        = DESC_RST_ACK_AT_NXT;
               n.state       = CLOSED;
               n.timer_on    = 1'b0;
-            end else if (expired) begin
+            end else if (s2_expired) begin
               n.timer_start = now;
-              restart       = 1'b1;
               n.rto         = rto_backoff;
               n.dup_acks    = '0;
               n.rtt_on      = 1'b0;
               if (r.wnd == '0) begin
                 // probe a zero window with one byte at una
                 n.flight  = '0;
-                n_mss_end = {7'b0, r.mss};
                 if (r.backlog != '0) begin
                   n_desc_valid  = 1'b1;
                   if (!r.hdr_acked) begin
                     n_form    = DESC_HEADER;
                     n.flight  = HEADER_BYTES;
-                    n_mss_end = {7'b0, r.mss} + 18'd16;
-                    if (r.sent < HEADER_BYTES) n.sent = HEADER_BYTES;
+                    if (!covers_header(r.sent[16:4])) n.sent = HEADER_BYTES;
                   end else begin
                     n_form    = DESC_PROBE;
                     n.flight  = 17'd1;
-                    n_mss_end = {7'b0, r.mss} + 18'd1;
                     if (r.sent == '0) n.sent = 17'd1;
                   end
                 end else begin
@@ -981,7 +967,6 @@ module tcp_engine
                 n.timer_on = (r.sent != '0);
                 if (!outage) begin
                   n.flight      = '0;
-                  n_mss_end     = {7'b0, r.mss};
                   n.ssthresh    = loss_thresh;
                   n.cwnd        = two_mss;
                   n.bytes_acked = '0;
@@ -989,25 +974,22 @@ module tcp_engine
               end
             end else if (!r.hdr_acked && r.flight == '0) begin
               // send the resume header as a segment of its own
-              if (header_room) begin
+              if (s2_header_room) begin
                 n_desc_valid  = 1'b1;
                 n_form        = DESC_HEADER;
                 n.flight      = HEADER_BYTES;
-                n_mss_end     = {7'b0, r.mss} + 18'd16;
-                if (r.sent < HEADER_BYTES) n.sent = HEADER_BYTES;
+                if (!covers_header(r.sent[16:4])) n.sent = HEADER_BYTES;
                 if (!r.timer_on) begin
                   n.timer_on    = 1'b1;
                   n.timer_start = now;
-                  restart       = 1'b1;
                 end
               end
-            end else if (pick_send) begin
+            end else if (s2_pick_send) begin
               // the data segment is chosen below
-            end else if (!r.timer_on && r.wnd == '0 && r.backlog > r.flight) begin
+            end else if (!r.timer_on && r.wnd == '0 && s2_backlog_ahead) begin
               // arm the persist timer
               n.timer_on    = 1'b1;
               n.timer_start = now;
-              restart       = 1'b1;
             end
           end
 
@@ -1020,16 +1002,11 @@ module tcp_engine
 
   end
 
-  // Choose the result. The checks that S1 forms from it serve only a
-  // service event, which never follows another service event of its
-  // connection, so they leave out the segment pick.
+  // Choose the result
   always_comb begin
     s2_una_from_open = s2_event.kind == EV_SERVICE && r.state == CLOSED && n.state == SYN_SENT;
     s2_una_valid     = accept;
     s2_next          = accept ? accepted : (pick ? picked : n);
-    s2_timer_restart = accept || restart;
-    s2_coal_restart  = coal_restart;
-    fwd_mss_end      = accept ? accepted_mss_end : n_mss_end;
     s2_form          = pick ? DESC_DATA : n_form;
     s2_desc_valid    = pick || n_desc_valid;
   end
@@ -1066,7 +1043,7 @@ module tcp_engine
     s3_flight   <= r.flight;
     s3_pick_len <= pick_len;
     s3_una      <= s2_una;
-    if (s3_valid) prev_row <= s3_row;
+    prev_row    <= s3_row;
   end
 
   // Start a segment descriptor
@@ -1090,16 +1067,46 @@ module tcp_engine
   // fields that its S2 action leaves alone, except that an opening sets
   // una_seq to ISS + 1 and a SYN-ACK sets rcv_nxt to the host's ISS + 1,
   // which are the values those forms send. The data pick moves flight, so
-  // snd_nxt and the data offset use the flight of the S2 row.
-  logic [31:0] snd_nxt, snd_max, header_offset, data_offset;
+  // snd_nxt (una_seq plus flight) and the data offset use the flight of
+  // the S2 row.
+  logic [31:0] seq_step, desc_seq, desc_offset;
+  logic [16:0] offset_step;
   logic [10:0] resend_len;
   seg_desc_t   s3_desc;
 
-  assign snd_nxt       = s3_row.una_seq + {15'b0, s3_flight};
-  assign snd_max       = s3_row.una_seq + {15'b0, s3_row.sent};
-  assign header_offset = s3_row.una_off + 32'd16;
-  assign data_offset   = s3_row.una_off + {15'b0, s3_flight};
-  assign resend_len    = (s3_row.sent < {6'b0, s3_row.mss}) ? s3_row.sent[10:0] : s3_row.mss;
+  // Share one adder for the sequence number and one for the offset
+  always_comb begin
+    unique case (s3_form)
+      DESC_RST_AT_ACK, DESC_ACK_AT_ACK, DESC_RST_AT_UNA, DESC_RESEND, DESC_PROBE: begin
+        seq_step    = '0;
+        offset_step = '0;
+      end
+      DESC_ACK_AT_MAX, DESC_RST_AT_MAX, DESC_RST_ACK_AT_MAX: begin
+        seq_step    = {15'b0, s3_row.sent};
+        offset_step = '0;
+      end
+      DESC_RST_ACK_AT_NXT: begin
+        seq_step    = {15'b0, s3_flight};
+        offset_step = '0;
+      end
+      DESC_SYN: begin
+        seq_step    = '1;
+        offset_step = '0;
+      end
+      DESC_HEADER: begin
+        seq_step    = '0;
+        offset_step = HEADER_BYTES;
+      end
+      default: begin  // DESC_DATA
+        seq_step    = {15'b0, s3_flight};
+        offset_step = s3_flight;
+      end
+    endcase
+  end
+
+  assign desc_seq    = s3_row.una_seq + seq_step;
+  assign desc_offset = s3_row.una_off + {15'b0, offset_step};
+  assign resend_len  = (s3_row.sent < {6'b0, s3_row.mss}) ? s3_row.sent[10:0] : s3_row.mss;
 
   always_comb begin
     unique case (s3_form)
@@ -1108,29 +1115,29 @@ module tcp_engine
       DESC_ACK_AT_ACK:
         s3_desc = make_desc(s3_conn, SEG_ACK, s3_seg_ack, s3_row.rcv_nxt, 1'b1, '0, '0);
       DESC_ACK_AT_MAX:
-        s3_desc = make_desc(s3_conn, SEG_ACK, snd_max, s3_row.rcv_nxt, 1'b1, '0, '0);
+        s3_desc = make_desc(s3_conn, SEG_ACK, desc_seq, s3_row.rcv_nxt, 1'b1, '0, '0);
       DESC_RST_AT_MAX:
-        s3_desc = make_desc(s3_conn, SEG_RST, snd_max, '0, 1'b0, '0, '0);
+        s3_desc = make_desc(s3_conn, SEG_RST, desc_seq, '0, 1'b0, '0, '0);
       DESC_RST_ACK_AT_MAX:
-        s3_desc = make_desc(s3_conn, SEG_RST, snd_max, s3_row.rcv_nxt, 1'b1, '0, '0);
+        s3_desc = make_desc(s3_conn, SEG_RST, desc_seq, s3_row.rcv_nxt, 1'b1, '0, '0);
       DESC_RST_AT_UNA:
-        s3_desc = make_desc(s3_conn, SEG_RST, s3_row.una_seq, '0, 1'b0, '0, '0);
+        s3_desc = make_desc(s3_conn, SEG_RST, desc_seq, '0, 1'b0, '0, '0);
       DESC_RST_ACK_AT_NXT:
-        s3_desc = make_desc(s3_conn, SEG_RST, snd_nxt, s3_row.rcv_nxt, 1'b1, '0, '0);
+        s3_desc = make_desc(s3_conn, SEG_RST, desc_seq, s3_row.rcv_nxt, 1'b1, '0, '0);
       DESC_SYN:
-        s3_desc = make_desc(s3_conn, SEG_SYN, s3_row.una_seq - 1'b1, '0, 1'b0, '0, '0);
+        s3_desc = make_desc(s3_conn, SEG_SYN, desc_seq, '0, 1'b0, '0, '0);
       DESC_HEADER:
-        s3_desc = make_desc(s3_conn, SEG_HDR, s3_row.una_seq, s3_row.rcv_nxt, 1'b1, 11'd16,
-                            header_offset);
+        s3_desc = make_desc(s3_conn, SEG_HDR, desc_seq, s3_row.rcv_nxt, 1'b1, 11'd16,
+                            desc_offset);
       DESC_RESEND:
-        s3_desc = make_desc(s3_conn, SEG_DATA, s3_row.una_seq, s3_row.rcv_nxt, 1'b1, resend_len,
-                            s3_row.una_off);
+        s3_desc = make_desc(s3_conn, SEG_DATA, desc_seq, s3_row.rcv_nxt, 1'b1, resend_len,
+                            desc_offset);
       DESC_PROBE:
-        s3_desc = make_desc(s3_conn, SEG_DATA, s3_row.una_seq, s3_row.rcv_nxt, 1'b1, 11'd1,
-                            s3_row.una_off);
+        s3_desc = make_desc(s3_conn, SEG_DATA, desc_seq, s3_row.rcv_nxt, 1'b1, 11'd1,
+                            desc_offset);
       default:  // DESC_DATA
-        s3_desc = make_desc(s3_conn, SEG_DATA, snd_nxt, s3_row.rcv_nxt, 1'b1, s3_pick_len,
-                            data_offset);
+        s3_desc = make_desc(s3_conn, SEG_DATA, desc_seq, s3_row.rcv_nxt, 1'b1, s3_pick_len,
+                            desc_offset);
     endcase
   end
 
@@ -1161,12 +1168,9 @@ module tcp_engine
     if (rst) begin
       una_pending <= '0;
       una_valid   <= 1'b0;
-      una         <= '0;
     end else begin
       if (una_load) begin
         una_valid <= 1'b1;
-        una.conn  <= una_pick;
-        una.una   <= una_value[una_pick];
       end else if (una_ready) begin
         una_valid <= 1'b0;
       end
@@ -1178,8 +1182,13 @@ module tcp_engine
       end
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    if (una_load) begin
+      una.conn <= una_pick;
+      una.una  <= una_value[una_pick];
+    end
     if (s3_una_valid) una_value[s3_conn] <= s3_una;
+  end
 
   // Port status from the rows as they are written
   logic [7:0] conn_open, conn_busy;

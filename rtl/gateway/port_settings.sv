@@ -46,64 +46,66 @@ module port_settings
   logic mine;
   assign mine = tcp_q ? (addr_q[4:3] == 2'(PORT)) : (addr_q[5:4] == 2'(PORT));
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      we_q   <= 1'b0;
-      tcp_q  <= 1'b0;
-      addr_q <= '0;
-      data_q <= '0;
-    end else begin
-      we_q   <= set_we;
-      tcp_q  <= set_tcp;
-      addr_q <= set_addr;
-      data_q <= set_data;
-    end
+  // The settings hold about 370 flops with reset values, so the address
+  // block and the TCP ports each take their own copy of the reset.
+  logic rst_address, rst_ports;
+
+  reset_copy u_rst_address (.clk(clk), .rst_in(rst), .rst_out(rst_address));
+  reset_copy u_rst_ports (.clk(clk), .rst_in(rst), .rst_out(rst_ports));
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+    if (rst) we_q <= 1'b0;
+    else     we_q <= set_we;
+
+  always_ff @(posedge clk) begin
+    tcp_q  <= set_tcp;
+    addr_q <= set_addr;
+    data_q <= set_data;
+  end
+
+  always_ff @(posedge clk or posedge rst_address)
+    if (rst_address) begin
       board_mac <= {40'h02_00_00_00_00, 8'(PORT)};
       board_ip  <= {8'd10, 8'd1, 8'(PORT), 8'd2};
       host_ip   <= {8'd10, 8'd1, 8'(PORT), 8'd1};
+    end else if (we_q && mine && !tcp_q) begin
+      case (addr_q[3:0])
+        4'h0: board_mac[47:32] <= data_q[15:0];
+        4'h1: board_mac[31:0] <= data_q;
+        4'h2: board_ip <= data_q;
+        4'h3: host_ip <= data_q;
+        default: ;
+      endcase
+    end
+
+  always_ff @(posedge clk or posedge rst_ports)
+    if (rst_ports) begin
       for (int k = 0; k < CONNS_PER_PORT; k++) begin
         local_port[k] <= 16'(49152 + CONNS_PER_PORT * PORT + k);
         host_port[k]  <= 16'(5001 + k);
       end
-    end else if (we_q && mine) begin
-      if (tcp_q) begin
-        if (addr_q[5]) host_port[addr_q[2:0]] <= data_q[15:0];
-        else           local_port[addr_q[2:0]] <= data_q[15:0];
-      end else begin
-        case (addr_q[3:0])
-          4'h0: board_mac[47:32] <= data_q[15:0];
-          4'h1: board_mac[31:0] <= data_q;
-          4'h2: board_ip <= data_q;
-          4'h3: host_ip <= data_q;
-          default: ;
-        endcase
-      end
+    end else if (we_q && mine && tcp_q) begin
+      if (addr_q[5]) host_port[addr_q[2:0]] <= data_q[15:0];
+      else           local_port[addr_q[2:0]] <= data_q[15:0];
     end
 
   // read back, two cycles after the address
   // the host MAC is copied in reset too, so it is valid when reset ends
   always_ff @(posedge clk) host_mac_q <= host_mac;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      rd_data <= '0;
-    end else begin
-      if (tcp_q)
-        rd_data <= {16'h0, addr_q[5] ? host_port[addr_q[2:0]] : local_port[addr_q[2:0]]};
-      else
-        case (addr_q[3:0])
-          4'h0: rd_data <= {16'h0, board_mac[47:32]};
-          4'h1: rd_data <= board_mac[31:0];
-          4'h2: rd_data <= board_ip;
-          4'h3: rd_data <= host_ip;
-          4'h4: rd_data <= {16'h0, host_mac_q[47:32]};
-          4'h5: rd_data <= host_mac_q[31:0];
-          default: rd_data <= '0;
-        endcase
-    end
+  always_ff @(posedge clk)
+    if (tcp_q)
+      rd_data <= {16'h0, addr_q[5] ? host_port[addr_q[2:0]] : local_port[addr_q[2:0]]};
+    else
+      case (addr_q[3:0])
+        4'h0: rd_data <= {16'h0, board_mac[47:32]};
+        4'h1: rd_data <= board_mac[31:0];
+        4'h2: rd_data <= board_ip;
+        4'h3: rd_data <= host_ip;
+        4'h4: rd_data <= {16'h0, host_mac_q[47:32]};
+        4'h5: rd_data <= host_mac_q[31:0];
+        default: rd_data <= '0;
+      endcase
 
   assign cfg.board_mac = board_mac;
   assign cfg.host_mac  = host_mac_q;

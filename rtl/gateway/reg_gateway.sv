@@ -4,7 +4,9 @@ module reg_gateway
   import readout_pkg::*;
 #(
   parameter int COUNTERS = 65,
-  parameter logic [31:0] VERSION = 32'h0001_0000
+  parameter logic [31:0] VERSION = 32'h0001_0000,
+  parameter int ST_READ_LATENCY = 0,
+  parameter int SET_READ_LATENCY = 0
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -83,11 +85,83 @@ module reg_gateway
   assign mdio_out       = mdio_reg[1];
   assign mdio_oe        = mdio_reg[2];
 
+  // Local resets
+  // The unit's reset reaches about a thousand flops, so each group takes
+  // its own registered copy.
+  logic rst_control, rst_config;
+
+  reset_copy u_rst_control (.clk(clk), .rst_in(rst), .rst_out(rst_control));
+  reset_copy u_rst_config (.clk(clk), .rst_in(rst), .rst_out(rst_config));
+
+  // Inputs from other units
+  // Every input is registered before any logic, so that the unit can sit
+  // in its own region of the device.
+  logic [31:0]      status_q, parity_seq_q;
+  logic [4:0]       parity_conn_q;
+  logic             mdio_in_q;
+  logic [8:0]       st_rdata_q;
+  logic [31:0]      set_rdata_q [PORTS];
+  logic             st_ready_q;
+  logic [PORTS-1:0] engine_ready_q, cmd_ready_q;
+
+  always_ff @(posedge clk) begin
+    status_q      <= status;
+    parity_conn_q <= parity_conn;
+    parity_seq_q  <= parity_seq;
+    mdio_in_q     <= mdio_in;
+    st_rdata_q    <= st_rdata;
+    set_rdata_q   <= set_rdata;
+  end
+
+  always_ff @(posedge clk or posedge rst_control)
+    if (rst_control) begin
+      st_ready_q     <= 1'b0;
+      engine_ready_q <= '0;
+      cmd_ready_q    <= '0;
+    end else begin
+      st_ready_q     <= st_ready;
+      engine_ready_q <= engine_ready;
+      cmd_ready_q    <= cmd_ready;
+    end
+
+  // Take each parser's command into a register of one entry. A parser
+  // holds one command at a time, so the stage needs no second entry, and
+  // gw_req_ready comes from a flop.
+  logic [PORTS-1:0] req_valid, req_take, req_accept, req_held;
+  logic [63:0]      req_word [PORTS];
+
+  assign req_accept = gw_req_valid & gw_req_ready;
+  assign req_held   = req_accept | (req_valid & ~req_take);
+
+  always_ff @(posedge clk or posedge rst_control)
+    if (rst_control) begin
+      req_valid    <= '0;
+      gw_req_ready <= '0;
+    end else begin
+      req_valid    <= req_held;
+      gw_req_ready <= ~req_held;
+    end
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < PORTS; p++)
+      if (req_accept[p]) req_word[p] <= gw_req[p];
+
   // command decode
-  typedef enum logic [3:0] {IDLE, PICK, DECODE, SELECT, TABLE_WAIT1, TABLE_WAIT2, RAM_WAIT1, RAM_WAIT2,
-                            PORT_WAIT1, PORT_WAIT2, PORT_WAIT3, ANSWER} gw_state_t;
+  typedef enum logic [2:0] {IDLE, PICK, DECODE, WAIT, ANSWER} gw_state_t;
+  typedef enum logic [2:0] {FROM_BASE, FROM_PARITY, FROM_TABLE, FROM_PORT, FROM_COUNTER} source_t;
+
+  // Reads wait in WAIT for their source. The stream table answers two
+  // cycles after st_addr and the port settings three cycles after the
+  // request, each plus the input register and the stages that the top
+  // level adds between the regions.
+  localparam int TABLE_WAIT   = 3 + ST_READ_LATENCY;
+  localparam int PORT_WAIT    = 4 + SET_READ_LATENCY;
+  localparam int COUNTER_WAIT = 2;
 
   gw_state_t   state;
+  source_t     source;
+  logic [7:0]  wait_left;
+  logic        wait_done;
   logic [1:0]  channel, next_channel;
   logic        found;
   logic [63:0] request;
@@ -112,16 +186,15 @@ module reg_gateway
     for (int step = 1; step <= PORTS; step++) begin
       logic [1:0] candidate;
       candidate = channel + 2'(step);
-      if (!found && gw_req_valid[candidate]) begin
+      if (!found && req_valid[candidate]) begin
         found = 1'b1;
         next_channel = candidate;
       end
     end
   end
 
-  logic        is_counter_q;
+  logic        is_counter_q, is_parity, parity_sel_q;
   logic [31:0] base_q, parity_q;
-  logic [2:0]  block_q;
   logic [1:0]  port_sel_q;
 
   // The base block reads from its own copy of the address, away from the
@@ -135,35 +208,19 @@ module reg_gateway
   logic [31:0] base_low, base_time, base_enable, parity_value;
   logic [2:0]  block;
 
-  // The status word comes from units across the device, so it is read
-  // from a copy taken every cycle next to the read multiplexer.
-  logic [31:0] status_q;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) status_q <= '0;
-    else     status_q <= status;
-
   // The address check takes two cycles: the block flags are registered a
   // cycle after the request, and the check a cycle after them, which is
   // before ANSWER on every path through the states.
   logic blk_base_q, blk_port_q, blk_tcp_q, blk_table_q, blk_counter_q, counter_addr_ok_q;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      blk_base_q        <= 1'b0;
-      blk_port_q        <= 1'b0;
-      blk_tcp_q         <= 1'b0;
-      blk_table_q       <= 1'b0;
-      blk_counter_q     <= 1'b0;
-      counter_addr_ok_q <= 1'b0;
-    end else begin
-      blk_base_q        <= (req_addr[23:8] == 16'h0000);
-      blk_port_q        <= (req_addr[23:8] == 16'h0001);
-      blk_tcp_q         <= (req_addr[23:8] == 16'h0002);
-      blk_table_q       <= (req_addr[23:8] == 16'h0010);
-      blk_counter_q     <= (req_addr[23:8] == 16'h0020);
-      counter_addr_ok_q <= (req_addr[7:0] < 8'(COUNTERS + 2));
-    end
+  always_ff @(posedge clk) begin
+    blk_base_q        <= (req_addr[23:8] == 16'h0000);
+    blk_port_q        <= (req_addr[23:8] == 16'h0001);
+    blk_tcp_q         <= (req_addr[23:8] == 16'h0002);
+    blk_table_q       <= (req_addr[23:8] == 16'h0010);
+    blk_counter_q     <= (req_addr[23:8] == 16'h0020);
+    counter_addr_ok_q <= (req_addr[7:0] < 8'(COUNTERS + 2));
+  end
 
   always_comb begin
     addr_ok       = 1'b1;
@@ -173,7 +230,7 @@ module reg_gateway
       3'h1: base_low = VERSION;
       3'h2: base_low = status_q;
       3'h3: base_low = control;
-      default: base_low = {23'h0, mdio_in, 5'h0, mdio_reg};
+      default: base_low = {23'h0, mdio_in_q, 5'h0, mdio_reg};
     endcase
     case (addr_base[2:0])
       3'h0: base_time = {16'h0, coalesce_us};
@@ -186,7 +243,7 @@ module reg_gateway
     endcase
     base_enable = {24'h0, enable_mask[addr_base[1:0]]};
 
-    parity_value = (req_addr[7:0] == 8'(COUNTERS)) ? {27'h0, parity_conn} : parity_seq;
+    parity_value = parity_sel_q ? {27'h0, parity_conn_q} : parity_seq_q;
 
     // which addresses exist and which take writes, from the block flags
     // registered a cycle after the request
@@ -224,113 +281,130 @@ module reg_gateway
 
   // one command at a time
   logic        is_table, is_counter;
-  logic [31:0] read_data_q;
+  logic [31:0] read_data_q, read_value;
   logic        addr_ok_q, addr_writable_q;
   logic        counter_read;
   logic [31:0] counter_value;
 
+  // Each channel's request is classified in the cycle after it arrives,
+  // which is IDLE at the latest, so the flags are ready in PICK.
+  logic [PORTS-1:0] table_req, counter_req, parity_req;
 
-  // each channel's request is classified before the channel is chosen
-  logic [PORTS-1:0] table_req, counter_req;
-
-  always_comb
+  always_ff @(posedge clk)
     for (int p = 0; p < PORTS; p++) begin
-      table_req[p]   = (gw_req[p][55:40] == 16'h0010);
-      counter_req[p] = (gw_req[p][55:40] == 16'h0020) && (gw_req[p][39:32] < 8'(COUNTERS));
+      table_req[p]   <= (req_word[p][55:40] == 16'h0010);
+      counter_req[p] <= (req_word[p][55:40] == 16'h0020) && (req_word[p][39:32] < 8'(COUNTERS));
+      parity_req[p]  <= (req_word[p][39:32] == 8'(COUNTERS));
     end
 
   assign is_table   = table_req[channel];
   assign is_counter = counter_req[channel];
+  assign is_parity  = parity_req[channel];
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      state           <= IDLE;
-      channel         <= '0;
-      request         <= '0;
-      gw_req_ready    <= '0;
-      gw_rsp_valid    <= '0;
-      counter_read    <= 1'b0;
-      st_we           <= 1'b0;
-      st_addr         <= '0;
-      st_wdata        <= '0;
-      read_data_q     <= '0;
-      addr_ok_q       <= 1'b0;
-      addr_writable_q <= 1'b0;
-      is_counter_q    <= 1'b0;
-      base_q          <= '0;
-      parity_q        <= '0;
-      block_q         <= '0;
-      port_sel_q      <= '0;
-      addr_base       <= '0;
-      for (int p = 0; p < PORTS; p++) gw_rsp[p] <= '0;
+  // take the request in PICK
+  always_comb begin
+    req_take = '0;
+    if (state == PICK && (st_ready_q || !is_table)) req_take[channel] = 1'b1;
+  end
+
+  always_comb
+    case (source)
+      FROM_BASE:    read_value = base_q;
+      FROM_PARITY:  read_value = parity_q;
+      FROM_TABLE:   read_value = {23'h0, st_rdata_q};
+      FROM_PORT:    read_value = set_rdata_q[port_sel_q];
+      default:      read_value = counter_value;
+    endcase
+
+  // datapath registers, no reset
+  always_ff @(posedge clk) begin
+    addr_ok_q       <= addr_ok;
+    addr_writable_q <= addr_writable;
+    case (state)
+      PICK: begin
+        request      <= req_word[channel];
+        st_addr      <= req_word[channel][39:32];
+        addr_base    <= req_word[channel][37:32];
+        parity_sel_q <= is_parity;
+      end
+      DECODE: begin
+        // the base block in three parts, joined in WAIT
+        base_q     <= addr_base[5] ? base_enable : addr_base[4] ? base_time : base_low;
+        parity_q   <= parity_value;
+        port_sel_q <= (block == 3'd2) ? req_addr[4:3] : req_addr[5:4];
+      end
+      WAIT:
+        if (wait_done) read_data_q <= read_value;
+      ANSWER: begin
+        gw_rsp[channel] <= {!addr_ok_q || (!req_read && !addr_writable_q), req_ctl[6:0],
+                            req_addr, req_read ? read_data_q : req_data};
+        st_wdata <= req_data[8:0];
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst_control)
+    if (rst_control) begin
+      state        <= IDLE;
+      source       <= FROM_BASE;
+      wait_left    <= '0;
+      wait_done    <= 1'b0;
+      channel      <= '0;
+      gw_rsp_valid <= '0;
+      counter_read <= 1'b0;
+      is_counter_q <= 1'b0;
+      st_we        <= 1'b0;
     end else begin
-      gw_req_ready <= '0;
       gw_rsp_valid <= '0;
       st_we        <= 1'b0;
-      addr_ok_q       <= addr_ok;
-      addr_writable_q <= addr_writable;
       // a counter read borrows the RAM read port in DECODE, from a flop
       counter_read <= 1'b0;
       case (state)
-        // Stream-table commands wait for the router's table sweep after
-        // reset, which owns the table's write port until st_ready.
         // The round-robin choice is registered before the request is
         // taken, so that the choice and the 64-bit request multiplexer are
         // not in one cycle.
         IDLE:
-          if (found && !gw_req_ready[next_channel]) begin
+          if (found) begin
             channel <= next_channel;
             state   <= PICK;
           end
+        // Stream-table commands wait for the router's table sweep after
+        // reset, which owns the table's write port until st_ready.
         PICK:
-          if (st_ready || !is_table) begin
-            request <= gw_req[channel];
-            gw_req_ready[channel] <= 1'b1;
-            st_addr <= gw_req[channel][39:32];
+          if (st_ready_q || !is_table) begin
             is_counter_q <= is_counter;
             counter_read <= is_counter;
-            addr_base <= gw_req[channel][37:32];
-            state   <= DECODE;
+            state        <= DECODE;
           end
         DECODE: begin
-          // the base block in three parts, joined in SELECT
-          base_q          <= addr_base[5] ? base_enable : addr_base[4] ? base_time : base_low;
-          parity_q        <= parity_value;
-          block_q         <= block;
-          port_sel_q      <= (block == 3'd2) ? req_addr[4:3] : req_addr[5:4];
-          state <= (req_addr[23:8] == 16'h0010) ? TABLE_WAIT1 : is_counter_q ? RAM_WAIT1 :
-                   (block == 3'd1 || block == 3'd2) ? PORT_WAIT1 : SELECT;
+          if (req_addr[23:8] == 16'h0010) begin
+            source    <= FROM_TABLE;
+            wait_left <= 8'(TABLE_WAIT - 1);
+            wait_done <= TABLE_WAIT == 1;
+          end else if (is_counter_q) begin
+            source    <= FROM_COUNTER;
+            wait_left <= 8'(COUNTER_WAIT - 1);
+            wait_done <= 1'b0;
+          end else if (block == 3'd1 || block == 3'd2) begin
+            source    <= FROM_PORT;
+            wait_left <= 8'(PORT_WAIT - 1);
+            wait_done <= 1'b0;
+          end else begin
+            source    <= (block == 3'd0) ? FROM_BASE : FROM_PARITY;
+            wait_left <= '0;
+            wait_done <= 1'b1;
+          end
+          state <= WAIT;
         end
-        SELECT: begin
-          read_data_q <= (block_q == 3'd0) ? base_q : parity_q;
-          state <= ANSWER;
-        end
-        // the settings bus carries the address from the cycle after
-        // DECODE, and each port answers two cycles later
-        PORT_WAIT1: state <= PORT_WAIT2;
-        PORT_WAIT2: state <= PORT_WAIT3;
-        PORT_WAIT3: begin
-          read_data_q <= set_rdata[port_sel_q];
-          state <= ANSWER;
-        end
-        TABLE_WAIT1: state <= TABLE_WAIT2;
-        TABLE_WAIT2: begin
-          read_data_q <= {23'h0, st_rdata};
-          state <= ANSWER;
-        end
-        RAM_WAIT1: state <= RAM_WAIT2;
-        RAM_WAIT2: begin
-          read_data_q <= counter_value;
-          state <= ANSWER;
+        WAIT: begin
+          wait_left <= wait_left - 8'd1;
+          wait_done <= wait_left == 8'd1;
+          if (wait_done) state <= ANSWER;
         end
         ANSWER: begin
           gw_rsp_valid[channel] <= 1'b1;
-          gw_rsp[channel] <= {!addr_ok_q || (!req_read && !addr_writable_q), req_ctl[6:0],
-                              req_addr, req_read ? read_data_q : req_data};
-          if (!req_read && addr_writable_q && req_addr[23:8] == 16'h0010) begin
-            st_we    <= 1'b1;
-            st_wdata <= req_data[8:0];
-          end
+          st_we <= !req_read && addr_writable_q && req_addr[23:8] == 16'h0010;
           state <= IDLE;
         end
         default: state <= IDLE;
@@ -342,34 +416,37 @@ module reg_gateway
   // the settings bus, which carries the same registered address and data;
   // they land one cycle later still.
   logic        write_now, write_q;
-  logic [23:0] write_addr;
   logic [31:0] write_data;
   assign write_now = (state == ANSWER) && !req_read && addr_writable_q;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      write_q    <= 1'b0;
-      write_addr <= '0;
-      write_data <= '0;
-      set_we     <= 1'b0;
-      set_tcp    <= 1'b0;
-      set_addr   <= '0;
-      set_data   <= '0;
+  always_ff @(posedge clk) begin
+    write_data <= req_data;
+    set_tcp    <= req_addr[9];
+    set_addr   <= req_addr[5:0];
+    set_data   <= req_data;
+  end
+
+  always_ff @(posedge clk or posedge rst_control)
+    if (rst_control) begin
+      write_q <= 1'b0;
+      set_we  <= 1'b0;
     end else begin
-      write_q    <= write_now;
-      write_addr <= req_addr;
-      write_data <= req_data;
-      set_we     <= write_now && (req_addr[23:8] == 16'h0001 || req_addr[23:8] == 16'h0002);
-      set_tcp    <= req_addr[9];
-      set_addr   <= req_addr[5:0];
-      set_data   <= req_data;
+      write_q <= write_now;
+      set_we  <= write_now && (req_addr[23:8] == 16'h0001 || req_addr[23:8] == 16'h0002);
     end
 
-  logic [ITEMS-1:0] dirty [PORTS];
-  logic [PORTS-1:0] engine_ready_last;
+  // Decode the written register from the held request every cycle, so
+  // that the decode is registered before write_q.
+  localparam int TARGETS = 13;
+  localparam logic [23:0] TARGET_ADDR [TARGETS] = '{24'h03, 24'h04, 24'h10, 24'h11, 24'h12, 24'h13, 24'h14,
+                                                    24'h15, 24'h16, 24'h20, 24'h21, 24'h22, 24'h23};
+  logic [TARGETS-1:0] target;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk)
+    for (int k = 0; k < TARGETS; k++) target[k] <= req_addr == TARGET_ADDR[k];
+
+  always_ff @(posedge clk or posedge rst_config)
+    if (rst_config) begin
       control     <= 32'h0;
       mdio_reg    <= 3'b000;
       coalesce_us <= 16'd100;
@@ -381,64 +458,86 @@ module reg_gateway
       outage_us   <= 16'd1000;
       for (int p = 0; p < PORTS; p++) enable_mask[p] <= 8'hFF;
     end else if (write_q) begin
-      casez (write_addr)
-        24'h000003: control <= write_data;
-        24'h000004: mdio_reg <= write_data[2:0];
-        24'h000010: coalesce_us <= write_data[15:0];
-        24'h000011: rto_min_us <= write_data[15:0];
-        24'h000012: rto_max_us <= write_data[15:0];
-        24'h000013: holdoff_us <= write_data[15:0];
-        24'h000014: silence_us <= write_data[15:0];
-        24'h000015: probe_us <= write_data[15:0];
-        24'h000016: outage_us <= write_data[15:0];
-        24'h00002?: enable_mask[write_addr[1:0]] <= write_data[7:0];
-        default: ;
-      endcase
+      if (target[0]) control <= write_data;
+      if (target[1]) mdio_reg <= write_data[2:0];
+      if (target[2]) coalesce_us <= write_data[15:0];
+      if (target[3]) rto_min_us <= write_data[15:0];
+      if (target[4]) rto_max_us <= write_data[15:0];
+      if (target[5]) holdoff_us <= write_data[15:0];
+      if (target[6]) silence_us <= write_data[15:0];
+      if (target[7]) probe_us <= write_data[15:0];
+      if (target[8]) outage_us <= write_data[15:0];
+      for (int p = 0; p < PORTS; p++)
+        if (target[9 + p]) enable_mask[p] <= write_data[7:0];
     end
 
-  // resend every setting after an engine reset
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      engine_ready_last <= '0;
-      for (int p = 0; p < PORTS; p++) dirty[p] <= '0;
-    end else begin
-      engine_ready_last <= engine_ready;
-      for (int p = 0; p < PORTS; p++) begin
-        if (engine_ready[p] && !engine_ready_last[p]) dirty[p] <= '1;
-        else if (cmd_valid[p] && cmd_ready[p] && !sup_valid[p]) dirty[p][cmd[p].code[2:0]] <= 1'b0;
-        if (write_q) begin
-          if (write_addr == 24'h000010) dirty[p][ITEM_COALESCE] <= 1'b1;
-          if (write_addr == 24'h000011) dirty[p][ITEM_RTO_MIN] <= 1'b1;
-          if (write_addr == 24'h000012) dirty[p][ITEM_RTO_MAX] <= 1'b1;
-          if (write_addr == 24'h000013) dirty[p][ITEM_HOLDOFF] <= 1'b1;
-          if (write_addr == 24'(32'h20 + p)) dirty[p][ITEM_ENABLE] <= 1'b1;
+  // Engine command channels
+  // Supervisor commands enter and engine commands leave through registered
+  // stages. A setting is offered only while the engine took commands in
+  // the cycle before, so that a supervisor command never queues behind a
+  // setting held here by a stalled engine.
+  logic [ITEMS-1:0]  dirty [PORTS];
+  logic [PORTS-1:0]  engine_ready_last, sup_held, sup_take, issue_valid, issue_ready, setting_taken;
+  engine_cmd_t       sup_word [PORTS];
+  engine_cmd_t       issue [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_command
+    skid_buffer #(.WIDTH($bits(engine_cmd_t))) u_supervisor (
+      .clk(clk), .rst(rst_control),
+      .in_valid(sup_valid[p]), .in_ready(sup_ready[p]), .in_data(sup_cmd[p]),
+      .out_valid(sup_held[p]), .out_ready(sup_take[p]), .out_data(sup_word[p])
+    );
+
+    skid_buffer #(.WIDTH($bits(engine_cmd_t))) u_engine (
+      .clk(clk), .rst(rst_control),
+      .in_valid(issue_valid[p]), .in_ready(issue_ready[p]), .in_data(issue[p]),
+      .out_valid(cmd_valid[p]), .out_ready(cmd_ready[p]), .out_data(cmd[p])
+    );
+  end
+
+  always_comb
+    for (int p = 0; p < PORTS; p++) begin
+      issue_valid[p]   = sup_held[p] || (cmd_ready_q[p] && dirty[p] != '0);
+      sup_take[p]      = sup_held[p] && issue_ready[p];
+      setting_taken[p] = !sup_held[p] && issue_valid[p] && issue_ready[p];
+      issue[p]         = sup_word[p];
+      if (!sup_held[p]) begin
+        issue[p].conn = 3'd0;
+        if (dirty[p][ITEM_ENABLE]) begin
+          issue[p].code = CMD_ENABLE;
+          issue[p].value = {24'h0, enable_mask[p]};
+        end else if (dirty[p][ITEM_COALESCE]) begin
+          issue[p].code = CMD_COALESCE;
+          issue[p].value = {16'h0, coalesce_us};
+        end else if (dirty[p][ITEM_RTO_MIN]) begin
+          issue[p].code = CMD_RTO_MIN;
+          issue[p].value = {16'h0, rto_min_us};
+        end else if (dirty[p][ITEM_RTO_MAX]) begin
+          issue[p].code = CMD_RTO_MAX;
+          issue[p].value = {16'h0, rto_max_us};
+        end else begin
+          issue[p].code = CMD_HOLDOFF;
+          issue[p].value = {16'h0, holdoff_us};
         end
       end
     end
 
-  // engine command channels
-  always_comb
-    for (int p = 0; p < PORTS; p++) begin
-      sup_ready[p] = cmd_ready[p];
-      cmd_valid[p] = sup_valid[p] || (dirty[p] != '0);
-      cmd[p]       = sup_cmd[p];
-      if (!sup_valid[p]) begin
-        cmd[p].conn = 3'd0;
-        if (dirty[p][ITEM_ENABLE]) begin
-          cmd[p].code = CMD_ENABLE;
-          cmd[p].value = {24'h0, enable_mask[p]};
-        end else if (dirty[p][ITEM_COALESCE]) begin
-          cmd[p].code = CMD_COALESCE;
-          cmd[p].value = {16'h0, coalesce_us};
-        end else if (dirty[p][ITEM_RTO_MIN]) begin
-          cmd[p].code = CMD_RTO_MIN;
-          cmd[p].value = {16'h0, rto_min_us};
-        end else if (dirty[p][ITEM_RTO_MAX]) begin
-          cmd[p].code = CMD_RTO_MAX;
-          cmd[p].value = {16'h0, rto_max_us};
-        end else begin
-          cmd[p].code = CMD_HOLDOFF;
-          cmd[p].value = {16'h0, holdoff_us};
+  // resend every setting after an engine reset
+  always_ff @(posedge clk or posedge rst_control)
+    if (rst_control) begin
+      engine_ready_last <= '0;
+      for (int p = 0; p < PORTS; p++) dirty[p] <= '0;
+    end else begin
+      engine_ready_last <= engine_ready_q;
+      for (int p = 0; p < PORTS; p++) begin
+        if (engine_ready_q[p] && !engine_ready_last[p]) dirty[p] <= '1;
+        else if (setting_taken[p]) dirty[p][issue[p].code[2:0]] <= 1'b0;
+        if (write_q) begin
+          if (target[2]) dirty[p][ITEM_COALESCE] <= 1'b1;
+          if (target[3]) dirty[p][ITEM_RTO_MIN] <= 1'b1;
+          if (target[4]) dirty[p][ITEM_RTO_MAX] <= 1'b1;
+          if (target[5]) dirty[p][ITEM_HOLDOFF] <= 1'b1;
+          if (target[9 + p]) dirty[p][ITEM_ENABLE] <= 1'b1;
         end
       end
     end
@@ -446,13 +545,11 @@ module reg_gateway
   // Counters live in one block RAM. Each counter has a small pending count
   // of pulses, which a sweep adds into its RAM word once every COUNTERS
   // cycles, so that no 32-bit adder or wide read multiplexer is needed.
-  logic [COUNTERS-1:0] pulse_q;
-  logic [6:0]          pending [COUNTERS];
+  localparam int GROUPS = (COUNTERS + 7) / 8;
   logic [6:0]          sweep, sweep_d1, sweep_d2;
   logic                sweep_go, sweep_go_d1, sweep_go_d2;
   // the pending count of the swept counter is taken in two steps: one of
   // eight within each group of eight counters, then the group
-  localparam int GROUPS = (COUNTERS + 7) / 8;
   logic [6:0]          taken_group [GROUPS];
   logic [6:0]          taken_d2;
   logic                clearing, clearing_d1, clearing_d2;
@@ -461,37 +558,53 @@ module reg_gateway
   logic [31:0]         ram_write_data;
   logic [6:0]          ram_write_addr;
 
-  // take the pulses a cycle after they arrive
-  always_ff @(posedge clk or posedge rst)
-    if (rst) pulse_q <= '0;
-    else     pulse_q <= cnt_pulse;
-
   // a register read of a counter borrows the RAM read port for one cycle
   assign sweep_go = !counter_read;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  // Each group of eight counters has its own reset copy, and takes its
+  // pulses a cycle after they arrive.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int SIZE = (COUNTERS - 8 * g < 8) ? COUNTERS - 8 * g : 8;
+
+    logic            rst_group;
+    logic [SIZE-1:0] pulse_q;
+    logic [6:0]      pending [SIZE];
+
+    reset_copy u_rst_group (.clk(clk), .rst_in(rst), .rst_out(rst_group));
+
+    always_ff @(posedge clk or posedge rst_group)
+      if (rst_group) begin
+        pulse_q <= '0;
+        for (int k = 0; k < SIZE; k++) pending[k] <= '0;
+      end else begin
+        pulse_q <= cnt_pulse[8 * g +: SIZE];
+        for (int k = 0; k < SIZE; k++)
+          if (sweep_go && 32'(sweep) == 8 * g + k) pending[k] <= 7'(pulse_q[k]);
+          else                                    pending[k] <= pending[k] + 7'(pulse_q[k]);
+      end
+
+    always_ff @(posedge clk) begin
+      taken_group[g] <= '0;
+      for (int k = 0; k < SIZE; k++)
+        if (32'(sweep[2:0]) == k) taken_group[g] <= pending[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_d2 <= taken_group[sweep_d1[6:3]];
+    sweep_d1 <= sweep;
+    sweep_d2 <= sweep_d1;
+  end
+
+  always_ff @(posedge clk or posedge rst_control)
+    if (rst_control) begin
       sweep       <= '0;
       clearing    <= 1'b1;
-      sweep_d1    <= '0;
-      sweep_d2    <= '0;
       sweep_go_d1 <= 1'b0;
       sweep_go_d2 <= 1'b0;
       clearing_d1 <= 1'b0;
       clearing_d2 <= 1'b0;
-      for (int g = 0; g < GROUPS; g++) taken_group[g] <= '0;
-      taken_d2    <= '0;
-      for (int i = 0; i < COUNTERS; i++) pending[i] <= '0;
     end else begin
-      for (int i = 0; i < COUNTERS; i++)
-        if (sweep_go && 32'(sweep) == i) pending[i] <= 7'(pulse_q[i]);
-        else                             pending[i] <= pending[i] + 7'(pulse_q[i]);
-
-      for (int g = 0; g < GROUPS; g++)
-        taken_group[g] <= (8 * g + 32'(sweep[2:0]) < COUNTERS) ? pending[8 * g + 32'(sweep[2:0])] : '0;
-      taken_d2    <= taken_group[sweep_d1[6:3]];
-      sweep_d1    <= sweep;
-      sweep_d2    <= sweep_d1;
       sweep_go_d1 <= sweep_go;
       sweep_go_d2 <= sweep_go_d1;
       clearing_d1 <= clearing;
@@ -507,16 +620,14 @@ module reg_gateway
     end
 
   // add the taken pulses two cycles after the read
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      ram_write      <= 1'b0;
-      ram_write_addr <= '0;
-      ram_write_data <= '0;
-    end else begin
-      ram_write      <= sweep_go_d2;
-      ram_write_addr <= sweep_d2;
-      ram_write_data <= (clearing_d2 ? 32'h0 : ram_value) + 32'(taken_d2);
-    end
+  always_ff @(posedge clk) begin
+    ram_write_addr <= sweep_d2;
+    ram_write_data <= (clearing_d2 ? 32'h0 : ram_value) + 32'(taken_d2);
+  end
+
+  always_ff @(posedge clk or posedge rst_control)
+    if (rst_control) ram_write <= 1'b0;
+    else             ram_write <= sweep_go_d2;
 
   ebr_sdp #(.WIDTH(32), .ADDR_BITS(7)) u_counters (
     .wr_clk(clk), .wr_en(ram_write), .wr_addr(ram_write_addr), .wr_data(ram_write_data),

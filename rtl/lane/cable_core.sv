@@ -52,10 +52,17 @@ module cable_core (
     logic        word_valid, frag_commit, frag_drop, lane_locked;
     logic [63:0] word;
     logic        crc_error, len_error, code_error, overflow;
+    logic        lane_rst, read_rst;
+
+    // Give each receiver its own copy of the lane reset, released one
+    // dclk cycle after the FIFOs, and each lane's clk125 side its own copy
+    // of rst125, because the four read sides hold about 500 reset flops.
+    reset_copy u_lane_rst (.clk(dclk), .rst_in(dclk_rst), .rst_out(lane_rst));
+    reset_copy u_read_rst (.clk(clk125), .rst_in(rst125), .rst_out(read_rst));
 
     lane_rx u_rx (
       .dclk        (dclk),
-      .dclk_rst    (dclk_rst),
+      .dclk_rst    (lane_rst),
       .ddr_bits    (ddr_bits[n]),
       .word_valid  (word_valid),
       .word        (word),
@@ -76,7 +83,7 @@ module cable_core (
       .frag_drop   (frag_drop),
       .overflow    (overflow),
       .clk125      (clk125),
-      .rst125      (rst125),
+      .rst125      (read_rst),
       .frag_ready  (frag_ready[n]),
       .rd_req      (rd_req[n]),
       .rd_valid    (rd_valid[n]),
@@ -86,20 +93,20 @@ module cable_core (
     );
 
     // bring status and counter events to clk125
-    sync_bit u_locked (.clk(clk125), .rst(rst125), .d(lane_locked), .q(locked[n]));
+    sync_bit u_locked (.clk(clk125), .rst(read_rst), .d(lane_locked), .q(locked[n]));
 
     pulse_cross u_crc (
       .src_clk(dclk), .src_rst(keep_rst), .src_pulse(crc_error),
-      .dst_clk(clk125), .dst_rst(rst125), .dst_pulse(cnt_crc[n]));
+      .dst_clk(clk125), .dst_rst(read_rst), .dst_pulse(cnt_crc[n]));
     pulse_cross u_len (
       .src_clk(dclk), .src_rst(keep_rst), .src_pulse(len_error),
-      .dst_clk(clk125), .dst_rst(rst125), .dst_pulse(cnt_len[n]));
+      .dst_clk(clk125), .dst_rst(read_rst), .dst_pulse(cnt_len[n]));
     pulse_cross u_code (
       .src_clk(dclk), .src_rst(keep_rst), .src_pulse(code_error),
-      .dst_clk(clk125), .dst_rst(rst125), .dst_pulse(cnt_code[n]));
+      .dst_clk(clk125), .dst_rst(read_rst), .dst_pulse(cnt_code[n]));
     pulse_cross u_overflow (
       .src_clk(dclk), .src_rst(keep_rst), .src_pulse(overflow),
-      .dst_clk(clk125), .dst_rst(rst125), .dst_pulse(cnt_overflow[n]));
+      .dst_clk(clk125), .dst_rst(read_rst), .dst_pulse(cnt_overflow[n]));
   end
 
 endmodule

@@ -107,7 +107,7 @@ module lane_fifo (
   // Read side
   logic [9:0] commit_gray_at_read, filled_gray_at_read;
   logic [9:0] commits_seen, filled_seen, frags_read, read_ptr, held;
-  logic       accept;
+  logic       accept, req_q, frag_end_q;
   logic [1:0] read_pipe;
 
   sync_bit #(.WIDTH(10)) u_commit_gray (
@@ -115,7 +115,18 @@ module lane_fifo (
   sync_bit #(.WIDTH(10)) u_filled_gray (
     .clk(clk125), .rst(rst125), .d(filled_gray), .q(filled_gray_at_read));
 
-  assign accept = rd_req && frag_ready;
+  // Register the request on entry, because it comes from the router on
+  // the far side of the device through the top level's pipe stages.
+  always_ff @(posedge clk125 or posedge rst125)
+    if (rst125) begin
+      req_q      <= 1'b0;
+      frag_end_q <= 1'b0;
+    end else begin
+      req_q      <= rd_req;
+      frag_end_q <= rd_frag_end;
+    end
+
+  assign accept = req_q && frag_ready;
 
   always_ff @(posedge clk125 or posedge rst125)
     if (rst125) begin
@@ -139,7 +150,7 @@ module lane_fifo (
       end
 
       // count whole records read, and register ready for the EBR enable
-      if (accept && rd_frag_end) begin
+      if (accept && frag_end_q) begin
         frags_read <= frags_read + 10'd1;
         frag_ready <= commits_seen != frags_read + 10'd1;
       end else begin

@@ -23,8 +23,9 @@ module lane_rx (
 
   // Alignment and gearbox. Bit a of the next character sits at
   // window[position]. A character is taken when it lies wholly in the
-  // window (position 1 to 4), which happens twice in five cycles.
-  logic [13:0] window;
+  // window (position 1 to 4), which happens twice in five cycles, so two
+  // characters are always at least two dclk cycles apart.
+  logic [13:0] window, window_next;
   logic [3:0]  position;
   logic [1:0]  comma_count;
   logic [3:0]  comma_hit, at_position, other_hits;
@@ -35,12 +36,19 @@ module lane_rx (
   logic [9:0]  char_bits;
   logic        lose_lock;
 
-  // look for a comma starting at window bits 1 to 4
+  assign window_next = {ddr_bits, window[13:4]};
+
+  // shift in four bits, newest at the top, and look for commas at bits 1 to 4
+  always_ff @(posedge dclk) begin
+    window <= window_next;
+    for (int q = 0; q < 4; q++)
+      comma_hit[q] <= window_next[q+1 +: 7] == COMMA_MINUS || window_next[q+1 +: 7] == COMMA_PLUS;
+    char_bits <= take_bits;
+  end
+
   always_comb
-    for (int q = 0; q < 4; q++) begin
-      comma_hit[q]   = window[q+1 +: 7] == COMMA_MINUS || window[q+1 +: 7] == COMMA_PLUS;
+    for (int q = 0; q < 4; q++)
       at_position[q] = position == 4'(q + 1);
-    end
 
   assign take       = position <= 4'd4;
   assign comma_here = |(comma_hit & at_position);
@@ -64,17 +72,12 @@ module lane_rx (
 
   always_ff @(posedge dclk or posedge dclk_rst)
     if (dclk_rst) begin
-      window      <= '0;
       position    <= 4'd10;
       locked      <= 1'b0;
       comma_count <= '0;
       char_valid  <= 1'b0;
       char_locked <= 1'b0;
-      char_bits   <= '0;
     end else begin
-      // shift in four bits, newest at the top
-      window <= {ddr_bits, window[13:4]};
-
       // step to the next character
       if (realign)   position <= realign_to + 4'd6;
       else if (take) position <= position + 4'd6;
@@ -82,7 +85,6 @@ module lane_rx (
 
       char_valid  <= take && !realign;
       char_locked <= locked;
-      char_bits   <= take_bits;
 
       // lock on three commas at one offset
       if (lose_lock) begin
@@ -126,175 +128,234 @@ module lane_rx (
     if (dclk_rst) begin
       term_valid  <= 1'b0;
       term_locked <= 1'b0;
-      term_bits   <= '0;
       disparity   <= 1'b0;
       dec_valid   <= 1'b0;
       dec_locked  <= 1'b0;
-      dec_error   <= 1'b0;
-      dec_k       <= 1'b0;
-      dec_sof     <= 1'b0;
-      dec_eof     <= 1'b0;
-      dec_idle    <= 1'b0;
-      dec_data    <= '0;
     end else begin
-      // register the terms that need no disparity
       term_valid  <= char_valid;
       term_locked <= char_locked;
-      term_bits   <= char_terms;
-
-      // pick the terms with the running disparity
       if (term_valid) disparity <= disparity_next;
       dec_valid   <= term_valid;
       dec_locked  <= term_locked;
-      dec_error   <= decoded_error;
-      dec_k       <= decoded_k && !decoded_error;
-      dec_sof     <= decoded_k && !decoded_error && decoded == K27_7;
-      dec_eof     <= decoded_k && !decoded_error && decoded == K29_7;
-      dec_idle    <= decoded_k && !decoded_error && decoded == K28_5;
-      dec_data    <= decoded;
     end
 
-  // Loss of lock, counted in blocks of 256 characters
-  logic [7:0] block_chars;
-  logic [3:0] violations;
+  // register the terms, then pick them with the running disparity
+  always_ff @(posedge dclk) begin
+    term_bits <= char_terms;
+    dec_error <= decoded_error;
+    dec_k     <= decoded_k && !decoded_error;
+    dec_sof   <= decoded_k && !decoded_error && decoded == K27_7;
+    dec_eof   <= decoded_k && !decoded_error && decoded == K29_7;
+    dec_idle  <= decoded_k && !decoded_error && decoded == K28_5;
+    dec_data  <= decoded;
+  end
 
-  assign lose_lock = dec_valid && dec_locked && dec_error && violations == 4'd15;
+  // Character events
+  // Each event is registered with its valid and lock terms folded in, so
+  // that the framer's enables are one LUT deep and no lock bit fans out
+  // into them.
+  logic       ev_char, ev_data, ev_sof, ev_eof, ev_control, ev_error, ev_unlocked;
+  logic       ev_idle;
+  logic [7:0] ev_byte;
 
   always_ff @(posedge dclk or posedge dclk_rst)
     if (dclk_rst) begin
-      block_chars <= '0;
-      violations  <= '0;
-    end else if (!dec_locked || lose_lock) begin
-      block_chars <= '0;
-      violations  <= '0;
-    end else if (dec_valid) begin
-      block_chars <= block_chars + 8'd1;
-      if (block_chars == 8'd255) violations <= '0;
-      else                       violations <= violations + 4'(dec_error);
+      ev_char     <= 1'b0;
+      ev_data     <= 1'b0;
+      ev_sof      <= 1'b0;
+      ev_eof      <= 1'b0;
+      ev_control  <= 1'b0;
+      ev_error    <= 1'b0;
+      ev_unlocked <= 1'b1;
+    end else begin
+      ev_char     <= dec_valid && dec_locked;
+      ev_data     <= dec_valid && dec_locked && !dec_error && !dec_k;
+      ev_sof      <= dec_valid && dec_locked && dec_sof;
+      ev_eof      <= dec_valid && dec_locked && dec_eof;
+      ev_control  <= dec_valid && dec_locked && dec_k && !dec_sof && !dec_eof;
+      ev_error    <= dec_valid && dec_locked && dec_error;
+      ev_unlocked <= !dec_locked;
+    end
+
+  always_ff @(posedge dclk) begin
+    ev_idle <= dec_idle;
+    ev_byte <= dec_data;
+  end
+
+  // Loss of lock
+  // The character index of each of the last 15 violations is kept in a
+  // ring. An entry leaves the ring when it is exactly 256 characters old,
+  // so a new violation with 15 entries held is the 16th within 256
+  // characters. The compare with the oldest entry is registered in the
+  // cycle after each character, which the character spacing allows.
+  logic [7:0] violation_at [16];
+  logic [7:0] char_index;
+  logic [3:0] held, oldest, newest;
+  logic       oldest_expires, expire, limit, record;
+
+  assign expire = ev_char && oldest_expires;
+  assign limit  = ev_error && held == 4'd15 && !oldest_expires;
+  assign record = ev_error && !limit;
+
+  always_ff @(posedge dclk)
+    if (record) violation_at[newest] <= char_index;
+
+  always_ff @(posedge dclk or posedge dclk_rst)
+    if (dclk_rst) begin
+      char_index     <= '0;
+      held           <= '0;
+      oldest         <= '0;
+      newest         <= '0;
+      oldest_expires <= 1'b0;
+      lose_lock      <= 1'b0;
+    end else begin
+      lose_lock <= limit;
+      if (ev_unlocked || limit) begin
+        held           <= '0;
+        oldest         <= newest;
+        oldest_expires <= 1'b0;
+      end else begin
+        oldest_expires <= held != 4'd0 && violation_at[oldest] == char_index;
+        if (ev_char) char_index <= char_index + 8'd1;
+        if (expire)  oldest <= oldest + 4'd1;
+        if (record)  newest <= newest + 4'd1;
+        held <= held + 4'(record) - 4'(expire);
+      end
     end
 
   // Framer
-  logic        in_frag, length_known;
-  logic [10:0] count, expected;
-  logic [7:0]  length_high;
+  // Bytes land in accum by a one-hot byte lane, and bytes not yet written
+  // in the last word are masked to zero when it is sent. The length check
+  // and the CRC compare run in the cycle after their last byte, and a bad
+  // length drops the fragment a cycle later still, together with whatever
+  // character comes next.
+  logic        in_frag, length_pending, length_reject, full, accept;
+  logic [3:0]  header;
+  logic [7:0]  lane, filled;
+  logic [11:0] left;
+  logic [7:0]  length_high, length_low;
   logic [15:0] length_value;
   logic        length_bad;
   logic [31:0] crc, crc_next;
-  logic [63:0] accum;
+  logic        crc_good;
+  logic [63:0] accum, accum_masked;
 
-  crc32_byte u_crc (.crc_in(crc), .data(dec_data), .crc_out(crc_next));
+  crc32_byte u_crc (.crc_in(crc), .data(ev_byte), .crc_out(crc_next));
 
-  assign length_value = {length_high, dec_data};
+  // Bytes still due, less one. Bit 11 is set once the fragment has all
+  // 8 + L bytes, and stays clear until the length is known.
+  assign full   = left[11];
+  assign accept = ev_data && in_frag && !full;
+
+  assign length_value = {length_high, length_low};
   assign length_bad   = length_value < 16'd56 || length_value > 16'd1024;
+
+  always_comb
+    for (int k = 0; k < 8; k++)
+      accum_masked[8*k +: 8] = filled[k] ? accum[8*k +: 8] : 8'h00;
+
+  // header, lane, filled and left are loaded at every K27.7 before use
+  always_ff @(posedge dclk) begin
+    crc_good <= crc == CRC_RESIDUE;
+
+    if (ev_sof) begin
+      crc    <= '1;
+      header <= 4'b0001;
+      lane   <= 8'h01;
+      filled <= 8'h00;
+      left   <= 12'h7FF;
+    end else if (accept) begin
+      crc    <= crc_next;
+      header <= header << 1;
+      lane   <= {lane[6:0], lane[7]};
+      filled <= lane[7] ? 8'h00 : filled | lane;
+      left   <= left - 12'd1;
+    end else if (length_pending) begin
+      left   <= 12'(length_value) + 12'd3;
+    end
+
+    // pack the byte and take the length from bytes 2 and 3
+    for (int k = 0; k < 8; k++)
+      if (accept && lane[k]) accum[8*k +: 8] <= ev_byte;
+    if (accept && header[2]) length_high <= ev_byte;
+    if (accept && header[3]) length_low <= ev_byte;
+
+    // a full word, or the padded last word at K29.7
+    if (accept && lane[7]) word <= {ev_byte, accum[55:0]};
+    else if (ev_eof)       word <= accum_masked;
+  end
 
   always_ff @(posedge dclk or posedge dclk_rst)
     if (dclk_rst) begin
-      in_frag      <= 1'b0;
-      length_known <= 1'b0;
-      count        <= '0;
-      expected     <= '0;
-      length_high  <= '0;
-      crc          <= '1;
-      accum        <= '0;
-      word_valid   <= 1'b0;
-      word         <= '0;
-      frag_commit  <= 1'b0;
-      frag_drop    <= 1'b0;
-      crc_error    <= 1'b0;
-      len_error    <= 1'b0;
-      code_error   <= 1'b0;
+      in_frag        <= 1'b0;
+      length_pending <= 1'b0;
+      length_reject  <= 1'b0;
+      word_valid     <= 1'b0;
+      frag_commit    <= 1'b0;
+      frag_drop      <= 1'b0;
+      crc_error      <= 1'b0;
+      len_error      <= 1'b0;
+      code_error     <= 1'b0;
     end else begin
-      word_valid  <= 1'b0;
-      frag_commit <= 1'b0;
-      frag_drop   <= 1'b0;
-      crc_error   <= 1'b0;
-      len_error   <= 1'b0;
-      code_error  <= 1'b0;
+      word_valid     <= 1'b0;
+      frag_commit    <= 1'b0;
+      frag_drop      <= 1'b0;
+      crc_error      <= 1'b0;
+      len_error      <= 1'b0;
+      code_error     <= 1'b0;
+      length_pending <= 1'b0;
+      length_reject  <= length_pending && length_bad;
 
-      if (in_frag && !dec_locked) begin
-        // drop on lost lock
+      if (in_frag && length_reject) begin
+        // drop on a length out of range, taking a K27.7 that comes now
+        in_frag   <= ev_sof;
+        frag_drop <= 1'b1;
+        len_error <= 1'b1;
+
+      end else if (in_frag && (ev_unlocked || ev_error)) begin
+        // drop on lost lock or on a code or disparity violation
         in_frag    <= 1'b0;
         frag_drop  <= 1'b1;
         code_error <= 1'b1;
-      end else if (dec_valid && dec_locked) begin
-        if (dec_error) begin
-          // drop on a code or disparity violation
-          if (in_frag) begin
-            in_frag    <= 1'b0;
-            frag_drop  <= 1'b1;
-            code_error <= 1'b1;
-          end
 
-        end else if (dec_sof) begin
-          // start a fragment, dropping one still open
-          if (in_frag) begin
-            frag_drop <= 1'b1;
-            len_error <= 1'b1;
-          end
-          in_frag      <= 1'b1;
-          length_known <= 1'b0;
-          count        <= '0;
-          crc          <= '1;
-          accum        <= '0;
+      end else if (ev_sof) begin
+        // start a fragment, dropping one still open
+        if (in_frag) begin
+          frag_drop <= 1'b1;
+          len_error <= 1'b1;
+        end
+        in_frag <= 1'b1;
 
-        end else if (dec_eof) begin
-          // check length and CRC, then commit with the padded last word
-          if (in_frag) begin
-            in_frag <= 1'b0;
-            if (!length_known || count != expected) begin
-              frag_drop <= 1'b1;
-              len_error <= 1'b1;
-            end else if (crc != CRC_RESIDUE) begin
-              frag_drop <= 1'b1;
-              crc_error <= 1'b1;
-            end else begin
-              frag_commit <= 1'b1;
-              if (count[2:0] != 3'd0) begin
-                word_valid <= 1'b1;
-                word       <= accum;
-              end
-            end
-          end
+      end else if (in_frag && ev_eof) begin
+        // check length and CRC, then commit with the padded last word
+        in_frag <= 1'b0;
+        if (!full) begin
+          frag_drop <= 1'b1;
+          len_error <= 1'b1;
+        end else if (!crc_good) begin
+          frag_drop <= 1'b1;
+          crc_error <= 1'b1;
+        end else begin
+          frag_commit <= 1'b1;
+          word_valid  <= !lane[0];
+        end
 
-        end else if (dec_k) begin
-          // drop on an idle or a stray control character inside
-          if (in_frag) begin
-            in_frag    <= 1'b0;
-            frag_drop  <= 1'b1;
-            len_error  <= dec_idle;
-            code_error <= !dec_idle;
-          end
+      end else if (in_frag && ev_control) begin
+        // drop on an idle or a stray control character inside
+        in_frag    <= 1'b0;
+        frag_drop  <= 1'b1;
+        len_error  <= ev_idle;
+        code_error <= !ev_idle;
 
-        end else if (in_frag) begin
-          if (length_known && count == expected) begin
-            // drop on a byte past the end
-            in_frag   <= 1'b0;
-            frag_drop <= 1'b1;
-            len_error <= 1'b1;
-          end else begin
-            // pack the byte and run the CRC
-            count <= count + 11'd1;
-            crc   <= crc_next;
-            accum[8*count[2:0] +: 8] <= dec_data;
-            if (count[2:0] == 3'd7) begin
-              word_valid <= 1'b1;
-              word       <= {dec_data, accum[55:0]};
-              accum      <= '0;
-            end
-
-            // take the length from bytes 2 and 3
-            if (count == 11'd2) length_high <= dec_data;
-            if (count == 11'd3) begin
-              if (length_bad) begin
-                in_frag   <= 1'b0;
-                frag_drop <= 1'b1;
-                len_error <= 1'b1;
-              end else begin
-                length_known <= 1'b1;
-                expected     <= 11'(length_value) + 11'd8;
-              end
-            end
-          end
+      end else if (in_frag && ev_data) begin
+        if (full) begin
+          // drop on a byte past the end
+          in_frag   <= 1'b0;
+          frag_drop <= 1'b1;
+          len_error <= 1'b1;
+        end else begin
+          word_valid     <= lane[7];
+          length_pending <= header[3];
         end
       end
     end

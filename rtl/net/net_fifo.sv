@@ -2,7 +2,8 @@
 
 module net_fifo #(
   parameter int WIDTH = 9,
-  parameter int ADDR_BITS = 3
+  parameter int ADDR_BITS = 3,
+  parameter bit OUTPUT_REG = 1'b0
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -16,11 +17,27 @@ module net_fifo #(
 
   logic [WIDTH-1:0]     mem [1 << ADDR_BITS];
   logic [ADDR_BITS-1:0] wr_ptr, rd_ptr;
+  logic                 ram_valid, pop;
 
-  logic pop;
-  assign pop      = rd_valid && rd_ready;
-  assign rd_valid = count != 0;
-  assign rd_data  = mem[rd_ptr];
+  assign ram_valid = count != 0;
+
+  if (OUTPUT_REG) begin : g_output_reg
+    // The word waits in a register, so the reader sees flops only. The
+    // count leaves the register out, so it holds one word more than the
+    // writer's credit allows for.
+    assign pop = ram_valid && (!rd_valid || rd_ready);
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst)                        rd_valid <= 1'b0;
+      else if (!rd_valid || rd_ready) rd_valid <= ram_valid;
+
+    always_ff @(posedge clk)
+      if (pop) rd_data <= mem[rd_ptr];
+  end else begin : g_direct
+    assign pop      = rd_valid && rd_ready;
+    assign rd_valid = ram_valid;
+    assign rd_data  = mem[rd_ptr];
+  end
 
   // The writer keeps its own credit, so a write into a full FIFO never occurs.
   always_ff @(posedge clk or posedge rst)

@@ -22,6 +22,27 @@ module outage_supervisor
 
   localparam int CYCLES_PER_US = 125;
 
+  // Take every input into a flop first, because the ports are far away.
+  logic        seen_q [PORTS], outstanding_q [PORTS];
+  logic [15:0] silence_limit, probe_limit, outage_limit;
+
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) begin
+      for (int p = 0; p < PORTS; p++) begin
+        seen_q[p]        <= 1'b0;
+        outstanding_q[p] <= 1'b0;
+      end
+    end else begin
+      seen_q        <= frame_seen;
+      outstanding_q <= outstanding;
+    end
+
+  always_ff @(posedge clk125) begin
+    silence_limit <= silence_us;
+    probe_limit   <= probe_us;
+    outage_limit  <= outage_us;
+  end
+
   // microsecond tick
   logic [6:0] tick_count;
   logic       tick;
@@ -50,12 +71,11 @@ module outage_supervisor
         return_pending <= 1'b0;
         probe_req[p]   <= 1'b0;
         cmd_valid[p]   <= 1'b0;
-        cmd[p]         <= '0;
       end else begin
         probe_req[p] <= 1'b0;
 
         // a frame ends silence, and an outage with it
-        if (frame_seen[p]) begin
+        if (seen_q[p]) begin
           quiet_us     <= '0;
           silent       <= 1'b0;
           outage_count <= '0;
@@ -64,12 +84,12 @@ module outage_supervisor
             outage_pending <= 1'b0;
             return_pending <= 1'b1;
           end
-        end else if (!outstanding[p]) begin
+        end else if (!outstanding_q[p]) begin
           quiet_us <= '0;
           silent   <= 1'b0;
         end else if (!silent) begin
           if (tick && quiet_us != 16'hFFFF) quiet_us <= quiet_us + 1'b1;
-          if (quiet_us >= silence_us) begin
+          if (quiet_us >= silence_limit) begin
             silent       <= 1'b1;
             probe_req[p] <= 1'b1;
             probe_count  <= '0;
@@ -78,12 +98,12 @@ module outage_supervisor
         end else if (tick) begin
           // probe while silent, and declare the outage once
           probe_count <= probe_count + 1'b1;
-          if (probe_count + 1'b1 >= probe_us) begin
+          if (probe_count + 1'b1 >= probe_limit) begin
             probe_req[p] <= 1'b1;
             probe_count  <= '0;
           end
           if (outage_count != 16'hFFFF) outage_count <= outage_count + 1'b1;
-          if (!outage && outage_count + 1'b1 >= outage_us) begin
+          if (!outage && outage_count + 1'b1 >= outage_limit) begin
             outage         <= 1'b1;
             outage_pending <= 1'b1;
           end
@@ -95,13 +115,16 @@ module outage_supervisor
         end else if (outage_pending) begin
           outage_pending <= 1'b0;
           cmd_valid[p]   <= 1'b1;
-          cmd[p]         <= '{code: CMD_OUTAGE, conn: 3'd0, value: 32'd0};
-        end else if (return_pending && !(frame_seen[p] && outage)) begin
+        end else if (return_pending && !(seen_q[p] && outage)) begin
           return_pending <= 1'b0;
           cmd_valid[p]   <= 1'b1;
-          cmd[p]         <= '{code: CMD_RETURN, conn: 3'd0, value: 32'd0};
         end
       end
+
+    // the command is read only while it is offered
+    always_ff @(posedge clk125)
+      if (!cmd_valid[p])
+        cmd[p] <= '{code: outage_pending ? CMD_OUTAGE : CMD_RETURN, conn: 3'd0, value: 32'd0};
   end
 
 endmodule

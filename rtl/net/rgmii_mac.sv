@@ -57,25 +57,36 @@ module rgmii_mac
   logic [7:0]  tx_byte;
   logic        tx_enable, tx_error;
 
+  // take both byte streams through a register stage
+  logic       stager_valid, stager_ready, stager_last;
+  logic       reply_valid, reply_ready, reply_last;
+  logic [7:0] stager_data, reply_data;
+
+  skid_buffer #(.WIDTH(9)) u_a_in (
+    .clk(clk125), .rst(rst),
+    .in_valid(a_valid), .in_ready(a_ready), .in_data({a_last, a_data}),
+    .out_valid(stager_valid), .out_ready(stager_ready), .out_data({stager_last, stager_data}));
+
+  skid_buffer #(.WIDTH(9)) u_b_in (
+    .clk(clk125), .rst(rst),
+    .in_valid(b_valid), .in_ready(b_ready), .in_data({b_last, b_data}),
+    .out_valid(reply_valid), .out_ready(reply_ready), .out_data({reply_last, reply_data}));
+
   logic       source_valid, source_last;
   logic [7:0] source_data;
-  assign source_valid = use_b ? b_valid : a_valid;
-  assign source_data  = use_b ? b_data  : a_data;
-  assign source_last  = use_b ? b_last  : a_last;
+  assign source_valid = use_b ? reply_valid : stager_valid;
+  assign source_data  = use_b ? reply_data  : stager_data;
+  assign source_last  = use_b ? reply_last  : stager_last;
 
-  assign a_ready = tx_state == TX_DATA && !use_b;
-  assign b_ready = tx_state == TX_DATA &&  use_b;
+  assign stager_ready = tx_state == TX_DATA && !use_b;
+  assign reply_ready  = tx_state == TX_DATA &&  use_b;
 
   // A reset can cut a frame on the wire, so the first state after it is
   // the inter-frame gap.
   always_ff @(posedge clk125 or posedge rst)
     if (rst) begin
       tx_state      <= TX_GAP;
-      use_b         <= 1'b0;
       tx_count      <= '0;
-      tx_length     <= '0;
-      tx_crc        <= '1;
-      tx_byte       <= '0;
       tx_enable     <= 1'b0;
       tx_error      <= 1'b0;
       cnt_tx_frames <= 1'b0;
@@ -87,47 +98,31 @@ module rgmii_mac
         TX_IDLE: begin
           tx_enable <= 1'b0;
           tx_count  <= '0;
-          tx_length <= '0;
-          tx_crc    <= '1;
-          if (b_valid || a_valid) begin
-            use_b    <= b_valid;
-            tx_state <= TX_PREAMBLE;
-          end
+          if (reply_valid || stager_valid) tx_state <= TX_PREAMBLE;
         end
 
         TX_PREAMBLE: begin
           tx_enable <= 1'b1;
-          tx_byte   <= (tx_count == 4'd7) ? 8'hD5 : 8'h55;
           tx_count  <= tx_count + 1'b1;
           if (tx_count == 4'd7) tx_state <= TX_DATA;
         end
 
         // A gap from the source is sent as a transmit error, so the frame is
         // discarded by the host rather than sent short with a good FCS.
-        TX_DATA: begin
+        TX_DATA:
           if (source_valid) begin
-            tx_byte <= source_data;
-            tx_crc  <= crc32_byte(tx_crc, source_data);
-            if (tx_length != 6'd63) tx_length <= tx_length + 1'b1;
             if (source_last) begin
               tx_count <= '0;
               tx_state <= (tx_length < 6'd59) ? TX_PAD : TX_FCS;
             end
           end else begin
-            tx_byte  <= '0;
             tx_error <= 1'b1;
           end
-        end
 
-        TX_PAD: begin
-          tx_byte   <= '0;
-          tx_crc    <= crc32_byte(tx_crc, 8'h00);
-          tx_length <= tx_length + 1'b1;
+        TX_PAD:
           if (tx_length == 6'd59) tx_state <= TX_FCS;
-        end
 
         TX_FCS: begin
-          tx_byte  <= ~tx_crc[8*tx_count[1:0] +: 8];
           tx_count <= tx_count + 1'b1;
           if (tx_count == 4'd3) begin
             tx_count      <= '0;
@@ -138,7 +133,6 @@ module rgmii_mac
 
         TX_GAP: begin
           tx_enable <= 1'b0;
-          tx_byte   <= '0;
           tx_count  <= tx_count + 1'b1;
           if (tx_count == 4'd11) tx_state <= TX_IDLE;
         end
@@ -146,6 +140,37 @@ module rgmii_mac
         default: tx_state <= TX_IDLE;
       endcase
     end
+
+  // transmit datapath, started again in TX_IDLE
+  always_ff @(posedge clk125)
+    case (tx_state)
+      TX_IDLE: begin
+        tx_length <= '0;
+        tx_crc    <= '1;
+        use_b     <= reply_valid;
+      end
+
+      TX_PREAMBLE: tx_byte <= (tx_count == 4'd7) ? 8'hD5 : 8'h55;
+
+      TX_DATA:
+        if (source_valid) begin
+          tx_byte <= source_data;
+          tx_crc  <= crc32_byte(tx_crc, source_data);
+          if (tx_length != 6'd63) tx_length <= tx_length + 1'b1;
+        end else begin
+          tx_byte <= '0;
+        end
+
+      TX_PAD: begin
+        tx_byte   <= '0;
+        tx_crc    <= crc32_byte(tx_crc, 8'h00);
+        tx_length <= tx_length + 1'b1;
+      end
+
+      TX_FCS: tx_byte <= ~tx_crc[8*tx_count[1:0] +: 8];
+
+      default: tx_byte <= '0;
+    endcase
 
   // DDR outputs, clock edge-aligned with data
   ODDRX1F u_txc (.SCLK(clk125), .RST(rst), .D0(1'b1), .D1(1'b0), .Q(txc));
@@ -182,15 +207,13 @@ module rgmii_mac
   logic       in_valid, in_error;
 
   always_ff @(posedge rxc or posedge rx_rst)
-    if (rx_rst) begin
-      in_byte  <= '0;
-      in_valid <= 1'b0;
-      in_error <= 1'b0;
-    end else begin
-      in_byte  <= {fall_nibble, rise_nibble};
-      in_valid <= ctl_rise;
-      in_error <= ctl_rise ^ ctl_fall;
-    end
+    if (rx_rst) in_valid <= 1'b0;
+    else        in_valid <= ctl_rise;
+
+  always_ff @(posedge rxc) begin
+    in_byte  <= {fall_nibble, rise_nibble};
+    in_error <= ctl_rise ^ ctl_fall;
+  end
 
   // ---------------------------------------------------------------
   // Receive FIFO, write side (rxc)
@@ -240,14 +263,8 @@ module rgmii_mac
       rx_state      <= RX_IDLE;
       wr_ptr        <= '0;
       commit_ptr    <= '0;
-      commit_next   <= '0;
       commit_count  <= '0;
       commit_gray   <= '0;
-      rx_length     <= '0;
-      below_max     <= 1'b0;
-      rx_crc        <= '1;
-      rx_bad_symbol <= 1'b0;
-      rx_overflow   <= 1'b0;
       rx_fcs_pulse  <= 1'b0;
       rx_len_pulse  <= 1'b0;
       rx_ovf_pulse  <= 1'b0;
@@ -257,7 +274,6 @@ module rgmii_mac
       rx_fcs_pulse <= 1'b0;
       rx_len_pulse <= 1'b0;
       rx_ovf_pulse <= 1'b0;
-      commit_next  <= commit_ptr + (FIFO_BITS + 1)'(rx_length - 11'd4);
 
       // decode the returned read pointers
       read_ptr_rx   <= (FIFO_BITS + 1)'(from_gray(16'(read_ptr_gray_rx)));
@@ -269,18 +285,11 @@ module rgmii_mac
           if (in_valid && !rx_drop)
             rx_state <= (in_byte == 8'h55) ? RX_PREAMBLE : RX_SKIP;
 
-        RX_PREAMBLE: begin
-          rx_length     <= '0;
-      below_max     <= 1'b0;
-          below_max     <= 1'b1;
-          rx_crc        <= '1;
-          rx_bad_symbol <= 1'b0;
-          rx_overflow   <= 1'b0;
+        RX_PREAMBLE:
           if (!in_valid)                rx_state <= RX_IDLE;
           else if (rx_drop)             rx_state <= RX_SKIP;
           else if (in_byte == 8'hD5)    rx_state <= RX_FRAME;
           else if (in_byte != 8'h55)    rx_state <= RX_SKIP;
-        end
 
         // store every byte, FCS included, up to the largest frame
         RX_FRAME:
@@ -288,14 +297,7 @@ module rgmii_mac
             wr_ptr   <= commit_ptr;
             rx_state <= RX_SKIP;
           end else if (in_valid) begin
-            rx_crc <= crc32_byte(rx_crc, in_byte);
-            if (in_error) rx_bad_symbol <= 1'b1;
-            if (rx_length != 11'h7FF) rx_length <= rx_length + 1'b1;
-            below_max <= rx_length < 11'(MAX_FRAME - 1);
-            if (below_max) begin
-              if (byte_room) wr_ptr <= wr_ptr + 1'b1;
-              else           rx_overflow <= 1'b1;
-            end
+            if (below_max && byte_room) wr_ptr <= wr_ptr + 1'b1;
           end else begin
             rx_state <= RX_END;
           end
@@ -324,6 +326,31 @@ module rgmii_mac
         default: rx_state <= RX_IDLE;
       endcase
     end
+
+  // frame length, sum and flags, started in RX_PREAMBLE
+  always_ff @(posedge rxc) begin
+    commit_next <= commit_ptr + (FIFO_BITS + 1)'(rx_length - 11'd4);
+    case (rx_state)
+      RX_PREAMBLE: begin
+        rx_length     <= '0;
+        below_max     <= 1'b1;
+        rx_crc        <= '1;
+        rx_bad_symbol <= 1'b0;
+        rx_overflow   <= 1'b0;
+      end
+
+      RX_FRAME:
+        if (!rx_drop && in_valid) begin
+          rx_crc <= crc32_byte(rx_crc, in_byte);
+          if (in_error) rx_bad_symbol <= 1'b1;
+          if (rx_length != 11'h7FF) rx_length <= rx_length + 1'b1;
+          below_max <= rx_length < 11'(MAX_FRAME - 1);
+          if (below_max && !byte_room) rx_overflow <= 1'b1;
+        end
+
+      default: ;
+    endcase
+  end
 
   // store bytes up to the largest frame while there is room
   logic data_we;
@@ -361,6 +388,9 @@ module rgmii_mac
   assign issue      = reading && credits != '0;
   assign issue_last = remaining == 11'd1;
 
+  logic length_take;
+  assign length_take = !reading && !length_load && commit_count_125 != read_count;
+
   always_ff @(posedge clk125 or posedge rst)
     if (rst) begin
       commit_count_125 <= '0;
@@ -368,14 +398,10 @@ module rgmii_mac
       read_count_gray  <= '0;
       read_ptr         <= '0;
       read_ptr_gray    <= '0;
-      remaining        <= '0;
       reading          <= 1'b0;
       length_load      <= 1'b0;
-      next_length      <= '0;
       valid_q0         <= 1'b0;
       valid_q1         <= 1'b0;
-      last_q0          <= 1'b0;
-      last_q1          <= 1'b0;
       credits          <= (OUT_BITS + 1)'((1 << OUT_BITS) - 1);
     end else begin
       // one credit per free FIFO place not yet claimed by a read
@@ -384,30 +410,30 @@ module rgmii_mac
       commit_count_125 <= (LENGTH_BITS + 1)'(from_gray(16'(commit_gray_125)));
 
       // take the next frame length
-      length_load <= 1'b0;
-      if (!reading && !length_load && commit_count_125 != read_count) begin
-        next_length     <= length_mem[read_count[LENGTH_BITS-1:0]];
+      length_load <= length_take;
+      if (length_take) begin
         read_count      <= read_count + 1'b1;
         read_count_gray <= (LENGTH_BITS + 1)'(to_gray(16'(read_count + 1'b1)));
-        length_load     <= 1'b1;
       end
-      if (length_load) begin
-        remaining <= next_length;
-        reading   <= 1'b1;
-      end
+      if (length_load) reading <= 1'b1;
 
       // read the frame bytes
       if (issue) begin
         read_ptr      <= read_ptr + 1'b1;
         read_ptr_gray <= (FIFO_BITS + 1)'(to_gray(16'(read_ptr + 1'b1)));
-        remaining     <= remaining - 1'b1;
         if (issue_last) reading <= 1'b0;
       end
       valid_q0 <= issue;
-      last_q0  <= issue && issue_last;
       valid_q1 <= valid_q0;
-      last_q1  <= last_q0;
     end
+
+  always_ff @(posedge clk125) begin
+    if (length_take) next_length <= length_mem[read_count[LENGTH_BITS-1:0]];
+    if (length_load)  remaining <= next_length;
+    else if (issue)   remaining <= remaining - 1'b1;
+    last_q0 <= issue && issue_last;
+    last_q1 <= last_q0;
+  end
 
   // store bytes on rxc, read them two clk125 edges after the address
   ebr_sdp #(.WIDTH(8), .ADDR_BITS(FIFO_BITS)) u_data (
@@ -416,7 +442,7 @@ module rgmii_mac
 
   logic [8:0] out_word;
   /* verilator lint_off PINCONNECTEMPTY */
-  net_fifo #(.WIDTH(9), .ADDR_BITS(OUT_BITS)) u_out (
+  net_fifo #(.WIDTH(9), .ADDR_BITS(OUT_BITS), .OUTPUT_REG(1'b1)) u_out (
     .clk(clk125), .rst(rst),
     .wr_valid(valid_q1), .wr_data({last_q1, ram_data}),
     .rd_valid(rx_valid), .rd_ready(rx_ready), .rd_data(out_word),

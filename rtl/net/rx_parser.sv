@@ -48,7 +48,7 @@ module rx_parser
   localparam int GATEWAY_MAX  = 1472;
 
   typedef enum logic [3:0] {
-    P_RECV, P_PROBE, P_SUM, P_CHECK, P_FOLD, P_MATCH, P_JUDGE, P_DECIDE, P_SEG, P_ARP, P_STREAM,
+    P_RECV, P_PROBE, P_SUM, P_CHECK, P_FOLD, P_MATCH, P_JUDGE, P_DECIDE, P_SEG, P_STREAM,
     P_GW_READ, P_GW_REQ, P_GW_RSP, P_GW_WRITE
   } state_t;
 
@@ -82,9 +82,16 @@ module rx_parser
   logic        header_open;
   logic        take;
 
-  logic accepting;
-  assign rx_ready = accepting;
-  assign take     = rx_valid && rx_ready;
+  // take the MAC's byte stream through a register stage
+  logic       accepting, byte_valid, byte_last;
+  logic [7:0] byte_data;
+
+  skid_buffer #(.WIDTH(9)) u_rx_in (
+    .clk(clk125), .rst(rst),
+    .in_valid(rx_valid), .in_ready(rx_ready), .in_data({rx_last, rx_data}),
+    .out_valid(byte_valid), .out_ready(accepting), .out_data({byte_last, byte_data}));
+
+  assign take = byte_valid && accepting;
 
   // header fields
   logic [47:0] eth_dst, eth_src;
@@ -145,14 +152,14 @@ module rx_parser
   logic [3:0]    ws;
 
   logic [15:0] word_byte;
-  assign word_byte = index[0] ? {8'h00, rx_data} : {rx_data, 8'h00};
+  assign word_byte = index[0] ? {8'h00, byte_data} : {byte_data, 8'h00};
 
   // Shift the header in rather than decode the index for every byte. The MAC
   // passes no frame shorter than 60 bytes, so all 54 are always present.
   logic [8*HEADER_BYTES-1:0] header_shift;
 
   always_ff @(posedge clk125)
-    if (take && header_open) header_shift <= {header_shift[8*HEADER_BYTES-9:0], rx_data};
+    if (take && header_open) header_shift <= {header_shift[8*HEADER_BYTES-9:0], byte_data};
 
   for (genvar k = 0; k < HEADER_BYTES; k++) begin : g_header
     assign header[k] = header_shift[8*(HEADER_BYTES-1-k) +: 8];
@@ -167,26 +174,21 @@ module rx_parser
       in_icmp        <= 1'b0;
       in_options     <= 1'b0;
       between_frames <= 1'b1;
-      ip_sum       <= '0;
-      l4_sum       <= '0;
-      icmp_sum     <= '0;
-      ip_end       <= '0;
-      ip_last      <= '0;
-      option_state <= OPT_KIND;
-      option_kind  <= '0;
-      option_left  <= '0;
-      option_first <= '0;
-      option_last  <= '0;
-      mss_valid    <= 1'b0;
-      ws_valid     <= 1'b0;
-      mss          <= '0;
-      ws           <= '0;
     end else if (take) begin
-      index          <= rx_last ? 11'd0 : index + 1'b1;
-      header_open    <= rx_last || index < 11'(HEADER_BYTES - 1);
-      between_frames <= rx_last;
+      index          <= byte_last ? 11'd0 : index + 1'b1;
+      header_open    <= byte_last || index < 11'(HEADER_BYTES - 1);
+      between_frames <= byte_last;
 
-      // start a new frame
+      // judge the next byte's place ahead of it
+      in_ip_header <= !byte_last && index >= 11'd13 && index < 11'd33;
+      in_l4        <= !byte_last && index >= 11'd25 && 16'(index) < ip_last;
+      in_icmp      <= !byte_last && index >= 11'd33 && 16'(index) < ip_last;
+      in_options   <= !byte_last && index >= 11'd53 && 16'(index) < option_last;
+    end
+
+  // sums and options, started again on each frame's first byte
+  always_ff @(posedge clk125)
+    if (take) begin
       if (index == 11'd0) begin
         ip_sum       <= '0;
         l4_sum       <= '0;
@@ -201,41 +203,36 @@ module rx_parser
       if (in_l4)        l4_sum <= l4_sum + 26'(word_byte);
       if (in_icmp)      icmp_sum <= icmp_sum + 26'(word_byte);
 
-      // judge the next byte's place ahead of it
-      in_ip_header <= !rx_last && index >= 11'd13 && index < 11'd33;
-      in_l4        <= !rx_last && index >= 11'd25 && 16'(index) < ip_last;
-      in_icmp      <= !rx_last && index >= 11'd33 && 16'(index) < ip_last;
-      in_options   <= !rx_last && index >= 11'd53 && 16'(index) < option_last;
       if (index == 11'd17) begin
-        ip_end  <= {header_shift[7:0], rx_data} + 16'd14;
-        ip_last <= {header_shift[7:0], rx_data} + 16'd13;
+        ip_end  <= {header_shift[7:0], byte_data} + 16'd14;
+        ip_last <= {header_shift[7:0], byte_data} + 16'd13;
       end
-      if (index == 11'd46) option_last <= 16'd33 + {10'd0, rx_data[7:4], 2'b00};
+      if (index == 11'd46) option_last <= 16'd33 + {10'd0, byte_data[7:4], 2'b00};
 
       // walk the TCP options
       if (in_options)
         case (option_state)
           OPT_KIND:
-            if (rx_data == 8'd0) option_state <= OPT_END;
-            else if (rx_data != 8'd1) begin
-              option_kind  <= rx_data;
+            if (byte_data == 8'd0) option_state <= OPT_END;
+            else if (byte_data != 8'd1) begin
+              option_kind  <= byte_data;
               option_state <= OPT_LENGTH;
             end
           OPT_LENGTH: begin
-            option_left  <= rx_data - 8'd2;
+            option_left  <= byte_data - 8'd2;
             option_first <= '0;
-            option_state <= (rx_data <= 8'd2) ? OPT_KIND : OPT_DATA;
+            option_state <= (byte_data <= 8'd2) ? OPT_KIND : OPT_DATA;
           end
           OPT_DATA: begin
             option_left  <= option_left - 1'b1;
             option_first <= option_first + 1'b1;
-            if (option_kind == 8'd2 && option_first == 8'd0) mss[15:8] <= rx_data;
+            if (option_kind == 8'd2 && option_first == 8'd0) mss[15:8] <= byte_data;
             if (option_kind == 8'd2 && option_first == 8'd1) begin
-              mss[7:0]  <= rx_data;
+              mss[7:0]  <= byte_data;
               mss_valid <= 1'b1;
             end
             if (option_kind == 8'd3 && option_first == 8'd0) begin
-              ws       <= (rx_data > 8'd14) ? 4'd14 : rx_data[3:0];
+              ws       <= (byte_data > 8'd14) ? 4'd14 : byte_data[3:0];
               ws_valid <= 1'b1;
             end
             if (option_left == 8'd1) option_state <= OPT_KIND;
@@ -243,6 +240,45 @@ module rx_parser
           default: ;
         endcase
     end
+
+  // Look the connection up one entry per cycle once both TCP ports are in.
+  // A TCP frame that can pass its checks has 16 more bytes, so the search
+  // ends before the checks start. The lowest matching entry wins.
+  logic [15:0] frame_src_port, frame_dst_port, entry_local, entry_host;
+  logic [3:0]  scan_step;
+  logic [2:0]  entry_conn, match_conn, conn_match;
+  logic        conn_found, local_match, host_match;
+  logic        entry_valid, match_valid, ports_in;
+
+  assign ports_in = take && index == 11'd37;
+
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) begin
+      scan_step   <= 4'd8;
+      entry_valid <= 1'b0;
+      match_valid <= 1'b0;
+    end else begin
+      entry_valid <= !scan_step[3];
+      match_valid <= entry_valid;
+      if (ports_in)           scan_step <= '0;
+      else if (!scan_step[3]) scan_step <= scan_step + 1'b1;
+    end
+
+  always_ff @(posedge clk125) begin
+    if (ports_in) {frame_src_port, frame_dst_port} <= {header_shift[23:0], byte_data};
+    entry_local <= local_port[scan_step[2:0]];
+    entry_host  <= host_port[scan_step[2:0]];
+    entry_conn  <= scan_step[2:0];
+    local_match <= entry_local == frame_dst_port;
+    host_match  <= entry_host == frame_src_port;
+    match_conn  <= entry_conn;
+    if (ports_in) begin
+      conn_found <= 1'b0;
+    end else if (match_valid && !conn_found && local_match && host_match) begin
+      conn_found <= 1'b1;
+      conn_match <= match_conn;
+    end
+  end
 
   // ---------------------------------------------------------------
   // Checks
@@ -254,9 +290,6 @@ module rx_parser
   logic        ipv4_type, to_board_ip, ip_length_ok, ip_fits, ip_ok;
   logic        arp_type, arp_format, arp_request, arp_reply, arp_for_board, arp_from_host_ip;
   logic        arp_request_for_us, arp_from_host;
-  logic [2:0]  conn_match;
-  logic [CONNS_PER_PORT-1:0] port_hits;
-  logic        conn_found;
   logic [10:0] tcp_payload;
   logic        is_tcp, is_gateway, is_echo, from_host;
   logic        tcp_length_ok, udp_length_ok, has_command;
@@ -269,120 +302,68 @@ module rx_parser
   logic [16:0] ip_half, icmp_half, l4_half;
   logic [15:0] reply_ip_length, reply_udp_length;
 
-  always_ff @(posedge clk125 or posedge rst)
-    if (rst) begin
-      frame_bytes        <= '0;
-      ip_fold            <= '0;
-      l4_fold            <= '0;
-      icmp_fold          <= '0;
-      to_board_mac       <= 1'b0;
-      to_broadcast       <= 1'b0;
-      dst_ok             <= 1'b0;
-      ipv4_type          <= 1'b0;
-      to_board_ip        <= 1'b0;
-      ip_length_ok       <= 1'b0;
-      ip_fits            <= 1'b0;
-      ip_ok              <= 1'b0;
-      arp_type           <= 1'b0;
-      arp_format         <= 1'b0;
-      arp_request        <= 1'b0;
-      arp_reply          <= 1'b0;
-      arp_for_board      <= 1'b0;
-      arp_from_host_ip   <= 1'b0;
-      arp_request_for_us <= 1'b0;
-      arp_from_host      <= 1'b0;
-      conn_match         <= '0;
-      port_hits          <= '0;
-      conn_found         <= 1'b0;
-      tcp_payload        <= '0;
-      is_tcp             <= 1'b0;
-      is_gateway         <= 1'b0;
-      is_echo            <= 1'b0;
-      from_host          <= 1'b0;
-      tcp_length_ok      <= 1'b0;
-      udp_length_ok      <= 1'b0;
-      has_command        <= 1'b0;
-      command_total      <= '0;
-      tcp_candidate      <= 1'b0;
-      udp_candidate      <= 1'b0;
-      udp_unsummed       <= 1'b0;
-      icmp_candidate     <= 1'b0;
-      l4_length          <= '0;
-      l4_base            <= '0;
-      l4_total           <= '0;
-      echo_partial       <= '0;
-      echo_checksum      <= '0;
-      ip_half            <= '0;
-      icmp_half          <= '0;
-      l4_half            <= '0;
-      reply_ip_length    <= '0;
-      reply_udp_length   <= '0;
-    end else begin
-      if (take && rx_last) frame_bytes <= index + 1'b1;
+  // frame checks, each computed afresh in its state
+  always_ff @(posedge clk125) begin
+    if (take && byte_last) frame_bytes <= index + 1'b1;
 
-      // fold sums and compare each field alone
-      if (state == P_SUM) begin
-        l4_length        <= ip_length - 16'd20;
-        l4_base          <= l4_sum + 26'(ip_protocol);
-        echo_partial     <= {1'b0, ~icmp_checksum} + 17'h0F7FF;
-        ip_half          <= 17'(ip_sum[15:0]) + 17'(ip_sum[23:16]);
-        icmp_half        <= 17'(icmp_sum[15:0]) + 17'(icmp_sum[25:16]);
-        to_board_mac     <= eth_dst == cfg.board_mac;
-        to_broadcast     <= eth_dst == 48'hFFFF_FFFF_FFFF;
-        ipv4_type        <= ether_type == 16'h0800 && ip_version_ihl == 8'h45 && ip_fragment == 14'd0;
-        to_board_ip      <= ip_dst == cfg.board_ip;
-        ip_length_ok     <= ip_length >= 16'd20;
-        ip_fits          <= 16'(frame_bytes) >= ip_end;
-        arp_type         <= ether_type == 16'h0806 && frame_bytes >= 11'(ARP_BYTES);
-        arp_format       <= arp_htype == 16'd1 && arp_ptype == 16'h0800 && arp_hlen == 8'd6 && arp_plen == 8'd4;
-        arp_request      <= arp_oper == 16'd1;
-        arp_reply        <= arp_oper == 16'd2;
-        arp_for_board    <= arp_tpa == cfg.board_ip;
-        arp_from_host_ip <= arp_spa == cfg.host_ip;
-        is_tcp           <= ip_protocol == 8'd6;
-        is_gateway       <= ip_protocol == 8'd17 && dst_port == GATEWAY_PORT;
-        is_echo          <= ip_protocol == 8'd1 && icmp_type == 8'd8 && icmp_code == 8'd0;
-        from_host        <= ip_src == cfg.host_ip;
-        udp_unsummed     <= udp_checksum == 16'd0;
-        for (int c = 0; c < CONNS_PER_PORT; c++)
-          port_hits[c] <= local_port[c] == dst_port && host_port[c] == src_port;
-      end
-
-      // combine the field checks
-      if (state == P_CHECK) begin
-        l4_total           <= l4_base + 26'(l4_length);
-        ip_fold            <= ip_half[15:0] + 16'(ip_half[16]);
-        icmp_fold          <= icmp_half[15:0] + 16'(icmp_half[16]);
-        conn_found         <= port_hits != '0;
-        for (int c = CONNS_PER_PORT - 1; c >= 0; c--)
-          if (port_hits[c]) conn_match <= 3'(c);
-        echo_checksum      <= ~(echo_partial[15:0] + 16'(echo_partial[16]));
-        dst_ok             <= to_board_mac || to_broadcast;
-        arp_request_for_us <= arp_type && arp_format && arp_request && arp_for_board;
-        arp_from_host      <= arp_type && arp_format && (arp_request || arp_reply) && arp_from_host_ip;
-        tcp_payload        <= 11'(l4_length) - {5'd0, tcp_offset, 2'b00};
-        tcp_length_ok      <= tcp_offset >= 4'd5 && l4_length >= 16'({tcp_offset, 2'b00});
-        udp_length_ok      <= l4_length >= 16'd8 && l4_length <= 16'(8 + GATEWAY_MAX);
-        has_command        <= l4_length >= 16'd16;
-        command_total      <= 8'((l4_length - 16'd8) >> 3);
-        reply_udp_length   <= {l4_length[15:3], 3'b000};
-        reply_ip_length    <= {l4_length[15:3], 3'b000} + 16'd20;
-      end
-
-      // check the IP header, start the layer 4 fold
-      if (state == P_FOLD) begin
-        l4_half <= 17'(l4_total[15:0]) + 17'(l4_total[25:16]);
-        ip_ok   <= ipv4_type && to_board_ip && ip_length_ok && ip_fits && ip_fold == 16'hFFFF;
-      end
-
-      // judge every protocol but its layer 4 sum
-      if (state == P_MATCH) begin
-        l4_fold        <= l4_half[15:0] + 16'(l4_half[16]);
-        tcp_candidate  <= dst_ok && ip_ok && is_tcp && from_host && conn_found && tcp_length_ok;
-        udp_candidate  <= dst_ok && ip_ok && is_gateway && udp_length_ok;
-        icmp_candidate <= dst_ok && ip_ok && is_echo && icmp_fold == 16'hFFFF;
-      end
+    // fold sums and compare each field alone
+    if (state == P_SUM) begin
+      l4_length        <= ip_length - 16'd20;
+      l4_base          <= l4_sum + 26'(ip_protocol);
+      echo_partial     <= {1'b0, ~icmp_checksum} + 17'h0F7FF;
+      ip_half          <= 17'(ip_sum[15:0]) + 17'(ip_sum[23:16]);
+      icmp_half        <= 17'(icmp_sum[15:0]) + 17'(icmp_sum[25:16]);
+      to_board_mac     <= eth_dst == cfg.board_mac;
+      to_broadcast     <= eth_dst == 48'hFFFF_FFFF_FFFF;
+      ipv4_type        <= ether_type == 16'h0800 && ip_version_ihl == 8'h45 && ip_fragment == 14'd0;
+      to_board_ip      <= ip_dst == cfg.board_ip;
+      ip_length_ok     <= ip_length >= 16'd20;
+      ip_fits          <= 16'(frame_bytes) >= ip_end;
+      arp_type         <= ether_type == 16'h0806 && frame_bytes >= 11'(ARP_BYTES);
+      arp_format       <= arp_htype == 16'd1 && arp_ptype == 16'h0800 && arp_hlen == 8'd6 && arp_plen == 8'd4;
+      arp_request      <= arp_oper == 16'd1;
+      arp_reply        <= arp_oper == 16'd2;
+      arp_for_board    <= arp_tpa == cfg.board_ip;
+      arp_from_host_ip <= arp_spa == cfg.host_ip;
+      is_tcp           <= ip_protocol == 8'd6;
+      is_gateway       <= ip_protocol == 8'd17 && dst_port == GATEWAY_PORT;
+      is_echo          <= ip_protocol == 8'd1 && icmp_type == 8'd8 && icmp_code == 8'd0;
+      from_host        <= ip_src == cfg.host_ip;
+      udp_unsummed     <= udp_checksum == 16'd0;
     end
+
+    // combine the field checks
+    if (state == P_CHECK) begin
+      l4_total           <= l4_base + 26'(l4_length);
+      ip_fold            <= ip_half[15:0] + 16'(ip_half[16]);
+      icmp_fold          <= icmp_half[15:0] + 16'(icmp_half[16]);
+      echo_checksum      <= ~(echo_partial[15:0] + 16'(echo_partial[16]));
+      dst_ok             <= to_board_mac || to_broadcast;
+      arp_request_for_us <= arp_type && arp_format && arp_request && arp_for_board;
+      arp_from_host      <= arp_type && arp_format && (arp_request || arp_reply) && arp_from_host_ip;
+      tcp_payload        <= 11'(l4_length) - {5'd0, tcp_offset, 2'b00};
+      tcp_length_ok      <= tcp_offset >= 4'd5 && l4_length >= 16'({tcp_offset, 2'b00});
+      udp_length_ok      <= l4_length >= 16'd8 && l4_length <= 16'(8 + GATEWAY_MAX);
+      has_command        <= l4_length >= 16'd16;
+      command_total      <= 8'((l4_length - 16'd8) >> 3);
+      reply_udp_length   <= {l4_length[15:3], 3'b000};
+      reply_ip_length    <= {l4_length[15:3], 3'b000} + 16'd20;
+    end
+
+    // check the IP header, start the layer 4 fold
+    if (state == P_FOLD) begin
+      l4_half <= 17'(l4_total[15:0]) + 17'(l4_total[25:16]);
+      ip_ok   <= ipv4_type && to_board_ip && ip_length_ok && ip_fits && ip_fold == 16'hFFFF;
+    end
+
+    // judge every protocol but its layer 4 sum
+    if (state == P_MATCH) begin
+      l4_fold        <= l4_half[15:0] + 16'(l4_half[16]);
+      tcp_candidate  <= dst_ok && ip_ok && is_tcp && from_host && conn_found && tcp_length_ok;
+      udp_candidate  <= dst_ok && ip_ok && is_gateway && udp_length_ok;
+      icmp_candidate <= dst_ok && ip_ok && is_echo && icmp_fold == 16'hFFFF;
+    end
+  end
 
   // A gateway reply carries whole commands only, so its lengths are cut to a
   // multiple of 8 and its IP checksum is updated for the new length. The
@@ -409,8 +390,35 @@ module rx_parser
   // Control
   // ---------------------------------------------------------------
 
-  logic [335:0] arp_shift;
-  logic [5:0]   arp_left;
+  logic         stream_arp, arp_probe;
+  logic [7:0]   arp_lanes_q0 [6];
+  logic [2:0]   arp_word_q0;
+  logic [7:0]   arp_byte_q1;
+
+  // ARP request for the host, or reply to one. The header stays in place
+  // until the reply is sent, so its fields are read from there.
+  logic [7:0] arp_bytes [48];
+
+  always_comb begin
+    for (int k = 0; k < 48; k++) arp_bytes[k] = 8'h00;
+    for (int k = 0; k < 6; k++) begin
+      arp_bytes[k]      = arp_probe ? 8'hFF : arp_sha[8*(5-k) +: 8];
+      arp_bytes[6 + k]  = cfg.board_mac[8*(5-k) +: 8];
+      arp_bytes[22 + k] = cfg.board_mac[8*(5-k) +: 8];
+      arp_bytes[32 + k] = arp_probe ? 8'h00 : arp_sha[8*(5-k) +: 8];
+    end
+    for (int k = 0; k < 4; k++) begin
+      arp_bytes[28 + k] = cfg.board_ip[8*(3-k) +: 8];
+      arp_bytes[38 + k] = arp_probe ? cfg.host_ip[8*(3-k) +: 8] : arp_spa[8*(3-k) +: 8];
+    end
+    arp_bytes[12] = 8'h08;
+    arp_bytes[13] = 8'h06;
+    arp_bytes[15] = 8'h01;
+    arp_bytes[16] = 8'h08;
+    arp_bytes[18] = 8'h06;
+    arp_bytes[19] = 8'h04;
+    arp_bytes[21] = arp_probe ? 8'h01 : 8'h02;
+  end
   logic [10:0]  stream_index, stream_end;
   logic         stream_issue, stream_udp;
   logic [7:0]   commands_left;
@@ -478,53 +486,44 @@ module rx_parser
     end
   end
 
+  // probe request and gateway answer, registered on entry
+  logic        probe_q, gw_rsp_valid_q;
+  logic [63:0] gw_rsp_q;
+
   always_ff @(posedge clk125 or posedge rst)
     if (rst) begin
-      state            <= P_RECV;
-      accepting        <= 1'b0;
-      tcp_accept       <= 1'b0;
-      udp_accept       <= 1'b0;
-      icmp_accept      <= 1'b0;
-      seg_valid        <= 1'b0;
-      seg              <= '0;
-      frame_seen       <= 1'b0;
-      host_mac         <= '0;
-      host_mac_valid   <= 1'b0;
-      probe_pending    <= 1'b0;
-      arp_shift        <= '0;
-      arp_left         <= '0;
-      stream_index     <= '0;
-      stream_end       <= '0;
-      stream_udp       <= 1'b0;
-      commands_left    <= '0;
-      command_base     <= '0;
-      gw_step          <= '0;
-      gw_word          <= '0;
-      gw_req_valid     <= 1'b0;
-      valid_q0         <= 1'b0;
-      valid_q1         <= 1'b0;
-      last_q0          <= 1'b0;
-      last_q1          <= 1'b0;
-      override_q1      <= 1'b0;
-      override_word_q0 <= '0;
-      override_lanes_q0 <= '0;
-      override_lane_q0 <= '0;
-      override_byte_q1 <= '0;
+      probe_q        <= 1'b0;
+      gw_rsp_valid_q <= 1'b0;
+    end else begin
+      probe_q        <= probe_req;
+      gw_rsp_valid_q <= gw_rsp_valid;
+    end
+
+  always_ff @(posedge clk125)
+    if (gw_rsp_valid) gw_rsp_q <= gw_rsp;
+
+  // reply stream, sent through a register stage
+  logic       send_valid, send_ready, send_last;
+  logic [7:0] send_data;
+
+  // frame sequence
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) begin
+      state          <= P_RECV;
+      accepting      <= 1'b0;
+      seg_valid      <= 1'b0;
+      frame_seen     <= 1'b0;
+      host_mac_valid <= 1'b0;
+      probe_pending  <= 1'b0;
+      gw_req_valid   <= 1'b0;
+      valid_q0       <= 1'b0;
+      valid_q1       <= 1'b0;
     end else begin
       frame_seen <= 1'b0;
-      if (probe_req) probe_pending <= 1'b1;
-
-      // pipeline of buffer reads for the reply stream
-      valid_q0         <= stream_issue;
-      last_q0          <= stream_issue && stream_index + 1'b1 == stream_end;
-      override_word_q0  <= override_words[stream_index[5:3]];
-      override_lanes_q0 <= (stream_index < 11'd64) ? override_mask[8*stream_index[5:3] +: 8] : 8'h00;
-      override_lane_q0  <= stream_index[2:0];
-      valid_q1         <= valid_q0;
-      last_q1          <= last_q0;
-      override_q1      <= override_lanes_q0[override_lane_q0];
-      override_byte_q1 <= override_word_q0[8*override_lane_q0 +: 8];
-      if (stream_issue) stream_index <= stream_index + 1'b1;
+      if (probe_q) probe_pending <= 1'b1;
+      valid_q0 <= stream_issue;
+      valid_q1 <= valid_q0;
+      if (gw_req_valid && gw_req_ready) gw_req_valid <= 1'b0;
 
       case (state)
         P_RECV:
@@ -532,73 +531,34 @@ module rx_parser
             accepting     <= 1'b0;
             probe_pending <= 1'b0;
             state         <= P_PROBE;
-          end else if (take && rx_last) begin
+          end else if (take && byte_last) begin
             accepting <= 1'b0;
             state     <= P_SUM;
           end else begin
             accepting <= 1'b1;
           end
 
-        // ARP request for the host
-        P_PROBE: begin
-          arp_shift <= {48'hFFFF_FFFF_FFFF, cfg.board_mac, 16'h0806, 16'h0001, 16'h0800,
-                        8'd6, 8'd4, 16'd1, cfg.board_mac, cfg.board_ip, 48'd0, cfg.host_ip};
-          arp_left  <= 6'(ARP_BYTES);
-          state     <= P_ARP;
-        end
-
+        P_PROBE: state <= P_STREAM;
         P_SUM:   state <= P_CHECK;
         P_CHECK: state <= P_FOLD;
         P_FOLD:  state <= P_MATCH;
         P_MATCH: state <= P_JUDGE;
-        P_JUDGE: begin
-          tcp_accept  <= tcp_match;
-          udp_accept  <= udp_match;
-          icmp_accept <= icmp_match;
-          state       <= P_DECIDE;
-        end
+        P_JUDGE: state <= P_DECIDE;
 
         // act on the frame
         P_DECIDE: begin
           frame_seen <= dst_ok;
-          if (dst_ok && arp_from_host) begin
-            host_mac       <= arp_sha;
-            host_mac_valid <= 1'b1;
-          end
-          stream_index  <= '0;
-          stream_end    <= 11'(ip_end);
-          commands_left <= command_total;
-          command_base  <= 11'd42;
-          gw_step       <= '0;
-          state         <= P_RECV;
+          if (dst_ok && arp_from_host) host_mac_valid <= 1'b1;
+          state <= P_RECV;
           if (tcp_accept) begin
-            seg.conn        <= conn_match;
-            seg.fin         <= tcp_flags[0];
-            seg.syn         <= tcp_flags[1];
-            seg.rst         <= tcp_flags[2];
-            seg.ack_flag    <= tcp_flags[3];
-            seg.seq         <= tcp_seq;
-            seg.ack         <= tcp_ack;
-            seg.window      <= tcp_window;
-            seg.mss_valid   <= mss_valid;
-            seg.mss         <= mss;
-            seg.ws_valid    <= ws_valid;
-            seg.ws          <= ws;
-            seg.payload_len <= tcp_payload;
-            seg_valid       <= 1'b1;
-            state           <= P_SEG;
+            seg_valid <= 1'b1;
+            state     <= P_SEG;
           end else if (dst_ok && arp_request_for_us) begin
-            arp_shift <= {arp_sha, cfg.board_mac, 16'h0806, 16'h0001, 16'h0800, 8'd6, 8'd4,
-                          16'd2, cfg.board_mac, cfg.board_ip, arp_sha, arp_spa};
-            arp_left  <= 6'(ARP_BYTES);
-            state     <= P_ARP;
+            state <= P_STREAM;
           end else if (icmp_accept) begin
-            stream_udp <= 1'b0;
-            state      <= P_STREAM;
+            state <= P_STREAM;
           end else if (udp_accept) begin
-            stream_udp <= 1'b1;
-            stream_end <= 11'(reply_ip_length + 16'd14);
-            state      <= has_command ? P_GW_READ : P_STREAM;
+            state <= has_command ? P_GW_READ : P_STREAM;
           end
         end
 
@@ -608,54 +568,121 @@ module rx_parser
             state     <= P_RECV;
           end
 
-        P_ARP:
-          if (reply_ready) begin
-            arp_shift <= {arp_shift[327:0], 8'h00};
-            arp_left  <= arp_left - 1'b1;
-            if (arp_left == 6'd1) state <= P_RECV;
-          end
-
         P_STREAM:
-          if (reply_valid && reply_ready && reply_last) state <= P_RECV;
+          if (send_valid && send_ready && send_last) state <= P_RECV;
 
         // read one command, eight bytes from the buffer
-        P_GW_READ: begin
-          gw_step <= gw_step + 1'b1;
-          if (gw_step >= 4'd2) gw_word <= {gw_word[55:0], buf_rdata};
+        P_GW_READ:
           if (gw_step == 4'd9) begin
             gw_req_valid <= 1'b1;
             state        <= P_GW_REQ;
           end
-        end
 
+        // The request leaves from its own flop, so the state follows it a
+        // cycle after the gateway takes it. The answer comes later still.
         P_GW_REQ:
-          if (gw_req_ready) begin
-            gw_req_valid <= 1'b0;
-            state        <= P_GW_RSP;
-          end
+          if (!gw_req_valid) state <= P_GW_RSP;
 
         P_GW_RSP:
-          if (gw_rsp_valid) begin
-            gw_word <= gw_rsp;
-            gw_step <= '0;
-            state   <= P_GW_WRITE;
-          end
+          if (gw_rsp_valid_q) state <= P_GW_WRITE;
 
         // write the answer over the command
-        P_GW_WRITE: begin
-          gw_word <= {gw_word[55:0], 8'h00};
-          gw_step <= gw_step + 1'b1;
-          if (gw_step == 4'd7) begin
-            gw_step       <= '0;
-            commands_left <= commands_left - 1'b1;
-            command_base  <= command_base + 11'd8;
-            state         <= (commands_left == 8'd1) ? P_STREAM : P_GW_READ;
-          end
-        end
+        P_GW_WRITE:
+          if (gw_step == 4'd7) state <= (commands_left == 8'd1) ? P_STREAM : P_GW_READ;
 
         default: state <= P_RECV;
       endcase
     end
+
+  // frame datapath, loaded before every use
+  always_ff @(posedge clk125) begin
+    last_q0           <= stream_issue && stream_index + 1'b1 == stream_end;
+    override_word_q0  <= override_words[stream_index[5:3]];
+    override_lanes_q0 <= (stream_index < 11'd64) ? override_mask[8*stream_index[5:3] +: 8] : 8'h00;
+    override_lane_q0  <= stream_index[2:0];
+    last_q1           <= last_q0;
+    override_q1       <= override_lanes_q0[override_lane_q0];
+    override_byte_q1  <= override_word_q0[8*override_lane_q0 +: 8];
+    if (stream_issue) stream_index <= stream_index + 1'b1;
+
+    // ARP bytes, selected over the same two stages
+    for (int w = 0; w < 6; w++) arp_lanes_q0[w] <= arp_bytes[8*w + int'(stream_index[2:0])];
+    arp_word_q0 <= stream_index[5:3];
+    arp_byte_q1 <= (arp_word_q0 < 3'd6) ? arp_lanes_q0[arp_word_q0] : 8'h00;
+
+    case (state)
+      P_PROBE: begin
+        stream_index <= '0;
+        stream_end   <= 11'(ARP_BYTES);
+        stream_arp   <= 1'b1;
+        arp_probe    <= 1'b1;
+      end
+
+      P_JUDGE: begin
+        tcp_accept  <= tcp_match;
+        udp_accept  <= udp_match;
+        icmp_accept <= icmp_match;
+      end
+
+      P_DECIDE: begin
+        if (dst_ok && arp_from_host) host_mac <= arp_sha;
+        stream_index  <= '0;
+        stream_end    <= 11'(ip_end);
+        commands_left <= command_total;
+        command_base  <= 11'd42;
+        gw_step       <= '0;
+        if (tcp_accept) begin
+          seg.conn        <= conn_match;
+          seg.fin         <= tcp_flags[0];
+          seg.syn         <= tcp_flags[1];
+          seg.rst         <= tcp_flags[2];
+          seg.ack_flag    <= tcp_flags[3];
+          seg.seq         <= tcp_seq;
+          seg.ack         <= tcp_ack;
+          seg.window      <= tcp_window;
+          seg.mss_valid   <= mss_valid;
+          seg.mss         <= mss;
+          seg.ws_valid    <= ws_valid;
+          seg.ws          <= ws;
+          seg.payload_len <= tcp_payload;
+        end else if (dst_ok && arp_request_for_us) begin
+          stream_end <= 11'(ARP_BYTES);
+          stream_arp <= 1'b1;
+          arp_probe  <= 1'b0;
+        end else if (icmp_accept) begin
+          stream_arp <= 1'b0;
+          stream_udp <= 1'b0;
+        end else if (udp_accept) begin
+          stream_arp <= 1'b0;
+          stream_udp <= 1'b1;
+          stream_end <= 11'(reply_ip_length + 16'd14);
+        end
+      end
+
+      P_GW_READ: begin
+        gw_step <= gw_step + 1'b1;
+        if (gw_step >= 4'd2) gw_word <= {gw_word[55:0], buf_rdata};
+      end
+
+      P_GW_RSP:
+        if (gw_rsp_valid_q) begin
+          gw_word <= gw_rsp_q;
+          gw_step <= '0;
+        end
+
+      P_GW_WRITE: begin
+        gw_word <= {gw_word[55:0], 8'h00};
+        gw_step <= gw_step + 1'b1;
+        if (gw_step == 4'd7) begin
+          gw_step       <= '0;
+          commands_left <= commands_left - 1'b1;
+          command_base  <= command_base + 11'd8;
+        end
+      end
+
+      default: ;
+    endcase
+  end
 
   assign gw_req = gw_word;
 
@@ -663,7 +690,7 @@ module rx_parser
   always_comb begin
     buf_we    = take;
     buf_waddr = index;
-    buf_wdata = rx_data;
+    buf_wdata = byte_data;
     if (state == P_GW_WRITE) begin
       buf_we    = 1'b1;
       buf_waddr = command_base + 11'(gw_step[2:0]);
@@ -676,12 +703,18 @@ module rx_parser
   // reply output
   net_fifo #(.WIDTH(9), .ADDR_BITS(OUT_BITS)) u_out (
     .clk(clk125), .rst(rst),
-    .wr_valid(valid_q1), .wr_data({last_q1, override_q1 ? override_byte_q1 : buf_rdata}),
-    .rd_valid(out_valid), .rd_ready(reply_ready && state == P_STREAM), .rd_data({out_last, out_data}),
+    .wr_valid(valid_q1),
+    .wr_data({last_q1, stream_arp ? arp_byte_q1 : override_q1 ? override_byte_q1 : buf_rdata}),
+    .rd_valid(out_valid), .rd_ready(send_ready && state == P_STREAM), .rd_data({out_last, out_data}),
     .count(out_count));
 
-  assign reply_valid = (state == P_ARP) || (state == P_STREAM && out_valid);
-  assign reply_data  = (state == P_ARP) ? arp_shift[335:328] : out_data;
-  assign reply_last  = (state == P_ARP) ? arp_left == 6'd1 : out_last;
+  assign send_valid = state == P_STREAM && out_valid;
+  assign send_data  = out_data;
+  assign send_last  = out_last;
+
+  skid_buffer #(.WIDTH(9)) u_reply_out (
+    .clk(clk125), .rst(rst),
+    .in_valid(send_valid), .in_ready(send_ready), .in_data({send_last, send_data}),
+    .out_valid(reply_valid), .out_ready(reply_ready), .out_data({reply_last, reply_data}));
 
 endmodule

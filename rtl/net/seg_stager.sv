@@ -68,8 +68,38 @@ module seg_stager
   logic         first_odd;
   logic [2:0]   drain_count;
 
-  logic         ret_here;
-  assign ret_here = ret_valid && ret_port == PORT_ID;
+  // Take the read return bus and the anchor answer into flops first,
+  // because both come from the middle of the device.
+  logic        ret_valid_q, anc_valid_q;
+  logic [1:0]  ret_port_q;
+  logic [63:0] ret_data_q;
+  logic [7:0]  ret_perr_q;
+  logic [16:0] anchor;
+  logic [63:0] tail;
+  logic [31:0] una_low;
+  logic        ret_here;
+
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) begin
+      ret_valid_q <= 1'b0;
+      anc_valid_q <= 1'b0;
+    end else begin
+      ret_valid_q <= ret_valid;
+      anc_valid_q <= anc_valid;
+    end
+
+  always_ff @(posedge clk125) begin
+    ret_port_q <= ret_port;
+    ret_data_q <= ret_data;
+    ret_perr_q <= ret_perr;
+    if (anc_valid) begin
+      anchor  <= anc_offset;
+      tail    <= anc_tail;
+      una_low <= anc_una[31:0];
+    end
+  end
+
+  assign ret_here = ret_valid_q && ret_port_q == PORT_ID;
 
   // ---------------------------------------------------------------
   // Staging slots
@@ -78,7 +108,6 @@ module seg_stager
   logic        sink_valid;
   logic [7:0]  sink_index;
   logic [63:0] sink_data;
-  logic [7:0]  sink_mask;
   logic [8:0]  read_addr;
   logic [63:0] ram_data;
 
@@ -86,12 +115,10 @@ module seg_stager
   logic        sink_valid_q;
   logic [7:0]  sink_index_q;
   logic [63:0] sink_data_q;
-  logic [7:0]  sink_mask_q;
 
   always_ff @(posedge clk125) begin
     sink_index_q <= sink_index;
     sink_data_q  <= sink_data;
-    sink_mask_q  <= sink_mask;
   end
 
   // fill one slot while the other is read
@@ -103,44 +130,41 @@ module seg_stager
   // Payload sum
   // ---------------------------------------------------------------
 
-  logic [63:0] masked;
   logic [16:0] pair_low, pair_high;
   logic [17:0] word_sum;
   logic        pair_valid, word_valid, sum_clear;
   logic [25:0] payload_acc;
 
-  // Lane 2m is the high byte of each pair. A segment that starts on an odd
-  // lane is byte-swapped after the fold instead.
-  always_comb
-    for (int k = 0; k < 8; k++) masked[8*k +: 8] = sink_mask_q[k] ? sink_data_q[8*k +: 8] : 8'h00;
-
   always_ff @(posedge clk125 or posedge rst)
     if (rst) begin
-      pair_low    <= '0;
-      pair_high   <= '0;
-      word_sum    <= '0;
-      pair_valid  <= 1'b0;
-      word_valid  <= 1'b0;
-      payload_acc <= '0;
       sink_valid_q <= 1'b0;
+      pair_valid   <= 1'b0;
+      word_valid   <= 1'b0;
     end else begin
       sink_valid_q <= sink_valid;
-      pair_valid <= sink_valid_q;
-      pair_low   <= {1'b0, masked[7:0], masked[15:8]} + {1'b0, masked[23:16], masked[31:24]};
-      pair_high  <= {1'b0, masked[39:32], masked[47:40]} + {1'b0, masked[55:48], masked[63:56]};
-      word_valid <= pair_valid;
-      word_sum   <= {1'b0, pair_low} + {1'b0, pair_high};
-      if (sum_clear)       payload_acc <= '0;
-      else if (word_valid) payload_acc <= payload_acc + 26'(word_sum);
+      pair_valid   <= sink_valid_q;
+      word_valid   <= pair_valid;
     end
+
+  // Lane 2m is the high byte of each pair. A segment that starts on an odd
+  // lane is byte-swapped after the fold instead. The sum is cleared before
+  // each segment.
+  always_ff @(posedge clk125) begin
+    pair_low  <= {1'b0, sink_data_q[7:0], sink_data_q[15:8]} + {1'b0, sink_data_q[23:16], sink_data_q[31:24]};
+    pair_high <= {1'b0, sink_data_q[39:32], sink_data_q[47:40]} + {1'b0, sink_data_q[55:48], sink_data_q[63:56]};
+    word_sum  <= {1'b0, pair_low} + {1'b0, pair_high};
+    if (sum_clear)       payload_acc <= '0;
+    else if (word_valid) payload_acc <= payload_acc + 26'(word_sum);
+  end
 
   // ---------------------------------------------------------------
   // Fetch
   // ---------------------------------------------------------------
 
-  logic [63:0] tail, resume, first_record;
-  logic [31:0] tail_gap;
-  logic [16:0] anchor, walk_pos;
+  logic [63:0] resume, header_record;
+  logic [31:0] tail_gap, resume_high;
+  logic        tail_borrow;
+  logic [16:0] walk_pos;
   logic [23:0] delta;
   logic [16:0] anchor_back, anchor_back_q;
   logic        at_tail;
@@ -150,6 +174,7 @@ module seg_stager
   logic [16:0] walk_step;
   logic [31:0] una_gap;
   logic [5:0]  walk_count;
+  logic        walk_full;
   logic [23:0] delta_stepped;
 
   always_ff @(posedge clk125) delta_stepped <= delta + 24'(walk_step);
@@ -158,7 +183,8 @@ module seg_stager
   logic [31:0] cur_board_ip, cur_host_ip;
   logic [15:0] cur_src_port, cur_dst_port;
   logic [4:0]  settle_count;
-  logic [21:0] tcp_acc, ip_acc;
+  logic [19:0] tcp_acc;
+  logic [18:0] ip_acc;
   logic [15:0] tcp_csum, ip_csum;
   logic        is_syn;
   logic [7:0]  flags;
@@ -173,7 +199,12 @@ module seg_stager
   logic [2:0]  slot_shift [2];
   logic        slot_syn [2];
 
-  assign desc_ready = running && fetch_state == F_IDLE && !slot_full[fill_slot];
+  // Offer to take a descriptor from a flop, a cycle after the fill slot is
+  // seen free, and withdraw the offer in the cycle after a take.
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) desc_ready <= 1'b0;
+    else     desc_ready <= running && fetch_state == F_IDLE && !slot_full[fill_slot] &&
+                           !(desc_valid && desc_ready);
 
   // derive segment sizes and flags from the held descriptor
   logic [10:0] length_of_kind;
@@ -192,13 +223,24 @@ module seg_stager
     endcase
   end
 
-  // SRAM request and anchor lookup
-  assign rd_valid      = fetch_state == F_REQ || fetch_state == F_WALK_REQ;
-  assign rd.addr       = {PORT_ID, d.conn, (fetch_state == F_WALK_REQ) ? walk_pos[16:3] : d.offset[16:3]};
-  assign rd.words      = (fetch_state == F_WALK_REQ) ? 9'd2 : words;
-  assign anc_req       = fetch_state == F_ANC_REQ;
-  assign anc_conn      = {PORT_ID, d.conn};
-  assign anc_block     = d.offset[16:10];
+  // SRAM request and anchor lookup, both sent from flops
+  logic     rd_push, rd_room, anc_push, anc_room;
+  sram_rd_t rd_next;
+
+  assign rd_push       = fetch_state == F_REQ || fetch_state == F_WALK_REQ;
+  assign rd_next.addr  = {PORT_ID, d.conn, (fetch_state == F_WALK_REQ) ? walk_pos[16:3] : d.offset[16:3]};
+  assign rd_next.words = (fetch_state == F_WALK_REQ) ? 9'd2 : words;
+  assign anc_push      = fetch_state == F_ANC_REQ;
+
+  skid_buffer #(.WIDTH($bits(sram_rd_t))) u_rd_out (
+    .clk(clk125), .rst(rst),
+    .in_valid(rd_push), .in_ready(rd_room), .in_data(rd_next),
+    .out_valid(rd_valid), .out_ready(rd_ready), .out_data(rd));
+
+  skid_buffer #(.WIDTH(12)) u_anc_out (
+    .clk(clk125), .rst(rst),
+    .in_valid(anc_push), .in_ready(anc_room), .in_data({PORT_ID, d.conn, d.offset[16:10]}),
+    .out_valid(anc_req), .out_ready(anc_gnt), .out_data({anc_conn, anc_block}));
 
   // word sink into the fill slot
   logic [7:0] lane_mask;
@@ -208,77 +250,78 @@ module seg_stager
     if (is_last)  lane_mask = lane_mask & last_mask;
   end
 
+  // Lanes outside the segment are stored as zeros, so the sum takes the
+  // slot words as they are. No lane outside the segment is ever sent.
+  logic sink_header;
+  assign sink_header = fetch_state == F_HDR_R || fetch_state == F_HDR_F;
+
   always_comb begin
+    for (int k = 0; k < 8; k++)
+      sink_data[8*k +: 8] = sink_header ? header_record[8*(7-k) +: 8] :
+                            lane_mask[k] ? ret_data_q[8*k +: 8] : 8'h00;
     sink_valid = 1'b0;
     sink_index = word_count[7:0];
-    sink_data  = ret_data;
-    sink_mask  = lane_mask;
     case (fetch_state)
       F_DATA: sink_valid = ret_here;
       F_HDR_R: begin
         sink_valid = 1'b1;
         sink_index = 8'd0;
-        sink_mask  = 8'hFF;
-        for (int k = 0; k < 8; k++) sink_data[8*k +: 8] = resume[8*(7-k) +: 8];
       end
       F_HDR_F: begin
         sink_valid = 1'b1;
         sink_index = 8'd1;
-        sink_mask  = 8'hFF;
-        for (int k = 0; k < 8; k++) sink_data[8*k +: 8] = first_record[8*(7-k) +: 8];
       end
       default: ;
     endcase
   end
 
-  assign anchor_back = resume[16:0] - anchor;
+  assign anchor_back = d.offset[16:0] - anchor;
+  assign resume      = {resume_high, d.offset};
 
   // record length at the walk position
   logic [127:0] walk_pair;
   logic [15:0]  record_len;
-  logic [3:0]   length_lane;
-  assign walk_pair   = {walk_high, walk_low};
-  assign length_lane = {1'b0, walk_pos[2:0]} + 4'd2;
-  assign record_len  = {walk_pair[8*length_lane +: 8], walk_pair[8*(length_lane + 4'd1) +: 8]};
+  assign walk_pair  = {walk_high, walk_low};
+  assign record_len = {walk_pair[16 + 8*walk_pos[2:0] +: 8], walk_pair[24 + 8*walk_pos[2:0] +: 8]};
 
   // register the selected length before its sum
   logic [15:0] record_len_q;
   always_ff @(posedge clk125) record_len_q <= record_len;
 
-  // header sums as a pipelined adder tree, settled seven cycles after its inputs
-  logic [16:0] tcp_pair [9];
-  logic [17:0] tcp_quad [5];
-  logic [18:0] tcp_oct [3];
-  logic [19:0] tcp_half [2];
-  logic [16:0] ip_pair [4];
-  logic [17:0] ip_quad [2];
+  // Sum the header words one per cycle in F_PREP, payload last. The IP
+  // header shares the four address words and is taken after them.
+  logic [15:0] tcp_const, header_term_q;
+  logic [31:0] header_pair, header_pair_q;
+  logic        header_low_q;
+  logic [16:0] ip_base;
 
   always_ff @(posedge clk125) begin
-    tcp_pair[0] <= 17'(cur_board_ip[31:16]) + 17'(cur_board_ip[15:0]);
-    tcp_pair[1] <= 17'(cur_host_ip[31:16]) + 17'(cur_host_ip[15:0]);
-    tcp_pair[2] <= 17'(tcp_len) + 17'd6;
-    tcp_pair[3] <= 17'(cur_src_port) + 17'(cur_dst_port);
-    tcp_pair[4] <= 17'(d.seq[31:16]) + 17'(d.seq[15:0]);
-    tcp_pair[5] <= 17'(d.ack[31:16]) + 17'(d.ack[15:0]);
-    tcp_pair[6] <= 17'({is_syn ? 4'd7 : 4'd5, 4'd0, flags}) + (is_syn ? 17'h0204 : 17'h0000);
-    tcp_pair[7] <= is_syn ? 17'(16'h05B4) + 17'(16'h0103) : 17'h0000;
-    tcp_pair[8] <= 17'(payload_sum) + (is_syn ? 17'h0300 : 17'h0000);
-    for (int g = 0; g < 4; g++) tcp_quad[g] <= 18'(tcp_pair[2*g]) + 18'(tcp_pair[2*g+1]);
-    tcp_quad[4] <= 18'(tcp_pair[8]);
-    tcp_oct[0]  <= 19'(tcp_quad[0]) + 19'(tcp_quad[1]);
-    tcp_oct[1]  <= 19'(tcp_quad[2]) + 19'(tcp_quad[3]);
-    tcp_oct[2]  <= 19'(tcp_quad[4]);
-    tcp_half[0] <= 20'(tcp_oct[0]) + 20'(tcp_oct[1]);
-    tcp_half[1] <= 20'(tcp_oct[2]);
-    tcp_acc     <= 22'(tcp_half[0]) + 22'(tcp_half[1]);
+    tcp_const <= {is_syn ? 4'd7 : 4'd5, 4'd0, flags} + (is_syn ? 16'h0BC1 : 16'h0006);
+    ip_base   <= 17'(total_len) + 17'h0C506;
+  end
 
-    ip_pair[0] <= 17'(total_len) + 17'h04500;
-    ip_pair[1] <= 17'h04000 + 17'h04006;
-    ip_pair[2] <= 17'(cur_board_ip[31:16]) + 17'(cur_board_ip[15:0]);
-    ip_pair[3] <= 17'(cur_host_ip[31:16]) + 17'(cur_host_ip[15:0]);
-    ip_quad[0] <= 18'(ip_pair[0]) + 18'(ip_pair[1]);
-    ip_quad[1] <= 18'(ip_pair[2]) + 18'(ip_pair[3]);
-    ip_acc     <= 22'(ip_quad[0]) + 22'(ip_quad[1]);
+  always_comb
+    case (settle_count[3:1])
+      3'd0:    header_pair = cur_board_ip;
+      3'd1:    header_pair = cur_host_ip;
+      3'd2:    header_pair = {tcp_len, cur_src_port};
+      3'd3:    header_pair = {cur_dst_port, tcp_const};
+      3'd4:    header_pair = d.seq;
+      3'd5:    header_pair = d.ack;
+      default: header_pair = {payload_sum, 16'h0000};
+    endcase
+
+  // Select a pair of words, then one word, each into a register. Word t of
+  // the thirteen is summed at the end of step t + 2.
+  always_ff @(posedge clk125) begin
+    header_pair_q <= header_pair;
+    header_low_q  <= settle_count[0];
+    header_term_q <= header_low_q ? header_pair_q[15:0] : header_pair_q[31:16];
+    if (fetch_state == F_PREP) begin
+      if (settle_count == 5'd2)      tcp_acc <= 20'(header_term_q);
+      else if (settle_count < 5'd15) tcp_acc <= tcp_acc + 20'(header_term_q);
+      if (settle_count == 5'd6)      ip_acc  <= 19'(tcp_acc) + 19'(ip_base);
+    end
   end
 
   // fold the sums in registered steps
@@ -288,59 +331,22 @@ module seg_stager
   always_ff @(posedge clk125) begin
     payload_half   <= 17'(payload_acc[15:0]) + 17'(payload_acc[25:16]);
     folded_payload <= payload_half[15:0] + 16'(payload_half[16]);
-    tcp_half_fold  <= 17'(tcp_acc[15:0]) + 17'(tcp_acc[21:16]);
+    tcp_half_fold  <= 17'(tcp_acc[15:0]) + 17'(tcp_acc[19:16]);
     tcp_folded     <= tcp_half_fold[15:0] + 16'(tcp_half_fold[16]);
-    ip_half_fold   <= 17'(ip_acc[15:0]) + 17'(ip_acc[21:16]);
+    ip_half_fold   <= 17'(ip_acc[15:0]) + 17'(ip_acc[18:16]);
     ip_folded      <= ip_half_fold[15:0] + 16'(ip_half_fold[16]);
   end
 
+  // fetch sequence
   always_ff @(posedge clk125 or posedge rst)
     if (rst) begin
-      running      <= 1'b0;
-      fetch_state  <= F_IDLE;
-      d            <= '0;
-      fill_slot    <= 1'b0;
-      retry        <= 1'b0;
-      parity_seen  <= 1'b0;
-      words        <= '0;
-      word_count   <= '0;
-      words_left   <= '0;
-      last_word    <= '0;
-      first_mask   <= '0;
-      last_mask    <= '0;
-      is_first     <= 1'b0;
-      is_last      <= 1'b0;
-      first_odd    <= 1'b0;
-      drain_count  <= '0;
-      tail         <= '0;
-      tail_gap     <= '0;
-      resume       <= '0;
-      first_record <= '0;
-      anchor       <= '0;
-      walk_pos     <= '0;
-      una_gap      <= '0;
-      walk_count   <= '0;
-      delta        <= '0;
-      anchor_back_q <= '0;
-      at_tail      <= 1'b0;
-      walk_low     <= '0;
-      walk_high    <= '0;
-      walk_perr    <= '0;
-      walk_error   <= 1'b0;
-      walk_step    <= '0;
-      payload_sum  <= '0;
-      cur_board_ip <= '0;
-      cur_host_ip  <= '0;
-      cur_src_port <= '0;
-      cur_dst_port <= '0;
-      settle_count         <= '0;
-      tcp_csum     <= '0;
-      ip_csum      <= '0;
-      sum_clear    <= 1'b0;
-      slot_set     <= 1'b0;
-      cnt_parity   <= 1'b0;
-      parity_conn  <= '0;
-      parity_seq   <= '0;
+      running     <= 1'b0;
+      fetch_state <= F_IDLE;
+      fill_slot   <= 1'b0;
+      drain_count <= '0;
+      sum_clear   <= 1'b0;
+      slot_set    <= 1'b0;
+      cnt_parity  <= 1'b0;
     end else begin
       running    <= 1'b1;
       sum_clear  <= 1'b0;
@@ -348,187 +354,77 @@ module seg_stager
       cnt_parity <= 1'b0;
 
       case (fetch_state)
-        // take a descriptor and the addresses it will use
         F_IDLE:
           if (desc_valid && desc_ready) begin
-            d            <= desc;
-            retry        <= 1'b0;
-            parity_seen  <= 1'b0;
-            sum_clear    <= 1'b1;
-            first_odd    <= desc.offset[0];
-            first_mask   <= 8'hFF << desc.offset[2:0];
-            last_mask    <= 8'hFF >> (3'd7 - (desc.offset[2:0] + desc.len[2:0] - 3'd1));
-            last_word    <= 9'((12'(desc.offset[2:0]) + 12'(desc.len) - 12'd1) >> 3);
-            words        <= 9'((12'(desc.offset[2:0]) + 12'(desc.len) - 12'd1) >> 3) + 9'd1;
-            cur_board_ip <= cfg.board_ip;
-            cur_host_ip  <= cfg.host_ip;
-            cur_src_port <= local_port[desc.conn];
-            cur_dst_port <= host_port[desc.conn];
-            if (desc.kind == SEG_DATA && desc.len != 11'd0) begin
-              fetch_state <= F_REQ;
-            end else if (desc.kind == SEG_HDR) begin
-              fetch_state <= F_ANC_REQ;
-            end else begin
-              fetch_state <= F_DRAIN;
-            end
+            sum_clear <= 1'b1;
+            if (desc.kind == SEG_DATA && desc.len != 11'd0) fetch_state <= F_REQ;
+            else if (desc.kind == SEG_HDR)                  fetch_state <= F_ANC_REQ;
+            else                                            fetch_state <= F_DRAIN;
           end
 
-        // fetch the payload words
         F_REQ:
-          if (rd_ready) begin
-            word_count  <= '0;
-            words_left  <= last_word;
-            is_first    <= 1'b1;
-            is_last     <= last_word == 9'd0;
-            parity_seen <= 1'b0;
+          if (rd_room) begin
             sum_clear   <= 1'b1;
             fetch_state <= F_DATA;
           end
 
         F_DATA:
-          if (ret_here) begin
-            word_count <= word_count + 1'b1;
-            words_left <= words_left - 1'b1;
-            is_first   <= 1'b0;
-            is_last    <= words_left == 9'd1;
-            if ((ret_perr & lane_mask) != 8'h00) parity_seen <= 1'b1;
-            if (is_last) fetch_state <= F_DRAIN;
-          end
+          if (ret_here && is_last) fetch_state <= F_DRAIN;
 
-        // resume header: find R from the tail, then walk records from the anchor
         F_ANC_REQ:
-          if (anc_gnt) fetch_state <= F_ANC_WAIT;
+          if (anc_room) fetch_state <= F_ANC_WAIT;
 
         F_ANC_WAIT:
-          if (anc_valid) begin
-            tail        <= anc_tail;
-            anchor      <= anc_offset;
-            tail_gap    <= anc_tail[31:0] - d.offset;
-            una_gap     <= anc_una[31:0] - d.offset;
-            fetch_state <= F_RESUME;
-          end
+          if (anc_valid_q) fetch_state <= F_RESUME;
 
-        F_RESUME: begin
-          resume      <= tail - {32'd0, tail_gap};
-          fetch_state <= F_ANCHOR;
-        end
-
-        F_ANCHOR: begin
-          anchor_back_q <= anchor_back;
-          // A header whose R is below the router's una was acknowledged
-          // already and its block may hold newer records, so F = R.
-          at_tail       <= tail_gap == 32'd0 || (una_gap != 32'd0 && !una_gap[31]);
-          fetch_state   <= F_BACK;
-        end
-
-        F_BACK: begin
-          delta       <= at_tail ? 24'd0 : 24'd0 - {7'd0, anchor_back_q};
-          walk_count  <= '0;
-          fetch_state <= F_WALK_STEP;
-        end
+        F_RESUME:  fetch_state <= F_ANCHOR;
+        F_ANCHOR:  fetch_state <= F_BACK;
+        F_BACK:    fetch_state <= F_WALK_STEP;
 
         // the 2,054-byte reserve holds at most 33 records
         F_WALK_STEP:
-          if (delta[23] && walk_count < 6'd33) begin
-            walk_pos    <= resume[16:0] + delta[16:0];
-            retry       <= 1'b0;
-            fetch_state <= F_WALK_REQ;
-          end else begin
-            fetch_state <= F_FINAL;
-          end
+          fetch_state <= (delta[23] && !walk_full) ? F_WALK_REQ : F_FINAL;
 
         F_WALK_REQ:
-          if (rd_ready) begin
-            word_count  <= '0;
-            fetch_state <= F_WALK_DATA;
-          end
+          if (rd_room) fetch_state <= F_WALK_DATA;
 
         F_WALK_DATA:
-          if (ret_here) begin
-            word_count <= word_count + 1'b1;
-            if (word_count == 9'd0) begin
-              walk_low       <= ret_data;
-              walk_perr[7:0] <= ret_perr;
-            end else begin
-              walk_high       <= ret_data;
-              walk_perr[15:8] <= ret_perr;
-              fetch_state     <= F_WALK_LEN;
-            end
-          end
+          if (ret_here && word_count[0]) fetch_state <= F_WALK_LEN;
 
-        F_WALK_LEN: begin
-          walk_error  <= (walk_perr & (16'h000F << walk_pos[2:0])) != 16'h0000;
-          fetch_state <= F_WALK_SIZE;
-        end
-
-        F_WALK_SIZE: begin
-          walk_step   <= 17'(record_len_q) + 17'd8;
-          fetch_state <= F_WALK_SUM;
-        end
-
-        F_WALK_SUM: fetch_state <= F_WALK_ADD;
+        F_WALK_LEN:  fetch_state <= F_WALK_SIZE;
+        F_WALK_SIZE: fetch_state <= F_WALK_SUM;
+        F_WALK_SUM:  fetch_state <= F_WALK_ADD;
 
         F_WALK_ADD:
           if (walk_error && !retry) begin
-            retry       <= 1'b1;
             fetch_state <= F_WALK_REQ;
           end else begin
-            if (walk_error) begin
-              cnt_parity  <= 1'b1;
-              parity_conn <= {PORT_ID, d.conn};
-              parity_seq  <= d.seq;
-            end
-            delta       <= delta_stepped;
-            walk_count  <= walk_count + 1'b1;
+            cnt_parity  <= walk_error;
             fetch_state <= F_WALK_STEP;
           end
 
-        F_FINAL: begin
-          first_record <= resume + 64'(delta);
-          fetch_state  <= F_HDR_R;
-        end
-
+        F_FINAL: fetch_state <= F_HDR_R;
         F_HDR_R: fetch_state <= F_HDR_F;
-
-        F_HDR_F: begin
-          parity_seen <= 1'b0;
-          fetch_state <= F_DRAIN;
-        end
+        F_HDR_F: fetch_state <= F_DRAIN;
 
         // let the sum settle, then reread once on a parity error
         F_DRAIN: begin
           drain_count <= drain_count + 1'b1;
           if (drain_count == 3'd7) begin
-            drain_count <= '0;
-            settle_count        <= '0;
             if (parity_seen && !retry) begin
-              retry       <= 1'b1;
               fetch_state <= F_REQ;
             end else begin
-              if (parity_seen) begin
-                cnt_parity  <= 1'b1;
-                parity_conn <= {PORT_ID, d.conn};
-                parity_seq  <= d.seq;
-              end
-              payload_sum <= first_odd ? {folded_payload[7:0], folded_payload[15:8]}
-                                           : folded_payload;
-              if (d.kind != SEG_DATA) payload_sum <= (d.kind == SEG_HDR) ? folded_payload : 16'd0;
+              cnt_parity  <= parity_seen;
               fetch_state <= F_PREP;
             end
           end
         end
 
-        // wait for the header sums
-        F_PREP: begin
-          settle_count <= settle_count + 1'b1;
-          if (settle_count == 5'd8) fetch_state <= F_FOLD;
-        end
+        // sum the header, then wait for the folds
+        F_PREP:
+          if (settle_count == 5'd17) fetch_state <= F_FOLD;
 
-        F_FOLD: begin
-          tcp_csum    <= ~tcp_folded;
-          ip_csum     <= ~ip_folded;
-          fetch_state <= F_DONE;
-        end
+        F_FOLD: fetch_state <= F_DONE;
 
         F_DONE: begin
           slot_set    <= 1'b1;
@@ -539,6 +435,136 @@ module seg_stager
         default: fetch_state <= F_IDLE;
       endcase
     end
+
+  // fetch datapath, loaded before every use
+  always_ff @(posedge clk125)
+    case (fetch_state)
+      // take a descriptor and the addresses it will use
+      F_IDLE:
+        if (desc_valid && desc_ready) begin
+          d            <= desc;
+          retry        <= 1'b0;
+          parity_seen  <= 1'b0;
+          first_odd    <= desc.offset[0];
+          first_mask   <= 8'hFF << desc.offset[2:0];
+          last_mask    <= 8'hFF >> (3'd7 - (desc.offset[2:0] + desc.len[2:0] - 3'd1));
+          last_word    <= 9'((12'(desc.offset[2:0]) + 12'(desc.len) - 12'd1) >> 3);
+          words        <= 9'((12'(desc.offset[2:0]) + 12'(desc.len) - 12'd1) >> 3) + 9'd1;
+          cur_board_ip <= cfg.board_ip;
+          cur_host_ip  <= cfg.host_ip;
+          cur_src_port <= local_port[desc.conn];
+          cur_dst_port <= host_port[desc.conn];
+        end
+
+      // fetch the payload words
+      F_REQ:
+        if (rd_room) begin
+          word_count  <= '0;
+          words_left  <= last_word;
+          is_first    <= 1'b1;
+          is_last     <= last_word == 9'd0;
+          parity_seen <= 1'b0;
+        end
+
+      F_DATA:
+        if (ret_here) begin
+          word_count <= word_count + 1'b1;
+          words_left <= words_left - 1'b1;
+          is_first   <= 1'b0;
+          is_last    <= words_left == 9'd1;
+          if ((ret_perr_q & lane_mask) != 8'h00) parity_seen <= 1'b1;
+        end
+
+      // resume header: find R from the tail, then walk records from the anchor
+      F_ANC_WAIT:
+        if (anc_valid_q) begin
+          {tail_borrow, tail_gap} <= {1'b0, tail[31:0]} - {1'b0, d.offset};
+          una_gap                 <= una_low - d.offset;
+        end
+
+      // R has the descriptor's offset as its low half
+      F_RESUME: resume_high <= tail[63:32] - 32'(tail_borrow);
+
+      F_ANCHOR: begin
+        anchor_back_q <= anchor_back;
+        // A header whose R is below the router's una was acknowledged
+        // already and its block may hold newer records, so F = R.
+        at_tail       <= tail_gap == 32'd0 || (una_gap != 32'd0 && !una_gap[31]);
+      end
+
+      F_BACK: begin
+        delta      <= at_tail ? 24'd0 : 24'd0 - {7'd0, anchor_back_q};
+        walk_count <= '0;
+        walk_full  <= 1'b0;
+      end
+
+      F_WALK_STEP:
+        if (delta[23] && !walk_full) begin
+          walk_pos <= d.offset[16:0] + delta[16:0];
+          retry    <= 1'b0;
+        end
+
+      F_WALK_REQ:
+        if (rd_room) word_count <= '0;
+
+      F_WALK_DATA:
+        if (ret_here) begin
+          word_count <= word_count + 1'b1;
+          if (word_count == 9'd0) begin
+            walk_low       <= ret_data_q;
+            walk_perr[7:0] <= ret_perr_q;
+          end else begin
+            walk_high       <= ret_data_q;
+            walk_perr[15:8] <= ret_perr_q;
+          end
+        end
+
+      F_WALK_LEN: walk_error <= (walk_perr & (16'h000F << walk_pos[2:0])) != 16'h0000;
+
+      F_WALK_SIZE: walk_step <= 17'(record_len_q) + 17'd8;
+
+      F_WALK_ADD:
+        if (walk_error && !retry) begin
+          retry <= 1'b1;
+        end else begin
+          if (walk_error) begin
+            parity_conn <= {PORT_ID, d.conn};
+            parity_seq  <= d.seq;
+          end
+          delta      <= delta_stepped;
+          walk_count <= walk_count + 1'b1;
+          walk_full  <= walk_count == 6'd32;
+        end
+
+      // R in F_HDR_R, then F in F_HDR_F, both from one adder
+      F_FINAL, F_HDR_R: header_record <= resume + 64'(delta & {24{fetch_state == F_HDR_R}});
+
+      F_HDR_F: parity_seen <= 1'b0;
+
+      F_DRAIN:
+        if (drain_count == 3'd7) begin
+          settle_count <= '0;
+          if (parity_seen && !retry) begin
+            retry <= 1'b1;
+          end else begin
+            if (parity_seen) begin
+              parity_conn <= {PORT_ID, d.conn};
+              parity_seq  <= d.seq;
+            end
+            payload_sum <= first_odd ? {folded_payload[7:0], folded_payload[15:8]} : folded_payload;
+            if (d.kind != SEG_DATA) payload_sum <= (d.kind == SEG_HDR) ? folded_payload : 16'd0;
+          end
+        end
+
+      F_PREP: settle_count <= settle_count + 1'b1;
+
+      F_FOLD: begin
+        tcp_csum <= ~tcp_folded;
+        ip_csum  <= ~ip_folded;
+      end
+
+      default: ;
+    endcase
 
   // store the slot descriptor
   always_ff @(posedge clk125)
@@ -564,22 +590,22 @@ module seg_stager
 
   localparam int OUT_BITS = 3;
 
-  logic [10:0] gen_index, gen_end, payload_ptr;
+  logic [10:0] gen_index, gen_stop, payload_ptr;
   logic [5:0]  header_end;
-  logic        sending, in_header, draining;
+  logic        sending, in_header, draining, frame_start;
   logic        issue, issue_last;
   logic [OUT_BITS:0] out_count;
   logic [1:0]  in_flight;
-  logic        valid_q0, valid_q1, last_q0, last_q1, header_q0, header_q1;
-  logic [7:0]  header_q1_byte;
+  logic        valid_q0, valid_q1, valid_q2, last_q0, last_q1, last_q2, header_q0, header_q1;
+  logic [7:0]  header_q1_byte, out_byte_q2;
   logic [2:0]  lane_q0, lane_q1;
   logic [63:0] header_word_q0;
   logic [2:0]  header_lane_q0;
 
-  assign in_flight  = 2'(valid_q0) + 2'(valid_q1);
+  assign in_flight  = 2'(valid_q0) + 2'(valid_q1) + 2'(valid_q2);
   assign issue      = sending && (4'(out_count) + 4'(in_flight) < 4'((1 << OUT_BITS) - 1));
-  assign issue_last = gen_index == gen_end;
   assign read_addr  = {send_slot, payload_ptr[10:3]};
+  assign frame_start = !sending && !draining && !slot_clear && slot_full[send_slot];
 
   // frame header bytes
   logic [31:0] tx_seq, tx_ack, tx_board_ip, tx_host_ip;
@@ -589,7 +615,7 @@ module seg_stager
 
   // copy the slot descriptor when its frame starts
   always_ff @(posedge clk125)
-    if (!sending && !draining && !slot_clear && slot_full[send_slot]) begin
+    if (frame_start) begin
       tx_seq      <= slot_seq[send_slot];
       tx_ack      <= slot_ack[send_slot];
       tx_board_ip <= slot_board_ip[send_slot];
@@ -671,60 +697,24 @@ module seg_stager
 
   always_ff @(posedge clk125 or posedge rst)
     if (rst) begin
-      send_slot      <= 1'b0;
-      sending        <= 1'b0;
-      draining       <= 1'b0;
-      in_header      <= 1'b0;
-      gen_index      <= '0;
-      gen_end        <= '0;
-      header_end     <= '0;
-      payload_ptr    <= '0;
-      slot_clear     <= 1'b0;
-      valid_q0       <= 1'b0;
-      valid_q1       <= 1'b0;
-      last_q0        <= 1'b0;
-      last_q1        <= 1'b0;
-      header_q0      <= 1'b0;
-      header_q1      <= 1'b0;
-      header_word_q0 <= '0;
-      header_lane_q0 <= '0;
-      header_q1_byte <= '0;
-      lane_q0        <= '0;
-      lane_q1        <= '0;
+      send_slot  <= 1'b0;
+      sending    <= 1'b0;
+      draining   <= 1'b0;
+      slot_clear <= 1'b0;
+      valid_q0   <= 1'b0;
+      valid_q1   <= 1'b0;
+      valid_q2   <= 1'b0;
     end else begin
       slot_clear <= 1'b0;
+      valid_q0   <= issue;
+      valid_q1   <= valid_q0;
+      valid_q2   <= valid_q1;
 
-      // start the next full slot
-      if (!sending && !draining && !slot_clear && slot_full[send_slot]) begin
-        sending     <= 1'b1;
-        in_header   <= 1'b1;
-        gen_index   <= '0;
-        header_end  <= slot_syn[send_slot] ? 6'd61 : 6'd53;
-        gen_end     <= (slot_syn[send_slot] ? 11'd61 : 11'd53) + slot_len[send_slot];
-        payload_ptr <= {8'd0, slot_shift[send_slot]};
+      if (frame_start) sending <= 1'b1;
+      if (issue && issue_last) begin
+        sending  <= 1'b0;
+        draining <= 1'b1;
       end
-
-      // issue header bytes, then slot bytes
-      if (issue) begin
-        gen_index <= gen_index + 1'b1;
-        if (!in_header) payload_ptr <= payload_ptr + 1'b1;
-        if (in_header && gen_index[5:0] == header_end) in_header <= 1'b0;
-        if (issue_last) begin
-          sending  <= 1'b0;
-          draining <= 1'b1;
-        end
-      end
-      valid_q0       <= issue;
-      last_q0        <= issue && issue_last;
-      header_q0      <= in_header;
-      header_word_q0 <= header_words[gen_index[5:3]];
-      header_lane_q0 <= gen_index[2:0];
-      lane_q0        <= payload_ptr[2:0];
-      valid_q1       <= valid_q0;
-      last_q1        <= last_q0;
-      header_q1      <= header_q0;
-      header_q1_byte <= header_word_q0[8*header_lane_q0 +: 8];
-      lane_q1        <= lane_q0;
 
       // free the slot once its last byte is taken
       if (tx_valid && tx_ready && tx_last) begin
@@ -734,6 +724,38 @@ module seg_stager
       end
     end
 
+  always_ff @(posedge clk125) begin
+    // start the next full slot
+    if (frame_start) begin
+      in_header   <= 1'b1;
+      gen_index   <= '0;
+      header_end  <= slot_syn[send_slot] ? 6'd61 : 6'd53;
+      gen_stop    <= (slot_syn[send_slot] ? 11'd60 : 11'd52) + slot_len[send_slot];
+      issue_last  <= 1'b0;
+      payload_ptr <= {8'd0, slot_shift[send_slot]};
+    end
+
+    // issue header bytes, then slot bytes
+    // mark the last byte a cycle ahead, from the one before it
+    if (issue) begin
+      gen_index  <= gen_index + 1'b1;
+      issue_last <= gen_index == gen_stop;
+      if (!in_header) payload_ptr <= payload_ptr + 1'b1;
+      if (in_header && gen_index[5:0] == header_end) in_header <= 1'b0;
+    end
+    last_q0        <= issue && issue_last;
+    header_q0      <= in_header;
+    header_word_q0 <= header_words[gen_index[5:3]];
+    header_lane_q0 <= gen_index[2:0];
+    lane_q0        <= payload_ptr[2:0];
+    last_q1        <= last_q0;
+    header_q1      <= header_q0;
+    header_q1_byte <= header_word_q0[8*header_lane_q0 +: 8];
+    lane_q1        <= lane_q0;
+    last_q2        <= last_q1;
+    out_byte_q2    <= header_q1 ? header_q1_byte : ram_data[8*lane_q1 +: 8];
+  end
+
   always_ff @(posedge clk125 or posedge rst)
     if (rst) slot_full <= '0;
     else begin
@@ -742,10 +764,10 @@ module seg_stager
     end
 
   logic [8:0] out_word;
-  net_fifo #(.WIDTH(9), .ADDR_BITS(OUT_BITS)) u_out (
+  net_fifo #(.WIDTH(9), .ADDR_BITS(OUT_BITS), .OUTPUT_REG(1'b1)) u_out (
     .clk(clk125), .rst(rst),
-    .wr_valid(valid_q1),
-    .wr_data({last_q1, header_q1 ? header_q1_byte : ram_data[8*lane_q1 +: 8]}),
+    .wr_valid(valid_q2),
+    .wr_data({last_q2, out_byte_q2}),
     .rd_valid(tx_valid), .rd_ready(tx_ready), .rd_data(out_word),
     .count(out_count));
 

@@ -10,7 +10,7 @@ export TMPDIR=/tmp
 
 cells="/usr/local/share/yosys/ecp5/cells_bb.v $root/tb/sim_lib/dp16kd.sv"
 blackboxes="--blackboxed-module DP16KD"
-pkg="$root/rtl/common/readout_pkg.sv $root/rtl/common/ebr_sdp.sv"
+pkg="$root/rtl/common/readout_pkg.sv $root/rtl/common/ebr_sdp.sv $root/rtl/common/reset_copy.sv $root/rtl/common/skid_buffer.sv"
 status=0
 
 # report the figures of one run and fail it unless the clock passes

@@ -7,7 +7,7 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 
 cells="/usr/local/share/yosys/ecp5/cells_bb.v tb/sim_lib/dp16kd.sv"
-common="rtl/common/readout_pkg.sv rtl/net/net_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/ebr_sdp.sv rtl/net/net_fifo.sv rtl/net/event_sync.sv"
+common="rtl/common/readout_pkg.sv rtl/net/net_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/common/skid_buffer.sv rtl/common/pipe_reg.sv rtl/common/ebr_sdp.sv rtl/net/net_fifo.sv rtl/net/event_sync.sv"
 
 for unit in ${UNITS:-seg_stager rgmii_mac rx_parser}; do
   # The MAC keeps its pads, because nextpnr packs ODDRX1F and IDDRX1F only

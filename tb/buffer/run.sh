@@ -33,7 +33,7 @@ sim_failed_some() {
   [ -n "$line" ] && [ "$(echo "$line" | awk '{print $3}')" -gt 0 ]
 }
 
-common="rtl/common/readout_pkg.sv"
+common="rtl/common/readout_pkg.sv rtl/common/reset_copy.sv rtl/common/skid_buffer.sv"
 prims="tb/sim_lib/ecp5_prims.sv"
 ebr="rtl/common/ebr_sdp.sv tb/sim_lib/dp16kd.sv tb/sim_lib/pdpw16kd.sv"
 ctrl="rtl/buffer/sram_io.sv rtl/buffer/sram_ctrl.sv"

@@ -90,17 +90,19 @@ module tb_sram_ctrl;
   int accepts = 0;
   bit inject = 1'b0;
 
+  // Requests wait in a registered stage per port, so the order of service
+  // is taken where the controller picks them from those stages.
   always @(posedge clk)
     for (int p = 0; p < 4; p++)
-      if (rd_valid[p] && rd_ready[p]) begin
+      if (dut.rd_held_valid[p] && dut.rd_held_ready[p]) begin
         sram_rd_t request;
         accept_port[accepts % 4096] = p;
         accepts++;
         case (p)
-          0: request = rd[0];
-          1: request = rd[1];
-          2: request = rd[2];
-          default: request = rd[3];
+          0: request = dut.rd_held[0];
+          1: request = dut.rd_held[1];
+          2: request = dut.rd_held[2];
+          default: request = dut.rd_held[3];
         endcase
         for (int i = 0; i < ((request.words == 0) ? 1 : request.words); i++) begin
           exp_port[exp_tail % 65536] = p;

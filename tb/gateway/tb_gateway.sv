@@ -1,7 +1,10 @@
 // Register gateway testbench
 `timescale 1ns/1ps
 
-module tb_gateway;
+module tb_gateway #(
+  parameter int ST_STAGES = 0,
+  parameter int SET_STAGES = 0
+);
   import readout_pkg::*;
 
   localparam int COUNTERS = 65;
@@ -52,7 +55,53 @@ module tb_gateway;
   logic [31:0]         set_data;
   logic [31:0]         set_rdata [PORTS];
 
-  reg_gateway #(.COUNTERS(COUNTERS)) dut (.*);
+  reg_gateway #(
+    .COUNTERS(COUNTERS),
+    .ST_READ_LATENCY(2 * ST_STAGES),
+    .SET_READ_LATENCY(2 * SET_STAGES)
+  ) dut (.*);
+
+  // Register stages between the regions, each way, as the top level can
+  // add them: SET_STAGES on the settings bus, ST_STAGES on the stream table.
+  logic [39:0]  set_near, set_far;
+  logic [127:0] rdata_near, rdata_far;
+  logic [17:0]  st_near, st_far;
+  logic [8:0]   st_rdata_far;
+  logic [39:0]  set_line [SET_STAGES + 1];
+  logic [127:0] rdata_line [SET_STAGES + 1];
+  logic [17:0]  st_line [ST_STAGES + 1];
+  logic [8:0]   st_rdata_line [ST_STAGES + 1];
+  logic         set_we_far, set_tcp_far;
+  logic [5:0]   set_addr_far;
+  logic [31:0]  set_data_far;
+  logic [31:0]  set_rdata_far [PORTS];
+  logic         st_we_far;
+  logic [7:0]   st_addr_far;
+  logic [8:0]   st_wdata_far;
+
+  assign set_near   = {set_we, set_tcp, set_addr, set_data};
+  assign rdata_near = {set_rdata_far[3], set_rdata_far[2], set_rdata_far[1], set_rdata_far[0]};
+  assign st_near    = {st_we, st_addr, st_wdata};
+
+  always @(posedge clk) begin
+    for (int k = SET_STAGES; k >= 1; k--) begin
+      set_line[k]   <= k == 1 ? set_near : set_line[k - 1];
+      rdata_line[k] <= k == 1 ? rdata_near : rdata_line[k - 1];
+    end
+    for (int k = ST_STAGES; k >= 1; k--) begin
+      st_line[k]       <= k == 1 ? st_near : st_line[k - 1];
+      st_rdata_line[k] <= k == 1 ? st_rdata_far : st_rdata_line[k - 1];
+    end
+  end
+
+  assign set_far  = SET_STAGES == 0 ? set_near : set_line[SET_STAGES];
+  assign rdata_far = SET_STAGES == 0 ? rdata_near : rdata_line[SET_STAGES];
+  assign st_far   = ST_STAGES == 0 ? st_near : st_line[ST_STAGES];
+  assign st_rdata = ST_STAGES == 0 ? st_rdata_far : st_rdata_line[ST_STAGES];
+
+  assign {set_we_far, set_tcp_far, set_addr_far, set_data_far} = set_far;
+  assign {set_rdata[3], set_rdata[2], set_rdata[1], set_rdata[0]} = rdata_far;
+  assign {st_we_far, st_addr_far, st_wdata_far} = st_far;
 
   // the per-port settings on the settings bus, as in the top level
   for (genvar p = 0; p < PORTS; p++) begin : g_settings
@@ -61,8 +110,8 @@ module tb_gateway;
 
     port_settings #(.PORT(p)) u_settings (
       .clk(clk), .rst(rst),
-      .set_we(set_we), .set_tcp(set_tcp), .set_addr(set_addr), .set_data(set_data),
-      .rd_data(set_rdata[p]), .host_mac(host_mac[p]),
+      .set_we(set_we_far), .set_tcp(set_tcp_far), .set_addr(set_addr_far), .set_data(set_data_far),
+      .rd_data(set_rdata_far[p]), .host_mac(host_mac[p]),
       .cfg(port_cfg[p]), .local_port(local_part), .host_port(host_part)
     );
 
@@ -116,12 +165,12 @@ module tb_gateway;
   initial for (int s = 0; s < 256; s++) stream_table[s] = stream_default(s);
 
   always @(posedge clk) begin
-    table_stage <= stream_table[st_addr];
+    table_stage <= stream_table[st_addr_far];
     table_out   <= table_stage;
-    if (st_we) stream_table[st_addr] <= st_wdata;
+    if (st_we_far) stream_table[st_addr_far] <= st_wdata_far;
   end
 
-  assign st_rdata = table_out;
+  assign st_rdata_far = table_out;
 
   // record table writes
   typedef struct packed {logic [7:0] addr; logic [8:0] data;} table_write_t;
@@ -235,6 +284,11 @@ module tb_gateway;
     repeat (cycles) @(negedge clk);
   endtask
 
+  // wait until a number of answers in all have arrived, or a time limit
+  task automatic wait_answers(int count, int cycles);
+    for (int c = 0; c < cycles && answer_order.size() < count; c++) @(negedge clk);
+  endtask
+
   // register model, the values that interface.rst gives after reset
   logic [31:0] model [logic [23:0]];
 
@@ -266,8 +320,8 @@ module tb_gateway;
 
   // compare the configuration outputs with the model
   task automatic check_outputs(string when);
-    // settings-bus writes land two cycles after the answer
-    repeat (3) @(negedge clk);
+    // settings-bus writes land two cycles after the answer, plus the stages
+    repeat (3 + SET_STAGES) @(negedge clk);
     for (int n = 0; n < PORTS; n++) begin
       expect_equal($sformatf("%s: port_cfg[%0d].board_mac", when, n),
                    {model[24'h100 + 16 * n][15:0], model[24'h101 + 16 * n]}, port_cfg[n].board_mac);
@@ -541,6 +595,7 @@ module tb_gateway;
         for (int i = 0; i < 8; i++) send(0, {8'(i % 2 ? 8'h01 : 8'h00), address, 32'h0000_A000 + i});
         for (int i = 0; i < 8; i++) send(1, {8'(i % 2 ? 8'h01 : 8'h00), address, 32'h0000_B000 + i});
       join
+      wait_answers(16, 400);
       idle(10);
       expect_equal("answers", 16, answer_order.size());
       foreach (answer_order[i]) begin
@@ -568,6 +623,7 @@ module tb_gateway;
         for (int i = 0; i < 8; i++) send(0, {8'(i % 2 ? 8'h01 : 8'h00), address, 32'h0000_0100 + 32'(i)});
         for (int i = 0; i < 8; i++) send(1, {8'(i % 3 ? 8'h01 : 8'h00), address, 32'h0000_0110 + 32'(i)});
       join
+      wait_answers(16, 400);
       idle(10);
       expect_equal("answers", 16, answer_order.size());
       foreach (answer_order[i]) begin
@@ -592,6 +648,7 @@ module tb_gateway;
         for (int i = 0; i < 6; i++) send(2, {8'h00, address, 32'h0000_0300 + i});
         for (int i = 0; i < 6; i++) send(3, {8'h00, address, 32'h0000_0400 + i});
       join
+      wait_answers(24, 400);
       idle(10);
       expect_equal("answers", 24, answer_order.size());
       for (int p = 0; p < PORTS; p++) count[p] = 0;

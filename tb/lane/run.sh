@@ -13,7 +13,7 @@ failed=0
 pass() { echo "PASS $1"; passed=$((passed + 1)); }
 fail() { echo "FAIL $1"; failed=$((failed + 1)); }
 
-rtl="rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/ebr_sdp.sv rtl/lane/decoder_8b10b.sv
+rtl="rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/common/ebr_sdp.sv rtl/lane/decoder_8b10b.sv
      rtl/lane/crc32_byte.sv rtl/lane/lane_rx.sv rtl/lane/lane_fifo.sv
      rtl/lane/cable_monitor.sv rtl/lane/pulse_cross.sv rtl/lane/cable_core.sv
      rtl/lane/cable_rx.sv"
@@ -45,6 +45,12 @@ verilator $sim_flags --Mdir "$build/cable" -o tb_cable tb/lane/tb_lane_pkg.sv $r
   --top-module tb_cable > "$build/cable_build.log" 2>&1 \
   || { cat "$build/cable_build.log"; fail "cable testbench build"; }
 
+echo "build lock window testbench"
+verilator $sim_flags --Mdir "$build/lock_window" -o tb_lock_window tb/lane/tb_lane_pkg.sv \
+  rtl/common/reset_copy.sv rtl/lane/decoder_8b10b.sv rtl/lane/crc32_byte.sv rtl/lane/lane_rx.sv tb/lane/tb_lock_window.sv \
+  --top-module tb_lock_window > "$build/lock_window_build.log" 2>&1 \
+  || { cat "$build/lock_window_build.log"; fail "lock window testbench build"; }
+
 # run one testbench and judge it by its summary line
 run() {
   local name=$1 log=$2
@@ -70,6 +76,7 @@ run "decoder and CRC" "$build/decoder.log" "$build/decoder/tb_decoder"
 run "cable at +100 ppm" "$build/cable_plus.log" "$build/cable/tb_cable" +ppm=100 +seed=1 +verilator+seed+1
 run "cable at -100 ppm" "$build/cable_minus.log" "$build/cable/tb_cable" +ppm=-100 +seed=2 +verilator+seed+2
 run "cable at 0 ppm" "$build/cable_zero.log" "$build/cable/tb_cable" +ppm=0 +seed=3 +verilator+seed+3
+run "loss of lock over a sliding window" "$build/lock_window.log" "$build/lock_window/tb_lock_window"
 
 # a planted bad fragment listed as required must make the scoreboard fail
 echo "run planted fault"

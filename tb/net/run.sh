@@ -6,7 +6,7 @@ mkdir -p build/net/sim
 passed=0
 failed=0
 
-common="rtl/common/readout_pkg.sv rtl/net/net_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/net/net_fifo.sv rtl/net/event_sync.sv"
+common="rtl/common/readout_pkg.sv rtl/net/net_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/skid_buffer.sv rtl/common/pipe_reg.sv rtl/net/net_fifo.sv rtl/net/event_sync.sv"
 ram="rtl/common/ebr_sdp.sv tb/sim_lib/dp16kd.sv tb/sim_lib/pdpw16kd.sv"
 
 # Lint every unit
@@ -58,9 +58,10 @@ build() {
 }
 
 # Each bench must pass as it stands
-for bench in seg_stager rgmii_mac rx_parser outage_supervisor; do
+for bench in seg_stager rgmii_mac rx_parser outage_supervisor stale_resume; do
   case $bench in
     seg_stager)        sources="$common rtl/net/seg_stager.sv tb/net/tb_seg_stager.sv" ;;
+    stale_resume)      sources="$common rtl/net/seg_stager.sv tb/net/tb_stale_resume.sv" ;;
     rgmii_mac)         sources="$common tb/sim_lib/ecp5_prims.sv rtl/net/rgmii_mac.sv tb/net/tb_net_pkg.sv tb/net/tb_rgmii_mac.sv" ;;
     rx_parser)         sources="$common rtl/net/rx_parser.sv tb/net/tb_net_pkg.sv tb/net/tb_rx_parser.sv" ;;
     outage_supervisor) sources="rtl/common/readout_pkg.sv rtl/net/outage_supervisor.sv tb/net/tb_outage_supervisor.sv" ;;
@@ -82,7 +83,7 @@ for bench in seg_stager rgmii_mac rx_parser outage_supervisor; do
 done
 
 # A planted fault must make each of these benches fail
-for bench in seg_stager rgmii_mac; do
+for bench in seg_stager rgmii_mac stale_resume; do
   suffix=_fault
   run_bench $bench +fault
   if [ "$bench_failed" -gt 0 ]; then

@@ -156,3 +156,74 @@ The router also uses 235 carry cells and 104 distributed RAM cells, which nextpn
 After the reset no port accepts a transfer before `init_done`, the una and the lookup are then served, the lookup returns tail 0 and una 0, eight syncs per port follow, and new records are written from offset 0. A table write within the 256-cycle sweep after a reset is lost, because the sweep owns the write port, and the test checks that this outcome is repeatable. Each new test was seen to fail once on a planted fault: una extension without the borrow (lookup check fails), table writes ignored (the in-flight remap check fails), and `una_ready` not gated by `running` (the reset check fails).
 
 Not run: the router with the controller timed together, more seeds than three, and the top-level testbench.
+
+## Register stages at the region boundaries
+
+The buffer units are placed in separate regions of the floorplan, and a route across 60 columns costs 7 to 8 ns, so every signal that leaves the router or the controller now leaves a register and enters one. The units were changed as follows:
+
+| Boundary | Change |
+|---|---|
+| lane FIFO to router | The lane FIFO registers `rd_req` and `rd_frag_end` on entry. The router registers every lane input, clears the data of idle lanes in the entry register and merges the eight lanes with an OR. It fetches the header of each lane with a committed record ahead of time into the park slot and chooses lanes only among landed headers. Requests leave from registers. Any number of stages can be added, equal in both directions and for all lanes. |
+| router to controller writes | The router's SRAM word leaves through a skid buffer, and the controller takes it through one. The controller reports room in its write queue from a register, one entry early. |
+| stager reads | Each read port lands in a one-entry register whose ready flag is a register, so a port takes a request at most every other cycle. |
+| una, anchor requests, tail updates | The same one-entry registers at the router. A tail update is withdrawn in the cycle after the registered engine status falls. |
+| `init_done`, `wr_done`, `engine_ready`, lane levels | registered on entry to the router |
+| controller core to pin stages | The pin stages of the two chips are separate instances (`u_io_a`, `u_io_b`) with their own reset copies, linked to the core by `LINK_STAGES` register stages (default 1) in each direction. The read delay is 8 + 2 x `LINK_STAGES` cycles and the done delay 3 + `LINK_STAGES`. |
+
+The tristate register of each data pin is now an I/O cell register. The data pins use `BB` buffers in synthesis, because nextpnr packs a register into the tristate path only when it drives the buffer's `T` input directly, and the per-pin register carries `syn_useioff`, so nextpnr stops with an error if it cannot pack it. The controller wrapper has 1,582 registers after synthesis and 1,510 in slices after placement, the difference being the 72 tristate registers. Address, control, clock and output data use ODDRX1F and input data IDDRX1F, as before, so every SRAM pin has all of its registers in its I/O cell.
+
+| Unit | LUT4 | CCU2C | DPR16X4 | FF | EBR | Fmax, seeds 1, 2, 3 |
+|---|---|---|---|---|---|---|
+| `frag_router` before | 2,633 | 235 | 104 | 1,963 | 5 | 173.5, 169.9, 163.4 MHz |
+| `frag_router` now | 2,326 | 237 | 104 | 3,118 | 5 | 170.8, 176.9, 168.8 MHz |
+| `sram_ctrl` in its wrapper, before | 315 | 25 | 25 | 956 | 0 | 167.9, 176.3, 178.6 MHz |
+| `sram_ctrl` in its wrapper, now | 451 | 27 | 25 | 1,582 | 0 | 181.1, 184.7, 172.9 MHz |
+
+The router's figure before is the committed source synthesized again with the same yosys. Both units now meet 167 MHz on all three seeds. The router's worst path on seed 1 is the fit sum into the `used` row RAM, as before:
+
+```
+Info:   clk-to-q  0.46  0.46 Source b_used_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  5.86 Source used_mem.0.2$DPRAM_COMB1.WD
+Info: Max frequency for clock 'clk': 170.77 MHz (PASS at 167.00 MHz)
+```
+
+The controller's worst path on seed 1 is the write-queue read into the command register:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_ctrl.fifo_rd_ptr_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.52 Source u_ctrl.cmd_last_TRELLIS_FF_Q.DI
+Info: Max frequency for clock '$glbnet$clk$TRELLIS_IO_IN': 181.09 MHz (PASS at 167.00 MHz)
+```
+
+These runs failed on the way:
+
+| Run | Result | Cause and fix |
+|---|---|---|
+| router, skid buffers on every port | 152.2 MHz | The sweep flag, `running` and the header fetch choice formed one path. `running` is now a register, and the cycle after a fetch is skipped so that the choice needs no bypass. |
+| router, next run | 166.4 MHz | The descriptor take fed the pending-tail count adder. The count is now the pointer difference. |
+| controller, seed 2 | 161.0 MHz | The write-queue push reached the queue RAM write enable through the room compare. The room flag is now a register. |
+| controller, seed 1, and a trial with `LINK_STAGES` = 2 | 163.0 and 162.5 MHz | Yosys merged the two chips' link chains, because they carry the same command bits, and one address register drove the pins of both chips. `keep` on a multi-bit always block does not stop the merge. The command chains are now built bit by bit, each with its own always block. |
+
+## Router size now
+
+Removing one block at a time from a copy of the current source gives these shares:
+
+| Block | LUT4 before | LUT4 now |
+|---|---|---|
+| throttle window with the free-space flags | 569 | 338 |
+| lane words, eight lanes of 64 bits | 400 | 220 |
+| output byte shifter onto the tail alignment | 336 | 289 |
+| SRAM write skid buffer | none | 95 |
+| sequencer, row RAM read multiplexers, front end, back end, lookup answers and counters | 1,363 | 1,384 |
+
+The fed window is a five-bit thermometer per cable and connection that is set on a record and shifts on every tick, with its flops' set and enable inputs doing the work, and the sweep after a reset empties it. The lanes merge with an OR because the entry registers clear idle lanes through their reset input. The anchor gap is held in 10 bits rather than 17, the descriptor word counts in 8 bits rather than 11, and the tick counter in 15 bits rather than 18. Skid buffers on the una, anchor and update channels would have cost one LUT per bit (about 460), so those channels use one-entry registers instead.
+
+The router stays over its estimate of 1,500 by about 830 LUT4. The estimate left out the byte shifter, which every record needs because it may start at any byte of a word, the 64 fed entries of the throttle, and the 2:1 read multiplexers of the 32-deep row RAMs (132 bits). The 64-bit tail and the extension of una to 64 bits take 237 carry cells on top.
+
+## Tests of this change
+
+`bash tb/buffer/run.sh` ends with `6 passed, 0 failed`. The controller bench now takes the order of service where the controller picks requests from its read registers, because a request is accepted at the port before it is arbitrated. A copy of the router bench with two register stages in each lane direction, on top of the lane FIFO's entry register, passes its 37 checks. A copy of the cable bench with the new lane FIFO passes its 18 checks at +100 and 0 ppm. Neither copy is part of the repository. The top-level smoke case passes (`4 passed, 0 failed`).
+
+The whole design synthesizes (`LUT4 41746  FF 37806  EBR 62`), and `nextpnr-ecp5 --pack-only` with the board constraints leaves 37,734 registers in slices, so the 72 tristate registers are packed into I/O cells there too.
+
+Not run: placement and routing of the whole design with the new units, the top level with pipe stages inserted between the regions, and `runs/ooc_buffer/run.sh` itself, whose file list lacks `reset_copy.sv` and `skid_buffer.sv`. The figures above come from the same commands with those two files added. The wrapper's reset input still reaches the controller's reset copies over about 7 ns of fabric.

@@ -147,3 +147,65 @@ So the engine alone misses 83 MHz on two of four seeds at `7f16c77`, and its S2 
 ## Not checked
 
 The forwarding series timed only the default placer seed. The descriptor change was timed on the default seed and seeds 2 to 4, out of context only. Hold and the full design were not run. The seeds spread from 81.62 to 85.89 MHz, which is 0.61 ns of path delay and more than the margin of 0.41 ns on the default seed, so the engine can miss 83 MHz after an unrelated change or in the full device.
+
+## Service events held behind their connection
+
+At `7f16c77` the engine missed 83 MHz on three of the four placer seeds (`--seed 1` to `--seed 4`, static placer). Every worst path was the S2 to S1 forward loop. On seed 1 it ran from `s2_mss_end` through the flight-plus-MSS compares, the pick decision and the S2 result multiplexer into `s1_row`. On seed 4 it ran from the S2 row through `acked <= sent`, the acceptance test and the restart flag into `s1_elapsed` (12.55 ns).
+
+```
+ERROR: Max frequency for clock 'clk': 79.71 MHz (FAIL at 83.00 MHz)
+```
+
+S0 now holds a service event back for one cycle when the event in S1 is of the same connection (`service_behind`). Two service events in a row already visit different connections, so a service event never takes its row from S2. Its row is then the held row (S3, the row written on the previous edge, or the RAM), and every service check is formed in S1 from it and registered: timer and coalescing expiry, flight plus MSS and its three compares, the choice of the segment end, the room and resend tests, the header room and the whole pick condition (`s2_pick_ok`). In S2 the pick only selects the end by a 2-bit code and compares it with `sent`. The restart flags, the forwarded flight plus MSS and the elapsed-time candidates of S1 are gone. This adds a stall that the pipeline description in the specification and the Murphi pipeline model do not state yet. It delays a service event by one cycle, and it could starve service events only if events of the connection that the service pointer is on arrived on every second cycle without a break.
+
+The fields that S1 reads for a service event moved to the distributed RAM part of the row, so that none of the new checks starts at an EBR output.
+
+| Part | Bits | Cells | Fields |
+|---|---|---|---|
+| block RAM | 159 | 5 DP16KD | `synced`, RTT flags, `dup_acks`, `una_off`, `timed`, `ssthresh`, `bytes_acked`, saved window, `srtt`, `rttvar`, `rtt_time` |
+| distributed RAM | 201 | 51 TRELLIS_DPR16X4 | `state`, `hdr_acked`, `timer_on`, `syn_retry`, `sent`, `backlog`, `cwnd`, `wnd`, `rto`, `flight`, `mss`, `una_seq`, `rcv_nxt`, `timer_start`, `coal_start`, `wscale` |
+
+`prev_row` now loads on every cycle, because `fwd_prev` already carries `s3_valid`. That takes 360 clock enables off `s3_valid`, and the engine has 193 flops with an enable instead of 557. The forward flags and the held command lose their reset. The engine reset drives 188 flops (time base, settings, walk and service pointers, valid flags, una and status state), so it gets no second level of copies.
+
+| Seed | `7f16c77` | After |
+|---|---|---|
+| 1 | 82.40 MHz | 94.47 MHz |
+| 2 | 84.05 MHz | 93.49 MHz |
+| 3 | 82.93 MHz | 95.40 MHz |
+| 4 | 79.71 MHz | 96.83 MHz |
+
+The worst path after the change (seed 2, 10.70 ns) lies in S1. It runs from `fwd_prev` through the held row and the `flight < sent` compare into the registered pick condition.
+
+## Logic account
+
+| Figure | `7f16c77` | After |
+|---|---|---|
+| LUT4 | 4,416 | 4,072 |
+| CCU2C | 726 | 504 |
+| LUT4 with carry (LUT4 + 2 CCU2C) | 5,868 | 5,080 |
+| PFUMX, L6MUX21 | 934, 88 | 803, 73 |
+| TRELLIS_FF | 2,095 | 2,164 |
+| TRELLIS_DPR16X4 | 37 | 59 |
+| DP16KD | 7 | 5 |
+| TRELLIS_COMB after packing | 6,434 | 5,686 |
+
+The carry cells were counted per source line after `alumacc`. These were removed without a change of function:
+
+- The microseconds-to-ticks conversion worked on 34 bits twice. It now works on 13 bits, because from 8,192 us on the result saturates at 4,095 anyway. The coalescing time clamps the converted value at 98 ticks instead of converting the clamped microseconds, which is the same because the conversion never decreases.
+- The ISS is a counter that starts at one, in place of a cycle counter and an incrementer.
+- Every test against the 16-byte header (acknowledged bytes, header room, `sent`) looks at bits 16 to 4, where synthesis had built a 17-bit comparator for each.
+- S1 selects the S2 row or the held row for `una_seq`, `rcv_nxt` and `wscale` before one subtractor, one equality and one window shifter. Before, it formed both.
+- The expiry compares the elapsed time with one threshold, chosen first. The pick length is one subtraction (the end minus the flight), and the pick compares only the chosen end with `sent`.
+- S3 forms the sequence number and the offset of every descriptor form with one adder each, from a step selected by the form, in place of five 32-bit adders.
+
+What remains is mostly the S2 result. Each event kind writes the 360-bit row in its own way, and after `proc` the next row is about 6,400 multiplexer bit-inputs, against about 560 for the S1 forward and checks and 320 for the descriptor and una outputs. The arithmetic that remains is needed: three 32-bit subtractions and two equalities for the acknowledgment in S1, the una and offset adders, and some 30 comparators and adders of 17 or 18 bits for the window, pick and acknowledgment rules. With the stager (2,401 LUT4), one port still needs about 7,500 LUT4 against the 5,000 of the estimate.
+
+## Input handshakes
+
+The descriptor, una and status outputs leave the engine from flops. The ready outputs of the three inputs are still the take decision. A skid buffer on each input was tried. It added 344 LUT4 and 433 flops, and the unit testbench failed three tests: two because a buffer took words while the rows were being rewritten, and one because the scoreboard applies an event at its handshake, a cycle before the engine takes it. With the buffers held in reset until `ready` and the scoreboard moved to the engine's take, ten tests failed, since many checks of the testbench count cycles from the handshake. The buffers were taken out.
+
+## Checks run
+
+The engine testbench (`bash tb/engine/run.sh`) passes 36 of 36 tests, with 1,089 of 1,209 back-to-back groups at the intended spacing as before, and its fault mode detects all three corrupted outputs. The top-level cases `smoke` and `top_engine_reset` pass (4 of 4 steps each, with the RTL of the other units as it stood at the time). `make lint` fails on warnings in the register gateway, and on none in the engine.
+
+Hold and the full device were not run, and the Murphi pipeline model was not run with the new stall.

@@ -30,3 +30,34 @@ Last report lines:
 reg_gateway:   Info: Max frequency for clock 'clk': 175.84 MHz (PASS at 167.00 MHz)
 port_settings: Info: Max frequency for clock 'clk': 197.24 MHz (PASS at 167.00 MHz)
 ```
+
+## Registered boundary and latency parameters
+
+For the floorplan, every signal between the gateway and another region now leaves from a flop and enters one. The status word, the parity event, `mdio_in`, `st_ready`, `st_rdata`, `set_rdata[4]`, `engine_ready` and `cmd_ready` are registered on entry. Each parser's command enters a register of one entry with `gw_req_ready` from a flop, and the supervisor and engine command channels pass through `skid_buffer`. A setting is offered to an engine only while `cmd_ready` was high in the cycle before, so that a supervisor command does not queue behind a setting held by a stalled engine. The reads wait in one state for a number of cycles set by two parameters, `ST_READ_LATENCY` and `SET_READ_LATENCY`, which give the register stages that the top level adds on the stream-table and settings-bus round trips. The request classification, the parity select and the decode of the written register are registered ahead of their use, which removed the first three limiting paths. Datapath registers no longer take a reset, the configuration registers, the control logic and each group of eight counters take their own `reset_copy`, and `port_settings` splits its reset between the address block and the TCP ports.
+
+The gateway testbench now runs twice: with the buses wired straight, and with three register stages each way on the settings bus and two each way on the stream table (`SET_READ_LATENCY = 6`, `ST_READ_LATENCY = 4`). Both pass 19 of 19. Three tests that send several commands back to back now wait for the expected number of answers, up to 400 cycles, instead of a fixed ten cycles, because a command now spends one more cycle in the input register. A gateway built with the latency parameters ignored failed 8 of the 19 tests in the staged configuration.
+
+Runs with `SEED=n sh runs/ooc_gateway/run.sh`:
+
+| Figure | Before (seeds 1 / 2 / 3) | After (seeds 1 / 2 / 3) |
+|---|---|---|
+| `reg_gateway` Fmax | 170.13 / 178.64 / 165.76 MHz | 201.69 / 178.13 / 184.77 MHz |
+| `port_settings` Fmax | 216.17 / 197.94 / 205.13 MHz | 193.27 / 198.14 / 199.96 MHz |
+| worst `reg_gateway` path | request address through the base-block read multiplexer, which took `mdio_in` unregistered, 4.3 to 4.7 ns routing | engine command stage: spare-entry flag into the data enables, 3.7 to 4.3 ns routing |
+
+| Unit (yosys `stat` of `synth_ecp5`) | LUT4 | CCU2C | Flip-flops | EBR | Largest reset net |
+|---|---|---|---|---|---|
+| `reg_gateway` before | 2,335 | 302 | 1,409 | 1 | 1,409 |
+| `reg_gateway` after | 2,702 | 304 | 2,522 | 1 | 179 |
+| `port_settings` before | 686 | 0 | 488 | 0 | 440 |
+| `port_settings` after | 693 | 0 | 490 | 0 | 256 |
+
+The eight command stages and the input registers cost about 370 LUT4 and 1,100 flip-flops. Lines from the run on seed 1:
+
+```
+Info:     Total LUT4s:      3310/83640     3%
+Info:      Total DFFs:      2522/83640     3%
+Info: Max frequency for clock 'clk': 201.69 MHz (PASS at 167.00 MHz)
+```
+
+The unchanged gateway missed 167 MHz on seed 3 (165.76 MHz). The earlier rows of this record used seed 1 alone.

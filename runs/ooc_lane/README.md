@@ -128,3 +128,47 @@ Warning: Max frequency for clock    '$glbnet$g_cable[0].u_cable.dclk': 87.80 MHz
 The edge-clock path from the forwarded-clock pin through ECLKSYNCB and CLKDIVF to the IDDRX2F cells is not placed here. It needs the pinned top level. nextpnr reports the routed delays of the crossings between dclk and clk125 (1.3 to 1.5 ns here) but does not check them against a bound, and the Gray-code skew bounds of the specification are not checked by this run.
 
 The whole-design run with the two-stage decoder was made on seed 1 only, and the decoder's chain lengths above come from yosys alone, not from routed paths, because nextpnr reports only the worst path of each clock.
+
+## Framer enables, lock window and resets
+
+The routed full design of `29bbef4` gave dclk 80.65 and 99.56 MHz. The worst dclk paths of the routed runs were all in the framer of `lane_rx`: `term_locked` into the clock enables of `accum` (12.40 ns), the CRC result into the fragment decision (11.06 ns) and the character lock. Every enable of the framer was a priority chain over the decoded character, its valid and lock bits, the byte count compares and the CRC compare, so the lock bit reached the enables of `accum` and `word` through up to nine LUT4.
+
+The receiver now registers each character as one-hot events (`ev_data`, `ev_sof`, `ev_eof`, `ev_control`, `ev_error`, `ev_unlocked`), with the valid and lock bits folded in, one stage after the decoder. The framer writes `accum` by a one-hot byte lane, so each byte enable is one LUT4 of `ev_data`, `in_frag`, the full flag and its lane bit. A down-counter of the bytes still due replaces the 11-bit count and its compares, and its sign bit is the full flag. Because two characters are always at least two dclk cycles apart, the CRC compare (`crc_good`), the length range check and the compare in the lock window run in the cycle after their byte, from registers. The comma search is registered on the next window, and the loss of lock is registered before it clears `locked`. A fragment's `frag_commit` comes one dclk cycle later than before, six of the 20 edges that the eight trailing characters give.
+
+Loss of lock now follows an exact sliding window. The character index of each of the last 15 violations is kept in a 16-entry ring in distributed RAM (two TRELLIS_DPR16X4 per lane). An entry leaves the ring when it is exactly 256 characters old, and a violation that arrives while the ring holds 15 entries loses the lock. A scratch testbench (not committed) drove one `lane_rx` with 16 violations spread over 256 and over 257 characters, with a ring under continuous load and with bursts that straddle a 256-character block. The new receiver kept or lost the lock as the specification now states in all eight cases, and the old one kept the lock in two cases where 16 violations fell within 256 characters.
+
+Datapath registers (window, character, terms, decoded byte, CRC, `accum`, `word`, length bytes) no longer take a reset. Each `lane_rx` takes its own `reset_copy` of the lane reset, and each lane's clk125 side (the lane FIFO read side and its crossings) its own copy of `rst125`.
+
+The runs below use the commands of `run.sh` on seeds 1 to 3 (`SEED=n runs/ooc_lane/run.sh`). Both rows use the lane FIFO of `29bbef4`. `lane_rx` alone was placed with `--freq 133`.
+
+| Figure | Before (seeds 1 / 2 / 3) | After (seeds 1 / 2 / 3) |
+|---|---|---|
+| `cable_core` dclk | 153.19 / 146.16 / 151.15 MHz | 160.54 / 156.10 / 152.00 MHz |
+| `cable_core` clk125 | 188.86 / 186.95 / 188.22 MHz | 193.16 / 203.13 / 190.99 MHz |
+| `lane_rx` alone, dclk | 154.56 / 155.64 / 158.48 MHz | 214.00 / 207.77 / 212.68 MHz |
+| worst `lane_rx` path | decoded byte through the length and CRC decision into `crc_error`, 13 to 14 cells, 6.3 to 6.5 ns | ring pointer through the ring read and compare into `oldest_expires`, 5 cells, 4.7 to 4.8 ns |
+
+| Unit (yosys `stat` of `synth_ecp5`) | LUT4 | CCU2C | Flip-flops | DPR16X4 | EBR |
+|---|---|---|---|---|---|
+| `lane_rx` before | 448 | 27 | 283 | 0 | 0 |
+| `lane_rx` after | 462 | 25 | 333 | 2 | 0 |
+| `cable_core` before | 2,309 | 301 | 2,071 | 0 | 8 |
+| `cable_core` after | 2,116 | 293 | 2,291 | 8 | 8 |
+
+| Reset net in `cable_core` (flip-flop loads) | Before | After |
+|---|---|---|
+| lane reset (dclk) | 1,132 | 4, then 52 per lane copy |
+| `rst125` | 559 | 43, then 133 per lane copy |
+| dclk copy of `rst125` | 329 | 17, and 78 in each lane FIFO |
+
+In every `cable_core` run the worst dclk path is now in the lane FIFO, from the write pointer through the room test:
+
+```
+Info: Max frequency for clock   'dclk': 160.54 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk125': 193.16 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source g_lane[3].u_fifo.write_ptr_CCU2C_S1_A0_TRELLIS_FF_Q_2.Q
+Info:     Total LUT4s:      2750/83640     3%
+Info:      Total DFFs:      2291/83640     2%
+```
+
+The whole design of `29bbef4` with these changes was placed and routed once (`make pnr`, seed 1). Placement estimated dclk at 108.90 and 127.65 MHz, but router2 did not converge: the overuse fell to 44 wires by iteration 137 and then rose to over 2,000, and the run was stopped at the 45-minute limit, so no routed dclk figure exists yet. The lane testbench (`bash tb/lane/run.sh`) passes, 6 of 6. The ECLKSYNCB, CLKDIVF and IDDRX2F cells are still left out, as above, so these figures are for `cable_core`, not the whole `cable_rx`.

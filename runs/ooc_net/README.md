@@ -70,3 +70,45 @@ The MAC now starts from the inter-frame gap after a reset, because a clk125 rese
 ## Not checked
 
 Hold time was not reported or checked. Paths between the MAC fabric ports and its pins are not timed, because nextpnr has no input or output delays for them. The clock crossings of the MAC (Gray counts, event counters, the receive reset and now the EBR write on rxc against its read on clk125) are not timed by nextpnr at all, and their routed skew bounds were not measured.
+
+## Registered unit boundaries
+
+In the floorplanned device the worst clk125 paths ran between units, with routing 80 to 90% of each path, because no register stood between the middle of the device and a port's quadrant. Every boundary signal of the three units now enters a flop before any logic, or leaves from one. The read return bus and the anchor answer are registered on entry to the stager. Its SRAM read requests and anchor requests leave from skid buffers. The parser's byte input and reply output pass through skid buffers, and it registers the gateway answer and the probe request on entry. The MAC takes both transmit streams through skid buffers and sends its received bytes from an output register of its FIFO. The outage supervisor registers all of its inputs. None of these units counts cycles across a boundary, so the top level can add up to two register stages each way (skid buffers on valid/ready paths, `pipe_reg` on the return bus and the anchor answer) without a change to the units. The stager and parser benches were also run with two such stages on every middle-of-device signal, from wrappers that are not part of the repository, and passed.
+
+`async_fifo` has a new parameter `OUTPUT_REG`. It is off by default. When it is set, the read data and `rd_valid` come from a register at the reader, filled first-word-fall-through, so the LUT-RAM read and the pointer compare are placed beside the reader. The clock crossing itself, Gray pointers through two flops, is unchanged.
+
+Resets now reach only state, valid bits, pointers and counters. The reset fanout fell from 1,042 to 62 flops in the stager and from 1,214 to 63 in the parser, so neither unit needs a second level of reset copies.
+
+## Logic removed
+
+Most of the stager's carry chains were the pipelined TCP and IP header sums, nine to seventeen adders that ran in parallel. The header words are now summed one per cycle into one accumulator while the segment waits for its sums, and the IP sum takes the accumulator after the four address words. This costs nine cycles per segment in `F_PREP`, which stays below the shortest frame time. The high half of R is taken from the borrow of the tail gap, because its low half is always the descriptor's offset. R and F now come from one adder, and bytes outside the segment are stored as zeros, so the lane mask and the three-way sink multiplexer are gone.
+
+In the parser the 336-bit ARP shift register is replaced by a byte table that is read over the two stages of the reply stream, and the sixteen 16-bit port compares are replaced by a search of one connection per cycle while the rest of the header arrives.
+
+## Results
+
+Each unit was synthesized with `synth_ecp5` as in `run.sh` (with `rtl/common/skid_buffer.sv` added to the sources) and placed and routed with `--placer static --freq 167` on seeds 1 and 2. LUT4 is the nextpnr total, which counts every carry cell as two.
+
+| Unit | LUT4 before | LUT4 after | CCU2C before / after | FF before / after | Fmax before, seeds 1 / 2 (MHz) | Fmax after, seeds 1 / 2 (MHz) |
+|---|---|---|---|---|---|---|
+| seg_stager | 2,437 | 2,265 | 429 / 303 | 1,896 / 1,795 | 183.7 / 180.6 | 187.6 / 180.6 |
+| rx_parser | 2,288 | 2,070 | 318 / 314 | 1,714 / 1,606 | 180.0 / 191.1 | 187.1 / 191.1 |
+| rgmii_mac, clk125 | 762 | 750 | 78 / 78 | 403 / 455 | 228.8 / 215.2 | 211.8 / 208.6 |
+| rgmii_mac, rxc | | | | | 200.9 / 204.1 | 189.4 / 181.0 |
+
+```
+Info: Max frequency for clock 'clk125': 187.58 MHz (PASS at 167.00 MHz)    seg_stager, seed 1
+Info: Max frequency for clock 'clk125': 180.64 MHz (PASS at 167.00 MHz)    seg_stager, seed 2
+Info: Max frequency for clock 'clk125': 187.13 MHz (PASS at 167.00 MHz)    rx_parser, seed 1
+Info: Max frequency for clock 'clk125': 191.06 MHz (PASS at 167.00 MHz)    rx_parser, seed 2
+```
+
+The stager is now limited by the adder that forms R and F (5.33 ns, 3.0 ns of it logic), the parser by the reply stream's index compare into its enable (5.34 ns, 4.1 ns of it routing).
+
+Two intermediate versions failed and were changed before these runs. The first ARP table was read in one cycle, a 42-way byte select that limited the parser to 170 MHz, so it now uses the reply stream's two stages. The first serial header sum selected the word and added it in one cycle, which cost 437 LUT4 on the accumulator alone, and the next one missed 167 MHz on seed 2 (149 MHz) through the descriptor handshake. The word is now registered before the sum, `desc_ready` comes from a flop, and the last transmit byte and the 33-record limit of the resume walk are flagged a cycle ahead.
+
+The unit benches (`tb/net/run.sh`, 424 checks) and the top-level smoke case pass. The smoke case also passes with a copy of the top level that sets `OUTPUT_REG` on the descriptor and una FIFOs and puts two register stages each way on the stager's read, return, anchor request and anchor answer paths.
+
+## Not checked
+
+The two-stage tolerance of the parser's gateway and supervisor signals was run in its unit bench only, not in the top level. The MAC's crossings are still not timed by nextpnr, and seed 3 was not run.
