@@ -2,6 +2,9 @@ rtl/common/readout_pkg.sv
 rtl/common/sync_bit.sv
 rtl/common/reset_sync.sv
 rtl/common/reset_copy.sv
+rtl/common/skid_buffer.sv
+rtl/common/pipe_reg.sv
+rtl/common/skid_link.sv
 rtl/common/async_fifo.sv
 rtl/common/ebr_sdp.sv
 rtl/lane/decoder_8b10b.sv

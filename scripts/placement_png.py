@@ -2,6 +2,7 @@
 # Placement picture by unit
 
 import argparse
+import ast
 import struct
 import zlib
 
@@ -39,11 +40,22 @@ def write_png(path, width, height, pixels):
                   + chunk(b"IEND", b""))
 
 
+def load_regions(path):
+    # the REGIONS literal of the floorplan script
+    with open(path) as handle:
+        tree = ast.parse(handle.read())
+    for node in tree.body:
+        if isinstance(node, ast.Assign) and getattr(node.targets[0], "id", "") == "REGIONS":
+            return ast.literal_eval(node.value)
+    raise SystemExit(f"placement_png: no REGIONS in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("csv")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=5)
+    parser.add_argument("--regions", help="floorplan script whose region outlines are drawn")
     args = parser.parse_args()
 
     cells = {}
@@ -66,6 +78,17 @@ def main():
             for dx in range(args.scale - 1):
                 base = ((y * args.scale + dy) * width + x * args.scale + dx) * 3
                 pixels[base:base + 3] = bytes((red, green, blue))
+    # outline each region in black
+    for x0, y0, x1, y1 in (load_regions(args.regions).values() if args.regions else []):
+        left, top = x0 * args.scale, y0 * args.scale
+        right = min((x1 + 1) * args.scale - 1, width - 1)
+        bottom = min((y1 + 1) * args.scale - 1, height - 1)
+        for x in range(left, right + 1):
+            for y in (top, bottom):
+                pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = b"\x00\x00\x00"
+        for y in range(top, bottom + 1):
+            for x in (left, right):
+                pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = b"\x00\x00\x00"
     write_png(args.png, width, height, pixels)
     print(f"placement_png: {len(cells)} tiles, {width} x {height} pixels")
 

@@ -47,6 +47,10 @@ module readout_top
   output wire  [3:0]  sram_b_bw_n
 );
 
+  // free link stages between each port's quadrant and the middle
+  localparam int PORT_LINKS = 2;
+  localparam int LANE_LINKS = 1;
+
   // clocks and resets
   logic clk125, clk62, pll_locked, rst125, rst62;
   logic engine_rst_req;
@@ -81,9 +85,11 @@ module readout_top
     logic        cable_locked [4];
     logic        cable_crc [4], cable_len [4], cable_code [4], cable_overflow [4];
 
-    logic rst_cable;
+    logic rst_cable_link, rst_cable_region, rst_cable;
 
-    reset_copy u_rst_cable (.clk(clk125), .rst_in(rst125), .rst_out(rst_cable));
+    reset_copy u_link_rst (.clk(clk125), .rst_in(rst125), .rst_out(rst_cable_link));
+    reset_copy u_rst_region (.clk(clk125), .rst_in(rst_cable_link), .rst_out(rst_cable_region));
+    reset_copy u_rst_cable (.clk(clk125), .rst_in(rst_cable_region), .rst_out(rst_cable));
 
     cable_rx u_cable (
       .fclk(side == 0 ? fclk_l : fclk_r),
@@ -106,14 +112,25 @@ module readout_top
       .dclk()
     );
 
-    // lane k of this cable is lane 4 x side + k
+    // Lane k of this cable is lane 4 x side + k. Its reads cross between
+    // the cable's edge and the router through LANE_LINKS stages each way,
+    // the same number for every lane, because the router merges the lanes'
+    // answers on the assumption that at most one arrives per cycle.
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-      assign frag_ready[4*side+lane]       = cable_frag_ready[lane];
-      assign cable_rd_req[lane]            = lane_rd_req[4*side+lane];
-      assign lane_rd_valid[4*side+lane]    = cable_rd_valid[lane];
-      assign lane_rd_data[4*side+lane]     = cable_rd_data[lane];
-      assign cable_rd_frag_end[lane]       = lane_rd_frag_end[4*side+lane];
-      assign lane_level[4*side+lane]       = cable_level[lane];
+      pipe_reg #(.WIDTH(1 + 64 + 10), .STAGES(LANE_LINKS)) u_link_up (
+        .clk(clk125), .rst(rst_cable_link),
+        .in_valid(cable_rd_valid[lane]),
+        .in_data({cable_frag_ready[lane], cable_rd_data[lane], cable_level[lane]}),
+        .out_valid(lane_rd_valid[4*side+lane]),
+        .out_data({frag_ready[4*side+lane], lane_rd_data[4*side+lane], lane_level[4*side+lane]})
+      );
+
+      pipe_reg #(.WIDTH(1), .STAGES(LANE_LINKS)) u_link_down (
+        .clk(clk125), .rst(rst_cable_link),
+        .in_valid(lane_rd_req[4*side+lane]), .in_data(lane_rd_frag_end[4*side+lane]),
+        .out_valid(cable_rd_req[lane]), .out_data(cable_rd_frag_end[lane])
+      );
+
       assign lane_locked[4*side+lane]      = cable_locked[lane];
       assign cnt_crc[4*side+lane]          = cable_crc[lane];
       assign cnt_len[4*side+lane]          = cable_len[lane];
@@ -122,8 +139,30 @@ module readout_top
     end
   end
 
-  assign throttle_l = throttle[0];
-  assign throttle_r = throttle[1];
+  // Take each throttle to its pin through a link stage between the router
+  // and the cable's edge, and a flop at the edge.
+  logic [1:0] throttle_link;
+  logic [1:0] throttle_pin;
+
+  pipe_reg #(.WIDTH(2)) u_link_throttle (
+    .clk(clk125), .rst(1'b0),
+    .in_valid(1'b0), .in_data(throttle),
+    .out_valid(), .out_data(throttle_link)
+  );
+
+  always_ff @(posedge clk125) throttle_pin <= throttle_link;
+
+  assign throttle_l = throttle_pin[0];
+  assign throttle_r = throttle_pin[1];
+
+  // Reset tree. Each region takes its own copy of the domain reset through
+  // a link copy placed between the clock unit and the region, and each unit
+  // takes a copy of its region's, so every unit leaves reset three cycles
+  // after the domain reset and no reset net leaves its region.
+  logic rst_mid_link, rst_mid;
+
+  reset_copy u_link_rst_mid (.clk(clk125), .rst_in(rst125), .rst_out(rst_mid_link));
+  reset_copy u_rst_mid (.clk(clk125), .rst_in(rst_mid_link), .rst_out(rst_mid));
 
   // SRAM
   logic        wr_valid, wr_ready, wr_done, init_done;
@@ -137,9 +176,9 @@ module readout_top
 
   logic rst_sram;
 
-  reset_copy u_rst_sram (.clk(clk125), .rst_in(rst125), .rst_out(rst_sram));
+  reset_copy u_rst_sram (.clk(clk125), .rst_in(rst_mid), .rst_out(rst_sram));
 
-  sram_ctrl #(.CLEAR_WORDS(CLEAR_WORDS)) u_sram (
+  sram_ctrl #(.CLEAR_WORDS(CLEAR_WORDS), .LINK_STAGES(2)) u_sram (
     .clk(clk125),
     .rst(rst_sram),
     .wr_valid(wr_valid),
@@ -185,7 +224,7 @@ module readout_top
 
   logic rst_router;
 
-  reset_copy u_rst_router (.clk(clk125), .rst_in(rst125), .rst_out(rst_router));
+  reset_copy u_rst_router (.clk(clk125), .rst_in(rst_mid), .rst_out(rst_router));
 
   frag_router u_router (
     .clk(clk125),
@@ -259,7 +298,7 @@ module readout_top
   // keep the last parity event
   logic rst_gateway;
 
-  reset_copy u_rst_gateway (.clk(clk125), .rst_in(rst125), .rst_out(rst_gateway));
+  reset_copy u_rst_gateway (.clk(clk125), .rst_in(rst_mid), .rst_out(rst_gateway));
 
   always_ff @(posedge clk125 or posedge rst_gateway)
     if (rst_gateway) begin
@@ -275,7 +314,17 @@ module readout_top
 
   assign status = {10'h0, throttle, 4'h0, engine_ready_125, lane_locked, cable_up, pll_locked, init_done};
 
-  reg_gateway #(.COUNTERS(COUNTERS)) u_gateway (
+  // status and counter pulses reach the gateway through a link stage
+  logic [31:0]         status_link;
+  logic [COUNTERS-1:0] cnt_pulse_link;
+
+  pipe_reg #(.WIDTH(32 + COUNTERS), .STAGES(2)) u_link_status (
+    .clk(clk125), .rst(1'b0),
+    .in_valid(1'b0), .in_data({status, cnt_pulse}),
+    .out_valid(), .out_data({status_link, cnt_pulse_link})
+  );
+
+  reg_gateway #(.COUNTERS(COUNTERS), .SET_READ_LATENCY(2 * PORT_LINKS)) u_gateway (
     .clk(clk125),
     .rst(rst_gateway),
     .gw_req_valid(gw_req_valid),
@@ -303,7 +352,7 @@ module readout_top
     .st_wdata(st_wdata),
     .st_rdata(st_rdata),
     .st_ready(init_done),
-    .status(status),
+    .status(status_link),
     .engine_rst_req(engine_rst_req),
     .rx_rst_req(rx_rst_req),
     .phy_rst(phy_rst),
@@ -311,7 +360,7 @@ module readout_top
     .mdio_out(mdio_out),
     .mdio_oe(mdio_oe),
     .mdio_in(mdio),
-    .cnt_pulse(cnt_pulse),
+    .cnt_pulse(cnt_pulse_link),
     .parity_conn(parity_conn_last),
     .parity_seq(parity_seq_last)
   );
@@ -336,7 +385,7 @@ module readout_top
 
   logic rst_supervisor;
 
-  reset_copy u_rst_supervisor (.clk(clk125), .rst_in(rst125), .rst_out(rst_supervisor));
+  reset_copy u_rst_supervisor (.clk(clk125), .rst_in(rst_mid), .rst_out(rst_supervisor));
 
   outage_supervisor u_supervisor (
     .clk125(clk125),
@@ -379,7 +428,172 @@ module readout_top
     logic [47:0]       learned_mac, host_mac;
     logic              learned_mac_valid;
 
-    assign rst_any = rst125 || rst62;
+    logic rst_link125, rst_port125, rst_link62, rst_port62;
+
+    reset_copy u_link_rst125 (.clk(clk125), .rst_in(rst125), .rst_out(rst_link125));
+    reset_copy u_rst_port125 (.clk(clk125), .rst_in(rst_link125), .rst_out(rst_port125));
+    reset_copy u_link_rst62 (.clk(clk62), .rst_in(rst62), .rst_out(rst_link62));
+    reset_copy u_rst_port62 (.clk(clk62), .rst_in(rst_link62), .rst_out(rst_port62));
+
+    assign rst_any = rst_port125 || rst_port62;
+
+    // Links between the port's quadrant and the middle of the device take
+    // LINKS free stages each way. The MAC sits at the port's pins, which
+    // for port 2 lie far from its quadrant.
+    localparam int LINKS = PORT_LINKS;
+    localparam int MAC_LINKS = (port == 2) ? 2 : 1;
+
+    // read requests and read words
+    logic              st_rd_valid, st_rd_ready, st_ret_valid;
+    sram_rd_t          st_rd;
+    logic [1:0]        st_ret_port;
+    logic [63:0]       st_ret_data;
+    logic [7:0]        st_ret_perr;
+
+    skid_link #(.WIDTH($bits(sram_rd_t)), .STAGES(LINKS)) u_link_rd (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(st_rd_valid), .in_ready(st_rd_ready), .in_data(st_rd),
+      .out_valid(rd_valid[port]), .out_ready(rd_ready[port]), .out_data(rd_request[port])
+    );
+
+    pipe_reg #(.WIDTH(2 + 64 + 8), .STAGES(LINKS)) u_link_ret (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(ret_valid), .in_data({ret_port, ret_data, ret_perr}),
+      .out_valid(st_ret_valid), .out_data({st_ret_port, st_ret_data, st_ret_perr})
+    );
+
+    // anchors
+    logic              st_anc_req, st_anc_gnt, st_anc_valid;
+    logic [4:0]        st_anc_conn;
+    logic [6:0]        st_anc_block;
+    logic [16:0]       st_anc_offset;
+    logic [63:0]       st_anc_tail, st_anc_una;
+
+    skid_link #(.WIDTH(5 + 7), .STAGES(LINKS)) u_link_anc_req (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(st_anc_req), .in_ready(st_anc_gnt), .in_data({st_anc_conn, st_anc_block}),
+      .out_valid(anc_req[port]), .out_ready(anc_gnt[port]), .out_data({anc_conn[port], anc_block[port]})
+    );
+
+    pipe_reg #(.WIDTH(17 + 64 + 64), .STAGES(LINKS)) u_link_anc (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(anc_valid[port]), .in_data({anc_offset, anc_tail, anc_una}),
+      .out_valid(st_anc_valid), .out_data({st_anc_offset, st_anc_tail, st_anc_una})
+    );
+
+    // ring updates to the engine, una updates to the router
+    logic              upd_link_valid, upd_link_ready, una_link_valid, una_link_ready;
+    ring_upd_t         upd_link;
+    una_upd_t          una_link;
+
+    skid_link #(.WIDTH($bits(ring_upd_t)), .STAGES(LINKS)) u_link_upd (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(upd_valid[port]), .in_ready(upd_ready[port]), .in_data(upd[port]),
+      .out_valid(upd_link_valid), .out_ready(upd_link_ready), .out_data(upd_link)
+    );
+
+    skid_link #(.WIDTH($bits(una_upd_t)), .STAGES(LINKS)) u_link_una (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(una_link_valid), .in_ready(una_link_ready), .in_data(una_link),
+      .out_valid(una_valid[port]), .out_ready(una_ready[port]), .out_data(una[port])
+    );
+
+    // engine commands
+    logic              cmd_link_valid, cmd_link_ready;
+    engine_cmd_t       cmd_link;
+
+    skid_link #(.WIDTH($bits(engine_cmd_t)), .STAGES(LINKS)) u_link_cmd (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(cmd_valid[port]), .in_ready(cmd_ready[port]), .in_data(cmd[port]),
+      .out_valid(cmd_link_valid), .out_ready(cmd_link_ready), .out_data(cmd_link)
+    );
+
+    // gateway datagrams, answers and the supervisor's signals
+    logic              pa_gw_req_valid, pa_gw_req_ready, pa_gw_rsp_valid;
+    logic [63:0]       pa_gw_req, pa_gw_rsp;
+    logic              pa_probe_req, pa_frame_seen;
+
+    skid_link #(.WIDTH(64), .STAGES(LINKS)) u_link_gw_req (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(pa_gw_req_valid), .in_ready(pa_gw_req_ready), .in_data(pa_gw_req),
+      .out_valid(gw_req_valid[port]), .out_ready(gw_req_ready[port]), .out_data(gw_req[port])
+    );
+
+    pipe_reg #(.WIDTH(64), .STAGES(LINKS)) u_link_gw_rsp (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(gw_rsp_valid[port]), .in_data(gw_rsp[port]),
+      .out_valid(pa_gw_rsp_valid), .out_data(pa_gw_rsp)
+    );
+
+    pipe_reg #(.WIDTH(1), .STAGES(LINKS)) u_link_probe (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(probe_req[port]), .in_data(1'b0),
+      .out_valid(pa_probe_req), .out_data()
+    );
+
+    pipe_reg #(.WIDTH(1), .STAGES(LINKS)) u_link_frame_seen (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(pa_frame_seen), .in_data(1'b0),
+      .out_valid(frame_seen[port]), .out_data()
+    );
+
+    // settings bus and its read data
+    logic              set_link_we, set_link_tcp;
+    logic [5:0]        set_link_addr;
+    logic [31:0]       set_link_data, set_near_rdata;
+
+    pipe_reg #(.WIDTH(1 + 6 + 32), .STAGES(LINKS)) u_link_set (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(set_we), .in_data({set_tcp, set_addr, set_data}),
+      .out_valid(set_link_we), .out_data({set_link_tcp, set_link_addr, set_link_data})
+    );
+
+    pipe_reg #(.WIDTH(32), .STAGES(LINKS)) u_link_set_rdata (
+      .clk(clk125), .rst(1'b0),
+      .in_valid(1'b0), .in_data(set_near_rdata),
+      .out_valid(), .out_data(set_rdata[port])
+    );
+
+    // parity events
+    logic              st_cnt_parity;
+    logic [4:0]        st_parity_conn;
+    logic [31:0]       st_parity_seq;
+
+    pipe_reg #(.WIDTH(5 + 32), .STAGES(LINKS)) u_link_parity (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(st_cnt_parity), .in_data({st_parity_conn, st_parity_seq}),
+      .out_valid(cnt_parity_port[port]), .out_data({parity_conn[port], parity_seq[port]})
+    );
+
+    // MAC byte streams
+    logic              mac_a_valid, mac_a_ready, mac_a_last, mac_b_valid, mac_b_ready, mac_b_last;
+    logic [7:0]        mac_a_data, mac_b_data;
+    logic              mac_rx_valid, mac_rx_ready, mac_rx_last, mac_rx_rst_req;
+    logic [7:0]        mac_rx_data;
+
+    skid_link #(.WIDTH(9), .STAGES(MAC_LINKS)) u_link_mac_a (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(stage_valid), .in_ready(stage_ready), .in_data({stage_last, stage_data}),
+      .out_valid(mac_a_valid), .out_ready(mac_a_ready), .out_data({mac_a_last, mac_a_data})
+    );
+
+    skid_link #(.WIDTH(9), .STAGES(MAC_LINKS)) u_link_mac_b (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(reply_valid), .in_ready(reply_ready), .in_data({reply_last, reply_data}),
+      .out_valid(mac_b_valid), .out_ready(mac_b_ready), .out_data({mac_b_last, mac_b_data})
+    );
+
+    skid_link #(.WIDTH(9), .STAGES(MAC_LINKS)) u_link_mac_rx (
+      .clk(clk125), .rst(rst_port125),
+      .in_valid(mac_rx_valid), .in_ready(mac_rx_ready), .in_data({mac_rx_last, mac_rx_data}),
+      .out_valid(frame_valid), .out_ready(frame_ready), .out_data({frame_last, frame_data})
+    );
+
+    pipe_reg #(.WIDTH(1), .STAGES(LINKS + MAC_LINKS)) u_link_rx_rst (
+      .clk(clk125), .rst(1'b0),
+      .in_valid(1'b0), .in_data(rx_rst_req[port]),
+      .out_valid(), .out_data(mac_rx_rst_req)
+    );
 
     // host MAC from ARP, or the reset default until ARP has answered
     assign host_mac = learned_mac_valid ? learned_mac : {40'h02_00_00_00_01, 8'(port)};
@@ -393,27 +607,27 @@ module readout_top
 
     async_fifo #(.WIDTH($bits(ring_upd_t)), .ADDR_BITS(4)) u_upd_fifo (
       .rst_any(rst_any),
-      .wr_clk(clk125), .wr_valid(upd_valid[port]), .wr_ready(upd_ready[port]), .wr_data(upd[port]), .wr_free(),
+      .wr_clk(clk125), .wr_valid(upd_link_valid), .wr_ready(upd_link_ready), .wr_data(upd_link), .wr_free(),
       .rd_clk(clk62), .rd_valid(upd_valid_62), .rd_ready(upd_ready_62), .rd_data(upd_62)
     );
 
     async_fifo #(.WIDTH($bits(engine_cmd_t)), .ADDR_BITS(4)) u_cmd_fifo (
       .rst_any(rst_any),
-      .wr_clk(clk125), .wr_valid(cmd_valid[port]), .wr_ready(cmd_ready[port]), .wr_data(cmd[port]), .wr_free(),
+      .wr_clk(clk125), .wr_valid(cmd_link_valid), .wr_ready(cmd_link_ready), .wr_data(cmd_link), .wr_free(),
       .rd_clk(clk62), .rd_valid(cmd_valid_62), .rd_ready(cmd_ready_62), .rd_data(cmd_62)
     );
 
     // events out of the engine
-    async_fifo #(.WIDTH($bits(seg_desc_t)), .ADDR_BITS(4)) u_desc_fifo (
+    async_fifo #(.WIDTH($bits(seg_desc_t)), .ADDR_BITS(4), .OUTPUT_REG(1'b1)) u_desc_fifo (
       .rst_any(rst_any),
       .wr_clk(clk62), .wr_valid(desc_valid_62), .wr_ready(desc_ready_62), .wr_data(desc_62), .wr_free(desc_free),
       .rd_clk(clk125), .rd_valid(desc_valid_125), .rd_ready(desc_ready_125), .rd_data(desc_125)
     );
 
-    async_fifo #(.WIDTH($bits(una_upd_t)), .ADDR_BITS(4)) u_una_fifo (
+    async_fifo #(.WIDTH($bits(una_upd_t)), .ADDR_BITS(4), .OUTPUT_REG(1'b1)) u_una_fifo (
       .rst_any(rst_any),
       .wr_clk(clk62), .wr_valid(una_valid_62), .wr_ready(una_ready_62), .wr_data(una_62), .wr_free(),
-      .rd_clk(clk125), .rd_valid(una_valid[port]), .rd_ready(una_ready[port]), .rd_data(una[port])
+      .rd_clk(clk125), .rd_valid(una_link_valid), .rd_ready(una_link_ready), .rd_data(una_link)
     );
 
     // The port's addresses and TCP ports sit next to its stager and
@@ -425,20 +639,20 @@ module readout_top
     // local copies of the domain resets
     logic rst_settings, rst_stager, rst_mac, rst_parser, rst_engine;
 
-    reset_copy u_rst_settings (.clk(clk125), .rst_in(rst125), .rst_out(rst_settings));
-    reset_copy u_rst_stager (.clk(clk125), .rst_in(rst125), .rst_out(rst_stager));
-    reset_copy u_rst_mac (.clk(clk125), .rst_in(rst125), .rst_out(rst_mac));
-    reset_copy u_rst_parser (.clk(clk125), .rst_in(rst125), .rst_out(rst_parser));
-    reset_copy u_rst_engine (.clk(clk62), .rst_in(rst62), .rst_out(rst_engine));
+    reset_copy u_rst_settings (.clk(clk125), .rst_in(rst_port125), .rst_out(rst_settings));
+    reset_copy u_rst_stager (.clk(clk125), .rst_in(rst_port125), .rst_out(rst_stager));
+    reset_copy u_rst_mac (.clk(clk125), .rst_in(rst_port125), .rst_out(rst_mac));
+    reset_copy u_rst_parser (.clk(clk125), .rst_in(rst_port125), .rst_out(rst_parser));
+    reset_copy u_rst_engine (.clk(clk62), .rst_in(rst_port62), .rst_out(rst_engine));
 
     port_settings #(.PORT(port)) u_settings (
       .clk(clk125),
       .rst(rst_settings),
-      .set_we(set_we),
-      .set_tcp(set_tcp),
-      .set_addr(set_addr),
-      .set_data(set_data),
-      .rd_data(set_rdata[port]),
+      .set_we(set_link_we),
+      .set_tcp(set_link_tcp),
+      .set_addr(set_link_addr),
+      .set_data(set_link_data),
+      .rd_data(set_near_rdata),
       .host_mac(host_mac),
       .cfg(cfg_near),
       .local_port(local_near),
@@ -470,10 +684,18 @@ module readout_top
     );
 
     // engine status into clk125
+    logic engine_ready_near, outstanding_near;
+
     sync_bit #(.WIDTH(2)) u_engine_status (
-      .clk(clk125), .rst(rst125),
+      .clk(clk125), .rst(rst_port125),
       .d({engine_ready_62[port], outstanding_62}),
-      .q({engine_ready_125[port], outstanding_125[port]})
+      .q({engine_ready_near, outstanding_near})
+    );
+
+    pipe_reg #(.WIDTH(2), .STAGES(LINKS)) u_link_engine_status (
+      .clk(clk125), .rst(1'b0),
+      .in_valid(1'b0), .in_data({engine_ready_near, outstanding_near}),
+      .out_valid(), .out_data({engine_ready_125[port], outstanding_125[port]})
     );
 
     seg_stager #(.PORT(port)) u_stager (
@@ -482,21 +704,21 @@ module readout_top
       .desc_valid(desc_valid_125),
       .desc_ready(desc_ready_125),
       .desc(desc_125),
-      .rd_valid(rd_valid[port]),
-      .rd_ready(rd_ready[port]),
-      .rd(rd_request[port]),
-      .ret_valid(ret_valid),
-      .ret_port(ret_port),
-      .ret_data(ret_data),
-      .ret_perr(ret_perr),
-      .anc_req(anc_req[port]),
-      .anc_gnt(anc_gnt[port]),
-      .anc_conn(anc_conn[port]),
-      .anc_block(anc_block[port]),
-      .anc_valid(anc_valid[port]),
-      .anc_offset(anc_offset),
-      .anc_tail(anc_tail),
-      .anc_una(anc_una),
+      .rd_valid(st_rd_valid),
+      .rd_ready(st_rd_ready),
+      .rd(st_rd),
+      .ret_valid(st_ret_valid),
+      .ret_port(st_ret_port),
+      .ret_data(st_ret_data),
+      .ret_perr(st_ret_perr),
+      .anc_req(st_anc_req),
+      .anc_gnt(st_anc_gnt),
+      .anc_conn(st_anc_conn),
+      .anc_block(st_anc_block),
+      .anc_valid(st_anc_valid),
+      .anc_offset(st_anc_offset),
+      .anc_tail(st_anc_tail),
+      .anc_una(st_anc_una),
       .cfg(cfg_near),
       .local_port(local_near),
       .host_port(host_near),
@@ -504,9 +726,9 @@ module readout_top
       .tx_ready(stage_ready),
       .tx_data(stage_data),
       .tx_last(stage_last),
-      .cnt_parity(cnt_parity_port[port]),
-      .parity_conn(parity_conn[port]),
-      .parity_seq(parity_seq[port])
+      .cnt_parity(st_cnt_parity),
+      .parity_conn(st_parity_conn),
+      .parity_seq(st_parity_seq)
     );
 
     rgmii_mac u_mac (
@@ -518,19 +740,19 @@ module readout_top
       .rxc(rgmii_rxc[port]),
       .rx_ctl(rgmii_rx_ctl[port]),
       .rxd(rgmii_rxd[4*port +: 4]),
-      .a_valid(stage_valid),
-      .a_ready(stage_ready),
-      .a_data(stage_data),
-      .a_last(stage_last),
-      .b_valid(reply_valid),
-      .b_ready(reply_ready),
-      .b_data(reply_data),
-      .b_last(reply_last),
-      .rx_valid(frame_valid),
-      .rx_ready(frame_ready),
-      .rx_data(frame_data),
-      .rx_last(frame_last),
-      .rx_rst_req(rx_rst_req[port]),
+      .a_valid(mac_a_valid),
+      .a_ready(mac_a_ready),
+      .a_data(mac_a_data),
+      .a_last(mac_a_last),
+      .b_valid(mac_b_valid),
+      .b_ready(mac_b_ready),
+      .b_data(mac_b_data),
+      .b_last(mac_b_last),
+      .rx_valid(mac_rx_valid),
+      .rx_ready(mac_rx_ready),
+      .rx_data(mac_rx_data),
+      .rx_last(mac_rx_last),
+      .rx_rst_req(mac_rx_rst_req),
       .cnt_tx_frames(cnt_tx_frames[port]),
       .cnt_rx_frames(cnt_rx_frames[port]),
       .cnt_fcs_errors(cnt_fcs[port]),
@@ -555,15 +777,15 @@ module readout_top
       .reply_ready(reply_ready),
       .reply_data(reply_data),
       .reply_last(reply_last),
-      .probe_req(probe_req[port]),
+      .probe_req(pa_probe_req),
       .host_mac(learned_mac),
       .host_mac_valid(learned_mac_valid),
-      .gw_req_valid(gw_req_valid[port]),
-      .gw_req_ready(gw_req_ready[port]),
-      .gw_req(gw_req[port]),
-      .gw_rsp_valid(gw_rsp_valid[port]),
-      .gw_rsp(gw_rsp[port]),
-      .frame_seen(frame_seen[port])
+      .gw_req_valid(pa_gw_req_valid),
+      .gw_req_ready(pa_gw_req_ready),
+      .gw_req(pa_gw_req),
+      .gw_rsp_valid(pa_gw_rsp_valid),
+      .gw_rsp(pa_gw_rsp),
+      .frame_seen(pa_frame_seen)
     );
   end
 
