@@ -31,6 +31,7 @@ unit-test:
 	bash tb/net/run.sh
 	bash tb/engine/run.sh
 	bash tb/gateway/run.sh
+	bash tb/sim_lib/run.sh
 
 tb:
 	bash tb/top/run.sh $(CASE)
@@ -44,7 +45,7 @@ $(BUILD)/synth/inputs.sha: FORCE
 
 $(BUILD)/pnr-$(SEED)/inputs.sha: $(BUILD)/synth/readout.json FORCE
 	mkdir -p $(BUILD)/pnr-$(SEED)
-	cat $(BUILD)/synth/readout.json $(LPF) | sha256sum > $@.new
+	cat $(BUILD)/synth/readout.json $(LPF) scripts/floorplan.py | sha256sum > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 FORCE:
@@ -59,22 +60,21 @@ $(BUILD)/synth/readout.json: $(BUILD)/synth/inputs.sha
 synth: $(BUILD)/synth/readout.json
 
 # place and route on one seed
-# Routing is stopped after PNR_LIMIT seconds, because on a design that
-# does not route, router2 keeps iterating. nextpnr writes the routed
-# configuration even when a clock misses its target, so that a routed
-# design can be packed; the timing target below judges every clock from
-# the log, and CI runs it as a check of its own.
+# Routing stops after PNR_LIMIT seconds, because router2 keeps iterating on
+# a design that does not route. nextpnr writes the routed configuration even
+# when a clock misses, so that it can be packed. The timing target below
+# judges every clock from the log, and CI runs it as a check of its own.
 PNR_LIMIT ?= 2700
 
 $(BUILD)/pnr-$(SEED)/readout.config: $(BUILD)/pnr-$(SEED)/inputs.sha | $(BUILD)/synth/readout.json
 	rm -f $(BUILD)/pnr-$(SEED)/placement.csv; \
 	PLACEMENT_CSV=$(BUILD)/pnr-$(SEED)/placement.csv /usr/bin/time -v -o $(BUILD)/pnr-$(SEED)/time.txt \
 	timeout $(PNR_LIMIT) nextpnr-ecp5 --timing-allow-fail $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) \
-	  --placer static --router router2 --seed $(SEED) --pre-route scripts/dump_placement.py \
+	  --placer static --router router2 --seed $(SEED) --pre-place scripts/floorplan.py --pre-route scripts/dump_placement.py \
 	  --textcfg $@ --report $(BUILD)/pnr-$(SEED)/report.json --log $(BUILD)/pnr-$(SEED)/nextpnr.log \
 	  > /dev/null 2>&1; status=$$?; \
 	[ ! -f $(BUILD)/pnr-$(SEED)/placement.csv ] || \
-	  python3 scripts/placement_png.py $(BUILD)/pnr-$(SEED)/placement.csv $(BUILD)/pnr-$(SEED)/placement.png; \
+	  python3 scripts/placement_png.py --regions scripts/floorplan.py $(BUILD)/pnr-$(SEED)/placement.csv $(BUILD)/pnr-$(SEED)/placement.png; \
 	[ $$status -eq 0 ] || { tail -20 $(BUILD)/pnr-$(SEED)/nextpnr.log; rm -f $@; exit 1; }
 	python3 scripts/check_timing.py $(BUILD)/pnr-$(SEED)/nextpnr.log $(BUILD)/pnr-$(SEED)/report.json
 
@@ -89,6 +89,71 @@ $(BUILD)/pnr-$(SEED)/readout.bit: $(BUILD)/pnr-$(SEED)/readout.config
 	ecppack --compress $< $@
 
 pack: $(BUILD)/pnr-$(SEED)/readout.bit
+
+# Release place and route: the committed seed and three others side by
+# side, with no allow-fail option, each with a detailed timing report and
+# the routed netlist for the crossing and I/O checks. A run that misses
+# timing still writes its figures, so every seed is reported. HEATMAP=name
+# writes router2's congestion maps of every iteration under heatmap/.
+SEEDS   ?= 1 2 3 4
+HEATMAP ?=
+
+seeds: $(BUILD)/synth/readout.json
+	$(MAKE) --no-print-directory -j $(words $(SEEDS)) $(addprefix seed-,$(SEEDS))
+	python3 scripts/seeds.py --build $(BUILD) --committed $(SEED) --summary $(BUILD)/seeds.md $(SEEDS)
+
+seed-%: FORCE
+	mkdir -p $(BUILD)/pnr-$*/heatmap
+	cd $(BUILD)/pnr-$* && rm -f nextpnr.log report.json readout.config routed.json time.txt status heatmap/*
+	cat $(BUILD)/synth/readout.json $(LPF) scripts/floorplan.py | sha256sum > $(BUILD)/pnr-$*/inputs.sha
+	PLACEMENT_CSV=$(BUILD)/pnr-$*/placement.csv /usr/bin/time -v -o $(BUILD)/pnr-$*/time.txt \
+	timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) \
+	  --placer static --router router2 --seed $* $(if $(HEATMAP),--router2-heatmap $(BUILD)/pnr-$*/heatmap/$(HEATMAP)) \
+	  --pre-place scripts/floorplan.py --pre-route scripts/dump_placement.py \
+	  --textcfg $(BUILD)/pnr-$*/readout.config --report $(BUILD)/pnr-$*/report.json --detailed-timing-report \
+	  --write $(BUILD)/pnr-$*/routed.json --log $(BUILD)/pnr-$*/nextpnr.log > /dev/null 2>&1; \
+	echo $$? > $(BUILD)/pnr-$*/status
+	[ ! -f $(BUILD)/pnr-$*/placement.csv ] || python3 scripts/placement_png.py --regions scripts/floorplan.py \
+	  $(BUILD)/pnr-$*/placement.csv $(BUILD)/pnr-$*/placement.png
+
+.PHONY: crossings io-budget lut-account flow-test
+
+# Crossings and I/O registers of one routed seed. The cells keep their
+# synthesized names through packing, so the synthesized netlist gives the
+# structure and the routed report the delays.
+crossings:
+	python3 scripts/crossings.py $(BUILD)/synth/readout.json $(BUILD)/pnr-$(SEED)/report.json \
+	  --run "seed $(SEED)" --detail $(BUILD)/pnr-$(SEED)/crossings.csv --rst doc/crossings.rst
+
+io-budget:
+	python3 scripts/io_budget.py $(BUILD)/synth/readout.json $(BUILD)/pnr-$(SEED)/report.json \
+	  --routed $(BUILD)/pnr-$(SEED)/routed.json --run "seed $(SEED)" --rst doc/io_budget.rst
+
+# LUT, carry and flop count per unit, from a synthesis with the hierarchy kept
+lut-account:
+	python3 scripts/lut_account.py --build $(BUILD)/lut
+
+# self-tests of the flow scripts on the cases in tests/cases/timing
+flow-test:
+	python3 scripts/check_timing.py --self-test
+	python3 scripts/seeds.py --self-test
+	python3 scripts/crossings.py --self-test
+	python3 scripts/io_budget.py --self-test
+	python3 scripts/lut_account.py --self-test
+
+.PHONY: coverage netlist-smoke fourstate
+
+# RTL line coverage over the top-level cases, outside CI
+coverage:
+	python3 scripts/coverage.py --build $(BUILD)/coverage
+
+# a short case on the synthesized netlist, outside CI
+netlist-smoke:
+	NETLIST_BUILD_DIR=$(BUILD)/netlist sh scripts/netlist_smoke.sh
+
+# power-up run in Icarus with every register unknown
+fourstate:
+	FOURSTATE_BUILD_DIR=$(BUILD)/fourstate sh scripts/fourstate.sh
 
 # Murphi models, outside CI
 model:

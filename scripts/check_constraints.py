@@ -257,6 +257,19 @@ def main():
             for path in args.lpf:
                 if path not in given:
                     errors.append(f"place and route ({label}): {path} not passed")
+    # keep allow options out of the release runs of every seed
+    release = re.search(r"^seed-%:[^\n]*\n((?:\t[^\n]*\n)+)", makefile, re.M)
+    if not release:
+        errors.append("no seed-% rule for the release runs in the Makefile")
+    else:
+        words = expand(" ".join(release.group(1).split("\\\n")), variables).split()
+        if "nextpnr-ecp5" not in words:
+            errors.append("the seed-% rule runs no nextpnr-ecp5")
+        for word in words:
+            if "allow" in word or word == "--ignore-loops":
+                errors.append(f"place and route (seed-% rule): {word} is not allowed in a release run")
+        if "--detailed-timing-report" not in words:
+            errors.append("place and route (seed-% rule): no --detailed-timing-report for the crossing check")
     synth = [command for command in commands if "synth_ecp5" in command]
     if not any("synth_ecp5 -top readout_top" in command for command in synth):
         errors.append("no synth_ecp5 -top readout_top command in the Makefile")

@@ -29,7 +29,9 @@ CI_CHECKS = [
     ("network unit tests", "bash tb/net/run.sh"),
     ("engine unit tests", "bash tb/engine/run.sh"),
     ("gateway unit tests", "bash tb/gateway/run.sh"),
-    ("top-level smoke test", "make tb CASE=tests/cases/smoke.json"),
+    ("cell model tests", "bash tb/sim_lib/run.sh"),
+    ("top-level CI case", "make tb CASE=tests/cases/ci_top.json"),
+    ("flow scripts", "make flow-test"),
     ("planted faults", "python3 scripts/faults.py run --time-limit 1800 --jobs 8"),
 ]
 
@@ -38,7 +40,7 @@ CI_CHECKS = [
 PARALLEL_JOBS = 6
 
 UNIT_COMMANDS = ["bash tb/lane/run.sh", "bash tb/buffer/run.sh", "bash tb/net/run.sh",
-                 "bash tb/engine/run.sh", "bash tb/gateway/run.sh"]
+                 "bash tb/engine/run.sh", "bash tb/gateway/run.sh", "bash tb/sim_lib/run.sh"]
 
 
 def load_known_misses(path):
