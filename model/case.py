@@ -10,7 +10,8 @@ from .router import CONNS, DEFAULT_TABLE, route
 LANES = 8
 PORTS = 4
 PPM_CLOCKS = ["rx_clk%d" % p for p in range(PORTS)] + ["dclk_l", "dclk_r", "clk25"]
-CASE_KEYS = {"seed", "lanes", "bad_fragments", "disabled_streams", "testbench", "description"}
+CASE_KEYS = {"seed", "lanes", "bad_fragments", "disabled_streams", "testbench", "description", "stream_order",
+             "sram_flips", "stream_map"}
 TESTBENCH_KEYS = {"plusargs", "lead_in_us", "drop_segments", "bad_fcs", "ppm", "ack_delay_us", "run_us"}
 
 
@@ -51,14 +52,36 @@ def lane_sources(case):
 
 
 def stream_table(case):
+    """Default table, with the entries that the case writes through the
+    gateway before the first fragment arrives."""
     table = list(DEFAULT_TABLE)
+    for stream, conn in case.get("stream_map", {}).items():
+        table[int(stream)] = (True, conn)
     for stream in case.get("disabled_streams", []):
         table[stream] = (False, table[stream][1])
     return table
 
 
 def expected_streams(case):
-    return route(lane_sources(case), stream_table(case))
+    """Connection streams, with every stored bit error that the case plants,
+    because a repeated parity error sends the data as read."""
+    streams = route(lane_sources(case), stream_table(case))
+    for flip in case.get("sram_flips", []):
+        data = bytearray(streams[flip["conn"]])
+        data[flip["offset"]] ^= 1 << flip["bit"]
+        streams[flip["conn"]] = bytes(data)
+    return streams
+
+
+def expected_records(case):
+    """Good records of every enabled stream in lane order, keyed by stream."""
+    table = stream_table(case)
+    records = {}
+    for source in lane_sources(case):
+        for record in source.records():
+            if table[record[0]][0]:
+                records.setdefault(record[0], []).append(record)
+    return records
 
 
 def tb_args(case):
@@ -72,6 +95,12 @@ def tb_args(case):
         lines.append("+bad_fcs=%d:%d" % (bad["port"], bad["k"]))
     for name, ppm in sorted(testbench.get("ppm", {}).items()):
         lines.append("+ppm_%s=%d" % (name, ppm))
+    # stored bit errors at a stream offset, one plusarg each
+    for flip in case.get("sram_flips", []):
+        lane = flip["offset"] % 8
+        word = flip["conn"] * 16384 + (flip["offset"] % 131072) // 8
+        lines.append("+sram_flip_at=%s:%d:%d:%d" % ("a" if lane < 4 else "b", word, 9 * (lane % 4) + flip["bit"],
+                                                   flip["at_us"]))
     # plusargs that the model does not need, such as resets and pulls
     lines.extend(testbench.get("plusargs", []))
     return lines

@@ -5,7 +5,9 @@ import random
 from .record import build_fragment, crc32
 
 STREAMS_PER_LANE = 4
-BAD_KINDS = ("crc", "length", "code", "noend")
+BAD_KINDS = ("crc", "length", "code", "noend", "lock")
+LOCK_VIOLATIONS = 40
+LOCK_IDLES = 16
 
 
 class Fragment:
@@ -31,7 +33,9 @@ class Fragment:
 
     def line(self):
         text = "%d %s" % (self.idles, self.data.hex())
-        if self.violation is not None:
+        if isinstance(self.violation, list):
+            text += "".join(" V%d" % v for v in self.violation)
+        elif self.violation is not None:
             text += " V%d" % self.violation
         if self.kind == "noend":
             text += " N"
@@ -55,6 +59,13 @@ def corrupt(data, kind, byte=None):
     if kind == "code":
         position = 4 + length // 2 if byte is None else byte
         return data, position
+
+    # A burst of violations on every other character, enough that any
+    # 256-character window or block holds at least 16, so the lane loses lock.
+    if kind == "lock":
+        if length < 2 * LOCK_VIOLATIONS:
+            raise ValueError("a lock fragment needs a payload of at least %d bytes" % (2 * LOCK_VIOLATIONS))
+        return data, [4 + 2 * j for j in range(LOCK_VIOLATIONS)]
 
     if kind == "noend":
         return data, None
@@ -111,6 +122,8 @@ class LaneSource:
         idles = self.rng.randint(*self.idles)
         data = build_fragment(stream, seq, self.rng.randbytes(length))
         kind = violation = None
+        if index > 0 and self.bad.get(index - 1, (None,))[0] == "lock":
+            idles = max(idles, LOCK_IDLES)
         if index in self.bad:
             kind, byte = self.bad[index]
             data, violation = corrupt(data, kind, byte)

@@ -39,6 +39,9 @@ module frontend_model
   bit    clock_stopped = 1'b0;
 
   int    idles_after [4];
+  int    since_end [4];
+  bit    in_body [4];
+  longint data_chars;
   int    fragments_sent [4];
   int    throttle_holds;
   int    restarted;
@@ -79,6 +82,8 @@ module frontend_model
       lane_file[k] = $fopen(name, "r");
       if (lane_file[k] == 0) $fatal(1, "frontend %s: cannot open %s", SIDE, name);
       lane_eof[k] = 1'b0;
+      since_end[k] = 1000;
+      in_body[k] = 1'b0;
       rd_pos[k] = 1'b0;
       in_fragment[k] = 1'b0;
       fragments_sent[k] = 0;
@@ -98,7 +103,7 @@ module frontend_model
     string line, tokens[$];
     int    start;
     int    idles;
-    int    violation;
+    bit    violations [int];
     bit    no_end;
     string hex;
 
@@ -128,11 +133,11 @@ module frontend_model
 
     idles = tokens[0].atoi();
     hex = tokens[1];
-    violation = -1;
+    violations.delete();
     no_end = 1'b0;
     for (int i = 2; i < tokens.size(); i++) begin
       if (tokens[i] == "N") no_end = 1'b1;
-      else if (tokens[i].getc(0) == "V") violation = tokens[i].substr(1, tokens[i].len() - 1).atoi();
+      else if (tokens[i].getc(0) == "V") violations[tokens[i].substr(1, tokens[i].len() - 1).atoi()] = 1'b1;
       else $fatal(1, "frontend %s: lane %0d: bad token '%s'", SIDE, k, tokens[i]);
     end
     if (hex.len() % 2 != 0) $fatal(1, "frontend %s: lane %0d: odd hex length", SIDE, k);
@@ -141,7 +146,7 @@ module frontend_model
     chars[k].push_back((CHAR_K << 8) | K27_7);
     for (int i = 0; i < hex.len() / 2; i++) begin
       int value = hex.substr(2 * i, 2 * i + 1).atohex();
-      chars[k].push_back(i == violation ? (CHAR_VIOLATION << 8) : value);
+      chars[k].push_back(violations.exists(i) ? (CHAR_VIOLATION << 8) : value);
     end
     if (!no_end) chars[k].push_back((CHAR_K << 8) | K29_7);
   endfunction
@@ -179,6 +184,16 @@ module frontend_model
       idles_after[k] = 0;
     end
 
+    // track the commit point of the last fragment for a pull inside a fragment
+    if (item == ((CHAR_K << 8) | K27_7)) in_body[k] = 1'b1;
+    if (item == ((CHAR_K << 8) | K29_7)) begin
+      in_body[k] = 1'b0;
+      since_end[k] = 0;
+    end else if (since_end[k] < 1000) begin
+      since_end[k]++;
+    end
+    if ((item >> 8) == CHAR_DATA) data_chars++;
+
     case (item >> 8)
       CHAR_K:         return encode_8b10b(item[7:0], 1'b1, rd_pos[k]);
       CHAR_VIOLATION: return violation_code(rd_pos[k]);
@@ -193,7 +208,19 @@ module frontend_model
     for (int i = fragment_chars[k].size() - 1; i >= 0; i--)
       chars[k].push_front(fragment_chars[k][i]);
     in_fragment[k] = 1'b0;
+    in_body[k] = 1'b0;
     restarted++;
+  endfunction
+
+  // Cut only where no lane ended a fragment within the last eight
+  // characters, so that no fragment is both committed and sent again.
+  function automatic bit cut_point();
+    bit any_inside = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (since_end[k] < 8) return 1'b0;
+      if (in_body[k]) any_inside = 1'b1;
+    end
+    return any_inside;
   endfunction
 
   function automatic bit all_idle();
@@ -218,16 +245,17 @@ module frontend_model
 
       // start a pull at a character boundary
       if (bit_index == 10 && pull_at.size() != 0 && $realtime >= pull_at[0]) begin
-        hold_fragments = 1'b1;
-        if (pull_cut[0] || all_idle()) begin
+        if (!pull_cut[0]) hold_fragments = 1'b1;
+        if (pull_cut[0] ? cut_point() : all_idle()) begin
           automatic real stop_for = pull_for.pop_front();
+          hold_fragments = 1'b1;
           void'(pull_at.pop_front());
           void'(pull_cut.pop_front());
           for (int k = 0; k < 4; k++) restart_fragment(k);
           clock_stopped = 1'b1;
           lane = 4'b0;
-          $display("%0t frontend %s: forwarded clock stopped for %0.1f us", $time, SIDE,
-                   stop_for / 1000.0);
+          $display("%0t frontend %s: forwarded clock stopped for %0.1f us, %0d fragments cut so far",
+                   $time, SIDE, stop_for / 1000.0, restarted);
           #(stop_for);
           clock_stopped = 1'b0;
           $display("%0t frontend %s: forwarded clock restarted", $time, SIDE);

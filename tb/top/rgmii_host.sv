@@ -70,6 +70,37 @@ module rgmii_host
   longint      resume_at [8];
   longint      acked_at [8];
   longint      resume_limit [8];
+  longint      reached [8];
+  real         first_syn_ns = 0.0;
+
+  // zero-window stalls: the application stops reading from t1 to t2
+  real         stall_from [8][$];
+  real         stall_to [8][$];
+  bit          stalled [8];
+  int          unread [8];
+  int          window_bytes [8];
+  bit          trace [8];
+  bit          edge_fault;
+  logic [31:0] right_edge [8];
+  real         zero_since [8];
+  real         zero_began [8];
+  real         stall_began [8];
+  real         probe_gap_max [8];
+  int          probes [8];
+  int          stall_probes [8];
+  int          stalls_done [8];
+  bit          probe_late [8];
+  real         persist_limit_ns;
+
+  // late acknowledgments: ACKs of a connection leave d late from t1 to t2
+  real         late_from [8][$];
+  real         late_to [8][$];
+  real         late_by [8][$];
+  real         hold_ns = 0.0;
+  real         held_due [$];
+  int          held_lengths [$];
+  byte unsigned held_bytes [$];
+  int          acks_held;
 
   // scenario lists
   int          drop_conn [$];
@@ -129,7 +160,10 @@ module rgmii_host
       return;
     end
     if (fields[0].atoi() != PORT) return;
-    at = fields[1].atoreal() * 1000.0;
+
+    // a time rN sends the datagram at the N-th rise of phy_reset_n
+    if (fields[1].getc(0) == "r") at = -real'(fields[1].substr(1, fields[1].len() - 1).atoi());
+    else at = fields[1].atoreal() * 1000.0;
     if (fields.size() == 6) count = fields[5].atoi();
 
     // start a datagram unless the previous entry of this port has the same time
@@ -225,6 +259,51 @@ module rgmii_host
           join_none
         end
     end
+    if ($value$plusargs("stall=%s", text)) begin
+      void'(split_list(text, items));
+      foreach (items[i])
+        if (split_fields(items[i], fields) == 3 && fields[0] / 8 == PORT) begin
+          automatic int conn = int'(fields[0]) % 8;
+          automatic real from = real'(fields[1]) * 1000.0;
+          automatic real to = real'(fields[2]) * 1000.0;
+          stall_from[conn].push_back(from);
+          stall_to[conn].push_back(to);
+          fork
+            begin
+              #(from);
+              begin_stall(conn);
+              #(to - from);
+              end_stall(conn);
+            end
+          join_none
+        end
+    end
+    if ($value$plusargs("rcvbuf=%s", text)) begin
+      void'(split_list(text, items));
+      foreach (items[i])
+        if (split_fields(items[i], fields) == 2 && fields[0] / 8 == PORT) begin
+          window_bytes[int'(fields[0]) % 8] = int'(fields[1]);
+          $display("host %0d: connection %0d has a receive buffer of %0d bytes", PORT,
+                   fields[0], fields[1]);
+        end
+    end
+    if ($value$plusargs("trace_conn=%s", text)) begin
+      void'(split_list(text, items));
+      foreach (items[i])
+        if (items[i].atoi() / 8 == PORT) trace[items[i].atoi() % 8] = 1'b1;
+    end
+    edge_fault = $test$plusargs("edge_fault");
+    persist_limit_ns = 1200000.0;
+    if ($value$plusargs("persist_limit_us=%s", text)) persist_limit_ns = text.atoreal() * 1000.0;
+    if ($value$plusargs("late_ack=%s", text)) begin
+      void'(split_list(text, items));
+      foreach (items[i])
+        if (split_fields(items[i], fields) == 4 && fields[0] / 8 == PORT) begin
+          late_from[int'(fields[0]) % 8].push_back(real'(fields[1]) * 1000.0);
+          late_to[int'(fields[0]) % 8].push_back(real'(fields[2]) * 1000.0);
+          late_by[int'(fields[0]) % 8].push_back(real'(fields[3]) * 1000.0);
+        end
+    end
     if ($value$plusargs("openings=%s", text)) openings_expected = text.atoi();
     if ($value$plusargs("gw=%s", text)) begin
       void'(split_text(text, ";", items));
@@ -251,8 +330,13 @@ module rgmii_host
       automatic int datagram = d;
       fork
         begin
-          #(gw_at[datagram]);
-          send_datagram(datagram);
+          if (gw_at[datagram] < 0.0) begin
+            repeat (int'(-gw_at[datagram])) @(posedge phy_reset_n);
+            send_datagram(datagram);
+          end else begin
+            #(gw_at[datagram]);
+            send_datagram(datagram);
+          end
         end
       join_none
     end
@@ -273,6 +357,12 @@ module rgmii_host
       bytes_total[i] = 0;
       data_segments[i] = 0;
       ooo_count[i] = 0;
+      reached[i] = 0;
+      if (window_bytes[i] == 0) window_bytes[i] = WINDOW;
+      stalled[i] = 1'b0;
+      unread[i] = 0;
+      probes[i] = 0;
+      stalls_done[i] = 0;
     end
     ip_ident = 16'd0;
     $display("host %0d: PHY %0.1f ppm, delayed ACK %0.1f us", PORT, ppm, delack_ns / 1000.0);
@@ -335,8 +425,25 @@ module rgmii_host
 
   function automatic void queue_frame();
     while (frame.size() < 60) frame.push_back(8'h00);
+    if (hold_ns > 0.0) begin
+      foreach (frame[i]) held_bytes.push_back(frame[i]);
+      held_lengths.push_back(frame.size());
+      held_due.push_back($realtime + hold_ns);
+      acks_held++;
+      return;
+    end
     foreach (frame[i]) tx_queue.push_back(frame[i]);
     tx_lengths.push_back(frame.size());
+  endfunction
+
+  // move held frames whose time has come to the send queue
+  function automatic void release_held();
+    while (held_due.size() != 0 && $realtime >= held_due[0]) begin
+      automatic int length = held_lengths.pop_front();
+      void'(held_due.pop_front());
+      for (int i = 0; i < length; i++) tx_queue.push_back(held_bytes.pop_front());
+      tx_lengths.push_back(length);
+    end
   endfunction
 
   function automatic void send_tcp(int i, logic [5:0] flags, logic [31:0] seq, logic [31:0] ack,
@@ -379,13 +486,69 @@ module rgmii_host
   localparam logic [5:0] RST = 6'h04;
   localparam logic [5:0] ACK = 6'h10;
 
+  // the SYN-ACK window is not scaled
+  function automatic logic [15:0] syn_window(int i);
+    return window_bytes[i] > 65535 ? 16'hFFFF : 16'(window_bytes[i]);
+  endfunction
+
+  // free receive buffer, which shrinks while the application does not read
+  function automatic int buffer_free(int i);
+    return stalled[i] ? (unread[i] >= window_bytes[i] ? 0 : window_bytes[i] - unread[i]) : window_bytes[i];
+  endfunction
+
   function automatic void send_ack(int i);
     logic [31:0] delivered = rcv_nxt[i] - irs[i] - 32'd1;
+    logic [15:0] window = 16'(buffer_free(i) >> WINDOW_SHIFT);
+    logic [31:0] edge_now = rcv_nxt[i] + ({16'd0, window} << WINDOW_SHIFT);
     if (header_seen[i] && delivered >= 32'd16 && resume_at[i] + longint'(delivered) - 16 > acked_at[i])
       acked_at[i] = resume_at[i] + longint'(delivered) - 16;
-    send_tcp(i, ACK, snd_nxt[i], rcv_nxt[i], 16'(WINDOW >> WINDOW_SHIFT), 1'b0);
+    if (edge_fault) edge_now = rcv_nxt[i] + 32'd1460;
+    if ($signed(edge_now - right_edge[i]) > 0) right_edge[i] = edge_now;
+    if (stalled[i] && window == 16'd0 && zero_since[i] == 0.0) begin
+      zero_since[i] = $realtime;
+      zero_began[i] = $realtime;
+    end
+    hold_ns = 0.0;
+    foreach (late_from[i][k])
+      if ($realtime >= late_from[i][k] && $realtime < late_to[i][k]) hold_ns = late_by[i][k];
+    if (trace[i] && hold_ns > 0.0)
+      $display("%0t host %0d: connection %0d acknowledges offset %0d, window %0d bytes, held", $time,
+               PORT, 8 * PORT + i, $signed(rcv_nxt[i] - irs[i] - 32'd17) + resume_at[i],
+               int'(window) << WINDOW_SHIFT);
+    else if (trace[i])
+      $display("%0t host %0d: connection %0d acknowledges offset %0d, window %0d bytes", $time,
+               PORT, 8 * PORT + i, $signed(rcv_nxt[i] - irs[i] - 32'd17) + resume_at[i],
+               int'(window) << WINDOW_SHIFT);
+    send_tcp(i, ACK, snd_nxt[i], rcv_nxt[i], window, 1'b0);
+    hold_ns = 0.0;
     delack_pending[i] = 1'b0;
     unacked[i] = 0;
+  endfunction
+
+  function automatic void begin_stall(int i);
+    stalled[i] = 1'b1;
+    unread[i] = 0;
+    zero_since[i] = 0.0;
+    zero_began[i] = 0.0;
+    probe_gap_max[i] = 0.0;
+    stall_probes[i] = 0;
+    probe_late[i] = 1'b0;
+    stall_began[i] = $realtime;
+    $display("%0t host %0d: connection %0d stops reading", $time, PORT, 8 * PORT + i);
+  endfunction
+
+  // read everything and announce the open window at once
+  function automatic void end_stall(int i);
+    real closed = zero_began[i] == 0.0 ? 0.0 : $realtime - zero_began[i];
+    if (closed > probe_gap_max[i] && stall_probes[i] == 0) probe_gap_max[i] = closed;
+    $display("%0t host %0d: connection %0d reads %0d bytes, window closed for %0.1f us, %0d persist probes, longest wait for a probe %0.1f us",
+             $time, PORT, 8 * PORT + i, unread[i], closed / 1000.0, stall_probes[i],
+             probe_gap_max[i] / 1000.0);
+    stalled[i] = 1'b0;
+    unread[i] = 0;
+    zero_since[i] = 0.0;
+    stalls_done[i]++;
+    if (state[i] == ESTABLISHED) send_ack(i);
   endfunction
 
   function automatic void send_probe();
@@ -490,6 +653,7 @@ module rgmii_host
   endfunction
 
   function automatic void accept_syn(int i, logic [31:0] seq);
+    if (first_syn_ns == 0.0) first_syn_ns = $realtime;
     opening_serial++;
     irs[i] = seq;
     rcv_nxt[i] = seq + 1;
@@ -500,7 +664,7 @@ module rgmii_host
       foreach (ooo_valid[i][j]) ooo_valid[i][j] = 1'b0;
       ooo_count[i] = 0;
     end
-    send_tcp(i, SYN | ACK, iss[i], rcv_nxt[i], 16'hFFFF, 1'b1);
+    send_tcp(i, SYN | ACK, iss[i], rcv_nxt[i], syn_window(i), 1'b1);
   endfunction
 
   // The board resumes at its last acknowledged byte, which never lies above what this host acknowledged.
@@ -508,6 +672,9 @@ module rgmii_host
     resume_limit[i] = openings[i] == 0 ? 0 : acked_at[i];
     header_seen[i] = 1'b0;
     state[i] = ESTABLISHED;
+    right_edge[i] = rcv_nxt[i] + (edge_fault ? 32'd1460 : {16'd0, syn_window(i)});
+    unread[i] = 0;
+    zero_since[i] = 0.0;
     openings[i]++;
     stream[i].delete();
     unacked[i] = 0;
@@ -689,13 +856,17 @@ module rgmii_host
 
   function automatic void check_resume(int i);
     logic [63:0] resume;
+    logic [63:0] first;
+    string note = "";
     if (header_seen[i] || stream[i].size() < 16) return;
     for (int j = 0; j < 8; j++) resume = {resume[55:0], stream[i][j]};
+    for (int j = 8; j < 16; j++) first = {first[55:0], stream[i][j]};
     header_seen[i] = 1'b1;
     resume_at[i] = longint'(resume);
     acked_at[i] = longint'(resume);
-    $display("%0t host %0d: connection %0d opening %0d resumes at %0d, acknowledged up to %0d",
-             $time, PORT, 8 * PORT + i, openings[i] - 1, resume, resume_limit[i]);
+    if (resume != first) note = ", inside a record";
+    $display("%0t host %0d: connection %0d opening %0d resumes at %0d (R), first record at %0d (F)%s, acknowledged up to %0d",
+             $time, PORT, 8 * PORT + i, openings[i] - 1, resume, first, note, resume_limit[i]);
     if (longint'(resume) > resume_limit[i])
       error($sformatf("connection %0d: opening %0d resumes at %0d above the acknowledged %0d",
                       8 * PORT + i, openings[i] - 1, resume, resume_limit[i]));
@@ -705,6 +876,7 @@ module rgmii_host
     int offset;
     int mask = (1 << BUFFER_BITS) - 1;
     bit filled;
+    bit trimmed = 1'b0;
 
     data_segments[i]++;
     if (take_drop(i)) begin
@@ -715,10 +887,31 @@ module rgmii_host
     end
 
     offset = int'(seq - rcv_nxt[i]);
-    if (offset + length > WINDOW) begin
+    if (offset + length > window_bytes[i] ||
+        ($signed(seq + 32'(length) - right_edge[i]) > 0 && !(length == 1 && seq == right_edge[i]))) begin
       error($sformatf("connection %0d: segment beyond the window", 8 * PORT + i));
       send_ack(i);
       return;
+    end
+
+    // A one-byte segment while the advertised window is zero is a persist
+    // probe. Its byte is taken when the buffer still has room.
+    if (stalled[i] && zero_since[i] != 0.0 && length == 1) begin
+      if ($realtime - zero_since[i] > probe_gap_max[i]) probe_gap_max[i] = $realtime - zero_since[i];
+      zero_since[i] = $realtime;
+      probes[i]++;
+      stall_probes[i]++;
+      trimmed = 1'b1;
+    end
+
+    // a closed window takes no byte beyond the free buffer
+    if (stalled[i] && offset + length > buffer_free(i)) begin
+      if (offset >= buffer_free(i)) begin
+        send_ack(i);
+        return;
+      end
+      length = buffer_free(i) - offset;
+      trimmed = 1'b1;
     end
 
     // duplicate
@@ -767,12 +960,16 @@ module rgmii_host
       ooo_count[i]--;
       rcv_nxt[i]++;
       bytes_total[i]++;
+      if (stalled[i]) unread[i]++;
       filled = 1'b1;
     end
     check_resume(i);
+    if (stalled[i]) unread[i] += length + offset;
+    if (header_seen[i] && resume_at[i] + longint'(stream[i].size()) - 16 > reached[i])
+      reached[i] = resume_at[i] + longint'(stream[i].size()) - 16;
 
     // acknowledge at once, on every second full segment, or after the delay
-    if (filled || offset < 0 || unacked[i] >= 2 * MSS) begin
+    if (filled || trimmed || offset < 0 || unacked[i] >= 2 * MSS) begin
       send_ack(i);
     end else if (!delack_pending[i]) begin
       delack_pending[i] = 1'b1;
@@ -860,7 +1057,7 @@ module rgmii_host
           return;
         end
         if ((flags & SYN) != 0) begin
-          if (seq == irs[i]) send_tcp(i, SYN | ACK, iss[i], rcv_nxt[i], 16'hFFFF, 1'b1);
+          if (seq == irs[i]) send_tcp(i, SYN | ACK, iss[i], rcv_nxt[i], syn_window(i), 1'b1);
           else accept_syn(i, seq);
           return;
         end
@@ -896,6 +1093,9 @@ module rgmii_host
       end
     endcase
 
+    if (trace[i])
+      $display("%0t host %0d: connection %0d receives flags %02h, seq %08h, offset %0d, %0d bytes",
+               $time, PORT, conn, flags, seq, $signed(seq - irs[i] - 32'd17) + resume_at[i], payload);
     if (payload > 0) receive_data(i, seq, 34 + header, payload);
   endfunction
 
@@ -955,12 +1155,17 @@ module rgmii_host
   logic [4:0] rise_sample = '0;
   bit         in_frame = 1'b0;
   bit         frame_error = 1'b0;
+  bit         frame_dark = 1'b0;
+  int         frames_over_reset = 0;
   int         idle_bytes = 100;
   byte unsigned wire_bytes [$];
 
   delay_line #(.WIDTH(1), .DELAY(2.0)) u_txc_delay (.in(txc), .out(txc_seen));
 
   always @(posedge txc_seen) rise_sample <= {tx_ctl, txd};
+
+  // TXC may stop in a board reset, so mark a frame cut by the PHY reset here
+  always @(negedge phy_reset_n) if (in_frame) frame_dark = 1'b1;
 
   always @(negedge txc_seen) begin
     automatic logic enable = rise_sample[4];
@@ -970,10 +1175,12 @@ module rgmii_host
         if (idle_bytes < 12 && !is_dark($realtime))
           error($sformatf("gap of %0d bytes before a frame", idle_bytes));
         in_frame = 1'b1;
+        frame_dark = 1'b0;
         frame_error = 1'b0;
         wire_bytes.delete();
       end
       wire_bytes.push_back({txd, rise_sample[3:0]});
+      if (is_dark($realtime)) frame_dark = 1'b1;
       if (tx_error) frame_error = 1'b1;
     end else begin
       if (in_frame) begin
@@ -989,8 +1196,15 @@ module rgmii_host
     logic [31:0] crc;
     int length;
 
-    if (is_dark($realtime)) begin
+    // A frame that began while the link was dark or the PHY in reset is lost
+    // whole, as a PHY sends nothing that it did not see start.
+    if (is_dark($realtime) || frame_dark) begin
       frames_dark++;
+      if (!is_dark($realtime) && phy_reset_n === 1'b1) begin
+        frames_over_reset++;
+        $display("%0t host %0d: a frame begun in the PHY reset ends after phy_reset_n rose, dropped",
+                 $time, PORT);
+      end
       return;
     end
     frames_received++;
@@ -1043,8 +1257,16 @@ module rgmii_host
 
   always @(posedge phy_clk) begin
     // timers
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 8; i++) begin
       if (delack_pending[i] && $realtime >= delack_due[i]) send_ack(i);
+      if (stalled[i] && zero_since[i] != 0.0 && !probe_late[i] &&
+          $realtime - zero_since[i] > persist_limit_ns) begin
+        probe_late[i] = 1'b1;
+        error($sformatf("connection %0d: no persist probe for %0.1f us with the window closed",
+                        8 * PORT + i, persist_limit_ns / 1000.0));
+      end
+    end
+    release_held();
 
     // start the next frame after the gap
     if (!sending && gap_bytes >= 12 && tx_lengths.size() != 0) begin
@@ -1121,11 +1343,20 @@ module rgmii_host
                PORT, gw_at.size(), gw_commands_answered, gw_commands, gw_commands_lost, gw_errors);
     $display("host %0d: %0d frames received, %0d sent, %0d lost to dark, %0d errors", PORT,
              frames_received, frames_sent, frames_dark, errors);
+    if (frames_over_reset != 0)
+      $display("host %0d: %0d frames begun in the PHY reset and ended after it", PORT, frames_over_reset);
     $display("host %0d: %0d ARP and %0d echo answered, %0d segments dropped, %0d challenge ACKs, %0d stray",
              PORT, arp_answered, echo_answered, segments_dropped, challenge_acks, stray_segments);
     for (int i = 0; i < 8; i++)
-      $display("host %0d: connection %2d: %0d openings, %0d bytes", PORT, 8 * PORT + i,
-               openings[i], bytes_total[i]);
+      $display("host %0d: connection %2d: %0d openings, %0d bytes, stream offset %0d reached",
+               PORT, 8 * PORT + i, openings[i], bytes_total[i], reached[i]);
+    for (int i = 0; i < 8; i++)
+      if (stall_from[i].size() != 0) begin
+        $display("host %0d: connection %2d: %0d stalls, %0d persist probes", PORT, 8 * PORT + i,
+                 stalls_done[i], probes[i]);
+        if (probes[i] == 0) error($sformatf("connection %0d: no persist probe in its stalls", 8 * PORT + i));
+      end
+    if (acks_held != 0) $display("host %0d: %0d acknowledgments sent late", PORT, acks_held);
   end
 
 endmodule

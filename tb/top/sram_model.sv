@@ -72,11 +72,33 @@ module sram_model
   int          contentions;
   int          undriven_writes;
 
+  // traffic figures, counted while measure is set
+  bit          measure = 1'b0;
+  longint      cycles;
+  longint      read_cycles;
+  longint      write_cycles;
+  longint      turnaround_cycles;
+  longint      idle_cycles;
+  longint      switches;
+  longint      ring_bytes [32];
+  bit          last_write = 1'b0;
+  int          gap = 0;
+
   // flips: word, bit, write count after which the bit flips
   int          flip_word [$];
   int          flip_bit [$];
   int          flip_after [$];
   int          write_count [int];
+
+  // timed faults: a stored flip at a time, a flip of one read after a time
+  int          flip_at_word [$];
+  int          flip_at_bit [$];
+  real         flip_at_time [$];
+  int          read_flip_word [$];
+  int          read_flip_bit [$];
+  real         read_flip_time [$];
+  bit          read_flip_done [$];
+  int          watch_reads [int];
 
   // power-up contents from the seed
   initial begin
@@ -106,6 +128,38 @@ module sram_model
           flip_after.push_back(fields.size() >= 3 ? int'(fields[2]) : 2);
           $display("sram %s: bit %0d of word %0d flips after write %0d", NAME, fields[1],
                    fields[0], flip_after[$]);
+        end
+      end
+    end
+    if ($value$plusargs("sram_flip_at=%s", text)) begin
+      void'(split_list(text, items));
+      foreach (items[i]) begin
+        void'(split_fields(items[i].substr(2, items[i].len() - 1), fields));
+        if (items[i].substr(0, 0).tolower() == NAME && fields.size() == 3) begin
+          automatic int word = int'(fields[0]);
+          automatic int bit_index = int'(fields[1]);
+          automatic real at = real'(fields[2]) * 1000.0;
+          fork
+            begin
+              #(at);
+              mem[word][bit_index] = ~mem[word][bit_index];
+              watch_reads[word] = 0;
+              $display("%0t sram %s: flipped bit %0d of word %0d", $time, NAME, bit_index, word);
+            end
+          join_none
+        end
+      end
+    end
+    if ($value$plusargs("sram_read_flip=%s", text)) begin
+      void'(split_list(text, items));
+      foreach (items[i]) begin
+        void'(split_fields(items[i].substr(2, items[i].len() - 1), fields));
+        if (items[i].substr(0, 0).tolower() == NAME && fields.size() == 3) begin
+          read_flip_word.push_back(int'(fields[0]));
+          read_flip_bit.push_back(int'(fields[1]));
+          read_flip_time.push_back(real'(fields[2]) * 1000.0);
+          read_flip_done.push_back(1'b0);
+          watch_reads[int'(fields[0])] = 0;
         end
       end
     end
@@ -205,12 +259,47 @@ module sram_model
     if (stage2.valid && !stage2.write) begin
       value = mem[stage2.addr];
       reads++;
+
+      // flip one read of a word, and report the reads of watched words
+      foreach (read_flip_word[i])
+        if (!read_flip_done[i] && read_flip_word[i] == int'(stage2.addr) && $realtime >= read_flip_time[i]) begin
+          value[read_flip_bit[i]] = ~value[read_flip_bit[i]];
+          read_flip_done[i] = 1'b1;
+          $display("%0t sram %s: bit %0d of word %0d flipped in this read only", $time, NAME,
+                   read_flip_bit[i], read_flip_word[i]);
+        end
+      if (watch_reads.exists(int'(stage2.addr)) && watch_reads[int'(stage2.addr)] < 8) begin
+        watch_reads[int'(stage2.addr)]++;
+        $display("%0t sram %s: word %0d read", $time, NAME, stage2.addr);
+      end
       sram_windows_start.push_back($realtime + T_CO);
       sram_windows_end.push_back($realtime + FPGA_PERIOD + T_DOH);
       check_overlap();
       read_value = value;
       drive_value <= #(T_CO + T_FLIGHT) read_value;
       drive <= #(T_CO + T_FLIGHT) 1'b1;
+    end
+
+    // classify the cycle, an idle cycle between opposite commands as a turnaround
+    if (stage2.valid && stage2.write && measure)
+      for (int b = 0; b < 4; b++)
+        if (!stage2.bw_n[b]) ring_bytes[stage2.addr[18:14]]++;
+    if (measure) begin
+      cycles++;
+      if (ce_n_in) begin
+        gap++;
+      end else begin
+        if (!we_n_in != last_write) begin
+          switches++;
+          turnaround_cycles += gap;
+        end else begin
+          idle_cycles += gap;
+        end
+        gap = 0;
+        last_write = !we_n_in;
+        if (!we_n_in) write_cycles++;
+        else read_cycles++;
+      end
     end
 
     // take the command
