@@ -1,7 +1,7 @@
 // ECP5 clock and I/O cell models
 `timescale 1ns/1ps
 
-// PLL with nominal outputs for a 25 MHz reference
+// PLL locked to its reference
 module EHXPLLL #(
   parameter integer CLKI_DIV = 1,
   parameter integer CLKFB_DIV = 1,
@@ -42,29 +42,73 @@ module EHXPLLL #(
 ) (
   input  CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG,
   input  STDBY, PLLWAKESYNC, RST, ENCLKOP, ENCLKOS, ENCLKOS2, ENCLKOS3,
-  output reg CLKOP, output reg CLKOS, output CLKOS2, output CLKOS3,
+  output reg CLKOP, output reg CLKOS, output reg CLKOS2, output reg CLKOS3,
   output reg LOCK, output INTLOCK, output REFCLK, output CLKINTFB
 );
 
-  // Phase settings are not modelled. Every output starts with a rising
-  // edge at time zero, so the outputs keep their rising edges aligned.
-  localparam real OP_PERIOD = 40.0 * CLKI_DIV / CLKFB_DIV;
-  localparam real OS_PERIOD = OP_PERIOD * CLKOS_DIV / CLKOP_DIV;
+  // The VCO runs at CLKFB_DIV times the feedback output's divider for
+  // every CLKI_DIV reference periods. The model measures each such span
+  // of the reference and places the output edges inside it on a grid of
+  // half VCO periods, so the outputs follow the reference's frequency
+  // and their rising edges meet a reference edge at every span. The
+  // phase settings are not modelled: every output starts its high phase
+  // at the first span.
+  localparam integer FEEDBACK_DIV = (FEEDBK_PATH == "CLKOS") ? CLKOS_DIV :
+                                    (FEEDBK_PATH == "CLKOS2") ? CLKOS2_DIV :
+                                    (FEEDBK_PATH == "CLKOS3") ? CLKOS3_DIV : CLKOP_DIV;
+  localparam integer SPAN_TICKS = 2 * CLKFB_DIV * FEEDBACK_DIV;
 
-  assign CLKOS2 = 1'b0;
-  assign CLKOS3 = 1'b0;
+  integer ref_count = 0;
+  real    span_start = 0.0;
+  real    span_length = 0.0;
+  real    last_span = -1.0;
+  event   span_begin;
+
   assign INTLOCK = LOCK;
   assign REFCLK = CLKI;
   assign CLKINTFB = 1'b0;
 
-  initial begin
-    CLKOP = 1'b1;
-    forever #(OP_PERIOD / 2.0) CLKOP = ~CLKOP;
+  // measure each span of CLKI_DIV reference periods
+  always @(posedge CLKI) begin
+    if (ref_count % CLKI_DIV == 0) begin
+      if (last_span >= 0.0) begin
+        span_start = $realtime;
+        span_length = $realtime - last_span;
+        -> span_begin;
+      end
+      last_span = $realtime;
+    end
+    ref_count = ref_count + 1;
   end
 
-  initial begin
-    CLKOS = 1'b1;
-    forever #(OS_PERIOD / 2.0) CLKOS = ~CLKOS;
+  // toggle each output every divider value of half VCO periods
+  initial begin : outputs
+    longint tick;
+    bit     toggle_op, toggle_os, toggle_os2, toggle_os3;
+    CLKOP = 1'b0;
+    CLKOS = 1'b0;
+    CLKOS2 = 1'b0;
+    CLKOS3 = 1'b0;
+    tick = 0;
+    forever begin
+      @(span_begin);
+      for (int k = 0; k < SPAN_TICKS; k++) begin
+        toggle_op = CLKOP_ENABLE == "ENABLED" && tick % CLKOP_DIV == 0;
+        toggle_os = CLKOS_ENABLE == "ENABLED" && tick % CLKOS_DIV == 0;
+        toggle_os2 = CLKOS2_ENABLE == "ENABLED" && tick % CLKOS2_DIV == 0;
+        toggle_os3 = CLKOS3_ENABLE == "ENABLED" && tick % CLKOS3_DIV == 0;
+        if (toggle_op || toggle_os || toggle_os2 || toggle_os3) begin
+          // verilator lint_off ZERODLY
+          #(span_start + real'(k) * span_length / real'(SPAN_TICKS) - $realtime);
+          // verilator lint_on ZERODLY
+          if (toggle_op) CLKOP = ~CLKOP;
+          if (toggle_os) CLKOS = ~CLKOS;
+          if (toggle_os2) CLKOS2 = ~CLKOS2;
+          if (toggle_os3) CLKOS3 = ~CLKOS3;
+        end
+        tick++;
+      end
+    end
   end
 
   // lock after 100 reference edges out of reset; RST acts only when the
