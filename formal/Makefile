@@ -2,9 +2,11 @@
 
 RUN   := ./run_model.sh
 CASES := ../tests/cases/formal
+BUILD := $(or $(FORMAL_BUILD),../build/formal)
 
 .PHONY: all pipeline message message_reorder mutants \
         pipeline_no_s2_forward pipeline_no_s3_forward pipeline_no_write_forward \
+        pipeline_no_service_stall \
         message_early_tail message_no_syn_sent_rst message_no_reserve \
         message_walk_acknowledged_header
 
@@ -25,7 +27,7 @@ message_reorder:
 	  BOARD_RESETS=0 --no-cover --no-liveness
 
 mutants: pipeline_no_s2_forward pipeline_no_s3_forward \
-         pipeline_no_write_forward message_early_tail \
+         pipeline_no_write_forward pipeline_no_service_stall message_early_tail \
          message_no_syn_sent_rst message_no_reserve \
          message_walk_acknowledged_header
 
@@ -37,6 +39,11 @@ pipeline_no_s3_forward:
 
 pipeline_no_write_forward:
 	$(RUN) $@ pipeline.m MUTATION=3 --expect-fail --threads 1 --trace $(CASES)/$@.trace
+
+# Keep this trace with the build, because the engine testbench cannot issue
+# a service event on a chosen cycle
+pipeline_no_service_stall:
+	$(RUN) $@ pipeline.m MUTATION=4 --expect-fail --threads 1 --trace $(BUILD)/$@.trace
 
 message_early_tail:
 	$(RUN) $@ message.m MUTATION=1 --no-cover --expect-fail --threads 1 --trace $(CASES)/$@.trace

@@ -72,11 +72,16 @@ def message_text(state, prefix, no_hiss):
 
 
 def pipeline_lines(steps):
-    for cycle, (rule, params, _) in enumerate(steps):
-        if rule == 'issue':
-            yield '%d conn=%s %s' % (cycle, params['conn'], params['kind'].lower())
-        else:
+    for cycle, (rule, params, state) in enumerate(steps):
+        if rule == 'ack':
+            yield '%d conn=%s ack' % (cycle, params['conn'])
+        elif rule == 'service':
+            due = ' due' if params['due'] == 'true' else ''
+            yield '%d conn=%s service%s' % (cycle, state['service_next'], due)
+        elif rule == 'idle':
             yield '%d idle' % cycle
+        else:
+            raise SystemExit('unknown rule ' + rule)
 
 
 def message_lines(steps, no_hiss):

@@ -34,6 +34,52 @@ Command: `make -C formal mutants`. Each run uses one thread, which gives a short
 
 The traces are in `tests/cases/formal/`.
 
+## Service stall in the pipeline model
+
+The engine now forms the service checks (timer expiry, segment pick, pick end, flight plus MSS) in S1 from the row without the S2 forward, and S0 holds a service event back for one cycle while S1 holds an event of its connection. `pipeline.m` was changed to match: acknowledgments and service events, a row of `una`, `cwnd`, `flight` and `timer_on`, service events in turn over the connections with the stall in their guard, checks formed in S1 on the held row and applied in S2, and a RAM read that meets a write on the same edge giving an undefined row. The run was on a machine loaded to about 37 runnable jobs on 15 cores.
+
+Command: `FORMAL_BUILD=build/h_formal make model` (4 min 15 s in all).
+
+| Run | States before | States after | Time after | Result after |
+|---|---|---|---|---|
+| `pipeline` | 874,944 | 2,449,152 | 17.6 s | no error, 5 of 5 covers hit |
+| `message` | 3,949,739 | 3,949,739 | 51.5 s | no error, 15 of 15 covers hit, liveness proved |
+| `message_reorder` | 24,910,061 | 24,910,061 | 166.3 s | no error |
+
+```
+pipeline: exit 0 after 17.552 s, 2449152 states, 11172096 rules fired
+message: exit 0 after 51.508 s, 3949739 states, 18619327 rules fired
+message_reorder: exit 0 after 166.313 s, 24910061 states, 156267135 rules fired
+```
+
+The message model is unchanged, and its times grew with the load only. `message_reorder` used 166 s of the 300 s limit.
+
+Command: `make -C formal mutants CASES=build/h_formal/traces` (1 min 21 s), which kept the traces out of `tests/cases/formal/`.
+
+| Run | States | Time | Failure | Trace steps |
+|---|---|---|---|---|
+| `pipeline_no_s2_forward` | 479 | 0.02 s | row written equals the reference | 5 |
+| `pipeline_no_s3_forward` | 1,450 | 0.02 s | row written equals the reference | 6 |
+| `pipeline_no_write_forward` | 379 | 0.01 s | no RAM read that met a write is used | 5 |
+| `pipeline_no_service_stall` | 11,300 | 0.10 s | row written equals the reference | 7 |
+
+The four message mutations failed as before, with the same traces. The traces of `pipeline_no_s2_forward` and `pipeline_no_s3_forward` equal the committed ones. That of `pipeline_no_write_forward` now stops at the S1 assertion, two cycles earlier, with the same two ACKs at cycles 0 and 3. The committed trace fails the new model as well and was left as it is.
+
+Without the stall the model fails in seven cycles:
+
+```
+0 conn=0 service
+1 conn=1 service
+2 conn=0 ack
+3 conn=0 service
+4 idle
+5 idle
+6 idle
+# fails: row written equals the reference
+```
+
+The second service event of connection 0 enters one cycle behind the ACK and forms its pick from the row of the first pick. It writes a flight of 2, and the reference has 1. In the engine the segment would run past one MSS by the acknowledged bytes. A copy of the model without the stall, whose service checks were formed on the row with the S2 forward, passed with 3,168,000 states in 26 s, so the stall is needed because the checks leave out the S2 result, not for timing alone. That copy was a one-off run and is not kept. The stall trace stays in the build folder, because the engine testbench cannot issue a service event on a chosen cycle, and it is not yet a testbench case.
+
 ## Failed runs and their fixes
 
 The first full message model (two slots each way, six stream bytes, both resets) found an acknowledged resume header being rebuilt by a walk over bytes that the router had already reused. The host discards such a header, so the fix is a rule for the stager: skip the walk when R is below una. The same run is kept as the mutation `message_walk_acknowledged_header`.
@@ -55,4 +101,4 @@ The last two rows became `message_reorder` (without the engine reset and livenes
 
 ## Not checked
 
-Both resets together with segments that overtake each other, liveness with overtaking segments, walks longer than one record, more than one record waiting for its write report, congestion control, outages and the parity retry. Rumur's liveness check is "always reachable", so a livelock that a loss or reset could escape is not reported.
+In the pipeline model: the checks of a received segment in S1 and the values they take from S2 (every ACK is accepted), the cwnd, window and backlog ends of a pick, the descriptor FIFO rule and the priority among event sources. In the message model: both resets together with segments that overtake each other, liveness with overtaking segments, walks longer than one record, more than one record waiting for its write report, congestion control, outages and the parity retry. Rumur's liveness check is "always reachable", so a livelock that a loss or reset could escape is not reported.
