@@ -16,7 +16,7 @@ Run ``make -C formal`` to check every configuration. The target fails when a ver
      - What it runs
    * - ``pipeline``
      - ``pipeline.m``
-     - two connections, every event kind, every spacing
+     - two connections, ACK and service events, every spacing
    * - ``message``
      - ``message.m``
      - one connection with ring wrap, a host reset and an engine reset, one board-to-host slot
@@ -25,14 +25,14 @@ Run ``make -C formal`` to check every configuration. The target fails when a ver
      - two board-to-host slots so that segments overtake each other, host reset only, no covers or liveness
    * - ``mutants``
      - both
-     - every mutation below, each of which must fail, and its trace file
+     - every mutation below and ``pipeline_no_service_stall``, each of which must fail, and its trace file
 
-A mutation is selected by the constant ``MUTATION`` at the top of each model. ``run_model.sh`` copies the model into ``build/formal/`` and rewrites the named constants there, so ``make -C formal pipeline MUTATION=2`` checks the pipeline without its S3 forward. The mutation runs use one thread, which gives a short counterexample.
+A mutation is selected by the constant ``MUTATION`` at the top of each model. ``run_model.sh`` copies the model into ``build/formal/`` and rewrites the named constants there, so ``make -C formal pipeline MUTATION=2`` checks the pipeline without its S3 forward. The mutation runs use one thread, which gives a short counterexample. Set ``FORMAL_BUILD`` to put the build elsewhere.
 
 Engine pipeline model
 ---------------------
 
-``pipeline.m`` clocks the four stages exactly as the specification's engine pipeline section states them. One rule is one clk62 cycle, in which S0 may pick a new event for either connection or stay idle, so events come every cycle or with any gap. The state RAM is read on the edge that ends S0 and gives the row before that edge's write. S1 takes the row, in this order, from the S2 compute result, the S3 row, the row written on the previous edge and the RAM output, each matched on connection. No other stall or bypass is modelled.
+``pipeline.m`` clocks the four stages exactly as the specification's engine pipeline section states them. One rule is one clk62 cycle, in which S0 issues an acknowledgment for either connection, issues the next service event or stays idle, so events come every cycle or with any gap. Service events visit the connections in turn, and S0 holds a service event back while S1 holds an event of its connection. The state RAM is read on the edge that ends S0. A read on the edge that writes the same row gives an undefined row, as the block RAM part of the row does, and S1 asserts that it never uses one. The distributed RAM part gives the old row, which the model does not rely on. S1 holds the newest older row, taken in this order from the S3 row, the row written on the previous edge and the RAM output, and then takes the S2 compute result over it, each matched on connection. A service event forms its checks in S1 from the held row and registers them, and S2 applies them to the row it holds. No other stall or bypass is modelled.
 
 .. list-table::
    :header-rows: 1
@@ -42,19 +42,23 @@ Engine pipeline model
    * - connections
      - 2
    * - row
-     - ``una`` modulo 8, ``cwnd`` 1 to 3
+     - ``una`` modulo 8, ``cwnd`` 1 to 3, ``flight`` 0 to 3, ``timer_on``
    * - ACK event
-     - ``una`` + 1, ``cwnd`` + 1 up to 3
-   * - timeout event
-     - ``cwnd`` = 1
-   * - service event
-     - row written back unchanged
+     - ``una`` + 1, ``cwnd`` + 1 up to 3, ``flight`` - 1 down to 0, timer on while ``flight`` is above 0
+   * - service checks (S1)
+     - expired when the timer is on and the event is due, pick when not expired and ``flight`` is below ``cwnd``, end at ``flight`` + 1
+   * - service action (S2)
+     - on expiry ``cwnd`` = 1 and ``flight`` = 0, on a pick ``flight`` = the registered end and the timer on
    * - una update
      - emitted in S3 by every ACK event
+   * - segment
+     - emitted in S3 by every pick, starting at the ``flight`` of the row in S2
 
-A sequential reference applies each event to its own copy of the rows when the event is issued. The event carries the reference row with it, and S3 asserts that the row it writes equals that row and that an emitted una equals the reference una and is exactly one above the previous una of that connection. When S1, S2 and S3 are empty, every RAM row must equal the reference. Three covers require that each forward is actually taken. Rumur's default deadlock check (every enabled rule leaves the state unchanged) is on.
+A service event is issued either due or not, which stands for the time elapsed since its timer started. One MSS is one unit of ``flight``, so a pick always ends one MSS past the flight.
 
-The model leaves out the descriptor FIFO rule for service events, the priority among event sources and every row field other than ``una`` and ``cwnd``. Because every field takes the same path through the forwards, a stale read of any field shows up as a stale ``una`` or ``cwnd``.
+A sequential reference applies each event to its own copy of the rows when the event is issued. The event carries the reference row and the reference's pick with it. S3 asserts that the row it writes equals that row, that it emits a segment exactly when the reference picks one, that the segment starts where the reference's did, and that an emitted una equals the reference una and is exactly one above the previous una of that connection. When S1, S2 and S3 are empty, every RAM row must equal the reference. Five covers require that each forward is taken and that a service event both picks and expires on a row forwarded from an earlier event of its connection. Rumur's stuttering deadlock check is on.
+
+The ACK event stands for every event kind other than service, because all of them take the full S2 forward. The model leaves out the checks of a received segment in S1, with the values that they take from S2, so every ACK is accepted. It also leaves out the descriptor FIFO rule for service events, the priority among event sources, the cwnd, window and backlog ends of a pick, and every row field other than ``una``, ``cwnd``, ``flight`` and ``timer_on``. Every row field takes the same path through the forwards, so a stale read of any field shows up as a stale value of one of these four. With two connections a service event of one connection can follow two cycles after the last, where the engine needs eight, so the model allows more spacings than the engine.
 
 Message model
 -------------
@@ -189,6 +193,8 @@ An acknowledged header is rebuilt from reused bytes. A timeout queues the resume
 
 The first model of the host named its sequence space by the board's epoch. A host that had reset and reopened from a stale SYN of the same epoch then took old segments as its own and failed the record check. Real hosts choose a new ISS, so the model was given a separate host ISS, and the board now checks it on every ACK and RST. This was an error of the model, not of the design.
 
+The service stall is needed. Without it (``MUTATION=4``, target ``pipeline_no_service_stall``) the pipeline model fails in seven cycles: a service event of connection 0 picks a segment (cycle 0), connection 1 is serviced (1), connection 0 takes an ACK (2), and its next service event follows at once (3). That service event forms its checks from the row of the first pick, which the ACK has not yet updated, so it picks on from the old flight and writes a flight of 2 where the reference has 1. In the engine this segment would be longer than the MSS by the acknowledged bytes, and an expiry check on the old row would fire a timeout that the ACK had stopped. A copy of the model without the stall whose service checks see the S2 result passes (3,168,000 states), so the stall is the price of forming those checks without the S2 forward. This trace stays in the build folder, because the engine testbench cannot place a service event on a chosen cycle, and it is not yet a testbench case.
+
 No other counterexample was found in the correct models.
 
 Rules the specification leaves open
@@ -212,7 +218,7 @@ The models use these rules. Each is needed by the RTL as well.
 Trace files
 -----------
 
-Every counterexample of a mutation is written to ``tests/cases/formal/NAME.trace`` by ``formal/trace.py``. A line that begins with ``#`` is a comment. The first comments name the mutation and the model, and the last gives the property that failed.
+Every counterexample of a mutation is written to ``tests/cases/formal/NAME.trace`` by ``formal/trace.py``, except that of ``pipeline_no_service_stall``, which stays in the build folder. A line that begins with ``#`` is a comment. The first comments name the mutation and the model, and the last gives the property that failed.
 
 Every other line is one step. Its first field is the clk62 cycle in pipeline traces and the step number in message traces, and the second is ``conn=N``. The message model has one connection, which the testbench may map to any. The rest names the event.
 
@@ -221,8 +227,8 @@ Every other line is one step. Its first field is the clk62 cycle in pipeline tra
 
    * - Event
      - Meaning
-   * - ``ack``, ``timeout``, ``service``
-     - pipeline event issued in S0 in that cycle
+   * - ``ack``, ``service``, ``service due``
+     - pipeline event issued in S0 in that cycle. ``due`` marks a service event whose timer, if on, has expired
    * - ``idle``
      - no event in that cycle, or nothing left to do
    * - ``router record offset=O length=L``
@@ -258,7 +264,7 @@ A message is written as its kind (``syn``, ``header``, ``data``, ``rst``, ``syna
      - ACKs two cycles apart lose an update
    * - ``pipeline_no_write_forward``
      - S1 does not take the row written on the previous edge
-     - ACKs three cycles apart lose an update
+     - an ACK three cycles behind another takes the undefined row of a RAM read that met a write
    * - ``message_early_tail``
      - the router reports the tail when it starts a record
      - the resume walk reads a record that is not yet written

@@ -56,7 +56,7 @@ Ports
    * - ``sram_x_dq[35:0]``
      - inout
      - LVCMOS33
-     - ``dq[9k+7:9k]`` is byte lane k of the chip and ``dq[9k+8]`` its parity, SRAM A holding lanes 0 to 3 and SRAM B lanes 4 to 7
+     - ``dq[9k+7:9k]`` is byte lane k of the chip and ``dq[9k+8]`` its parity, SRAM A holding lanes 0 to 3 and SRAM B lanes 4 to 7. Output data, input data and the output enable of every pin are registered in the PIO, and the FPGA drives the pins only in the cycle of each write's data
 
 TCP streams
 -----------
@@ -291,3 +291,5 @@ Requests that meet
      - every connection of every port closes without a RST and reopens after the bit is cleared, resuming at its last acknowledged byte. The hosts see a new SYN while still holding the old connection, answer it with an acknowledgment, and the board clears it with a RST before its next SYN
    * - a receive reset (CONTROL bits 7:4) during a frame
      - the frame in progress is dropped, committed frames are delivered
+   * - a STREAM command during the SRAM clear after a clk125 reset
+     - it is executed once the clear has ended (STATUS bit 0), because the router loads the table's defaults during the clear. The gateway executes one command at a time, so the commands behind it, of every port, wait until then

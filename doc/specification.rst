@@ -10,6 +10,8 @@ Data path
 
 Each lane is captured by an IDDRX2F cell, aligned on commas, decoded and checked. A fragment whose CRC is good is committed to its lane FIFO. The router reads committed fragments, looks the stream up in the stream table and writes the fragment whole, as a record, at the tail of its connection's ring. A sender engine per port decides what each connection sends. A stager per port fetches the payload from SRAM, sums it, builds the headers with the finished checksums and hands the frame to its MAC. Acknowledgments come back through the MAC and the receive parser to the engine, which frees the acknowledged bytes.
 
+Each unit is placed in its own region of the floorplan (:doc:`floorplan`). Every signal that crosses a region boundary leaves a flop and enters one, and the top level adds register stages between the port quadrants, the cable edges and the middle of the device. The stages and the latencies that they add are listed in :doc:`units`.
+
 .. list-table::
    :header-rows: 1
 
@@ -220,7 +222,7 @@ Every crossing is built as an asynchronous crossing, including clk125 to clk62, 
 Link receiver
 -------------
 
-The IDDRX2F cell gives four bits per dclk cycle, oldest bit first in ``Q0``. The receiver shifts them into a 14-bit window and searches it for the comma pattern (0011111 or 1100000 in bits ``abcdeif``). Once a comma is found at one bit offset on three characters in a row, the offset is locked, and a 10-bit character is taken from the stream every 2.5 dclk cycles on average. Lock is lost after 16 code violations within 256 characters, and the search starts again. The decoder checks codes and running disparity, and the framer assembles bytes into 64-bit words, byte k of the record in bits 8(k mod 8)+7 to 8(k mod 8). The CRC runs over the bytes as they arrive.
+The IDDRX2F cell gives four bits per dclk cycle, oldest bit first in ``Q0``. The receiver shifts them into a 14-bit window and searches it for the comma pattern (0011111 or 1100000 in bits ``abcdeif``). Once a comma is found at one bit offset on three characters in a row, the offset is locked, and a 10-bit character is taken from the stream every 2.5 dclk cycles on average. Lock is lost when 16 code or disparity violations fall within 256 consecutive characters, and the search starts again. The window slides by one character, not by blocks of 256, because a burst of errors that straddles a block edge must not keep a bad lock. Counted from the character of the first violation to that of the sixteenth, both included, 16 violations within 256 characters lose the lock, and 16 spread over 257 characters keep it. Only characters received while locked are counted, and the count starts afresh at each lock. The decoder checks codes and running disparity, and the framer assembles bytes into 64-bit words, byte k of the record in bits 8(k mod 8)+7 to 8(k mod 8). The CRC runs over the bytes as they arrive.
 
 Lane FIFO
 ---------
@@ -229,19 +231,23 @@ Each lane FIFO holds 512 words of 64 bits (4 KiB) in one EBR pair. A record star
 
 Only the committed fragment count crosses to clk125, Gray-coded, so that it steps by one per fragment and a sample taken during its change is either the old or the new count. The reader takes each record's length from its header word. The read pointer crosses back to dclk, Gray-coded, for the free-space check, and it also steps by one per word.
 
+The read side registers each read request and its end-of-record flag on entry, because they come from the router across the device, and gives the word three cycles after the request.
+
 Fragment router
 ---------------
 
-The router serves the eight lane FIFOs round robin, one whole record at a time. It reads the record's first word, looks the stream up, and then writes the record's words to SRAM shifted to the byte lane of the connection's tail, with byte enables on the first and last word. A record that crosses the end of its ring wraps to the ring's first word. The router writes an anchor for every 1 KiB boundary the record covers, and posts the record's new tail to a small in-order queue. When the controller reports the record's last word written, the router pops the queue, updates ``tail`` and sends a tail update with the absolute tail to the connection's engine.
+The router serves the eight lane FIFOs round robin, one whole record at a time. It fetches the header word of every lane that holds a committed record ahead of time, at most one fetch every other cycle, and chooses the next record only among lanes whose header has arrived. It looks the stream up, and then writes the record's words to SRAM shifted to the byte lane of the connection's tail, with byte enables on the first and last word. A record that crosses the end of its ring wraps to the ring's first word. The router writes an anchor for every 1 KiB boundary the record covers, and posts the record's new tail to a small in-order queue. When the controller reports the record's last word written, the router pops the queue, updates ``tail`` and sends a tail update with the absolute tail to the connection's engine.
 
-The free-space check uses the router's write tail, which already counts records written but not yet reported, so it is stricter than the published tail. A cable has fed a connection recently when it wrote a record to it within the last 1.0 to 1.25 ms (the fed window is kept in ticks of 0.25 ms). While a port's engine is not ready, its update channel is withdrawn and a pending update is dropped, because the sync that follows the engine's return carries the absolute tail.
+The free-space check uses the router's write tail, which already counts records written but not yet reported, so it is stricter than the published tail. A cable has fed a connection recently when it wrote a record to it within the last 1.0 to 1.25 ms (the fed window is kept in ticks of 0.25 ms). While a port's engine is not ready, its update channel is withdrawn and a pending update is dropped, because the sync that follows the engine's return carries the absolute tail. The update is withdrawn two cycles after ``engine_ready`` falls at the router, because the router registers it on entry.
+
+Every lane input is registered at the router, and the words of the eight lanes are merged with an OR, each idle lane cleared in its entry register. The router sends at most one lane request per cycle, and the top level gives every lane the same number of register stages each way, so at most one lane answers in any cycle. A lane with a different number of stages would corrupt the merged words. The una and anchor request channels of each port and the stagers' read ports at the controller land in one-entry registers with a registered ready, so each takes at most one transfer every other cycle (62.5 M per second).
 
 Una updates from the engines carry the low 32 bits of the stream offset. The router extends them to 64 bits from its tail, because una never lags tail by 2^17 or more.
 
 SRAM controller
 ---------------
 
-The SRAMs are pipelined no-bus-latency parts (ZBT class, 3.3 V). The SRAM samples address and command at its clock edge n, samples write data at its edge n+2, and drives read data from tCO after its edge n+2 until tDOH after its edge n+3. Every SRAM pin has its I/O register in the PIO: ODDRX1F with both data inputs equal for outputs, IDDRX1F (rising sample ``Q0``) for the data inputs. ``OE_N`` is tied low on the board, and the controller alone decides when the data bus is driven, with one idle cycle at each change of direction.
+The SRAMs are pipelined no-bus-latency parts (ZBT class, 3.3 V). The SRAM samples address and command at its clock edge n, samples write data at its edge n+2, and drives read data from tCO after its edge n+2 until tDOH after its edge n+3. Every SRAM pin has all of its registers in the PIO: ODDRX1F with both data inputs equal for outputs, IDDRX1F (rising sample ``Q0``) for the data inputs, and for each data pin a tristate register that drives the ``T`` input of its ``BB`` buffer directly, which nextpnr packs into the I/O logic. ``OE_N`` is tied low on the board, and the controller alone decides when the data bus is driven, with one idle cycle at each change of direction.
 
 The SRAM clock is clk125 inverted, forwarded by an ODDRX1F cell (``D0`` = 0, ``D1`` = 1), so the SRAM samples its inputs in the middle of the 8 ns window in which the FPGA holds them. Its edge n therefore comes 4 ns after the FPGA edge that launched the command, plus the clock-to-pad delay that clock and data share.
 
@@ -267,9 +273,11 @@ The SRAM clock is clk125 inverted, forwarded by an ODDRX1F cell (``D0`` = 0, ``D
      - 1.5 ns and 0.5 ns
      - assumed
 
-A read launched at FPGA edge k is sampled by the SRAM at 8k + 4 + 4.0 + 0.5 = 8k + 8.5 ns. Its data is valid at the FPGA pins from 8k + 8.5 + 16 + 3.2 + 0.5 = 8k + 28.2 ns until 8k + 8.5 + 24 + 1.5 + 0.5 = 8k + 34.5 ns. The controller captures it at FPGA edge k+4 (8k + 32 ns), which leaves 3.8 ns of setup and 2.5 ns of hold less the input delay of the pad, and the word is seen in the fabric after edge k+5. Write data for a write launched at edge k is launched at edge k+2. The testbench's SRAM model applies these delays. It sees every FPGA output, clock included, 4.5 ns after the FPGA pin changes in simulation, and its read data reaches the FPGA pins 0.5 ns after it drives them, with tCO and tDOH as above.
+The pins of each chip are driven by a pin stage of their own (``u_io_a``, ``u_io_b``), reset by its own copy of the controller's reset. ``LINK_STAGES`` register stages (two at the top level) lie between the controller's command register and each pin stage, and as many carry the read data back. The pin stage registers the command on entry and launches it from the ODDRX1F cells on the next edge.
 
-Requests are queued per direction. A write request is one word with its byte enables and a ``last`` flag, and the controller reports each ``last`` word in order once it has been driven with its data. A read request is a start word address within a ring and a word count of 1 to 256, and the words come back in order with the requesting port's number and a per-byte parity error flag. Reads of the four stagers are served round robin, one request at a time. A read that runs past the end of a ring wraps to the ring's first word.
+A read launched at FPGA edge k is sampled by the SRAM at 8k + 4 + 4.0 + 0.5 = 8k + 8.5 ns. Its data is valid at the FPGA pins from 8k + 8.5 + 16 + 3.2 + 0.5 = 8k + 28.2 ns until 8k + 8.5 + 24 + 1.5 + 0.5 = 8k + 34.5 ns. The controller captures it at FPGA edge k+4 (8k + 32 ns), which leaves 3.8 ns of setup and 2.5 ns of hold less the input delay of the pad, and the word is seen in the fabric after edge k+5. Write data for a write launched at edge k is launched at edge k+2, and the tristate registers of all the chip's data pins turn their drivers on at the same edge, for that cycle only. The byte enables act through ``BW_N`` alone. Counted from the edge that loads a command into the controller's command register, a read word reaches ``ret_data`` 9 + 2 x ``LINK_STAGES`` edges later (13 at the top level), and the ``wr_done`` of a write's last word rises 4 + ``LINK_STAGES`` edges later (6), on the edge that launches its data. ``init_done`` rises two edges after the data of the last clear word. The testbench's SRAM model applies these delays. It sees every FPGA output, clock included, 4.5 ns after the FPGA pin changes in simulation, and its read data reaches the FPGA pins 0.5 ns after it drives them, with tCO and tDOH as above.
+
+Requests are queued per direction. A write request is one word with its byte enables and a ``last`` flag, and the controller reports each ``last`` word in order once it has been driven with its data. A read request is a start word address within a ring and a word count of 1 to 256, and the words come back in order with the requesting port's number and a per-byte parity error flag. Reads of the four stagers are served round robin, one request at a time, and each stager's port takes at most one request every other cycle. A read that runs past the end of a ring wraps to the ring's first word. The controller takes no request before ``init_done``.
 
 TCP sender
 ----------
@@ -411,18 +419,24 @@ Events enter a four-stage pipeline, at most one per clk62 cycle. A segment descr
    * - S0 select and read
      - pick one event, present its connection to the state RAM read port
    * - S1 register with forwarding
-     - take the row from the RAM or from a forward, register it
+     - take the row from the RAM or from a forward, form the checks, register both
    * - S2 compute
      - compute the new row and the outputs
    * - S3 write back and emit
      - write the row, emit una updates, build the segment descriptor
 
-The RAM has a synchronous read with one cycle of latency, and a read on the edge that writes the same row returns an undefined row. The row for an event in S1 is therefore taken, in this order of priority, from the compute result of S2, from the row held in S3, from the row written on the previous edge, and only then from the RAM, each matched on connection number. An event of the same connection can thus follow one, two or three cycles behind and still see every earlier update. No other stall or bypass exists. Event kinds are: received segment, tail update, command, supervisor event and service (timer check and segment pick). Received segments have priority, then tail updates, then commands and supervisor events, then service events, which visit the eight connections in turn. A service event is not issued while the descriptor FIFO has fewer than two free entries.
+The RAM has a synchronous read with one cycle of latency, and a read on the edge that writes the same row returns an undefined row. The row for an event in S1 is therefore taken, in this order of priority, from the compute result of S2, from the row held in S3, from the row written on the previous edge, and only then from the RAM, each matched on connection number in S0. An event of the same connection can thus follow one, two or three cycles behind and still see every earlier update. The fields that S1 checks are kept in distributed RAM and the others in block RAM, and both parts take the same forwards.
+
+A service event forms its checks in S1 and registers them for S2: the timer expiry, whether a segment is picked, which of the four limits ends it, and the flight plus one MSS. These checks are formed on the row without the S2 forward, to keep the segment pick off the S2 to S1 path. S0 therefore holds a service event back for one cycle while S1 holds an event of the same connection, and the service event then takes its row from S3 or later. The cycle is left empty, because every other event kind has priority over service. Two service events in a row are never of one connection, so only an event of another kind can hold a service event back. Without the hold, a service event one cycle behind an accepted acknowledgment would pick from the old flight, so its segment would be longer than the MSS, or it would take a timeout that the acknowledgment had stopped (Model Checking, Findings).
+
+A received segment is checked in S1 as well. When it takes the S2 forward, its checks do not wait for the S2 result. The acknowledgment is compared with the acknowledgment of the segment in S2 when S2 accepts that segment, and with the new ISS+1 when S2 opens the connection. When S2 establishes the connection, the sequence number is compared with that of the SYN-ACK in S2 plus one, and the window is scaled with the SYN-ACK's scale. Otherwise ``una_seq``, ``rcv_nxt`` and the window scale come from the row that S2 started from, because no other S2 action changes them.
+
+No other stall or bypass exists. Event kinds are: received segment, tail update, command, supervisor event and service (timer check and segment pick). Received segments have priority, then tail updates, then commands and supervisor events, then service events, which visit the eight connections in turn. A service event is not issued while the descriptor FIFO has fewer than two free entries.
 
 Segment staging
 ---------------
 
-The stager takes one descriptor at a time. For a data segment it requests the payload words from SRAM, shifts them to byte order, checks parity on the segment's byte lanes and writes the bytes into a free staging slot while it sums them. It then builds the Ethernet, IPv4 and TCP headers with the finished checksums in front of the payload and hands the frame to the MAC. Two slots of 2 KiB each let the next fetch overlap the frame on the wire. A 1,460-byte fetch takes about 190 clk125 cycles and the frame about 1,540.
+The stager takes one descriptor at a time. For a data segment it requests the payload words from SRAM, shifts them to byte order, checks parity on the segment's byte lanes and writes the bytes into a free staging slot while it sums them. It then builds the Ethernet, IPv4 and TCP headers with the finished checksums in front of the payload and hands the frame to the MAC. Two slots of 2 KiB each let the next fetch overlap the frame on the wire. A 1,460-byte fetch takes about 190 clk125 cycles and the frame about 1,540. The header words are then summed one per cycle into a single accumulator, the payload's sum last, which adds nine cycles per segment, far below the shortest frame time.
 
 The IPv4 header has version 4, header length 5, no DSCP, identification 0, the DF flag set, TTL 64 and protocol 6. The TCP header is 20 bytes, or 28 in a SYN with the options MSS (kind 2), NOP and window scale (kind 3). The window field is zero.
 
@@ -431,14 +445,16 @@ The resume header is built by the stager from the router's 64-bit una and a walk
 MAC and receive parser
 ----------------------
 
-The PHYs are strapped for internal RGMII delay in both directions (assumed), so the MAC sends TXC edge-aligned with its data and captures receive data on RXC directly. The MAC sends preamble, start delimiter, the frame padded to 60 bytes and the FCS, then at least 12 idle bytes. After a reset it sends the inter-frame gap before its first frame. It receives on RXC with IDDRX1F cells into a store-and-forward FIFO that commits a frame only when its FCS is good and its length is 64 to 1,518 bytes. Any other frame is dropped whole and counted, as are frames that find the FIFO full. Only the committed frame count crosses to clk125, Gray-coded. The read side gives whole frames, one byte per cycle.
+The PHYs are strapped for internal RGMII delay in both directions (assumed), so the MAC sends TXC edge-aligned with its data and captures receive data on RXC directly. The MAC sends preamble, start delimiter, the frame padded to 60 bytes and the FCS, then at least 12 idle bytes. After a reset it sends the inter-frame gap before its first frame. It receives on RXC with IDDRX1F cells into a store-and-forward FIFO that commits a frame only when its FCS is good and its length is 64 to 1,518 bytes. Any other frame is dropped whole and counted, as are frames that find the FIFO full. Only the committed frame count crosses to clk125, Gray-coded, and the read pointer and the count of frames read cross back to rx_clk, Gray-coded, for the free-space check. The read side gives whole frames, one byte per cycle, from an output register. The FCS, length and overflow events are counted in rx_clk and reach clk125 as 3-bit Gray counts, each step giving one counter pulse.
 
 The parser checks the destination MAC (the port's address or broadcast), the IPv4 header checksum and the destination IP. It hands TCP segments that match a connection (host IP, host port, local port) to the engine with their flags, sequence number, acknowledgment, window and options. It answers ARP requests for the port's IP, learns the host's MAC from ARP replies and requests, and answers ICMP echo requests. UDP datagrams to the gateway port go to the register gateway.
 
 Resets
 ------
 
-Each clock domain has its own reset, asserted asynchronously and released synchronously. No port accepts a transfer while the logic behind it is in reset, and a writer whose reader is in reset is held. Each unit of clk125 and each engine takes its own registered copy of its domain reset, so that no reset net spans the device, and all of them leave reset on the same edge, one cycle after the domain reset.
+Each clock domain has its own reset, asserted asynchronously and released synchronously. No port accepts a transfer while the logic behind it is in reset, and a writer whose reader is in reset is held. The domain reset reaches each region of the floorplan through two registered copies, one placed between the clock unit and the region and one inside the region, and each unit of clk125 and each engine takes its own copy of its region's, so that no reset net leaves its region. All of them leave reset on the same edge, three cycles of their clock after the domain reset.
+
+Inside some units a large group of flops takes one more registered copy and leaves reset one cycle later: the router's front end, back end, sequencer and port channels, the SRAM controller's core and its two pin stages, the gateway's control, configuration and counter groups, the address and TCP port blocks of each port's settings, the clk125 side of each lane FIFO, and in dclk each link receiver. Each stage of a link between regions takes a copy of the previous stage's reset. No port accepts a transfer until its own copy has released. The skid buffers and one-entry registers at the unit boundaries clear their ready flops with that copy, and a skid buffer raises ``ready`` on the first edge after the release. The engines take no event until they have rewritten their rows after reset. The router and the SRAM controller hold their ports longer still, until ``init_done`` and, at the router, the table sweep. An event FIFO resets both of its sides when either domain's port reset is asserted (``rst_any``, the clk125 copy OR the clk62 copy), through a three-flop synchronizer on each side, and each side accepts nothing until its own synchronizer has released.
 
 .. list-table::
    :header-rows: 1
@@ -476,52 +492,69 @@ Clock crossings
      - clk125
      - lane FIFO committed count (10 bits)
      - Gray code, two flops
-     - skew between bits below 8 ns
+     - skew between bits below one period of the faster clock
    * - dclk_l/r
      - clk125
      - lane FIFO filled-word pointer (10 bits), which steps by one word towards the commit point, for the fill level
      - Gray code, two flops
-     - skew between bits below 8 ns
+     - skew between bits below one period of the faster clock
    * - dclk_l/r
      - clk125
      - lane error events for the counters
      - toggle, two flops
-     - none
+     - delay below one period of the destination clock
    * - clk125
      - dclk_l/r
      - lane FIFO read pointer (10 bits)
      - Gray code, two flops
-     - skew below 10 ns
+     - skew between bits below one period of the faster clock
    * - rx_clk[n]
      - clk125
      - MAC receive committed frame count
      - Gray code, two flops
-     - skew below 8 ns
+     - skew between bits below one period of the faster clock
    * - clk125
      - rx_clk[n]
      - MAC receive read pointer
      - Gray code, two flops
-     - skew below 8 ns
+     - skew between bits below one period of the faster clock
+   * - clk125
+     - rx_clk[n]
+     - MAC receive read frame count (``u_read_count_sync``)
+     - Gray code, two flops
+     - skew between bits below one period of the faster clock
+   * - rx_clk[n]
+     - clk125
+     - MAC receive error events, FCS, length and overflow (``g_port[n].u_mac.u_{fcs,len,ovf}_event.u_sync``)
+     - 3-bit Gray count, two flops
+     - skew between bits below one period of the faster clock
    * - clk125
      - clk62
      - received segments, tail updates, commands, supervisor events
      - event FIFO, Gray pointers
-     - skew below 8 ns
+     - skew between bits below one period of the faster clock
    * - clk62
      - clk125
      - segment descriptors, una updates
      - event FIFO, Gray pointers
-     - skew below 8 ns
+     - skew between bits below one period of the faster clock
    * - clk125
      - dclk_l/r, rx_clk[n], clk62
-     - domain resets
-     - asynchronous assert, two-flop release
-     - none
+     - domain resets, and the receive reset request of each port
+     - asynchronous assert, three-flop release (the request: two flops)
+     - delay below one period of the destination clock
+   * - clk125, clk62
+     - clk62, clk125
+     - event FIFO resets (``rst_any``, the port's clk125 reset OR its clk62 reset)
+     - asynchronous assert into the reset synchronizer of both sides, three-flop release
+     - delay below one period of the destination clock
    * - any
      - clk125
-     - status bits (lock, alignment, link)
+     - status bits (lock, alignment, link, engine status)
      - two flops
-     - none
+     - delay below one period of the destination clock
+
+The bounds are routed delays into the first synchronizer flop, from the clock edge of the launching flop. A Gray-coded bus keeps the skew between its bits below one period of the faster of its two clocks, so that the destination never samples two steps of the count in flight at once. A single bit or a reset arrives within one period of the destination clock, so that its synchronizer adds at most one cycle to the latency that the design assumes. The periods are 8 ns for clk125 and rx_clk, 10 ns for dclk and 16 ns for clk62. nextpnr does not time these paths, so ``scripts/crossings.py`` (``make crossings``) finds every synchronizer in the synthesized netlist, checks each against this list and measures it in the routed timing report (:doc:`crossings`). The clk125 reset itself comes from the PLL lock, which no register launches, so it has no timed path.
 
 Budgets
 -------
@@ -553,6 +586,9 @@ Rates
    * - engine events
      - 62.5 M per second per engine
      - one ACK per two segments is about 5,000 per ms per port
+   * - port channels at the router and the controller (una updates, anchor requests, read requests)
+     - one transfer per two clk125 cycles
+     - 62.5 M per second per channel, equal to the engine's peak of one una update per clk62 cycle
 
 The steady total of about 690 MB/s needs a scheduler efficiency of at least 69% of the raw 1,000 MB/s. Bursts of eight words with one turnaround cycle give 8/9 = 89%, and the controller's testbench measures 0.889 with both directions saturated (17,775 words in 20,000 cycles).
 
@@ -611,8 +647,8 @@ Depths
      - 16 entries
      - at one event per cycle the engine drains faster than any source fills
    * - descriptor FIFO
-     - 16 entries
-     - 16 segments queued ahead of the stager
+     - 16 entries and the output register
+     - 16 segments queued ahead of the stager. The engine sees only the 16 of the RAM in ``desc_free``, and the output register holds one more
 
 Resources
 ~~~~~~~~~
