@@ -60,8 +60,8 @@ build() {
 # Each bench must pass as it stands
 for bench in seg_stager rgmii_mac rx_parser outage_supervisor stale_resume; do
   case $bench in
-    seg_stager)        sources="$common rtl/net/seg_stager.sv tb/net/tb_seg_stager.sv" ;;
-    stale_resume)      sources="$common rtl/net/seg_stager.sv tb/net/tb_stale_resume.sv" ;;
+    seg_stager)        sources="$common rtl/net/seg_stager.sv tb/net/tb_net_pkg.sv tb/net/tb_seg_stager.sv" ;;
+    stale_resume)      sources="$common rtl/net/seg_stager.sv tb/net/tb_net_pkg.sv tb/net/tb_stale_resume.sv" ;;
     rgmii_mac)         sources="$common tb/sim_lib/ecp5_prims.sv rtl/net/rgmii_mac.sv tb/net/tb_net_pkg.sv tb/net/tb_rgmii_mac.sv" ;;
     rx_parser)         sources="$common rtl/net/rx_parser.sv tb/net/tb_net_pkg.sv tb/net/tb_rx_parser.sv" ;;
     outage_supervisor) sources="rtl/common/readout_pkg.sv rtl/net/outage_supervisor.sv tb/net/tb_outage_supervisor.sv" ;;
