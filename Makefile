@@ -68,7 +68,7 @@ PNR_LIMIT ?= 2700
 
 $(BUILD)/pnr-$(SEED)/readout.config: $(BUILD)/pnr-$(SEED)/inputs.sha | $(BUILD)/synth/readout.json
 	rm -f $(BUILD)/pnr-$(SEED)/placement.csv; \
-	PLACEMENT_CSV=$(BUILD)/pnr-$(SEED)/placement.csv /usr/bin/time -v -o $(BUILD)/pnr-$(SEED)/time.txt \
+	PLACEMENT_CSV=$(BUILD)/pnr-$(SEED)/placement.csv FLOORPLAN_REPORT=$(BUILD)/pnr-$(SEED)/floorplan.txt /usr/bin/time -v -o $(BUILD)/pnr-$(SEED)/time.txt \
 	timeout $(PNR_LIMIT) nextpnr-ecp5 --timing-allow-fail $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) \
 	  --placer static --router router2 --seed $(SEED) --pre-place scripts/floorplan.py --pre-route scripts/dump_placement.py \
 	  --textcfg $@ --report $(BUILD)/pnr-$(SEED)/report.json --log $(BUILD)/pnr-$(SEED)/nextpnr.log \
@@ -106,7 +106,7 @@ seed-%: FORCE
 	mkdir -p $(BUILD)/pnr-$*/heatmap
 	cd $(BUILD)/pnr-$* && rm -f nextpnr.log report.json readout.config routed.json time.txt status heatmap/*
 	cat $(BUILD)/synth/readout.json $(LPF) scripts/floorplan.py | sha256sum > $(BUILD)/pnr-$*/inputs.sha
-	PLACEMENT_CSV=$(BUILD)/pnr-$*/placement.csv /usr/bin/time -v -o $(BUILD)/pnr-$*/time.txt \
+	PLACEMENT_CSV=$(BUILD)/pnr-$*/placement.csv FLOORPLAN_REPORT=$(BUILD)/pnr-$*/floorplan.txt /usr/bin/time -v -o $(BUILD)/pnr-$*/time.txt \
 	timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) \
 	  --placer static --router router2 --seed $* $(if $(HEATMAP),--router2-heatmap $(BUILD)/pnr-$*/heatmap/$(HEATMAP)) \
 	  --pre-place scripts/floorplan.py --pre-route scripts/dump_placement.py \

@@ -102,10 +102,64 @@ The plan was broken on purpose before any design work, by working concrete cases
      - low
      - The stager sends F = R without a walk when R is below the router's una, and stops any walk after 33 records. The host discards such a header anyway, because its bytes were acknowledged.
      - Murphi mutation ``message_walk_acknowledged_header``; stager testbench
-     - closed at model level; the stager testbench does not yet offer a stale header
+     - closed: Murphi mutation fails as it must; ``tb/net/tb_stale_resume.sv`` offers a header with R below the router's una and passes (21 checks), and fails with its planted fault
    * - P1
      - Found by the place-and-route record: nextpnr-ecp5 routes at most eight promoted clocks that also reach block RAM or logic, on primary networks 0 to 7. The power-on counter made clk25 a ninth, so clk125 was left to the general router without a warning, and the routing did not converge.
      - high
      - No logic runs on clk25, which drives only the PLL's dedicated input; the PLL's reset input stays disabled, as it already was on the device. ``scripts/check_timing.py`` fails when a promoted clock is not routed on a primary network.
      - routed runs in ``runs/pnr_routed``; ``check_timing.py`` on the log of an earlier run
      - closed: runs 1, 2, 4 and 5 of ``runs/pnr_routed`` route all eight clocks on networks 0 to 7, clk125 on network 7; on the log of the earlier seed-2 run the check names clk125
+   * - FP1
+     - Found by the floorplan review: the cable regions overlap the upper quadrants, so the fill table counted 2,600 shared sites twice. Port 0 with its MAC and cable was at least 90% full, and the static placer stayed at 22 to 24% overlap after 1,300 iterations.
+     - high
+     - The quadrants stop at row 40 and the middle band takes rows 41 to 57. ``scripts/floorplan.py`` judges each region together with every region that overlaps it, counts two LUT sites for each distributed RAM write cell, and fails above 85%.
+     - floorplan report on every placed netlist
+     - closed: at ``c8f1278`` the fullest group is 79.3%
+   * - FP2
+     - The SRAM I/O rules named ``u_io_a`` and ``u_io_b`` while the RTL had one ``u_io``, so the pin-stage flops went to the middle band, 82 tiles from the pins of SRAM A. The output enable would reach a pad 10.7 ns after its edge with no timing report.
+     - high
+     - The controller has one pin stage per chip, ``u_io_a`` and ``u_io_b``, with the output-enable registers in the I/O cells. The script fails when a rule matches no cell.
+     - floorplan report; ``scripts/io_budget.py`` on the routed netlist
+     - closed for the rules (23 cells in each I/O region); the routed budget is in ``doc/io_budget.rst``
+   * - FP3
+     - yosys merged the four ports' settings entry flops and named the logic after port 0, so 1,632 LUTs of every port were ruled into port 0's quadrant, and a stager path of port 2 crossed to it and back (8.7 ns).
+     - high
+     - Each port takes the settings bus through its own link stages, one kept always block per bit, so no flop of one port equals another's.
+     - floorplan report
+     - closed: the four quadrants hold 12,180 to 12,291 LUT sites each at ``c8f1278``
+   * - FP4
+     - Port 2's MAC reset copy matched the port rule and would sit in the lower right quadrant, 68 tiles from the MAC's output registers. The SRAM reset reached both pin stages from the middle band.
+     - high
+     - The MAC rule also takes ``u_rst_mac``; each SRAM pin stage takes its own reset copy.
+     - floorplan report
+     - closed
+   * - FP5
+     - Several links were longer than the plan's 40 tiles per stage allowed: SRAM A's outer data pins (up to 127 tiles from the core), port 2's MAC (up to 170 tiles from its quadrant), resets (up to 149 tiles).
+     - medium
+     - Two free stages on every quadrant link and on port 2's MAC links, two stages to each SRAM pin stage, and a link copy plus a region copy of each reset.
+     - routed runs of the floorplanned design (``runs/pnr_floorplan``)
+     - open until a routed run meets clk125
+   * - FP6
+     - The added stages change fixed latencies: the SRAM read delay, the write-done delay, and the gateway's waits for the stream table and the port settings. Both SRAMs and all eight lanes must take equal stage counts.
+     - low
+     - The controller derives its delays from ``LINK_STAGES``; the gateway takes ``SET_READ_LATENCY`` and ``ST_READ_LATENCY``; one parameter sets both SRAM links and one all lane links.
+     - gateway testbench in a configuration with three and two stages; smoke
+     - closed: gateway testbench passes in both configurations (fails in the staged one without the parameters); smoke passes
+   * - FP7
+     - The rule that frees link stages did not match a link instance at the top level.
+     - low
+     - The rule matches ``u_link`` at any depth.
+     - floorplan report
+     - closed
+   * - FP8
+     - The plan gave each quadrant 104 block RAMs; the upper quadrants have 26.
+     - low
+     - The script counts block RAM sites per region and fails when a region needs more.
+     - floorplan report
+     - closed
+   * - FP9
+     - The pin table left out the RXC pins (rows 44 and 47).
+     - low
+     - Table corrected.
+     - ``doc/floorplan.rst``
+     - closed

@@ -21,6 +21,12 @@ Logic tiles occupy columns 2 to 124 and rows 2 to 93, eight LUT4 and eight flip-
      - rows 35 to 44
      - left cable, forwarded clock and throttle
    * - left
+     - row 44, row 47
+     - RXC of port 0, RXC of ports 2 and 3
+   * - right
+     - row 44
+     - RXC of port 1
+   * - left
      - rows 50 to 56
      - RGMII port 2
    * - left
@@ -42,7 +48,7 @@ Logic tiles occupy columns 2 to 124 and rows 2 to 93, eight LUT4 and eight flip-
 Regions
 -------
 
-Three ports have their pins on the left edge and one on the right, and the four ports take about 78% of the logic, so they cannot all sit at their pins. Each port takes a quadrant, and port 2, whose pins lie between the left cable and port 3, keeps only its MAC at its pins. The quadrants stop short of a middle band (rows 43 to 54) that holds the router, the SRAM controller core, the gateway and the supervisor, with the two cables at its ends.
+Three ports have their pins on the left edge and one on the right, and the four ports take about three quarters of the logic, so they cannot all sit at their pins. Each port takes a quadrant, and port 2, whose pins lie between the left cable and port 3, keeps only its MAC at its pins. The quadrants stop short of a middle band (rows 41 to 57) that holds the router, the SRAM controller core, the gateway and the supervisor, with the two cables at its ends.
 
 .. list-table:: Regions (inclusive tile coordinates)
    :header-rows: 1
@@ -53,48 +59,48 @@ Three ports have their pins on the left edge and one on the right, and the four 
      - Contents
    * - ``port0``
      - 2 to 61
-     - 2 to 42
+     - 2 to 40
      - engine, stager, parser, port settings and event FIFOs of port 0
    * - ``port1``
-     - 63 to 124
-     - 2 to 42
+     - 62 to 124
+     - 2 to 40
      - the same for port 1
    * - ``port2``
-     - 63 to 124
-     - 55 to 93
+     - 65 to 124
+     - 59 to 93
      - the same for port 2
    * - ``port3``
-     - 2 to 61
-     - 55 to 93
+     - 2 to 64
+     - 59 to 93
      - the same for port 3
    * - ``mac0`` to ``mac3``
-     - 2 to 22, 104 to 124, 2 to 18, 2 to 22
-     - 8 to 24, 8 to 24, 45 to 62, 64 to 84
-     - each port's MAC, next to its RGMII pins
+     - 2 to 22, 104 to 124, 2 to 16, 2 to 22
+     - 8 to 24, 8 to 24, 46 to 66, 64 to 84
+     - each port's MAC and its reset copy, next to its RGMII pins
    * - ``cable0``, ``cable1``
-     - 2 to 26, 100 to 124
-     - 29 to 54
+     - 2 to 24, 102 to 124
+     - 29 to 57
      - lane receivers, lane FIFOs and cable monitor of each cable
    * - ``router``, ``center``
-     - 27 to 99
-     - 43 to 54
-     - fragment router, gateway, supervisor, clock and reset
+     - 25 to 101
+     - 41 to 57
+     - fragment router, gateway, supervisor, clock and the middle band's reset copies
    * - ``sram``
      - 45 to 81
-     - 43 to 54
+     - 41 to 57
      - SRAM controller core
    * - ``sram_a``
      - 4 to 114
      - 2 to 5
-     - SRAM A I/O stage, along the top edge
+     - SRAM A pin stage, along the top edge
    * - ``sram_b``
      - 110 to 124
      - 45 to 93
-     - SRAM B I/O stage, along the right edge
+     - SRAM B pin stage, along the right edge
 
-The MAC, cable and SRAM I/O regions lie inside or across the larger regions, so the fill of a port quadrant counts its MAC as well. The block RAM of each unit lies inside its region: the quadrants hold 104 DP16KD each, against at most 12 needed by a port.
+The MAC, cable and SRAM I/O regions lie inside or across the larger regions, so the fill of a port quadrant counts its MAC as well. The block RAM of each unit lies inside its region. The upper quadrants hold 26 DP16KD each (row 22), the lower ones 48 and 56 (rows 70 and 82), against 8 needed by a port; ``mac2`` holds 6 of row 46 against 2.
 
-A cell belongs to the region of the first rule that matches its name (``g_port[n].u_mac`` to ``macn``, the rest of ``g_port[n]`` to ``portn``, ``g_cable[n]`` to ``cablen``, ``u_sram.u_io_a`` and ``u_sram.u_io_b`` to their I/O regions, ``u_sram`` to ``sram``, ``u_router`` to ``router``, the gateway, supervisor and clock to ``center``). A cell whose name matches no rule, such as a carry cell that nextpnr renamed, takes the region of most of its neighbours on nets of 32 loads or fewer, and every cell of a carry chain goes where most of the chain goes. Cells of a link stage (an instance named ``u_link...``) stay free, so the placer puts them between the two regions that they join.
+A cell belongs to the region of the first rule that matches its name (``g_port[n].u_mac`` and ``g_port[n].u_rst_mac`` to ``macn``, the rest of ``g_port[n]`` to ``portn``, ``g_cable[n]`` to ``cablen``, ``u_sram.u_io_a`` and ``u_sram.u_io_b`` to their I/O regions, ``u_sram`` to ``sram``, ``u_router`` to ``router``, the gateway, supervisor and clock to ``center``). A cell whose name matches no rule, such as a carry cell that nextpnr renamed, takes the region of most of its neighbours on nets of 32 loads or fewer, and every cell of a carry chain goes where most of the chain goes. Cells of a link stage (an instance named ``u_link...``) stay free, so the placer puts them between the two regions that they join.
 
 Links between regions
 ---------------------
@@ -108,106 +114,97 @@ A route across 60 columns took 7.6 ns in the routed runs of the unfloorplanned d
      - From
      - To
      - Distance (tiles)
-     - Stages
-   * - lane words and fragment ends
+     - Free stages
+   * - lane words, fragment ends and levels
      - ``cable0``, ``cable1``
      - ``router``
-     - 30 to 60
-     - flop at each end, one free stage
+     - 20 to 60
+     - one each way (``LANE_LINKS``), the same for all eight lanes
    * - buffer writes
      - ``router``
      - ``sram``
      - under 30
-     - flop at each end
-   * - SRAM A command, address and write data; read data back
+     - none
+   * - SRAM commands, addresses and write data; read words back
      - ``sram``
-     - ``sram_a``
-     - up to 100
-     - flop at each end, one free stage, I/O registers in the I/O cells
-   * - SRAM B command, address and write data; read data back
-     - ``sram``
-     - ``sram_b``
-     - up to 80
-     - flop at each end, one free stage
+     - ``sram_a``, ``sram_b``
+     - up to 127
+     - two each way (``LINK_STAGES``), the same for both chips, with the pin registers in the I/O cells
    * - read requests, read words
      - ``portn``
      - ``sram``
-     - 40 to 90
-     - flop at each end, one free stage per port
+     - 40 to 110
+     - two each way (``PORT_LINKS``)
    * - anchors, una and tail updates
      - ``portn``
      - ``router``
-     - 40 to 90
-     - flop at each end, one free stage per port
-   * - gateway datagrams and answers, settings bus, engine commands
+     - 40 to 110
+     - two each way
+   * - gateway datagrams and answers, settings bus and read-back, engine commands, engine status, parity events
      - ``center``
      - ``portn``
-     - 40 to 90
-     - flop at each end, one free stage per port
+     - 40 to 110
+     - two each way
    * - status words and counter pulses
      - every region
      - ``center``
-     - up to 90
-     - flop at each end, one free stage
+     - up to 100
+     - two
    * - throttle
      - ``router``
      - left and right pins
      - about 60
-     - flop at each end, one free stage
-   * - port 2 transmit and receive bytes
-     - ``port2``
-     - ``mac2``
-     - 60 to 120
-     - flop at each end, two free stages
+     - one, then a flop at the edge
+   * - transmit and receive bytes
+     - ``portn``
+     - ``macn``
+     - 20 to 60, for port 2 60 to 170
+     - one, for port 2 two
    * - domain resets
      - ``center``
      - every region
-     - up to 100
-     - one copy per region, then one copy per unit
+     - up to 150
+     - a link copy, then a copy in the region, then one per unit
 
 Fill
 ----
 
-The fill below is the share of each region's LUT4 sites taken by the cells of that region, on the netlist of commit ``7f16c77`` (report of ``scripts/floorplan.py``). It is redone on every netlist that is placed.
+The fill below is the share of LUT sites taken by each region's cells (a distributed RAM write cell counts two), together with every region that overlaps it, on the netlist of commit ``c8f1278`` as ``scripts/floorplan.py`` reports it before placement. It is redone on every netlist that is placed, and the script stops the run above 85%.
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
-     - Cells
-     - Sites
+   * - Region with its overlapping regions
+     - LUT sites used
+     - LUT sites
      - Fill
-   * - ``port0`` with ``mac0``
-     - 15,384
-     - 18,240
-     - 84%
-   * - ``port1`` with ``mac1``
-     - 13,389
-     - 18,848
-     - 71%
-   * - ``port2``
-     - 12,333
-     - 17,856
-     - 69%
-   * - ``mac2``
-     - 579
-     - 2,176
-     - 27%
-   * - ``port3`` with ``mac3``
-     - 13,093
+   * - ``port0``, ``mac0``, ``cable0``, ``sram_a``
+     - 16,134
+     - 21,920
+     - 73.6%
+   * - ``port1``, ``mac1``, ``cable1``, ``sram_a``
+     - 16,253
+     - 22,944
+     - 70.8%
+   * - ``port2``, ``sram_b``
+     - 12,274
      - 17,280
-     - 76%
-   * - ``cable0``
-     - 3,282
-     - 4,800
-     - 68%
-   * - ``cable1``
-     - 4,041
-     - 4,800
-     - 84%
-   * - ``router``, ``sram`` and ``center`` together
-     - 5,172
-     - 6,424
-     - 81%
+     - 71.0%
+   * - ``port3``, ``mac2``, ``mac3``
+     - 13,766
+     - 17,952
+     - 76.7%
+   * - ``mac2``, ``port3``, ``mac3``, ``cable0``
+     - 16,912
+     - 21,600
+     - 78.3%
+   * - ``cable1``, ``port1``, ``sram_b``
+     - 15,464
+     - 25,048
+     - 61.7%
+   * - ``router``, ``sram``, ``center``
+     - 7,812
+     - 9,856
+     - 79.3%
 
-Port 0 carries about 1,600 cells that yosys merged across the four ports' settings and named after port 0.
+The link stages, 2,554 LUT sites, belong to no region.

@@ -47,6 +47,16 @@ FIXED_TYPES = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA", "EHXPLLL", "ECLKSYNC
 VOTE_FANOUT = 32
 
 compiled = [(re.compile(pattern), region) for pattern, region in RULES]
+report_path = os.environ.get("FLOORPLAN_REPORT")
+report_file = open(report_path, "w") if report_path else None
+
+
+def report(line):
+    # print, and keep a copy beside the log when asked
+    print(f"floorplan: {line}", flush=True)
+    if report_file:
+        report_file.write(line + "\n")
+        report_file.flush()
 
 
 def rule_region(name):
@@ -94,7 +104,11 @@ for _ in range(4):
     if changed == 0:
         break
 
-# carry chains go whole into the region of most of their cells
+# Cells that nextpnr places as one cluster go whole into the region of most
+# of them: carry chains (FCO to FCI), distributed RAMs (the write cell with
+# its read LUTs), wide multiplexers (OFX into FXA, FXB or a flop) and a LUT
+# with the flop or multiplexer that takes its output inside the slice (F
+# into DI or F1). A cluster split across two regions can never be placed.
 parent = {}
 
 
@@ -105,20 +119,39 @@ def find(item):
     return item
 
 
-for name, cell in ctx.cells:
-    for port_name, port in cell.ports:
-        if port_name in ("FCI", "FCO") and port.net is not None:
-            parent[find(name)] = find("net:" + port.net.name)
-chains = collections.defaultdict(list)
-for name in movable:
-    if name in parent:
-        chains[find(name)].append(name)
-for members in chains.values():
-    votes = collections.Counter(region_of[m] for m in members if m in region_of)
-    if votes:
-        best = votes.most_common(1)[0][0]
-        for member in members:
-            region_of[member] = best
+def join(first, second):
+    parent[find(first)] = find(second)
+
+
+for net_name, net in ctx.nets:
+    driver = net.driver
+    if driver.cell is None:
+        continue
+    for user in net.users:
+        dedicated = (driver.port == "FCO"
+                     or driver.cell.type == "TRELLIS_RAMW"
+                     or (driver.port == "OFX" and user.port in ("FXA", "FXB"))
+                     or (driver.port == "OFX" and user.port == "M" and len(net.users) == 1)
+                     or (driver.port == "F" and user.port in ("DI", "F1")))
+        if dedicated:
+            join(driver.cell.name, user.cell.name)
+
+clusters = collections.defaultdict(list)
+movable_set = set(movable)
+for name in list(parent):
+    if name in movable_set:
+        clusters[find(name)].append(name)
+split = 0
+for members in clusters.values():
+    votes = collections.Counter(region_of[m] for m in members if region_of.get(m, "free") != "free")
+    if not votes:
+        continue
+    if len(votes) > 1:
+        split += 1
+    best = votes.most_common(1)[0][0]
+    for member in members:
+        region_of[member] = best
+report(f"{len(clusters)} clusters, {split} of them named into two regions and joined")
 
 # Fill of each region, and of each pair of regions that overlap. A
 # distributed RAM's write cell takes the two LUT sites of its slice.
@@ -151,7 +184,7 @@ for name in movable:
 problems = []
 for region in REGIONS:
     fill = demand[region] / len(sites[region])
-    print(f"floorplan: {region:8s} {str(REGIONS[region]):20s} LUT sites {demand[region]:6d} of "
+    report(f"{region:8s} {str(REGIONS[region]):20s} LUT sites {demand[region]:6d} of "
           f"{len(sites[region]):6d} ({100 * fill:5.1f}%), EBR {ebr[region]} of {ebr_sites[region]}")
     if demand[region] == 0:
         problems.append(f"region {region} holds no cell")
@@ -167,16 +200,16 @@ for region in REGIONS:
     union = set().union(*(sites[other] for other in group))
     total = sum(demand[other] for other in group)
     fill = total / len(union)
-    print(f"floorplan: {region} with {', '.join(g for g in group if g != region)}: "
+    report(f"{region} with {', '.join(g for g in group if g != region)}: "
           f"{total} of {len(union)} ({100 * fill:.1f}%)")
     if fill > FILL_LIMIT:
         problems.append(f"region {region} with its overlapping regions is {100 * fill:.1f}% full")
-print(f"floorplan: {demand['free']} LUT sites free of any region")
+report(f"{demand['free']} LUT sites free of any region")
 for pattern, region in RULES:
     if not any(re.match(pattern, name) for name in movable):
         problems.append(f"rule {pattern} matches no cell")
 for problem in problems:
-    print(f"floorplan: ERROR {problem}")
+    report(f"ERROR {problem}")
 if problems and not os.environ.get("FLOORPLAN_REPORT_ONLY"):
     raise SystemExit("floorplan: the regions do not hold the design")
 
@@ -188,4 +221,4 @@ for region, (x0, y0, x1, y1) in REGIONS.items():
 for name, region in region_of.items():
     if region != "free":
         ctx.constrainCellToRegion(name, region)
-print(f"floorplan: {len(region_of)} of {len(movable)} cells constrained")
+report(f"{len(region_of)} of {len(movable)} cells constrained")
