@@ -60,17 +60,17 @@ $(BUILD)/synth/readout.json: $(BUILD)/synth/inputs.sha
 synth: $(BUILD)/synth/readout.json
 
 # place and route on one seed
-# Routing stops after PNR_LIMIT seconds, because router2 keeps iterating on
-# a design that does not route. nextpnr writes the routed configuration even
-# when a clock misses, so that it can be packed. The timing target below
-# judges every clock from the log, and CI runs it as a check of its own.
+# Routing stops after PNR_LIMIT seconds, because router2 keeps iterating on a
+# design that does not route. The routed configuration is written even when a
+# clock misses, so that it can be packed; the timing target judges the clocks.
 PNR_LIMIT ?= 2700
+PLACER    ?= heap
 
 $(BUILD)/pnr-$(SEED)/readout.config: $(BUILD)/pnr-$(SEED)/inputs.sha | $(BUILD)/synth/readout.json
 	rm -f $(BUILD)/pnr-$(SEED)/placement.csv; \
 	PLACEMENT_CSV=$(BUILD)/pnr-$(SEED)/placement.csv FLOORPLAN_REPORT=$(BUILD)/pnr-$(SEED)/floorplan.txt /usr/bin/time -v -o $(BUILD)/pnr-$(SEED)/time.txt \
 	timeout $(PNR_LIMIT) nextpnr-ecp5 --timing-allow-fail $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) \
-	  --placer static --router router2 --seed $(SEED) --pre-place scripts/floorplan.py --pre-route scripts/dump_placement.py \
+	  --placer $(PLACER) --router router2 --seed $(SEED) --pre-place scripts/floorplan.py --pre-route scripts/dump_placement.py \
 	  --textcfg $@ --report $(BUILD)/pnr-$(SEED)/report.json --log $(BUILD)/pnr-$(SEED)/nextpnr.log \
 	  > /dev/null 2>&1; status=$$?; \
 	[ ! -f $(BUILD)/pnr-$(SEED)/placement.csv ] || \
@@ -90,6 +90,10 @@ $(BUILD)/pnr-$(SEED)/readout.bit: $(BUILD)/pnr-$(SEED)/readout.config
 
 pack: $(BUILD)/pnr-$(SEED)/readout.bit
 
+# The HeAP placer is used because the static placer of nextpnr 0.11.1
+# ignores the floorplan's regions until its final legalisation, which then
+# has to move every cell into its region and did not finish in 25 minutes.
+
 # Release place and route: the committed seed and three others side by
 # side, with no allow-fail option, each with a detailed timing report and
 # the routed netlist for the crossing and I/O checks. A run that misses
@@ -108,7 +112,7 @@ seed-%: FORCE
 	cat $(BUILD)/synth/readout.json $(LPF) scripts/floorplan.py | sha256sum > $(BUILD)/pnr-$*/inputs.sha
 	PLACEMENT_CSV=$(BUILD)/pnr-$*/placement.csv FLOORPLAN_REPORT=$(BUILD)/pnr-$*/floorplan.txt /usr/bin/time -v -o $(BUILD)/pnr-$*/time.txt \
 	timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) \
-	  --placer static --router router2 --seed $* $(if $(HEATMAP),--router2-heatmap $(BUILD)/pnr-$*/heatmap/$(HEATMAP)) \
+	  --placer $(PLACER) --router router2 --seed $* $(if $(HEATMAP),--router2-heatmap $(BUILD)/pnr-$*/heatmap/$(HEATMAP)) \
 	  --pre-place scripts/floorplan.py --pre-route scripts/dump_placement.py \
 	  --textcfg $(BUILD)/pnr-$*/readout.config --report $(BUILD)/pnr-$*/report.json --detailed-timing-report \
 	  --write $(BUILD)/pnr-$*/routed.json --log $(BUILD)/pnr-$*/nextpnr.log > /dev/null 2>&1; \
@@ -140,6 +144,7 @@ flow-test:
 	python3 scripts/crossings.py --self-test
 	python3 scripts/io_budget.py --self-test
 	python3 scripts/lut_account.py --self-test
+	python3 scripts/release.py --self-test
 
 .PHONY: coverage netlist-smoke fourstate
 
@@ -158,6 +163,16 @@ fourstate:
 # Murphi models, outside CI
 model:
 	$(MAKE) -C formal
+
+# Release: every full-size run from one checkout, side by side within the
+# cores of the machine, judged in $(BUILD)/release/summary.md. JOBS limits
+# the case simulations. RELEASE_OPTIONS takes --dry-run, --only STAGE,...
+# or --commit-summary, which copies the summary to runs/release.
+JOBS            ?= 4
+RELEASE_OPTIONS ?=
+
+release:
+	python3 scripts/release.py --build $(BUILD) --committed $(SEED) --seeds "$(SEEDS)" --jobs $(JOBS) $(RELEASE_OPTIONS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr-*
