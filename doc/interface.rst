@@ -115,7 +115,7 @@ Addresses count 32-bit registers.
      - STATUS
      - R
      -
-     - bit 0 SRAM cleared, bit 1 PLL locked, bits 3:2 cables up (left, right), bits 11:4 lanes locked, bits 15:12 engines ready, bits 21:20 throttles (left, right)
+     - bit 0 SRAM cleared, bit 1 PLL locked, bit 2 left cable up, bit 3 right cable up, bit 4 + n lane n locked, bit 12 + p engine p ready, bit 20 left throttle, bit 21 right throttle
    * - 0x000003
      - CONTROL
      - RW

@@ -213,12 +213,25 @@ for problem in problems:
 if problems and not os.environ.get("FLOORPLAN_REPORT_ONLY"):
     raise SystemExit("floorplan: the regions do not hold the design")
 
-if os.environ.get("FLOORPLAN_REPORT_ONLY"):
-    os._exit(0)
+# FLOORPLAN_MODE=pins constrains only the units that must sit at their
+# pins (MACs, cables, SRAM pin stages), and none constrains nothing.
+mode = os.environ.get("FLOORPLAN_MODE", "full")
+if os.environ.get("FLOORPLAN_REPORT_ONLY") or mode == "none":
+    report(f"mode {mode}: no cell constrained")
+    if os.environ.get("FLOORPLAN_REPORT_ONLY"):
+        os._exit(0)
+if mode == "pins":
+    for name in list(region_of):
+        if not re.match(r"(mac|cable|sram_)\d?", region_of[name]):
+            region_of[name] = "free"
+elif mode != "full":
+    raise SystemExit(f"floorplan: unknown FLOORPLAN_MODE {mode}")
 
+if mode == "none":
+    region_of = {}
 for region, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 for name, region in region_of.items():
     if region != "free":
         ctx.constrainCellToRegion(name, region)
-report(f"{len(region_of)} of {len(movable)} cells constrained")
+report(f"{sum(r != 'free' for r in region_of.values())} of {len(movable)} cells constrained")

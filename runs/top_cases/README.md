@@ -1,6 +1,6 @@
 # Top-level case runs
 
-These runs drive `readout_top` through the pin models of `tb/top` with Verilator 5.046 and compare every delivered byte stream with the reference model. The RTL is commit `301ba61`, taken with `git archive` into a folder of its own, so that RTL changes in progress elsewhere did not enter the runs. The testbench, model and case files are those of the working tree that adds these cases, copied over the archive before each run. You run a case with
+These runs drive `readout_top` through the pin models of `tb/top` with Verilator 5.046 and compare every delivered byte stream with the reference model. The results on `301ba61` take the RTL of that commit with `git archive` into a folder of its own, so that RTL changes in progress elsewhere did not enter the runs. The testbench, model and case files are those of the working tree that adds these cases, copied over the archive before each run. You run a case with
 
     TB_BUILD_DIR=<folder> tb/top/run.sh tests/cases/NAME.json
 
@@ -8,7 +8,67 @@ and the rate case with `CLEAR_WORDS=524288` in addition. Every other case uses t
 
 The figures come from the pins, as described in `tb/top/README.md`: ring use is the bytes written to a ring less the bytes its host acknowledged, sampled every 10 µs, and the catch-up time is the time from the return of the links until a ring's use stays below 16 KiB.
 
-## Results
+## Registered unit boundaries
+
+These runs take the RTL in which every unit registers its boundary and `readout_top` places link stages between the regions, so every latency across a unit changed. The working tree on top of `301ba61` was copied into a folder of its own before the first run, so edits made while the runs went on did not enter them. The testbench, model and case files come from the same copy. `rtl/buffer/sram_ctrl.sv` and `rtl/engine/tcp_engine.sv` changed again after the copy, and those changes are not covered here. The Verilator build key is `e9cea51470e957a8` for every case except `top_rate`, whose full clear gives `0f2ffcc09046101c`. Up to four cases ran at once on a machine whose load was 9 to 23. The wall time includes the 45 s build only for `ci_top` and `top_rate`, the others used the same build.
+
+`top_outage` and `top_engine_reset_throttled` were not run on this RTL, because their two failures are being fixed in the engine, the outage supervisor and the gateway. `netlist_short` was not run, and coverage was not measured.
+
+| Case | Board time | Wall time | Result | Figures |
+|---|---|---|---|---|
+| `ci_top` | 3.2 ms | 4 min | pass | 32 of 32 streams, connection 5 closed its window for 1,837 µs and took 8 persist probes at most 211 µs apart, 5 ACKs held, peak ring use 2,977 bytes |
+| `smoke` | 12 ms | 11.5 min | pass | peak ring use 1,521 bytes, no throttle |
+| `top_gateway` | 2 ms | 2 min | pass | 221 of 221 commands answered as expected, including the datagram of 184 commands |
+| `top_engine_reset` | 3 ms | 3 min | pass | STATUS 0x0FFF during the reset and 0xFFFF after it, two openings per connection |
+| `top_resume` | 6 ms | 6 min | pass | every reopening resumed inside a record, R 31,816 and F 31,992 on connections 0, 9 and 18, R 35,944 and F 36,120 on connection 27, as before |
+| `top_rx_reset` | 2.5 ms | 2.5 min | pass | the 180-command datagram was never answered, the later one from host 2 was, one opening per connection |
+| `disturb` | 16 ms | 16 min | pass | peak ring use 2,148 bytes, no throttle |
+| `small_records` | 12 ms | 9.5 min | pass | peak ring use 825 bytes |
+| `tiny` | 8 ms | 8.5 min | pass | peak ring use 910 bytes |
+| `top_cable_faults` | 3.5 ms | 4 min | pass | 3 fragments cut and sent again, COUNTER[22] = 1, COUNTER[32] = 1, COUNTER[33] = 0, every other drop counter 0 |
+| `top_stalls` | 14 ms | 16 min | pass | see the table below |
+| `top_stream_table` | 4 ms | 4 min | pass | streams 1, 2 and 13 each arrived whole in their old connection and then the new one |
+| `top_parity` | 5 ms | 5.5 min | pass | the flipped read was fetched again 1.7 µs later and not counted, COUNTER[56] went from 0 to 1, PARITY_CONN read 1 and PARITY_SEQ 0x000030EA |
+| `top_board_restart` | 4 ms | 5 min | pass | `phy_reset_n` rose 26 ns after the lock returned, the datagram was answered 2.4 µs later with ID 0x52445031 and STATUS 0x0000F002, records of 527 and 440 bytes cut on connections 0 and 17 |
+| `top_engine_reset_stalled` | 12 ms | 13 min | pass | every datagram answered, STATUS 0x0010FFFF before and 0x00100FFF during the reset, connection 0 reopened at R 72,321 and F 72,562, the left throttle asserted twice for 1.75 ms in all and released at 6.80 ms, ring 0 peak 126,294 bytes |
+| `top_engine_reset_outage` | 6 ms | 6.5 min | pass | every datagram answered within 2.2 µs, STATUS 0x0FFF during the reset, every connection reopened once |
+| `top_rate` | 26.5 ms | 30 min | pass | 2.545 Gb/s, see below |
+| `top_throttle` | 34 ms | 36 min | pass | see below |
+| `top_outage`, `top_engine_reset_throttled` | | | not run | |
+
+Every stream of every case that ran equals the model, no SRAM contention or undriven write was flagged, and no throttle was asserted outside `top_throttle` and `top_engine_reset_stalled`.
+
+The rate and throttle figures hardly moved with the added stages. The SRAM read count in `top_rate` rose by 2.6% with the writes unchanged, and its cause was not examined.
+
+| Figure | `301ba61` | Registered boundaries |
+|---|---|---|
+| `top_rate`: delivered from 4.6 to 24.6 ms, offered | 2.545, 2.546 Gb/s | 2.545, 2.546 Gb/s |
+| `top_rate`: rate per connection | 9.52 to 10.20 MB/s | 9.52 to 10.20 MB/s |
+| `top_rate`: SRAM reads, writes | 861,722, 800,659 | 883,882, 800,619 |
+| `top_rate`: SRAM busy, scheduler efficiency | 0.665, 0.770 | 0.674, 0.771 |
+| `top_rate`: words per direction | 13.3 | 13.4 |
+| `top_rate`: peak ring use | 7,324 bytes | 6,292 bytes |
+| `top_throttle`: left throttle | 47 times, 8.0 ms | 43 times, 8.4 ms |
+| `top_throttle`: right throttle | 46 times, 7.8 ms | 44 times, 7.7 ms |
+| `top_throttle`: released for good | 28.5 ms | 27.3 ms left, 28.3 ms right |
+| `top_throttle`: idles held by the front ends | 1,214,455, 1,228,072 | 1,279,102, 1,188,080 |
+| `top_throttle`: peak ring use | 124,283 bytes | 123,888 bytes |
+| `top_throttle`: catch-up after the return | 8.3 to 14.9 ms, median 10.7 ms | 8.4 to 14.8 ms, median 10.4 ms |
+| `top_stalls`: connection 2 | window closed 1,256 µs, 3 probes, longest wait 339 µs | 1,168 µs, 4 probes, 268 µs |
+| `top_stalls`: connection 17 | window closed 2,466 µs, 5 probes, longest wait 483 µs | 2,466 µs, 5 probes, 465 µs |
+| `top_stalls`: late ACKs on ports 1 and 3, peak ring use | 20 and 21, 30,146 bytes | 20 and 21, 30,146 bytes |
+
+```
+tb_top: total 2.545 Gb/s delivered, 2.546 Gb/s offered by the lanes (6364572 bytes), against 2.56 Gb/s
+tb_top: SRAM 2500075 cycles, 883882 reads, 800619 writes, 501622 turnaround and 313952 other idle cycles, 125521 direction changes
+tb_top: SRAM busy 0.674, scheduler efficiency 0.771 (words over words and turnarounds), 13.4 words per direction
+tb_top: throttle l asserted 43 times for 8384.1 us, first at 13236.4 us, last released at 27331.0 us
+tb_top: throttle r asserted 44 times for 7672.2 us, first at 13990.0 us, last released at 28286.1 us
+```
+
+PARITY_SEQ now reads 0x000030EA where it read 0x000030EB, because connection 1 segments differently with the new latencies. The host received the flipped byte (stream offset 11,607) in the segment with sequence number 0x000030EA, which starts at offset 10,439, so the register still names the right segment. STATUS still shows the left throttle in bit 20, which leaves the bit order against the register table open.
+
+## Results on 301ba61
 
 | Case | What it does | Board time | Wall time | Result |
 |---|---|---|---|---|
