@@ -224,7 +224,7 @@ if mode == "pins":
     for name in list(region_of):
         if not re.match(r"(mac|cable|sram_)\d?", region_of[name]):
             region_of[name] = "free"
-elif mode != "full":
+elif mode not in ("full", "none"):
     raise SystemExit(f"floorplan: unknown FLOORPLAN_MODE {mode}")
 
 if mode == "none":
