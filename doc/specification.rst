@@ -431,7 +431,7 @@ A service event forms its checks in S1 and registers them for S2: the timer expi
 
 A received segment is checked in S1 as well. When it takes the S2 forward, its checks do not wait for the S2 result. The acknowledgment is compared with the acknowledgment of the segment in S2 when S2 accepts that segment, and with the new ISS+1 when S2 opens the connection. When S2 establishes the connection, the sequence number is compared with that of the SYN-ACK in S2 plus one, and the window is scaled with the SYN-ACK's scale. Otherwise ``una_seq``, ``rcv_nxt`` and the window scale come from the row that S2 started from, because no other S2 action changes them.
 
-No other stall or bypass exists. Event kinds are: received segment, tail update, command, supervisor event and service (timer check and segment pick). Received segments have priority, then tail updates, then commands and supervisor events, then service events, which visit the eight connections in turn. A service event is not issued while the descriptor FIFO has fewer than two free entries.
+No other stall or bypass exists. Event kinds are: received segment, tail update, command, supervisor event and service (timer check and segment pick). Received segments have priority, then tail updates, then commands and supervisor events, then service events, which visit the eight connections in turn. A service event is issued only while fewer than three descriptors wait in the descriptor FIFO and the pipeline. The retransmit timer starts when a segment is picked, so a segment that waited behind a deep queue on a saturated port could time out before it reached the wire. With 16 descriptors queued, a segment waited about 220 µs after a 10 ms outage, longer than the 200 µs minimum timeout, and the spurious timeouts let six rings reach the throttle point.
 
 Segment staging
 ---------------
@@ -452,7 +452,7 @@ The parser checks the destination MAC (the port's address or broadcast), the IPv
 Resets
 ------
 
-Each clock domain has its own reset, asserted asynchronously and released synchronously. No port accepts a transfer while the logic behind it is in reset, and a writer whose reader is in reset is held. The domain reset reaches each region of the floorplan through two registered copies, one placed between the clock unit and the region and one inside the region, and each unit of clk125 and each engine takes its own copy of its region's, so that no reset net leaves its region. All of them leave reset on the same edge, three cycles of their clock after the domain reset.
+Each clock domain has its own reset, asserted asynchronously and released synchronously. No port accepts a transfer while the logic behind it is in reset, and a writer whose reader is in reset is held. The one exception is the received-segment path of each port: while its engine is in reset or rewriting its rows, the parser's segments are dropped rather than held, because a held segment would also hold the gateway datagram behind it that ends the engine reset. A dropped segment is an ACK or a window update that the host sends again. The domain reset reaches each region of the floorplan through two registered copies, one placed between the clock unit and the region and one inside the region, and each unit of clk125 and each engine takes its own copy of its region's, so that no reset net leaves its region. All of them leave reset on the same edge, three cycles of their clock after the domain reset.
 
 Inside some units a large group of flops takes one more registered copy and leaves reset one cycle later: the router's front end, back end, sequencer and port channels, the SRAM controller's core and its two pin stages, the gateway's control, configuration and counter groups, the address and TCP port blocks of each port's settings, the clk125 side of each lane FIFO, and in dclk each link receiver. Each stage of a link between regions takes a copy of the previous stage's reset. No port accepts a transfer until its own copy has released. The skid buffers and one-entry registers at the unit boundaries clear their ready flops with that copy, and a skid buffer raises ``ready`` on the first edge after the release. The engines take no event until they have rewritten their rows after reset. The router and the SRAM controller hold their ports longer still, until ``init_done`` and, at the router, the table sweep. An event FIFO resets both of its sides when either domain's port reset is asserted (``rst_any``, the clk125 copy OR the clk62 copy), through a three-flop synchronizer on each side, and each side accepts nothing until its own synchronizer has released.
 
@@ -648,7 +648,7 @@ Depths
      - at one event per cycle the engine drains faster than any source fills
    * - descriptor FIFO
      - 16 entries and the output register
-     - 16 segments queued ahead of the stager. The engine sees only the 16 of the RAM in ``desc_free``, and the output register holds one more
+     - room for the service picks (at most three queued, see "Engine pipeline") and for the resends and replies that are queued without that limit. The engine sees only the 16 of the RAM in ``desc_free``, and the output register holds one more
 
 Resources
 ~~~~~~~~~

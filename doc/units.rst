@@ -333,7 +333,7 @@ Every input of the gateway enters a flop, including the status word, the counter
    * - ``SET_READ_LATENCY``
      - 0
      - 4
-     - register stages on the settings-bus round trip, out and back. A settings read waits 4 + ``SET_READ_LATENCY`` cycles for ``set_rdata``
+     - register stages on the settings-bus round trip, out and back. A settings read waits 5 + ``SET_READ_LATENCY`` cycles for ``set_rdata``
 
 Port settings (``port_settings``), clk125, one per port
 -------------------------------------------------------
@@ -360,12 +360,12 @@ The unit holds the port's board MAC, board IP, host IP and the local and host TC
      - write data
    * - ``rd_data[31:0]``
      - out
-     - value of the register that ``set_tcp`` and ``set_addr`` name, two cycles after them, whichever port the address names
+     - value of the register that ``set_tcp`` and ``set_addr`` name, three cycles after them, whichever port the address names
    * - ``host_mac[47:0]``
      - in
      - the port's host MAC
 
-The gateway drives every bus signal from registers. ``set_tcp``, ``set_addr`` and ``set_data`` follow the current command's address and data one cycle behind, and ``set_we`` pulses in the cycle after the answer. Each unit registers the bus on entry, so a write lands two cycles after the answer plus the link stages (four cycles at the top level), and ``rd_data`` follows two cycles after the address that reaches the unit. The top level inserts the same number of stages on every port's bus and read data, and ``SET_READ_LATENCY`` must equal their sum. About 80 wires leave the gateway this way, instead of every port's 160 address bits and 256 TCP port bits in parallel.
+The gateway drives every bus signal from registers. ``set_tcp``, ``set_addr`` and ``set_data`` follow the current command's address and data one cycle behind, and ``set_we`` pulses in the cycle after the answer. Each unit registers the bus on entry, so a write lands two cycles after the answer plus the link stages (four cycles at the top level), and ``rd_data`` follows three cycles after the address that reaches the unit. The top level inserts the same number of stages on every port's bus and read data, and ``SET_READ_LATENCY`` must equal their sum. About 80 wires leave the gateway this way, instead of every port's 160 address bits and 256 TCP port bits in parallel.
 
 Links between regions
 ---------------------

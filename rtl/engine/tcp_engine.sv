@@ -116,13 +116,14 @@ module tcp_engine
   cmd_code_t   walk_code;
 
   logic        s1_valid, s2_valid, s3_valid;
-  logic        s1_emit, s2_emit;
+  logic        s1_emit;
+  logic        s2_desc_valid;
   event_t      s1_event, s2_event;
   logic [2:0]  s3_conn;
   logic        s3_desc_valid;
 
   logic [2:0]  pending_desc;
-  logic        room_one, room_two;
+  logic        room_one, room_service;
   logic        cmd_config, cmd_walk, cmd_abort;
   logic        take_walk, take_rx, take_upd, take_cmd, take_service;
   logic        service_behind;
@@ -137,6 +138,9 @@ module tcp_engine
   logic [4:0] desc_free_q;
   logic       desc_ready_q;
 
+  localparam int DESC_DEPTH    = 16;
+  localparam int SERVICE_QUEUE = 3;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       desc_free_q  <= '0;
@@ -147,17 +151,24 @@ module tcp_engine
     end
 
   // Count descriptors that events in S1 to S3 may still emit, the one in
-  // the output register and the one written last cycle
+  // the output register and the one written last cycle. S2 has decided
+  // by then, so its own count is exact.
   always_ff @(posedge clk or posedge rst)
     if (rst) pending_desc <= '0;
-    else     pending_desc <= 3'(s0_emit) + 3'(s1_valid && s1_emit) + 3'(s2_valid && s2_emit) +
+    else     pending_desc <= 3'(s0_emit) + 3'(s1_valid && s1_emit) + 3'(s2_valid && s2_desc_valid) +
                              3'(s3_desc_valid) + 3'(desc_valid);
 
   // An event that can emit a descriptor enters only when the descriptor
-  // FIFO keeps a free entry for it after every event ahead of it. A
-  // service event also leaves one entry for a received segment.
+  // FIFO keeps a free entry for it after every event ahead of it.
   assign room_one = desc_ready_q && ({2'b0, pending_desc} < desc_free_q);
-  assign room_two = desc_ready_q && ({2'b0, pending_desc} + 5'd1 < desc_free_q);
+
+  // Issue a service event only while fewer than SERVICE_QUEUE descriptors
+  // wait in the FIFO and the pipeline. A segment is then picked a few
+  // frames before the MAC sends it. A full FIFO would hold it some 200 us,
+  // longer than rto_min, and every connection of a busy port would time
+  // out before its acknowledgment returns.
+  assign room_service = desc_ready_q &&
+                        ({2'b0, pending_desc} + 5'(DESC_DEPTH - SERVICE_QUEUE) < desc_free_q);
 
   // Decode commands
   assign cmd_walk   = (cmd.code == CMD_OUTAGE) || (cmd.code == CMD_RETURN);
@@ -180,7 +191,7 @@ module tcp_engine
   assign take_upd     = ready && !walk_busy && !take_rx && upd_valid;
   assign take_cmd     = ready && !walk_busy && !take_rx && !take_upd && cmd_valid &&
                         (!cmd_abort || room_one);
-  assign take_service = ready && !walk_busy && !take_rx && !take_upd && !take_cmd && room_two &&
+  assign take_service = ready && !walk_busy && !take_rx && !take_upd && !take_cmd && room_service &&
                         !service_behind;
 
   assign rx_ready  = take_rx;
@@ -497,10 +508,8 @@ module tcp_engine
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       s2_valid <= 1'b0;
-      s2_emit  <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
-      s2_emit  <= s1_emit;
     end
 
   always_ff @(posedge clk) begin
@@ -532,7 +541,6 @@ module tcp_engine
   // The connection number of a segment is used in S0
   rx_seg_t     seg;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        s2_desc_valid;
   desc_form_t  s2_form;
   logic        s2_una_valid;
   logic [31:0] s2_una;

@@ -63,19 +63,38 @@ module port_settings
     data_q <= set_data;
   end
 
+  // Decode each register's write enable into a flop of its own, so that
+  // every enable drives only its own register's 16 or 32 flops.
+  logic [3:0]                address_we;
+  logic [CONNS_PER_PORT-1:0] local_we, host_we;
+  logic [31:0]               write_data;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      address_we <= '0;
+      local_we   <= '0;
+      host_we    <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++)
+        address_we[k] <= we_q && mine && !tcp_q && addr_q[3:0] == 4'(k);
+      for (int k = 0; k < CONNS_PER_PORT; k++) begin
+        local_we[k] <= we_q && mine && tcp_q && !addr_q[5] && addr_q[2:0] == 3'(k);
+        host_we[k]  <= we_q && mine && tcp_q &&  addr_q[5] && addr_q[2:0] == 3'(k);
+      end
+    end
+
+  always_ff @(posedge clk) write_data <= data_q;
+
   always_ff @(posedge clk or posedge rst_address)
     if (rst_address) begin
       board_mac <= {40'h02_00_00_00_00, 8'(PORT)};
       board_ip  <= {8'd10, 8'd1, 8'(PORT), 8'd2};
       host_ip   <= {8'd10, 8'd1, 8'(PORT), 8'd1};
-    end else if (we_q && mine && !tcp_q) begin
-      case (addr_q[3:0])
-        4'h0: board_mac[47:32] <= data_q[15:0];
-        4'h1: board_mac[31:0] <= data_q;
-        4'h2: board_ip <= data_q;
-        4'h3: host_ip <= data_q;
-        default: ;
-      endcase
+    end else begin
+      if (address_we[0]) board_mac[47:32] <= write_data[15:0];
+      if (address_we[1]) board_mac[31:0]  <= write_data;
+      if (address_we[2]) board_ip         <= write_data;
+      if (address_we[3]) host_ip          <= write_data;
     end
 
   always_ff @(posedge clk or posedge rst_ports)
@@ -84,28 +103,38 @@ module port_settings
         local_port[k] <= 16'(49152 + CONNS_PER_PORT * PORT + k);
         host_port[k]  <= 16'(5001 + k);
       end
-    end else if (we_q && mine && tcp_q) begin
-      if (addr_q[5]) host_port[addr_q[2:0]] <= data_q[15:0];
-      else           local_port[addr_q[2:0]] <= data_q[15:0];
+    end else begin
+      for (int k = 0; k < CONNS_PER_PORT; k++) begin
+        if (local_we[k]) local_port[k] <= write_data[15:0];
+        if (host_we[k])  host_port[k]  <= write_data[15:0];
+      end
     end
 
-  // read back, two cycles after the address
+  // read back, three cycles after the address
   // the host MAC is copied in reset too, so it is valid when reset ends
   always_ff @(posedge clk) host_mac_q <= host_mac;
 
-  always_ff @(posedge clk)
-    if (tcp_q)
-      rd_data <= {16'h0, addr_q[5] ? host_port[addr_q[2:0]] : local_port[addr_q[2:0]]};
-    else
-      case (addr_q[3:0])
-        4'h0: rd_data <= {16'h0, board_mac[47:32]};
-        4'h1: rd_data <= board_mac[31:0];
-        4'h2: rd_data <= board_ip;
-        4'h3: rd_data <= host_ip;
-        4'h4: rd_data <= {16'h0, host_mac_q[47:32]};
-        4'h5: rd_data <= host_mac_q[31:0];
-        default: rd_data <= '0;
-      endcase
+  // Select the TCP port and the address word a cycle ahead of the final
+  // choice, which keeps the sixteen-way port multiplexer out of the path
+  // into rd_data.
+  logic [15:0] port_word;
+  logic [31:0] address_word;
+  logic        tcp_word;
+
+  always_ff @(posedge clk) begin
+    tcp_word  <= tcp_q;
+    port_word <= addr_q[5] ? host_port[addr_q[2:0]] : local_port[addr_q[2:0]];
+    case (addr_q[3:0])
+      4'h0: address_word <= {16'h0, board_mac[47:32]};
+      4'h1: address_word <= board_mac[31:0];
+      4'h2: address_word <= board_ip;
+      4'h3: address_word <= host_ip;
+      4'h4: address_word <= {16'h0, host_mac_q[47:32]};
+      4'h5: address_word <= host_mac_q[31:0];
+      default: address_word <= '0;
+    endcase
+    rd_data <= tcp_word ? {16'h0, port_word} : address_word;
+  end
 
   assign cfg.board_mac = board_mac;
   assign cfg.host_mac  = host_mac_q;

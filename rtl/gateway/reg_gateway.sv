@@ -155,7 +155,7 @@ module reg_gateway
   // request, each plus the input register and the stages that the top
   // level adds between the regions.
   localparam int TABLE_WAIT   = 3 + ST_READ_LATENCY;
-  localparam int PORT_WAIT    = 4 + SET_READ_LATENCY;
+  localparam int PORT_WAIT    = 5 + SET_READ_LATENCY;
   localparam int COUNTER_WAIT = 2;
 
   gw_state_t   state;

@@ -404,6 +404,7 @@ module readout_top
   // one engine, stager, MAC and parser per port
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic              rx_seg_valid_125, rx_seg_ready_125, rx_seg_valid_62, rx_seg_ready_62;
+    logic              seg_drop, seg_fifo_valid, seg_fifo_ready;
     rx_seg_t           rx_seg_125, rx_seg_62;
     logic              upd_valid_62, upd_ready_62, cmd_valid_62, cmd_ready_62;
     ring_upd_t         upd_62;
@@ -601,7 +602,7 @@ module readout_top
     // events into the engine
     async_fifo #(.WIDTH($bits(rx_seg_t)), .ADDR_BITS(4)) u_rx_fifo (
       .rst_any(rst_any),
-      .wr_clk(clk125), .wr_valid(rx_seg_valid_125), .wr_ready(rx_seg_ready_125), .wr_data(rx_seg_125), .wr_free(),
+      .wr_clk(clk125), .wr_valid(seg_fifo_valid), .wr_ready(seg_fifo_ready), .wr_data(rx_seg_125), .wr_free(),
       .rd_clk(clk62), .rd_valid(rx_seg_valid_62), .rd_ready(rx_seg_ready_62), .rd_data(rx_seg_62)
     );
 
@@ -691,6 +692,13 @@ module readout_top
       .d({engine_ready_62[port], outstanding_62}),
       .q({engine_ready_near, outstanding_near})
     );
+
+    // Drop received segments while the engine is held in reset. Holding
+    // them would hold the parser too, and with it the gateway datagram
+    // that ends the reset.
+    assign seg_drop         = !engine_ready_near;
+    assign seg_fifo_valid   = rx_seg_valid_125 && !seg_drop;
+    assign rx_seg_ready_125 = seg_fifo_ready || seg_drop;
 
     pipe_reg #(.WIDTH(2), .STAGES(LINKS)) u_link_engine_status (
       .clk(clk125), .rst(1'b0),
