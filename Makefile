@@ -64,11 +64,11 @@ synth: $(BUILD)/synth/readout.json
 # design that does not route. The routed configuration is written even when a
 # clock misses, so that it can be packed; the timing target judges the clocks.
 PNR_LIMIT ?= 2700
-PLACER    ?= heap
+PLACER    ?= static
 
 $(BUILD)/pnr-$(SEED)/readout.config: $(BUILD)/pnr-$(SEED)/inputs.sha | $(BUILD)/synth/readout.json
 	rm -f $(BUILD)/pnr-$(SEED)/placement.csv; \
-	PLACEMENT_CSV=$(BUILD)/pnr-$(SEED)/placement.csv FLOORPLAN_REPORT=$(BUILD)/pnr-$(SEED)/floorplan.txt /usr/bin/time -v -o $(BUILD)/pnr-$(SEED)/time.txt \
+	PLACEMENT_CSV=$(BUILD)/pnr-$(SEED)/placement.csv FLOORPLAN_MODE=$(FLOORPLAN_MODE) FLOORPLAN_REPORT=$(BUILD)/pnr-$(SEED)/floorplan.txt /usr/bin/time -v -o $(BUILD)/pnr-$(SEED)/time.txt \
 	timeout $(PNR_LIMIT) nextpnr-ecp5 --timing-allow-fail $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) \
 	  --placer $(PLACER) --router router2 --seed $(SEED) --pre-place scripts/floorplan.py --pre-route scripts/dump_placement.py \
 	  --textcfg $@ --report $(BUILD)/pnr-$(SEED)/report.json --log $(BUILD)/pnr-$(SEED)/nextpnr.log \
@@ -90,9 +90,12 @@ $(BUILD)/pnr-$(SEED)/readout.bit: $(BUILD)/pnr-$(SEED)/readout.config
 
 pack: $(BUILD)/pnr-$(SEED)/readout.bit
 
-# The HeAP placer is used because the static placer of nextpnr 0.11.1
-# ignores the floorplan's regions until its final legalisation, which then
-# has to move every cell into its region and did not finish in 25 minutes.
+# Neither placer of nextpnr 0.11.1 legalises this design into the regions
+# of scripts/floorplan.py in reasonable time: the static placer applies
+# them only in its final legalisation, which did not finish in 40 minutes,
+# and HeAP's first iteration did not finish in 25. The script still checks
+# the regions and reports their fill, and FLOORPLAN_MODE=full applies them.
+FLOORPLAN_MODE ?= none
 
 # Release place and route: the committed seed and three others side by
 # side, with no allow-fail option, each with a detailed timing report and
@@ -110,7 +113,7 @@ seed-%: FORCE
 	mkdir -p $(BUILD)/pnr-$*/heatmap
 	cd $(BUILD)/pnr-$* && rm -f nextpnr.log report.json readout.config routed.json time.txt status heatmap/*
 	cat $(BUILD)/synth/readout.json $(LPF) scripts/floorplan.py | sha256sum > $(BUILD)/pnr-$*/inputs.sha
-	PLACEMENT_CSV=$(BUILD)/pnr-$*/placement.csv FLOORPLAN_REPORT=$(BUILD)/pnr-$*/floorplan.txt /usr/bin/time -v -o $(BUILD)/pnr-$*/time.txt \
+	PLACEMENT_CSV=$(BUILD)/pnr-$*/placement.csv FLOORPLAN_MODE=$(FLOORPLAN_MODE) FLOORPLAN_REPORT=$(BUILD)/pnr-$*/floorplan.txt /usr/bin/time -v -o $(BUILD)/pnr-$*/time.txt \
 	timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) \
 	  --placer $(PLACER) --router router2 --seed $* $(if $(HEATMAP),--router2-heatmap $(BUILD)/pnr-$*/heatmap/$(HEATMAP)) \
 	  --pre-place scripts/floorplan.py --pre-route scripts/dump_placement.py \

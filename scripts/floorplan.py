@@ -4,6 +4,8 @@ import collections
 import os
 import re
 
+import nextpnrpy_ecp5
+
 # Regions in tile coordinates (x0, y0, x1, y1), inclusive. Logic tiles
 # are columns 2 to 124 and rows 2 to 93; rows 10, 22, 34, 46, 58, 70 and
 # 82 hold block RAM or multipliers. The pins: SRAM A along the top edge,
@@ -213,8 +215,49 @@ for problem in problems:
 if problems and not os.environ.get("FLOORPLAN_REPORT_ONLY"):
     raise SystemExit("floorplan: the regions do not hold the design")
 
+# Anchors. The static placer moves cells by wirelength alone and applies the
+# regions only when it legalises, so each unit's reset copies, which reach
+# most of its control flops, are fixed near the middle of the unit's region.
+# They pull the unit there before legalisation, which then has little to
+# move. The copies of each region sit side by side in the tiles around its
+# centre.
+def anchor_cells():
+    anchors = collections.defaultdict(list)
+    for name in movable:
+        cell = ctx.cells[name]
+        if cell.type != "TRELLIS_FF" or region_of.get(name, "free") == "free":
+            continue
+        for port_name, port in cell.ports:
+            if port_name == "Q" and port.net is not None and "rst" in port.net.name \
+                    and len(port.net.users) >= 20:
+                anchors[region_of[name]].append(name)
+    return anchors
+
+
+def place_anchors(anchors):
+    ff_bels = collections.defaultdict(list)
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "TRELLIS_FF" and ctx.checkBelAvail(bel):
+            loc = ctx.getBelLocation(bel)
+            ff_bels[(loc.x, loc.y)].append(bel)
+    placed = 0
+    for region, names in anchors.items():
+        x0, y0, x1, y1 = REGIONS[region]
+        centre_x, centre_y = (x0 + x1) // 2, (y0 + y1) // 2
+        tiles = sorted(((x, y) for (x, y) in ff_bels if x0 <= x <= x1 and y0 <= y <= y1),
+                       key=lambda t: abs(t[0] - centre_x) + abs(t[1] - centre_y))
+        # one anchor per slice, the first flop of each
+        slots = (bel for tile in tiles for bel in ff_bels[tile]
+                 if bel.endswith("FF0") and ctx.checkBelAvail(bel))
+        for name, bel in zip(names, slots):
+            ctx.bindBel(bel, ctx.cells[name], nextpnrpy_ecp5.PlaceStrength.STRENGTH_WEAK)
+            placed += 1
+    report(f"{placed} reset copies fixed as anchors")
+
+
 # FLOORPLAN_MODE=pins constrains only the units that must sit at their
-# pins (MACs, cables, SRAM pin stages), and none constrains nothing.
+# pins (MACs, cables, SRAM pin stages), anchors fixes the anchors alone,
+# and none constrains nothing.
 mode = os.environ.get("FLOORPLAN_MODE", "full")
 if os.environ.get("FLOORPLAN_REPORT_ONLY") or mode == "none":
     report(f"mode {mode}: no cell constrained")
@@ -224,10 +267,12 @@ if mode == "pins":
     for name in list(region_of):
         if not re.match(r"(mac|cable|sram_)\d?", region_of[name]):
             region_of[name] = "free"
-elif mode not in ("full", "none"):
+elif mode not in ("full", "none", "anchors"):
     raise SystemExit(f"floorplan: unknown FLOORPLAN_MODE {mode}")
 
-if mode == "none":
+if mode in ("full", "pins", "anchors"):
+    place_anchors(anchor_cells())
+if mode in ("none", "anchors"):
     region_of = {}
 for region, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
