@@ -192,3 +192,10 @@ module ODDRX1F #(parameter GSR = "ENABLED") (
     end
   assign Q = SCLK ? high_value : low_value;
 endmodule
+
+// Bidirectional buffer. The RTL instantiates it only for synthesis, and the
+// four-state and netlist runs take it from here.
+module BB (input I, input T, output O, inout B);
+  assign B = T ? 1'bz : I;
+  assign O = B;
+endmodule
