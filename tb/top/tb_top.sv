@@ -59,6 +59,9 @@ module tb_top;
   );
 
   // Emulate a loss of PLL lock, which is the source of the clk125 reset.
+  // The synthesized netlist has no PLL instance by that name, and the cases
+  // run on it do not lose lock.
+`ifndef NETLIST_CLEAR_WORDS
   initial begin
     string text;
     string fields[$];
@@ -71,6 +74,7 @@ module tb_top;
       $display("%0t tb_top: PLL lock released", $time);
     end
   end
+`endif
 
   always @(phy_reset_n) $display("%0t tb_top: phy_reset_n %b", $time, phy_reset_n);
 

@@ -8,8 +8,12 @@ Production image of a 32-connection TCP readout board on an LFE5U-85F (speed gra
 |---|---|
 | `doc/specification.rst` | formats, rules, resets, crossings and budgets |
 | `doc/interface.rst` | ports, TCP streams, register map and conflict outcomes |
-| `doc/units.rst` | internal unit interfaces |
+| `doc/units.rst` | internal unit interfaces and the links between regions |
 | `doc/pinout.rst` | frozen pin and bank plan |
+| `doc/clocks_resets.rst` | clock and reset plan: networks, loads, reset tree and the cases that run each reset |
+| `doc/floorplan.rst` | regions of the floorplan, their fill and the link stages between them |
+| `doc/crossings.rst` | routed delay into every clock crossing (generated) |
+| `doc/io_budget.rst` | I/O registers and board budgets with routed figures (generated) |
 | `doc/model.rst` | reference model and test-case files |
 | `doc/formal.rst` | Murphi models, what they check and leave out |
 | `doc/design_review.rst` | review findings with fixes and covering tests |
@@ -21,14 +25,19 @@ Production image of a 32-connection TCP readout board on an LFE5U-85F (speed gra
 | `bash .ci/run` | CI: installs what it uses, then runs `python3 scripts/run_checks.py --ci`, which ends with `checks: N passed, N failed` |
 | `make lint` | Verilator lint of the whole RTL |
 | `make model-test` | pytest of the reference model |
-| `make unit-test` | unit testbenches of lanes, buffer, network, engine and gateway |
-| `make tb CASE=tests/cases/smoke.json` | self-checking top-level testbench against the model |
+| `make unit-test` | unit testbenches of lanes, buffer, network, engine, gateway and the cell models |
+| `make tb CASE=tests/cases/ci_top.json` | self-checking top-level testbench against the model; `ci_top` is the CI case (cable pull, zero-window stall, late ACKs, engine reset) |
 | `make synth`, `make pnr SEED=n`, `make pack` | yosys, nextpnr-ecp5 and ecppack on the whole design; place and route writes the routed design even when a clock misses, so that it can be packed |
-| `make timing SEED=n` | judges every routed clock and hold from the nextpnr log, and fails on any miss |
-| `make model` | the two Murphi models (outside CI) |
+| `make timing SEED=n` | judges every routed clock against its target, hold and the end of the log, and fails on any miss |
+| `make seeds` | four seeds side by side without the allow-fail option, summary in `build/seeds.md` |
+| `make crossings`, `make io-budget`, `make lut-account` | crossing and I/O tables from a routed seed, LUT account per unit |
+| `make coverage`, `make netlist-smoke`, `make fourstate` | line coverage over the top-level cases, the smoke case on the synthesized netlist, a four-state power-up in Icarus |
+| `make release` | every release stage from a clean checkout, summary in `build/release/summary.md` |
+| `make model` | the Murphi models (outside CI) |
+| `make flow-test` | self-tests of the flow scripts on bad inputs |
 | `python3 scripts/faults.py run` | the planted-fault table (CI) |
 
-The build folder `build/` is not committed. Link it to a folder under `/var/cache` to keep results between sessions. Stages rerun when the content of their inputs changes.
+`FLOORPLAN_MODE=full` applies the regions of `scripts/floorplan.py` in place and route; the default, `none`, places without them (see the known issues). `PLACER` chooses the nextpnr placer (default `static`). The build folder `build/` is not committed. Link it to a folder under `/var/cache` to keep results between sessions. Stages rerun when the content of their inputs changes.
 
 ## Status
 
@@ -36,20 +45,25 @@ Figures name the commit and the run record that made them.
 
 | Target | Result | Commit, record |
 |---|---|---|
-| 2.56 Gb/s sustained | the model delivers all 2.550 Gb/s of records that eight lanes offer (1,032 record bytes per 1,036 characters), no byte lost | `673f85b`, `runs/model` |
-| throughput under loss | all offered data delivered at 0.1% and 1% drop both ways, peak ring use 17,116 and 48,448 bytes | `673f85b`, `runs/model` |
-| 10 ms outage on every port, no byte lost, no throttle | met in the model: peak ring use 118,680 bytes against the throttle point of 122,874 | `673f85b`, `runs/model` |
-| byte streams of the RTL equal the model's | met in every top-level case run: smoke, short records, disturbances (host resets, dark link, cable pull), engine reset, receive reset, gateway. Smoke and gateway passed again at `7f16c77`, engine reset at `87db1e3` | `3a2bb4e`, `runs/tb` |
-| Murphi models of the message protocol and the engine pipeline | both pass in under a minute, and fail with each bypass or key rule removed | `8547752`, `runs/formal` |
-| engine alone at 83 MHz | not met: 80.41 MHz on the default seed, seeds 2 to 4 gave 84.05, 82.93 and 79.71 MHz (at `87db1e3` 85.89, 84.28, 81.62 and 84.39 MHz) | `7f16c77`, `runs/ooc_engine` |
-| clk125 units alone at 167 MHz | lane FIFO read 189.3, router 173.5, SRAM controller 167.9, stager 190.5, MAC 219.0, parser 183.6, gateway 175.8, port settings 197.2 MHz | `8b928e9`, `65a95fd`, `runs/ooc_lane`, `runs/ooc_buffer`, `runs/ooc_net`, `runs/ooc_gateway` |
-| link receivers alone at 133 MHz | 150.8 MHz | `8b928e9`, `runs/ooc_lane` |
-| pinout and clock plan | frozen: 200 of 259 pins, PLL at EHXPLL_LL, both forwarded clocks into ECLKSYNCB and CLKDIVF, the eight fabric clocks (clk125, clk62, two dclk, four rx_clk) on primary networks 0 to 7, no logic on clk25 | `bbaa11b`, `8846c1c`, `doc/pinout.rst`, `runs/pnr_routed` |
-| whole design placed, routed and packed | met on the committed seed 1: routed in 22.6 minutes and packed by ecppack; seed 3 also routes, seed 2 did not converge | `7f16c77`, `runs/pnr_routed` run 10 |
-| routed timing | not met: clk62 met on seeds 1 and 3 (65.23 and 63.84 MHz against 62.5) and every rx_clk met (137.8 to 179.7 MHz), but clk125 reached 65.6 and 64.3 MHz (125) and dclk 80.7 to 99.6 MHz (100); no hold violation reported. The netlist before it, `8b695c9`, gave clk125 80.5 MHz on seed 1 | `7f16c77`, `runs/pnr_routed` run 10 |
-| resources | 62,911 LUT4 with carries and distributed RAM (75%, plan 50,700), 35,534 flip-flops, 70 EBR (plan 132), one PLL, no multiplier | `7f16c77`, `runs/pnr_routed` run 10a |
+| 2.56 Gb/s sustained | met at the RTL: `top_rate` delivers 2.545 Gb/s of the 2.546 Gb/s that eight full-rate lanes offer (6,364,572 bytes in 20 ms), 9.52 to 10.20 MB/s per connection, peak ring use 6,292 bytes, no throttle | registered design of `c8f1278`, `runs/top_cases` |
+| 10 ms outage on every port, no byte lost, no throttle | met at the RTL: `top_outage` loses no byte, peak ring use 108,749 bytes against the throttle point of 122,874, no throttle, every connection caught up 15.9 to 20.0 ms after the return | `ed533f1`, `runs/top_cases` |
+| throttle | met at the RTL: `top_throttle` asserts both throttles, the front ends hold, no fragment is lost, released for good at 27.3 and 28.3 ms, every stream equal to the model's | `c8f1278`, `runs/top_cases` |
+| byte streams of the RTL equal the model's | every top-level case passes: `ci_top`, smoke, tiny, small records, disturb, gateway, engine reset, receive reset, resume inside a record, cable faults, stalls, stream table, parity, board restart, engine reset while stalled, during an outage and (since `ed533f1`) while throttled | `c8f1278`, `ed533f1`, `runs/top_cases` |
+| Murphi models of the message protocol and the engine pipeline | pass (pipeline 2,449,152 states), and fail with each bypass, the service stall or a key rule removed | `6924c42`, `runs/formal` |
+| engine alone at 83 MHz | met: 94.47, 93.49, 95.40 and 96.83 MHz on placer seeds 1 to 4 | `c8f1278`, `runs/ooc_engine` |
+| clk125 units alone at 167 MHz | router 170.8/176.9/168.8, SRAM controller 181.1/184.7/172.9, stager 187.6/180.6, parser 187.1/191.1, MAC 211.8/208.6, gateway 201.7/178.1/184.8, port settings 193.3/198.1/200.0 MHz (seeds 1/2/3) | `c8f1278`, `runs/ooc_*` |
+| link receivers alone at 133 MHz | cable core 160.5/156.1/152.0 MHz, lane receiver 214.0/207.8/212.7 MHz | `c8f1278`, `runs/ooc_lane` |
+| pinout and clock plan | frozen: 200 of 259 pins, PLL at EHXPLL_LL, both forwarded clocks into ECLKSYNCB and CLKDIVF, the eight fabric clocks on primary networks 0 to 7, no logic on clk25 | `bbaa11b`, `8846c1c`, `doc/pinout.rst`, `doc/clocks_resets.rst` |
+| whole design placed, routed and packed | met without floorplan regions: seeds 1 and 2 route in 20.1 and 19.1 minutes | `822f072`, `runs/pnr_floorplan` run 13n |
+| routed timing | not met: clk125 78.66 and 70.20 MHz (125), dclk 104.82/93.84 and 91.40/109.89 MHz (100), rx_clk[2] 115.49 MHz on seed 1; clk62 met on both seeds (67.59 and 64.76 MHz), no hold violation reported | `822f072`, `runs/pnr_floorplan` run 13n |
+| clock crossings in routed delays | every listed crossing within its bound: Gray skew at most 1.02 ns, resets at most 3.94 ns | `822f072`, `doc/crossings.rst` |
+| I/O registers | every SRAM, RGMII and lane register in an I/O cell, the SRAM output enables included; every SRAM margin positive with the assumed SRAM and pad figures | `822f072`, `doc/io_budget.rst` |
+| 90% line coverage | 91.2% (1,241 of 1,360 lines) over eight top-level cases | `301ba61`, `runs/coverage` |
+| netlist smoke test | passes on the synthesized netlist (`netlist_short` and the full smoke case) | `301ba61`, `runs/netlist` |
+| four-state run | no unknown control output after reset in 200 µs, after the SRAM address fix | `301ba61` with the fix, `runs/fourstate` |
+| resources | 62,613 LUT4 with carries and distributed RAM (74%, plan 50,700), 66,368 logic cells (79%), 46,586 flip-flops (55%), 62 EBR (plan 132), one PLL, no multiplier | `822f072`, `runs/pnr_floorplan` run 13n |
 
-CI runs the pinout and constraint checks, lint, the model tests, every unit testbench and the top-level smoke case six at a time, then the planted faults eight at a time, while synthesis, place and route, pack and timing run beside them. Timing is listed in `tests/known_misses.txt` while the design misses its clocks, so CI reports it as a known miss; a listed check that passes fails CI. Dry runs of `.ci/run` in fresh clones with an empty HOME ended with `checks: 14 passed, 0 failed` and timing as the one known miss, after 28.7 minutes at `d9e75ef`, 26.3 minutes at `8b695c9` and 26.6 minutes at `7f16c77`, against the twenty minutes aimed at. Synthesis and place and route take about 26 of those minutes, and the planted faults 15 to 17.
+CI runs the pinout and constraint checks, lint, the model tests, every unit testbench, the cell-model tests, the flow self-tests and the top-level case `ci_top` six at a time, then the planted faults eight at a time, while synthesis, place and route, pack and timing run beside them. Timing is listed in `tests/known_misses.txt` while the design misses its clocks, so CI reports it as a known miss; a listed check that passes fails CI.
 
 ## Known issues
 
@@ -57,19 +71,17 @@ Each item gives what was run and why it is open.
 
 | Item | State |
 |---|---|
-| routed timing | clk125 and dclk miss their targets in the full device (run 10a: 65.6, 80.7 and 99.6 MHz), with routing 80 to 90% of each worst path, and the figures move by up to 15 MHz from seed to seed. The worst clk125 paths are the event FIFOs' reads from the engines into the stagers, the reset copies of the larger units and the router's lane FIFO reads, all across the device; the worst dclk paths are the lane framer's enables. clk62 meets its target on two seeds, but the engine's S2 to S1 forward leaves little margin. The next steps are in `runs/pnr_routed` |
-| seeds | routing converges on two of three seeds of each netlist since `8846c1c`, but which seed fails changes with the netlist: seed 1 of `49b77b6` diverged, so that change was taken out again. The release needs the committed seed and one of three others to meet timing |
-| allow-fail option | CI's place and route passes `--timing-allow-fail` so that a routed design that misses a clock is still packed; `make timing` then fails on every miss. The release run must meet every clock without the option |
-| LUT use above the estimates | 62,911 LUT4 (75%) against the planned 60%: the engines take about 6,000 LUT4 each against 5,000 with their stagers, the stagers and parsers about 2,400 and 2,300 each, the gateway 2,800 and the four port settings units 2,700 together against 3,000, the router 2,700 against 1,500. Carry chains take 15,328 LUT4 |
-| thin out-of-context margins | the engine misses 83 MHz on two of four placer seeds (80.41 and 79.71 MHz), and the router misses 167 MHz on seed 3 (163.4 MHz) |
-| engine reset while a cable is throttled (R6) | not run at top level, because filling a ring takes about 12 ms of board time |
-| release runs | not built: timing on four seeds, full-length rate and outage runs in Verilator, 90% line coverage, the netlist smoke test and the four-state Icarus run. The bitstream packs in CI, but from a design that misses its clocks |
+| routed timing | clk125 misses 125 MHz on every routed seed (best 78.66 MHz, run 13n), and dclk and one rx_clk miss on some seeds. Routing is most of each worst path: the port settings' write decode and read multiplexer on run 13n, fixed in `ed533f1` but not yet routed, and the engines, which still spread over half the device without regions. Attempts so far: fixing the worst path of each run (runs 1 to 10, 64 to 80 MHz), registering every unit boundary with link stages (run 13n, 70 and 79 MHz), and a floorplan (not placeable, below) |
+| floorplan not applied | `scripts/floorplan.py` gives every unit a region at most 80% full, but nextpnr 0.11.1 does not legalise the design into them in reasonable time: the static placer applies regions only in its final legalisation (not finished after 35 minutes), HeAP's first iteration did not finish in 25 minutes, the annealer's initial placement stalled, and constraining only the pin units did not finish either. Fixing each unit's reset copies near its region as anchors crashed the annealing refinement when the anchors were locked; a run with weak anchors is recorded in `runs/pnr_floorplan` when it ends |
+| seeds | the release needs the committed seed and one of three others to meet every clock; no seed meets clk125. Router2 converged on both seeds of run 13n; the heatmap study of diverging seeds (`HEATMAP=`) was not run, because no seed diverged since the boundaries were registered |
+| allow-fail option | CI's place and route passes `--timing-allow-fail` so that a routed design that misses a clock is still packed; `make timing` then fails on every miss. `make seeds` and the release run without it |
+| LUT use above the estimates | 62,613 LUT4 (74%) against the planned 60%. The engines take about 5,100 LUT4 each with carries (after the LUT account of `c8f1278`: one shared adder per sum, narrowed conversions) and their stagers 2,300; the router 2,330 against 1,500, the gateway 2,700 and the cables 2,100 each |
+| CI time | the dry runs of the previous landing took 26 to 29 minutes against the twenty aimed at; synthesis and place and route take most of it |
+| release run | `make release` exists and its self-test passes; its first run from a clean checkout (`runs/release`) is recorded when it ends |
+| coverage, netlist and four-state of the present RTL | measured at `301ba61` only; the release run repeats them on the registered design |
 | per-connection pacing | not started |
-| SRAM bus drive enable | each data pin has its own drive flop since `f7fe1f4` (one flop drove all 72 tristates before, with a 10.1 ns route), but the flop is in the fabric, not in the I/O cell, and its routed delay is not yet checked against the SRAM budget |
-| merged copies | `(* keep *)` on a wire does not stop yosys from merging identical flops, only on the always block. The gateway's `addr_base` copy is still merged with `st_addr` |
-| stale resume header | the stager skips the walk when R is below the router's una, but its testbench does not offer such a header |
-| resume inside a record at top level (R7) | every resume point in the top-level runs, `top_resume` included, fell on a record boundary, because each segment there carried whole records. The model and the stager testbench cover a resume inside a record |
-| simulation models | the PLL model ignores the oscillator's ppm offset and the phase settings, so the board's clocks are exact in simulation |
-| loss of lock | a lane counts code violations in fixed blocks of 256 characters, so 16 violations split over two blocks keep the lock |
-| Murphi models | the message model with two overtaking slots and both resets did not finish in 10 minutes, so it runs as two cut-down models (`doc/formal.rst`) |
+| merged copies | `(* keep *)` on a wire does not stop yosys from merging identical flops, and on a multi-bit always block it keeps only one bit; `pipe_reg` therefore keeps one block per bit. The gateway's `addr_base` copy is still merged with `st_addr` |
+| throttle outputs | the two throttle outputs leave fabric flops (2.36 and 2.57 ns to the pad), which the 20 µs stop time of the front end makes harmless |
+| Murphi models | the message model with two overtaking slots and both resets did not finish in 10 minutes, so it runs as two cut-down models (`doc/formal.rst`); the pipeline model's service-stall trace is not a testbench case, because the engine testbench cannot place a service event on a chosen cycle |
+| resets in the top-level cases | for clk62, the receive reset request and the cable resets, no pin shows the first cycle after release, so the access right after release is made in the unit testbenches (`doc/clocks_resets.rst`) |
 | Verilator | version 5.046 drops assignments across a delay in nested loops with its life optimization, so the lane testbench builds with `-fno-life` |
