@@ -208,3 +208,14 @@ The fill below is the share of LUT sites taken by each region's cells (a distrib
      - 79.3%
 
 The link stages, 2,554 LUT sites, belong to no region.
+
+Placement with nextpnr
+----------------------
+
+The regions are checked on every run, but the committed flow places without them (``FLOORPLAN_MODE=none``), because none of the placers of nextpnr 0.11.1 legalises this design into them in reasonable time. The static placer moves cells by wirelength and density alone and applies the regions only in its final legalisation, which searches around each cell's unconstrained position with a slowly growing radius. It had not finished after 35 minutes, and with only the MACs, cables and SRAM pin stages constrained it had not finished after 25. HeAP's first iteration did not finish in 25 minutes, and the annealer's initial placement stalled with 13,000 cells unplaced. Each unit's reset copies fixed near the centre of its region, as anchors for the static placer, made nextpnr abort in its annealing refinement. The runs are recorded in ``runs/pnr_floorplan``.
+
+You apply the regions with ``make pnr FLOORPLAN_MODE=full``. A cell that belongs to a nextpnr cluster (a carry chain, a distributed RAM with its write cell, a wide multiplexer, or a LUT with the flop or multiplexer it feeds inside its slice) goes whole into the region of most of its cells, because a cluster split over two regions can never be placed.
+
+.. figure:: ../runs/pnr_floorplan/placement.png
+
+   Routed placement of seed 2 of run 13n (netlist of ``822f072``, placed without regions), with the regions outlined. Engines are red, stagers orange, parsers green, MACs blue, the router purple, the cables cyan, and the gateway and supervisor magenta. Each engine still spreads over half of the device.

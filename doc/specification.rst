@@ -653,7 +653,7 @@ Depths
 Resources
 ~~~~~~~~~
 
-The estimates come from the plan. The measured figures are out-of-context runs of each unit (LUT4 includes carry cells), recorded under ``runs/``.
+The estimates come from the plan. The measured figures come from a synthesis of the whole design with the hierarchy kept (``make lut-account`` on the RTL of ``ed533f1``). LUT4 with carry counts two LUT4 for each CCU2C.
 
 .. list-table::
    :header-rows: 1
@@ -661,58 +661,94 @@ The estimates come from the plan. The measured figures are out-of-context runs o
    * - Unit
      - Count
      - LUT estimate
+     - LUT4
+     - CCU2C
+     - LUT4 with carry
      - EBR estimate
-     - LUT4 measured
-     - EBR measured
+     - EBR
+     - Cause of an overrun
    * - Link receiver, 8b/10b, fragment CRC
      - 8
      - 7,200
+     - 4,918
+     - 586
+     - 6,090
      - 16
-     - 5,700
      - 16
+     -
    * - Fragment router and buffer writer
      - 1
      - 1,500
+     - 2,328
+     - 237
+     - 2,802
      - 6
-     - 2,900
      - 5
+     - the byte shifter, needed because a record can start at any byte of a word; the fed window of 64 entries for the throttle; the read multiplexers of the 32-row tables; the 64-bit tail and una arithmetic
    * - SRAM controller with parity
      - 2
      - 3,000
+     - 454
+     - 27
+     - 508
      - 8
-     - about 400
      - 0
+     -
    * - TCP sender engine with stager, 8 connections
      - 4
      - 20,000
+     - 22,072
+     - 3,236
+     - 28,544
      - 48
-     - 35,000
-     - 36
+     - 28
+     - the engine's S2 rewrites the 360-bit row in a way of its own for each event kind (about 6,400 multiplexer inputs before mapping); the wrapping 32-bit sequence compares and window arithmetic take most of the carry cells
    * - Receive parser
      - 4
      - 8,000
+     - 6,004
+     - 1,253
+     - 8,510
      - 16
-     - 9,200
      - 4
+     - the header checksums and the TCP option decode
    * - RGMII MAC with FIFOs and counters
      - 4
      - 8,000
+     - 2,340
+     - 312
+     - 2,964
      - 32
-     - 3,100
      - 8
-   * - Register gateway, statistics, outage supervisor
+     -
+   * - Register gateway, statistics, outage supervisor, port settings
      - 1
      - 3,000
+     - 5,207
+     - 500
+     - 6,207
      - 6
-     - 4,000
      - 1
+     - the four port settings units (registers and their read multiplexers, not in the plan's estimate), the 65 event counters, and a skid buffer on each of the eight engine command and supervisor channels
+   * - Top level: link stages, event FIFOs, reset tree
+     -
+     -
+     - 3,873
+     - 180
+     - 4,233
+     -
+     - 0
+     - the link stages between the floorplan regions, which the plan did not have
    * - Total
      -
      - 50,700
+     - 47,196
+     - 6,331
+     - 59,858
      - 132
-     - 60,000
-     - 70
+     - 62
+     -
 
-The whole device takes 62,911 LUT4 (75%) and 70 EBR after packing (commit ``7f16c77``, ``runs/pnr_routed``). The engines are the largest excess over the estimates.
+After packing, the whole device takes 62,613 LUT4 (74%, distributed RAM included), 66,368 logic cells (79%), 46,586 flip-flops and 62 EBR (run 13n of ``runs/pnr_floorplan``, netlist of ``822f072``). Redundant or over-wide logic was taken out unit by unit (``runs/ooc_*``), with no function removed: the engine went from 5,868 to 5,080 LUT4 with carry, the stager from 2,437 to 2,265, the parser from 2,288 to 2,070 and the router from 2,633 to 2,326 LUT4.
 
 

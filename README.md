@@ -75,7 +75,7 @@ Each item gives what was run and why it is open.
 | floorplan not applied | `scripts/floorplan.py` gives every unit a region at most 80% full, but nextpnr 0.11.1 does not legalise the design into them in reasonable time: the static placer applies regions only in its final legalisation (not finished after 35 minutes), HeAP's first iteration did not finish in 25 minutes, the annealer's initial placement stalled, and constraining only the pin units did not finish either. Fixing each unit's reset copies near its region as anchors crashed the annealing refinement when the anchors were locked; a run with weak anchors is recorded in `runs/pnr_floorplan` when it ends |
 | seeds | the release needs the committed seed and one of three others to meet every clock; no seed meets clk125. Router2 converged on both seeds of run 13n; the heatmap study of diverging seeds (`HEATMAP=`) was not run, because no seed diverged since the boundaries were registered |
 | allow-fail option | CI's place and route passes `--timing-allow-fail` so that a routed design that misses a clock is still packed; `make timing` then fails on every miss. `make seeds` and the release run without it |
-| LUT use above the estimates | 62,613 LUT4 (74%) against the planned 60%. The engines take about 5,100 LUT4 each with carries (after the LUT account of `c8f1278`: one shared adder per sum, narrowed conversions) and their stagers 2,300; the router 2,330 against 1,500, the gateway 2,700 and the cables 2,100 each |
+| LUT use above the estimates | 62,613 LUT4 after packing (74%) against the planned 60%; by unit (`make lut-account`, RTL of `ed533f1`, LUT4 with carry): engines with stagers 28,544 against 20,000, router 2,802 against 1,500, gateway, supervisor and port settings 6,207 against 3,000, link stages and event FIFOs 4,233 not in the plan; the causes are in the specification's resources table |
 | CI time | the dry runs of the previous landing took 26 to 29 minutes against the twenty aimed at; synthesis and place and route take most of it |
 | release run | `make release` exists and its self-test passes; its first run from a clean checkout (`runs/release`) is recorded when it ends |
 | coverage, netlist and four-state of the present RTL | measured at `301ba61` only; the release run repeats them on the registered design |
