@@ -752,3 +752,29 @@ The estimates come from the plan. The measured figures come from a synthesis of 
 After packing, the whole device takes 62,613 LUT4 (74%, distributed RAM included), 66,368 logic cells (79%), 46,586 flip-flops and 62 EBR (run 13n of ``runs/pnr_floorplan``, netlist of ``822f072``). Redundant or over-wide logic was taken out unit by unit (``runs/ooc_*``), with no function removed: the engine went from 5,868 to 5,080 LUT4 with carry, the stager from 2,437 to 2,265, the parser from 2,288 to 2,070 and the router from 2,633 to 2,326 LUT4.
 
 
+
+Verification
+------------
+
+Every function is run at the top level against the reference model (``tests/cases``, results in ``runs/top_cases``), and the release flow (``make release``) runs the full-length cases, coverage, the netlist smoke test and the four-state run. Each domain reset is run alone in mid-traffic, and an access is made right after its release, as the table gives. Where no pin shows the edge on which a reset is released, the access on the first cycle after it is made in a unit testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain reset
+     - Top-level case, in mid-traffic
+     - Access on the first cycle after release
+   * - clk125
+     - ``top_board_restart``
+     - top level: a gateway datagram starts on the first receive clock after ``phy_reset_n`` rises and is answered
+   * - clk62
+     - ``top_engine_reset``, ``ci_top``, ``top_engine_reset_throttled``
+     - ``tb/engine``: events offered from the first clk62 cycle after the engine reset. At the top level the release is reached through the clk62 synchronizer, which no pin shows
+   * - rx_clk of one port (receive reset request)
+     - ``top_rx_reset``
+     - not made: the request is released on rx_clk inside the board. The next datagram, 30 µs later, is answered
+   * - dclk_l, dclk_r (cable reset)
+     - ``top_cable_faults``, ``disturb``, ``ci_top``
+     - not made: the reset is released 10 µs after the forwarded clock returns, and the front end waits 20 µs before it sends again. The lane FIFO's read side stays in service through the reset
+
+The clk125 units' own testbenches also make an access in the first cycle after their reset (``tb/net``, ``tb/lane``, ``tb/buffer``, ``tb/gateway``). The clock and reset plan (``doc/clocks_resets.rst``) gives the cases' times and plusargs.
