@@ -8,6 +8,19 @@ and the rate case with `CLEAR_WORDS=524288` in addition. Every other case uses t
 
 The figures come from the pins, as described in `tb/top/README.md`: ring use is the bytes written to a ring less the bytes its host acknowledged, sampled every 10 µs, and the catch-up time is the time from the return of the links until a ring's use stays below 16 KiB.
 
+## The two failing cases fixed (`ed533f1`)
+
+Both cases that failed on `301ba61` pass on the RTL of `ed533f1`, run with `tb/top/run.sh` on the working tree of that commit.
+
+| Case | Before | After | Wall time |
+|---|---|---|---|
+| `top_outage` | 2 passed, 2 failed: connections 5 to 7 not fully delivered by 40 ms, peak ring use 123,860 bytes, left throttle 28 times for 3,772 µs, right 25 times for 3,175 µs | 4 passed, 0 failed: peak ring use 108,749 bytes (throttle point 122,874), no throttle, every stream equal to the model's | 2,346 s |
+| `top_engine_reset_throttled` | no gateway datagram answered after the engine reset, no connection reopened | 4 passed, 0 failed: every datagram answered, every connection reopened, left throttle 15 times for 4,014 µs, last released at 8,225 µs, peak ring use 127,691 bytes | 850 s |
+
+`top_outage`: the engine picked segments far ahead of the wire. With every port saturated after the return, the descriptor FIFO stayed full and each picked segment waited about 220 µs before it left, longer than the 200.7 µs minimum timeout, which starts at the pick. The spurious timeouts cut the windows to two MSS and resent bytes the host already had, and six rings reached the throttle point. A service event is now issued only while fewer than three descriptors wait. The slowest connection caught up 20.0 ms after the return (median 18.2 ms, before 10.6 ms), because every connection now gets its share of the port instead of six of them starving while the others drain; the port sent 317.1 MB/s in both runs.
+
+`top_engine_reset_throttled`: a delayed ACK reached port 2's parser 13 µs after the engine reset began. The parser held it, because the receive-segment FIFO's writer is held while its reader is in reset, and with it the gateway datagram behind it that clears the reset. The top level now drops received segments while the port's engine is not ready. The case runs 14 ms instead of 10, because connection 0 reopens only at 6.71 ms (SYN backoff, then the host's old connection is cleared) and drains about 190 KB behind the other connections of port 0; at 10 ms its stream was still inside a record at offset 193,217 of 226,365, which the model check rejected.
+
 ## Registered unit boundaries
 
 These runs take the RTL in which every unit registers its boundary and `readout_top` places link stages between the regions, so every latency across a unit changed. The working tree on top of `301ba61` was copied into a folder of its own before the first run, so edits made while the runs went on did not enter them. The testbench, model and case files come from the same copy. `rtl/buffer/sram_ctrl.sv` and `rtl/engine/tcp_engine.sv` changed again after the copy, and those changes are not covered here. The Verilator build key is `e9cea51470e957a8` for every case except `top_rate`, whose full clear gives `0f2ffcc09046101c`. Up to four cases ran at once on a machine whose load was 9 to 23. The wall time includes the 45 s build only for `ci_top` and `top_rate`, the others used the same build.
