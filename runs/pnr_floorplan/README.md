@@ -48,6 +48,20 @@ Crossings and I/O registers of seed 2 are in `doc/crossings.rst` and `doc/io_bud
 
 `placement.png` is seed 2 of run 13n, with the regions of `scripts/floorplan.py` outlined (engines red, stagers orange, parsers green, MACs blue, router purple, cables cyan, gateway and supervisor magenta).
 
+The worst path is not the whole story. Counting the clk125 endpoints whose routed arrival exceeds 8 ns in the detailed report of run 13n gives, on seed 1 and seed 2:
+
+| Unit | Endpoints over 8 ns, seed 1 / 2 | Worst arrival, seed 1 / 2 |
+|---|---|---|
+| parsers | 605 / 497 | 11.70 / 11.10 ns |
+| receive-segment FIFOs | 301 / 129 | 11.47 / 10.44 ns |
+| stagers | 203 / 125 | 12.71 / 9.43 ns |
+| router | 143 / 511 | 9.61 / 9.70 ns |
+| port settings | 130 / 93 | 12.71 / 14.24 ns |
+| una and tail links, command links | 162 / 66 | 9.95 / 9.44 ns |
+| gateway, SRAM controller, supervisor | 132 / 118 | 11.59 / 10.44 ns |
+
+The parsers' worst endpoints are the clock enables of the header shift register, driven from one decision over about 60 flops, and the receive-segment FIFOs' worst are the write enables of their distributed RAM, driven from the parser's segment valid through the FIFO's full test. Both lie inside one port, and both are high-fanout enables of the kind that the registered boundaries did not touch: the next step is to replicate them, or to register the write into each FIFO, and to keep each port together, which the regions were meant to do.
+
 ## Not run
 
 The netlist of `ed533f1` and later has not been placed and routed in this record; the release run of `8ed78f4` places it on four seeds (`runs/release`).
