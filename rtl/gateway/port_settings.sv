@@ -121,10 +121,24 @@ module port_settings
   logic [31:0] address_word;
   logic        tcp_word;
 
+  // The read takes its own copy of the bus, one kept block per bit so that
+  // yosys does not merge it with the copy that decodes the writes.
+  // bit 4 of the read copy is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0] read_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       read_tcp;
+
+  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_read_addr
+    (* keep *) always_ff @(posedge clk) read_addr[bit_index] <= set_addr[bit_index];
+  end
+
+  (* keep *) always_ff @(posedge clk) read_tcp <= set_tcp;
+
   always_ff @(posedge clk) begin
-    tcp_word  <= tcp_q;
-    port_word <= addr_q[5] ? host_port[addr_q[2:0]] : local_port[addr_q[2:0]];
-    case (addr_q[3:0])
+    tcp_word  <= read_tcp;
+    port_word <= read_addr[5] ? host_port[read_addr[2:0]] : local_port[read_addr[2:0]];
+    case (read_addr[3:0])
       4'h0: address_word <= {16'h0, board_mac[47:32]};
       4'h1: address_word <= board_mac[31:0];
       4'h2: address_word <= board_ip;

@@ -204,6 +204,14 @@ module reg_gateway
   (* keep *) logic [5:0] addr_base;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // One kept block per bit, because yosys merged a kept copy of several
+  // bits with st_addr, which runs to the router, and the base read then
+  // took its address from there.
+  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_addr_base
+    (* keep *) always_ff @(posedge clk)
+      if (state == PICK) addr_base[bit_index] <= req_word[channel][32 + bit_index];
+  end
+
   // register read values by address block
   logic [31:0] base_low, base_time, base_enable, parity_value;
   logic [2:0]  block;
@@ -324,7 +332,6 @@ module reg_gateway
       PICK: begin
         request      <= req_word[channel];
         st_addr      <= req_word[channel][39:32];
-        addr_base    <= req_word[channel][37:32];
         parity_sel_q <= is_parity;
       end
       DECODE: begin
