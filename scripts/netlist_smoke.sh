@@ -24,7 +24,11 @@ rtl=$(grep -v '^[[:space:]]*$' rtl/files.f | grep -v '^#' | tr '\n' ' ')
 # Synthesize with the command of the synth target and write the netlist
 # as Verilog. The SRAM clear is shortened as in the RTL runs, and the
 # netlist's top is renamed, so that tb/netlist/readout_top.sv can take
-# the RTL's name and parameter.
+# the RTL's name and parameter. The pads are left out (-noiopad), and
+# the SRAM data pads, which synthesis maps from BB to TRELLIS_IO, are
+# written as netlist_pad cells (tb/netlist/yosys_cells.v), because
+# Verilator rejects the yosys model of TRELLIS_IO ("tristate in top-level
+# IO").
 key=$( (cat scripts/netlist_smoke.sh rtl/files.f $rtl tb/sim_lib/dp16kd.sv "$cells/cells_bb.v"; echo "$clear_words"; yosys -V) | sha256sum | cut -c1-16)
 netlist="$build/synth-$key/readout_netlist.v"
 if [ -f "$netlist" ]; then
@@ -36,8 +40,9 @@ else
   start=$(date +%s)
   yosys -l "$build/synth-$key.tmp/yosys.log" -p "read_slang $cells/cells_bb.v tb/sim_lib/dp16kd.sv $rtl \
     --top readout_top --blackboxed-module DP16KD -G CLEAR_WORDS=$clear_words; \
-    synth_ecp5 -top readout_top -json $build/synth-$key.tmp/readout.json; stat -width; \
-    delete t:\$scopeinfo; rename readout_top readout_netlist; \
+    synth_ecp5 -noiopad -top readout_top -json $build/synth-$key.tmp/readout.json; stat -width; \
+    delete t:\$scopeinfo; chtype -map TRELLIS_IO netlist_pad t:TRELLIS_IO; setparam -unset DIR t:netlist_pad; \
+    rename readout_top readout_netlist; \
     write_verilog -noattr $build/synth-$key.tmp/readout_netlist.v" > /dev/null
   status=$?
   echo "netlist: synthesis took $(( $(date +%s) - start )) s"
