@@ -54,14 +54,14 @@ Figures name the commit and the run record that made them.
 | clk125 units alone at 167 MHz | router 170.8/176.9/168.8, SRAM controller 181.1/184.7/172.9, stager 187.6/180.6, parser 187.1/191.1, MAC 211.8/208.6, gateway 201.7/178.1/184.8, port settings 193.3/198.1/200.0 MHz (seeds 1/2/3) | `c8f1278`, `runs/ooc_*` |
 | link receivers alone at 133 MHz | cable core 160.5/156.1/152.0 MHz, lane receiver 214.0/207.8/212.7 MHz | `c8f1278`, `runs/ooc_lane` |
 | pinout and clock plan | frozen: 200 of 259 pins, PLL at EHXPLL_LL, both forwarded clocks into ECLKSYNCB and CLKDIVF, the eight fabric clocks on primary networks 0 to 7, no logic on clk25 | `bbaa11b`, `8846c1c`, `doc/pinout.rst`, `doc/clocks_resets.rst` |
-| whole design placed, routed and packed | met without floorplan regions: seeds 1 and 2 route in 20.1 and 19.1 minutes | `822f072`, `runs/pnr_floorplan` run 13n |
-| routed timing | not met: clk125 78.66 and 70.20 MHz (125), dclk 104.82/93.84 and 91.40/109.89 MHz (100), rx_clk[2] 115.49 MHz on seed 1; clk62 met on both seeds (67.59 and 64.76 MHz), no hold violation reported | `822f072`, `runs/pnr_floorplan` run 13n |
+| whole design placed, routed and packed | met without floorplan regions: every seed routes (four release seeds of `8ed78f4` in 19 to 22 minutes, seeds 1 and 3 of `bdda90c`), and the release run packed seed 1 | `8ed78f4`, `runs/release`; `bdda90c`, `runs/pnr_floorplan` run 14 |
+| routed timing | not met: best clk125 93.89 MHz (125) on seed 1 of `bdda90c`, where clk62 (63.43), both dclk (100.09 and 101.18) and every rx_clk (125.4 to 148.1) meet their targets; the four release seeds of `8ed78f4` gave clk125 76.20 to 89.94 MHz and met clk62 on all four; no hold violation reported | `bdda90c`, `runs/pnr_floorplan` run 14; `8ed78f4`, `runs/release` |
 | clock crossings in routed delays | every listed crossing within its bound: Gray skew at most 1.02 ns, resets at most 3.94 ns | `822f072`, `doc/crossings.rst` |
 | I/O registers | every SRAM, RGMII and lane register in an I/O cell, the SRAM output enables included; every SRAM margin positive with the assumed SRAM and pad figures | `822f072`, `doc/io_budget.rst` |
 | 90% line coverage | 91.2% (1,241 of 1,360 lines) over eight top-level cases | `301ba61`, `runs/coverage` |
 | netlist smoke test | passes on the synthesized netlist (`netlist_short` and the full smoke case) | `301ba61`, `runs/netlist` |
 | four-state run | no unknown control output after reset in 200 µs, after the SRAM address fix | `301ba61` with the fix, `runs/fourstate` |
-| resources | 62,613 LUT4 with carries and distributed RAM (74%, plan 50,700), 66,368 logic cells (79%), 46,586 flip-flops (55%), 62 EBR (plan 132), one PLL, no multiplier | `822f072`, `runs/pnr_floorplan` run 13n |
+| resources | 62,365 LUT4 with carries and distributed RAM (74%, plan 50,700), 66,124 logic cells (79%), 46,986 flip-flops (56%), 62 EBR (plan 132), one PLL, no multiplier | `bdda90c`, `runs/pnr_floorplan` run 14 |
 
 CI runs the pinout and constraint checks, lint, the model tests, every unit testbench, the cell-model tests, the flow self-tests and the top-level case `ci_top` six at a time, then the planted faults eight at a time, while synthesis, place and route, pack and timing run beside them. Timing is listed in `tests/known_misses.txt` while the design misses its clocks, so CI reports it as a known miss; a listed check that passes fails CI.
 
@@ -71,9 +71,9 @@ Each item gives what was run and why it is open.
 
 | Item | State |
 |---|---|
-| routed timing | clk125 misses 125 MHz on every routed seed (best 78.66 MHz, run 13n), and dclk and one rx_clk miss on some seeds. Routing is most of each worst path: the port settings' write decode and read multiplexer on run 13n, fixed in `ed533f1` but not yet routed, and the engines, which still spread over half the device without regions. Attempts so far: fixing the worst path of each run (runs 1 to 10, 64 to 80 MHz), registering every unit boundary with link stages (run 13n, 70 and 79 MHz), and a floorplan (not placeable, below) |
+| routed timing | clk125 misses 125 MHz on every routed seed (best 93.89 MHz, seed 1 of `bdda90c`), and clk62 and dclk miss on some seeds (seed 3 of `bdda90c`: 59.19 and 92.28 MHz). Routing is 80 to 90% of each worst path, mostly single routes of 4 to 8 ns between nearby tiles around high-fanout nets, because the units spread without regions. Three different attempts have missed: fixing the worst path of each run (runs 1 to 10, 64 to 80 MHz), registering every unit boundary with link stages and pipelining the paths they exposed (runs 13n and 14 and the release seeds, 70 to 94 MHz), and the floorplan (not placeable by nextpnr 0.11.1, below). The next steps are in `runs/pnr_floorplan` |
 | floorplan not applied | `scripts/floorplan.py` gives every unit a region at most 80% full, but nextpnr 0.11.1 does not legalise the design into them in reasonable time: the static placer applies regions only in its final legalisation (not finished after 35 minutes), HeAP's first iteration did not finish in 25 minutes, the annealer's initial placement stalled, and constraining only the pin units did not finish either. Fixing each unit's reset copies near its region as anchors crashed the annealing refinement when the anchors were locked; a run with weak anchors is recorded in `runs/pnr_floorplan` when it ends |
-| seeds | the release needs the committed seed and one of three others to meet every clock; no seed meets clk125. Router2 converged on both seeds of run 13n; the heatmap study of diverging seeds (`HEATMAP=`) was not run, because no seed diverged since the boundaries were registered |
+| seeds | the release needs the committed seed and one of three others to meet every clock, hold too; no seed meets clk125 yet. Router2 reached overuse 0 on every one of the ten seeds routed since the boundaries were registered (iterations 93 to 175), so the heatmap study of diverging seeds (`HEATMAP=`) had no diverging seed to study and was not run |
 | allow-fail option | CI's place and route passes `--timing-allow-fail` so that a routed design that misses a clock is still packed; `make timing` then fails on every miss. `make seeds` and the release run without it |
 | LUT use above the estimates | 62,613 LUT4 after packing (74%) against the planned 60%; by unit (`make lut-account`, RTL of `ed533f1`, LUT4 with carry): engines with stagers 28,544 against 20,000, router 2,802 against 1,500, gateway, supervisor and port settings 6,207 against 3,000, link stages and event FIFOs 4,233 not in the plan; the causes are in the specification's resources table |
 | CI time | the dry runs of the previous landing took 26 to 29 minutes against the twenty aimed at; synthesis and place and route take most of it |

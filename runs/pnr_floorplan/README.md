@@ -62,6 +62,24 @@ The worst path is not the whole story. Counting the clk125 endpoints whose route
 
 The parsers' worst endpoints are the clock enables of the header shift register, driven from one decision over about 60 flops, and the receive-segment FIFOs' worst are the write enables of their distributed RAM, driven from the parser's segment valid through the FIFO's full test. Both lie inside one port, and both are high-fanout enables of the kind that the registered boundaries did not touch: the next step is to replicate them, or to register the write into each FIFO, and to keep each port together, which the regions were meant to do.
 
-## Not run
+## Release seeds and run 14
 
-The netlist of `ed533f1` and later has not been placed and routed in this record; the release run of `8ed78f4` places it on four seeds (`runs/release`).
+The release run of `8ed78f4` (`runs/release`) placed and routed the netlist with the port settings pipelined (`ed533f1`) on four seeds, without the allow-fail option. Run 14 is the netlist of `bdda90c`, which gives the port settings' read and the gateway's base read address copies of their own, on seeds 1 and 3. Every seed routed (router2 overuse 0 at iterations 93 to 175, 18 to 22 minutes), and no hold violation was reported.
+
+| Clock | Target | `8ed78f4` seed 1 | seed 2 | seed 3 | seed 4 | `bdda90c` seed 1 | seed 3 |
+|---|---|---|---|---|---|---|---|
+| clk125 | 125 MHz | 89.94 | 87.72 | 86.36 | 76.20 | 93.89 | 78.63 |
+| clk62 | 62.5 MHz | 64.07 | 69.06 | 65.50 | 66.05 | 63.43 | 59.19 |
+| dclk_l | 100 MHz | 96.67 | 95.34 | 104.98 | 98.89 | 100.09 | 92.28 |
+| dclk_r | 100 MHz | 93.46 | 100.03 | 105.39 | 100.81 | 101.18 | 114.14 |
+| rx_clk[0..3] | 125 MHz | 143.6 to 166.8 | 136.2 to 164.8 | 148.2 to 165.9 | 129.0 to 164.3 | 125.4 to 148.1 | 131.3 to 157.5 |
+
+On seed 1 of `bdda90c` every clock but clk125 meets its target. Its worst clk125 path is in the gateway, from a command skid buffer's state through the command choice into another skid buffer's data register, with one route of 5.16 ns between tiles four columns apart:
+
+```
+ERROR: Max frequency for clock                     '$glbnet$clk125': 93.89 MHz (FAIL at 125.00 MHz)
+Info:    routing  5.16  6.74 Net u_gateway.g_command[2].u_engine.in_data_LUT4_Z_10_D_LUT4_Z_D[2] (46,35) -> (42,32)
+Info: 1.50 ns logic, 9.15 ns routing
+```
+
+Seed 3 of the same netlist misses clk62 (59.19 MHz) and dclk_l, so the figures still move by 15 MHz from seed to seed, and no seed meets every clock. Resources of `bdda90c` after packing: 62,365 LUT4 (74%), 66,124 logic cells (79%), 46,986 flip-flops, 62 EBR.
