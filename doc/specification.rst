@@ -721,7 +721,7 @@ The estimates come from the plan. The measured figures come from a synthesis of 
      - 32
      - 8
      -
-   * - Register gateway, statistics, outage supervisor, port settings
+   * - Register gateway, statistics, outage supervisor
      - 1
      - 3,000
      - 5,207
@@ -729,7 +729,7 @@ The estimates come from the plan. The measured figures come from a synthesis of 
      - 6,207
      - 6
      - 1
-     - the four port settings units (registers and their read multiplexers, not in the plan's estimate), the 65 event counters, and a skid buffer on each of the eight engine command and supervisor channels
+     - the four port settings units, counted here (registers and their read multiplexers, not in the plan's estimate), the 65 event counters, and a skid buffer on each of the eight engine command and supervisor channels
    * - Top level: link stages, event FIFOs, reset tree
      -
      -

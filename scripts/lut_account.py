@@ -108,7 +108,8 @@ def estimates(spec_path):
         sys.exit(f"lut_account: the resource table of {spec_path} has other columns: {header}")
     table = {}
     for row in rows:
-        if row[0] == "Total":
+        # the total, and rows for logic that the plan has no estimate for
+        if row[0] == "Total" or not row[1].strip() or not row[2].strip():
             continue
         table[row[0]] = (int(row[1]), int(row[2].replace(",", "")))
     return table
