@@ -48,7 +48,7 @@ Figures name the commit and the run record that made them.
 | 2.56 Gb/s sustained | met at the RTL: `top_rate` delivers 2.545 Gb/s of the 2.546 Gb/s that eight full-rate lanes offer (6,364,572 bytes in 20 ms), 9.52 to 10.20 MB/s per connection, peak ring use 6,292 bytes, no throttle | registered design of `c8f1278`, `runs/top_cases` |
 | 10 ms outage on every port, no byte lost, no throttle | met at the RTL: `top_outage` loses no byte, peak ring use 108,749 bytes against the throttle point of 122,874, no throttle, every connection caught up 15.9 to 20.0 ms after the return | `ed533f1`, `runs/top_cases` |
 | throttle | met at the RTL: `top_throttle` asserts both throttles, the front ends hold, no fragment is lost, released for good at 27.3 and 28.3 ms, every stream equal to the model's | `c8f1278`, `runs/top_cases` |
-| byte streams of the RTL equal the model's | every top-level case passes: `ci_top`, smoke, tiny, small records, disturb, gateway, engine reset, receive reset, resume inside a record, cable faults, stalls, stream table, parity, board restart, engine reset while stalled, during an outage and (since `ed533f1`) while throttled | `c8f1278`, `ed533f1`, `runs/top_cases` |
+| byte streams of the RTL equal the model's | every top-level case passes, all 17 again in the release run of `8ed78f4`: `ci_top`, smoke, tiny, small records, disturb, gateway, engine reset, receive reset, resume inside a record, cable faults, stalls, stream table, parity, board restart, engine reset while stalled, during an outage and (since `ed533f1`) while throttled | `c8f1278`, `ed533f1`, `runs/top_cases` |
 | Murphi models of the message protocol and the engine pipeline | pass (pipeline 2,449,152 states), and fail with each bypass, the service stall or a key rule removed | `6924c42`, `runs/formal` |
 | engine alone at 83 MHz | met: 94.47, 93.49, 95.40 and 96.83 MHz on placer seeds 1 to 4 | `c8f1278`, `runs/ooc_engine` |
 | clk125 units alone at 167 MHz | router 170.8/176.9/168.8, SRAM controller 181.1/184.7/172.9, stager 187.6/180.6, parser 187.1/191.1, MAC 211.8/208.6, gateway 201.7/178.1/184.8, port settings 193.3/198.1/200.0 MHz (seeds 1/2/3) | `c8f1278`, `runs/ooc_*` |
@@ -56,11 +56,11 @@ Figures name the commit and the run record that made them.
 | pinout and clock plan | frozen: 200 of 259 pins, PLL at EHXPLL_LL, both forwarded clocks into ECLKSYNCB and CLKDIVF, the eight fabric clocks on primary networks 0 to 7, no logic on clk25 | `bbaa11b`, `8846c1c`, `doc/pinout.rst`, `doc/clocks_resets.rst` |
 | whole design placed, routed and packed | met without floorplan regions: every seed routes (four release seeds of `8ed78f4` in 19 to 22 minutes, seeds 1 and 3 of `bdda90c`), and the release run packed seed 1 | `8ed78f4`, `runs/release`; `bdda90c`, `runs/pnr_floorplan` run 14 |
 | routed timing | not met: best clk125 93.89 MHz (125) on seed 1 of `bdda90c`, where clk62 (63.43), both dclk (100.09 and 101.18) and every rx_clk (125.4 to 148.1) meet their targets; the four release seeds of `8ed78f4` gave clk125 76.20 to 89.94 MHz and met clk62 on all four; no hold violation reported | `bdda90c`, `runs/pnr_floorplan` run 14; `8ed78f4`, `runs/release` |
-| clock crossings in routed delays | every listed crossing within its bound: Gray skew at most 1.02 ns, resets at most 3.94 ns | `822f072`, `doc/crossings.rst` |
-| I/O registers | every SRAM, RGMII and lane register in an I/O cell, the SRAM output enables included; every SRAM margin positive with the assumed SRAM and pad figures | `822f072`, `doc/io_budget.rst` |
-| 90% line coverage | 91.2% (1,241 of 1,360 lines) over eight top-level cases | `301ba61`, `runs/coverage` |
-| netlist smoke test | passes on the synthesized netlist (`netlist_short` and the full smoke case) | `301ba61`, `runs/netlist` |
-| four-state run | no unknown control output after reset in 200 µs, after the SRAM address fix | `301ba61` with the fix, `runs/fourstate` |
+| clock crossings in routed delays | every listed crossing within its bound: Gray skew at most 1.55 ns, single bits and resets at most 4.83 ns (event FIFO resets), against one period of the destination or faster clock | `8ed78f4`, `runs/release`, `doc/crossings.rst` |
+| I/O registers | every SRAM, RGMII and lane register in an I/O cell, the SRAM output enables included; every SRAM margin at least 2.50 ns with the assumed SRAM and pad figures; the throttles leave fabric flops (3.27 and 2.83 ns to the pad) | `8ed78f4`, `runs/release`, `doc/io_budget.rst` |
+| 90% line coverage | 93.5% (1,500 of 1,604 RTL lines) over eight top-level cases | `8ed78f4`, `runs/release`, `runs/coverage` |
+| netlist smoke test | passes: `netlist_short` on the synthesized netlist (4 passed, 0 failed); it failed to build in the release run of `8ed78f4` and passes since `aa46a99` | `aa46a99`, `runs/release`, `runs/netlist` |
+| four-state run | passes: no unknown control output after reset in 200 µs | `8ed78f4`, `runs/release`, `runs/fourstate` |
 | resources | 62,365 LUT4 with carries and distributed RAM (74%, plan 50,700), 66,124 logic cells (79%), 46,986 flip-flops (56%), 62 EBR (plan 132), one PLL, no multiplier | `bdda90c`, `runs/pnr_floorplan` run 14 |
 
 CI runs the pinout and constraint checks, lint, the model tests, every unit testbench, the cell-model tests, the flow self-tests and the top-level case `ci_top` six at a time, then the planted faults eight at a time, while synthesis, place and route, pack and timing run beside them. Timing is listed in `tests/known_misses.txt` while the design misses its clocks, so CI reports it as a known miss; a listed check that passes fails CI.
@@ -77,8 +77,8 @@ Each item gives what was run and why it is open.
 | allow-fail option | CI's place and route passes `--timing-allow-fail` so that a routed design that misses a clock is still packed; `make timing` then fails on every miss. `make seeds` and the release run without it |
 | LUT use above the estimates | 62,613 LUT4 after packing (74%) against the planned 60%; by unit (`make lut-account`, RTL of `ed533f1`, LUT4 with carry): engines with stagers 28,544 against 20,000, router 2,802 against 1,500, gateway, supervisor and port settings 6,207 against 3,000, link stages and event FIFOs 4,233 not in the plan; the causes are in the specification's resources table |
 | CI time | the dry runs of the previous landing took 26 to 29 minutes against the twenty aimed at; synthesis and place and route take most of it |
-| release run | `make release` exists and its self-test passes; its first run from a clean checkout (`runs/release`) is recorded when it ends |
-| coverage, netlist and four-state of the present RTL | measured at `301ba61` only; the release run repeats them on the registered design |
+| release run | `make release` ran from a clean checkout of `8ed78f4` in 78 minutes: 25 of 31 stages passed, every full-length case among them; the seeds and the timing of each seed fail on clk125, and the netlist stage failed to build (fixed in `aa46a99`, passing there). Summary in `runs/release/summary.md` |
+| coverage of the last changes | the release run is of `8ed78f4`; the later commits change the gateway and port settings (`bdda90c`), which the gateway testbench and `ci_top` cover, and the netlist smoke script |
 | per-connection pacing | not started |
 | merged copies | `(* keep *)` on a wire does not stop yosys from merging identical flops, and on a multi-bit always block it keeps only one bit; `pipe_reg` therefore keeps one block per bit. The gateway's `addr_base` copy is still merged with `st_addr` |
 | throttle outputs | the two throttle outputs leave fabric flops (2.36 and 2.57 ns to the pad), which the 20 µs stop time of the front end makes harmless |

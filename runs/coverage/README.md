@@ -9,6 +9,9 @@ A line counts once it has a line coverage point, and it is covered when every po
 
 ## Result
 
+The release run of commit `8ed78f4` (`runs/release`), on the design with registered boundaries and link stages, gives **1,500 of 1,604 RTL lines, 93.5 %** over the same eight cases, with every case passing. `table.md` is from that run; the figures below are those of the first measurement.
+
+
 At commit 301ba61, with the PLL model of this change, the eight cases give **1,241 of 1,360 RTL lines, 91.2 %**. The table in `table.md` gives the figure per file. The unit testbenches were not merged, because their scripts have no coverage option.
 
 | Case | Result | Wall time (15 cores shared, load near 40) |

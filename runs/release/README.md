@@ -42,13 +42,14 @@ Three stages rewrite files of the repository, as their targets always do: `cross
 
 ## Runs so far
 
-No full release has been run with this script. The self-test (`python3 scripts/release.py --self-test`, part of `make flow-test`) runs fake stage lists in which every stage passes, a stage exits 1, a result line is missing, a stage runs past its limit, a tool or input file is missing, and three stages share two cores, and it makes dry runs of the real plan with and without `ci_top.json`. Each must pass or fail as stated, and all 10 did.
+The first full release ran from a clean clone of commit `8ed78f4` in 78 minutes, on 15 cores shared with other runs (`summary.md`). 25 of its 31 stages passed:
 
-Partial runs were made on a working tree with uncommitted changes, so `checkout` failed as it should:
+| Result | Stages |
+|---|---|
+| pass | checkout, synthesis, pack (1.48 MB bitstream from seed 1), crossings, I/O budget, all 17 full-length cases (sustained rate 2.545 Gb/s of 2.546 offered, outage, throttle, engine reset while throttled, and the rest), four-state run, coverage (93.5 %), Murphi models |
+| fail | seeds and the timing of each seed: clk125 reaches 76.20 to 89.94 MHz against 125, and dclk misses on three seeds; no hold violation |
+| fail | netlist smoke test: the testbench forced the PLL's lock output through the RTL hierarchy, which the netlist does not have, and Verilator rejected the yosys model of TRELLIS_IO |
 
-| Stages | Result | Wall time |
-|---|---|---|
-| `checkout` | fail, three files differ from the commit | 1 s |
-| `timing-1`, `pack` in an empty build folder | fail, `nextpnr.log: not found` and `no routed configuration`, as expected | 1 s |
-| `model` | pass: `pipeline` 7.3 s, `message` 38.7 s, `message_reorder` 88.2 s | 2.5 min |
-| `case-top_gateway`, `case-top_rx_reset` | pass, the second on the first one's linked build | 3.4 min |
+The netlist stage was fixed in `cc4b117` and `aa46a99` and run again alone (`--only netlist-smoke`) from a clean clone of `aa46a99`: it passed in 13.7 minutes, `netlist_short` 4 passed, 0 failed. A run with `--only` is partial, so its summary is not copied here. The timing stages stay failed until clk125 meets its target (`runs/pnr_floorplan`).
+
+Before the full run, the self-test (`python3 scripts/release.py --self-test`, part of `make flow-test`) ran fake stage lists in which every stage passes, a stage exits 1, a result line is missing, a stage runs past its limit, a tool or input file is missing, and three stages share two cores, and dry runs of the real plan with and without `ci_top.json`. Each passed or failed as stated.
