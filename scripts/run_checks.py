@@ -31,6 +31,7 @@ CI_CHECKS = [
     ("gateway unit tests", "bash tb/gateway/run.sh"),
     ("cell model tests", "bash tb/sim_lib/run.sh"),
     ("top-level CI case", "make tb CASE=tests/cases/ci_top.json"),
+    ("top-level smoke case", "make tb CASE=tests/cases/smoke.json"),
     ("flow scripts", "make flow-test"),
     ("planted faults", "python3 scripts/faults.py run --time-limit 1800 --jobs 8"),
 ]
