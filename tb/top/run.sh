@@ -90,6 +90,11 @@ fi
 # build, cached on the content of every input
 key=$( (cat $sources rtl/files.f; echo "$flags"; verilator --version) | sha256sum | cut -c1-16)
 objdir="$build/obj-$key"
+# Runs that need the same build take turns, so that one never removes the
+# folder that another is building.
+mkdir -p "$build"
+exec 9> "$objdir.lock"
+flock 9
 if [ -x "$objdir/Vtb_top" ]; then
   echo "run: build $key cached"
   step 0 "build"
@@ -113,6 +118,7 @@ else
     finish
   fi
 fi
+flock -u 9
 
 # simulate, after removing the streams of any earlier run
 rm -f "$outdir"/recv*.bin "$outdir/coverage.dat"

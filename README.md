@@ -63,7 +63,7 @@ Figures name the commit and the run record that made them.
 | four-state run | passes: no unknown control output after reset in 200 µs | `8ed78f4`, `runs/release`, `runs/fourstate` |
 | resources | 62,365 LUT4 with carries and distributed RAM (74%, plan 50,700), 66,124 logic cells (79%), 46,986 flip-flops (56%), 62 EBR (plan 132), one PLL, no multiplier | `bdda90c`, `runs/pnr_floorplan` run 14 |
 
-CI runs the pinout and constraint checks, lint, the model tests, every unit testbench, the cell-model tests, the flow self-tests and the top-level case `ci_top` six at a time, then the planted faults eight at a time, while synthesis, place and route, pack and timing run beside them. Timing is listed in `tests/known_misses.txt` while the design misses its clocks, so CI reports it as a known miss; a listed check that passes fails CI.
+CI runs the pinout and constraint checks, lint, the model tests, every unit testbench, the cell-model tests, the flow self-tests and the top-level cases `ci_top` and smoke six at a time, then the planted faults eight at a time, while synthesis, place and route, pack and timing run beside them. Timing is listed in `tests/known_misses.txt` while the design misses its clocks, so CI reports it as a known miss; a listed check that passes fails CI.
 
 ## Known issues
 
