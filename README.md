@@ -63,7 +63,7 @@ Figures name the commit and the run record that made them.
 | four-state run | passes: no unknown control output after reset in 200 µs | `8ed78f4`, `runs/release`, `runs/fourstate` |
 | resources | 62,365 LUT4 with carries and distributed RAM (74%, plan 50,700), 66,124 logic cells (79%), 46,986 flip-flops (56%), 62 EBR (plan 132), one PLL, no multiplier | `bdda90c`, `runs/pnr_floorplan` run 14 |
 
-CI runs the pinout and constraint checks, lint, the model tests, every unit testbench, the cell-model tests, the flow self-tests and the top-level cases `ci_top` and smoke six at a time, then the planted faults eight at a time, while synthesis, place and route, pack and timing run beside them. Timing is listed in `tests/known_misses.txt` while the design misses its clocks, so CI reports it as a known miss; a listed check that passes fails CI.
+CI runs the pinout and constraint checks, lint, the model tests, every unit testbench, the cell-model tests, the flow self-tests and the top-level cases `ci_top` and smoke six at a time, then the planted faults eight at a time, while synthesis, place and route, pack and timing run beside them. Timing is listed in `tests/known_misses.txt` while the design misses its clocks, so CI reports it as a known miss; a listed check that passes fails CI. The dry run of `d6aa44b` in a fresh clone with an empty HOME ended with `checks: 17 passed, 0 failed` and timing as the one known miss, with all seven planted faults caught (F003 listed as equivalent).
 
 ## Known issues
 
@@ -76,7 +76,7 @@ Each item gives what was run and why it is open.
 | seeds | the release needs the committed seed and one of three others to meet every clock, hold too; no seed meets clk125 yet. Router2 reached overuse 0 on every one of the ten seeds routed since the boundaries were registered (iterations 93 to 175), so the heatmap study of diverging seeds (`HEATMAP=`) had no diverging seed to study and was not run |
 | allow-fail option | CI's place and route passes `--timing-allow-fail` so that a routed design that misses a clock is still packed; `make timing` then fails on every miss. `make seeds` and the release run without it |
 | LUT use above the estimates | 62,613 LUT4 after packing (74%) against the planned 60%; by unit (`make lut-account`, RTL of `ed533f1`, LUT4 with carry): engines with stagers 28,544 against 20,000, router 2,802 against 1,500, gateway, supervisor and port settings 6,207 against 3,000, link stages and event FIFOs 4,233 not in the plan; the causes are in the specification's resources table |
-| CI time | the dry runs of the previous landing took 26 to 29 minutes against the twenty aimed at; synthesis and place and route take most of it |
+| CI time | the dry run of `d6aa44b` (fresh clone, empty HOME) ended with `checks: 17 passed, 0 failed` and timing as the one known miss after 35 minutes, against the twenty aimed at. Synthesis and place and route take 27 of them beside the other checks, the smoke case 12, and the planted faults 22 after them, the longest being F002 (22 minutes, a unit-test and smoke run on its faulted copy) and F009 (19 minutes) |
 | release run | `make release` ran from a clean checkout of `8ed78f4` in 78 minutes: 25 of 31 stages passed, every full-length case among them; the seeds and the timing of each seed fail on clk125, and the netlist stage failed to build (fixed in `aa46a99`, passing there). Summary in `runs/release/summary.md` |
 | coverage of the last changes | the release run is of `8ed78f4`; the later commits change the gateway and port settings (`bdda90c`), which the gateway testbench and `ci_top` cover, and the netlist smoke script |
 | per-connection pacing | not started |
