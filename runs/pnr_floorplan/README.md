@@ -15,6 +15,7 @@ These runs place the whole design inside the regions of `scripts/floorplan.py` (
 | 13p | `822f072`, only MACs, cables and SRAM pin stages in regions | static | 1, 2 | strict legalisation not finished after 25 minutes; stopped |
 | 13sa | `822f072` | annealing (`--placer sa`) | 1 | initial placement stalled at 101,000 of 114,041 cells after 10 minutes; stopped |
 | 13a | `822f072`, no regions, each unit's reset copies fixed near its region's centre | static | 1 | nextpnr aborted (signal 6) in its annealing refinement; the anchors were bound with user strength |
+| 13f | `822f072`, all regions and the reset copies fixed as anchors | static | 1 | strict legalisation not finished when the 45-minute limit stopped nextpnr (exit 124) |
 | 13n | `822f072`, no regions | static | 1, 2 | both routed, in 20.1 and 19.1 minutes (overuse 0 at router2 iterations 153 and 95), 3.3 GB |
 
 ## Why placement did not finish
