@@ -104,6 +104,7 @@ FLOORPLAN_MODE ?= none
 # writes router2's congestion maps of every iteration under heatmap/.
 SEEDS   ?= 1 2 3 4
 HEATMAP ?=
+PNR_OPTIONS ?=
 
 seeds: $(BUILD)/synth/readout.json
 	$(MAKE) --no-print-directory -j $(words $(SEEDS)) $(addprefix seed-,$(SEEDS))
@@ -115,7 +116,7 @@ seed-%: FORCE
 	cat $(BUILD)/synth/readout.json $(LPF) scripts/floorplan.py | sha256sum > $(BUILD)/pnr-$*/inputs.sha
 	PLACEMENT_CSV=$(BUILD)/pnr-$*/placement.csv FLOORPLAN_MODE=$(FLOORPLAN_MODE) FLOORPLAN_REPORT=$(BUILD)/pnr-$*/floorplan.txt /usr/bin/time -v -o $(BUILD)/pnr-$*/time.txt \
 	timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/readout.json $(addprefix --lpf ,$(LPF)) \
-	  --placer $(PLACER) --router router2 --seed $* $(if $(HEATMAP),--router2-heatmap $(BUILD)/pnr-$*/heatmap/$(HEATMAP)) \
+	  --placer $(PLACER) --router router2 --seed $* $(PNR_OPTIONS) $(if $(HEATMAP),--router2-heatmap $(BUILD)/pnr-$*/heatmap/$(HEATMAP)) \
 	  --pre-place scripts/floorplan.py --pre-route scripts/dump_placement.py \
 	  --textcfg $(BUILD)/pnr-$*/readout.config --report $(BUILD)/pnr-$*/report.json --detailed-timing-report \
 	  --write $(BUILD)/pnr-$*/routed.json --log $(BUILD)/pnr-$*/nextpnr.log > /dev/null 2>&1; \
