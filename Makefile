@@ -124,7 +124,7 @@ seed-%: FORCE
 	[ ! -f $(BUILD)/pnr-$*/placement.csv ] || python3 scripts/placement_png.py --regions scripts/floorplan.py \
 	  $(BUILD)/pnr-$*/placement.csv $(BUILD)/pnr-$*/placement.png
 
-.PHONY: crossings io-budget lut-account flow-test
+.PHONY: crossings io-budget lut-account flow-test endpoints
 
 # Crossings and I/O registers of one routed seed. The cells keep their
 # synthesized names through packing, so the synthesized netlist gives the
@@ -136,6 +136,11 @@ crossings:
 io-budget:
 	python3 scripts/io_budget.py $(BUILD)/synth/readout.json $(BUILD)/pnr-$(SEED)/report.json \
 	  --routed $(BUILD)/pnr-$(SEED)/routed.json --run "seed $(SEED)" --rst doc/io_budget.rst
+
+# Late endpoints by unit and wide nets of one routed seed
+endpoints:
+	python3 scripts/endpoint_report.py $(BUILD)/pnr-$(SEED)/report.json \
+	  $(if $(HEATMAP),--heatmap $(BUILD)/pnr-$(SEED)/heatmap)
 
 # LUT, carry and flop count per unit, from a synthesis with the hierarchy kept
 lut-account:
@@ -149,6 +154,7 @@ flow-test:
 	python3 scripts/io_budget.py --self-test
 	python3 scripts/lut_account.py --self-test
 	python3 scripts/release.py --self-test
+	python3 scripts/endpoint_report.py --self-test
 
 .PHONY: coverage netlist-smoke fourstate
 
