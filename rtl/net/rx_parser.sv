@@ -144,8 +144,12 @@ module rx_parser
   // TCP options
   typedef enum logic [1:0] {OPT_KIND, OPT_LENGTH, OPT_DATA, OPT_END} option_state_t;
 
+  // The position in an option saturates at 2, because only its first two
+  // bytes are read.
   option_state_t option_state;
-  logic [7:0]    option_kind, option_left, option_first;
+  logic          option_mss, option_ws;
+  logic [7:0]    option_left;
+  logic [1:0]    option_first;
   logic [15:0]   option_last;
   logic          mss_valid, ws_valid;
   logic [15:0]   mss;
@@ -156,46 +160,81 @@ module rx_parser
 
   // Shift the header in rather than decode the index for every byte. The MAC
   // passes no frame shorter than 60 bytes, so all 54 are always present.
-  logic [8*HEADER_BYTES-1:0] header_shift;
+  // The shift is split into lanes of six bytes, each enabled by its own copy
+  // of accepting && header_open, to keep every enable net at 48 loads. Such
+  // copies are kept, one flop to a block, so that synthesis does not merge
+  // them.
+  localparam int HEADER_LANES = HEADER_BYTES / 6;
 
-  always_ff @(posedge clk125)
-    if (take && header_open) header_shift <= {header_shift[8*HEADER_BYTES-9:0], byte_data};
+  logic [HEADER_LANES-1:0] lane_open;
+  logic [47:0]             header_lane [HEADER_LANES];
+  logic                    accepting_next, header_open_next;
+
+  for (genvar lane = 0; lane < HEADER_LANES; lane++) begin : g_header_lane
+    logic [7:0] incoming;
+
+    if (lane == HEADER_LANES - 1) begin : g_newest
+      assign incoming = byte_data;
+    end else begin : g_older
+      assign incoming = header_lane[lane + 1][47:40];
+    end
+
+    (* keep *) always_ff @(posedge clk125 or posedge rst)
+      if (rst) lane_open[lane] <= 1'b0;
+      else     lane_open[lane] <= accepting_next && header_open_next;
+
+    always_ff @(posedge clk125)
+      if (byte_valid && lane_open[lane]) header_lane[lane] <= {header_lane[lane][39:0], incoming};
+  end
 
   for (genvar k = 0; k < HEADER_BYTES; k++) begin : g_header
-    assign header[k] = header_shift[8*(HEADER_BYTES-1-k) +: 8];
+    assign header[k] = header_lane[k / 6][8*(5 - k % 6) +: 8];
   end
+
+  // Flag the next byte's position ahead of it, so that no compare of the
+  // index sits in front of an enable.
+  logic at_first, at_length, at_ports, at_offset, before_header_end;
+
+  assign header_open_next = take ? byte_last || before_header_end : header_open;
 
   always_ff @(posedge clk125 or posedge rst)
     if (rst) begin
-      index          <= '0;
-      header_open    <= 1'b1;
-      in_ip_header   <= 1'b0;
-      in_l4          <= 1'b0;
-      in_icmp        <= 1'b0;
-      in_options     <= 1'b0;
-      between_frames <= 1'b1;
+      index             <= '0;
+      header_open       <= 1'b1;
+      in_ip_header      <= 1'b0;
+      in_l4             <= 1'b0;
+      in_icmp           <= 1'b0;
+      in_options        <= 1'b0;
+      between_frames    <= 1'b1;
+      at_first          <= 1'b1;
+      before_header_end <= 1'b1;
+      at_length         <= 1'b0;
+      at_ports          <= 1'b0;
+      at_offset         <= 1'b0;
     end else if (take) begin
-      index          <= byte_last ? 11'd0 : index + 1'b1;
-      header_open    <= byte_last || index < 11'(HEADER_BYTES - 1);
-      between_frames <= byte_last;
+      index             <= byte_last ? 11'd0 : index + 1'b1;
+      header_open       <= header_open_next;
+      between_frames    <= byte_last;
 
       // judge the next byte's place ahead of it
-      in_ip_header <= !byte_last && index >= 11'd13 && index < 11'd33;
-      in_l4        <= !byte_last && index >= 11'd25 && 16'(index) < ip_last;
-      in_icmp      <= !byte_last && index >= 11'd33 && 16'(index) < ip_last;
-      in_options   <= !byte_last && index >= 11'd53 && 16'(index) < option_last;
+      in_ip_header      <= !byte_last && index >= 11'd13 && index < 11'd33;
+      in_l4             <= !byte_last && index >= 11'd25 && 16'(index) < ip_last;
+      in_icmp           <= !byte_last && index >= 11'd33 && 16'(index) < ip_last;
+      in_options        <= !byte_last && index >= 11'd53 && 16'(index) < option_last;
+      at_first          <= byte_last || index == 11'h7FF;
+      before_header_end <= byte_last || index < 11'(HEADER_BYTES - 2) || index == 11'h7FF;
+      at_length         <= !byte_last && index == 11'd16;
+      at_ports          <= !byte_last && index == 11'd36;
+      at_offset         <= !byte_last && index == 11'd45;
     end
 
-  // sums and options, started again on each frame's first byte
+  // sums and field ends, started again on each frame's first byte
   always_ff @(posedge clk125)
     if (take) begin
-      if (index == 11'd0) begin
-        ip_sum       <= '0;
-        l4_sum       <= '0;
-        icmp_sum     <= '0;
-        option_state <= OPT_KIND;
-        mss_valid    <= 1'b0;
-        ws_valid     <= 1'b0;
+      if (at_first) begin
+        ip_sum   <= '0;
+        l4_sum   <= '0;
+        icmp_sum <= '0;
       end
 
       // sum IP header, pseudo-header with payload, and ICMP message
@@ -203,43 +242,68 @@ module rx_parser
       if (in_l4)        l4_sum <= l4_sum + 26'(word_byte);
       if (in_icmp)      icmp_sum <= icmp_sum + 26'(word_byte);
 
-      if (index == 11'd17) begin
-        ip_end  <= {header_shift[7:0], byte_data} + 16'd14;
-        ip_last <= {header_shift[7:0], byte_data} + 16'd13;
+      if (at_length) begin
+        ip_end  <= {header[53], byte_data} + 16'd14;
+        ip_last <= {header[53], byte_data} + 16'd13;
       end
-      if (index == 11'd46) option_last <= 16'd33 + {10'd0, byte_data[7:4], 2'b00};
-
-      // walk the TCP options
-      if (in_options)
-        case (option_state)
-          OPT_KIND:
-            if (byte_data == 8'd0) option_state <= OPT_END;
-            else if (byte_data != 8'd1) begin
-              option_kind  <= byte_data;
-              option_state <= OPT_LENGTH;
-            end
-          OPT_LENGTH: begin
-            option_left  <= byte_data - 8'd2;
-            option_first <= '0;
-            option_state <= (byte_data <= 8'd2) ? OPT_KIND : OPT_DATA;
-          end
-          OPT_DATA: begin
-            option_left  <= option_left - 1'b1;
-            option_first <= option_first + 1'b1;
-            if (option_kind == 8'd2 && option_first == 8'd0) mss[15:8] <= byte_data;
-            if (option_kind == 8'd2 && option_first == 8'd1) begin
-              mss[7:0]  <= byte_data;
-              mss_valid <= 1'b1;
-            end
-            if (option_kind == 8'd3 && option_first == 8'd0) begin
-              ws       <= (byte_data > 8'd14) ? 4'd14 : byte_data[3:0];
-              ws_valid <= 1'b1;
-            end
-            if (option_left == 8'd1) option_state <= OPT_KIND;
-          end
-          default: ;
-        endcase
+      if (at_offset) option_last <= 16'd33 + {10'd0, byte_data[7:4], 2'b00};
     end
+
+  // Walk the TCP options a cycle behind the bytes. The results are not read
+  // before P_DECIDE.
+  logic       option_take, option_clear;
+  logic [7:0] byte_q;
+
+  always_ff @(posedge clk125)
+    byte_q <= byte_data;
+
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) begin
+      option_take  <= 1'b0;
+      option_clear <= 1'b0;
+    end else begin
+      option_take  <= take && in_options;
+      option_clear <= take && at_first;
+    end
+
+  always_ff @(posedge clk125) begin
+    if (option_clear) begin
+      option_state <= OPT_KIND;
+      mss_valid    <= 1'b0;
+      ws_valid     <= 1'b0;
+    end
+
+    if (option_take)
+      case (option_state)
+        OPT_KIND:
+          if (byte_q == 8'd0) option_state <= OPT_END;
+          else if (byte_q != 8'd1) begin
+            option_mss   <= byte_q == 8'd2;
+            option_ws    <= byte_q == 8'd3;
+            option_state <= OPT_LENGTH;
+          end
+        OPT_LENGTH: begin
+          option_left  <= byte_q - 8'd2;
+          option_first <= '0;
+          option_state <= (byte_q <= 8'd2) ? OPT_KIND : OPT_DATA;
+        end
+        OPT_DATA: begin
+          option_left <= option_left - 1'b1;
+          if (option_first != 2'd2) option_first <= option_first + 1'b1;
+          if (option_mss && option_first == 2'd0) mss[15:8] <= byte_q;
+          if (option_mss && option_first == 2'd1) begin
+            mss[7:0]  <= byte_q;
+            mss_valid <= 1'b1;
+          end
+          if (option_ws && option_first == 2'd0) begin
+            ws       <= (byte_q > 8'd14) ? 4'd14 : byte_q[3:0];
+            ws_valid <= 1'b1;
+          end
+          if (option_left == 8'd1) option_state <= OPT_KIND;
+        end
+        default: ;
+      endcase
+  end
 
   // Look the connection up one entry per cycle once both TCP ports are in.
   // A TCP frame that can pass its checks has 16 more bytes, so the search
@@ -250,7 +314,7 @@ module rx_parser
   logic        conn_found, local_match, host_match;
   logic        entry_valid, match_valid, ports_in;
 
-  assign ports_in = take && index == 11'd37;
+  assign ports_in = take && at_ports;
 
   always_ff @(posedge clk125 or posedge rst)
     if (rst) begin
@@ -265,7 +329,7 @@ module rx_parser
     end
 
   always_ff @(posedge clk125) begin
-    if (ports_in) {frame_src_port, frame_dst_port} <= {header_shift[23:0], byte_data};
+    if (ports_in) {frame_src_port, frame_dst_port} <= {header[51], header[52], header[53], byte_data};
     entry_local <= local_port[scan_step[2:0]];
     entry_host  <= host_port[scan_step[2:0]];
     entry_conn  <= scan_step[2:0];
@@ -286,9 +350,11 @@ module rx_parser
 
   logic [10:0] frame_bytes;
   logic [15:0] ip_fold, l4_fold, icmp_fold;
-  logic        to_board_mac, to_broadcast, dst_ok;
+  logic [2:0]  board_mac_hit, broadcast_hit;
+  logic [1:0]  board_ip_hit, host_ip_hit, arp_board_hit, arp_host_hit;
+  logic        dst_ok;
   logic        ipv4_type, to_board_ip, ip_length_ok, ip_fits, ip_ok;
-  logic        arp_type, arp_format, arp_request, arp_reply, arp_for_board, arp_from_host_ip;
+  logic        arp_type, arp_format, arp_request, arp_reply;
   logic        arp_request_for_us, arp_from_host;
   logic [10:0] tcp_payload;
   logic        is_tcp, is_gateway, is_echo, from_host;
@@ -302,54 +368,96 @@ module rx_parser
   logic [16:0] ip_half, icmp_half, l4_half;
   logic [15:0] reply_ip_length, reply_udp_length;
 
-  // frame checks, each computed afresh in its state
-  always_ff @(posedge clk125) begin
+  // Mark P_SUM and P_CHECK with three flops each, because each state loads
+  // over a hundred flops. A frame's last byte always leads to P_SUM, since
+  // bytes are taken in P_RECV only.
+  localparam int STAGE_COPIES = 3;
+
+  logic [STAGE_COPIES-1:0] sum_stage, check_stage;
+
+  for (genvar copy = 0; copy < STAGE_COPIES; copy++) begin : g_stage_copy
+    (* keep *) always_ff @(posedge clk125 or posedge rst)
+      if (rst) sum_stage[copy] <= 1'b0;
+      else     sum_stage[copy] <= take && byte_last;
+
+    (* keep *) always_ff @(posedge clk125 or posedge rst)
+      if (rst) check_stage[copy] <= 1'b0;
+      else     check_stage[copy] <= sum_stage[copy];
+  end
+
+  // frame length
+  always_ff @(posedge clk125)
     if (take && byte_last) frame_bytes <= index + 1'b1;
 
-    // fold sums and compare each field alone
-    if (state == P_SUM) begin
-      l4_length        <= ip_length - 16'd20;
-      l4_base          <= l4_sum + 26'(ip_protocol);
-      echo_partial     <= {1'b0, ~icmp_checksum} + 17'h0F7FF;
-      ip_half          <= 17'(ip_sum[15:0]) + 17'(ip_sum[23:16]);
-      icmp_half        <= 17'(icmp_sum[15:0]) + 17'(icmp_sum[25:16]);
-      to_board_mac     <= eth_dst == cfg.board_mac;
-      to_broadcast     <= eth_dst == 48'hFFFF_FFFF_FFFF;
-      ipv4_type        <= ether_type == 16'h0800 && ip_version_ihl == 8'h45 && ip_fragment == 14'd0;
-      to_board_ip      <= ip_dst == cfg.board_ip;
-      ip_length_ok     <= ip_length >= 16'd20;
-      ip_fits          <= 16'(frame_bytes) >= ip_end;
-      arp_type         <= ether_type == 16'h0806 && frame_bytes >= 11'(ARP_BYTES);
-      arp_format       <= arp_htype == 16'd1 && arp_ptype == 16'h0800 && arp_hlen == 8'd6 && arp_plen == 8'd4;
-      arp_request      <= arp_oper == 16'd1;
-      arp_reply        <= arp_oper == 16'd2;
-      arp_for_board    <= arp_tpa == cfg.board_ip;
-      arp_from_host_ip <= arp_spa == cfg.host_ip;
-      is_tcp           <= ip_protocol == 8'd6;
-      is_gateway       <= ip_protocol == 8'd17 && dst_port == GATEWAY_PORT;
-      is_echo          <= ip_protocol == 8'd1 && icmp_type == 8'd8 && icmp_code == 8'd0;
-      from_host        <= ip_src == cfg.host_ip;
-      udp_unsummed     <= udp_checksum == 16'd0;
+  // fold sums and compare each field alone, wide fields in 16-bit parts
+  always_ff @(posedge clk125)
+    if (sum_stage[0]) begin
+      l4_length <= ip_length - 16'd20;
+      l4_base   <= l4_sum + 26'(ip_protocol);
     end
 
-    // combine the field checks
-    if (state == P_CHECK) begin
-      l4_total           <= l4_base + 26'(l4_length);
-      ip_fold            <= ip_half[15:0] + 16'(ip_half[16]);
+  always_ff @(posedge clk125)
+    if (sum_stage[1]) begin
+      echo_partial <= {1'b0, ~icmp_checksum} + 17'h0F7FF;
+      icmp_half    <= 17'(icmp_sum[15:0]) + 17'(icmp_sum[25:16]);
+    end
+
+  always_ff @(posedge clk125)
+    if (sum_stage[2]) begin
+      ip_half      <= 17'(ip_sum[15:0]) + 17'(ip_sum[23:16]);
+      ipv4_type    <= ether_type == 16'h0800 && ip_version_ihl == 8'h45 && ip_fragment == 14'd0;
+      ip_length_ok <= ip_length >= 16'd20;
+      ip_fits      <= 16'(frame_bytes) >= ip_end;
+      arp_type     <= ether_type == 16'h0806 && frame_bytes >= 11'(ARP_BYTES);
+      arp_format   <= arp_htype == 16'd1 && arp_ptype == 16'h0800 && arp_hlen == 8'd6 && arp_plen == 8'd4;
+      arp_request  <= arp_oper == 16'd1;
+      arp_reply    <= arp_oper == 16'd2;
+      is_tcp       <= ip_protocol == 8'd6;
+      is_gateway   <= ip_protocol == 8'd17 && dst_port == GATEWAY_PORT;
+      is_echo      <= ip_protocol == 8'd1 && icmp_type == 8'd8 && icmp_code == 8'd0;
+      udp_unsummed <= udp_checksum == 16'd0;
+      for (int part = 0; part < 3; part++) begin
+        board_mac_hit[part] <= eth_dst[16*part +: 16] == cfg.board_mac[16*part +: 16];
+        broadcast_hit[part] <= eth_dst[16*part +: 16] == 16'hFFFF;
+      end
+      for (int part = 0; part < 2; part++) begin
+        board_ip_hit[part]  <= ip_dst[16*part +: 16] == cfg.board_ip[16*part +: 16];
+        host_ip_hit[part]   <= ip_src[16*part +: 16] == cfg.host_ip[16*part +: 16];
+        arp_board_hit[part] <= arp_tpa[16*part +: 16] == cfg.board_ip[16*part +: 16];
+        arp_host_hit[part]  <= arp_spa[16*part +: 16] == cfg.host_ip[16*part +: 16];
+      end
+    end
+
+  // combine the field checks
+  always_ff @(posedge clk125)
+    if (check_stage[0]) begin
+      l4_total <= l4_base + 26'(l4_length);
+      ip_fold  <= ip_half[15:0] + 16'(ip_half[16]);
+    end
+
+  always_ff @(posedge clk125)
+    if (check_stage[1]) begin
       icmp_fold          <= icmp_half[15:0] + 16'(icmp_half[16]);
       echo_checksum      <= ~(echo_partial[15:0] + 16'(echo_partial[16]));
-      dst_ok             <= to_board_mac || to_broadcast;
-      arp_request_for_us <= arp_type && arp_format && arp_request && arp_for_board;
-      arp_from_host      <= arp_type && arp_format && (arp_request || arp_reply) && arp_from_host_ip;
-      tcp_payload        <= 11'(l4_length) - {5'd0, tcp_offset, 2'b00};
+      dst_ok             <= &board_mac_hit || &broadcast_hit;
+      to_board_ip        <= &board_ip_hit;
+      from_host          <= &host_ip_hit;
+      arp_request_for_us <= arp_type && arp_format && arp_request && &arp_board_hit;
+      arp_from_host      <= arp_type && arp_format && (arp_request || arp_reply) && &arp_host_hit;
       tcp_length_ok      <= tcp_offset >= 4'd5 && l4_length >= 16'({tcp_offset, 2'b00});
       udp_length_ok      <= l4_length >= 16'd8 && l4_length <= 16'(8 + GATEWAY_MAX);
       has_command        <= l4_length >= 16'd16;
-      command_total      <= 8'((l4_length - 16'd8) >> 3);
-      reply_udp_length   <= {l4_length[15:3], 3'b000};
-      reply_ip_length    <= {l4_length[15:3], 3'b000} + 16'd20;
     end
 
+  always_ff @(posedge clk125)
+    if (check_stage[2]) begin
+      tcp_payload      <= 11'(l4_length) - {5'd0, tcp_offset, 2'b00};
+      command_total    <= 8'((l4_length - 16'd8) >> 3);
+      reply_udp_length <= {l4_length[15:3], 3'b000};
+      reply_ip_length  <= {l4_length[15:3], 3'b000} + 16'd20;
+    end
+
+  always_ff @(posedge clk125) begin
     // check the IP header, start the layer 4 fold
     if (state == P_FOLD) begin
       l4_half <= 17'(l4_total[15:0]) + 17'(l4_total[25:16]);
@@ -380,11 +488,43 @@ module rx_parser
     reply_ip_csum <= ~(reply_half[15:0] + 16'(reply_half[16]));
   end
 
-  logic tcp_accept, udp_accept, icmp_accept;
   logic tcp_match, udp_match, icmp_match;
   assign tcp_match  = tcp_candidate && l4_fold == 16'hFFFF;
   assign udp_match  = udp_candidate && (udp_unsummed || l4_fold == 16'hFFFF);
   assign icmp_match = icmp_candidate;
+
+  // Settle the outcome in P_JUDGE, in its order of priority, so that each
+  // flag is high in P_DECIDE only and drives its loads from a flop. The
+  // segment fields take three copies of their flag.
+  localparam int SEG_COPIES = 3;
+
+  logic                  accept_tcp, accept_arp, accept_icmp, accept_udp, learn_host;
+  logic [SEG_COPIES-1:0] seg_load;
+  logic                  judging, arp_wanted;
+
+  assign judging    = state == P_JUDGE;
+  assign arp_wanted = dst_ok && arp_request_for_us;
+
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) begin
+      accept_tcp  <= 1'b0;
+      accept_arp  <= 1'b0;
+      accept_icmp <= 1'b0;
+      accept_udp  <= 1'b0;
+      learn_host  <= 1'b0;
+    end else begin
+      accept_tcp  <= judging && tcp_match;
+      accept_arp  <= judging && !tcp_match && arp_wanted;
+      accept_icmp <= judging && !tcp_match && !arp_wanted && icmp_match;
+      accept_udp  <= judging && !tcp_match && !arp_wanted && !icmp_match && udp_match;
+      learn_host  <= judging && dst_ok && arp_from_host;
+    end
+
+  for (genvar copy = 0; copy < SEG_COPIES; copy++) begin : g_seg_copy
+    (* keep *) always_ff @(posedge clk125 or posedge rst)
+      if (rst) seg_load[copy] <= 1'b0;
+      else     seg_load[copy] <= judging && tcp_match;
+  end
 
   // ---------------------------------------------------------------
   // Control
@@ -419,8 +559,8 @@ module rx_parser
     arp_bytes[19] = 8'h04;
     arp_bytes[21] = arp_probe ? 8'h01 : 8'h02;
   end
-  logic [10:0]  stream_index, stream_end;
-  logic         stream_issue, stream_udp;
+  logic [10:0]  stream_index, stream_left;
+  logic         stream_issue, stream_udp, stream_more, stream_final;
   logic [7:0]   commands_left;
   logic [10:0]  command_base;
   logic [3:0]   gw_step;
@@ -438,7 +578,7 @@ module rx_parser
   logic [7:0]        out_data;
 
   assign in_flight    = 2'(valid_q0) + 2'(valid_q1);
-  assign stream_issue = state == P_STREAM && stream_index != stream_end &&
+  assign stream_issue = state == P_STREAM && stream_more &&
                         (4'(out_count) + 4'(in_flight) < 4'((1 << OUT_BITS) - 1));
 
   // Reply byte overrides are arranged in eight-byte words, so the select is
@@ -506,6 +646,12 @@ module rx_parser
   logic       send_valid, send_ready, send_last;
   logic [7:0] send_data;
 
+  // Bytes are taken in P_RECV only, until a frame ends or a probe starts.
+  logic probe_start;
+
+  assign probe_start    = probe_pending && between_frames && !take;
+  assign accepting_next = state == P_RECV && !probe_start && !(take && byte_last);
+
   // frame sequence
   always_ff @(posedge clk125 or posedge rst)
     if (rst) begin
@@ -519,23 +665,21 @@ module rx_parser
       valid_q0       <= 1'b0;
       valid_q1       <= 1'b0;
     end else begin
+      accepting  <= accepting_next;
       frame_seen <= 1'b0;
       if (probe_q) probe_pending <= 1'b1;
+      if (learn_host) host_mac_valid <= 1'b1;
       valid_q0 <= stream_issue;
       valid_q1 <= valid_q0;
       if (gw_req_valid && gw_req_ready) gw_req_valid <= 1'b0;
 
       case (state)
         P_RECV:
-          if (probe_pending && between_frames && !take) begin
-            accepting     <= 1'b0;
+          if (probe_start) begin
             probe_pending <= 1'b0;
             state         <= P_PROBE;
           end else if (take && byte_last) begin
-            accepting <= 1'b0;
-            state     <= P_SUM;
-          end else begin
-            accepting <= 1'b1;
+            state <= P_SUM;
           end
 
         P_PROBE: state <= P_STREAM;
@@ -548,16 +692,13 @@ module rx_parser
         // act on the frame
         P_DECIDE: begin
           frame_seen <= dst_ok;
-          if (dst_ok && arp_from_host) host_mac_valid <= 1'b1;
           state <= P_RECV;
-          if (tcp_accept) begin
+          if (accept_tcp) begin
             seg_valid <= 1'b1;
             state     <= P_SEG;
-          end else if (dst_ok && arp_request_for_us) begin
+          end else if (accept_arp || accept_icmp) begin
             state <= P_STREAM;
-          end else if (icmp_accept) begin
-            state <= P_STREAM;
-          end else if (udp_accept) begin
+          end else if (accept_udp) begin
             state <= has_command ? P_GW_READ : P_STREAM;
           end
         end
@@ -594,84 +735,98 @@ module rx_parser
       endcase
     end
 
+  // Stream bounds. The bytes left are counted down, and their compares are
+  // kept in flops, because they gate every issue.
+  logic [10:0] stream_end;
+
+  always_comb begin
+    stream_end = 11'(ip_end);
+    if (state == P_PROBE || accept_arp) stream_end = 11'(ARP_BYTES);
+    else if (accept_udp)                stream_end = 11'(reply_ip_length + 16'd14);
+  end
+
+  // One-hot copies of stream_index[2:0] and [5:3] select the reply bytes,
+  // because they map to fewer and shallower LUTs than a binary select.
+  logic [7:0] byte_hot, word_hot;
+
+  always_ff @(posedge clk125)
+    if (state == P_PROBE || state == P_DECIDE) begin
+      stream_index <= '0;
+      stream_left  <= stream_end;
+      stream_more  <= stream_end != 11'd0;
+      stream_final <= stream_end == 11'd1;
+      byte_hot     <= 8'd1;
+      word_hot     <= 8'd1;
+    end else if (stream_issue) begin
+      stream_index <= stream_index + 1'b1;
+      stream_left  <= stream_left - 1'b1;
+      stream_more  <= !stream_final;
+      stream_final <= stream_left == 11'd2;
+      byte_hot     <= {byte_hot[6:0], byte_hot[7]};
+      if (byte_hot[7]) word_hot <= {word_hot[6:0], word_hot[7]};
+    end
+
+  logic [63:0] override_pick;
+  logic [7:0]  arp_pick [6];
+
+  always_comb begin
+    override_pick = '0;
+    for (int g = 0; g < 8; g++) if (word_hot[g]) override_pick |= override_words[g];
+    for (int w = 0; w < 6; w++) begin
+      arp_pick[w] = 8'h00;
+      for (int k = 0; k < 8; k++) if (byte_hot[k]) arp_pick[w] |= arp_bytes[8*w + k];
+    end
+  end
+
   // frame datapath, loaded before every use
   always_ff @(posedge clk125) begin
-    last_q0           <= stream_issue && stream_index + 1'b1 == stream_end;
-    override_word_q0  <= override_words[stream_index[5:3]];
+    last_q0           <= stream_issue && stream_final;
+    override_word_q0  <= override_pick;
     override_lanes_q0 <= (stream_index < 11'd64) ? override_mask[8*stream_index[5:3] +: 8] : 8'h00;
     override_lane_q0  <= stream_index[2:0];
     last_q1           <= last_q0;
     override_q1       <= override_lanes_q0[override_lane_q0];
     override_byte_q1  <= override_word_q0[8*override_lane_q0 +: 8];
-    if (stream_issue) stream_index <= stream_index + 1'b1;
 
     // ARP bytes, selected over the same two stages
-    for (int w = 0; w < 6; w++) arp_lanes_q0[w] <= arp_bytes[8*w + int'(stream_index[2:0])];
-    arp_word_q0 <= stream_index[5:3];
-    arp_byte_q1 <= (arp_word_q0 < 3'd6) ? arp_lanes_q0[arp_word_q0] : 8'h00;
+    arp_lanes_q0 <= arp_pick;
+    arp_word_q0  <= stream_index[5:3];
+    arp_byte_q1  <= (arp_word_q0 < 3'd6) ? arp_lanes_q0[arp_word_q0] : 8'h00;
 
+    // reply kind
+    if (state == P_PROBE) begin
+      stream_arp <= 1'b1;
+      arp_probe  <= 1'b1;
+    end
+    if (accept_arp) begin
+      stream_arp <= 1'b1;
+      arp_probe  <= 1'b0;
+    end
+    if (accept_icmp) begin
+      stream_arp <= 1'b0;
+      stream_udp <= 1'b0;
+    end
+    if (accept_udp) begin
+      stream_arp <= 1'b0;
+      stream_udp <= 1'b1;
+    end
+
+    if (learn_host) host_mac <= arp_sha;
+
+    // gateway command steps
     case (state)
-      P_PROBE: begin
-        stream_index <= '0;
-        stream_end   <= 11'(ARP_BYTES);
-        stream_arp   <= 1'b1;
-        arp_probe    <= 1'b1;
-      end
-
-      P_JUDGE: begin
-        tcp_accept  <= tcp_match;
-        udp_accept  <= udp_match;
-        icmp_accept <= icmp_match;
-      end
-
       P_DECIDE: begin
-        if (dst_ok && arp_from_host) host_mac <= arp_sha;
-        stream_index  <= '0;
-        stream_end    <= 11'(ip_end);
         commands_left <= command_total;
         command_base  <= 11'd42;
         gw_step       <= '0;
-        if (tcp_accept) begin
-          seg.conn        <= conn_match;
-          seg.fin         <= tcp_flags[0];
-          seg.syn         <= tcp_flags[1];
-          seg.rst         <= tcp_flags[2];
-          seg.ack_flag    <= tcp_flags[3];
-          seg.seq         <= tcp_seq;
-          seg.ack         <= tcp_ack;
-          seg.window      <= tcp_window;
-          seg.mss_valid   <= mss_valid;
-          seg.mss         <= mss;
-          seg.ws_valid    <= ws_valid;
-          seg.ws          <= ws;
-          seg.payload_len <= tcp_payload;
-        end else if (dst_ok && arp_request_for_us) begin
-          stream_end <= 11'(ARP_BYTES);
-          stream_arp <= 1'b1;
-          arp_probe  <= 1'b0;
-        end else if (icmp_accept) begin
-          stream_arp <= 1'b0;
-          stream_udp <= 1'b0;
-        end else if (udp_accept) begin
-          stream_arp <= 1'b0;
-          stream_udp <= 1'b1;
-          stream_end <= 11'(reply_ip_length + 16'd14);
-        end
       end
 
-      P_GW_READ: begin
-        gw_step <= gw_step + 1'b1;
-        if (gw_step >= 4'd2) gw_word <= {gw_word[55:0], buf_rdata};
-      end
+      P_GW_READ: gw_step <= gw_step + 1'b1;
 
       P_GW_RSP:
-        if (gw_rsp_valid_q) begin
-          gw_word <= gw_rsp_q;
-          gw_step <= '0;
-        end
+        if (gw_rsp_valid_q) gw_step <= '0;
 
       P_GW_WRITE: begin
-        gw_word <= {gw_word[55:0], 8'h00};
         gw_step <= gw_step + 1'b1;
         if (gw_step == 4'd7) begin
           gw_step       <= '0;
@@ -684,6 +839,69 @@ module rx_parser
     endcase
   end
 
+  // segment fields, one group for each copy of the load flag
+  always_ff @(posedge clk125)
+    if (seg_load[0]) begin
+      seg.conn     <= conn_match;
+      seg.fin      <= tcp_flags[0];
+      seg.syn      <= tcp_flags[1];
+      seg.rst      <= tcp_flags[2];
+      seg.ack_flag <= tcp_flags[3];
+      seg.seq      <= tcp_seq;
+    end
+
+  always_ff @(posedge clk125)
+    if (seg_load[1]) begin
+      seg.ack    <= tcp_ack;
+      seg.window <= tcp_window;
+    end
+
+  always_ff @(posedge clk125)
+    if (seg_load[2]) begin
+      seg.mss_valid   <= mss_valid;
+      seg.mss         <= mss;
+      seg.ws_valid    <= ws_valid;
+      seg.ws          <= ws;
+      seg.payload_len <= tcp_payload;
+    end
+
+  // Decide the gateway word's loads a cycle ahead from the state, with a
+  // copy of each flag for either half of the word.
+  logic [1:0]  gw_shift, gw_rsp_wait;
+  logic        gw_fill, gw_fill_next, gw_shift_next, gw_rsp_wait_next;
+  logic [31:0] gw_half [2];
+  logic [63:0] gw_shifted;
+
+  assign gw_fill_next     = state == P_GW_READ && gw_step >= 4'd1 && gw_step <= 4'd8;
+  assign gw_shift_next    = gw_fill_next || (state == P_GW_RSP && gw_rsp_valid_q) ||
+                            (state == P_GW_WRITE && gw_step != 4'd7);
+  assign gw_rsp_wait_next = (state == P_GW_REQ && !gw_req_valid) || (state == P_GW_RSP && !gw_rsp_valid_q);
+
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) gw_fill <= 1'b0;
+    else     gw_fill <= gw_fill_next;
+
+  // read bytes shift in, answered words drain out
+  assign gw_shifted = {gw_word[55:0], gw_fill ? buf_rdata : 8'h00};
+
+  for (genvar half = 0; half < 2; half++) begin : g_gw_half
+    (* keep *) always_ff @(posedge clk125 or posedge rst)
+      if (rst) gw_shift[half] <= 1'b0;
+      else     gw_shift[half] <= gw_shift_next;
+
+    (* keep *) always_ff @(posedge clk125 or posedge rst)
+      if (rst) gw_rsp_wait[half] <= 1'b0;
+      else     gw_rsp_wait[half] <= gw_rsp_wait_next;
+
+    always_ff @(posedge clk125)
+      if (gw_rsp_wait[half]) begin
+        if (gw_rsp_valid_q) gw_half[half] <= gw_rsp_q[32*half +: 32];
+      end else if (gw_shift[half]) begin
+        gw_half[half] <= gw_shifted[32*half +: 32];
+      end
+  end
+
+  assign gw_word = {gw_half[1], gw_half[0]};
   assign gw_req = gw_word;
 
   // buffer ports
