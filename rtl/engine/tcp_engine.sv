@@ -294,33 +294,104 @@ module tcp_engine
 
   row_t        ram_q;
   row_t        s3_row;
-  logic        ram_we;
-  logic [2:0]  ram_waddr;
-  row_t        ram_wdata;
 
-  assign ram_we    = init_busy || s3_valid;
-  assign ram_waddr = init_busy ? init_index : s3_conn;
-  assign ram_wdata = init_busy ? row_t'('0) : s3_row;
+  // Row bits are handled in groups of GROUP_BITS. Every group has its own
+  // copy of each control flop that selects or clears a whole row, so that
+  // no such select drives more than about 48 loads across the engine. The
+  // distributed RAM is written in chunks of CHUNK_BITS, because each of its
+  // cells takes the write enable on about four pins.
+  localparam int GROUP_BITS  = 24;
+  localparam int ROW_GROUPS  = (ROW_BITS + GROUP_BITS - 1) / GROUP_BITS;
+  localparam int CHUNK_BITS  = 40;
+  localparam int FAST_CHUNKS = FAST_BITS / CHUNK_BITS;
 
-  // Split the row: block RAM for the wide part, distributed RAM for the
-  // fields that S1 checks, both read with one cycle of latency
+  // Register the write port a cycle ahead, from the values that init_busy,
+  // init_index, s3_valid and s3_conn take on the next edge. The copies
+  // then hold exactly init_busy || s3_valid, the write address and
+  // init_busy, one copy for each RAM chunk or row group.
+  logic                  init_next;
+  logic                  write_next;
+  logic [2:0]            waddr_next;
+  logic [FAST_CHUNKS:0]  write_copy;
+  logic [2:0]            waddr_copy [FAST_CHUNKS+1];
+  logic [ROW_GROUPS-1:0] clear_group;
+  logic [ROW_BITS-1:0]   ram_wdata;
+
+  assign init_next  = init_busy && (init_index != 3'd7);
+  assign write_next = init_next || s2_valid;
+  assign waddr_next = init_next ? init_index + 1'b1 : s2_event.conn;
+
+  for (genvar chunk = 0; chunk <= FAST_CHUNKS; chunk++) begin : g_write_port
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) write_copy[chunk] <= 1'b1;
+      else     write_copy[chunk] <= write_next;
+
+    for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_address
+      (* keep *) always_ff @(posedge clk or posedge rst)
+        if (rst) waddr_copy[chunk][bit_index] <= 1'b0;
+        else     waddr_copy[chunk][bit_index] <= waddr_next[bit_index];
+    end
+  end
+
+  // Repeat the read_conn selection for each RAM chunk, with its own copy
+  // of walk_busy. The address drives four pins of every distributed RAM
+  // cell, and only distinct gates keep yosys from merging the copies.
+  logic                  walk_next;
+  logic [FAST_CHUNKS:0]  walk_copy;
+  logic [2:0]            raddr_copy [FAST_CHUNKS+1];
+
+  assign walk_next = (take_cmd && cmd_walk) || (walk_busy && !(take_walk && walk_conn == 3'd7));
+
+  for (genvar chunk = 0; chunk <= FAST_CHUNKS; chunk++) begin : g_read_port
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) walk_copy[chunk] <= 1'b0;
+      else     walk_copy[chunk] <= walk_next;
+
+    always_comb begin
+      if (walk_copy[chunk])           raddr_copy[chunk] = walk_conn;
+      else if (rx_valid && room_one)  raddr_copy[chunk] = rx.conn;
+      else if (upd_valid)             raddr_copy[chunk] = upd.conn;
+      else if (cmd_valid)             raddr_copy[chunk] = cmd_walk ? 3'd0 : cmd.conn;
+      else                            raddr_copy[chunk] = service_conn;
+    end
+  end
+
+  // Write zero rows while init_busy is set
+  for (genvar group = 0; group < ROW_GROUPS; group++) begin : g_clear
+    localparam int LOW  = group * GROUP_BITS;
+    localparam int HIGH = (LOW + GROUP_BITS > ROW_BITS) ? ROW_BITS - 1 : LOW + GROUP_BITS - 1;
+
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) clear_group[group] <= 1'b1;
+      else     clear_group[group] <= init_next;
+
+    assign ram_wdata[HIGH:LOW] = clear_group[group] ? '0 : s3_row[HIGH:LOW];
+  end
+
+  // Split the row: block RAM for the wide part, distributed RAM in chunks
+  // for the fields that S1 checks, all read with one cycle of latency
   engine_row_ram #(.WIDTH(ROW_BITS - FAST_BITS), .BLOCK(1'b1)) u_rows (
     .clk     (clk),
-    .rd_addr (s0_event.conn),
+    .rd_addr (raddr_copy[FAST_CHUNKS]),
     .rd_data (ram_q[ROW_BITS-1:FAST_BITS]),
-    .wr_en   (ram_we),
-    .wr_addr (ram_waddr),
+    .wr_en   (write_copy[FAST_CHUNKS]),
+    .wr_addr (waddr_copy[FAST_CHUNKS]),
     .wr_data (ram_wdata[ROW_BITS-1:FAST_BITS])
   );
 
-  engine_row_ram #(.WIDTH(FAST_BITS), .BLOCK(1'b0)) u_fast_rows (
-    .clk     (clk),
-    .rd_addr (s0_event.conn),
-    .rd_data (ram_q[FAST_BITS-1:0]),
-    .wr_en   (ram_we),
-    .wr_addr (ram_waddr),
-    .wr_data (ram_wdata[FAST_BITS-1:0])
-  );
+  for (genvar chunk = 0; chunk < FAST_CHUNKS; chunk++) begin : g_fast_rows
+    localparam int LOW  = chunk * CHUNK_BITS;
+    localparam int HIGH = (chunk == FAST_CHUNKS - 1) ? FAST_BITS - 1 : LOW + CHUNK_BITS - 1;
+
+    engine_row_ram #(.WIDTH(HIGH - LOW + 1), .BLOCK(1'b0)) u_fast_rows (
+      .clk     (clk),
+      .rd_addr (raddr_copy[chunk]),
+      .rd_data (ram_q[HIGH:LOW]),
+      .wr_en   (write_copy[chunk]),
+      .wr_addr (waddr_copy[chunk]),
+      .wr_data (ram_wdata[HIGH:LOW])
+    );
+  end
 
   // Rewrite every row as CLOSED before any event is taken
   always_ff @(posedge clk or posedge rst)
@@ -345,14 +416,15 @@ module tcp_engine
   row_t        held_row;
   row_t        s1_row;
   row_t        s2_row;
-  logic        fwd_s2, fwd_s3, fwd_prev;
+  logic        match_s2, match_s3, match_prev;
+  logic        fwd_s2, fwd_una, fwd_rcv;
+  logic [ROW_GROUPS-1:0] fwd_s2_group, fwd_s3_group, fwd_prev_group;
   logic [16:0] s1_acked, s2_acked;
   logic        s1_ack_same, s2_ack_same;
   logic        s1_ack_ahead, s2_ack_ahead;
   logic        s1_ack_header, s2_ack_header;
   logic        s1_seq_ok, s2_seq_ok;
   logic [16:0] s1_window, s2_window;
-  logic        s2_enabled;
   logic        s2_una_from_ack, s2_una_from_open, s2_establish;
   logic [3:0]  host_wscale;
 
@@ -366,7 +438,7 @@ module tcp_engine
 
   logic [17:0] s1_mss_end;
   logic [16:0] s2_mss_end;
-  logic        s1_expired, s2_expired;
+  logic        s1_expired;
   logic        s1_pick_send, s2_pick_send;
   logic        s1_pick_ok, s2_pick_ok;
   pick_end_t   s1_pick_end, s2_pick_end;
@@ -383,20 +455,37 @@ module tcp_engine
       s1_emit  <= s0_emit;
     end
 
+  // Match the connection in S0 against S1, S2 and the last row written
+  assign match_s2   = s1_valid && (s1_event.conn == s0_event.conn);
+  assign match_s3   = s2_valid && (s2_event.conn == s0_event.conn);
+  assign match_prev = s3_valid && (s3_conn == s0_event.conn);
+
   // The stage registers load every cycle, without an enable: a stage's
   // values are used only while its valid flag is set, and the valid flags
   // advance every cycle, so an enable would only put the take decision
   // on some 600 clock enables across the engine.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     s1_event <= s0_event;
-    fwd_s2   <= s1_valid && (s1_event.conn == s0_event.conn);
-    fwd_s3   <= s2_valid && (s2_event.conn == s0_event.conn);
-    fwd_prev <= s3_valid && (s3_conn == s0_event.conn);
-  end
+
+  // Give the checks below their own S2 forward selects, kept so that
+  // yosys does not merge them into the row copies
+  (* keep *) always_ff @(posedge clk) fwd_s2  <= match_s2;
+  (* keep *) always_ff @(posedge clk) fwd_una <= match_s2;
+  (* keep *) always_ff @(posedge clk) fwd_rcv <= match_s2;
 
   // Take the newest copy of the row, matched on connection in S0
-  assign held_row = fwd_s3 ? s3_row : (fwd_prev ? prev_row : ram_q);
-  assign s1_row   = fwd_s2 ? s2_next : held_row;
+  for (genvar group = 0; group < ROW_GROUPS; group++) begin : g_forward
+    localparam int LOW  = group * GROUP_BITS;
+    localparam int HIGH = (LOW + GROUP_BITS > ROW_BITS) ? ROW_BITS - 1 : LOW + GROUP_BITS - 1;
+
+    (* keep *) always_ff @(posedge clk) fwd_s2_group[group]   <= match_s2;
+    (* keep *) always_ff @(posedge clk) fwd_s3_group[group]   <= match_s3;
+    (* keep *) always_ff @(posedge clk) fwd_prev_group[group] <= match_prev;
+
+    assign held_row[HIGH:LOW] = fwd_s3_group[group] ? s3_row[HIGH:LOW] :
+                                fwd_prev_group[group] ? prev_row[HIGH:LOW] : ram_q[HIGH:LOW];
+    assign s1_row[HIGH:LOW]   = fwd_s2_group[group] ? s2_next[HIGH:LOW] : held_row[HIGH:LOW];
+  end
 
   // Test an acknowledgment difference: above una by less than 2^17, and
   // covering the resume header
@@ -427,8 +516,8 @@ module tcp_engine
 
     // take these fields from the S2 row when it is forwarded, because only
     // an accepted acknowledgment, an opening and a SYN-ACK change them
-    una_base      = fwd_s2 ? s2_row.una_seq : held_row.una_seq;
-    rcv_base      = fwd_s2 ? s2_row.rcv_nxt : held_row.rcv_nxt;
+    una_base      = fwd_una ? s2_row.una_seq : held_row.una_seq;
+    rcv_base      = fwd_rcv ? s2_row.rcv_nxt : held_row.rcv_nxt;
     scale_base    = fwd_s2 ? s2_row.wscale : held_row.wscale;
     ack_fwd_diff  = s1_event.rx.ack - s2_event.rx.ack;
     ack_base_diff = s1_event.rx.ack - una_base;
@@ -505,12 +594,36 @@ module tcp_engine
                        s1_pick_send;
   end
 
+  // Take the parts of the acceptance test and of the pick that S1 knows
+  // into flops, one copy for the control logic and one for each row group,
+  // so that each S2 result select is one gate after a flop of its own.
+  // The copies need no reset, because S1 has no valid event in reset and
+  // the S2 result is used only while s2_valid is set.
+  logic                  s1_rx_ack, s1_service;
+  logic                  s2_rx_ack;
+  logic [ROW_GROUPS-1:0] rx_ack_group, service_group;
+
+  assign s1_rx_ack  = s1_event.kind == EV_RX && !s1_event.rx.rst && !s1_event.rx.syn &&
+                      !s1_event.rx.fin && s1_event.rx.ack_flag;
+  assign s1_service = s1_valid && s1_event.kind == EV_SERVICE;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       s2_valid <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
     end
+
+  (* keep *) always_ff @(posedge clk)
+    s2_rx_ack <= s1_rx_ack;
+
+  for (genvar group = 0; group < ROW_GROUPS; group++) begin : g_decide
+    (* keep *) always_ff @(posedge clk)
+      rx_ack_group[group] <= s1_rx_ack;
+
+    (* keep *) always_ff @(posedge clk)
+      service_group[group] <= s1_service;
+  end
 
   always_ff @(posedge clk) begin
     s2_event         <= s1_event;
@@ -521,9 +634,7 @@ module tcp_engine
     s2_ack_header    <= s1_ack_header;
     s2_seq_ok        <= s1_seq_ok;
     s2_window        <= s1_window;
-    s2_enabled       <= enable_mask[s1_event.conn];
     s2_mss_end       <= s1_mss_end[16:0];
-    s2_expired       <= s1_expired;
     s2_pick_send     <= s1_pick_send;
     s2_pick_ok       <= s1_pick_ok;
     s2_pick_end      <= s1_pick_end;
@@ -680,11 +791,12 @@ module tcp_engine
   // because the acceptance test is the latest signal of the stage. It
   // starts from n, which equals r whenever an acknowledgment is accepted,
   // so that the fields it keeps never wait for the test.
-  row_t accepted;
-  logic accept;
+  row_t                  accepted;
+  logic                  accept, accept_late;
+  logic [ROW_GROUPS-1:0] accept_group, pick_group;
 
-  assign accept = s2_valid && s2_event.kind == EV_RX && r.state == ESTABLISHED && !seg.rst &&
-                  !seg.syn && !seg.fin && seg.ack_flag && seq_ok && ack_new && ack_covers_header;
+  assign accept_late = s2_valid && r.state == ESTABLISHED && seq_ok && ack_new && ack_covers_header;
+  assign accept      = s2_rx_ack && accept_late;
 
   always_comb begin
     accepted = n;
@@ -716,307 +828,356 @@ module tcp_engine
     end
   end
 
+  // Form the other actions once for each part of the row, each part from
+  // its own copies of the event kind, the connection state and the timer
+  // flags, so that no decode of them drives more than one part
+  localparam int PART_BITS = 90;
+  localparam int ROW_PARTS = ROW_BITS / PART_BITS;
+
   logic        n_desc_valid;
   desc_form_t  n_form;
 
-  always_comb begin
-    n            = r;
-    s2_establish = 1'b0;
-    n_desc_valid = 1'b0;
-    n_form       = DESC_DATA;
+  for (genvar part = 0; part < ROW_PARTS; part++) begin : g_next
+    localparam int LOW  = part * PART_BITS;
+    localparam int HIGH = LOW + PART_BITS - 1;
 
-    unique case (s2_event.kind)
+    logic [1:0]  kind_bits, state_bits;
+    event_kind_t part_kind;
+    conn_state_t part_state;
+    logic        part_expired, part_enabled;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Each part keeps only its own bits, and only the first part drives
+    // the descriptor form and the S1 forward decisions
+    row_t        next;
+    logic        part_establish, part_desc_valid;
+    desc_form_t  part_form;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-      // ---------------------------------------------------------------
-      EV_RX: begin
-        unique case (r.state)
-          SYN_SENT: begin
-            if (seg.rst) begin
-              // accept a RST that acknowledges the SYN
-              if (seg.ack_flag && ack_same) begin
-                n.state       = HOLDOFF;
-                n.timer_on    = 1'b1;
-                n.timer_start = now;
-                n.rto         = holdoff;
-                n.syn_retry   = 1'b0;
+    for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_copy
+      (* keep *) always_ff @(posedge clk) kind_bits[bit_index]  <= s1_event.kind[bit_index];
+      (* keep *) always_ff @(posedge clk) state_bits[bit_index] <= s1_row.state[bit_index];
+    end
+
+    (* keep *) always_ff @(posedge clk) part_expired <= s1_expired;
+    (* keep *) always_ff @(posedge clk) part_enabled <= enable_mask[s1_event.conn];
+
+    assign part_kind  = event_kind_t'(kind_bits);
+    assign part_state = conn_state_t'(state_bits);
+
+    always_comb begin
+      next            = r;
+      part_establish  = 1'b0;
+      part_desc_valid = 1'b0;
+      part_form       = DESC_DATA;
+
+      unique case (part_kind)
+
+        // ---------------------------------------------------------------
+        EV_RX: begin
+          unique case (part_state)
+            SYN_SENT: begin
+              if (seg.rst) begin
+                // accept a RST that acknowledges the SYN
+                if (seg.ack_flag && ack_same) begin
+                  next.state       = HOLDOFF;
+                  next.timer_on    = 1'b1;
+                  next.timer_start = now;
+                  next.rto         = holdoff;
+                  next.syn_retry   = 1'b0;
+                end
+              end else if (seg.ack_flag && !ack_same) begin
+                // clear an old connection at the host, then send the SYN again
+                part_desc_valid  = 1'b1;
+                part_form        = DESC_RST_AT_ACK;
+                next.syn_retry   = 1'b1;
+                next.timer_on    = 1'b1;
+                next.timer_start = now;
+              end else if (seg.ack_flag && seg.syn) begin
+                // establish and acknowledge the SYN-ACK
+                part_establish      = 1'b1;
+                part_desc_valid     = 1'b1;
+                part_form           = DESC_ACK_AT_ACK;
+                next.state          = ESTABLISHED;
+                next.rcv_nxt        = seg.seq + 1'b1;
+                next.mss            = host_mss;
+                next.wscale         = host_wscale;
+                next.wnd            = s2_window;
+                next.cwnd           = {3'b0, host_mss, 3'b0} + {5'b0, host_mss, 1'b0};
+                next.ssthresh       = WINDOW_LIMIT;
+                next.bytes_acked    = '0;
+                next.saved_cwnd     = {3'b0, host_mss, 3'b0} + {5'b0, host_mss, 1'b0};
+                next.saved_ssthresh = WINDOW_LIMIT;
+                next.flight         = '0;
+                next.sent           = '0;
+                next.dup_acks       = '0;
+                next.timer_on       = 1'b0;
+                next.syn_retry      = 1'b0;
+                next.rtt_on         = 1'b0;
+                next.rtt_phase      = '0;
+                next.srtt           = '0;
+                next.rttvar         = '0;
+                next.rto            = rto_init;
+                next.coal_start     = now[6:0];
               end
-            end else if (seg.ack_flag && !ack_same) begin
-              // clear an old connection at the host, then send the SYN again
-              n_desc_valid  = 1'b1;
-              n_form        = DESC_RST_AT_ACK;
-              n.syn_retry   = 1'b1;
-              n.timer_on    = 1'b1;
-              n.timer_start = now;
-            end else if (seg.ack_flag && seg.syn) begin
-              // establish and acknowledge the SYN-ACK
-              s2_establish     = 1'b1;
-              n_desc_valid     = 1'b1;
-              n_form           = DESC_ACK_AT_ACK;
-              n.state          = ESTABLISHED;
-              n.rcv_nxt        = seg.seq + 1'b1;
-              n.mss            = host_mss;
-              n.wscale         = host_wscale;
-              n.wnd            = s2_window;
-              n.cwnd           = {3'b0, host_mss, 3'b0} + {5'b0, host_mss, 1'b0};
-              n.ssthresh       = WINDOW_LIMIT;
-              n.bytes_acked    = '0;
-              n.saved_cwnd     = {3'b0, host_mss, 3'b0} + {5'b0, host_mss, 1'b0};
-              n.saved_ssthresh = WINDOW_LIMIT;
-              n.flight         = '0;
-              n.sent           = '0;
-              n.dup_acks       = '0;
-              n.timer_on       = 1'b0;
-              n.syn_retry      = 1'b0;
-              n.rtt_on         = 1'b0;
-              n.rtt_phase      = '0;
-              n.srtt           = '0;
-              n.rttvar         = '0;
-              n.rto            = rto_init;
-              n.coal_start     = now[6:0];
             end
-          end
 
-          ESTABLISHED: begin
-            // take a RST or an acknowledgment only at rcv_nxt
-            if (seg.rst) begin
-              if (seq_ok) begin
-                n.state       = HOLDOFF;
-                n.timer_on    = 1'b1;
-                n.timer_start = now;
-                n.rto         = holdoff;
-              end
-            end else if (seg.syn) begin
-              // answer a repeated SYN-ACK
-              n_desc_valid  = 1'b1;
-              n_form        = DESC_ACK_AT_MAX;
-            end else if (seg.fin) begin
-              // refuse a close with a RST, then reopen
-              n_desc_valid  = 1'b1;
-              n_form        = seg.ack_flag ? DESC_RST_AT_ACK : DESC_RST_AT_MAX;
-              n.state       = HOLDOFF;
-              n.timer_on    = 1'b1;
-              n.timer_start = now;
-              n.rto         = holdoff;
-            end else if (seg.ack_flag && seq_ok) begin
-              n.wnd = s2_window;
-              if (ack_same && seg.payload_len == '0 && r.sent != '0 &&
-                  s2_window == r.wnd) begin
-                // count duplicates, and resend at una on the third
-                if (r.dup_acks != 2'd3) n.dup_acks = r.dup_acks + 1'b1;
-                if (r.dup_acks == 2'd2) begin
-                  n.ssthresh    = loss_thresh;
-                  n.cwnd        = loss_thresh;
-                  n.bytes_acked = '0;
-                  n.rtt_on      = 1'b0;
-                  n_desc_valid  = 1'b1;
-                  n_form        = r.hdr_acked ? DESC_RESEND : DESC_HEADER;
+            ESTABLISHED: begin
+              // take a RST or an acknowledgment only at rcv_nxt
+              if (seg.rst) begin
+                if (seq_ok) begin
+                  next.state       = HOLDOFF;
+                  next.timer_on    = 1'b1;
+                  next.timer_start = now;
+                  next.rto         = holdoff;
+                end
+              end else if (seg.syn) begin
+                // answer a repeated SYN-ACK
+                part_desc_valid = 1'b1;
+                part_form       = DESC_ACK_AT_MAX;
+              end else if (seg.fin) begin
+                // refuse a close with a RST, then reopen
+                part_desc_valid  = 1'b1;
+                part_form        = seg.ack_flag ? DESC_RST_AT_ACK : DESC_RST_AT_MAX;
+                next.state       = HOLDOFF;
+                next.timer_on    = 1'b1;
+                next.timer_start = now;
+                next.rto         = holdoff;
+              end else if (seg.ack_flag && seq_ok) begin
+                next.wnd = s2_window;
+                if (ack_same && seg.payload_len == '0 && r.sent != '0 &&
+                    s2_window == r.wnd) begin
+                  // count duplicates, and resend at una on the third
+                  if (r.dup_acks != 2'd3) next.dup_acks = r.dup_acks + 1'b1;
+                  if (r.dup_acks == 2'd2) begin
+                    next.ssthresh    = loss_thresh;
+                    next.cwnd        = loss_thresh;
+                    next.bytes_acked = '0;
+                    next.rtt_on      = 1'b0;
+                    part_desc_valid  = 1'b1;
+                    part_form        = r.hdr_acked ? DESC_RESEND : DESC_HEADER;
+                  end
                 end
               end
             end
-          end
 
-          default: ;
-        endcase
-      end
+            default: ;
+          endcase
+        end
 
-      // ---------------------------------------------------------------
-      EV_UPD: begin
-        if (s2_event.upd.sync && r.state == CLOSED && !r.synced) begin
-          // restart from the router's una and tail
-          n.synced      = 1'b1;
-          n.hdr_acked   = 1'b1;
-          n.timer_on    = 1'b0;
-          n.syn_retry   = 1'b0;
-          n.una_off     = s2_event.upd.una;
-          n.backlog     = 17'(s2_event.upd.tail - s2_event.upd.una);
-        end else begin
-          // take a late sync as a tail update
-          n.backlog = 17'(s2_event.upd.tail - r.una_off);
-          if (r.backlog == r.sent) begin
-            n.coal_start = now[6:0];
+        // ---------------------------------------------------------------
+        EV_UPD: begin
+          if (s2_event.upd.sync && part_state == CLOSED && !r.synced) begin
+            // restart from the router's una and tail
+            next.synced    = 1'b1;
+            next.hdr_acked = 1'b1;
+            next.timer_on  = 1'b0;
+            next.syn_retry = 1'b0;
+            next.una_off   = s2_event.upd.una;
+            next.backlog   = 17'(s2_event.upd.tail - s2_event.upd.una);
+          end else begin
+            // take a late sync as a tail update
+            next.backlog = 17'(s2_event.upd.tail - r.una_off);
+            if (r.backlog == r.sent) begin
+              next.coal_start = now[6:0];
+            end
           end
         end
-      end
 
-      // ---------------------------------------------------------------
-      EV_CMD: begin
-        unique case (s2_event.code)
-          CMD_OUTAGE: begin
-            n.cwnd     = r.saved_cwnd;
-            n.ssthresh = r.saved_ssthresh;
-          end
-          CMD_RETURN: begin
-            // resend from una at once with the restored window
-            if (r.state == ESTABLISHED && r.sent != '0) begin
-              n.flight      = '0;
-              n.dup_acks    = '0;
-              n.rtt_on      = 1'b0;
-              n.timer_on    = 1'b1;
-              n.timer_start = now;
+        // ---------------------------------------------------------------
+        EV_CMD: begin
+          unique case (s2_event.code)
+            CMD_OUTAGE: begin
+              next.cwnd     = r.saved_cwnd;
+              next.ssthresh = r.saved_ssthresh;
             end
-          end
-          CMD_ABORT: begin
-            if (r.state == SYN_SENT || r.state == ESTABLISHED) begin
-              n_desc_valid  = 1'b1;
-              n_form        = (r.state == SYN_SENT) ? DESC_RST_AT_UNA : DESC_RST_ACK_AT_MAX;
-              n.state       = HOLDOFF;
-              n.timer_on    = 1'b1;
-              n.timer_start = now;
-              n.rto         = holdoff;
-              n.syn_retry   = 1'b0;
-            end
-          end
-          default: ;
-        endcase
-      end
-
-      // ---------------------------------------------------------------
-      EV_SERVICE: begin
-        unique case (r.state)
-          CLOSED: begin
-            if (r.synced && s2_enabled) begin
-              // open with the cycle count as ISS, the header at ISS+1
-              n_desc_valid  = 1'b1;
-              n_form        = DESC_SYN;
-              n.state       = SYN_SENT;
-              n.una_seq     = iss;
-              n.una_off     = r.hdr_acked ? r.una_off - 32'd16 : r.una_off;
-              n.backlog     = r.hdr_acked ? r.backlog + HEADER_BYTES : r.backlog;
-              n.hdr_acked   = 1'b0;
-              n.flight      = '0;
-              n.sent        = '0;
-              n.timer_on    = 1'b1;
-              n.timer_start = now;
-              n.syn_retry   = 1'b0;
-              n.rto         = rto_init;
-            end
-          end
-
-          SYN_SENT: begin
-            if (!s2_enabled) begin
-              // a cleared enable bit aborts the opening
-              n_desc_valid  = 1'b1;
-              n_form        = DESC_RST_AT_UNA;
-              n.state       = CLOSED;
-              n.timer_on    = 1'b0;
-              n.syn_retry   = 1'b0;
-            end else if (s2_expired) begin
-              n_desc_valid  = 1'b1;
-              n_form        = DESC_SYN;
-              n.timer_start = now;
-              n.syn_retry   = 1'b0;
-              if (!r.syn_retry) n.rto = rto_backoff;
-            end
-          end
-
-          HOLDOFF: begin
-            if (s2_expired || !s2_enabled) begin
-              n.state    = CLOSED;
-              n.timer_on = 1'b0;
-            end
-          end
-
-          ESTABLISHED: begin
-            // advance the round-trip estimate one step per visit
-            unique case (r.rtt_phase)
-              2'd1: begin
-                if (r.srtt == '0) begin
-                  n.srtt      = (r.rtt_time == '0) ? 12'd1 : r.rtt_time;
-                  n.rttvar    = r.rtt_time >> 1;
-                  n.rtt_phase = 2'd3;
-                end else begin
-                  n.srtt      = (srtt_next == '0) ? 12'd1 : srtt_next;
-                  n.rtt_time  = rtt_delta[12] ? 12'(-rtt_delta) : rtt_delta[11:0];
-                  n.rtt_phase = 2'd2;
-                end
+            CMD_RETURN: begin
+              // resend from una at once with the restored window
+              if (part_state == ESTABLISHED && r.sent != '0) begin
+                next.flight      = '0;
+                next.dup_acks    = '0;
+                next.rtt_on      = 1'b0;
+                next.timer_on    = 1'b1;
+                next.timer_start = now;
               end
-              2'd2: begin
-                n.rttvar    = r.rttvar + 12'(rtt_spread >>> 2);
-                n.rtt_phase = 2'd3;
+            end
+            CMD_ABORT: begin
+              if (part_state == SYN_SENT || part_state == ESTABLISHED) begin
+                part_desc_valid  = 1'b1;
+                part_form        = (part_state == SYN_SENT) ? DESC_RST_AT_UNA : DESC_RST_ACK_AT_MAX;
+                next.state       = HOLDOFF;
+                next.timer_on    = 1'b1;
+                next.timer_start = now;
+                next.rto         = holdoff;
+                next.syn_retry   = 1'b0;
               end
-              2'd3: begin
-                n.rto       = rto_estimate;
-                n.rtt_phase = 2'd0;
-              end
-              default: ;
-            endcase
+            end
+            default: ;
+          endcase
+        end
 
-            if (!s2_enabled) begin
-              // a cleared enable bit closes the connection at snd_nxt
-              n_desc_valid  = 1'b1;
-              n_form        = DESC_RST_ACK_AT_NXT;
-              n.state       = CLOSED;
-              n.timer_on    = 1'b0;
-            end else if (s2_expired) begin
-              n.timer_start = now;
-              n.rto         = rto_backoff;
-              n.dup_acks    = '0;
-              n.rtt_on      = 1'b0;
-              if (r.wnd == '0) begin
-                // probe a zero window with one byte at una
-                n.flight  = '0;
-                if (r.backlog != '0) begin
-                  n_desc_valid  = 1'b1;
-                  if (!r.hdr_acked) begin
-                    n_form    = DESC_HEADER;
-                    n.flight  = HEADER_BYTES;
-                    if (!covers_header(r.sent[16:4])) n.sent = HEADER_BYTES;
+        // ---------------------------------------------------------------
+        EV_SERVICE: begin
+          unique case (part_state)
+            CLOSED: begin
+              if (r.synced && part_enabled) begin
+                // open with the cycle count as ISS, the header at ISS+1
+                part_desc_valid  = 1'b1;
+                part_form        = DESC_SYN;
+                next.state       = SYN_SENT;
+                next.una_seq     = iss;
+                next.una_off     = r.hdr_acked ? r.una_off - 32'd16 : r.una_off;
+                next.backlog     = r.hdr_acked ? r.backlog + HEADER_BYTES : r.backlog;
+                next.hdr_acked   = 1'b0;
+                next.flight      = '0;
+                next.sent        = '0;
+                next.timer_on    = 1'b1;
+                next.timer_start = now;
+                next.syn_retry   = 1'b0;
+                next.rto         = rto_init;
+              end
+            end
+
+            SYN_SENT: begin
+              if (!part_enabled) begin
+                // a cleared enable bit aborts the opening
+                part_desc_valid = 1'b1;
+                part_form       = DESC_RST_AT_UNA;
+                next.state      = CLOSED;
+                next.timer_on   = 1'b0;
+                next.syn_retry  = 1'b0;
+              end else if (part_expired) begin
+                part_desc_valid  = 1'b1;
+                part_form        = DESC_SYN;
+                next.timer_start = now;
+                next.syn_retry   = 1'b0;
+                if (!r.syn_retry) next.rto = rto_backoff;
+              end
+            end
+
+            HOLDOFF: begin
+              if (part_expired || !part_enabled) begin
+                next.state    = CLOSED;
+                next.timer_on = 1'b0;
+              end
+            end
+
+            ESTABLISHED: begin
+              // advance the round-trip estimate one step per visit
+              unique case (r.rtt_phase)
+                2'd1: begin
+                  if (r.srtt == '0) begin
+                    next.srtt      = (r.rtt_time == '0) ? 12'd1 : r.rtt_time;
+                    next.rttvar    = r.rtt_time >> 1;
+                    next.rtt_phase = 2'd3;
                   end else begin
-                    n_form    = DESC_PROBE;
-                    n.flight  = 17'd1;
-                    if (r.sent == '0) n.sent = 17'd1;
+                    next.srtt      = (srtt_next == '0) ? 12'd1 : srtt_next;
+                    next.rtt_time  = rtt_delta[12] ? 12'(-rtt_delta) : rtt_delta[11:0];
+                    next.rtt_phase = 2'd2;
+                  end
+                end
+                2'd2: begin
+                  next.rttvar    = r.rttvar + 12'(rtt_spread >>> 2);
+                  next.rtt_phase = 2'd3;
+                end
+                2'd3: begin
+                  next.rto       = rto_estimate;
+                  next.rtt_phase = 2'd0;
+                end
+                default: ;
+              endcase
+
+              if (!part_enabled) begin
+                // a cleared enable bit closes the connection at snd_nxt
+                part_desc_valid = 1'b1;
+                part_form       = DESC_RST_ACK_AT_NXT;
+                next.state      = CLOSED;
+                next.timer_on   = 1'b0;
+              end else if (part_expired) begin
+                next.timer_start = now;
+                next.rto         = rto_backoff;
+                next.dup_acks    = '0;
+                next.rtt_on      = 1'b0;
+                if (r.wnd == '0) begin
+                  // probe a zero window with one byte at una
+                  next.flight = '0;
+                  if (r.backlog != '0) begin
+                    part_desc_valid = 1'b1;
+                    if (!r.hdr_acked) begin
+                      part_form   = DESC_HEADER;
+                      next.flight = HEADER_BYTES;
+                      if (!covers_header(r.sent[16:4])) next.sent = HEADER_BYTES;
+                    end else begin
+                      part_form   = DESC_PROBE;
+                      next.flight = 17'd1;
+                      if (r.sent == '0) next.sent = 17'd1;
+                    end
+                  end else begin
+                    next.timer_on = 1'b0;
                   end
                 end else begin
-                  n.timer_on = 1'b0;
+                  // Go back to una and cut the window, but only restart the
+                  // timer during an outage, because the probes find the return.
+                  next.timer_on = (r.sent != '0);
+                  if (!outage) begin
+                    next.flight      = '0;
+                    next.ssthresh    = loss_thresh;
+                    next.cwnd        = two_mss;
+                    next.bytes_acked = '0;
+                  end
                 end
-              end else begin
-                // Go back to una and cut the window, but only restart the
-                // timer during an outage, because the probes find the return.
-                n.timer_on = (r.sent != '0);
-                if (!outage) begin
-                  n.flight      = '0;
-                  n.ssthresh    = loss_thresh;
-                  n.cwnd        = two_mss;
-                  n.bytes_acked = '0;
+              end else if (!r.hdr_acked && r.flight == '0) begin
+                // send the resume header as a segment of its own
+                if (s2_header_room) begin
+                  part_desc_valid = 1'b1;
+                  part_form       = DESC_HEADER;
+                  next.flight     = HEADER_BYTES;
+                  if (!covers_header(r.sent[16:4])) next.sent = HEADER_BYTES;
+                  if (!r.timer_on) begin
+                    next.timer_on    = 1'b1;
+                    next.timer_start = now;
+                  end
                 end
+              end else if (s2_pick_send) begin
+                // the data segment is chosen below
+              end else if (!r.timer_on && r.wnd == '0 && s2_backlog_ahead) begin
+                // arm the persist timer
+                next.timer_on    = 1'b1;
+                next.timer_start = now;
               end
-            end else if (!r.hdr_acked && r.flight == '0) begin
-              // send the resume header as a segment of its own
-              if (s2_header_room) begin
-                n_desc_valid  = 1'b1;
-                n_form        = DESC_HEADER;
-                n.flight      = HEADER_BYTES;
-                if (!covers_header(r.sent[16:4])) n.sent = HEADER_BYTES;
-                if (!r.timer_on) begin
-                  n.timer_on    = 1'b1;
-                  n.timer_start = now;
-                end
-              end
-            end else if (s2_pick_send) begin
-              // the data segment is chosen below
-            end else if (!r.timer_on && r.wnd == '0 && s2_backlog_ahead) begin
-              // arm the persist timer
-              n.timer_on    = 1'b1;
-              n.timer_start = now;
             end
-          end
 
-          default: ;
-        endcase
-      end
+            default: ;
+          endcase
+        end
 
-      default: ;
-    endcase
+        default: ;
+      endcase
 
+    end
+
+    assign n[HIGH:LOW] = next[HIGH:LOW];
   end
+
+  assign s2_establish = g_next[0].part_establish;
+  assign n_desc_valid = g_next[0].part_desc_valid;
+  assign n_form       = g_next[0].part_form;
 
   // Choose the result
   always_comb begin
     s2_una_from_open = s2_event.kind == EV_SERVICE && r.state == CLOSED && n.state == SYN_SENT;
     s2_una_valid     = accept;
-    s2_next          = accept ? accepted : (pick ? picked : n);
     s2_form          = pick ? DESC_DATA : n_form;
     s2_desc_valid    = pick || n_desc_valid;
+  end
+
+  for (genvar group = 0; group < ROW_GROUPS; group++) begin : g_result
+    localparam int LOW  = group * GROUP_BITS;
+    localparam int HIGH = (LOW + GROUP_BITS > ROW_BITS) ? ROW_BITS - 1 : LOW + GROUP_BITS - 1;
+
+    assign accept_group[group] = rx_ack_group[group] && accept_late;
+    assign pick_group[group]   = service_group[group] && s2_pick_ok;
+    assign s2_next[HIGH:LOW]   = accept_group[group] ? accepted[HIGH:LOW] :
+                                 pick_group[group] ? picked[HIGH:LOW] : n[HIGH:LOW];
   end
 
   assign s2_una_from_ack = accept;
