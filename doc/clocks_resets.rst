@@ -210,7 +210,7 @@ Each clock domain has its own reset, asserted asynchronously and released synchr
    * - event FIFO resets
      - clk125 and clk62
      - ``rst_any``, the port's clk125 region copy OR its clk62 region copy
-     - ``u_wr_rst`` and ``u_rd_rst`` in each event FIFO, three flops each
+     - ``u_wr_rst`` and ``u_rd_rst`` in each event FIFO, three flops each, then one copy each (``u_wr_rst_copy``, ``u_rd_rst_copy``)
    * - ``phy_reset_n`` (pin)
      - PHYs
      - low while ``rst125`` or CONTROL bit 8 is set
@@ -254,7 +254,7 @@ The links between regions take their resets from the port's region copy, or from
 
 The dclk tree starts at the cable monitor. ``u_dclk_rst`` clears the write side of the cable's four lane FIFOs, and each link receiver takes its own copy (``g_lane[k].u_lane_rst``), one dclk cycle later. The rx_clk reset is the MAC's own synchronizer of its clk125 copy, so the receive side of port n leaves reset three clk125 cycles and then three rx_clk cycles after ``rst125``.
 
-No port accepts a transfer while the logic behind it is in reset. Skid buffers and one-entry registers at the unit boundaries hold ``ready`` low until their own copy has released. An event FIFO's ``wr_ready`` is low while its write-side synchronizer holds, so a writer whose reader is in reset is held. The engines take no event until they have rewritten their eight rows, which takes eight clk62 cycles after their copy releases. The router and the SRAM controller hold their ports until ``init_done``, and the router also until its 256-cycle table sweep has ended.
+No port accepts a transfer while the logic behind it is in reset. Skid buffers and one-entry registers at the unit boundaries hold ``ready`` low until their own copy has released. An event FIFO's ``wr_ready`` is low while its write-side reset copy holds, so a writer whose reader is in reset is held. The engines take no event until they have rewritten their eight rows, which takes eight clk62 cycles after their copy releases. The router and the SRAM controller hold their ports until ``init_done``, and the router also until its 256-cycle table sweep has ended.
 
 What each reset clears
 ~~~~~~~~~~~~~~~~~~~~~~

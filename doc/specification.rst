@@ -454,7 +454,7 @@ Resets
 
 Each clock domain has its own reset, asserted asynchronously and released synchronously. No port accepts a transfer while the logic behind it is in reset, and a writer whose reader is in reset is held. The one exception is the received-segment path of each port: while its engine is in reset or rewriting its rows, the parser's segments are dropped rather than held, because a held segment would also hold the gateway datagram behind it that ends the engine reset. A dropped segment is an ACK or a window update that the host sends again. The domain reset reaches each region of the floorplan through two registered copies, one placed between the clock unit and the region and one inside the region, and each unit of clk125 and each engine takes its own copy of its region's, so that no reset net leaves its region. All of them leave reset on the same edge, three cycles of their clock after the domain reset.
 
-Inside some units a large group of flops takes one more registered copy and leaves reset one cycle later: the router's front end, back end, sequencer and port channels, the SRAM controller's core and its two pin stages, the gateway's control, configuration and counter groups, the address and TCP port blocks of each port's settings, the clk125 side of each lane FIFO, and in dclk each link receiver. Each stage of a link between regions takes a copy of the previous stage's reset. No port accepts a transfer until its own copy has released. The skid buffers and one-entry registers at the unit boundaries clear their ready flops with that copy, and a skid buffer raises ``ready`` on the first edge after the release. The engines take no event until they have rewritten their rows after reset. The router and the SRAM controller hold their ports longer still, until ``init_done`` and, at the router, the table sweep. An event FIFO resets both of its sides when either domain's port reset is asserted (``rst_any``, the clk125 copy OR the clk62 copy), through a three-flop synchronizer on each side, and each side accepts nothing until its own synchronizer has released.
+Inside some units a large group of flops takes one more registered copy and leaves reset one cycle later: the router's front end, back end, sequencer and port channels, the SRAM controller's core and its two pin stages, the gateway's control, configuration and counter groups, the address and TCP port blocks of each port's settings, the clk125 side of each lane FIFO, and in dclk each link receiver. Each stage of a link between regions takes a copy of the previous stage's reset. No port accepts a transfer until its own copy has released. The skid buffers and one-entry registers at the unit boundaries clear their ready flops with that copy, and a skid buffer raises ``ready`` on the first edge after the release. The engines take no event until they have rewritten their rows after reset. The router and the SRAM controller hold their ports longer still, until ``init_done`` and, at the router, the table sweep. An event FIFO resets both of its sides when either domain's port reset is asserted (``rst_any``, the clk125 copy OR the clk62 copy), through a three-flop synchronizer on each side followed by one registered copy, and each side accepts nothing until its own copy has released.
 
 .. list-table::
    :header-rows: 1

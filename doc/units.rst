@@ -317,7 +317,7 @@ Register gateway (``reg_gateway``) and outage supervisor (``outage_supervisor``)
 
 The gateway serves the four parsers' command channels round robin, one command at a time, and answers each on the channel that sent it. Each port's addresses and TCP ports are kept next to its stager and parser in a ``port_settings`` unit, which the gateway writes and reads over a settings bus, described below. The supervisor takes ``frame_seen[4]``, the synchronized ``outstanding[4]`` and the settings ``silence_us``, ``probe_us`` and ``outage_us`` (16 bits each), drives ``probe_req[4]`` and sends CMD_OUTAGE and CMD_RETURN into the engines' command FIFOs. It registers every input on entry. The register map is in :doc:`interface`.
 
-Every input of the gateway enters a flop, including the status word, the counter pulses, ``st_rdata``, ``set_rdata[4]``, ``engine_ready[4]`` and ``cmd_ready[4]``. Each parser's command lands in a one-entry register, and ``gw_req_ready`` comes from a flop, so a channel takes at most one command every other cycle. Supervisor commands enter through a skid buffer per port and the engine commands leave through one. A changed setting is offered to an engine only while that engine's ``cmd_ready`` was high in the cycle before, so that a supervisor command never waits behind a setting held by a stalled engine. Supervisor commands go first.
+Every input of the gateway enters a flop, including the status word, the counter pulses, ``st_rdata``, ``set_rdata[4]``, ``engine_ready[4]`` and ``cmd_ready[4]``. Each parser's command lands in a one-entry register, and ``gw_req_ready`` comes from a flop, so a channel takes at most one command every other cycle. Supervisor commands enter through a skid buffer per port and the engine commands leave through one. A changed setting is offered to an engine only while that engine's ``cmd_ready`` was high in the cycle before and neither the changed-setting flags nor the settings changed in that cycle, so that a supervisor command never waits behind a setting held by a stalled engine. Supervisor commands go first.
 
 .. list-table::
    :header-rows: 1
@@ -436,5 +436,5 @@ The top level (``rtl/top/readout_top.sv``) places register stages between the re
      - ``PORT_LINKS`` plus the MAC links
      - receive reset request
 
-Each stage of a ``skid_link`` takes a copy of the previous stage's reset, so stage n leaves reset n + 1 cycles after the link's reset and keeps its ``ready`` low until then. No unit counts cycles across a link except the gateway and the SRAM controller, whose parameters above cover them, and the router, which needs equal lane links. The descriptor and una FIFOs are built with ``OUTPUT_REG`` set: the word leaves from a register at the reader, which adds one cycle, and the FIFO holds one word more than its ``wr_free`` shows.
+Each stage of a ``skid_link`` takes a copy of the previous stage's reset, so stage n leaves reset n + 1 cycles after the link's reset and keeps its ``ready`` low until then. No unit counts cycles across a link except the gateway and the SRAM controller, whose parameters above cover them, and the router, which needs equal lane links. The descriptor and una FIFOs are built with ``OUTPUT_REG`` set: the word leaves from a register at the reader, which adds one cycle, and the FIFO holds one word more than its ``wr_free`` shows. Every event FIFO keeps ``wr_free`` in a register, computed from a registered copy of the synchronized read pointer, so it sees a read two write-clock cycles late and never shows more room than there is.
 

@@ -57,11 +57,16 @@ module port_settings
     if (rst) we_q <= 1'b0;
     else     we_q <= set_we;
 
-  always_ff @(posedge clk) begin
-    tcp_q  <= set_tcp;
-    addr_q <= set_addr;
-    data_q <= set_data;
+  // The write decode and the read each take their own copy of the bus.
+  // Every copy is kept, one block per bit, because yosys merges an
+  // unkept flop into a kept one of the same input.
+  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_addr
+    (* keep *) always_ff @(posedge clk) addr_q[bit_index] <= set_addr[bit_index];
   end
+
+  (* keep *) always_ff @(posedge clk) tcp_q <= set_tcp;
+
+  always_ff @(posedge clk) data_q <= set_data;
 
   // Decode each register's write enable into a flop of its own, so that
   // every enable drives only its own register's 16 or 32 flops.
@@ -119,35 +124,46 @@ module port_settings
   // into rd_data.
   logic [15:0] port_word;
   logic [31:0] address_word;
-  logic        tcp_word;
+  logic [31:0] address_regs [8];
+  logic        tcp_word, read_tcp;
 
-  // The read takes its own copy of the bus, one kept block per bit so that
-  // yosys does not merge it with the copy that decodes the writes.
-  // bit 4 of the read copy is not needed
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [5:0] read_addr;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic       read_tcp;
+  assign address_regs = '{{16'h0, board_mac[47:32]}, board_mac[31:0], board_ip, host_ip,
+                          {16'h0, host_mac_q[47:32]}, host_mac_q[31:0], 32'h0, 32'h0};
 
-  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_read_addr
-    (* keep *) always_ff @(posedge clk) read_addr[bit_index] <= set_addr[bit_index];
+  // Each quarter of the port word and each half of the address word has
+  // its own copy of the read address, so that no address bit drives more
+  // than about 40 multiplexer inputs. A port copy holds bits 5, 2, 1 and
+  // 0, a word copy bits 3 to 0.
+  logic [3:0][3:0] port_addr;
+  logic [1:0][3:0] word_addr;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_port_quarter
+    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_bit
+      (* keep *) always_ff @(posedge clk)
+        port_addr[quarter][bit_index] <= set_addr[bit_index == 3 ? 5 : bit_index];
+    end
+
+    always_ff @(posedge clk)
+      port_word[4*quarter +: 4] <= port_addr[quarter][3] ? host_port[port_addr[quarter][2:0]][4*quarter +: 4] :
+                                                           local_port[port_addr[quarter][2:0]][4*quarter +: 4];
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_word_half
+    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_bit
+      (* keep *) always_ff @(posedge clk)
+        word_addr[half][bit_index] <= set_addr[bit_index];
+    end
+
+    always_ff @(posedge clk)
+      address_word[16*half +: 16] <= word_addr[half][3] ? 16'h0 :
+                                     address_regs[word_addr[half][2:0]][16*half +: 16];
   end
 
   (* keep *) always_ff @(posedge clk) read_tcp <= set_tcp;
 
   always_ff @(posedge clk) begin
-    tcp_word  <= read_tcp;
-    port_word <= read_addr[5] ? host_port[read_addr[2:0]] : local_port[read_addr[2:0]];
-    case (read_addr[3:0])
-      4'h0: address_word <= {16'h0, board_mac[47:32]};
-      4'h1: address_word <= board_mac[31:0];
-      4'h2: address_word <= board_ip;
-      4'h3: address_word <= host_ip;
-      4'h4: address_word <= {16'h0, host_mac_q[47:32]};
-      4'h5: address_word <= host_mac_q[31:0];
-      default: address_word <= '0;
-    endcase
-    rd_data <= tcp_word ? {16'h0, port_word} : address_word;
+    tcp_word <= read_tcp;
+    rd_data  <= tcp_word ? {16'h0, port_word} : address_word;
   end
 
   assign cfg.board_mac = board_mac;

@@ -88,10 +88,12 @@ module reg_gateway
   // Local resets
   // The unit's reset reaches about a thousand flops, so each group takes
   // its own registered copy.
-  logic rst_control, rst_config;
+  logic rst_control, rst_config, rst_request, rst_command;
 
   reset_copy u_rst_control (.clk(clk), .rst_in(rst), .rst_out(rst_control));
   reset_copy u_rst_config (.clk(clk), .rst_in(rst), .rst_out(rst_config));
+  reset_copy u_rst_request (.clk(clk), .rst_in(rst), .rst_out(rst_request));
+  reset_copy u_rst_command (.clk(clk), .rst_in(rst), .rst_out(rst_command));
 
   // Inputs from other units
   // Every input is registered before any logic, so that the unit can sit
@@ -142,9 +144,20 @@ module reg_gateway
       gw_req_ready <= ~req_held;
     end
 
-  always_ff @(posedge clk)
-    for (int p = 0; p < PORTS; p++)
-      if (req_accept[p]) req_word[p] <= gw_req[p];
+  // The register loads whenever it is empty, enabled by two kept copies
+  // of gw_req_ready, each for half of the word.
+  for (genvar p = 0; p < PORTS; p++) begin : g_request
+    logic [1:0] open_copy;
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      (* keep *) always_ff @(posedge clk or posedge rst_request)
+        if (rst_request) open_copy[half] <= 1'b0;
+        else             open_copy[half] <= !req_held[p];
+
+      always_ff @(posedge clk)
+        if (open_copy[half]) req_word[p][32*half +: 32] <= gw_req[p][32*half +: 32];
+    end
+  end
 
   // command decode
   typedef enum logic [2:0] {IDLE, PICK, DECODE, WAIT, ANSWER} gw_state_t;
@@ -158,7 +171,7 @@ module reg_gateway
   localparam int PORT_WAIT    = 5 + SET_READ_LATENCY;
   localparam int COUNTER_WAIT = 2;
 
-  gw_state_t   state;
+  gw_state_t   state, state_next;
   source_t     source;
   logic [7:0]  wait_left;
   logic        wait_done;
@@ -197,24 +210,56 @@ module reg_gateway
   logic [31:0] base_q, parity_q;
   logic [1:0]  port_sel_q;
 
-  // The base block reads from its own copy of the address, away from the
-  // copy that drives the settings bus.
-  // bit 3 of the base copy is not needed
+  // Registered copies of "the state is PICK", "the state is DECODE" and
+  // the channel, so that the request registers and the base read take
+  // their enables and selects from flops of small fanout.
+  logic [3:0]      pick_copy;
+  logic [1:0]      decode_copy;
+  logic [3:0][1:0] request_channel;
+
+  for (genvar k = 0; k < 4; k++) begin : g_pick_copy
+    (* keep *) always_ff @(posedge clk or posedge rst_request)
+      if (rst_request) pick_copy[k] <= 1'b0;
+      else             pick_copy[k] <= state_next == PICK;
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_decode_copy
+    (* keep *) always_ff @(posedge clk or posedge rst_request)
+      if (rst_request) decode_copy[k] <= 1'b0;
+      else             decode_copy[k] <= state_next == DECODE;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_request_channel
+    for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_bit
+      (* keep *) always_ff @(posedge clk or posedge rst_request)
+        if (rst_request)                 request_channel[k][bit_index] <= 1'b0;
+        else if (state == IDLE && found) request_channel[k][bit_index] <= next_channel[bit_index];
+    end
+  end
+
+  // The base block reads from its own copies of the address, one for each
+  // four bits of the read value, away from the copy that drives the settings
+  // bus. Yosys merges an unkept flop into a kept one of the same input, so
+  // every copy is kept, one block per bit.
+  // bit 3 of the base copies is not needed
   /* verilator lint_off UNUSEDSIGNAL */
-  (* keep *) logic [5:0] addr_base;
+  logic [7:0][5:0] addr_base;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // One kept block per bit, because yosys merged a kept copy of several
-  // bits with st_addr, which runs to the router, and the base read then
-  // took its address from there.
-  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_addr_base
-    (* keep *) always_ff @(posedge clk)
-      if (state == PICK) addr_base[bit_index] <= req_word[channel][32 + bit_index];
+  for (genvar lane = 0; lane < 8; lane++) begin : g_addr_base
+    for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_bit
+      (* keep *) always_ff @(posedge clk)
+        if (pick_copy[3]) addr_base[lane][bit_index] <= req_word[channel][32 + bit_index];
+    end
   end
 
   // register read values by address block
-  logic [31:0] base_low, base_time, base_enable, parity_value;
-  logic [2:0]  block;
+  logic [31:0] low_words [5], time_words [7];
+  logic [31:0] parity_value;
+
+  assign low_words  = '{BOARD_ID, VERSION, status_q, control, {23'h0, mdio_in_q, 5'h0, mdio_reg}};
+  assign time_words = '{{16'h0, coalesce_us}, {16'h0, rto_min_us}, {16'h0, rto_max_us}, {16'h0, holdoff_us},
+                        {16'h0, silence_us}, {16'h0, probe_us}, {16'h0, outage_us}};
 
   // The address check takes two cycles: the block flags are registered a
   // cycle after the request, and the check a cycle after them, which is
@@ -230,26 +275,26 @@ module reg_gateway
     counter_addr_ok_q <= (req_addr[7:0] < 8'(COUNTERS + 2));
   end
 
+  // Read each four bits of the base block with their own copy of the
+  // address. Addresses past the last word of a group read its last word.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_base_lane
+    logic [2:0] low_pick, time_pick;
+    logic [3:0] enable_bits;
+
+    assign low_pick    = (addr_base[lane][2:0] > 3'd4) ? 3'd4 : addr_base[lane][2:0];
+    assign time_pick   = (addr_base[lane][2:0] > 3'd6) ? 3'd6 : addr_base[lane][2:0];
+    assign enable_bits = (lane < 2) ? enable_mask[addr_base[lane][1:0]][4*(lane % 2) +: 4] : 4'h0;
+
+    always_ff @(posedge clk)
+      if (decode_copy[0])
+        base_q[4*lane +: 4] <= addr_base[lane][5] ? enable_bits :
+                               addr_base[lane][4] ? time_words[time_pick][4*lane +: 4] :
+                                                    low_words[low_pick][4*lane +: 4];
+  end
+
   always_comb begin
     addr_ok       = 1'b1;
     addr_writable = 1'b0;
-    case (addr_base[2:0])
-      3'h0: base_low = BOARD_ID;
-      3'h1: base_low = VERSION;
-      3'h2: base_low = status_q;
-      3'h3: base_low = control;
-      default: base_low = {23'h0, mdio_in_q, 5'h0, mdio_reg};
-    endcase
-    case (addr_base[2:0])
-      3'h0: base_time = {16'h0, coalesce_us};
-      3'h1: base_time = {16'h0, rto_min_us};
-      3'h2: base_time = {16'h0, rto_max_us};
-      3'h3: base_time = {16'h0, holdoff_us};
-      3'h4: base_time = {16'h0, silence_us};
-      3'h5: base_time = {16'h0, probe_us};
-      default: base_time = {16'h0, outage_us};
-    endcase
-    base_enable = {24'h0, enable_mask[addr_base[1:0]]};
 
     parity_value = parity_sel_q ? {27'h0, parity_conn_q} : parity_seq_q;
 
@@ -278,13 +323,6 @@ module reg_gateway
     end else begin
       addr_ok = 1'b0;
     end
-
-    case (req_addr[23:8])
-      16'h0000: block = 3'd0;
-      16'h0001: block = 3'd1;
-      16'h0002: block = 3'd2;
-      default:  block = 3'd3;
-    endcase
   end
 
   // one command at a time
@@ -296,13 +334,17 @@ module reg_gateway
 
   // Each channel's request is classified in the cycle after it arrives,
   // which is IDLE at the latest, so the flags are ready in PICK.
-  logic [PORTS-1:0] table_req, counter_req, parity_req;
+  logic [PORTS-1:0] table_req, counter_req, parity_req, base_req, port_req, tcp_req;
+  logic             is_table_q, is_base_q, is_port_q, is_tcp_q;
 
   always_ff @(posedge clk)
     for (int p = 0; p < PORTS; p++) begin
       table_req[p]   <= (req_word[p][55:40] == 16'h0010);
       counter_req[p] <= (req_word[p][55:40] == 16'h0020) && (req_word[p][39:32] < 8'(COUNTERS));
       parity_req[p]  <= (req_word[p][39:32] == 8'(COUNTERS));
+      base_req[p]    <= (req_word[p][55:40] == 16'h0000);
+      port_req[p]    <= (req_word[p][55:40] == 16'h0001) || (req_word[p][55:40] == 16'h0002);
+      tcp_req[p]     <= (req_word[p][55:40] == 16'h0002);
     end
 
   assign is_table   = table_req[channel];
@@ -325,29 +367,65 @@ module reg_gateway
     endcase
 
   // datapath registers, no reset
+  // The block of the request is known from the channel's classification,
+  // so DECODE and ANSWER compare no address bits.
   always_ff @(posedge clk) begin
     addr_ok_q       <= addr_ok;
     addr_writable_q <= addr_writable;
+    if (pick_copy[0]) begin
+      request[15:0]  <= req_word[request_channel[0]][15:0];
+      request[31:16] <= req_word[request_channel[1]][31:16];
+    end
+    if (pick_copy[1]) begin
+      request[47:32] <= req_word[request_channel[2]][47:32];
+      request[63:48] <= req_word[request_channel[3]][63:48];
+    end
+    if (pick_copy[2]) begin
+      st_addr      <= req_word[channel][39:32];
+      parity_sel_q <= is_parity;
+      is_table_q   <= table_req[channel];
+      is_base_q    <= base_req[channel];
+      is_port_q    <= port_req[channel];
+      is_tcp_q     <= tcp_req[channel];
+    end
+    if (decode_copy[1]) begin
+      parity_q   <= parity_value;
+      port_sel_q <= is_tcp_q ? req_addr[4:3] : req_addr[5:4];
+    end
+    if (state == WAIT && wait_done) read_data_q <= read_value;
+    if (state == ANSWER) st_wdata <= req_data[8:0];
+  end
+
+  // Answer registers load on a registered copy of "the next state is
+  // ANSWER" for their channel, two copies for each, one per half.
+  logic [63:0] answer;
+
+  assign answer = {!addr_ok_q || (!req_read && !addr_writable_q), req_ctl[6:0],
+                   req_addr, req_read ? read_data_q : req_data};
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_answer
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic answer_copy;
+
+      (* keep *) always_ff @(posedge clk or posedge rst_request)
+        if (rst_request) answer_copy <= 1'b0;
+        else             answer_copy <= state == WAIT && wait_done && channel == 2'(p);
+
+      always_ff @(posedge clk)
+        if (answer_copy) gw_rsp[p][32*half +: 32] <= answer[32*half +: 32];
+    end
+  end
+
+  // next state, for the registered copies above
+  always_comb begin
+    state_next = state;
     case (state)
-      PICK: begin
-        request      <= req_word[channel];
-        st_addr      <= req_word[channel][39:32];
-        parity_sel_q <= is_parity;
-      end
-      DECODE: begin
-        // the base block in three parts, joined in WAIT
-        base_q     <= addr_base[5] ? base_enable : addr_base[4] ? base_time : base_low;
-        parity_q   <= parity_value;
-        port_sel_q <= (block == 3'd2) ? req_addr[4:3] : req_addr[5:4];
-      end
-      WAIT:
-        if (wait_done) read_data_q <= read_value;
-      ANSWER: begin
-        gw_rsp[channel] <= {!addr_ok_q || (!req_read && !addr_writable_q), req_ctl[6:0],
-                            req_addr, req_read ? read_data_q : req_data};
-        st_wdata <= req_data[8:0];
-      end
-      default: ;
+      IDLE:    if (found) state_next = PICK;
+      PICK:    if (st_ready_q || !is_table) state_next = DECODE;
+      DECODE:  state_next = WAIT;
+      WAIT:    if (wait_done) state_next = ANSWER;
+      ANSWER:  state_next = IDLE;
+      default: state_next = IDLE;
     endcase
   end
 
@@ -385,7 +463,7 @@ module reg_gateway
             state        <= DECODE;
           end
         DECODE: begin
-          if (req_addr[23:8] == 16'h0010) begin
+          if (is_table_q) begin
             source    <= FROM_TABLE;
             wait_left <= 8'(TABLE_WAIT - 1);
             wait_done <= TABLE_WAIT == 1;
@@ -393,12 +471,12 @@ module reg_gateway
             source    <= FROM_COUNTER;
             wait_left <= 8'(COUNTER_WAIT - 1);
             wait_done <= 1'b0;
-          end else if (block == 3'd1 || block == 3'd2) begin
+          end else if (is_port_q) begin
             source    <= FROM_PORT;
             wait_left <= 8'(PORT_WAIT - 1);
             wait_done <= 1'b0;
           end else begin
-            source    <= (block == 3'd0) ? FROM_BASE : FROM_PARITY;
+            source    <= is_base_q ? FROM_BASE : FROM_PARITY;
             wait_left <= '0;
             wait_done <= 1'b1;
           end
@@ -411,7 +489,7 @@ module reg_gateway
         end
         ANSWER: begin
           gw_rsp_valid[channel] <= 1'b1;
-          st_we <= !req_read && addr_writable_q && req_addr[23:8] == 16'h0010;
+          st_we <= !req_read && addr_writable_q && is_table_q;
           state <= IDLE;
         end
         default: state <= IDLE;
@@ -439,18 +517,21 @@ module reg_gateway
       set_we  <= 1'b0;
     end else begin
       write_q <= write_now;
-      set_we  <= write_now && (req_addr[23:8] == 16'h0001 || req_addr[23:8] == 16'h0002);
+      set_we  <= write_now && is_port_q;
     end
 
   // Decode the written register from the held request every cycle, so
-  // that the decode is registered before write_q.
+  // that the decode is registered before write_q. Every target lies in
+  // the base block, whose flag is itself registered from the request, so
+  // only the low byte is compared here. The flag follows a new request by
+  // a cycle, and WAIT always separates the request from write_q.
   localparam int TARGETS = 13;
-  localparam logic [23:0] TARGET_ADDR [TARGETS] = '{24'h03, 24'h04, 24'h10, 24'h11, 24'h12, 24'h13, 24'h14,
-                                                    24'h15, 24'h16, 24'h20, 24'h21, 24'h22, 24'h23};
+  localparam logic [7:0] TARGET_ADDR [TARGETS] = '{8'h03, 8'h04, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14,
+                                                   8'h15, 8'h16, 8'h20, 8'h21, 8'h22, 8'h23};
   logic [TARGETS-1:0] target;
 
   always_ff @(posedge clk)
-    for (int k = 0; k < TARGETS; k++) target[k] <= req_addr == TARGET_ADDR[k];
+    for (int k = 0; k < TARGETS; k++) target[k] <= blk_base_q && req_addr[7:0] == TARGET_ADDR[k];
 
   always_ff @(posedge clk or posedge rst_config)
     if (rst_config) begin
@@ -490,43 +571,58 @@ module reg_gateway
 
   for (genvar p = 0; p < PORTS; p++) begin : g_command
     skid_buffer #(.WIDTH($bits(engine_cmd_t))) u_supervisor (
-      .clk(clk), .rst(rst_control),
+      .clk(clk), .rst(rst_command),
       .in_valid(sup_valid[p]), .in_ready(sup_ready[p]), .in_data(sup_cmd[p]),
       .out_valid(sup_held[p]), .out_ready(sup_take[p]), .out_data(sup_word[p])
     );
 
     skid_buffer #(.WIDTH($bits(engine_cmd_t))) u_engine (
-      .clk(clk), .rst(rst_control),
+      .clk(clk), .rst(rst_command),
       .in_valid(issue_valid[p]), .in_ready(issue_ready[p]), .in_data(issue[p]),
       .out_valid(cmd_valid[p]), .out_ready(cmd_ready[p]), .out_data(cmd[p])
     );
   end
 
+  // Choose the setting to offer into a register. It is offered only when
+  // neither the dirty flags nor the settings changed in the cycle before,
+  // so that the register holds what the flags choose now. Each change
+  // thus costs one cycle, and settings are rare.
+  engine_cmd_t      setting [PORTS];
+  logic [PORTS-1:0] setting_fresh;
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < PORTS; p++) begin
+      setting[p].conn <= 3'd0;
+      if (dirty[p][ITEM_ENABLE]) begin
+        setting[p].code  <= CMD_ENABLE;
+        setting[p].value <= {24'h0, enable_mask[p]};
+      end else if (dirty[p][ITEM_COALESCE]) begin
+        setting[p].code  <= CMD_COALESCE;
+        setting[p].value <= {16'h0, coalesce_us};
+      end else if (dirty[p][ITEM_RTO_MIN]) begin
+        setting[p].code  <= CMD_RTO_MIN;
+        setting[p].value <= {16'h0, rto_min_us};
+      end else if (dirty[p][ITEM_RTO_MAX]) begin
+        setting[p].code  <= CMD_RTO_MAX;
+        setting[p].value <= {16'h0, rto_max_us};
+      end else begin
+        setting[p].code  <= CMD_HOLDOFF;
+        setting[p].value <= {16'h0, holdoff_us};
+      end
+    end
+
+  always_ff @(posedge clk or posedge rst_control)
+    if (rst_control) setting_fresh <= '0;
+    else
+      for (int p = 0; p < PORTS; p++)
+        setting_fresh[p] <= !write_q && !setting_taken[p] && !(engine_ready_q[p] && !engine_ready_last[p]);
+
   always_comb
     for (int p = 0; p < PORTS; p++) begin
-      issue_valid[p]   = sup_held[p] || (cmd_ready_q[p] && dirty[p] != '0);
+      issue_valid[p]   = sup_held[p] || (cmd_ready_q[p] && setting_fresh[p] && dirty[p] != '0);
       sup_take[p]      = sup_held[p] && issue_ready[p];
       setting_taken[p] = !sup_held[p] && issue_valid[p] && issue_ready[p];
-      issue[p]         = sup_word[p];
-      if (!sup_held[p]) begin
-        issue[p].conn = 3'd0;
-        if (dirty[p][ITEM_ENABLE]) begin
-          issue[p].code = CMD_ENABLE;
-          issue[p].value = {24'h0, enable_mask[p]};
-        end else if (dirty[p][ITEM_COALESCE]) begin
-          issue[p].code = CMD_COALESCE;
-          issue[p].value = {16'h0, coalesce_us};
-        end else if (dirty[p][ITEM_RTO_MIN]) begin
-          issue[p].code = CMD_RTO_MIN;
-          issue[p].value = {16'h0, rto_min_us};
-        end else if (dirty[p][ITEM_RTO_MAX]) begin
-          issue[p].code = CMD_RTO_MAX;
-          issue[p].value = {16'h0, rto_max_us};
-        end else begin
-          issue[p].code = CMD_HOLDOFF;
-          issue[p].value = {16'h0, holdoff_us};
-        end
-      end
+      issue[p]         = sup_held[p] ? sup_word[p] : setting[p];
     end
 
   // resend every setting after an engine reset
@@ -538,7 +634,7 @@ module reg_gateway
       engine_ready_last <= engine_ready_q;
       for (int p = 0; p < PORTS; p++) begin
         if (engine_ready_q[p] && !engine_ready_last[p]) dirty[p] <= '1;
-        else if (setting_taken[p]) dirty[p][issue[p].code[2:0]] <= 1'b0;
+        else if (setting_taken[p]) dirty[p][setting[p].code[2:0]] <= 1'b0;
         if (write_q) begin
           if (target[2]) dirty[p][ITEM_COALESCE] <= 1'b1;
           if (target[3]) dirty[p][ITEM_RTO_MIN] <= 1'b1;
@@ -566,18 +662,39 @@ module reg_gateway
   logic [6:0]          ram_write_addr;
 
   // a register read of a counter borrows the RAM read port for one cycle
-  assign sweep_go = !counter_read;
+  logic counter_read_next;
+
+  assign sweep_go          = !counter_read;
+  assign counter_read_next = state == PICK && (st_ready_q || !is_table) && is_counter;
+
+  // The sweep position is also kept one-hot, one flop per counter, so
+  // that no counter compares the sweep count. The token moves with the
+  // count, and each group of eight takes its own copy of the counter-read
+  // flag that holds both.
+  logic [COUNTERS-1:0] token;
 
   // Each group of eight counters has its own reset copy, and takes its
   // pulses a cycle after they arrive.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int SIZE = (COUNTERS - 8 * g < 8) ? COUNTERS - 8 * g : 8;
 
-    logic            rst_group;
-    logic [SIZE-1:0] pulse_q;
+    logic            rst_group, read_copy;
+    logic [SIZE-1:0] pulse_q, group_token;
     logic [6:0]      pending [SIZE];
 
     reset_copy u_rst_group (.clk(clk), .rst_in(rst), .rst_out(rst_group));
+
+    (* keep *) always_ff @(posedge clk or posedge rst_group)
+      if (rst_group) read_copy <= 1'b0;
+      else           read_copy <= counter_read_next;
+
+    always_ff @(posedge clk or posedge rst_group)
+      if (rst_group)
+        for (int k = 0; k < SIZE; k++) group_token[k] <= (8 * g + k == 0);
+      else if (!read_copy)
+        for (int k = 0; k < SIZE; k++) group_token[k] <= token[(8 * g + k + COUNTERS - 1) % COUNTERS];
+
+    assign token[8 * g +: SIZE] = group_token;
 
     always_ff @(posedge clk or posedge rst_group)
       if (rst_group) begin
@@ -586,15 +703,20 @@ module reg_gateway
       end else begin
         pulse_q <= cnt_pulse[8 * g +: SIZE];
         for (int k = 0; k < SIZE; k++)
-          if (sweep_go && 32'(sweep) == 8 * g + k) pending[k] <= 7'(pulse_q[k]);
-          else                                    pending[k] <= pending[k] + 7'(pulse_q[k]);
+          if (!read_copy && token[8 * g + k]) pending[k] <= 7'(pulse_q[k]);
+          else                                pending[k] <= pending[k] + 7'(pulse_q[k]);
       end
 
-    always_ff @(posedge clk) begin
-      taken_group[g] <= '0;
-      for (int k = 0; k < SIZE; k++)
-        if (32'(sweep[2:0]) == k) taken_group[g] <= pending[k];
+    // Only the group that holds the token is read out, so the others may
+    // return zero.
+    logic [6:0] taken_next;
+
+    always_comb begin
+      taken_next = '0;
+      for (int k = 0; k < SIZE; k++) taken_next = taken_next | ({7{token[8 * g + k]}} & pending[k]);
     end
+
+    always_ff @(posedge clk) taken_group[g] <= taken_next;
   end
 
   always_ff @(posedge clk) begin

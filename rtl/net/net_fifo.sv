@@ -31,8 +31,9 @@ module net_fifo #(
       if (rst)                        rd_valid <= 1'b0;
       else if (!rd_valid || rd_ready) rd_valid <= ram_valid;
 
+    // load whenever the register is free, an empty FIFO included
     always_ff @(posedge clk)
-      if (pop) rd_data <= mem[rd_ptr];
+      if (!rd_valid || rd_ready) rd_data <= mem[rd_ptr];
   end else begin : g_direct
     assign pop      = rd_valid && rd_ready;
     assign rd_valid = ram_valid;

@@ -55,7 +55,7 @@ module seg_stager
     F_HDR_F, F_DRAIN, F_PREP, F_FOLD, F_DONE
   } fetch_state_t;
 
-  fetch_state_t fetch_state;
+  fetch_state_t fetch_state, fetch_next;
   logic         running;
   seg_desc_t    d;
   logic         fill_slot, send_slot;
@@ -251,13 +251,21 @@ module seg_stager
   end
 
   // Lanes outside the segment are stored as zeros, so the sum takes the
-  // slot words as they are. No lane outside the segment is ever sent.
-  logic sink_header;
-  assign sink_header = fetch_state == F_HDR_R || fetch_state == F_HDR_F;
+  // slot words as they are. No lane outside the segment is ever sent. The
+  // header select comes from registered copies of "the state is F_HDR_R
+  // or F_HDR_F", which F_FINAL always precedes, one for each half of the
+  // word and one for the record adder below.
+  logic [2:0] sink_header;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_sink_header
+    (* keep *) always_ff @(posedge clk125 or posedge rst)
+      if (rst) sink_header[copy] <= 1'b0;
+      else     sink_header[copy] <= fetch_state == F_FINAL || fetch_state == F_HDR_R;
+  end
 
   always_comb begin
     for (int k = 0; k < 8; k++)
-      sink_data[8*k +: 8] = sink_header ? header_record[8*(7-k) +: 8] :
+      sink_data[8*k +: 8] = sink_header[k / 4] ? header_record[8*(7-k) +: 8] :
                             lane_mask[k] ? ret_data_q[8*k +: 8] : 8'h00;
     sink_valid = 1'b0;
     sink_index = word_count[7:0];
@@ -278,11 +286,24 @@ module seg_stager
   assign anchor_back = d.offset[16:0] - anchor;
   assign resume      = {resume_high, d.offset};
 
-  // record length at the walk position
-  logic [127:0] walk_pair;
-  logic [15:0]  record_len;
-  assign walk_pair  = {walk_high, walk_low};
-  assign record_len = {walk_pair[16 + 8*walk_pos[2:0] +: 8], walk_pair[24 + 8*walk_pos[2:0] +: 8]};
+  // Record length at the walk position. Each byte is selected by its own
+  // copy of the position's low bits, loaded with walk_pos.
+  logic [127:0]    walk_pair;
+  logic [15:0]     record_len;
+  logic [1:0][2:0] record_lane;
+  logic [2:0]      walk_lane_next;
+
+  assign walk_pair      = {walk_high, walk_low};
+  assign walk_lane_next = d.offset[2:0] + delta[2:0];
+  assign record_len     = {walk_pair[16 + 8*record_lane[0] +: 8], walk_pair[24 + 8*record_lane[1] +: 8]};
+
+  for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_record_lane
+    for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_bit
+      (* keep *) always_ff @(posedge clk125)
+        if (fetch_state == F_WALK_STEP && delta[23] && !walk_full)
+          record_lane[byte_index][bit_index] <= walk_lane_next[bit_index];
+    end
+  end
 
   // register the selected length before its sum
   logic [15:0] record_len_q;
@@ -300,16 +321,28 @@ module seg_stager
     ip_base   <= 17'(total_len) + 17'h0C506;
   end
 
-  always_comb
-    case (settle_count[3:1])
-      3'd0:    header_pair = cur_board_ip;
-      3'd1:    header_pair = cur_host_ip;
-      3'd2:    header_pair = {tcp_len, cur_src_port};
-      3'd3:    header_pair = {cur_dst_port, tcp_const};
-      3'd4:    header_pair = d.seq;
-      3'd5:    header_pair = d.ack;
-      default: header_pair = {payload_sum, 16'h0000};
-    endcase
+  // The step counter restarts outside F_PREP. Its word select is decoded
+  // a cycle ahead into one flop per word, so that each select drives one
+  // word of the AND-OR multiplexer and no decode sits in front of it.
+  logic       in_prep;
+  logic [4:0] settle_next;
+  logic [6:0] pair_pick;
+
+  assign settle_next = in_prep ? settle_count + 1'b1 : 5'd0;
+
+  always_ff @(posedge clk125) begin
+    settle_count <= settle_next;
+    for (int k = 0; k < 6; k++) pair_pick[k] <= settle_next[3:1] == 3'(k);
+    pair_pick[6] <= settle_next[3:1] >= 3'd6;
+  end
+
+  assign header_pair = ({32{pair_pick[0]}} & cur_board_ip) |
+                       ({32{pair_pick[1]}} & cur_host_ip) |
+                       ({32{pair_pick[2]}} & {tcp_len, cur_src_port}) |
+                       ({32{pair_pick[3]}} & {cur_dst_port, tcp_const}) |
+                       ({32{pair_pick[4]}} & d.seq) |
+                       ({32{pair_pick[5]}} & d.ack) |
+                       ({32{pair_pick[6]}} & {payload_sum, 16'h0000});
 
   // Select a pair of words, then one word, each into a register. Word t of
   // the thirteen is summed at the end of step t + 2.
@@ -337,124 +370,228 @@ module seg_stager
     ip_folded      <= ip_half_fold[15:0] + 16'(ip_half_fold[16]);
   end
 
+  // next fetch state
+  always_comb begin
+    fetch_next = fetch_state;
+    case (fetch_state)
+      F_IDLE:
+        if (desc_valid && desc_ready) begin
+          if (desc.kind == SEG_DATA && desc.len != 11'd0) fetch_next = F_REQ;
+          else if (desc.kind == SEG_HDR)                  fetch_next = F_ANC_REQ;
+          else                                            fetch_next = F_DRAIN;
+        end
+
+      F_REQ:      if (rd_room) fetch_next = F_DATA;
+      F_DATA:     if (ret_here && is_last) fetch_next = F_DRAIN;
+      F_ANC_REQ:  if (anc_room) fetch_next = F_ANC_WAIT;
+      F_ANC_WAIT: if (anc_valid_q) fetch_next = F_RESUME;
+      F_RESUME:   fetch_next = F_ANCHOR;
+      F_ANCHOR:   fetch_next = F_BACK;
+      F_BACK:     fetch_next = F_WALK_STEP;
+
+      // the 2,054-byte reserve holds at most 33 records
+      F_WALK_STEP: fetch_next = (delta[23] && !walk_full) ? F_WALK_REQ : F_FINAL;
+      F_WALK_REQ:  if (rd_room) fetch_next = F_WALK_DATA;
+      F_WALK_DATA: if (ret_here && word_count[0]) fetch_next = F_WALK_LEN;
+      F_WALK_LEN:  fetch_next = F_WALK_SIZE;
+      F_WALK_SIZE: fetch_next = F_WALK_SUM;
+      F_WALK_SUM:  fetch_next = F_WALK_ADD;
+      F_WALK_ADD:  fetch_next = (walk_error && !retry) ? F_WALK_REQ : F_WALK_STEP;
+
+      F_FINAL: fetch_next = F_HDR_R;
+      F_HDR_R: fetch_next = F_HDR_F;
+      F_HDR_F: fetch_next = F_DRAIN;
+
+      // let the sum settle, then reread once on a parity error
+      F_DRAIN:
+        if (drain_count == 3'd7) fetch_next = (parity_seen && !retry) ? F_REQ : F_PREP;
+
+      // sum the header, then wait for the folds
+      F_PREP: if (settle_count == 5'd17) fetch_next = F_FOLD;
+      F_FOLD: fetch_next = F_DONE;
+      F_DONE: fetch_next = F_IDLE;
+
+      default: fetch_next = F_IDLE;
+    endcase
+  end
+
   // fetch sequence
+  logic parity_event, taken;
+
   always_ff @(posedge clk125 or posedge rst)
     if (rst) begin
-      running     <= 1'b0;
-      fetch_state <= F_IDLE;
-      fill_slot   <= 1'b0;
-      drain_count <= '0;
-      sum_clear   <= 1'b0;
-      slot_set    <= 1'b0;
-      cnt_parity  <= 1'b0;
+      running      <= 1'b0;
+      fetch_state  <= F_IDLE;
+      fill_slot    <= 1'b0;
+      drain_count  <= '0;
+      sum_clear    <= 1'b0;
+      slot_set     <= 1'b0;
+      parity_event <= 1'b0;
+      taken        <= 1'b0;
+      in_prep      <= 1'b0;
     end else begin
-      running    <= 1'b1;
-      sum_clear  <= 1'b0;
-      slot_set   <= 1'b0;
-      cnt_parity <= 1'b0;
+      running      <= 1'b1;
+      fetch_state  <= fetch_next;
+      sum_clear    <= 1'b0;
+      slot_set     <= 1'b0;
+      parity_event <= 1'b0;
+      taken        <= fetch_state == F_IDLE && desc_valid && desc_ready;
+      in_prep      <= (fetch_state == F_DRAIN && drain_count == 3'd7 && (!parity_seen || retry)) ||
+                      (fetch_state == F_PREP && settle_count != 5'd17);
 
       case (fetch_state)
-        F_IDLE:
-          if (desc_valid && desc_ready) begin
-            sum_clear <= 1'b1;
-            if (desc.kind == SEG_DATA && desc.len != 11'd0) fetch_state <= F_REQ;
-            else if (desc.kind == SEG_HDR)                  fetch_state <= F_ANC_REQ;
-            else                                            fetch_state <= F_DRAIN;
-          end
+        F_IDLE: if (desc_valid && desc_ready) sum_clear <= 1'b1;
+        F_REQ:  if (rd_room) sum_clear <= 1'b1;
 
-        F_REQ:
-          if (rd_room) begin
-            sum_clear   <= 1'b1;
-            fetch_state <= F_DATA;
-          end
+        F_WALK_ADD: if (!walk_error || retry) parity_event <= walk_error;
 
-        F_DATA:
-          if (ret_here && is_last) fetch_state <= F_DRAIN;
-
-        F_ANC_REQ:
-          if (anc_room) fetch_state <= F_ANC_WAIT;
-
-        F_ANC_WAIT:
-          if (anc_valid_q) fetch_state <= F_RESUME;
-
-        F_RESUME:  fetch_state <= F_ANCHOR;
-        F_ANCHOR:  fetch_state <= F_BACK;
-        F_BACK:    fetch_state <= F_WALK_STEP;
-
-        // the 2,054-byte reserve holds at most 33 records
-        F_WALK_STEP:
-          fetch_state <= (delta[23] && !walk_full) ? F_WALK_REQ : F_FINAL;
-
-        F_WALK_REQ:
-          if (rd_room) fetch_state <= F_WALK_DATA;
-
-        F_WALK_DATA:
-          if (ret_here && word_count[0]) fetch_state <= F_WALK_LEN;
-
-        F_WALK_LEN:  fetch_state <= F_WALK_SIZE;
-        F_WALK_SIZE: fetch_state <= F_WALK_SUM;
-        F_WALK_SUM:  fetch_state <= F_WALK_ADD;
-
-        F_WALK_ADD:
-          if (walk_error && !retry) begin
-            fetch_state <= F_WALK_REQ;
-          end else begin
-            cnt_parity  <= walk_error;
-            fetch_state <= F_WALK_STEP;
-          end
-
-        F_FINAL: fetch_state <= F_HDR_R;
-        F_HDR_R: fetch_state <= F_HDR_F;
-        F_HDR_F: fetch_state <= F_DRAIN;
-
-        // let the sum settle, then reread once on a parity error
         F_DRAIN: begin
           drain_count <= drain_count + 1'b1;
-          if (drain_count == 3'd7) begin
-            if (parity_seen && !retry) begin
-              fetch_state <= F_REQ;
-            end else begin
-              cnt_parity  <= parity_seen;
-              fetch_state <= F_PREP;
-            end
-          end
+          if (drain_count == 3'd7 && (!parity_seen || retry)) parity_event <= parity_seen;
         end
-
-        // sum the header, then wait for the folds
-        F_PREP:
-          if (settle_count == 5'd17) fetch_state <= F_FOLD;
-
-        F_FOLD: fetch_state <= F_DONE;
 
         F_DONE: begin
-          slot_set    <= 1'b1;
-          fill_slot   <= ~fill_slot;
-          fetch_state <= F_IDLE;
+          slot_set  <= 1'b1;
+          fill_slot <= ~fill_slot;
         end
 
-        default: fetch_state <= F_IDLE;
+        default: ;
       endcase
     end
+
+  // Report a parity error a cycle after it is found, together with the
+  // connection and sequence number, which load from flops.
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) cnt_parity <= 1'b0;
+    else     cnt_parity <= parity_event;
+
+  always_ff @(posedge clk125)
+    if (parity_event) begin
+      parity_conn <= {PORT_ID, d.conn};
+      parity_seq  <= d.seq;
+    end
+
+  // The flags below are registered decodes of the next state. Each one
+  // repeats the transitions into its state from the case above, so that
+  // it is a short function of flops.
+  logic idle_next, walk_next;
+
+  assign idle_next = (fetch_state == F_IDLE && !(desc_valid && desc_ready)) ||
+                     fetch_state == F_DONE || fetch_state > F_DONE;
+  assign walk_next = (fetch_state == F_WALK_REQ && rd_room) ||
+                     (fetch_state == F_WALK_DATA && !(ret_here && word_count[0]));
+
+  // Registered copies of "the next state is F_IDLE". While idle, the
+  // descriptor registers follow the FIFO output, so the take needs no
+  // enable decode, and each copy enables about 40 flops.
+  localparam int IDLE_COPIES = 6;
+  logic [IDLE_COPIES-1:0] idle_copy;
+
+  for (genvar k = 0; k < IDLE_COPIES; k++) begin : g_idle_copy
+    (* keep *) always_ff @(posedge clk125 or posedge rst)
+      if (rst) idle_copy[k] <= 1'b1;
+      else     idle_copy[k] <= idle_next;
+  end
+
+  // Copies of the connection for the TCP port multiplexers, one for each
+  // byte of the two ports, which take their ports a cycle after the take.
+  logic [3:0][2:0] port_conn;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_port_conn
+    for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_bit
+      (* keep *) always_ff @(posedge clk125)
+        if (idle_copy[5]) port_conn[copy][bit_index] <= desc.conn[bit_index];
+    end
+  end
+
+  always_ff @(posedge clk125) begin
+    if (idle_copy[0]) d[37:0]   <= desc[37:0];
+    if (idle_copy[1]) d[75:38]  <= desc[75:38];
+    if (idle_copy[2]) d[113:76] <= desc[113:76];
+    if (idle_copy[3]) cur_board_ip <= cfg.board_ip;
+    if (idle_copy[4]) cur_host_ip  <= cfg.host_ip;
+    if (idle_copy[5]) begin
+      first_odd  <= desc.offset[0];
+      first_mask <= 8'hFF << desc.offset[2:0];
+      last_mask  <= 8'hFF >> (3'd7 - (desc.offset[2:0] + desc.len[2:0] - 3'd1));
+      last_word  <= 9'((12'(desc.offset[2:0]) + 12'(desc.len) - 12'd1) >> 3);
+      words      <= 9'((12'(desc.offset[2:0]) + 12'(desc.len) + 12'd7) >> 3);
+    end
+    if (taken) begin
+      cur_src_port[7:0]  <= local_port[port_conn[0]][7:0];
+      cur_src_port[15:8] <= local_port[port_conn[1]][15:8];
+      cur_dst_port[7:0]  <= host_port[port_conn[2]][7:0];
+      cur_dst_port[15:8] <= host_port[port_conn[3]][15:8];
+    end
+  end
+
+  // Take the distances from the tail on every cycle of F_ANC_WAIT. The
+  // last load is the one in which the answer is there. Each result has
+  // its own registered copy of "the next state is F_ANC_WAIT".
+  logic [1:0] gap_copy;
+
+  for (genvar k = 0; k < 2; k++) begin : g_gap_copy
+    (* keep *) always_ff @(posedge clk125 or posedge rst)
+      if (rst) gap_copy[k] <= 1'b0;
+      else     gap_copy[k] <= (fetch_state == F_ANC_REQ && anc_room) ||
+                              (fetch_state == F_ANC_WAIT && !anc_valid_q);
+  end
+
+  always_ff @(posedge clk125) begin
+    if (gap_copy[0]) {tail_borrow, tail_gap} <= {1'b0, tail[31:0]} - {1'b0, d.offset};
+    if (gap_copy[1]) una_gap <= una_low - d.offset;
+  end
+
+  // R in F_HDR_R, then F in F_HDR_F, both from one adder. Each half loads
+  // on its own registered copy of "the next state is F_FINAL or F_HDR_R",
+  // and delta is added in F_HDR_R only, where sink_header is set.
+  logic [1:0]  record_copy;
+  logic [63:0] record_next;
+
+  assign record_next = resume + 64'(delta & {24{sink_header[2]}});
+
+  for (genvar half = 0; half < 2; half++) begin : g_record
+    (* keep *) always_ff @(posedge clk125 or posedge rst)
+      if (rst) record_copy[half] <= 1'b0;
+      else     record_copy[half] <= (fetch_state == F_WALK_STEP && !(delta[23] && !walk_full)) ||
+                                    fetch_state == F_FINAL;
+
+    always_ff @(posedge clk125)
+      if (record_copy[half]) header_record[32*half +: 32] <= record_next[32*half +: 32];
+  end
+
+  // Registered copies of "the next state is F_WALK_DATA", two for each
+  // word of the pair. A word register loads on every cycle of its turn,
+  // and the last load is the one that returns the word.
+  logic [3:0] walk_copy;
+
+  for (genvar k = 0; k < 4; k++) begin : g_walk_copy
+    (* keep *) always_ff @(posedge clk125 or posedge rst)
+      if (rst) walk_copy[k] <= 1'b0;
+      else     walk_copy[k] <= walk_next;
+  end
+
+  always_ff @(posedge clk125) begin
+    if (walk_copy[0] && !word_count[0]) walk_low[31:0]  <= ret_data_q[31:0];
+    if (walk_copy[1] && !word_count[0]) begin
+      walk_low[63:32] <= ret_data_q[63:32];
+      walk_perr[7:0]  <= ret_perr_q;
+    end
+    if (walk_copy[2] && word_count[0]) walk_high[31:0] <= ret_data_q[31:0];
+    if (walk_copy[3] && word_count[0]) begin
+      walk_high[63:32] <= ret_data_q[63:32];
+      walk_perr[15:8]  <= ret_perr_q;
+    end
+  end
 
   // fetch datapath, loaded before every use
   always_ff @(posedge clk125)
     case (fetch_state)
       // take a descriptor and the addresses it will use
-      F_IDLE:
-        if (desc_valid && desc_ready) begin
-          d            <= desc;
-          retry        <= 1'b0;
-          parity_seen  <= 1'b0;
-          first_odd    <= desc.offset[0];
-          first_mask   <= 8'hFF << desc.offset[2:0];
-          last_mask    <= 8'hFF >> (3'd7 - (desc.offset[2:0] + desc.len[2:0] - 3'd1));
-          last_word    <= 9'((12'(desc.offset[2:0]) + 12'(desc.len) - 12'd1) >> 3);
-          words        <= 9'((12'(desc.offset[2:0]) + 12'(desc.len) - 12'd1) >> 3) + 9'd1;
-          cur_board_ip <= cfg.board_ip;
-          cur_host_ip  <= cfg.host_ip;
-          cur_src_port <= local_port[desc.conn];
-          cur_dst_port <= host_port[desc.conn];
-        end
+      F_IDLE: begin
+        retry       <= 1'b0;
+        parity_seen <= 1'b0;
+      end
 
       // fetch the payload words
       F_REQ:
@@ -476,12 +613,6 @@ module seg_stager
         end
 
       // resume header: find R from the tail, then walk records from the anchor
-      F_ANC_WAIT:
-        if (anc_valid_q) begin
-          {tail_borrow, tail_gap} <= {1'b0, tail[31:0]} - {1'b0, d.offset};
-          una_gap                 <= una_low - d.offset;
-        end
-
       // R has the descriptor's offset as its low half
       F_RESUME: resume_high <= tail[63:32] - 32'(tail_borrow);
 
@@ -507,17 +638,7 @@ module seg_stager
       F_WALK_REQ:
         if (rd_room) word_count <= '0;
 
-      F_WALK_DATA:
-        if (ret_here) begin
-          word_count <= word_count + 1'b1;
-          if (word_count == 9'd0) begin
-            walk_low       <= ret_data_q;
-            walk_perr[7:0] <= ret_perr_q;
-          end else begin
-            walk_high       <= ret_data_q;
-            walk_perr[15:8] <= ret_perr_q;
-          end
-        end
+      F_WALK_DATA: if (ret_here) word_count <= word_count + 1'b1;
 
       F_WALK_LEN: walk_error <= (walk_perr & (16'h000F << walk_pos[2:0])) != 16'h0000;
 
@@ -527,36 +648,22 @@ module seg_stager
         if (walk_error && !retry) begin
           retry <= 1'b1;
         end else begin
-          if (walk_error) begin
-            parity_conn <= {PORT_ID, d.conn};
-            parity_seq  <= d.seq;
-          end
           delta      <= delta_stepped;
           walk_count <= walk_count + 1'b1;
           walk_full  <= walk_count == 6'd32;
         end
 
-      // R in F_HDR_R, then F in F_HDR_F, both from one adder
-      F_FINAL, F_HDR_R: header_record <= resume + 64'(delta & {24{fetch_state == F_HDR_R}});
-
       F_HDR_F: parity_seen <= 1'b0;
 
       F_DRAIN:
         if (drain_count == 3'd7) begin
-          settle_count <= '0;
           if (parity_seen && !retry) begin
             retry <= 1'b1;
           end else begin
-            if (parity_seen) begin
-              parity_conn <= {PORT_ID, d.conn};
-              parity_seq  <= d.seq;
-            end
             payload_sum <= first_odd ? {folded_payload[7:0], folded_payload[15:8]} : folded_payload;
             if (d.kind != SEG_DATA) payload_sum <= (d.kind == SEG_HDR) ? folded_payload : 16'd0;
           end
         end
-
-      F_PREP: settle_count <= settle_count + 1'b1;
 
       F_FOLD: begin
         tcp_csum <= ~tcp_folded;
@@ -566,23 +673,47 @@ module seg_stager
       default: ;
     endcase
 
-  // store the slot descriptor
-  always_ff @(posedge clk125)
-    if (fetch_state == F_DONE) begin
-      slot_seq[fill_slot]      <= d.seq;
-      slot_ack[fill_slot]      <= d.ack;
-      slot_board_ip[fill_slot] <= cur_board_ip;
-      slot_host_ip[fill_slot]  <= cur_host_ip;
-      slot_src_port[fill_slot] <= cur_src_port;
-      slot_dst_port[fill_slot] <= cur_dst_port;
-      slot_ip_csum[fill_slot]  <= ip_csum;
-      slot_tcp_csum[fill_slot] <= tcp_csum;
-      slot_total[fill_slot]    <= total_len;
-      slot_len[fill_slot]      <= payload_len;
-      slot_flags[fill_slot]    <= flags;
-      slot_shift[fill_slot]    <= (d.kind == SEG_DATA) ? d.offset[2:0] : 3'd0;
-      slot_syn[fill_slot]      <= is_syn;
+  // Store the slot descriptor in F_DONE, in five groups. Each group takes
+  // its own copy of the F_DONE flag, which F_FOLD always precedes, and of
+  // fill_slot, so that no write enable or address drives the whole store.
+  localparam int STORE_COPIES = 5;
+  logic [STORE_COPIES-1:0] store_now, store_slot;
+
+  for (genvar k = 0; k < STORE_COPIES; k++) begin : g_store_copy
+    (* keep *) always_ff @(posedge clk125 or posedge rst)
+      if (rst) store_now[k] <= 1'b0;
+      else     store_now[k] <= fetch_state == F_FOLD;
+
+    (* keep *) always_ff @(posedge clk125 or posedge rst)
+      if (rst)               store_slot[k] <= 1'b0;
+      else if (store_now[k]) store_slot[k] <= ~store_slot[k];
+  end
+
+  always_ff @(posedge clk125) begin
+    if (store_now[0]) begin
+      slot_seq[store_slot[0]]   <= d.seq;
+      slot_flags[store_slot[0]] <= flags;
+      slot_syn[store_slot[0]]   <= is_syn;
     end
+    if (store_now[1]) begin
+      slot_ack[store_slot[1]]   <= d.ack;
+      slot_total[store_slot[1]] <= total_len;
+    end
+    if (store_now[2]) begin
+      slot_board_ip[store_slot[2]] <= cur_board_ip;
+      slot_ip_csum[store_slot[2]]  <= ip_csum;
+    end
+    if (store_now[3]) begin
+      slot_host_ip[store_slot[3]]  <= cur_host_ip;
+      slot_tcp_csum[store_slot[3]] <= tcp_csum;
+    end
+    if (store_now[4]) begin
+      slot_src_port[store_slot[4]] <= cur_src_port;
+      slot_dst_port[store_slot[4]] <= cur_dst_port;
+      slot_len[store_slot[4]]      <= payload_len;
+      slot_shift[store_slot[4]]    <= (d.kind == SEG_DATA) ? d.offset[2:0] : 3'd0;
+    end
+  end
 
   // ---------------------------------------------------------------
   // Transmit
@@ -595,17 +726,37 @@ module seg_stager
   logic        sending, in_header, draining, frame_start;
   logic        issue, issue_last;
   logic [OUT_BITS:0] out_count;
-  logic [1:0]  in_flight;
   logic        valid_q0, valid_q1, valid_q2, last_q0, last_q1, last_q2, header_q0, header_q1;
   logic [7:0]  header_q1_byte, out_byte_q2;
-  logic [2:0]  lane_q0, lane_q1;
+  logic [2:0]  lane_q0;
   logic [63:0] header_word_q0;
   logic [2:0]  header_lane_q0;
+  logic        tx_done, sending_next, draining_next;
 
-  assign in_flight  = 2'(valid_q0) + 2'(valid_q1) + 2'(valid_q2);
-  assign issue      = sending && (4'(out_count) + 4'(in_flight) < 4'((1 << OUT_BITS) - 1));
-  assign read_addr  = {send_slot, payload_ptr[10:3]};
+  assign read_addr   = {send_slot, payload_ptr[10:3]};
   assign frame_start = !sending && !draining && !slot_clear && slot_full[send_slot];
+  assign tx_done     = tx_valid && tx_ready && tx_last;
+
+  assign sending_next  = (issue && issue_last) ? 1'b0 : (frame_start || sending);
+  assign draining_next = tx_done ? 1'b0 : ((issue && issue_last) || draining);
+
+  // Count the bytes in the pipeline and the output FIFO in a register,
+  // from the FIFO's own pop, so that issue needs no adder.
+  logic [3:0] pending, pending_next;
+  logic       out_pop, below_limit;
+
+  assign out_pop      = out_count != 0 && (!tx_valid || tx_ready);
+  assign issue        = sending && below_limit;
+  assign pending_next = pending + 4'(issue) - 4'(out_pop);
+
+  always_ff @(posedge clk125 or posedge rst)
+    if (rst) begin
+      pending     <= '0;
+      below_limit <= 1'b1;
+    end else begin
+      pending     <= pending_next;
+      below_limit <= pending_next < 4'((1 << OUT_BITS) - 1);
+    end
 
   // frame header bytes
   logic [31:0] tx_seq, tx_ack, tx_board_ip, tx_host_ip;
@@ -613,21 +764,45 @@ module seg_stager
   logic [7:0]  tx_flags;
   logic        tx_syn;
 
-  // copy the slot descriptor when its frame starts
-  always_ff @(posedge clk125)
-    if (frame_start) begin
-      tx_seq      <= slot_seq[send_slot];
-      tx_ack      <= slot_ack[send_slot];
-      tx_board_ip <= slot_board_ip[send_slot];
-      tx_host_ip  <= slot_host_ip[send_slot];
-      tx_src_port <= slot_src_port[send_slot];
-      tx_dst_port <= slot_dst_port[send_slot];
-      tx_ip_csum  <= slot_ip_csum[send_slot];
-      tx_tcp_csum <= slot_tcp_csum[send_slot];
-      tx_total    <= slot_total[send_slot];
-      tx_flags    <= slot_flags[send_slot];
-      tx_syn      <= slot_syn[send_slot];
+  // Copy the slot descriptor while no frame is sent, so that the copy
+  // holds the one of the frame that starts. Each group of about 48 flops
+  // takes its own copy of the idle flag and of send_slot.
+  localparam int TX_COPIES = 6;
+  logic [TX_COPIES-1:0] tx_idle, tx_slot;
+
+  for (genvar k = 0; k < TX_COPIES; k++) begin : g_tx_copy
+    (* keep *) always_ff @(posedge clk125 or posedge rst)
+      if (rst) tx_idle[k] <= 1'b1;
+      else     tx_idle[k] <= !sending_next && !draining_next;
+
+    (* keep *) always_ff @(posedge clk125 or posedge rst)
+      if (rst)          tx_slot[k] <= 1'b0;
+      else if (tx_done) tx_slot[k] <= ~tx_slot[k];
+  end
+
+  always_ff @(posedge clk125) begin
+    if (tx_idle[0]) begin
+      tx_seq   <= slot_seq[tx_slot[0]];
+      tx_flags <= slot_flags[tx_slot[0]];
+      tx_syn   <= slot_syn[tx_slot[0]];
     end
+    if (tx_idle[1]) begin
+      tx_ack   <= slot_ack[tx_slot[1]];
+      tx_total <= slot_total[tx_slot[1]];
+    end
+    if (tx_idle[2]) begin
+      tx_board_ip <= slot_board_ip[tx_slot[2]];
+      tx_ip_csum  <= slot_ip_csum[tx_slot[2]];
+    end
+    if (tx_idle[3]) begin
+      tx_host_ip  <= slot_host_ip[tx_slot[3]];
+      tx_tcp_csum <= slot_tcp_csum[tx_slot[3]];
+    end
+    if (tx_idle[4]) begin
+      tx_src_port <= slot_src_port[tx_slot[4]];
+      tx_dst_port <= slot_dst_port[tx_slot[4]];
+    end
+  end
 
   // header bytes in groups of eight, selected over two pipeline stages
   logic [7:0]  header_bytes [64];
@@ -709,35 +884,29 @@ module seg_stager
       valid_q0   <= issue;
       valid_q1   <= valid_q0;
       valid_q2   <= valid_q1;
-
-      if (frame_start) sending <= 1'b1;
-      if (issue && issue_last) begin
-        sending  <= 1'b0;
-        draining <= 1'b1;
-      end
+      sending    <= sending_next;
+      draining   <= draining_next;
 
       // free the slot once its last byte is taken
-      if (tx_valid && tx_ready && tx_last) begin
-        draining   <= 1'b0;
+      if (tx_done) begin
         slot_clear <= 1'b1;
         send_slot  <= ~send_slot;
       end
     end
 
   always_ff @(posedge clk125) begin
-    // start the next full slot
-    if (frame_start) begin
+    // set up the next frame while none is sent
+    if (tx_idle[5]) begin
       in_header   <= 1'b1;
       gen_index   <= '0;
-      header_end  <= slot_syn[send_slot] ? 6'd61 : 6'd53;
-      gen_stop    <= (slot_syn[send_slot] ? 11'd60 : 11'd52) + slot_len[send_slot];
+      header_end  <= slot_syn[tx_slot[5]] ? 6'd61 : 6'd53;
+      gen_stop    <= (slot_syn[tx_slot[5]] ? 11'd60 : 11'd52) + slot_len[tx_slot[5]];
       issue_last  <= 1'b0;
-      payload_ptr <= {8'd0, slot_shift[send_slot]};
-    end
+      payload_ptr <= {8'd0, slot_shift[tx_slot[5]]};
 
     // issue header bytes, then slot bytes
     // mark the last byte a cycle ahead, from the one before it
-    if (issue) begin
+    end else if (issue) begin
       gen_index  <= gen_index + 1'b1;
       issue_last <= gen_index == gen_stop;
       if (!in_header) payload_ptr <= payload_ptr + 1'b1;
@@ -745,15 +914,49 @@ module seg_stager
     end
     last_q0        <= issue && issue_last;
     header_q0      <= in_header;
-    header_word_q0 <= header_words[gen_index[5:3]];
     header_lane_q0 <= gen_index[2:0];
     lane_q0        <= payload_ptr[2:0];
     last_q1        <= last_q0;
     header_q1      <= header_q0;
     header_q1_byte <= header_word_q0[8*header_lane_q0 +: 8];
-    lane_q1        <= lane_q0;
     last_q2        <= last_q1;
-    out_byte_q2    <= header_q1 ? header_q1_byte : ram_data[8*lane_q1 +: 8];
+  end
+
+  // The header word is selected by a one-hot copy of the word count,
+  // decoded a cycle ahead, two copies for the two halves of the word, and
+  // the payload byte by two copies of the lane.
+  logic [2:0]      word_next;
+  logic [1:0][7:0] word_pick;
+  logic [1:0][2:0] lane_q1;
+
+  assign word_next = tx_idle[5] ? 3'd0 : issue ? 3'((gen_index[5:0] + 6'd1) >> 3) : gen_index[5:3];
+
+  for (genvar half = 0; half < 2; half++) begin : g_word_pick
+    logic [31:0] word_half;
+
+    for (genvar word = 0; word < 8; word++) begin : g_word
+      (* keep *) always_ff @(posedge clk125)
+        word_pick[half][word] <= word_next == 3'(word);
+    end
+
+    always_comb begin
+      word_half = '0;
+      for (int word = 0; word < 8; word++)
+        word_half = word_half | ({32{word_pick[half][word]}} & header_words[word][32*half +: 32]);
+    end
+
+    always_ff @(posedge clk125) header_word_q0[32*half +: 32] <= word_half;
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_lane
+      (* keep *) always_ff @(posedge clk125)
+        lane_q1[half][bit_index] <= lane_q0[bit_index];
+    end
+
+    always_ff @(posedge clk125)
+      out_byte_q2[4*half +: 4] <= header_q1 ? header_q1_byte[4*half +: 4] :
+                                              ram_data[8*lane_q1[half] + 4*half +: 4];
   end
 
   always_ff @(posedge clk125 or posedge rst)
