@@ -653,7 +653,7 @@ Depths
 Resources
 ~~~~~~~~~
 
-The estimates come from the plan. The measured figures come from a synthesis of the whole design with the hierarchy kept (``make lut-account`` on the RTL of ``ed533f1``). LUT4 with carry counts two LUT4 for each CCU2C.
+The estimates come from the plan. The measured figures come from a synthesis of the whole design with the hierarchy kept (``make lut-account`` on the RTL of ``cf2e900``). LUT4 with carry counts two LUT4 for each CCU2C.
 
 .. list-table::
    :header-rows: 1
@@ -670,86 +670,86 @@ The estimates come from the plan. The measured figures come from a synthesis of 
    * - Link receiver, 8b/10b, fragment CRC
      - 8
      - 7,200
-     - 4,918
+     - 4,950
      - 586
-     - 6,090
+     - 6,122
      - 16
      - 16
      -
    * - Fragment router and buffer writer
      - 1
      - 1,500
-     - 2,328
+     - 2,363
      - 237
-     - 2,802
+     - 2,837
      - 6
      - 5
      - the byte shifter, needed because a record can start at any byte of a word; the fed window of 64 entries for the throttle; the read multiplexers of the 32-row tables; the 64-bit tail and una arithmetic
    * - SRAM controller with parity
      - 2
      - 3,000
-     - 454
+     - 468
      - 27
-     - 508
+     - 522
      - 8
      - 0
      -
    * - TCP sender engine with stager, 8 connections
      - 4
      - 20,000
-     - 22,072
-     - 3,236
-     - 28,544
+     - 22,354
+     - 3,260
+     - 28,874
      - 48
      - 28
      - the engine's S2 rewrites the 360-bit row in a way of its own for each event kind (about 6,400 multiplexer inputs before mapping); the wrapping 32-bit sequence compares and window arithmetic take most of the carry cells
    * - Receive parser
      - 4
      - 8,000
-     - 6,004
-     - 1,253
-     - 8,510
+     - 5,748
+     - 1,280
+     - 8,308
      - 16
      - 4
      - the header checksums and the TCP option decode
    * - RGMII MAC with FIFOs and counters
      - 4
      - 8,000
-     - 2,340
+     - 2,256
      - 312
-     - 2,964
+     - 2,880
      - 32
      - 8
      -
    * - Register gateway, statistics, outage supervisor
      - 1
      - 3,000
-     - 5,207
+     - 5,043
      - 500
-     - 6,207
+     - 6,043
      - 6
      - 1
      - the four port settings units, counted here (registers and their read multiplexers, not in the plan's estimate), the 65 event counters, and a skid buffer on each of the eight engine command and supervisor channels
    * - Top level: link stages, event FIFOs, reset tree
      -
      -
-     - 3,873
+     - 4,046
      - 180
-     - 4,233
+     - 4,406
      -
      - 0
      - the link stages between the floorplan regions, which the plan did not have
    * - Total
      -
      - 50,700
-     - 47,196
-     - 6,331
-     - 59,858
+     - 47,228
+     - 6,382
+     - 59,992
      - 132
      - 62
      -
 
-After packing, the whole device takes 62,613 LUT4 (74%, distributed RAM included), 66,368 logic cells (79%), 46,586 flip-flops and 62 EBR (run 13n of ``runs/pnr_floorplan``, netlist of ``822f072``). Redundant or over-wide logic was taken out unit by unit (``runs/ooc_*``), with no function removed: the engine went from 5,868 to 5,080 LUT4 with carry, the stager from 2,437 to 2,265, the parser from 2,288 to 2,070 and the router from 2,633 to 2,326 LUT4.
+After packing, the whole device takes 63,293 LUT4 (75%, distributed RAM included), 67,152 logic cells (80%), 49,070 flip-flops and 62 EBR (run 17a of ``runs/pnr_fanout``, netlist of ``cf2e900``). The kept copies of wide enables added about 2,500 flip-flops and 800 logic cells to the netlist of run 13n. Redundant or over-wide logic was taken out unit by unit (``runs/ooc_*``), with no function removed: the engine went from 5,868 to 5,080 LUT4 with carry, the stager from 2,437 to 2,265, the parser from 2,288 to 2,070 and the router from 2,633 to 2,326 LUT4.
 
 
 

@@ -55,32 +55,17 @@ module frag_router
   localparam int PEND_BITS  = 4;
   localparam int TICK_BITS  = $clog2(FED_TICK);
 
-  // local reset copies, one per group of registers
-  logic rst_lane, rst_pick, rst_front, rst_queue, rst_back, rst_copy;
-  logic rst_seq, rst_event, rst_write, rst_upd, rst_sync, rst_low, rst_dirty, rst_anc, rst_port;
+  // local reset copies, one per group of units
+  logic rst_front, rst_back, rst_seq, rst_port;
 
-  reset_copy u_rst_lane  (.clk(clk), .rst_in(rst), .rst_out(rst_lane));
-  reset_copy u_rst_pick  (.clk(clk), .rst_in(rst), .rst_out(rst_pick));
   reset_copy u_rst_front (.clk(clk), .rst_in(rst), .rst_out(rst_front));
-  reset_copy u_rst_queue (.clk(clk), .rst_in(rst), .rst_out(rst_queue));
   reset_copy u_rst_back  (.clk(clk), .rst_in(rst), .rst_out(rst_back));
-  reset_copy u_rst_copy  (.clk(clk), .rst_in(rst), .rst_out(rst_copy));
   reset_copy u_rst_seq   (.clk(clk), .rst_in(rst), .rst_out(rst_seq));
-  reset_copy u_rst_event (.clk(clk), .rst_in(rst), .rst_out(rst_event));
-  reset_copy u_rst_write (.clk(clk), .rst_in(rst), .rst_out(rst_write));
-  reset_copy u_rst_upd   (.clk(clk), .rst_in(rst), .rst_out(rst_upd));
-  reset_copy u_rst_sync  (.clk(clk), .rst_in(rst), .rst_out(rst_sync));
-  reset_copy u_rst_low   (.clk(clk), .rst_in(rst), .rst_out(rst_low));
-  reset_copy u_rst_dirty (.clk(clk), .rst_in(rst), .rst_out(rst_dirty));
-  reset_copy u_rst_anc   (.clk(clk), .rst_in(rst), .rst_out(rst_anc));
   reset_copy u_rst_port  (.clk(clk), .rst_in(rst), .rst_out(rst_port));
 
   // table sweep after reset
-  logic       sweep, sweep_next;
+  logic       sweep;
   logic [8:0] sweep_count;
-  logic [4:0] sweep_copy;
-
-  assign sweep_next = sweep && sweep_count != 9'd255;
 
   always_ff @(posedge clk or posedge rst_seq)
     if (rst_seq) begin
@@ -88,15 +73,8 @@ module frag_router
       sweep_count <= '0;
     end else if (sweep) begin
       sweep_count <= sweep_count + 1'b1;
-      sweep       <= sweep_next;
+      if (sweep_count == 9'd255) sweep <= 1'b0;
     end
-
-  // copy the sweep flag for the clear multiplexers
-  for (genvar j = 0; j < 5; j++) begin : g_sweep_copy
-    (* keep *) always_ff @(posedge clk or posedge rst_seq)
-      if (rst_seq) sweep_copy[j] <= 1'b1;
-      else         sweep_copy[j] <= sweep_next;
-  end
 
   // register the controller and engine status on entry
   logic       init_in, done_in, running;
@@ -116,45 +94,53 @@ module frag_router
     end
 
   // stream table, written by the gateway or the sweep
-  logic [7:0] table_waddr;
-  logic       table_we;
-  logic [8:0] table_wdata;
+  logic [7:0] table_waddr, table_raddr, st_addr_q;
+  logic       table_we, st_we_q;
+  logic [8:0] table_wdata, table_q, gw_hold;
   logic [7:0] look_addr;
-  logic       look_pending;
+  logic       look_pending, look_take;
   logic [1:0] look_tag;
   // bits 7:5 of an entry are kept for the gateway only
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [8:0] look_q, look_entry;
+  logic [8:0] look_entry;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Gateway writes during the 256-cycle sweep after reset are lost,
   // because the sweep uses the write port to load the defaults.
   always_comb begin
-    table_waddr = sweep_copy[4] ? sweep_count[7:0] : st_addr;
-    table_we    = sweep_copy[4] || st_we;
-    table_wdata = sweep_copy[4] ? ((sweep_count[7:5] == 3'd0) ? {4'b1000, sweep_count[4:0]} : 9'h000) : st_wdata;
+    table_waddr = sweep ? sweep_count[7:0] : st_addr;
+    table_we    = sweep || st_we;
+    table_wdata = sweep ? ((sweep_count[7:5] == 3'd0) ? {4'b1000, sweep_count[4:0]} : 9'h000) : st_wdata;
   end
+
+  // The router borrows the read port for one cycle only while the gateway
+  // address and the table hold still. The gateway is then given its
+  // previous word again, which is the word it asked for.
+  assign look_take   = look_pending && st_addr == st_addr_q && !st_we_q && !sweep;
+  assign table_raddr = look_take ? look_addr : st_addr;
 
   ebr_sdp #(.WIDTH(9), .ADDR_BITS(8)) u_table (
     .wr_clk(clk), .wr_en(table_we), .wr_addr(table_waddr), .wr_data(table_wdata),
-    .rd_clk(clk), .rd_en(1'b1), .rd_addr(st_addr), .rd_data(st_rdata)
+    .rd_clk(clk), .rd_en(1'b1), .rd_addr(table_raddr), .rd_data(table_q)
   );
 
-  // The router looks streams up in a copy of the table with the same
-  // writes, so that it never takes the gateway's read port. A lookup
-  // reads in the cycle after the header loads, and its word is taken two
-  // edges later.
-  ebr_sdp #(.WIDTH(9), .ADDR_BITS(8)) u_look (
-    .wr_clk(clk), .wr_en(table_we), .wr_addr(table_waddr), .wr_data(table_wdata),
-    .rd_clk(clk), .rd_en(1'b1), .rd_addr(look_addr), .rd_data(look_q)
-  );
+  always_ff @(posedge clk or posedge rst_front)
+    if (rst_front) begin
+      st_addr_q <= '0;
+      st_we_q   <= 1'b0;
+      look_tag  <= '0;
+    end else begin
+      st_addr_q <= st_addr;
+      st_we_q   <= st_we;
+      look_tag  <= {look_tag[0], look_take};
+    end
 
-  always_ff @(posedge clk or posedge rst_lane)
-    if (rst_lane) look_tag <= '0;
-    else          look_tag <= {look_tag[0], look_pending};
+  assign st_rdata = look_tag[1] ? gw_hold : table_q;
 
-  always_ff @(posedge clk)
-    if (look_tag[1]) look_entry <= look_q;
+  always_ff @(posedge clk) begin
+    gw_hold <= st_rdata;
+    if (look_tag[1]) look_entry <= table_q;
+  end
 
   // per-stream sequence numbers
   logic       seq_we;
@@ -179,8 +165,8 @@ module frag_router
   logic [7:0][63:0] data_in;
   logic [7:0][9:0]  level_in;
 
-  always_ff @(posedge clk or posedge rst_lane)
-    if (rst_lane) begin
+  always_ff @(posedge clk or posedge rst_front)
+    if (rst_front) begin
       ready_in <= '0;
       valid_in <= '0;
     end else begin
@@ -207,19 +193,19 @@ module frag_router
       if (onehot[l]) encode = encode | 3'(l);
   endfunction
 
-  // Merge the answers, the four lanes of each cable into a register of
-  // its own. The two cables meet in front of the skid and park memories.
-  logic [7:0]       fetch_wait, landed, lane_busy;
-  logic             word_valid, word_header;
-  logic [2:0]       word_lane;
-  logic [1:0][63:0] cable_word;
-  logic [63:0]      word;
-  logic [1:0]       skid_write, park_write;
+  // merge the answers
+  logic [7:0]  fetch_wait, landed, lane_busy;
+  logic        word_valid, word_header;
+  logic [2:0]  word_lane;
+  logic [63:0] word, merged;
 
-  assign word = cable_word[0] | cable_word[1];
+  always_comb begin
+    merged = '0;
+    for (int l = 0; l < 8; l++) merged = merged | data_in[l];
+  end
 
-  always_ff @(posedge clk or posedge rst_lane)
-    if (rst_lane) begin
+  always_ff @(posedge clk or posedge rst_front)
+    if (rst_front) begin
       word_valid  <= 1'b0;
       word_header <= 1'b0;
     end else begin
@@ -228,20 +214,8 @@ module frag_router
     end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++)
-      cable_word[k] <= data_in[4*k] | data_in[4*k + 1] | data_in[4*k + 2] | data_in[4*k + 3];
+    word      <= merged;
     word_lane <= encode(valid_in);
-  end
-
-  // register the skid and park write enables per half
-  for (genvar h = 0; h < 2; h++) begin : g_write
-    (* keep *) always_ff @(posedge clk or posedge rst_lane)
-      if (rst_lane) skid_write[h] <= 1'b0;
-      else          skid_write[h] <= valid_in != 0 && (valid_in & fetch_wait) == 0;
-
-    (* keep *) always_ff @(posedge clk or posedge rst_lane)
-      if (rst_lane) park_write[h] <= 1'b0;
-      else          park_write[h] <= (valid_in & fetch_wait) != 0;
   end
 
   // Fetch the header of every lane with a committed record ahead of the
@@ -249,11 +223,10 @@ module frag_router
   // The front end then chooses only among lanes whose header has landed.
   // The cycle after a fetch is skipped, so that the choice never needs
   // the lane just fetched.
-  logic [7:0]      fetch_next, fetch_now, back_now;
-  logic [2:0]      fetch_lane;
-  logic            fetch_any, fetch_go;
-  logic [63:0]     park_out;
-  logic [1:0][2:0] pick_copy;
+  logic [7:0]  fetch_next, fetch_now, back_now;
+  logic [2:0]  fetch_lane;
+  logic        fetch_any, fetch_go;
+  logic [63:0] park_mem [8];
 
   assign fetch_go = running && fetch_any;
 
@@ -263,8 +236,8 @@ module frag_router
     fetch_next = ready_in & ~landed & ~fetch_wait & ~lane_busy;
   end
 
-  always_ff @(posedge clk or posedge rst_lane)
-    if (rst_lane) begin
+  always_ff @(posedge clk or posedge rst_front)
+    if (rst_front) begin
       fetch_any  <= 1'b0;
       fetch_lane <= '0;
     end else begin
@@ -272,15 +245,8 @@ module frag_router
       fetch_lane <= lowest(fetch_next);
     end
 
-  // split the park slots into halves with their own read address
-  for (genvar h = 0; h < 2; h++) begin : g_park
-    logic [31:0] park_mem [8];
-
-    always_ff @(posedge clk)
-      if (park_write[h]) park_mem[word_lane] <= word[32*h +: 32];
-
-    assign park_out[32*h +: 32] = park_mem[pick_copy[h]];
-  end
+  always_ff @(posedge clk)
+    if (word_valid && word_header) park_mem[word_lane] <= word;
 
   // requests leave from registers, header fetches first
   logic back_rd, back_rd_go, back_last;
@@ -293,8 +259,8 @@ module frag_router
     if (back_rd_go) back_now[back_lane] = 1'b1;
   end
 
-  always_ff @(posedge clk or posedge rst_lane)
-    if (rst_lane) begin
+  always_ff @(posedge clk or posedge rst_front)
+    if (rst_front) begin
       lane_rd_req      <= '0;
       lane_rd_frag_end <= '0;
     end else begin
@@ -317,7 +283,7 @@ module frag_router
   logic [127:0] joined;
 
   // descriptor between front and back
-  logic        desc_valid, desc_valid_next, desc_set, desc_drop;
+  logic        desc_valid, desc_drop;
   logic [2:0]  desc_lane;
   logic [4:0]  desc_conn;
   logic [16:0] desc_start;
@@ -325,20 +291,18 @@ module frag_router
   logic [7:0]  desc_words, desc_out_words;
   logic [63:0] desc_header;
   logic        desc_take;
-  logic [2:0]  desc_full;
 
   // front end: lookup and space check
   typedef enum logic [2:0] {
     F_IDLE, F_LOOKUP, F_DECIDE, F_START, F_WAIT
   } front_state_t;
 
-  front_state_t front_state, front_next;
+  front_state_t front_state;
   logic [2:0]   front_lane, pick, pick_q;
   logic [63:0]  header;
   logic [10:0]  header_len, record_len;
   logic [7:0]   rr_above, cand_above;
   logic [7:0]   lane_candidates, lane_candidates_q;
-  logic [1:0]   front_idle_copy;
 
   logic         pick_any;
   logic [17:0]  fit_bias, low_bias;
@@ -351,17 +315,11 @@ module frag_router
   assign header_len = 11'({header[23:16], header[31:24]}) + 11'd8;
   assign look_addr  = header[7:0];
 
-  // Register the busy lanes from the state that makes a lane busy in the
-  // next cycle, to keep the descriptor logic off the fetch and candidate
-  // paths. A lane is freed a cycle late, which only delays its next fetch.
-  always_ff @(posedge clk or posedge rst_pick)
-    if (rst_pick) lane_busy <= '0;
-    else begin
-      lane_busy <= '0;
-      if (desc_set)    lane_busy[front_lane] <= 1'b1;
-      if (desc_valid)  lane_busy[desc_lane]  <= 1'b1;
-      if (back_active) lane_busy[back_lane]  <= 1'b1;
-    end
+  always_comb begin
+    lane_busy = '0;
+    if (desc_valid) lane_busy[desc_lane] = 1'b1;
+    if (back_active) lane_busy[back_lane] = 1'b1;
+  end
 
   assign lane_candidates = landed & ~lane_busy;
 
@@ -379,53 +337,20 @@ module frag_router
   // lane away and its candidates are then up to date.
   logic pick_ok, front_idle_q;
 
-  always_ff @(posedge clk or posedge rst_pick)
-    if (rst_pick) begin
+  always_ff @(posedge clk or posedge rst_front)
+    if (rst_front) begin
       lane_candidates_q <= '0;
+      pick_q            <= '0;
       pick_ok           <= 1'b0;
       front_idle_q      <= 1'b0;
     end else begin
       lane_candidates_q <= lane_candidates;
+      pick_q            <= pick;
       front_idle_q      <= front_state == F_IDLE;
       pick_ok           <= pick_any && front_state == F_IDLE && front_idle_q;
     end
 
-  // register the lane choice and its copies for the park slots
-  for (genvar i = 0; i < 3; i++) begin : g_pick
-    (* keep *) always_ff @(posedge clk or posedge rst_pick)
-      if (rst_pick) pick_q[i] <= 1'b0;
-      else          pick_q[i] <= pick[i];
-
-    for (genvar h = 0; h < 2; h++) begin : g_copy
-      (* keep *) always_ff @(posedge clk or posedge rst_pick)
-        if (rst_pick) pick_copy[h][i] <= 1'b0;
-        else          pick_copy[h][i] <= pick[i];
-    end
-  end
-
   assign start_req = (front_state == F_START);
-
-  // decide the next front state
-  always_comb begin
-    front_next = front_state;
-    case (front_state)
-      F_IDLE:   if (running && pick_ok) front_next = F_LOOKUP;
-      F_LOOKUP: if (look_tag[1]) front_next = F_DECIDE;
-      F_DECIDE:
-        if (!desc_valid) begin
-          if (look_entry[8]) front_next = F_START;
-          else               front_next = F_IDLE;
-        end
-      F_START:  if (start_take) front_next = F_WAIT;
-      F_WAIT:   if (start_done) front_next = F_IDLE;
-      default:  front_next = F_IDLE;
-    endcase
-  end
-
-  // fill the descriptor on a drop or on a record that fits
-  assign desc_set = (front_state == F_DECIDE && !desc_valid && !look_entry[8])
-                 || (front_state == F_WAIT && start_done && start_fit);
-  assign desc_valid_next = desc_set || (desc_valid && !desc_take);
 
   always_ff @(posedge clk or posedge rst_front)
     if (rst_front) begin
@@ -436,17 +361,18 @@ module frag_router
       fetch_wait     <= '0;
       look_pending   <= 1'b0;
       front_conn     <= '0;
+      desc_valid     <= 1'b0;
       desc_drop      <= 1'b0;
       desc_lane      <= '0;
       front_gap      <= 1'b0;
       front_disabled <= 1'b0;
       fed_set        <= 1'b0;
     end else begin
-      front_state    <= front_next;
-      look_pending   <= 1'b0;
       front_gap      <= 1'b0;
       front_disabled <= 1'b0;
       fed_set        <= 1'b0;
+      if (desc_take) desc_valid <= 1'b0;
+      if (look_take) look_pending <= 1'b0;
 
       // a header stays landed until its record is taken or dropped
       fetch_wait <= fetch_wait | fetch_now;
@@ -460,81 +386,72 @@ module frag_router
           if (running && pick_ok) begin
             front_lane   <= pick_q;
             rr_above     <= 8'hfe << pick_q;
+            front_state  <= F_LOOKUP;
             look_pending <= 1'b1;
           end
+
+        // wait for the table and sequence words
+        F_LOOKUP:
+          if (look_tag[1]) front_state <= F_DECIDE;
 
         F_DECIDE:
           if (!look_entry[8]) begin
             if (!desc_valid) begin
+              desc_valid         <= 1'b1;
               desc_drop          <= 1'b1;
               desc_lane          <= front_lane;
               landed[front_lane] <= 1'b0;
               front_disabled     <= 1'b1;
+              front_state        <= F_IDLE;
             end
           end else if (!desc_valid) begin
-            front_conn <= look_entry[4:0];
+            front_conn  <= look_entry[4:0];
+            front_state <= F_START;
           end
+
+        F_START:
+          if (start_take) front_state <= F_WAIT;
 
         F_WAIT:
           if (start_done) begin
             fed_set <= 1'b1;
             if (start_fit) begin
+              desc_valid         <= 1'b1;
               desc_drop          <= 1'b0;
               desc_lane          <= front_lane;
               landed[front_lane] <= 1'b0;
               front_gap          <= seq_entry[8] && (header[15:8] != 8'(seq_entry[7:0] + 8'd1));
             end
+            front_state <= F_IDLE;
           end
 
-        default: ;
+        default: front_state <= F_IDLE;
       endcase
     end
 
-  // copy the idle flag for the header halves
-  for (genvar h = 0; h < 2; h++) begin : g_front_idle
-    (* keep *) always_ff @(posedge clk or posedge rst_front)
-      if (rst_front) front_idle_copy[h] <= 1'b1;
-      else           front_idle_copy[h] <= front_next == F_IDLE;
-  end
-
-  // register the descriptor flag and a copy for each group of its fields
-  (* keep *) always_ff @(posedge clk or posedge rst_front)
-    if (rst_front) desc_valid <= 1'b0;
-    else           desc_valid <= desc_valid_next;
-
-  for (genvar j = 0; j < 3; j++) begin : g_desc_full
-    (* keep *) always_ff @(posedge clk or posedge rst_front)
-      if (rst_front) desc_full[j] <= 1'b0;
-      else           desc_full[j] <= desc_valid_next;
-  end
-
-  // The header loads in every idle cycle and the descriptor fields in
-  // every cycle without a descriptor. Each keeps the value of the cycle
-  // that leaves that state, which is the value the front end decides on.
+  // descriptor fields and the header from its park slot
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++)
-      if (front_idle_copy[h]) header[32*h +: 32] <= park_out[32*h +: 32];
+    if (front_state == F_IDLE && running && pick_ok) header <= park_mem[pick_q];
     if (front_state == F_LOOKUP) begin
       record_len <= header_len;
       fit_bias   <= 18'(header_len) - 18'(USABLE + 1);
       low_bias   <= 18'(header_len) - 18'(LOW_MARK + 1);
     end
-    if (!desc_full[0]) begin
+    if (front_state == F_DECIDE && !desc_valid) begin
       desc_len   <= record_len;
       desc_words <= 8'((record_len + 11'd7) >> 3);
-      desc_conn  <= front_conn;
-      desc_start <= start_offset;
     end
-    if (!desc_full[1]) begin
-      desc_out_words    <= 8'((11'(start_offset[2:0]) + record_len + 11'd7) >> 3);
-      desc_header[31:0] <= header[31:0];
+    if (front_state == F_WAIT && start_done && start_fit) begin
+      desc_conn      <= front_conn;
+      desc_start     <= start_offset;
+      desc_out_words <= 8'((11'(start_offset[2:0]) + record_len + 11'd7) >> 3);
+      desc_header    <= header;
     end
-    if (!desc_full[2]) desc_header[63:32] <= header[63:32];
   end
 
   // record the stream sequence a cycle late and count gaps
-  always_ff @(posedge clk or posedge rst_pick)
-    if (rst_pick) begin
+  always_ff @(posedge clk or posedge rst_front)
+    if (rst_front) begin
       seq_we               <= 1'b0;
       cnt_seq_gaps         <= 1'b0;
       cnt_disabled_streams <= 1'b0;
@@ -545,9 +462,140 @@ module frag_router
     end
 
   always_ff @(posedge clk) begin
-    seq_waddr <= sweep_copy[4] ? sweep_count[7:0] : header[7:0];
-    seq_wdata <= sweep_copy[4] ? 9'd0 : {1'b1, header[15:8]};
+    seq_waddr <= sweep ? sweep_count[7:0] : header[7:0];
+    seq_wdata <= sweep ? 9'd0 : {1'b1, header[15:8]};
   end
+
+  // back end: shift the record onto the tail and write it
+
+  // skid buffer for lane words
+  logic [63:0]          skid_mem [1 << SKID_BITS];
+  logic [SKID_BITS-1:0] skid_wr, skid_rd;
+  logic [SKID_BITS:0]   skid_count, skid_credit;
+  logic                 skid_push, skid_pop;
+
+  assign skid_push = word_valid && !word_header;
+
+  always_ff @(posedge clk)
+    if (skid_push) skid_mem[skid_wr] <= word;
+
+  // count words in the skid buffer and on their way
+  always_ff @(posedge clk or posedge rst_back)
+    if (rst_back) begin
+      skid_wr     <= '0;
+      skid_rd     <= '0;
+      skid_count  <= '0;
+      skid_credit <= '0;
+    end else begin
+      if (skid_push) skid_wr <= skid_wr + 1'b1;
+      if (skid_pop)  skid_rd <= skid_rd + 1'b1;
+      skid_count  <= skid_count + {{SKID_BITS{1'b0}}, skid_push} - {{SKID_BITS{1'b0}}, skid_pop};
+      skid_credit <= skid_credit + {{SKID_BITS{1'b0}}, back_rd_go} - {{SKID_BITS{1'b0}}, skid_pop};
+    end
+
+  assign back_rd   = back_active && rd_more && !skid_credit[SKID_BITS];
+  assign back_last = rd_last;
+
+  // anchors of the record
+  logic [9:0]  anchor_gap;
+  logic [6:0]  anchor_block, anchor_next;
+  logic        anchor_first, anchor_second;
+  logic [1:0]  anchor_step;
+  logic        anchor_we;
+  logic [11:0] anchor_waddr, anchor_raddr;
+  logic [10:0] anchor_wdata, anchor_data;
+
+  // pending tails in record order
+  logic [15:0]          pend_mem [1 << PEND_BITS];
+  logic [PEND_BITS:0]   pend_wr, pend_rd;
+  logic [PEND_BITS:0]   pend_count;
+  logic                 pend_room;
+  logic [PEND_BITS:0]   done_count;
+  logic                 pend_push, pend_pop;
+  logic [15:0]          pend_head;
+
+  assign desc_take = desc_valid && !back_active
+                  && (desc_drop || pend_room);
+  assign pend_push = desc_take && !desc_drop;
+
+  // queue of pending tails, moved to the pop slot once written
+  logic        pop_full;
+  logic [4:0]  pop_conn;
+  logic [10:0] pop_len;
+
+  // count from the pointers, to keep the push out of the room flag
+  assign pend_count = pend_wr - pend_rd;
+  assign pend_head  = pend_mem[pend_rd[PEND_BITS-1:0]];
+  assign pend_pop   = !pop_full && done_count != 0;
+
+  always_ff @(posedge clk)
+    if (pend_push) pend_mem[pend_wr[PEND_BITS-1:0]] <= {desc_conn, desc_len};
+
+  always_ff @(posedge clk or posedge rst_back)
+    if (rst_back) begin
+      pend_wr    <= '0;
+      pend_rd    <= '0;
+      pend_room  <= 1'b1;
+      done_count <= '0;
+    end else begin
+      if (pend_push) pend_wr <= pend_wr + 1'b1;
+      if (pend_pop)  pend_rd <= pend_rd + 1'b1;
+      // room for one more even after a push in this cycle
+      pend_room  <= pend_count < (PEND_BITS + 1)'((1 << PEND_BITS) - 1);
+      done_count <= done_count + {{PEND_BITS{1'b0}}, done_in} - {{PEND_BITS{1'b0}}, pend_pop};
+    end
+
+  // Connections fed by each cable in the last millisecond. Each entry is
+  // a five-bit thermometer that is set on a record and shifts down on
+  // every tick, so it reads as fed for 1.0 to 1.25 ms. Its flops use the
+  // set and enable inputs only, and the sweep after a reset empties it.
+  logic [TICK_BITS-1:0] tick_count;
+  logic                 tick, age_step;
+  logic [4:0]           fed_age [2][32];
+  logic                 fed_mark [2][32];
+  logic [31:0]          fed [2];
+  logic [7:0]           level_high;
+  logic [31:0]          low;
+
+  // quarter-millisecond tick
+  always_ff @(posedge clk or posedge rst_port)
+    if (rst_port) begin
+      tick_count <= '0;
+      tick       <= 1'b0;
+    end else begin
+      tick       <= tick_count == TICK_BITS'(FED_TICK - 1);
+      tick_count <= (tick_count == TICK_BITS'(FED_TICK - 1)) ? '0 : tick_count + 1'b1;
+    end
+
+  assign age_step = tick || sweep;
+
+  // mark the connection fed by the record's cable
+  always_comb
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < 32; c++)
+        fed_mark[k][c] = fed_set && front_lane[2] == 1'(k) && front_conn == 5'(c);
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < 32; c++)
+        if (fed_mark[k][c]) fed_age[k][c] <= '1;
+        else if (age_step)  fed_age[k][c] <= fed_age[k][c] >> 1;
+
+  // fed while the lowest bit is set
+  always_comb
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < 32; c++) fed[k][c] = fed_age[k][c][0];
+
+  // lane FIFOs above 2 KiB
+  always_comb
+    for (int l = 0; l < 8; l++) level_high[l] = level_in[l] > 10'(LEVEL_HIGH);
+
+  always_ff @(posedge clk or posedge rst_port)
+    if (rst_port) throttle <= '0;
+    else begin
+      throttle[0] <= |(fed[0] & low) || |level_high[3:0];
+      throttle[1] <= |(fed[1] & low) || |level_high[7:4];
+    end
 
   // connection state sequencer
   typedef enum logic [2:0] {
@@ -558,19 +606,15 @@ module frag_router
   logic [17:0] used_mem [32];
   logic [63:0] tail_mem [32];
   logic [31:0] una_mem [32];
-  logic [31:0] dirty, low;
+  logic [31:0] dirty;
 
   // Every event kind waits in its own slot register, so that the choice
   // of the next event and its interlock depend on registers only.
   logic        take_pop, take_una, take_upd, take_anc;
-  logic        una_full, una_full_next, upd_slot, upd_slot_sync, anc_need;
+  logic        una_full, upd_slot, upd_slot_sync, anc_need;
   logic [4:0]  una_conn, upd_slot_conn, anc_conn_q;
   logic [31:0] una_value;
   logic [17:0] una_bias, a_una_bias;
-  logic        pop_full, pend_pop;
-  logic [4:0]  pop_conn;
-  logic [10:0] pop_len;
-  logic [15:0] pend_head;
 
   // Each port channel lands in a one-entry register whose ready flag is a
   // register of its own, low while the router does not run. A channel
@@ -601,10 +645,8 @@ module frag_router
       if (una_valid[p] && una_ready[p]) una_held[p] <= una[p];
 
   // una channels, one port granted a cycle ahead
-  logic [1:0]      una_port, una_last, una_next;
-  logic            una_in;
-  logic [1:0]      una_full_copy;
-  logic [2:0][1:0] una_port_copy;
+  logic [1:0]  una_port, una_last, una_next;
+  logic        una_in;
 
   always_comb begin
     una_next = una_last;
@@ -617,71 +659,41 @@ module frag_router
     if (running && !una_full) una_take[una_port] = 1'b1;
   end
 
-  assign una_in        = running && !una_full && una_held_valid[una_port];
-  assign una_full_next = una_in || (una_full && !take_una);
+  assign una_in = running && !una_full && una_held_valid[una_port];
 
   always_ff @(posedge clk or posedge rst_seq)
     if (rst_seq) begin
+      una_port <= '0;
       una_last <= 2'd3;
+      una_full <= 1'b0;
       pop_full <= 1'b0;
     end else begin
-      if (una_in) una_last <= una_port;
+      una_port <= una_next;
+      if (una_in) begin
+        una_full <= 1'b1;
+        una_last <= una_port;
+      end else if (take_una) begin
+        una_full <= 1'b0;
+      end
       if (pend_pop)      pop_full <= 1'b1;
       else if (take_pop) pop_full <= 1'b0;
     end
 
-  // register the una slot flag and a copy for each group of its fields
-  (* keep *) always_ff @(posedge clk or posedge rst_seq)
-    if (rst_seq) una_full <= 1'b0;
-    else         una_full <= una_full_next;
-
-  for (genvar j = 0; j < 2; j++) begin : g_una_full_copy
-    (* keep *) always_ff @(posedge clk or posedge rst_seq)
-      if (rst_seq) una_full_copy[j] <= 1'b0;
-      else         una_full_copy[j] <= una_full_next;
-  end
-
-  // register the granted port and a copy for each third of the word
-  for (genvar i = 0; i < 2; i++) begin : g_una_port
-    (* keep *) always_ff @(posedge clk or posedge rst_seq)
-      if (rst_seq) una_port[i] <= 1'b0;
-      else         una_port[i] <= una_next[i];
-
-    for (genvar j = 0; j < 3; j++) begin : g_copy
-      (* keep *) always_ff @(posedge clk or posedge rst_seq)
-        if (rst_seq) una_port_copy[j][i] <= 1'b0;
-        else         una_port_copy[j][i] <= una_next[i];
-    end
-  end
-
-  // The una fields load in every cycle with an empty slot and keep the
-  // word of the cycle that fills it. Each third of the word is chosen by
-  // its own copy of the port.
-  una_upd_t [2:0] una_part;
-  logic [31:0]    una_pick;
-
-  always_comb
-    for (int j = 0; j < 3; j++) una_part[j] = una_held[una_port_copy[j]];
-
-  assign una_pick = {una_part[2].una[31:22], una_part[1].una[21:11], una_part[0].una[10:0]};
-
   always_ff @(posedge clk) begin
-    if (!una_full_copy[0]) begin
-      una_conn <= {una_port_copy[0], una_part[0].conn};
-      una_bias <= 18'd0 - 18'(una_pick[17:0]) - 18'(LOW_MARK + 1);
+    if (una_in) begin
+      una_conn  <= {una_port, una_held[una_port].conn};
+      una_value <= una_held[una_port].una;
+      una_bias  <= 18'd0 - 18'(una_held[una_port].una[17:0]) - 18'(LOW_MARK + 1);
     end
-    if (!una_full_copy[1]) una_value <= una_pick;
     if (pend_pop) begin
       pop_conn <= pend_head[15:11];
       pop_len  <= pend_head[10:0];
     end
   end
 
-  // Update channels, eligibility and the port choice registered a cycle
-  // ahead. The slot stays full for at least a cycle after it loads, so
-  // the choice always sees the load before it.
-  logic [1:0]  upd_pick, upd_pick_next, upd_rr;
-  logic        upd_slot_load;
+  // update channels, eligibility registered a cycle ahead
+  logic [1:0]  upd_pick, upd_rr;
+  logic        upd_pick_any;
   logic [3:0]  upd_full, upd_busy, upd_elig, upd_open;
   logic [3:0]  sync_pending, upd_sync_next;
   logic [2:0]  sync_index [4];
@@ -698,8 +710,8 @@ module frag_router
         if (dirty[8*p + c]) dirty_first[p] = 3'(c);
     end
 
-  always_ff @(posedge clk or posedge rst_upd)
-    if (rst_upd) begin
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) begin
       upd_elig      <= '0;
       upd_sync_next <= '0;
       for (int p = 0; p < 4; p++) upd_index[p] <= '0;
@@ -713,31 +725,32 @@ module frag_router
     end
 
   assign upd_open = upd_elig & ~upd_busy & ~upd_full;
-  assign upd_slot_load = !upd_slot && upd_open[upd_pick];
 
   always_comb begin
-    upd_pick_next = '0;
+    upd_pick     = '0;
+    upd_pick_any = 1'b0;
     for (int i = 4; i >= 1; i--)
-      if (upd_open[2'(upd_rr + 2'(i))]) upd_pick_next = 2'(upd_rr + 2'(i));
+      if (upd_open[2'(upd_rr + 2'(i))]) begin
+        upd_pick     = 2'(upd_rr + 2'(i));
+        upd_pick_any = 1'b1;
+      end
   end
 
-  always_ff @(posedge clk or posedge rst_upd)
-    if (rst_upd) begin
-      upd_pick      <= '0;
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) begin
       upd_slot      <= 1'b0;
       upd_slot_conn <= '0;
       upd_slot_sync <= 1'b0;
       upd_rr        <= '0;
-    end else begin
-      upd_pick <= upd_pick_next;
-      if (upd_slot_load) begin
+    end else if (!upd_slot) begin
+      if (upd_pick_any) begin
         upd_slot      <= 1'b1;
         upd_slot_conn <= {upd_pick, upd_index[upd_pick]};
         upd_slot_sync <= upd_sync_next[upd_pick];
         upd_rr        <= upd_pick;
-      end else if (upd_slot && take_upd) begin
-        upd_slot <= 1'b0;
       end
+    end else if (take_upd) begin
+      upd_slot <= 1'b0;
     end
 
   // choose one event per cycle, in fixed priority
@@ -748,10 +761,9 @@ module frag_router
   logic        take_start;
 
   // stage A holds the chosen event and reads the connection row
-  logic        a_valid, a_hold, a_hold_next, a_load, a_advance;
+  logic        a_valid, a_hold, a_load, a_advance;
   event_t      a_kind;
-  logic [4:0]  a_conn, a_conn_next;
-  logic [3:0][4:0] row_addr;
+  logic [4:0]  a_conn;
   logic [10:0] a_len;
   logic [31:0] a_una;
   logic        a_sync;
@@ -785,10 +797,8 @@ module frag_router
   // An event whose connection equals that of the event ahead of it stays
   // in stage A for one more cycle, because that event writes its row back
   // only at the end of the cycle in which this one would read it.
-  assign a_load      = !a_hold;
-  assign a_advance   = a_valid && !a_hold;
-  assign a_hold_next = a_advance && sel_any && sel_same;
-  assign a_conn_next = a_load ? sel_conn : a_conn;
+  assign a_load    = !a_hold;
+  assign a_advance = a_valid && !a_hold;
 
   assign take_pop   = a_load && pop_full;
   assign take_una   = a_load && !pop_full && una_full;
@@ -797,27 +807,27 @@ module frag_router
   assign take_start = a_load && !pop_full && !una_full && !upd_slot && !anc_need && start_req;
   assign start_take = take_start;
 
-  always_ff @(posedge clk or posedge rst_event)
-    if (rst_event) begin
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) begin
       a_valid <= 1'b0;
       a_hold  <= 1'b0;
       a_kind  <= EV_POP;
+      a_conn  <= '0;
     end else begin
-      a_hold <= a_hold_next;
+      a_hold <= a_advance && sel_any && sel_same;
       if (a_load) begin
         a_valid <= sel_any;
         a_kind  <= sel_kind;
+        a_conn  <= sel_conn;
       end
     end
 
-  // The fields load on the hold flag itself, not on copies of it, because
-  // copies would load the critical interlock path that sets the flag.
   always_ff @(posedge clk)
     if (a_load) begin
-      a_len      <= sel_len;
+      a_len  <= sel_len;
       a_una      <= una_value;
       a_una_bias <= una_bias;
-      a_sync     <= upd_slot_sync;
+      a_sync <= upd_slot_sync;
     end
 
   // stage B holds the row, computes and writes back
@@ -827,29 +837,12 @@ module frag_router
   logic [10:0] b_len;
   logic [31:0] b_una, b_una32;
   logic        b_sync;
-  logic        b_una_kind;
-  logic [17:0] b_wtail, b_used, b_low_bias, b_una_bias;
+  logic [17:0] b_wtail, b_used, b_fit_bias, b_low_bias, b_una_bias;
   logic [63:0] b_tail;
 
-  // Each space check is the sign of one sum, with the record length and
-  // the threshold folded into a bias beforehand. The ring use (wtail less
-  // una) is kept as a row field of its own and stays below 2^17, so the
-  // sign of an 18-bit sum decides.
-  // only the sign bits are used
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [17:0] a_used, used_fit, used_low, una_low;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        b_fit, b_fit_copy, b_low, b_una_low;
-
-  // The fit sum is formed in stage A from the row as it is read, and its
-  // sign is registered in two copies, to keep the carry chain and its
-  // fanout off the row write data in stage B.
-  assign a_used   = used_mem[row_addr[1]];
-  assign used_fit = a_used + fit_bias;
-
-  always_ff @(posedge clk or posedge rst_write)
-    if (rst_write) b_valid <= 1'b0;
-    else           b_valid <= a_advance;
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) b_valid <= 1'b0;
+    else     b_valid <= a_advance;
 
   always_ff @(posedge clk) begin
     b_kind     <= a_kind;
@@ -857,33 +850,40 @@ module frag_router
     b_len      <= a_len;
     b_una      <= a_una;
     b_sync     <= a_sync;
-    b_una_kind <= a_kind == EV_UNA;
+    b_fit_bias <= fit_bias;
     b_low_bias <= low_bias;
     b_una_bias <= a_una_bias;
-    b_wtail    <= wtail_mem[row_addr[0]];
-    b_used     <= a_used;
-    b_tail     <= tail_mem[row_addr[2]];
-    b_una32    <= una_mem[row_addr[3]];
+    b_wtail    <= wtail_mem[a_conn];
+    b_used     <= used_mem[a_conn];
+    b_tail     <= tail_mem[a_conn];
+    b_una32    <= una_mem[a_conn];
   end
 
-  // register the fit sign twice, for the used and the wtail field
-  (* keep *) always_ff @(posedge clk) b_fit      <= used_fit[17];
-  (* keep *) always_ff @(posedge clk) b_fit_copy <= used_fit[17];
+  // Each space check is the sign of one sum, with the record length and
+  // the threshold folded into a bias beforehand. The ring use (wtail less
+  // una) is kept as a row field of its own and stays below 2^17, so the
+  // sign of an 18-bit sum decides.
+  // only the sign bits are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] used_fit, used_low, una_low;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        b_fit, b_low, b_una_low;
 
-  // form the free-space signs of the throttle
   always_comb begin
+    used_fit  = b_used + b_fit_bias;
     used_low  = b_used + b_low_bias;
     una_low   = b_wtail + b_una_bias;
+    b_fit     = used_fit[17];
     b_low     = !used_low[17];
     b_una_low = !una_low[17];
   end
 
   // new tails and una
-  logic        wtail_we, used_we, una_we;
-  logic [2:0][4:0] state_waddr;
+  logic        wtail_we, used_we, tail_we, una_we;
+  logic [4:0]  state_waddr;
   logic [17:0] wtail_wdata, used_wdata, tail_low;
   logic [46:0] tail_high_next;
-  logic [63:0] tail_next, tail_wdata;
+  logic [63:0] tail_wdata;
   logic [31:0] una_wdata;
 
   assign tail_low       = 18'(b_tail[16:0]) + 18'(b_len);
@@ -894,72 +894,20 @@ module frag_router
   always_comb begin
     wtail_we    = sweep || (b_valid && b_kind == EV_START);
     used_we     = sweep || (b_valid && (b_kind == EV_START || b_kind == EV_UNA));
+    tail_we     = sweep || (b_valid && b_kind == EV_POP);
     una_we      = sweep || (b_valid && b_kind == EV_UNA);
-    wtail_wdata = sweep_copy[0] ? 18'd0 : b_fit_copy ? b_wtail + 18'(b_len) : b_wtail;
-    used_wdata  = sweep_copy[0] ? 18'd0 : b_una_kind ? b_wtail - b_una[17:0] : b_fit ? b_used + 18'(b_len) : b_used;
-    una_wdata   = sweep_copy[1] ? 32'd0 : b_una;
-    tail_next   = {tail_low[17] ? tail_high_next : b_tail[63:17], tail_low[16:0]};
-    tail_wdata  = {sweep_copy[3] ? 32'd0 : tail_next[63:32], sweep_copy[2] ? 32'd0 : tail_next[31:0]};
-  end
-
-  // Write enables, row and load flags of stage B, registered from stage A
-  // and the next sweep step in copies, so that each drives few loads.
-  logic            tail_we;
-  logic [4:0]      tail_waddr, state_waddr_next;
-  logic [3:0]      anc_load;
-  logic [3:0][1:0] upd_out_load;
-
-  (* keep *) always_ff @(posedge clk or posedge rst_write)
-    if (rst_write) tail_we <= 1'b1;
-    else           tail_we <= sweep_next || (a_advance && a_kind == EV_POP);
-
-  // register the row written, one copy for each table
-  assign state_waddr_next = sweep_next ? 5'(sweep_count + 1'b1) : a_conn;
-
-  for (genvar i = 0; i < 5; i++) begin : g_waddr
-    (* keep *) always_ff @(posedge clk or posedge rst_write)
-      if (rst_write) tail_waddr[i] <= 1'b0;
-      else           tail_waddr[i] <= state_waddr_next[i];
-
-    for (genvar m = 0; m < 3; m++) begin : g_copy
-      (* keep *) always_ff @(posedge clk or posedge rst_write)
-        if (rst_write) state_waddr[m][i] <= 1'b0;
-        else           state_waddr[m][i] <= state_waddr_next[i];
-    end
-  end
-
-  for (genvar j = 0; j < 4; j++) begin : g_anc_load
-    (* keep *) always_ff @(posedge clk or posedge rst_write)
-      if (rst_write) anc_load[j] <= 1'b0;
-      else           anc_load[j] <= a_advance && a_kind == EV_ANC;
-  end
-
-  for (genvar p = 0; p < 4; p++) begin : g_upd_load
-    for (genvar j = 0; j < 2; j++) begin : g_copy
-      (* keep *) always_ff @(posedge clk or posedge rst_write)
-        if (rst_write) upd_out_load[p][j] <= 1'b0;
-        else           upd_out_load[p][j] <= a_advance && a_kind == EV_UPD && a_conn[4:3] == 2'(p);
-    end
-  end
-
-  // register the connection and a copy for each table read
-  for (genvar i = 0; i < 5; i++) begin : g_a_conn
-    (* keep *) always_ff @(posedge clk or posedge rst_event)
-      if (rst_event) a_conn[i] <= 1'b0;
-      else           a_conn[i] <= a_conn_next[i];
-
-    for (genvar m = 0; m < 4; m++) begin : g_row_addr
-      (* keep *) always_ff @(posedge clk or posedge rst_event)
-        if (rst_event) row_addr[m][i] <= 1'b0;
-        else           row_addr[m][i] <= a_conn_next[i];
-    end
+    state_waddr = sweep ? sweep_count[4:0] : b_conn;
+    wtail_wdata = sweep ? 18'd0 : b_fit ? b_wtail + 18'(b_len) : b_wtail;
+    used_wdata  = sweep ? 18'd0 : (b_kind == EV_UNA) ? b_wtail - b_una[17:0] : b_fit ? b_used + 18'(b_len) : b_used;
+    tail_wdata  = sweep ? 64'd0 : {tail_low[17] ? tail_high_next : b_tail[63:17], tail_low[16:0]};
+    una_wdata   = sweep ? 32'd0 : b_una;
   end
 
   always_ff @(posedge clk) begin
-    if (wtail_we) wtail_mem[state_waddr[0]] <= wtail_wdata;
-    if (used_we)  used_mem[state_waddr[1]]  <= used_wdata;
-    if (tail_we)  tail_mem[tail_waddr]      <= tail_wdata;
-    if (una_we)   una_mem[state_waddr[2]]   <= una_wdata;
+    if (wtail_we) wtail_mem[state_waddr] <= wtail_wdata;
+    if (used_we)  used_mem[state_waddr]  <= used_wdata;
+    if (tail_we)  tail_mem[state_waddr]  <= tail_wdata;
+    if (una_we)   una_mem[state_waddr]   <= una_wdata;
   end
 
   // return the space check to the front end a cycle later
@@ -967,8 +915,8 @@ module frag_router
   logic [4:0]  low_conn;
   logic        low_value;
 
-  always_ff @(posedge clk or posedge rst_event)
-    if (rst_event) begin
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) begin
       start_done <= 1'b0;
       low_we     <= 1'b0;
     end else begin
@@ -977,28 +925,11 @@ module frag_router
     end
 
   always_ff @(posedge clk) begin
-    start_fit    <= b_fit_copy;
+    start_fit    <= b_fit;
     start_offset <= b_wtail[16:0];
     low_conn     <= b_conn;
     low_value    <= (b_kind == EV_START) ? b_low : b_una_low;
   end
-
-  // mark free space below the headroom
-  always_ff @(posedge clk or posedge rst_low)
-    if (rst_low)     low <= '0;
-    else if (low_we) low[low_conn] <= low_value;
-
-  // mark connections whose tail is not yet sent
-  logic upd_taken;
-
-  assign upd_taken = b_valid && b_kind == EV_UPD && engine_in[b_conn[4:3]] && ready_q[b_conn[4:3]];
-
-  always_ff @(posedge clk or posedge rst_dirty)
-    if (rst_dirty) dirty <= '0;
-    else begin
-      if (b_valid && b_kind == EV_POP) dirty[b_conn] <= 1'b1;
-      if (upd_taken)                   dirty[b_conn] <= 1'b0;
-    end
 
   // rising edges that ask for syncs
   logic [3:0] ready_rise;
@@ -1007,8 +938,10 @@ module frag_router
   assign ready_rise = engine_in & ~ready_q;
   assign init_rise  = running && !init_q;
 
-  always_ff @(posedge clk or posedge rst_sync)
-    if (rst_sync) begin
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) begin
+      low          <= '0;
+      dirty        <= '0;
       ready_q      <= '0;
       init_q       <= 1'b0;
       sync_pending <= '0;
@@ -1019,15 +952,23 @@ module frag_router
       ready_q <= engine_in;
       init_q  <= running;
 
-      if (upd_slot_load) upd_busy[upd_pick] <= 1'b1;
+      // free space below the headroom
+      if (low_we) low[low_conn] <= low_value;
+
+      if (b_valid && b_kind == EV_POP) dirty[b_conn] <= 1'b1;
+
+      if (!upd_slot && upd_pick_any) upd_busy[upd_pick] <= 1'b1;
 
       // load the port channel unless its engine dropped out meanwhile
-      if (b_valid && b_kind == EV_UPD) upd_busy[b_conn[4:3]] <= 1'b0;
-      if (upd_taken) begin
-        upd_full[b_conn[4:3]] <= 1'b1;
-        if (b_sync) begin
-          sync_index[b_conn[4:3]] <= sync_index[b_conn[4:3]] + 1'b1;
-          if (sync_index[b_conn[4:3]] == 3'd7) sync_pending[b_conn[4:3]] <= 1'b0;
+      if (b_valid && b_kind == EV_UPD) begin
+        upd_busy[b_conn[4:3]] <= 1'b0;
+        if (engine_in[b_conn[4:3]] && ready_q[b_conn[4:3]]) begin
+          upd_full[b_conn[4:3]] <= 1'b1;
+          dirty[b_conn]         <= 1'b0;
+          if (b_sync) begin
+            sync_index[b_conn[4:3]] <= sync_index[b_conn[4:3]] + 1'b1;
+            if (sync_index[b_conn[4:3]] == 3'd7) sync_pending[b_conn[4:3]] <= 1'b0;
+          end
         end
       end
 
@@ -1044,32 +985,23 @@ module frag_router
       end
     end
 
-  // The update register of each port is its output, loaded in two halves
-  // with their own load flags. An update is withdrawn in the cycle after
-  // the registered engine status falls.
-  localparam int UPD_BITS = $bits(ring_upd_t);
-
+  // The update register of each port is its output. An update is
+  // withdrawn in the cycle after the registered engine status falls.
   for (genvar p = 0; p < 4; p++) begin : g_upd
-    ring_upd_t next_upd;
-
-    assign next_upd = {b_conn[2:0], b_sync, b_una32, b_tail[31:0]};
-
-    always_ff @(posedge clk) begin
-      if (upd_out_load[p][0]) upd[p][UPD_BITS/2-1:0]        <= next_upd[UPD_BITS/2-1:0];
-      if (upd_out_load[p][1]) upd[p][UPD_BITS-1:UPD_BITS/2] <= next_upd[UPD_BITS-1:UPD_BITS/2];
-    end
+    always_ff @(posedge clk)
+      if (b_valid && b_kind == EV_UPD && b_conn[4:3] == 2'(p))
+        upd[p] <= {b_conn[2:0], b_sync, b_una32, b_tail[31:0]};
   end
 
   assign upd_valid = upd_full;
   assign upd_sent  = upd_full & upd_ready;
 
   // anchor lookup state
-  logic        anc_busy, anc_state_done, anc_above, anc_go;
+  logic        anc_busy, anc_state_done, anc_above;
   logic [1:0]  anc_extend;
   logic [31:0] anc_tail_less;
-  logic [1:0]  anc_port, anc_pick, anc_pick_next, anc_rr;
-  logic [11:0] anchor_raddr;
-  logic [10:0] anchor_data;
+  logic [1:0]  anc_port, anc_pick, anc_rr;
+  logic        anc_pick_any;
 
   // lookup requests land like una updates
   logic [3:0]  anc_held_valid, anc_take, anc_land;
@@ -1090,30 +1022,29 @@ module frag_router
     for (int p = 0; p < 4; p++)
       if (anc_req[p] && anc_gnt[p]) anc_held[p] <= {anc_conn[p], anc_block[p]};
 
-  // Anchor lookups, one at a time, with the port chosen a cycle ahead. A
-  // lookup keeps anc_busy set for several cycles, so the choice always
-  // sees the one before.
+  // anchor lookups, one at a time
   always_comb begin
-    anc_pick_next = '0;
+    anc_pick     = '0;
+    anc_pick_any = 1'b0;
     for (int i = 4; i >= 1; i--)
-      if (anc_held_valid[2'(anc_rr + 2'(i))]) anc_pick_next = 2'(anc_rr + 2'(i));
+      if (anc_held_valid[2'(anc_rr + 2'(i))]) begin
+        anc_pick     = 2'(anc_rr + 2'(i));
+        anc_pick_any = 1'b1;
+      end
   end
-
-  assign anc_go = running && !anc_busy && anc_held_valid[anc_pick];
 
   always_comb begin
     anc_take = '0;
-    anc_take[anc_pick] = anc_go;
+    if (running && !anc_busy && anc_pick_any) anc_take[anc_pick] = 1'b1;
   end
 
   assign anc_state_done = b_valid && b_kind == EV_ANC;
 
-  always_ff @(posedge clk or posedge rst_anc)
-    if (rst_anc) begin
+  always_ff @(posedge clk or posedge rst_seq)
+    if (rst_seq) begin
       anc_busy   <= 1'b0;
       anc_need   <= 1'b0;
       anc_port   <= '0;
-      anc_pick   <= '0;
       anc_rr     <= '0;
       anc_conn_q <= '0;
       anc_valid  <= '0;
@@ -1121,8 +1052,7 @@ module frag_router
     end else begin
       anc_valid  <= '0;
       anc_extend <= {anc_extend[0], anc_state_done};
-      anc_pick   <= anc_pick_next;
-      if (anc_go) begin
+      if (|anc_take) begin
         anc_busy   <= 1'b1;
         anc_need   <= 1'b1;
         anc_port   <= anc_pick;
@@ -1138,11 +1068,12 @@ module frag_router
 
   // take the row, then extend una to 64 bits below the tail in two steps
   always_ff @(posedge clk) begin
-    if (anc_go) anchor_raddr <= anc_held[anc_pick];
-    if (anc_load[0]) anc_offset      <= {anchor_raddr[6:0], 10'd0} - 17'(anchor_data);
-    if (anc_load[1]) anc_tail[31:0]  <= b_tail[31:0];
-    if (anc_load[2]) anc_tail[63:32] <= b_tail[63:32];
-    if (anc_load[3]) anc_una[31:0]   <= b_una32;
+    if (|anc_take) anchor_raddr <= anc_held[anc_pick];
+    if (anc_state_done) begin
+      anc_offset      <= {anchor_raddr[6:0], 10'd0} - 17'(anchor_data);
+      anc_tail        <= b_tail;
+      anc_una[31:0]   <= b_una32;
+    end
     if (anc_extend[0]) begin
       anc_above     <= anc_una[31:0] > anc_tail[31:0];
       anc_tail_less <= anc_tail[63:32] - 32'd1;
@@ -1150,148 +1081,19 @@ module frag_router
     if (anc_extend[1]) anc_una[63:32] <= anc_above ? anc_tail_less : anc_tail[63:32];
   end
 
-  // back end: shift the record onto the tail and write it
-
-  // buffer lane words in two halves, each with its own enable and pointer
-  logic [SKID_BITS-1:0] skid_wr;
-  logic [SKID_BITS:0]   skid_count, skid_credit;
-  logic                 skid_push, skid_pop, skid_any;
-  logic [63:0]          skid_out;
-
-  assign skid_push = word_valid && !word_header;
-
-  for (genvar h = 0; h < 2; h++) begin : g_skid
-    logic [31:0]          skid_mem [1 << SKID_BITS];
-    logic [SKID_BITS-1:0] skid_rd, skid_rd_next;
-
-    assign skid_rd_next = skid_rd + 1'b1;
-
-    always_ff @(posedge clk)
-      if (skid_write[h]) skid_mem[skid_wr] <= word[32*h +: 32];
-
-    for (genvar i = 0; i < SKID_BITS; i++) begin : g_rd
-      (* keep *) always_ff @(posedge clk or posedge rst_queue)
-        if (rst_queue)     skid_rd[i] <= 1'b0;
-        else if (skid_pop) skid_rd[i] <= skid_rd_next[i];
-    end
-
-    assign skid_out[32*h +: 32] = skid_mem[skid_rd];
-  end
-
-  // Count words in the skid buffer and on their way. Each count steps
-  // by a choice between its neighbours, and skid_any is a register, to
-  // keep the pop decision out of a carry chain.
-  always_ff @(posedge clk or posedge rst_queue)
-    if (rst_queue) begin
-      skid_wr     <= '0;
-      skid_count  <= '0;
-      skid_credit <= '0;
-      skid_any    <= 1'b0;
-    end else begin
-      if (skid_push) skid_wr <= skid_wr + 1'b1;
-      case ({skid_push, skid_pop})
-        2'b10:   skid_count <= skid_count + 1'b1;
-        2'b01:   skid_count <= skid_count - 1'b1;
-        default: ;
-      endcase
-      case ({back_rd_go, skid_pop})
-        2'b10:   skid_credit <= skid_credit + 1'b1;
-        2'b01:   skid_credit <= skid_credit - 1'b1;
-        default: ;
-      endcase
-      skid_any <= skid_push || skid_count > (SKID_BITS + 1)'(1)
-               || (skid_count == (SKID_BITS + 1)'(1) && !skid_pop);
-    end
-
-  assign back_rd   = back_active && rd_more && !skid_credit[SKID_BITS];
-  assign back_last = rd_last;
-
-  // anchors of the record
-  logic [9:0]  anchor_gap;
-  logic [6:0]  anchor_block, anchor_next;
-  logic        anchor_first, anchor_second;
-  logic [1:0]  anchor_step;
-  logic        anchor_we;
-  logic [11:0] anchor_waddr;
-  logic [10:0] anchor_wdata;
-
-  // pending tails in record order
-  logic [15:0]          pend_mem [1 << PEND_BITS];
-  logic [PEND_BITS:0]   pend_wr, pend_rd;
-  logic [PEND_BITS:0]   pend_count;
-  logic                 pend_room;
-  logic [PEND_BITS:0]   done_count;
-  logic                 done_any;
-  logic                 pend_push;
-
-  assign desc_take = desc_valid && !back_active
-                  && (desc_drop || pend_room);
-  assign pend_push = desc_take && !desc_drop;
-
-  // Queue of pending tails, moved to the pop slot once written. Its count
-  // comes from the pointers, to keep the push out of the room flag.
-  assign pend_count = pend_wr - pend_rd;
-  assign pend_head  = pend_mem[pend_rd[PEND_BITS-1:0]];
-  assign pend_pop   = !pop_full && done_any;
-
-  always_ff @(posedge clk)
-    if (pend_push) pend_mem[pend_wr[PEND_BITS-1:0]] <= {desc_conn, desc_len};
-
-  always_ff @(posedge clk or posedge rst_queue)
-    if (rst_queue) begin
-      pend_wr    <= '0;
-      pend_rd    <= '0;
-      pend_room  <= 1'b1;
-      done_count <= '0;
-      done_any   <= 1'b0;
-    end else begin
-      if (pend_push) pend_wr <= pend_wr + 1'b1;
-      if (pend_pop)  pend_rd <= pend_rd + 1'b1;
-      // room for one more even after a push in this cycle
-      pend_room  <= pend_count < (PEND_BITS + 1)'((1 << PEND_BITS) - 1);
-      case ({done_in, pend_pop})
-        2'b10:   done_count <= done_count + 1'b1;
-        2'b01:   done_count <= done_count - 1'b1;
-        default: ;
-      endcase
-      done_any <= done_in || done_count > (PEND_BITS + 1)'(1)
-               || (done_count == (PEND_BITS + 1)'(1) && !pend_pop);
-    end
-
   // SRAM words leave through a registered stage
   logic     word_out_valid, word_out_ready;
   sram_wr_t word_out;
 
   // The next source word waits in a register: the header first, then the
   // lane words, then zeros for a last word that holds only carried bytes.
-  logic back_active_next, src_valid_next, in_more_next, out_valid_next;
+  logic skid_any;
 
+  assign skid_any = skid_count != 0;
   assign joined   = {src_word, prev_word};
   assign out_go   = back_active && !back_drop && src_valid && (!word_out_valid || word_out_ready);
   assign src_take = back_active && !back_drop && (out_go || !src_valid);
   assign skid_pop = (src_take && in_more && skid_any) || (back_active && back_drop && skid_any);
-
-  // compute the next state of the copied flags
-  always_comb begin
-    back_active_next = back_active;
-    src_valid_next   = src_valid;
-    in_more_next     = in_more;
-    if (desc_take) begin
-      back_active_next = 1'b1;
-      src_valid_next   = 1'b1;
-      in_more_next     = desc_words != 8'd1;
-    end else if (back_active) begin
-      if (skid_pop) in_more_next = in_left != 8'd1;
-      if (back_drop) begin
-        if (!rd_more && (!in_more || (in_last && skid_pop))) back_active_next = 1'b0;
-      end else begin
-        if (src_take) src_valid_next = !in_more || skid_any;
-        if (out_go && out_last) back_active_next = 1'b0;
-      end
-    end
-  end
-
-  assign out_valid_next = out_go || (word_out_valid && !word_out_ready);
 
   always_ff @(posedge clk or posedge rst_back)
     if (rst_back) begin
@@ -1310,21 +1112,21 @@ module frag_router
       word_out_valid <= 1'b0;
       anchor_step    <= '0;
     end else begin
-      back_active    <= back_active_next;
-      src_valid      <= src_valid_next;
-      in_more        <= in_more_next;
-      word_out_valid <= out_valid_next;
+      if (word_out_valid && word_out_ready) word_out_valid <= 1'b0;
 
       if (desc_take) begin
+        back_active <= 1'b1;
         back_drop   <= desc_drop;
         back_lane   <= desc_lane;
         rd_left     <= desc_words - 8'd1;
         rd_more     <= desc_words != 8'd1;
         rd_last     <= desc_words == 8'd2;
         in_left     <= desc_words - 8'd1;
+        in_more     <= desc_words != 8'd1;
         in_last     <= desc_words == 8'd2;
         out_left    <= desc_out_words;
         out_last    <= desc_out_words == 8'd1;
+        src_valid   <= 1'b1;
         anchor_step <= desc_drop ? 2'd0 : 2'd1;
       end else if (back_active) begin
         if (back_rd_go) begin
@@ -1335,112 +1137,59 @@ module frag_router
 
         if (skid_pop) begin
           in_left <= in_left - 1'b1;
+          in_more <= in_left != 8'd1;
           in_last <= in_left == 8'd2;
         end
 
-        if (!back_drop && out_go) begin
-          out_left <= out_left - 1'b1;
-          out_last <= out_left == 8'd2;
+        if (back_drop) begin
+          if (!rd_more && (!in_more || (in_last && skid_pop))) back_active <= 1'b0;
+        end else begin
+          if (src_take) src_valid <= !in_more || skid_any;
+          if (out_go) begin
+            word_out_valid <= 1'b1;
+            out_left       <= out_left - 1'b1;
+            out_last       <= out_left == 8'd2;
+            if (out_last) back_active <= 1'b0;
+          end
         end
 
         if (anchor_step != 0) anchor_step <= anchor_step + 1'b1;
       end
     end
 
-  // Copies of the back end flags, four for the 16-bit groups of the data
-  // registers and one for the address, byte enables and record fields.
-  // The data registers load while the back end is idle and whenever the
-  // output stage has room, also while a record is dropped, because the
-  // values then are never written.
-  localparam int GROUPS = 4;
-
-  logic [GROUPS:0]        active_copy, src_copy, out_copy;
-  logic [GROUPS-1:0]      more_copy;
-  logic [2*GROUPS-1:0][2:0] shift_copy;
-  logic [63:0]            out_data;
-  logic [18:0]            out_addr;
-  logic [7:0]             out_be;
-  logic                   out_end;
-
-  for (genvar j = 0; j <= GROUPS; j++) begin : g_back_copy
-    (* keep *) always_ff @(posedge clk or posedge rst_copy)
-      if (rst_copy) active_copy[j] <= 1'b0;
-      else          active_copy[j] <= back_active_next;
-
-    (* keep *) always_ff @(posedge clk or posedge rst_copy)
-      if (rst_copy) src_copy[j] <= 1'b0;
-      else          src_copy[j] <= src_valid_next;
-
-    (* keep *) always_ff @(posedge clk or posedge rst_copy)
-      if (rst_copy) out_copy[j] <= 1'b0;
-      else          out_copy[j] <= out_valid_next;
-
-  end
-
-  for (genvar j = 0; j < GROUPS; j++) begin : g_data
-    logic free, go;
-
-    (* keep *) always_ff @(posedge clk or posedge rst_copy)
-      if (rst_copy) more_copy[j] <= 1'b0;
-      else          more_copy[j] <= in_more_next;
-
-    assign free = !out_copy[j] || word_out_ready;
-    assign go   = active_copy[j] && src_copy[j] && free;
-
-    // one copy of the byte shift for each output byte
-    for (genvar b = 2 * j; b < 2 * j + 2; b++) begin : g_byte
-      for (genvar i = 0; i < 3; i++) begin : g_shift
-        (* keep *) always_ff @(posedge clk)
-          if (!active_copy[j]) shift_copy[b][i] <= desc_start[i];
-      end
-
-      always_ff @(posedge clk)
-        if (free) out_data[8*b +: 8] <= joined[8 * (8 - int'(shift_copy[b])) + 8 * b +: 8];
-    end
-
-    always_ff @(posedge clk) begin
-
-      if (!active_copy[j] || go)
-        prev_word[16*j +: 16] <= active_copy[j] ? src_word[16*j +: 16] : 16'd0;
-
-      if (!active_copy[j] || !src_copy[j] || free)
-        src_word[16*j +: 16] <= !active_copy[j] ? desc_header[16*j +: 16]
-                              : more_copy[j] ? skid_out[16*j +: 16] : 16'd0;
-    end
-  end
-
   // record fields and the SRAM word, no reset needed
-  logic free_fields, go_fields;
-
-  assign free_fields = !out_copy[GROUPS] || word_out_ready;
-  assign go_fields   = active_copy[GROUPS] && src_copy[GROUPS] && free_fields;
-
   always_ff @(posedge clk) begin
-    if (!active_copy[GROUPS]) begin
+    if (desc_take) begin
       back_conn  <= desc_conn;
+      back_word  <= desc_start[16:3];
       back_shift <= desc_start[2:0];
       back_len   <= desc_len;
+      first_out  <= 1'b1;
+    end else if (out_go) begin
+      back_word <= back_word + 1'b1;
+      first_out <= 1'b0;
     end
 
-    if (!active_copy[GROUPS] || go_fields) begin
-      back_word <= active_copy[GROUPS] ? back_word + 1'b1 : desc_start[16:3];
-      first_out <= !active_copy[GROUPS];
-    end
-
-    if (free_fields) begin
-      out_addr <= {back_conn, back_word};
-      out_be   <= (first_out ? (8'hff << back_shift) : 8'hff) & (out_last ? last_mask : 8'hff);
-      out_end  <= out_last;
+    if (out_go) begin
+      word_out.addr <= {back_conn, back_word};
+      word_out.data <= joined[8 * (8 - back_shift) +: 64];
+      word_out.be   <= (first_out ? (8'hff << back_shift) : 8'hff) & (out_last ? last_mask : 8'hff);
+      word_out.last <= out_last;
     end
   end
-
-  assign word_out = {out_addr, out_data, out_be, out_end};
 
   skid_buffer #(.WIDTH($bits(sram_wr_t))) u_wr_out (
     .clk(clk), .rst(rst_back),
     .in_valid(word_out_valid), .in_ready(word_out_ready), .in_data(word_out),
     .out_valid(wr_valid), .out_ready(wr_ready), .out_data(wr)
   );
+
+  always_ff @(posedge clk) begin
+    if (desc_take)     src_word <= desc_header;
+    else if (src_take) src_word <= in_more ? skid_mem[skid_rd] : '0;
+    if (desc_take)     prev_word <= '0;
+    else if (out_go)   prev_word <= src_word;
+  end
 
   always_comb begin
     logic [2:0] end_lane;
@@ -1450,7 +1199,7 @@ module frag_router
 
   // find the 1 KiB boundaries inside the record
   always_ff @(posedge clk) begin
-    if (!active_copy[GROUPS]) begin
+    if (desc_take) begin
       if (desc_start[9:0] == 10'd0) begin
         anchor_block <= desc_start[16:10];
         anchor_gap   <= '0;
@@ -1484,71 +1233,5 @@ module frag_router
     .rd_clk(clk), .rd_en(1'b1), .rd_addr(anchor_raddr), .rd_data(anchor_data)
   );
 
-  // Connections fed by each cable in the last millisecond. Each entry is
-  // a five-bit thermometer that is set on a record and shifts down on
-  // every tick, so it reads as fed for 1.0 to 1.25 ms. Its flops use the
-  // set and enable inputs only, and the sweep after a reset empties it.
-  logic [TICK_BITS-1:0] tick_count;
-  logic                 tick;
-  logic [3:0]           age_step;
-  logic [4:0]           fed_age [2][32];
-  logic [7:0]           fed_group, fed_entry;
-  logic                 fed_mark [2][32];
-  logic [31:0]          fed [2];
-  logic [7:0]           level_high;
-  logic [3:0]           fed_low [2];
-
-  // quarter-millisecond tick
-  always_ff @(posedge clk or posedge rst_port)
-    if (rst_port) begin
-      tick_count <= '0;
-      tick       <= 1'b0;
-    end else begin
-      tick       <= tick_count == TICK_BITS'(FED_TICK - 1);
-      tick_count <= (tick_count == TICK_BITS'(FED_TICK - 1)) ? '0 : tick_count + 1'b1;
-    end
-
-  // Decode the record's mark in two registered steps, and register the
-  // age step in one copy per sixteen entries, so that each entry's enable
-  // is one LUT of two flops. The window moves by two cycles, which is
-  // nothing against a millisecond.
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 8; g++) fed_group[g] <= fed_set && {front_lane[2], front_conn[4:3]} == 3'(g);
-    for (int e = 0; e < 8; e++) fed_entry[e] <= front_conn[2:0] == 3'(e);
-    for (int k = 0; k < 2; k++)
-      for (int c = 0; c < 32; c++)
-        fed_mark[k][c] <= fed_group[4*k + c/8] && fed_entry[c % 8];
-  end
-
-  for (genvar j = 0; j < 4; j++) begin : g_age_step
-    (* keep *) always_ff @(posedge clk) age_step[j] <= tick || sweep;
-  end
-
-  always_ff @(posedge clk)
-    for (int k = 0; k < 2; k++)
-      for (int c = 0; c < 32; c++)
-        if (fed_mark[k][c])                fed_age[k][c] <= '1;
-        else if (age_step[2 * k + c / 16]) fed_age[k][c] <= fed_age[k][c] >> 1;
-
-  // fed while the lowest bit is set
-  always_comb
-    for (int k = 0; k < 2; k++)
-      for (int c = 0; c < 32; c++) fed[k][c] = fed_age[k][c][0];
-
-  // Register the lane FIFO levels above 2 KiB and the fed connections
-  // below the headroom, in groups of eight, one cycle ahead of the
-  // throttle.
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 8; l++) level_high[l] <= level_in[l] > 10'(LEVEL_HIGH);
-    for (int k = 0; k < 2; k++)
-      for (int g = 0; g < 4; g++) fed_low[k][g] <= |(fed[k][8*g +: 8] & low[8*g +: 8]);
-  end
-
-  always_ff @(posedge clk or posedge rst_port)
-    if (rst_port) throttle <= '0;
-    else begin
-      throttle[0] <= |fed_low[0] || |level_high[3:0];
-      throttle[1] <= |fed_low[1] || |level_high[7:4];
-    end
-
 endmodule
+

@@ -54,15 +54,12 @@ module sram_ctrl
   // which it samples a little more than one cycle after the launch.
   localparam int CLEAR_DELAY = DONE_DELAY + 2;
 
-  // local reset copies, one per group of registers and one per pin stage
-  logic rst_core, rst_clear, rst_queue, rst_pipe, rst_io_a, rst_io_b;
+  // local reset copies for the core and each pin stage
+  logic rst_core, rst_io_a, rst_io_b;
 
-  reset_copy u_rst_core  (.clk(clk), .rst_in(rst), .rst_out(rst_core));
-  reset_copy u_rst_clear (.clk(clk), .rst_in(rst), .rst_out(rst_clear));
-  reset_copy u_rst_queue (.clk(clk), .rst_in(rst), .rst_out(rst_queue));
-  reset_copy u_rst_pipe  (.clk(clk), .rst_in(rst), .rst_out(rst_pipe));
-  reset_copy u_rst_io_a  (.clk(clk), .rst_in(rst), .rst_out(rst_io_a));
-  reset_copy u_rst_io_b  (.clk(clk), .rst_in(rst), .rst_out(rst_io_b));
+  reset_copy u_rst_core (.clk(clk), .rst_in(rst), .rst_out(rst_core));
+  reset_copy u_rst_io_a (.clk(clk), .rst_in(rst), .rst_out(rst_io_a));
+  reset_copy u_rst_io_b (.clk(clk), .rst_in(rst), .rst_out(rst_io_b));
 
   // Requests enter through registered stages, held in reset until the
   // clear is done, so that no request is accepted before init_done. Writes
@@ -101,123 +98,75 @@ module sram_ctrl
       if (rd_valid[p] && rd_ready[p]) rd_held[p] <= rd[p];
 
   // write queue
-  localparam int QUEUE_BITS  = $bits(sram_wr_t) + 8;
-  localparam int QUEUE_PARTS = 5;
-  localparam int PART_BITS   = (QUEUE_BITS + QUEUE_PARTS - 1) / QUEUE_PARTS;
+  sram_wr_t             fifo_mem [FIFO_DEPTH];
+  logic [7:0]           fifo_parity [FIFO_DEPTH];
+  logic [7:0]           wr_parity, head_parity;
+  logic [63:0]          wr_data, head_data;
+  logic [FIFO_BITS-1:0] fifo_wr_ptr, fifo_rd_ptr;
+  logic [FIFO_BITS:0]   fifo_count;
+  sram_wr_t             fifo_head;
+  logic                 fifo_push, fifo_pop;
 
-  logic [7:0]                       wr_parity, head_parity;
-  logic [63:0]                      wr_data, head_data;
-  logic [QUEUE_PARTS*PART_BITS-1:0] queue_in, queue_head;
-  logic [FIFO_BITS:0]               fifo_count;
-  sram_wr_t                         fifo_head;
-  logic                             fifo_push, fifo_pop;
-
-  assign fifo_push = wr_held_valid && wr_held_ready;
+  assign fifo_push   = wr_held_valid && wr_held_ready;
+  assign fifo_head   = fifo_mem[fifo_rd_ptr];
+  assign head_parity = fifo_parity[fifo_rd_ptr];
 
   // compute the byte parity on the way in, to keep it off the issue path
-  assign wr_data = wr_held.data;
+  assign wr_data   = wr_held.data;
+  assign head_data = fifo_head.data;
 
   always_comb
     for (int k = 0; k < 8; k++) wr_parity[k] = byte_parity(wr_data[8*k +: 8]);
 
-  assign queue_in = (QUEUE_PARTS * PART_BITS)'({wr_parity, wr_held});
-
-  // The queue is split into parts, each with its own write enable, and
-  // the parts share two copies of the pointers, to keep every pointer and
-  // enable net small. A part writes its slot in every cycle with room,
-  // even without a push, because that slot holds no queued word then.
-  // Room means at most 15 of the 16 are used.
-  logic [1:0][FIFO_BITS-1:0] wr_ptr, rd_ptr;
-
-  for (genvar copy = 0; copy < 2; copy++) begin : g_ptr
-    logic [FIFO_BITS-1:0] wr_next, rd_next;
-
-    assign wr_next = wr_ptr[copy] + 1'b1;
-    assign rd_next = rd_ptr[copy] + 1'b1;
-
-    for (genvar i = 0; i < FIFO_BITS; i++) begin : g_bit
-      (* keep *) always_ff @(posedge clk or posedge rst_queue)
-        if (rst_queue)       wr_ptr[copy][i] <= 1'b0;
-        else if (fifo_push) wr_ptr[copy][i] <= wr_next[i];
-
-      (* keep *) always_ff @(posedge clk or posedge rst_queue)
-        if (rst_queue)      rd_ptr[copy][i] <= 1'b0;
-        else if (fifo_pop) rd_ptr[copy][i] <= rd_next[i];
+  always_ff @(posedge clk)
+    if (fifo_push) begin
+      fifo_mem[fifo_wr_ptr]    <= wr_held;
+      fifo_parity[fifo_wr_ptr] <= wr_parity;
     end
-  end
 
-  for (genvar part = 0; part < QUEUE_PARTS; part++) begin : g_queue
-    localparam int COPY = (part < 2) ? 0 : 1;
-
-    logic                 room;
-    logic [PART_BITS-1:0] mem [FIFO_DEPTH];
-
-    (* keep *) always_ff @(posedge clk or posedge rst_queue)
-      if (rst_queue) room <= 1'b1;
-      else          room <= fifo_count < (FIFO_BITS + 1)'(FIFO_DEPTH - 1);
-
-    always_ff @(posedge clk)
-      if (room) mem[wr_ptr[COPY]] <= queue_in[part*PART_BITS +: PART_BITS];
-
-    assign queue_head[part*PART_BITS +: PART_BITS] = mem[rd_ptr[COPY]];
-  end
-
-  assign {head_parity, fifo_head} = queue_head[QUEUE_BITS-1:0];
-  assign head_data = fifo_head.data;
-
-  always_ff @(posedge clk or posedge rst_queue)
-    if (rst_queue) fifo_count <= '0;
-    else           fifo_count <= fifo_count + {{FIFO_BITS{1'b0}}, fifo_push} - {{FIFO_BITS{1'b0}}, fifo_pop};
-
-  // Room for one more even after a push in this cycle. The flag is kept
-  // apart from the parts' copies, because it steers the skid buffer.
-  (* keep *) always_ff @(posedge clk or posedge rst_queue)
-    if (rst_queue) wr_held_ready <= 1'b1;
-    else           wr_held_ready <= fifo_count < (FIFO_BITS + 1)'(FIFO_DEPTH - 1);
+  always_ff @(posedge clk or posedge rst_core)
+    if (rst_core) begin
+      fifo_wr_ptr   <= '0;
+      fifo_rd_ptr   <= '0;
+      fifo_count    <= '0;
+      wr_held_ready <= 1'b1;
+    end else begin
+      if (fifo_push) fifo_wr_ptr <= fifo_wr_ptr + 1'b1;
+      if (fifo_pop)  fifo_rd_ptr <= fifo_rd_ptr + 1'b1;
+      fifo_count    <= fifo_count + {{FIFO_BITS{1'b0}}, fifo_push} - {{FIFO_BITS{1'b0}}, fifo_pop};
+      // room for one more even after a push in this cycle
+      wr_held_ready <= fifo_count < (FIFO_BITS + 1)'(FIFO_DEPTH - 1);
+    end
 
   // read requests, one held and one waiting
-  logic        next_valid, cur_valid, cur_one, cur_move;
+  logic        next_valid, cur_valid;
   logic [1:0]  next_port, cur_port;
   sram_rd_t    next_req;
   logic [18:0] cur_addr;
   logic [8:0]  cur_left;
   logic [1:0]  rr_last;
-  logic [1:0]  grant, grant_next;
-  logic [1:0]  grant_low, grant_high;
+  logic [1:0]  grant;
+  logic        grant_any;
   logic        issue_read, cur_finish;
 
-  // Pick the next stager a cycle ahead, after the last one served. The
-  // waiting slot stays full for at least a cycle after each take, so the
-  // pick always sees the previous take.
+  // pick the next stager after the last one served
   always_comb begin
-    grant_next = '0;
-    for (int i = 4; i >= 1; i--)
-      if (rd_held_valid[2'(rr_last + 2'(i))]) grant_next = 2'(rr_last + 2'(i));
+    grant     = '0;
+    grant_any = 1'b0;
+    for (int i = 4; i >= 1; i--) begin
+      if (rd_held_valid[2'(rr_last + 2'(i))]) begin
+        grant     = 2'(rr_last + 2'(i));
+        grant_any = 1'b1;
+      end
+    end
   end
 
   always_comb begin
     rd_held_ready = '0;
-    if (!next_valid) rd_held_ready[grant] = rd_held_valid[grant];
+    if (!next_valid && grant_any) rd_held_ready[grant] = 1'b1;
   end
 
-  // cur_one marks a held request with one word left
-  assign cur_finish = issue_read && cur_one;
-  assign cur_move   = next_valid && (!cur_valid || cur_finish);
-
-  // register the grant and a copy for each half of the waiting slot
-  for (genvar i = 0; i < 2; i++) begin : g_grant
-    (* keep *) always_ff @(posedge clk or posedge rst_core)
-      if (rst_core) grant[i] <= 1'b0;
-      else          grant[i] <= grant_next[i];
-
-    (* keep *) always_ff @(posedge clk or posedge rst_core)
-      if (rst_core) grant_low[i] <= 1'b0;
-      else          grant_low[i] <= grant_next[i];
-
-    (* keep *) always_ff @(posedge clk or posedge rst_core)
-      if (rst_core) grant_high[i] <= 1'b0;
-      else          grant_high[i] <= grant_next[i];
-  end
+  assign cur_finish = issue_read && (cur_left == 9'd1);
 
   always_ff @(posedge clk or posedge rst_core)
     if (rst_core) begin
@@ -225,7 +174,6 @@ module sram_ctrl
       rr_last    <= 2'd3;
       cur_valid  <= 1'b0;
       cur_left   <= '0;
-      cur_one    <= 1'b0;
     end else begin
       // take a request into the waiting slot
       if (|rd_held_ready) begin
@@ -233,51 +181,44 @@ module sram_ctrl
         rr_last    <= grant;
       end
 
-      if (issue_read) begin
-        cur_left <= cur_left - 9'd1;
-        cur_one  <= cur_left == 9'd2;
-      end
+      if (issue_read) cur_left <= cur_left - 9'd1;
 
       // move the waiting request up
-      if (cur_move) begin
+      if (next_valid && (!cur_valid || cur_finish)) begin
         cur_valid  <= 1'b1;
         cur_left   <= (next_req.words == 9'd0) ? 9'd1 : next_req.words;
-        cur_one    <= next_req.words <= 9'd1;
         next_valid <= 1'b0;
       end else if (cur_finish) begin
         cur_valid <= 1'b0;
       end
     end
 
-  // Request fields, no reset needed. The waiting slot loads in every
-  // cycle in which it is empty, and keeps the word of the cycle it fills.
+  // request fields, no reset needed
   always_ff @(posedge clk) begin
-    if (!next_valid) begin
-      next_port            <= grant_high;
-      next_req.addr[9:0]   <= rd_held[grant_low].addr[9:0];
-      next_req.addr[18:10] <= rd_held[grant_high].addr[18:10];
-      next_req.words       <= rd_held[grant_high].words;
+    if (|rd_held_ready) begin
+      next_port <= grant;
+      next_req  <= rd_held[grant];
     end
 
     // step the held request, wrapping inside the ring
     if (issue_read) cur_addr[13:0] <= cur_addr[13:0] + 14'd1;
 
-    if (cur_move) begin
+    if (next_valid && (!cur_valid || cur_finish)) begin
       cur_port <= next_port;
       cur_addr <= next_req.addr;
     end
   end
 
   // power-up clear
-  logic        clearing, clear_next;
+  logic        clearing;
   logic [19:0] clear_count;
-  logic [2:0]  clear_copy;
 
-  // direction scheduler, deciding from registered flags only
+  // direction scheduler
   logic                  dir_read;
-  logic [BURST_BITS-1:0] burst, burst_next;
-  logic                  burst_full, wr_have, rd_have, issue_write, turn;
+  logic [BURST_BITS-1:0] burst;
+  logic                  wr_have, rd_have, issue_write, turn;
 
+  assign wr_have = clearing || (fifo_count != '0);
   assign rd_have = cur_valid;
 
   always_comb begin
@@ -285,57 +226,35 @@ module sram_ctrl
     issue_read  = 1'b0;
     turn        = 1'b0;
     if (!dir_read) begin
-      if (wr_have && !(rd_have && burst_full)) issue_write = 1'b1;
-      else if (rd_have)                        turn = 1'b1;
+      if (wr_have && !(rd_have && burst >= BURST_BITS'(MIN_BURST))) issue_write = 1'b1;
+      else if (rd_have)                                               turn = 1'b1;
     end else begin
-      if (rd_have && !(wr_have && burst_full)) issue_read = 1'b1;
-      else if (wr_have)                        turn = 1'b1;
+      if (rd_have && !(wr_have && burst >= BURST_BITS'(MIN_BURST))) issue_read = 1'b1;
+      else if (wr_have)                                               turn = 1'b1;
     end
   end
 
   assign fifo_pop = issue_write && !clearing;
 
-  // the burst count stops at MIN_BURST
-  always_comb begin
-    burst_next = burst;
-    if (turn)                                          burst_next = '0;
-    else if ((issue_write || issue_read) && !burst_full) burst_next = burst + 1'b1;
-  end
+  always_ff @(posedge clk or posedge rst_core)
+    if (rst_core) begin
+      dir_read <= 1'b0;
+      burst    <= '0;
+    end else if (turn) begin
+      dir_read <= !dir_read;
+      burst    <= '0;
+    end else if ((issue_write || issue_read) && burst != BURST_BITS'(MIN_BURST)) begin
+      burst <= burst + 1'b1;
+    end
 
   always_ff @(posedge clk or posedge rst_core)
     if (rst_core) begin
-      dir_read   <= 1'b0;
-      burst      <= '0;
-      burst_full <= 1'b0;
-    end else begin
-      if (turn) dir_read <= !dir_read;
-      burst      <= burst_next;
-      burst_full <= burst_next == BURST_BITS'(MIN_BURST);
-    end
-
-  assign clear_next = clearing && clear_count != 20'(CLEAR_WORDS - 1);
-
-  (* keep *) always_ff @(posedge clk or posedge rst_clear)
-    if (rst_clear) clearing <= 1'b1;
-    else          clearing <= clear_next;
-
-  always_ff @(posedge clk or posedge rst_clear)
-    if (rst_clear) begin
+      clearing    <= 1'b1;
       clear_count <= '0;
-      wr_have     <= 1'b1;
-    end else begin
-      if (clearing) clear_count <= clear_count + 1'b1;
-      // words to write in the next cycle
-      wr_have <= clear_next || fifo_push || fifo_count > (FIFO_BITS + 1)'(1)
-              || (fifo_count == (FIFO_BITS + 1)'(1) && !fifo_pop);
+    end else if (clearing) begin
+      clear_count <= clear_count + 1'b1;
+      if (clear_count == 20'(CLEAR_WORDS - 1)) clearing <= 1'b0;
     end
-
-  // copy the clear flag for the data multiplexers
-  for (genvar j = 0; j < 3; j++) begin : g_clear_copy
-    (* keep *) always_ff @(posedge clk or posedge rst_clear)
-      if (rst_clear) clear_copy[j] <= 1'b1;
-      else          clear_copy[j] <= clear_next;
-  end
 
   // command register with parity per byte
   logic        cmd_valid, cmd_write;
@@ -345,8 +264,8 @@ module sram_ctrl
   logic        cmd_last, cmd_clear_end;
   logic [1:0]  cmd_port;
 
-  always_ff @(posedge clk or posedge rst_pipe)
-    if (rst_pipe) begin
+  always_ff @(posedge clk or posedge rst_core)
+    if (rst_core) begin
       cmd_valid     <= 1'b0;
       cmd_write     <= 1'b0;
       cmd_last      <= 1'b0;
@@ -363,11 +282,11 @@ module sram_ctrl
     // The address holds between commands, so the pins never take an
     // unwritten FIFO entry.
     if (issue_write || issue_read)
-      cmd_addr <= issue_read ? cur_addr : (clear_copy[2] ? clear_count[18:0] : fifo_head.addr);
-    cmd_be   <= clear_copy[2] ? 8'hff : fifo_head.be;
+      cmd_addr <= issue_read ? cur_addr : (clearing ? clear_count[18:0] : fifo_head.addr);
+    cmd_be   <= clearing ? 8'hff : fifo_head.be;
     for (int k = 0; k < 8; k++) begin
-      cmd_wdata[9*k +: 8] <= clear_copy[k / 4] ? 8'd0 : head_data[8*k +: 8];
-      cmd_wdata[9*k + 8]  <= clear_copy[k / 4] ? 1'b0 : head_parity[k];
+      cmd_wdata[9*k +: 8] <= clearing ? 8'd0 : head_data[8*k +: 8];
+      cmd_wdata[9*k + 8]  <= clearing ? 1'b0 : head_parity[k];
     end
   end
 
@@ -385,10 +304,8 @@ module sram_ctrl
 
   localparam int LINK_BITS = $bits(link_t);
 
-  // Each returned byte brings the parities of its two halves, so that the
-  // pin stage needs one LUT level only. They are joined on the way out.
   link_t       cmd_a, cmd_b, pin_cmd_a, pin_cmd_b;
-  logic [39:0] pin_a, pin_b, back_a, back_b;
+  logic [35:0] pin_a, pin_b, back_a, back_b;
 
   assign cmd_a = {cmd_valid, cmd_write, cmd_addr, cmd_be[3:0], cmd_wdata[35:0]};
   assign cmd_b = {cmd_valid, cmd_write, cmd_addr, cmd_be[7:4], cmd_wdata[71:36]};
@@ -400,8 +317,8 @@ module sram_ctrl
     assign back_b    = pin_b;
   end else begin : g_link
     logic [LINK_STAGES-1:0][LINK_BITS-1:0] out_a, out_b;
-    logic [39:0] in_a [LINK_STAGES];
-    logic [39:0] in_b [LINK_STAGES];
+    logic [35:0] in_a [LINK_STAGES];
+    logic [35:0] in_b [LINK_STAGES];
 
     for (genvar stage = 0; stage < LINK_STAGES; stage++) begin : g_stage
       for (genvar i = 0; i < LINK_BITS; i++) begin : g_bit
@@ -431,47 +348,47 @@ module sram_ctrl
   end
 
   sram_io u_io_a (
-    .clk       (clk),
-    .rst       (rst_io_a),
-    .cmd_valid (pin_cmd_a.valid),
-    .cmd_write (pin_cmd_a.write),
-    .cmd_addr  (pin_cmd_a.addr),
-    .cmd_be    (pin_cmd_a.be),
-    .cmd_wdata (pin_cmd_a.wdata),
-    .pin_data  (pin_a[31:0]),
-    .pin_parity(pin_a[39:32]),
-    .sram_clk  (sram_a_clk),
-    .sram_addr (sram_a_addr),
-    .sram_dq   (sram_a_dq),
-    .sram_ce_n (sram_a_ce_n),
-    .sram_we_n (sram_a_we_n),
-    .sram_bw_n (sram_a_bw_n)
+    .clk      (clk),
+    .rst      (rst_io_a),
+    .cmd_valid(pin_cmd_a.valid),
+    .cmd_write(pin_cmd_a.write),
+    .cmd_addr (pin_cmd_a.addr),
+    .cmd_be   (pin_cmd_a.be),
+    .cmd_wdata(pin_cmd_a.wdata),
+    .pin_data (pin_a[31:0]),
+    .pin_perr (pin_a[35:32]),
+    .sram_clk (sram_a_clk),
+    .sram_addr(sram_a_addr),
+    .sram_dq  (sram_a_dq),
+    .sram_ce_n(sram_a_ce_n),
+    .sram_we_n(sram_a_we_n),
+    .sram_bw_n(sram_a_bw_n)
   );
 
   sram_io u_io_b (
-    .clk       (clk),
-    .rst       (rst_io_b),
-    .cmd_valid (pin_cmd_b.valid),
-    .cmd_write (pin_cmd_b.write),
-    .cmd_addr  (pin_cmd_b.addr),
-    .cmd_be    (pin_cmd_b.be),
-    .cmd_wdata (pin_cmd_b.wdata),
-    .pin_data  (pin_b[31:0]),
-    .pin_parity(pin_b[39:32]),
-    .sram_clk  (sram_b_clk),
-    .sram_addr (sram_b_addr),
-    .sram_dq   (sram_b_dq),
-    .sram_ce_n (sram_b_ce_n),
-    .sram_we_n (sram_b_we_n),
-    .sram_bw_n (sram_b_bw_n)
+    .clk      (clk),
+    .rst      (rst_io_b),
+    .cmd_valid(pin_cmd_b.valid),
+    .cmd_write(pin_cmd_b.write),
+    .cmd_addr (pin_cmd_b.addr),
+    .cmd_be   (pin_cmd_b.be),
+    .cmd_wdata(pin_cmd_b.wdata),
+    .pin_data (pin_b[31:0]),
+    .pin_perr (pin_b[35:32]),
+    .sram_clk (sram_b_clk),
+    .sram_addr(sram_b_addr),
+    .sram_dq  (sram_b_dq),
+    .sram_ce_n(sram_b_ce_n),
+    .sram_we_n(sram_b_we_n),
+    .sram_bw_n(sram_b_bw_n)
   );
 
   // align write completions with the data launch
   logic [DONE_DELAY-1:0]  last_pipe;
   logic [CLEAR_DELAY-1:0] clear_pipe;
 
-  always_ff @(posedge clk or posedge rst_pipe)
-    if (rst_pipe) begin
+  always_ff @(posedge clk or posedge rst_core)
+    if (rst_core) begin
       last_pipe  <= '0;
       clear_pipe <= '0;
       wr_done    <= 1'b0;
@@ -487,8 +404,8 @@ module sram_ctrl
   logic [READ_DELAY-1:0] read_pipe;
   logic [1:0]            port_pipe [READ_DELAY];
 
-  always_ff @(posedge clk or posedge rst_pipe)
-    if (rst_pipe) read_pipe <= '0;
+  always_ff @(posedge clk or posedge rst_core)
+    if (rst_core) read_pipe <= '0;
     else          read_pipe <= {read_pipe[READ_DELAY-2:0], cmd_valid && !cmd_write};
 
   always_ff @(posedge clk) begin
@@ -497,17 +414,14 @@ module sram_ctrl
   end
 
   // return words with their parity flags
-  always_ff @(posedge clk or posedge rst_pipe)
-    if (rst_pipe) ret_valid <= 1'b0;
+  always_ff @(posedge clk or posedge rst_core)
+    if (rst_core) ret_valid <= 1'b0;
     else          ret_valid <= read_pipe[READ_DELAY-1];
 
   always_ff @(posedge clk) begin
     ret_port <= port_pipe[READ_DELAY-1];
     ret_data <= {back_b[31:0], back_a[31:0]};
-    for (int k = 0; k < 4; k++) begin
-      ret_perr[k]     <= back_a[32 + 2*k] ^ back_a[33 + 2*k];
-      ret_perr[k + 4] <= back_b[32 + 2*k] ^ back_b[33 + 2*k];
-    end
+    ret_perr <= {back_b[35:32], back_a[35:32]};
   end
 
 endmodule

@@ -11,10 +11,9 @@ module sram_io (
   input  logic [3:0]  cmd_be,
   input  logic [35:0] cmd_wdata,
 
-  // rising-edge samples of the data bus, a cycle after capture, with the
-  // parity of bits 4:0 and 8:5 of each byte lane
+  // rising-edge samples of the data bus, a cycle after capture
   output logic [31:0] pin_data,
-  output logic [7:0]  pin_parity,
+  output logic [3:0]  pin_perr,
 
   output logic        sram_clk,
   output logic [18:0] sram_addr,
@@ -107,12 +106,11 @@ module sram_io (
 `endif
   end
 
-  // take the samples into the fabric with the parities of the lane halves
+  // take the samples into the fabric with their byte parity
   always_ff @(posedge clk)
     for (int k = 0; k < 4; k++) begin
-      pin_data[8*k +: 8]  <= dq_sample[9*k +: 8];
-      pin_parity[2*k]     <= ^dq_sample[9*k +: 5];
-      pin_parity[2*k + 1] <= ^dq_sample[9*k + 5 +: 4];
+      pin_data[8*k +: 8] <= dq_sample[9*k +: 8];
+      pin_perr[k]        <= ^dq_sample[9*k +: 9];
     end
 
 endmodule
