@@ -1,6 +1,6 @@
 # Sender engine out of context
 
-The engine (`tcp_engine` with its two `engine_row_ram` instances, without its stager) is synthesized and placed alone at 83 MHz, a third above clk62. You rerun it with `sh runs/ooc_engine/run.sh`, which runs these two commands and prints the cell counts and Fmax. Outputs go to `build/engine/ooc/`.
+The engine (`tcp_engine` with its `engine_row_ram` instances, without its stager) is synthesized and placed alone at 83 MHz, a third above clk62. You rerun it with `sh runs/ooc_engine/run.sh`, which runs these two commands and prints the cell counts and Fmax. Outputs go to `build/engine/ooc/`.
 
 ```
 yosys -p "read_slang rtl/common/readout_pkg.sv rtl/engine/engine_pkg.sv rtl/engine/engine_row_ram.sv rtl/engine/tcp_engine.sv --top tcp_engine; synth_ecp5 -top tcp_engine -json tcp_engine.json; stat"
@@ -209,3 +209,14 @@ The descriptor, una and status outputs leave the engine from flops. The ready ou
 The engine testbench (`bash tb/engine/run.sh`) passes 36 of 36 tests, with 1,089 of 1,209 back-to-back groups at the intended spacing as before, and its fault mode detects all three corrupted outputs. The top-level cases `smoke` and `top_engine_reset` pass (4 of 4 steps each, with the RTL of the other units as it stood at the time). `make lint` fails on warnings in the register gateway, and on none in the engine.
 
 Hold and the full device were not run, and the Murphi pipeline model was not run with the new stall.
+
+## Kept copies of the row selects (`8a8b28e`)
+
+In the full device the engine's forward selects (`fwd_s2`, `fwd_s3`, `fwd_prev`) drove up to 657 loads each and were among router2's most congested nets. Each now has fifteen kept copies, one per 24-bit group of the row. The distributed RAM is written in chunks of 40 bits, each with its own write enable and address registered a cycle ahead from the next values of `init_busy`, `init_index`, `s3_valid` and `s3_conn`, and read with its own copy of the read address. The S1 part of the acceptance test and of the pick is registered per group, and the S2 case tree is formed in four parts with their own decode copies. The largest engine net falls to 86 loads.
+
+| Figure | Before | After |
+|---|---|---|
+| Fmax, seed 1 | 93.9 MHz | 91.8 MHz |
+| Fmax, seed 2 | 96.1 MHz | 89.2 MHz |
+
+Alone, the engine loses a few MHz to the copies and stays above its 83 MHz target. The copies are for the full device, where the wide selects spread over half of it (`runs/pnr_fanout`). The engine testbench passed 36 of 36 checks with its three planted faults caught.

@@ -61,3 +61,12 @@ Info: Max frequency for clock 'clk': 201.69 MHz (PASS at 167.00 MHz)
 ```
 
 The unchanged gateway missed 167 MHz on seed 3 (165.76 MHz). The earlier rows of this record used seed 1 alone.
+
+## Kept copies (`cf2e900`)
+
+The gateway chooses the offered setting into a register one cycle after the last change and loads its request, answer and address registers from copies. The port settings keep copies of their decode and read address. `run.sh` on the RTL of `b99b80c`, default seed:
+
+| Unit | LUT4 | FF | Fmax (MHz) |
+|---|---|---|---|
+| reg_gateway | 3,305 | 2,820 | 190.51 |
+| port_settings | 506 | 616 | 239.46 |

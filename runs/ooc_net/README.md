@@ -112,3 +112,18 @@ The unit benches (`tb/net/run.sh`, 424 checks) and the top-level smoke case pass
 ## Not checked
 
 The two-stage tolerance of the parser's gateway and supervisor signals was run in its unit bench only, not in the top level. The MAC's crossings are still not timed by nextpnr, and seed 3 was not run.
+
+## Kept copies of the wide enables
+
+The parser (`f475dce`) and the stager (`cf2e900`) give every clk125 net of more than about 50 loads kept copies, for the full device, where these nets spread (`runs/pnr_fanout`). The parser's header shift enable of 432 loads becomes nine lane enables, its index compares become flags, the option walker runs a cycle behind and the decision flags are one-hot. The stager follows the descriptor FIFO while idle from kept copies of its next-idle flag. `run.sh` on the RTL of `b99b80c`, default seed:
+
+| Unit | LUT4 | FF | Fmax (MHz) |
+|---|---|---|---|
+| seg_stager | 2,262 | 1,883 | 179.79 |
+| rgmii_mac, clk125 / rxc | 750 | 455 | 214.92 / 203.50 |
+| rx_parser | 2,074 | 1,660 | 202.68 |
+
+```
+Info: Max frequency for clock 'clk125': 202.68 MHz (PASS at 167.00 MHz)
+== every unit meets 167 MHz
+```
