@@ -63,7 +63,7 @@ synth: $(BUILD)/synth/readout.json
 # Routing stops after PNR_LIMIT seconds, because router2 keeps iterating on a
 # design that does not route. The routed configuration is written even when a
 # clock misses, so that it can be packed; the timing target judges the clocks.
-PNR_LIMIT ?= 2700
+PNR_LIMIT ?= 3600
 PLACER    ?= static
 
 $(BUILD)/pnr-$(SEED)/readout.config: $(BUILD)/pnr-$(SEED)/inputs.sha | $(BUILD)/synth/readout.json
