@@ -31,13 +31,14 @@ Production image of a 32-connection TCP readout board on an LFE5U-85F (speed gra
 | `make timing SEED=n` | judges every routed clock against its target, hold and the end of the log, and fails on any miss |
 | `make seeds` | four seeds side by side without the allow-fail option, summary in `build/seeds.md` |
 | `make crossings`, `make io-budget`, `make lut-account` | crossing and I/O tables from a routed seed, LUT account per unit |
+| `make endpoints SEED=n` | late clk125 endpoints of a seed that `make seeds` routed, by unit, the wide nets that feed them and, with `HEATMAP=name` on the seed run, router2's most congested nets |
 | `make coverage`, `make netlist-smoke`, `make fourstate` | line coverage over the top-level cases, the smoke case on the synthesized netlist, a four-state power-up in Icarus |
 | `make release` | every release stage from a clean checkout, summary in `build/release/summary.md` |
 | `make model` | the Murphi models (outside CI) |
 | `make flow-test` | self-tests of the flow scripts on bad inputs |
 | `python3 scripts/faults.py run` | the planted-fault table (CI) |
 
-`FLOORPLAN_MODE=full` applies the regions of `scripts/floorplan.py` in place and route; the default, `none`, places without them (see the known issues). `PLACER` chooses the nextpnr placer (default `static`). The build folder `build/` is not committed. Link it to a folder under `/var/cache` to keep results between sessions. Stages rerun when the content of their inputs changes.
+`FLOORPLAN_MODE=full` applies the regions of `scripts/floorplan.py` in place and route; the default, `none`, places without them (see the known issues). `PLACER` chooses the nextpnr placer (default `static`), `PNR_OPTIONS` adds nextpnr options to `make seeds`, and `PNR_LIMIT` stops a place-and-route run after that many seconds (default 3,600). The build folder `build/` is not committed. Link it to a folder under `/var/cache` to keep results between sessions. Stages rerun when the content of their inputs changes.
 
 ## Status
 
@@ -72,7 +73,7 @@ Each item gives what was run and why it is open.
 | Item | State |
 |---|---|
 | routed timing | not met, after four different attempts. clk125 misses 125 MHz on every routed seed (best 99.96 MHz, HeAP seed 2 of `b9026a3`; 98.45 MHz on the committed RTL), and clk62 and dclk miss on some seeds. The attempts: fixing the worst path of each run (runs 1 to 10, 64 to 80 MHz), registering every unit boundary with link stages and pipelining the paths they exposed (runs 13n and 14 and the release seeds, 70 to 94 MHz), the floorplan (not placeable by nextpnr 0.11.1, below), and replicating every clk125 net of more than about 64 loads into kept copies (`runs/pnr_fanout`, 73 to 100 MHz). What limits it: routing is 80 to 90% of each worst path, with single routes of 4 to 8 ns between nearby tiles, on a device whose logic cells are 80% full, and the units spread over the device without regions. The kept copies halved the late endpoints on the seeds that routed best, but not on every seed, and made routing diverge on about half the seeds |
-| floorplan not applied | `scripts/floorplan.py` gives every unit a region at most 80% full, but nextpnr 0.11.1 does not legalise the design into them in reasonable time: the static placer applies regions only in its final legalisation (not finished after 35 minutes), HeAP's first iteration did not finish in 25 minutes, the annealer's initial placement stalled, and constraining only the pin units did not finish either. Fixing each unit's reset copies near its region as anchors crashed the annealing refinement when the anchors were locked; a run with weak anchors is recorded in `runs/pnr_floorplan` when it ends |
+| floorplan not applied | `scripts/floorplan.py` gives every unit a region at most 80% full, but nextpnr 0.11.1 does not legalise the design into them in reasonable time: the static placer applies regions only in its final legalisation (not finished after 35 minutes), HeAP's first iteration did not finish in 25 minutes, the annealer's initial placement stalled, and constraining only the pin units did not finish either. Fixing each unit's reset copies near its region as anchors crashed the annealing refinement when the anchors were locked, and with all regions and the anchors (run 13f) strict legalisation had not finished when the 45-minute limit stopped it (`runs/pnr_floorplan`) |
 | seeds | the release needs the committed seed and one of three others to meet every clock, hold too; no seed meets clk125. On the committed RTL, router2 diverges on static seeds 3 and 4 (overuse falls to about 200 wires and then grows). The heat map of a diverging seed of `b9026a3` put nearly all overuse in one spot of 16 by 25 tiles (port 0's parser and port settings), and routing without timing weights diverged on all four seeds, so the cause is wire demand beyond the local supply at 80% fill, not the router's timing weights (`runs/pnr_fanout` runs 16 to 18). CI places seed 1 only; a change that moves the placement can make it diverge, so each RTL change needs seed 1 run before it lands |
 | allow-fail option | CI's place and route passes `--timing-allow-fail` so that a routed design that misses a clock is still packed; `make timing` then fails on every miss. `make seeds` and the release run without it |
 | LUT use above the estimates | 63,293 LUT4 after packing (75%) against the planned 60%; by unit (`make lut-account`, RTL of `cf2e900`, LUT4 with carry): engines with stagers 28,874 against 20,000, router 2,837 against 1,500, gateway, supervisor and port settings 6,043 against 3,000, link stages and event FIFOs 4,406 not in the plan; the causes are in the specification's resources table |

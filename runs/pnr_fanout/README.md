@@ -70,10 +70,23 @@ Run 18 placed and routed the netlist of `b9026a3` on static seeds 1 to 4 with `P
 
 Every seed diverged, and was stopped. The timing weights are not the cause. Routing demand in the densest spots exceeds the local wire supply: after packing, logic cells fill 80 to 81% of the device, above the static placer's own density target of 70% (`group COMB pre-spacer utilisation 80.29% (target 70.00%)`), and as router2 raises the congestion cost, nets detour, the wires in use grow (1.31 to 1.35 million on seed 1 of run 18) and the overuse spreads. The kept copies of wide enables add about 2,500 flip-flops and their nets, which moved this netlist from one where every seed routed (run 14, `bdda90c`) to one where about half do.
 
+## Heat map of a diverging seed of the committed netlist
+
+Seed 3 of run 17a was run again with `HEATMAP=h` (the same minimum of 181 overused wires at iteration 50, so the run repeats exactly) and stopped at iteration 103 with 1,004. Counted per block of 8 by 8 tiles, the overuse of every iteration from 21 on sits mostly in columns 88 to 111, rows 16 to 31, at the right edge:
+
+| Iteration | Overused wires | Block x96-103, y16-23 | Next blocks |
+|---|---|---|---|
+| 1 | 182,192 | 1,881 | spread over the device |
+| 31 | 458 | 108 | x96-103 y24-31 50, x32-39 y32-39 40 |
+| 71 | 420 | 130 | x88-95 y16-23 52, x88-95 y24-31 50 |
+| 101 | 1,713 | 352 | x96-103 y24-31 282, x88-95 y16-23 200 |
+
+The 4,219 cells placed in those 384 tiles belong to port 1's engine (1,446), cable 1 (1,066), the router (787) and port 1's stager (460), and the overused wires of iteration 101 are on those units' nets in the same order (engine 562, cable 425, router 318, stager 180). Port 1 and cable 1 both have their pins on the right edge, and the placer packs them, the router between them, into one corner. On `b9026a3` (run 16b, seed 1) the spot was port 0's parser and port settings instead, so the place moves with the seed, but each time it is where several large units meet.
+
 ## Outcome
 
 The committed RTL returns to the router and SRAM controller of `cf2e900` (`b99b80c`), because its static seed 1, the seed that CI places, routes. The best clk125 of any netlist is 99.96 MHz (run 16b, HeAP seed 2 of `b9026a3`), and of the committed netlist 98.45 MHz (run 17a, seed 2). No seed meets clk125, and clk62 and dclk miss on some seeds. Routing is still 80 to 90% of each worst path.
 
-What was not run: a heat map of a diverging seed of the committed netlist, and HeAP with a lower density target (`--placer-heap-beta`) to completion; both runs of the second were lost when the machine stopped.
+What was not run: HeAP with a lower density target (`--placer-heap-beta`) to completion; both runs of the second were lost when the machine stopped.
 
 `placement.png` is seed 1 of run 17a (netlist of `cf2e900`), with the regions of `scripts/floorplan.py` outlined, which the run did not apply. The colours are those of `runs/pnr_floorplan`.
