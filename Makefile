@@ -25,13 +25,13 @@ lint:
 model-test:
 	python3 -m pytest -q tests/model
 
+# Run the unit benches side by side. Each bench's output is printed when
+# it ends, and a failing bench fails the target once the others that have
+# started end. One after another they took 25 minutes in a CI run.
+UNIT_BENCHES := lane buffer net engine gateway sim_lib
+
 unit-test:
-	bash tb/lane/run.sh
-	bash tb/buffer/run.sh
-	bash tb/net/run.sh
-	bash tb/engine/run.sh
-	bash tb/gateway/run.sh
-	bash tb/sim_lib/run.sh
+	$(MAKE) --no-print-directory -j $(words $(UNIT_BENCHES)) -O $(addprefix unit-,$(UNIT_BENCHES))
 
 tb:
 	bash tb/top/run.sh $(CASE)
@@ -186,3 +186,6 @@ release:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr-*
+
+unit-%: FORCE
+	bash tb/$*/run.sh

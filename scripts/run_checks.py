@@ -33,7 +33,7 @@ CI_CHECKS = [
     ("top-level CI case", "make tb CASE=tests/cases/ci_top.json"),
     ("top-level smoke case", "make tb CASE=tests/cases/smoke.json"),
     ("flow scripts", "make flow-test"),
-    ("planted faults", "python3 scripts/faults.py run --time-limit 1800 --jobs 8"),
+    ("planted faults", "python3 scripts/faults.py run --time-limit 3600 --jobs 8"),
 ]
 
 # checks that run side by side before the planted faults; each writes to

@@ -68,9 +68,10 @@ for tb in tb_sram_ctrl tb_frag_router; do
 
   echo "run: $tb"
   vvp -n $out/$tb.vvp | tee $out/$tb.log | grep -v '^PASS'
-  if sim_ok $out/$tb.log; then result "$tb" ok; else result "$tb" bad; fi
+  if sim_ok $out/$tb.log; then result "$tb" ok; else result "$tb" bad; continue; fi
 
   # The same bench must fail when a stored bit is flipped behind its back.
+  # Skip this when the bench already fails, since it shows nothing then.
   echo "run: $tb with an injected SRAM fault, which must fail"
   vvp -n $out/$tb.vvp +inject > $out/$tb.inject.log
   grep '^FAIL\|passed,' $out/$tb.inject.log

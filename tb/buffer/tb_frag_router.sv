@@ -757,7 +757,7 @@ module tb_frag_router;
   end
 
   initial begin
-    #40ms;
+    #4ms;
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -54,7 +54,7 @@ Every operator changes the first place on the line where it applies. In RTL, com
 
 ## Results
 
-`run` copies the files that git tracks into `build/faults/<id>/`, checks that the recorded line still reads as drawn, applies the operator and runs the check with a time limit of 900 s. Each check is also run once on an unchanged copy. The results are printed and written to `build/faults/results.csv`. Before new files are committed, `run --untracked` also copies the files that git does not track yet, and `--work` puts the copies elsewhere.
+`run` copies the files that git tracks into `build/faults/<id>/`, checks that the recorded line still reads as drawn, applies the operator and runs the check with a time limit (900 s by default, 3,600 s in CI, because the smoke case alone takes about 20 minutes). Each check is also run once on an unchanged copy. The results are printed and written to `build/faults/results.csv`. Before new files are committed, `run --untracked` also copies the files that git does not track yet, and `--work` puts the copies elsewhere.
 
 | Result | Meaning | Counts as |
 |---|---|---|
