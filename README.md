@@ -25,7 +25,7 @@ Production image of a 32-connection TCP readout board on an LFE5U-85F (speed gra
 | `bash .ci/run` | CI: installs what it uses, then runs `python3 scripts/run_checks.py --ci`, which ends with `checks: N passed, N failed` |
 | `make lint` | Verilator lint of the whole RTL |
 | `make model-test` | pytest of the reference model |
-| `make unit-test` | unit testbenches of lanes, buffer, network, engine, gateway and the cell models |
+| `make unit-test` | unit testbenches of lanes, buffer, network, engine, gateway and the cell models, side by side (8 minutes on an idle machine) |
 | `make tb CASE=tests/cases/ci_top.json` | self-checking top-level testbench against the model; `ci_top` is the CI case (cable pull, zero-window stall, late ACKs, engine reset) |
 | `make synth`, `make pnr SEED=n`, `make pack` | yosys, nextpnr-ecp5 and ecppack on the whole design; place and route writes the routed design even when a clock misses, so that it can be packed |
 | `make timing SEED=n` | judges every routed clock against its target, hold and the end of the log, and fails on any miss |
