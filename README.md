@@ -64,7 +64,7 @@ Figures name the commit and the run record that made them.
 | four-state run | passes: no unknown control output after reset in 200 µs | `8ed78f4`, `runs/release`, `runs/fourstate` |
 | resources | 63,293 LUT4 with carries and distributed RAM (75%, plan 50,700), 67,152 logic cells (80%), 49,070 flip-flops (58%), 62 EBR (plan 132), one PLL, no multiplier | `b99b80c`, `runs/pnr_fanout` run 17a |
 
-CI runs the pinout and constraint checks, lint, the model tests, every unit testbench, the cell-model tests, the flow self-tests and the top-level cases `ci_top` and smoke six at a time, then the planted faults eight at a time, while synthesis, place and route, pack and timing run beside them. Timing is listed in `tests/known_misses.txt` while the design misses its clocks, so CI reports it as a known miss; a listed check that passes fails CI. The dry run of `d6aa44b` in a fresh clone with an empty HOME ended with `checks: 17 passed, 0 failed` and timing as the one known miss, with all seven planted faults caught (F003 listed as equivalent).
+CI runs the pinout and constraint checks, lint, the model tests, every unit testbench, the cell-model tests, the flow self-tests and the top-level cases `ci_top` and smoke six at a time, then the planted faults eight at a time, while synthesis, place and route, pack and timing run beside them. Timing is listed in `tests/known_misses.txt` while the design misses its clocks, so CI reports it as a known miss; a listed check that passes fails CI. The dry run of `5e46a15` in a fresh clone with an empty HOME ended with `checks: 17 passed, 0 failed` and timing as the one known miss (clk125 87.02 MHz on seed 1, as in run 17a), with all seven planted faults caught (F003 listed as equivalent).
 
 ## Known issues
 
@@ -77,7 +77,7 @@ Each item gives what was run and why it is open.
 | seeds | the release needs the committed seed and one of three others to meet every clock, hold too; no seed meets clk125. On the committed RTL, router2 diverges on static seeds 3 and 4 (overuse falls to about 200 wires and then grows). The heat map of a diverging seed of `b9026a3` put nearly all overuse in one spot of 16 by 25 tiles (port 0's parser and port settings), and routing without timing weights diverged on all four seeds, so the cause is wire demand beyond the local supply at 80% fill, not the router's timing weights (`runs/pnr_fanout` runs 16 to 18). CI places seed 1 only; a change that moves the placement can make it diverge, so each RTL change needs seed 1 run before it lands |
 | allow-fail option | CI's place and route passes `--timing-allow-fail` so that a routed design that misses a clock is still packed; `make timing` then fails on every miss. `make seeds` and the release run without it |
 | LUT use above the estimates | 63,293 LUT4 after packing (75%) against the planned 60%; by unit (`make lut-account`, RTL of `cf2e900`, LUT4 with carry): engines with stagers 28,874 against 20,000, router 2,837 against 1,500, gateway, supervisor and port settings 6,043 against 3,000, link stages and event FIFOs 4,406 not in the plan; the causes are in the specification's resources table |
-| CI time | the dry run of `d6aa44b` (fresh clone, empty HOME) ended with `checks: 17 passed, 0 failed` and timing as the one known miss after 35 minutes, against the twenty aimed at. Synthesis and place and route take 27 of them beside the other checks, the smoke case 12, and the planted faults 22 after them, the longest being F002 (22 minutes, a unit-test and smoke run on its faulted copy) and F009 (19 minutes) |
+| CI time | the dry run of `5e46a15` (fresh clone, empty HOME) ended with `checks: 17 passed, 0 failed` and timing as the one known miss after 51 minutes, against the twenty aimed at. Synthesis (11 minutes) and place and route (33 minutes) run beside the other checks, the smoke case takes 22, and the planted faults 27 after them, the longest being F002 (27 minutes, every unit bench and then the smoke case on its faulted copy) and F009 (15 minutes, the router bench running to its time-out). The dry run of `b99b80c` failed because F002 and F009 ran past the former 30-minute limit per fault |
 | release run | `make release` ran from a clean checkout of `8ed78f4` in 78 minutes: 25 of 31 stages passed, every full-length case among them; the seeds and the timing of each seed fail on clk125, and the netlist stage failed to build (fixed in `aa46a99`, passing there). Summary in `runs/release/summary.md` |
 | coverage of the last changes | the release run is of `8ed78f4`. The later commits change the gateway and port settings (`bdda90c`) and give the wide enables of the parser, engine, FIFOs, skid buffers, stager and gateway kept copies (`f475dce` to `cf2e900`). Every unit testbench, smoke and `ci_top` passed on them, and on `b9026a3` also `top_gateway`, `top_engine_reset_throttled`, `top_rate`, `top_outage` and `top_throttle` (pass or fail only, their figures were not kept). On `b99b80c` lint, the buffer testbenches and `ci_top` passed. Coverage and the netlist smoke test were not rerun since `8ed78f4` |
 | per-connection pacing | not started |

@@ -87,6 +87,8 @@ The 4,219 cells placed in those 384 tiles belong to port 1's engine (1,446), cab
 
 The committed RTL returns to the router and SRAM controller of `cf2e900` (`b99b80c`), because its static seed 1, the seed that CI places, routes. The best clk125 of any netlist is 99.96 MHz (run 16b, HeAP seed 2 of `b9026a3`), and of the committed netlist 98.45 MHz (run 17a, seed 2). No seed meets clk125, and clk62 and dclk miss on some seeds. Routing is still 80 to 90% of each worst path.
 
+The next steps lower the fill where the large units meet, without removing function: the 256 flip-flops of each port's TCP port table and their three read multiplexers could become distributed RAM with a reset sweep (about 1,000 flip-flops and as many LUT4 fewer in all), and the second link stage between each quadrant and the middle was sized for the floorplan regions, so without them a run may show that it no longer pays for its flip-flops.
+
 What was not run: HeAP with a lower density target (`--placer-heap-beta`) to completion; both runs of the second were lost when the machine stopped.
 
 `placement.png` is seed 1 of run 17a (netlist of `cf2e900`), with the regions of `scripts/floorplan.py` outlined, which the run did not apply. The colours are those of `runs/pnr_floorplan`.
